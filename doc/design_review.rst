@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. The reviewers worked
+concrete cases through it and recomputed its budgets, and each finding below comes with the
+case that fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
+review of the revised plan. Every fix changed the plan, and no requirement was eased.
+
+A testbench run is named by its plusargs (``test=NAME``), and the Verification document
+says what each run checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The solver issued a set every epoch, two epochs ahead, so set B overwrote set A in
+       every shadow register before A's swap. Dies near the master swapped B early, die 3
+       swapped a mix of lanes, and A never ran.
+     - serious
+     - One set at most is pending. The solver starts again only from an epoch that every die
+       ran entirely on the last committed set, and ``u_coef_ram`` holds the running and the
+       pending set of every die.
+     - ``test=solver``
+   * - R2
+     - Each die counted pulses from its own reset. A die reset alone restarted at 0, and two
+       reset releases one cycle apart around a pulse left two dies one epoch apart for good,
+       so statistics never matched and swaps fell on different pulses.
+     - serious
+     - The master owns the epoch number and sends it early in each epoch, and every die loads
+       it at the next pulse. A die not yet loaded sends no statistics and takes no swap, and
+       the first epoch after loading is not used.
+     - ``test=die_reset``
+   * - R3
+     - With ``adc_valid`` low for frame 100 only, lane 7 of output frame 99 and lanes 0 to 2
+       of frame 101 were computed from held samples with ``cor_valid`` high.
+     - serious
+     - ``cor_valid`` of frame n is the AND of the valid bits of frames n-1, n and n+1, and
+       the statistics skip invalid frames.
+     - ``test=correction``
+   * - R4
+     - With the dies a quarter sample apart, die 2's lane 0 was paired with die 1's lane 7,
+       6.75 sample periods away, so the sign sums measured the input's autocorrelation and
+       not the skew between dies.
+     - serious
+     - Dies 0 to 2 send the signs of lane 0 and die 3 those of lane 7. The receiver
+       correlates them with its own lane 0 at lag 0 and lag 1 frame, and the solver takes
+       the lag that matches the sender.
+     - ``test=signs``
+   * - R5
+     - On a die with ``strap_master`` low the solver's clock gate was closed, so a register
+       read of ``u_state_ram`` never completed and hung the bus.
+     - minor
+     - The gate opens while the register file accesses a solver SRAM.
+     - ``test=slave``
+   * - R6
+     - A receiver reset after word 4 of a 10-word frame took word 4 as a header, and every
+       later frame on that hop failed its CRC until both dies were reset together.
+     - serious
+     - Every header carries a sync pattern. After its own reset or a bad CRC a receiver
+       discards words until a frame with the sync pattern and a good CRC starts, and a
+       transmitter leaves reset at a frame boundary.
+     - ``test=link_reset``
+   * - R7
+     - ``rst_n`` alone cleared the ``clk`` side of a request toggle after a completed write,
+       so the write ran again after release. ``s_axi_aresetn`` alone cleared the request
+       side, so the ``clk`` side ran a write that nobody issued.
+     - serious
+     - Each reset is brought into the other domain, and either reset clears both ends of
+       every toggle pair. An access in flight when ``rst_n`` is asserted ends with SLVERR.
+     - ``test=reset_alone``, ``test=reset_length``
+   * - R8
+     - A coefficient frame for die 3 with a bad CRC was dropped and never sent again. Die 3
+       kept its old set while the others swapped, and the master recorded die 3 on the new
+       set.
+     - serious
+     - Status frames report the lanes of the pending set that each die holds. The master
+       resends missing lanes, commits only once every die holds the whole set, and takes
+       each die's running set from its status. A die that misses every repeat of the commit
+       stays on its old set for that epoch, reports it, and is corrected by the next commit.
+     - ``test=coef_resend``, protocol model (``make model``)
+   * - R9
+     - Holding frames n and n-1 in plain register copies gave stages of about 0.7 ns against
+       about 5 ns for the filter stages, about 3 ns outside the 1.0 ns stage-balance rule.
+     - serious
+     - The filter is in transposed form across frames. Partial sums are held, every register
+       from S2 to S5 ends a path with logic, and the latency stays at 5 cycles.
+     - per-stage timing table of each layout, ``test=correction``
+   * - R10
+     - Five flat SRAMs stacked in the west column with 80 um channels needed 994 um against a
+       core height of 890 um, and facing pairs left 56 um for the solver.
+     - serious
+     - The three solver SRAMs lie flat in three rows with their pin edges facing two logic
+       bands, and the four snapshot SRAMs stand upright in facing pairs at the two ends of
+       the lanes.
+     - floorplan check (macro placement and orientation)
+   * - R11
+     - Flat snapshot SRAMs in an east column left 0.34 mm2 that no lane could use, so the
+       lanes started at about 66% and would reach 76 to 79% after the clock tree and repairs.
+     - serious
+     - Each upright pair takes a 330 um slot, and the lanes start at 60%.
+     - floorplan check (lane density at placement)
+   * - R12
+     - About 70 clock gates for 880 coefficient flops put 12.6 flops on a gate, above the
+       kit's fanout limit of 8, with about 0.2 ns of clock slew against 150 ps.
+     - minor
+     - At most 8 flops on a gate, about 112 gates, and two strobe registers in each lane.
+     - sign-off electrical and clock checks
+   * - R13
+     - A swap in one cycle mixed old and new taps in one output frame on six of the eight
+       lanes, because the transposed filter forms the look-back products of a frame one cycle
+       before its own products and the look-ahead products one cycle after.
+     - serious
+     - ``coef_bank`` staggers the swap strobe by tap role. Look-back taps change one cycle
+       before own-frame taps and look-ahead taps one cycle after, so every output frame uses
+       the taps of one set.
+     - ``test=swap``
+   * - R14
+     - An asynchronous reset of one domain cleared toggle and address flops while the running
+       domain sampled them, which corrupted the transfer into the running domain.
+     - serious
+     - The assertion as well as the release of each reset reaches the other domain
+       synchronously. The running domain blocks the crossing first, and the registers being
+       reset clear only after that.
+     - ``test=reset_alone``, ``test=reset_length``
+   * - R15
+     - A gap in ``adc_valid`` on one die alone lowered its power sums and left stale signs
+       correlated, which gave the solver false gain and timing errors.
+     - serious
+     - STATS frames carry the valid-frame count and an incomplete flag, SIGNS frames carry a
+       valid bit for every frame, and the solver discards an epoch that any die flagged.
+     - ``test=solver``
+   * - R16
+     - A commit made two epochs ahead could be carried by a single epoch frame, so one
+       corrupted epoch frame let the master swap alone.
+     - serious
+     - The master commits at least four epochs ahead, so at least three epoch frames carry
+       the commit. The frame's return to the master confirms it, and while repeats remain
+       without one returned the master postpones the swap.
+     - ``test=coef_resend``, protocol model (``make model``)
+   * - R17
+     - With no maximum epoch length, the 48-bit sum of squares wraps after 2^22 full-scale
+       frames (26 ms).
+     - serious
+     - The statistics accumulate at most 2^20 valid frames of an epoch, in the model and in
+       the RTL, and flag the epoch incomplete when the cap is reached.
+     - model cases of the statistics, open for the RTL (no run reaches 2^20 frames)
+   * - R18
+     - A register read of a snapshot that spans a reference pulse mixed two epochs without
+       any sign of it.
+     - minor
+     - A hold bit keeps the bank being read, new captures go to the other bank, and the
+       held bank's epoch number is readable.
+     - ``test=snapshot``

@@ -1,0 +1,699 @@
+=========================
+Radome-ICAL specification
+=========================
+
+Radome-ICAL is the time-interleave calibration engine of one die of a 12-bit, 1.28 GS/s
+ADC. The die holds eight SiGe sub-ADCs, each sampling at 160 MHz, and their mismatches in
+offset, gain and sampling time appear as spurs in the interleaved output. In every cycle of
+its 160 MHz clock the block takes one frame of eight samples, one from each sub-ADC,
+subtracts each lane's offset and filters each lane with taps that apply gain and fractional
+delay together. It also measures the statistics of the corrected samples, from which the
+master die solves new coefficients for every die of the digitizer.
+
+The block is one flat macro, ``radome_ical``, in IHP SG13G2. It contains about 105,000
+placed cells and seven SRAM macros, and it is closed at 6.25 ns at the slow corner
+(1.08 V, 125 C). A NumPy model in ``model/`` defines every output bit, statistic, frame
+and coefficient, and the unit sections of this document state the rules that it
+implements.
+
+
+The digitizer
+=============
+
+A digitizer module stacks four dies and interleaves them again to 5.12 GS/s. Die ``d``,
+set by ``strap_die``, samples 195.3 ps after die ``d-1``, a quarter of the die's sample
+period of 781.25 ps. The die with ``strap_master`` high is the master. It runs the solver and owns the
+epoch number, while every die corrects its own samples and measures its own statistics.
+
+The dies form a ring through a die-to-die serial PHY outside the block. Die ``d`` sends to
+die ``d+1`` mod 4 and receives from die ``d-1`` mod 4, on 32-bit valid/ready streams.
+Statistics and status travel to the master, coefficient sets travel from the master, and the
+signs of the boundary samples go to the next die.
+
+All dies receive ``ref_pulse`` on the same ``clk`` edge. The frames from one pulse to the
+next form an epoch. Statistics are gathered over an epoch, a snapshot is captured at its
+start, and a new coefficient set takes effect at the start of an epoch that the master
+commits. Pulses must be at least 4096 frames (25.6 us) apart, which is the time that the
+link and the solver are given for their work in each epoch. The link and solver sections
+derive the margins. Statistics accumulate at most 2^20 valid frames of an epoch, so a long
+epoch never wraps a 48-bit sum.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Quantity
+     - Format
+   * - Sample ``x`` (12 bits of ``adc_data`` per lane)
+     - 12-bit two's complement
+   * - Offset
+     - 12-bit two's complement, in LSBs of ``x``
+   * - Tap
+     - Q2.12, 14-bit two's complement
+   * - Corrected sample ``y`` (14 bits of ``cor_data`` per lane)
+     - 14-bit two's complement, Q12.2
+   * - Statistics sums
+     - 48 bits, signed for sums of ``y`` and of lag products, unsigned for sums of squares
+
+The filter length ``TAPS`` is an odd parameter from 3 to 9, and the block is built with
+7. Sample ``m`` of the die is lane ``k`` of frame ``n`` with ``m = 8n + k``, and the
+filter of lane ``k`` reads the samples ``m - H`` to ``m + H`` with ``H = (TAPS-1)/2``.
+The correction section gives the filter equation, the rounding and the saturation.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 10 45
+
+   * - Unit
+     - Module
+     - Count
+     - Contents
+   * - Correction pipeline
+     - ``lane_correct``
+     - 8
+     - offset subtraction and a TAPS-tap filter
+   * - Coefficient bank
+     - ``coef_bank``
+     - 8
+     - active and shadow sets of TAPS taps and one offset
+   * - Correlation engine
+     - ``lane_stats``
+     - 8
+     - 48-bit sums of ``y``, ``y`` squared and ``y`` times the previous sample
+   * - Boundary sign correlator
+     - ``sign_corr``
+     - 1
+     - 48-bit sign correlations at lag 0 and lag 1 over the sign window
+   * - Snapshot capture
+     - ``snapshot``
+     - 1
+     - two banks of two 256x48 SRAMs
+   * - Statistics link
+     - ``stat_link``
+     - 1
+     - framer, deframer, CRC-16 and the ring forwarding FIFO
+   * - Sign-LMS solver
+     - ``lms_solver``
+     - 1
+     - one shared multiply-accumulate unit and three 256x64 SRAMs
+   * - Epoch control
+     - ``epoch_ctrl``
+     - 1
+     - epoch number, swap strobe, capture and sign windows, set tracking
+   * - Register file
+     - ``axil_regs``
+     - 1
+     - AXI4-Lite slave, control and status, windows onto the units
+
+SRAMs, clock gates and reset synchronizers are used only through the wrappers
+``sram_256x48``, ``sram_256x64``, ``clock_gate`` and ``reset_sync``. The SRAM instances
+are ``u_snap_ram_b0_lo``, ``u_snap_ram_b0_hi``, ``u_snap_ram_b1_lo``,
+``u_snap_ram_b1_hi`` (in ``snapshot``) and ``u_coef_ram``, ``u_state_ram``,
+``u_stats_ram`` (in ``lms_solver``). The layout scripts find them by master name.
+
+A frame enters on ``adc_data`` and is captured in ``in_q`` under the lane's pins. Each
+lane subtracts its own offset, saturates the result to 12 bits and sends it along the strip
+to every lane whose filter window covers it. With 7 taps, lane 0 reads lanes 5 to 7 of the
+previous frame and lane 7 reads lanes 0 to 2 of the next frame. The filter is in transposed
+form across frames and ends in ``cor_q`` at the north edge, which drives ``cor_data``.
+
+``lane_stats`` and ``sign_corr`` read ``cor_q``, and ``snapshot`` reads the raw samples in
+``in_q``. The results of each epoch go to the master in STATS frames on the link. The
+master's ``lms_solver`` collects the statistics of all four dies in ``u_stats_ram``, keeps
+its update state in ``u_state_ram``, forms the next set in ``u_coef_ram`` and sends it in
+COEF frames. ``epoch_ctrl`` of every die loads a received set into the shadow registers of
+``coef_bank``, and all dies move the shadow set into the active set at the committed epoch.
+``axil_regs`` gives the register bus access to control, status, results, coefficient sets,
+snapshot banks and the solver SRAMs.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 12 58
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 6.25 ns
+     - correction, statistics, link, solver, snapshot and every SRAM
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - 12.5 ns
+     - AXI4-Lite slave and register file
+
+``s_axi_aclk`` is divided by 2 from the source of ``clk`` outside the block, and each of its
+rising edges coincides with a rising edge of ``clk``. The constraints declare it as a
+generated clock of ``clk`` on its own port, so every path between the domains is timed as a
+synchronous path and no synchronizer is used between them. Requests between the domains
+cross as toggles whose address and data are held for at least one ``s_axi_aclk`` period, so
+no logic depends on which ``clk`` edge the divided clock starts on.
+
+The block has two modes. In ``func`` both clocks run as above. In ``shift`` both clock
+ports carry the 25 MHz (40 ns) tester clock in phase and ``scan_en`` is high. Clock gating
+is used throughout, with the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, whose test
+enable is ``scan_en``, so every gate is open while the chains shift.
+
+
+Resets
+======
+
+Each domain has its own reset. ``rst_n`` resets the ``clk`` domain and ``s_axi_aresetn`` the
+``s_axi_aclk`` domain. Each is asserted asynchronously and released through a
+``reset_sync`` of two flops, which gives the domain's synchronized reset (``rst_clk_n`` in
+the ``clk`` domain). With ``test_mode`` high the synchronizers are bypassed, so the reset
+pins control every flop directly.
+
+Either reset may be asserted alone while the other domain runs. Its assertion and its
+release are both brought into the other domain synchronously. The surviving domain blocks
+the crossing first, and the registers on the side being reset clear only after that, so a
+transfer into the running domain is never corrupted or replayed. No port accepts a transfer
+while the logic behind it is in reset. The Radome-ICAL interface document gives the minimum
+length of each reset and what the ports show during it. The register file section gives what
+a reset of one domain alone does inside the block and the outcome of an access in flight.
+
+After ``rst_n`` the active and shadow coefficient sets are the identity filter (centre tap
+1.0, all other taps and the offset 0), the epoch number is not loaded, and the first output
+frame is invalid.
+
+
+Ports
+=====
+
+Lane 0 lies at the west end of the lane region and lane 7 at the east end, on both long
+edges. Every budget applies in ``func`` and counts from the mean arrival of the port's clock
+at the block's port registers. In ``shift`` every port gets 10 ns of the 40 ns period.
+Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 10 13 10 30
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget and notes
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - at the centre of the edge
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     -
+     - west
+     - ``clk`` divided by 2, in phase
+   * - ``rst_n``, ``s_axi_aresetn``
+     - in
+     - 1 each
+     - asynchronous
+     - west
+     - active low
+   * - ``adc_data``
+     - in
+     - 96
+     - ``clk``
+     - south
+     - 2.5 ns, lane ``k`` in bits ``12k+11:12k``, under its lane
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 2.5 ns
+   * - ``cor_data``
+     - out
+     - 112
+     - ``clk``
+     - north
+     - 2.5 ns, lane ``k`` in bits ``14k+13:14k``, over its lane
+   * - ``cor_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 2.5 ns
+   * - ``lnk_tx_data``, ``lnk_tx_valid``
+     - out
+     - 32, 1
+     - ``clk``
+     - west
+     - 3.1 ns
+   * - ``lnk_tx_ready``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 3.1 ns
+   * - ``lnk_rx_data``, ``lnk_rx_valid``
+     - in
+     - 32, 1
+     - ``clk``
+     - west
+     - 3.1 ns
+   * - ``lnk_rx_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 3.1 ns
+   * - ``ref_pulse``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 2.8 ns
+   * - ``strap_master``, ``strap_die``
+     - in
+     - 1, 2
+     - static
+     - west
+     - untimed, stable while out of reset
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16 each
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``,
+       ``s_axi_rready``
+     - in
+     - 1 each
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+       ``s_axi_rvalid``
+     - out
+     - 1 each
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns
+   * - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``
+     - out
+     - 2, 2, 32
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns
+   * - ``irq``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - west
+     - 5.6 ns, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - ``clk``
+     - west
+     - 2.5 ns in ``func``, held low there
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - 2.5 ns, used in ``shift``
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - 2.5 ns, used in ``shift``
+
+The behaviour at every port and the register map are given in the Radome-ICAL interface
+document.
+
+
+Pipeline and latency
+====================
+
+Every lane has the same five stages. The correction section gives the arithmetic of each
+stage and the expected delay of its worst path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Stage
+     - Registers
+     - Work
+   * - S1
+     - ``in_q``
+     - port capture, at the south edge under the lane's pins
+   * - S2
+     - ``dist_q``
+     - offset subtraction and 12-bit saturation at the source lane, the wire to every lane
+       that reads the sample (up to 2.5 mm for the wrapped neighbours) and Booth recoding
+       there
+   * - S3
+     - ``psum_q``
+     - Booth selection and carry-save reduction of the products that the frame in
+       ``dist_q`` gives its own output frame and the next one, plus the held look-back sum
+   * - S4
+     - ``tree_q``
+     - look-ahead products from the next frame and the last carry-save levels
+   * - S5
+     - ``cor_q``
+     - carry-propagate add with rounding, saturation to 14 bits, at the north edge
+
+The filter holds partial sums from one frame to the next, never raw samples, so every
+register from S2 to S5 ends a path with logic. Each of these stages must have its worst path
+within 1.0 ns of the slowest one at the slow corner, and the per-stage table of each layout
+shows this.
+
+A frame that is on ``adc_data`` in cycle ``c`` is captured in ``in_q`` at the end of that
+cycle and is on ``cor_data`` in cycle ``c + 5``. The latency is 5 cycles on every lane and
+never changes, which is within the limit of 10 cycles.
+
+``cor_valid`` of output frame ``n`` is the AND of the ``adc_valid`` bits of frames
+``n-1``, ``n`` and ``n+1``, because the filter of some lane reads each of them. A gap in
+``adc_valid`` therefore invalidates the output frames on both sides of it, and the first
+output frame after ``rst_n`` is invalid. The statistics skip invalid frames.
+
+Frames and epochs
+-----------------
+
+An input frame is named by the ``clk`` edge at which ``in_q`` captures it. The port
+register of ``ref_pulse`` samples the pulse at edge ``E``, and the input frame captured at
+edge ``E`` is frame 0 of the new epoch. Output frame ``n`` is in ``cor_q`` four cycles
+after input frame ``n`` was in ``in_q``. ``epoch_ctrl`` distributes these registered
+strobes, each high for one cycle except ``window_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Strobe
+     - High in the cycle in which
+   * - ``epoch_in``
+     - ``in_q`` holds frame 0 of an epoch, the cycle after edge ``E``
+   * - ``epoch_out``
+     - ``cor_q`` holds output frame 0 of an epoch, four cycles after ``epoch_in``
+   * - ``window_out``
+     - ``cor_q`` holds one of the output frames 0 to 255 of an epoch (the sign window)
+   * - ``swap``
+     - ``in_q`` holds frame 0 of the committed swap epoch, on a die that takes the swap
+   * - ``capture``
+     - ``in_q`` holds frame 0 of an epoch at which a snapshot capture starts
+
+``coef_bank`` staggers ``swap`` by tap role, so that every output frame uses the taps of
+exactly one set. The correction section names the first input frame that uses the new
+offsets and the first output frame that uses the new taps.
+
+
+.. include:: spec/correction.rst
+
+.. include:: spec/statistics.rst
+
+.. include:: spec/link.rst
+
+.. include:: spec/solver.rst
+
+.. include:: spec/registers.rst
+
+
+Floorplan
+=========
+
+The outline is a 5:1 rectangle, sized for 62% utilization of the core by the standard cells
+(every flop counted as its scan twin) and the SRAMs. Samples enter on the south edge and
+leave on the north edge, both in lane order, and the link, reference pulse, straps and
+register bus sit on the west end. The figures below follow from the first estimate of
+1.9 mm2 of cells. The floorplan script derives the same quantities from the synthesized
+netlist, and the outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Derivation and value
+   * - SRAM area
+     - 4 x (596.48 x 118.78) + 3 x (784.48 x 118.78) um = 0.563 mm2
+   * - Core area
+     - (1.9 + 0.563) / 0.62 = 3.97 mm2
+   * - Die height ``h``
+     - (5h - 2m)(h - 2m) = 3.97 mm2, with a margin ``m`` of 7.56 um (two rows) on every side
+   * - Core
+     - 4487.04 x 884.52 um (234 rows, rounded down to the row and site grid)
+   * - Die
+     - 4502.40 x 899.64 um
+   * - Utilization at the estimate
+     - 2.463 / 3.969 = 62.1%
+
+Coordinates below are in micrometres from the south-west corner of the core.
+
+West end
+--------
+
+The west end is about 900 um long. It holds the west pins' logic and the three solver SRAMs,
+which lie flat in three rows across the strip's height, from x = 60 to x = 844.48. The 60 um
+strip between them and the west edge holds the port registers of the west pins and their
+wires into the bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 40
+
+   * - Instance
+     - Orientation
+     - y
+     - Pin edge
+   * - ``u_coef_ram``
+     - R0
+     - 765.74 to 884.52
+     - south, into the upper band
+   * - ``u_state_ram``
+     - R0
+     - 382.87 to 501.65
+     - south, into the lower band
+   * - ``u_stats_ram``
+     - MX
+     - 0 to 118.78
+     - north, into the lower band
+
+The SRAMs' signal pins all lie on one long edge (south in R0), which is why each faces a
+logic band. The two bands between the rows are (884.52 - 3 x 118.78) / 2 = 264.09 um high.
+The lower band has a pin edge on both sides and the upper band one. A pin edge that faces
+open logic keeps a 40 um halo, and every other macro edge inside the core keeps 6 um. The
+solver, link, register file, epoch control and sign correlator are placed in the bands, with
+the port registers of each SRAM at its pins.
+
+The exact length of the west end moves by up to half a strap pitch from 900 um, so that the
+supply straps land on the upright SRAMs (see the power grid below). It is 897.12 um at the
+estimate. Its free area is then 0.794 mm2 less 0.280 mm2 of SRAM and 0.105 mm2 of halos,
+0.409 mm2, so its logic of about 0.3 mm2 starts at about 73%. That is denser than the lanes,
+and the open area above the lo pair next to it takes the overflow.
+
+Snapshot pairs and lanes
+------------------------
+
+The snapshot SRAMs stand upright, 118.78 um wide and 596.48 um high, flush with the south
+edge, in two pairs. The lo pair lies between the west end and lane 0 and the hi pair between
+lane 7 and the east edge. In each pair ``b0`` stands on the west side in R90, with its pins
+facing east, and ``b1`` on the east side in R270, with its pins facing west. The two face
+each other across an 80 um channel, which holds their port registers and the bank mux. With
+the 6 um edge halos a pair takes 2 x 118.78 + 80 + 12 = 329.56 um of length, and the
+288.04 um above it holds logic and the east-west routing. The lo pair stores lanes 0 to 3
+and the hi pair lanes 4 to 7, so no capture bus spans more than four lanes.
+
+The lanes are columns of equal width in sub-ADC order between the two pairs. At the estimate
+they run from x = 1226.68 to x = 4157.48, which makes each lane 2930.80 / 8 = 366.35 um
+wide. Each lane's input pins, S1 to S5 and output pins lie in its own column, and only S2
+and the swap strobe run along the strip. Long east-west nets are planned on Metal5. The
+lanes' cells, about 1.55 mm2, fill their 2.592 mm2 at 60% before the clock tree and
+repairs. The floorplan check measures the density of the lanes and of the west end at
+placement.
+
+Every SRAM read port is registered by flops placed at its pins, because the access time of
+up to 5.30 ns at the slow corner leaves about 0.4 ns of the period (see the clock tree below).
+
+Pins
+----
+
+North and south pins are on Metal4, west and east pins on Metal3, at least three tracks
+apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins, in order
+   * - South
+     - ``adc_data`` lane 0 at the west to lane 7 at the east, each lane's 12 bits spread
+       over its own column, then ``clk`` at the centre of the die with ``adc_valid`` just
+       east of it
+   * - North
+     - ``cor_valid`` at the west end of lane 0, then ``cor_data`` lane 0 to lane 7, each
+       lane's 14 bits spread over its own column
+   * - West
+     - from north to south: ``lnk_tx_*``, ``lnk_rx_*``, ``ref_pulse``, ``strap_master``,
+       ``strap_die``, ``s_axi_aclk``, ``s_axi_aresetn``, ``rst_n``, ``scan_en``,
+       ``test_mode``, then the register bus by channel (write address, write data, write
+       response, read address, read data) and ``irq``. ``scan_in[i]`` lies at the middle of
+       scan band ``i``
+   * - East
+     - ``scan_out[i]`` at the middle of scan band ``i``
+
+The west edge carries 208 pins, about one every 4.3 um.
+
+
+Clock tree
+==========
+
+``clk`` enters at the centre of the south edge. A placed trunk runs about 450 um north to the
+strip's centre line and splits east and west in a balanced binary tree of four levels to 16
+taps, one for each slice of 4487.04 / 16 = 280.44 um. The branches are W/4, W/8, W/16 and
+W/32 long, so every tap lies 450 + 1122 + 561 + 280 + 140 = 2553 um of wire from the pin and
+all taps see the same delay. The tree builder makes the local trees from the taps, with no
+more than 8 sinks on a buffer (the kit's fanout limit, which binds clocks too) and a clock
+slew of at most 150 ps at the typical corner.
+
+The SRAM clock pins are taken from the tree ahead of the register leaves, so that they see
+the clock about 0.5 ns early. The read path needs it. From the SRAM clock, the output is
+valid after up to 5.30 ns at the slow corner, or 5.57 ns with the 5% late derate. That
+leaves 6.25 - 5.57 - 0.19 = 0.49 ns before the setup of the register at the pins, about
+0.4 ns after it, and the early clock adds 0.5 ns. The same 0.5 ns comes out of the address
+and data paths into the SRAM, which have several nanoseconds to spare, and it eases the hold
+time of the SRAM data inputs, up to 1.05 ns at the slow corner.
+
+``s_axi_aclk`` enters on the west edge and has a local tree in the west end. Its root is
+delayed so that its insertion delay matches that of ``clk`` at the registers of the
+crossing, because the two clocks are timed as one synchronous pair.
+
+Every register on a port path must see its clock within 300 ps of that clock's mean arrival
+at the port registers, at every corner. The port budgets count from that mean arrival, so the
+south, north and west port registers, which hang from different taps, must stay inside this
+window. The balanced trunk is what makes that possible along a 4.5 mm strip.
+
+
+Power grid
+==========
+
+The block's supply ends at TopMetal1, because TopMetal2 belongs to the chip grid. Metal1
+follow-pin rails, 0.44 um wide, run along every row and join vertical TopMetal1 straps
+through stacked vias. The TopMetal1 straps, VSS and VDD alternating, are 2.2 um wide, run the
+full height of the core at a pitch of 59.28 um per net, and are the block's supply pins.
+``VDDARRAY!`` of the SRAMs is connected to VDD.
+
+The flat SRAMs have their supply pins upright on Metal4. Horizontal Metal5 straps, 2 um wide
+at a pitch of 20 um, cross those pins and join the TopMetal1 straps above. On the upright
+snapshot SRAMs the same pins run east-west, so the TopMetal1 straps cross them directly and
+reach them through stacked vias. The strap offset is chosen so that a VDD strap lies inside
+both the periphery supply (``VDD!``) and the array supply (``VDDARRAY!``) of every upright
+SRAM. The chosen pitch of 59.28 um (26 tracks) equals the distance between the periphery
+supplies of the two SRAMs of a pair, so one offset serves the hi pair and the lo pair moves
+by at most half a pitch to match it.
+
+The chip's TopMetal2 straps are assumed to run east-west, VDD and VSS alternating, at a
+pitch of 200 um per net. The block's drop analysis feeds each net only at the crossings of
+its TopMetal1 straps with those straps, at y = 100 + 200k um for VDD and y = 200 + 200k um
+for VSS (k = 0 to 3, from the south edge of the die).
+
+Static drop budget
+------------------
+
+The static drop must stay within 3% of the 1.20 V typical supply, 36 mV, on VDD and on VSS
+separately. The chip's own drop down to the crossings is not part of this budget.
+
+The estimate below is for planning only and is replaced by the power and drop figures of
+each routed layout. The power of about 120 mW at 1.20 V (100 mA) is a switched-capacitance
+estimate of about 35 mW for the clock, 55 mW for the datapath and 3 mW average for the
+SRAMs, with 25% added. The lanes draw about 85% of it over 2.59 mm2, which is 33 mA/mm2, and
+the estimate takes 1.5 times that as the local density. A snapshot capture writes one lo and
+one hi SRAM in every cycle for 256 cycles at 48 pJ a write (typical corner), which is 6.5 mA
+into each of the two macros. The estimate puts all of it on a single strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the path (per net)
+     - Drop
+     - Share
+   * - Metal1 rail between two straps of the net, 59.28 um apart
+     - 0.05 mV
+     - 0.1%
+   * - Stacked vias from Metal1 to TopMetal1, about 22 ohm at each crossing
+     - 0.5 mV
+     - 1.4%
+   * - TopMetal1 strap to its nearest crossing, worst position of the chip grid, with a
+       capturing SRAM on the strap
+     - 2.6 mV
+     - 7.2%
+   * - Total
+     - 3.2 mV
+     - 8.8%
+
+Pitch of the chip grid
+----------------------
+
+The TopMetal1 straps are the only part of the path that depends on the chip grid. A strap
+with a uniform load ``i`` per micrometre between two crossings ``P`` apart drops
+``i r P^2 / 8``. At the block's edge, where the last crossing feeds the end of the strap
+alone, it drops ``i r P^2 / 2``. A strap of 2.2 um at 0.021 ohm per square has ``r`` =
+9.5 mohm/um, and the estimated worst drop on one strap, over every position of the chip
+grid, is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - TopMetal2 pitch per net
+     - Logic alone
+     - With a snapshot capture
+   * - 100 um
+     - 0.1 mV
+     - 0.6 mV
+   * - 200 um
+     - 0.6 mV
+     - 2.6 mV
+   * - 300 um
+     - 1.3 mV
+     - 5.8 mV
+   * - 442 um
+     - 2.7 mV
+     - 12.7 mV
+
+A pitch of 442 um, half the core's height, is the largest at which every strap crosses at
+least two straps of its net wherever the block sits on the chip grid. The block is planned
+for 200 um, at which every strap has at least four crossings of each net. One crossing lost
+to a chip-level obstruction then still leaves three, and the whole path stays near a tenth
+of the budget.
+
+
+Scan
+====
+
+Every flop is a scan flop. Sixteen chains of equal length run from ``scan_in`` on the west
+edge to ``scan_out`` on the east edge. Chain ``i`` runs through east-west band ``i`` of the
+strip, 884.52 / 16 = 55.28 um high (14 or 15 rows), and is stitched by location after global
+placement. Within a chain the ``s_axi_aclk`` flops come first, and the chain passes into the
+``clk`` flops once, through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first
+stage of a reset synchronizer. ``scan_en`` and ``test_mode`` each get a buffer tree.
+
+In ``shift`` the SRAM wrappers hold the memory enable low, so the SRAMs are neither read nor
+written while the chains shift.
