@@ -1,0 +1,31 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+  logic clear_n;
+
+  // Keep both stages out of reset in test mode so that scan shift passes through them
+  assign clear_n = rst_in_n | test_mode;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Bypass in test mode
+  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+
+endmodule
