@@ -233,7 +233,9 @@ Valid frames
 ------------
 
 ``cor_valid`` of output frame ``n`` is the AND of the ``adc_valid`` bits of frames ``n-1``,
-``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. After ``rst_n``
+``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. Each lane leaves reset
+from a reset register of its own, one ``clk`` edge after the rest of the ``clk`` domain,
+because one net cannot carry the release along the strip within a period. After ``rst_n``
 the frames before the first capture count as invalid, so output frame 0 after reset is
 invalid even when ``adc_valid`` is high from the start. The data registers of a frame that
 is not valid are held by their clock gates, so ``cor_data`` keeps the value of the last

@@ -167,7 +167,8 @@ third edge at the latest.
 ``rst_n`` must be low for at least 8 ``clk`` cycles (50 ns). ``clk_down`` rises within
 three ``s_axi_aclk`` cycles (37.5 ns) of the fall, and the engine sees it one cycle later,
 within 50 ns. The ``clk`` domain leaves reset at the second ``clk`` edge after the rise, at
-least 6.25 ns after it, so ``clk_down`` is still high when the engine samples it. A pulse of
+least 6.25 ns after it (the correction lanes one edge later, from a reset register in each
+lane), so ``clk_down`` is still high when the engine samples it. A pulse of
 19 ns was seen to leave an access waiting for good in simulation, until the next
 ``s_axi_aresetn``.
 
