@@ -70,6 +70,18 @@ module radome_ical #(
     .rst_out_n (rst_axi_n)
   );
 
+  // Strap registers
+  // The straps are timed like any other port, so they are taken into registers at the west
+  // pins before they fan out into the link, the solver and the register file. The registers
+  // have no reset, so that they hold the straps while the rest of the block is still in reset.
+  logic       strap_master_q;
+  logic [1:0] strap_die_q;
+
+  always_ff @(posedge clk) begin
+    strap_master_q <= strap_master;
+    strap_die_q <= strap_die;
+  end
+
   // Epoch strobes and set tracking
   logic [15:0]          epoch_number;
   logic                 epoch_loaded;
@@ -247,9 +259,11 @@ module radome_ical #(
     .lane7_valid  (cor_valid_lane[7]),
     .window_out   (window_out),
     .epoch_out    (epoch_out),
-    .strap_die    (strap_die),
+    .epoch_number (epoch_number),
+    .strap_die    (strap_die_q),
     .rx_dlv_valid (rx_dlv_valid),
     .rx_dlv_type  (rx_dlv_type),
+    .rx_dlv_epoch (rx_dlv_epoch),
     .rx_dlv_index (rx_dlv_index),
     .rx_dlv_data  (rx_dlv_data),
     .rx_dlv_last  (rx_dlv_last),
@@ -267,21 +281,29 @@ module radome_ical #(
                                                  {16{sign_lag0[47]}}, sign_lag0};
 
   // Epoch control
-  logic epoch_tx_req;
-  logic epoch_tx_ack;
+  logic [1:0]  master_die;
+  logic        epoch_req;
+  logic [15:0] epoch_aux;
+  logic [31:0] epoch_word;
+  logic        stats_req;
+  logic [15:0] stats_epoch;
+  logic [15:0] stats_aux;
+  logic        status_req;
+  logic [15:0] status_aux;
+  logic [31:0] status_word;
 
   epoch_ctrl #(.TAPS(TAPS)) u_epoch (
     .clk              (clk),
     .rst_n            (rst_clk_n),
     .scan_en          (scan_en),
     .ref_pulse        (ref_pulse),
-    .strap_master     (strap_master),
-    .strap_die        (strap_die),
+    .strap_master     (strap_master_q),
+    .strap_die        (strap_die_q),
+    .coef_source      (coef_source),
     .rx_dlv_valid     (rx_dlv_valid),
     .rx_dlv_type      (rx_dlv_type),
     .rx_dlv_src       (rx_dlv_src),
     .rx_dlv_lane      (rx_dlv_lane),
-    .rx_dlv_epoch     (rx_dlv_epoch),
     .rx_dlv_aux       (rx_dlv_aux),
     .rx_dlv_index     (rx_dlv_index),
     .rx_dlv_data      (rx_dlv_data),
@@ -306,8 +328,16 @@ module radome_ical #(
     .swapped_last     (swapped_last),
     .stats_usable     (stats_usable),
     .epoch_one_set    (epoch_one_set),
-    .epoch_tx_req     (epoch_tx_req),
-    .epoch_tx_ack     (epoch_tx_ack)
+    .master_die       (master_die),
+    .epoch_req        (epoch_req),
+    .epoch_aux        (epoch_aux),
+    .epoch_word       (epoch_word),
+    .stats_req        (stats_req),
+    .stats_epoch      (stats_epoch),
+    .stats_aux        (stats_aux),
+    .status_req       (status_req),
+    .status_aux       (status_aux),
+    .status_word      (status_word)
   );
 
   // Statistics link
@@ -324,8 +354,30 @@ module radome_ical #(
     .lnk_rx_data      (lnk_rx_data),
     .lnk_rx_valid     (lnk_rx_valid),
     .lnk_rx_ready     (lnk_rx_ready),
-    .strap_master     (strap_master),
-    .strap_die        (strap_die),
+    .strap_master     (strap_master_q),
+    .strap_die        (strap_die_q),
+    .epoch_in         (epoch_in),
+    .epoch_number     (epoch_number),
+    .epoch_loaded     (epoch_loaded),
+    .master_die       (master_die),
+    .epoch_req        (epoch_req),
+    .epoch_aux        (epoch_aux),
+    .epoch_word       (epoch_word),
+    .stats_req        (stats_req),
+    .stats_epoch      (stats_epoch),
+    .stats_aux        (stats_aux),
+    .stats_results    (stats_results),
+    .signs_req        (sign_tx_ready),
+    .signs_bits       (sign_tx_bits),
+    .status_req       (status_req),
+    .status_aux       (status_aux),
+    .status_word      (status_word),
+    .sol_coef_req     (sol_coef_req),
+    .sol_coef_dst     (sol_coef_dst),
+    .sol_coef_lane    (sol_coef_lane),
+    .sol_coef_set     (sol_coef_set),
+    .sol_coef_payload (sol_coef_payload),
+    .sol_coef_ack     (sol_coef_ack),
     .rx_dlv_valid     (rx_dlv_valid),
     .rx_dlv_type      (rx_dlv_type),
     .rx_dlv_src       (rx_dlv_src),
@@ -335,29 +387,6 @@ module radome_ical #(
     .rx_dlv_index     (rx_dlv_index),
     .rx_dlv_data      (rx_dlv_data),
     .rx_dlv_last      (rx_dlv_last),
-    .sol_coef_req     (sol_coef_req),
-    .sol_coef_dst     (sol_coef_dst),
-    .sol_coef_lane    (sol_coef_lane),
-    .sol_coef_set     (sol_coef_set),
-    .sol_coef_payload (sol_coef_payload),
-    .sol_coef_ack     (sol_coef_ack),
-    .stats_results    (stats_results),
-    .epoch_number     (epoch_number),
-    .epoch_loaded     (epoch_loaded),
-    .epoch_out        (epoch_out),
-    .stats_usable     (stats_usable),
-    .epoch_one_set    (epoch_one_set),
-    .running_set      (running_set),
-    .pending_set      (pending_set),
-    .held_mask        (held_mask),
-    .swapped_last     (swapped_last),
-    .epoch_tx_req     (epoch_tx_req),
-    .epoch_tx_ack     (epoch_tx_ack),
-    .sol_commit_valid (sol_commit_valid),
-    .sol_commit_set   (sol_commit_set),
-    .sol_commit_epoch (sol_commit_epoch),
-    .sign_tx_bits     (sign_tx_bits),
-    .sign_tx_ready    (sign_tx_ready),
     .crc_errors       (crc_errors),
     .resyncs          (resyncs)
   );
@@ -371,7 +400,7 @@ module radome_ical #(
     .clk              (clk),
     .rst_n            (rst_clk_n),
     .scan_en          (scan_en),
-    .strap_master     (strap_master),
+    .strap_master     (strap_master_q),
     .epoch_number     (epoch_number),
     .epoch_in         (epoch_in),
     .epoch_loaded     (epoch_loaded),
@@ -476,8 +505,8 @@ module radome_ical #(
     .step_gain         (step_gain),
     .step_delay        (step_delay),
     .step_die          (step_die),
-    .strap_master      (strap_master),
-    .strap_die         (strap_die),
+    .strap_master      (strap_master_q),
+    .strap_die         (strap_die_q),
     .epoch_number      (epoch_number),
     .epoch_loaded      (epoch_loaded),
     .epoch_in          (epoch_in),

@@ -1,0 +1,64 @@
+# Radome-ICAL build
+
+BUILD ?= $(CURDIR)/build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/radome_ical.toml
+
+include tools/flow.mk
+include tools/xprop.mk
+
+.PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan
+
+all: place
+
+# Checks that every landing runs
+test:
+	bash scripts/test.sh
+
+# Test vectors from the model
+cases:
+	$(PYTHON) model/cases.py --out tests/cases
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi BUILD=$(BUILD)/murphi
+
+# Testbench runs on the RTL
+sim:
+	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
+
+# Constraints and taps on the placed design
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def
+
+# Floorplan and scan targets on the placed design
+check: place
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+# Placed slack against the pending list
+slack_place:
+	$(PYTHON) scripts/check_slack.py --report $(LAYOUT_BUILD)/timing/place_slow.rpt \
+	  --pending signoff/pending --stage place
+
+# Core and region utilization at placement
+utilization:
+	$(PYTHON) scripts/utilization.py --def $(RESULTS)/3_place.def --start $(RESULTS)/2_floorplan.def
+
+# Scan shift through the stitched chains
+SCAN_DEF ?= $(RESULTS)/3_place.def
+scan:
+	$(PYTHON) scripts/scan_shift.py --chains $(RESULTS)/scan_chains.txt --def $(SCAN_DEF) \
+	  --build $(BUILD)/scan
+
+checks: xprop slack_place utilization scan
+
+# Whole sign-off, from a clean checkout
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+docs:
+	$(PYTHON) -m docutils doc/specification.rst $(BUILD)/doc/specification.html
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Landing checks of radome_ical
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-$PWD/build}"
+threads="${THREADS:-8}"
+passed=0
+failed=0
+names=()
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  echo "test: $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "test: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "test: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Sign-off checks of the sources and the bench
+step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants \
+  --out "$build/signoff/function"
+
+# Synthesis and placement at full size
+step place make place_report THREADS="$threads"
+
+# Placed timing against the pending list
+step placed_slack python3 scripts/check_slack.py --report "$build/flow/timing/place_slow.rpt" \
+  --pending signoff/pending --stage place
+
+# Constraints and taps on the placed design
+step early signoff run signoff/radome_ical.toml --early "$build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"
+
+# Floorplan and scan targets
+step floorplan make check
+
+echo
+[ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

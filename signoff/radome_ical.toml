@@ -1,0 +1,33 @@
+# Radome-ICAL sign-off configuration
+
+include = "signoff/radome_ical.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/radome_ical.v"
+def = "build/flow/final/radome_ical.def"
+gds = "build/flow/final/radome_ical.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
+
+[decks]
+extra_rules = false
