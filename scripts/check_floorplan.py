@@ -1,0 +1,526 @@
+#!/usr/bin/env python3
+# Floorplan and scan check of the placed design
+
+import argparse
+import os
+import re
+import statistics
+import sys
+
+# Targets of the plan
+ASPECT = 5.0
+ASPECT_TOLERANCE = 0.002
+START_UTILIZATION = 0.62
+# Placement adds port buffers and timing repair; more than a tenth over the start is a warning
+# sign that the lanes will overfill after the clock tree.
+PLACED_UTILIZATION = 0.62 * 1.10
+LANE_DENSITY = 0.70
+PIN_HALO = 40.0
+CHANNEL = 80.0
+CHAINS = 16
+FANOUT = 8
+TOP_LAYER = "TopMetal1"
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+SNAP_SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+SOLVER_SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Orientation and pin edge of each SRAM, in DEF names
+ROLES = {
+    "stats_ram": ("FS", "north"),
+    "state_ram": ("N", "south"),
+    "coef_ram": ("N", "south"),
+    "b0_lo": ("W", "east"),
+    "b1_lo": ("E", "west"),
+    "b0_hi": ("W", "east"),
+    "b1_hi": ("E", "west"),
+}
+
+SIDES = [
+    (r"adc_data\[\d+\]|adc_valid|clk", "south"),
+    (r"cor_data\[\d+\]|cor_valid", "north"),
+    (r"scan_out\[\d+\]", "east"),
+    (r"lnk_.*|ref_pulse|strap_.*|s_axi_.*|irq|rst_n|scan_en|test_mode|scan_in\[\d+\]", "west"),
+]
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print("FAIL: " + text)
+
+
+def note(text):
+    print("check_floorplan: " + text)
+
+
+def statements(path, section):
+    # Yield the statements of one DEF section, each joined onto one line
+    inside = False
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith(section + " "):
+                    inside = True
+                continue
+            if line.startswith("END " + section):
+                return
+            text.append(line.strip())
+            if line.rstrip().endswith(";"):
+                yield " ".join(text)
+                text = []
+
+
+def read_lef(paths):
+    sizes, directions, pins = {}, {}, {}
+    for path in paths:
+        with open(path) as handle:
+            body = handle.read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", body, re.S | re.M):
+            name, text = macro.group(1), macro.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+                kind = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                directions[(name, pin.group(1))] = kind.group(1) if kind else "INOUT"
+                rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+                if rects and not pin.group(1).endswith("!"):
+                    pins.setdefault(name, []).append(tuple(map(float, rects[0])))
+    return sizes, directions, pins
+
+
+def pin_edge(master_pins, size):
+    # The long edge that holds the signal pins, in the macro's own frame
+    ys = [(rect[1] + rect[3]) / 2 for rect in master_pins]
+    xs = [(rect[0] + rect[2]) / 2 for rect in master_pins]
+    width, height = size
+    spread = {"south": max(ys), "north": height - min(ys), "west": max(xs), "east": width - min(xs)}
+    return min(spread, key=spread.get)
+
+
+TURN = {
+    "N": {"south": "south", "north": "north", "west": "west", "east": "east"},
+    "FS": {"south": "north", "north": "south", "west": "west", "east": "east"},
+    "W": {"south": "east", "north": "west", "west": "south", "east": "north"},
+    "E": {"south": "west", "north": "east", "west": "north", "east": "south"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    "FN": {"south": "south", "north": "north", "west": "east", "east": "west"},
+}
+
+
+def box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def config_value(path, name):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\s*(?:export\s+)?%s\s*[:?]?=\s*(.*?)\s*$" % name, line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    args = parser.parse_args()
+
+    # Read the views and the design
+    lefs = [os.path.join(args.platform, "lef", "sg13g2_stdcell.lef"),
+            os.path.join(args.platform, "lef", SNAP_SRAM + ".lef"),
+            os.path.join(args.platform, "lef", SOLVER_SRAM + ".lef")]
+    sizes, directions, macro_pins = read_lef(lefs)
+    note("reading %s" % args.def_file)
+    unit = 1000.0
+    die = None
+    rows = []
+    with open(args.def_file) as handle:
+        for line in handle:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                unit = float(found.group(1))
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                die = [int(v) / unit for v in found.groups()]
+            found = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", line)
+            if found:
+                x, y, _, count, _, step, _ = found.groups()
+                rows.append((int(x) / unit, int(y) / unit, (int(x) + int(count) * int(step)) / unit))
+            if line.startswith("COMPONENTS"):
+                break
+    if die is None or not rows:
+        sys.exit("check_floorplan: no die area or rows in %s" % args.def_file)
+
+    components = {}
+    for text in statements(args.def_file, "COMPONENTS"):
+        found = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+        if not found:
+            fail("unplaced component: %s" % text[:80])
+            continue
+        name, master, status, x, y, orient = found.groups()
+        if master not in sizes:
+            fail("no LEF size for %s" % master)
+            continue
+        components[name] = {"master": master, "x": int(x) / unit, "y": int(y) / unit, "orient": orient}
+
+    pins = {}
+    for text in statements(args.def_file, "PINS"):
+        found = re.match(r"- (\S+) \+ NET (\S+)", text)
+        if not found or "+ USE POWER" in text or "+ USE GROUND" in text:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        layer = re.search(r"\+ LAYER (\S+)", text)
+        if not place or not layer:
+            fail("pin %s is not placed" % found.group(1))
+            continue
+        kind = re.search(r"\+ DIRECTION (\w+)", text)
+        pins[found.group(1)] = {"net": found.group(2), "x": int(place.group(1)) / unit,
+                                "y": int(place.group(2)) / unit, "layer": layer.group(1),
+                                "direction": kind.group(1) if kind else "INOUT"}
+
+    blockages = []
+    for text in statements(args.def_file, "BLOCKAGES"):
+        found = re.match(r"- PLACEMENT .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if found:
+            blockages.append(tuple(int(v) / unit for v in found.groups()))
+
+    nets = {}
+    net_of = {}
+    for text in statements(args.def_file, "NETS"):
+        found = re.match(r"- (\S+)", text)
+        if not found:
+            continue
+        name = found.group(1)
+        members = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
+        nets[name] = members
+        for inst, pin in members:
+            net_of[(inst, pin)] = name
+
+    special_layers = set()
+    for text in statements(args.def_file, "SPECIALNETS"):
+        special_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", text))
+    with open(args.def_file) as handle:
+        wired = set(re.findall(r"(?:ROUTED|NEW) (Metal\d|TopMetal\d)", handle.read().split("\nNETS ")[-1]))
+    note("%d components, %d pins, %d nets" % (len(components), len(pins), len(nets)))
+
+    # Outline
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    note("die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f"
+         % (die_w, die_h, core[2] - core[0], core[3] - core[1], aspect))
+    if abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
+        fail("core aspect %.3f is not %.1f:1" % (aspect, ASPECT))
+
+    # Utilization
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macros = {}
+    for name, component in components.items():
+        width, height = sizes[component["master"]]
+        if component["master"] in (SNAP_SRAM, SOLVER_SRAM):
+            macros[name] = component
+        if component["master"].startswith("sg13g2_fill") or component["master"].startswith("sg13g2_decap"):
+            continue
+        cell_area += width * height
+    utilization = cell_area / core_area
+    note("utilization %.1f%% of the core (start %.0f%%, bound %.1f%%)"
+         % (100 * utilization, 100 * START_UTILIZATION, 100 * PLACED_UTILIZATION))
+    if utilization > PLACED_UTILIZATION:
+        fail("utilization %.1f%% over %.1f%%" % (100 * utilization, 100 * PLACED_UTILIZATION))
+
+    # Macros by role
+    placed = {}
+    for name, component in macros.items():
+        found = re.search(r"(coef_ram|state_ram|stats_ram|b[01]_(?:lo|hi))", name)
+        if not found:
+            fail("macro %s has no role" % name)
+            continue
+        placed[found.group(1)] = dict(component, name=name, box=box(component, sizes))
+    for role, (orient, edge) in ROLES.items():
+        if role not in placed:
+            fail("no SRAM for %s" % role)
+            continue
+        macro = placed[role]
+        own = pin_edge(macro_pins[macro["master"]], sizes[macro["master"]])
+        facing = TURN.get(macro["orient"], {}).get(own)
+        note("%s %s at (%.2f %.2f), orientation %s, pins face %s"
+             % (role, macro["name"], macro["x"], macro["y"], macro["orient"], facing))
+        if macro["orient"] != orient or facing != edge:
+            fail("%s is %s with pins %s, not %s with pins %s" % (role, macro["orient"], facing, orient, edge))
+    if len(placed) == len(ROLES):
+        if abs(placed["stats_ram"]["box"][1] - core[1]) > 0.01:
+            fail("u_stats_ram is not flush with the south edge")
+        if abs(placed["coef_ram"]["box"][3] - core[3]) > 0.01:
+            fail("u_coef_ram is not flush with the north edge")
+        for side in ("lo", "hi"):
+            gap = placed["b1_" + side]["box"][0] - placed["b0_" + side]["box"][2]
+            note("%s pair channel %.2f um" % (side, gap))
+            if gap < CHANNEL - 0.01 or gap > CHANNEL + 1.0:
+                fail("%s pair channel is %.2f um, not %.0f" % (side, gap, CHANNEL))
+        if not placed["coef_ram"]["box"][2] < placed["b0_lo"]["box"][0] < placed["b0_hi"]["box"][0]:
+            fail("snapshot pairs are not at the two ends of the lanes")
+
+    # Halos on pin edges that face open logic
+    cells = [(name, box(c, sizes)) for name, c in components.items() if name not in macros]
+    for role in ("stats_ram", "state_ram", "coef_ram"):
+        if role not in placed:
+            continue
+        x0, y0, x1, y1 = placed[role]["box"]
+        edge = ROLES[role][1]
+        halo = (x0, y1, x1, y1 + PIN_HALO) if edge == "north" else (x0, y0 - PIN_HALO, x1, y0)
+        covered = sum(overlap(halo, b) for b in blockages)
+        inside = [name for name, b in cells if overlap(halo, b) > 0]
+        note("%s halo of %.0f um: %.0f%% blocked, %d cells inside"
+             % (role, PIN_HALO, 100 * covered / ((x1 - x0) * PIN_HALO), len(inside)))
+        if covered < 0.999 * (x1 - x0) * PIN_HALO:
+            fail("the %s edge of %s has no %.0f um keep-out" % (edge, role, PIN_HALO))
+        if inside:
+            fail("%d cells in the halo of %s, such as %s" % (len(inside), role, inside[0]))
+
+    # Lane densities
+    if len(placed) == len(ROLES):
+        lane_x0, lane_x1 = placed["b1_lo"]["box"][2], placed["b0_hi"]["box"][0]
+        width = (lane_x1 - lane_x0) / 8
+        for k in range(8):
+            column = (lane_x0 + k * width, core[1], lane_x0 + (k + 1) * width, core[3])
+            used = sum(overlap(column, b) for name, b in cells)
+            free = (column[2] - column[0]) * (column[3] - column[1]) - sum(overlap(column, b) for b in blockages)
+            density = used / free
+            note("lane %d density %.1f%%" % (k, 100 * density))
+            if density > LANE_DENSITY:
+                fail("lane %d is %.1f%% full, over %.0f%%" % (k, 100 * density, 100 * LANE_DENSITY))
+    else:
+        lane_x0, lane_x1, width = core[0], core[2], (core[2] - core[0]) / 8
+
+    # Pin sides
+    def side_of(pin):
+        distance = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                    "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        return min(distance, key=distance.get)
+
+    for name, pin in sorted(pins.items()):
+        wanted = next((side for pattern, side in SIDES if re.fullmatch(pattern, name)), None)
+        if wanted is None:
+            fail("port %s has no side in the plan" % name)
+        elif side_of(pin) != wanted:
+            fail("port %s is on the %s edge, not the %s" % (name, side_of(pin), wanted))
+        if LAYERS.index(pin["layer"]) > LAYERS.index(TOP_LAYER):
+            fail("port %s is on %s" % (name, pin["layer"]))
+
+    # Pin order in the lanes
+    for stem, bits in (("adc_data", 12), ("cor_data", 14)):
+        xs = [pins.get("%s[%d]" % (stem, i), {}).get("x") for i in range(8 * bits)]
+        if None in xs:
+            fail("%s is incomplete" % stem)
+            continue
+        if xs != sorted(xs):
+            fail("%s is not in lane order from west to east" % stem)
+        for k in range(8):
+            low, high = lane_x0 + k * width - 6.0, lane_x0 + (k + 1) * width + 6.0
+            if not all(low <= x <= high for x in xs[k * bits:(k + 1) * bits]):
+                fail("%s of lane %d lies outside its column" % (stem, k))
+    if "clk" in pins and abs(pins["clk"]["x"] - die_w / 2) > 5.0:
+        fail("clk is %.1f um from the centre of the south edge" % (pins["clk"]["x"] - die_w / 2))
+    for stem in ("scan_in", "scan_out"):
+        ys = [pins.get("%s[%d]" % (stem, k), {}).get("y") for k in range(CHAINS)]
+        if None in ys or ys != sorted(ys):
+            fail("%s is not in band order from south to north" % stem)
+    note("checked %d pins" % len(pins))
+
+    # Routing layers
+    top = config_value(args.config, "MAX_ROUTING_LAYER")
+    note("routing layers up to %s, supply up to %s, signal wires on %s"
+         % (top, max(special_layers, key=LAYERS.index) if special_layers else "none", ", ".join(sorted(wired)) or "none"))
+    if top is None or top not in LAYERS or LAYERS.index(top) > LAYERS.index(TOP_LAYER):
+        fail("MAX_ROUTING_LAYER is %s, above %s" % (top, TOP_LAYER))
+    for layer in special_layers | wired:
+        if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_LAYER):
+            fail("wires on %s, which belongs to the chip grid" % layer)
+    fastroute = config_value(args.config, "FASTROUTE_TCL")
+    if fastroute:
+        path = fastroute.replace("$(PROJECT_ROOT)", os.path.dirname(os.path.dirname(os.path.abspath(args.config))))
+        with open(path) as handle:
+            for span in re.findall(r"set_routing_layers.*?-signal\s+(\S+)-(\S+)", handle.read()):
+                if LAYERS.index(span[1]) > LAYERS.index(TOP_LAYER):
+                    fail("%s routes signals up to %s" % (fastroute, span[1]))
+
+    # Scan flops and clocks
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif directions.get((components[inst]["master"], pin)) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    source_memo = {}
+
+    def source_port(net):
+        start = net
+        for _ in range(64):
+            if net in source_memo:
+                return source_memo[net]
+            found = driver(net)
+            if found is None:
+                break
+            inst, pin = found
+            if inst == "PIN":
+                source_memo[start] = pin
+                return pin
+            master = components[inst]["master"]
+            entry = "CLK" if "slgcp" in master else "A"
+            if not re.match(r"sg13g2_(buf|inv|slgcp)", master) or (inst, entry) not in net_of:
+                break
+            net = net_of[(inst, entry)]
+        source_memo[start] = ""
+        return ""
+
+    plain = [name for name, c in components.items() if re.match(r"sg13g2_dfrbp", c["master"])]
+    if plain:
+        fail("%d flops have no scan twin, such as %s" % (len(plain), plain[0]))
+    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdfr", c["master"])}
+    note("%d scan flops" % len(flops))
+
+    # Trace the chains
+    def next_scan(net):
+        # Loads on the scan path, through buffers and inverters that repair may have put there
+        found = []
+        todo = [net]
+        seen = set()
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                    continue
+                master = components[inst]["master"]
+                if pin == "SCD" and inst in flops:
+                    found.append((inst, pin))
+                elif master == "sg13g2_dllrq_1" and pin == "D":
+                    found.append((inst, pin))
+                elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
+                    out = "X" if "buf" in master else "Y"
+                    if (inst, out) in net_of:
+                        todo.append(net_of[(inst, out)])
+        return found
+
+    first_stages = set()
+    for name in flops:
+        data = net_of.get((name, "D"))
+        found = driver(data) if data else None
+        if found and found[0] != "PIN" and components[found[0]]["master"] == "sg13g2_tiehi":
+            first_stages.add(name)
+
+    chained = set()
+    lengths = []
+    bands = []
+    for k in range(CHAINS):
+        start = pins.get("scan_in[%d]" % k)
+        if start is None:
+            fail("no scan_in[%d]" % k)
+            continue
+        net = start["net"]
+        order = []
+        clocks = []
+        latched = False
+        end = None
+        for _ in range(len(flops) + 64):
+            loads = next_scan(net)
+            if len(loads) != 1:
+                fail("chain %d forks or stops after %d flops (%d scan loads)" % (k, len(order), len(loads)))
+                break
+            inst, pin = loads[0]
+            if inst == "PIN":
+                end = pin
+                break
+            if pin == "D":
+                latched = True
+                net = net_of.get((inst, "Q"))
+                continue
+            clock = source_port(net_of.get((inst, "CLK"), ""))
+            if clocks and clocks[-1] == "s_axi_aclk" and clock == "clk" and not latched:
+                fail("chain %d passes from s_axi_aclk to clk at %s without a lockup latch" % (k, inst))
+            latched = False
+            clocks.append(clock)
+            order.append(inst)
+            net = net_of.get((inst, "Q"))
+        if end != "scan_out[%d]" % k:
+            fail("chain %d ends at %s, not scan_out[%d]" % (k, end, k))
+        if order and order[-1] in first_stages:
+            fail("chain %d ends on the synchronizer stage %s" % (k, order[-1]))
+        chained.update(order)
+        lengths.append(len(order))
+        if order:
+            ys = sorted(components[name]["y"] for name in order)
+            bands.append((ys[len(ys) // 20], statistics.median(ys), ys[-1 - len(ys) // 20]))
+    if lengths:
+        note("%d chains of %d to %d flops" % (len(lengths), min(lengths), max(lengths)))
+        if max(lengths) - min(lengths) > 1:
+            fail("chains differ in length: %d to %d" % (min(lengths), max(lengths)))
+    missing = flops - chained
+    if missing:
+        fail("%d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    for k in range(len(bands) - 1):
+        if bands[k][1] >= bands[k + 1][1]:
+            fail("chain %d does not lie south of chain %d" % (k, k + 1))
+    for k in range(len(bands) - 2):
+        if bands[k][2] > bands[k + 2][0]:
+            fail("chain %d reaches into the band of chain %d" % (k, k + 2))
+
+    # Scan enable tree
+    tree = 0
+    worst = 0
+    todo = [(pins["scan_en"]["net"], 0)] if "scan_en" in pins else []
+    seen = set()
+    enables = 0
+    inverted = 0
+    while todo:
+        net, parity = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        loads = [(i, p) for i, p in nets.get(net, []) if i != "PIN" and directions.get((components[i]["master"], p)) != "OUTPUT"]
+        worst = max(worst, len(loads))
+        for inst, pin in loads:
+            master = components[inst]["master"]
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                tree += 1
+                out = "X" if "buf" in master else "Y"
+                todo.append((net_of.get((inst, out)), parity ^ ("inv" in master)))
+            elif pin == "SCE" and inst in flops:
+                enables += 1
+                inverted += parity
+    note("scan_en reaches %d of %d scan flops through %d buffers, largest fanout %d" % (enables, len(flops), tree, worst))
+    if enables != len(flops) or inverted:
+        fail("scan_en reaches %d of %d scan flops, %d of them inverted" % (enables, len(flops), inverted))
+    if worst > FANOUT:
+        fail("a net of the scan_en tree drives %d pins, over %d" % (worst, FANOUT))
+
+    # Verdict
+    if failures:
+        print("check_floorplan: %d failed" % len(failures))
+        sys.exit(1)
+    print("check_floorplan: all passed")
+
+
+if __name__ == "__main__":
+    main()
