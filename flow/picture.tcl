@@ -12,5 +12,8 @@ read_def $::env(STAGE_DEF)
 # Draw the whole die, one pixel for about two micrometres
 set die [[ord::get_db_block] getDieArea]
 set width [expr {int([$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 2.0)}]
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 save_image -width [expr {min($width, 2400)}] $::env(PICTURE)
 puts "wrote $::env(PICTURE)"
