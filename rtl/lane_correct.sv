@@ -36,6 +36,11 @@ module lane_correct #(
   localparam int WIDTH = $clog2(TAPS * PRODUCT_MAX + 1);
   localparam logic [WIDTH-1:0] BIAS = WIDTH'(-(longint'(TAPS) * ROW_CONSTANT));
 
+  // Bits below the rounding point, which S4 adds, and the bits of the rounded result
+  localparam int LOW = 10;
+  localparam int HIGH = WIDTH - LOW;
+  localparam logic [HIGH-1:0] BIAS_HIGH = BIAS[WIDTH-1:LOW];
+
   // Own products are reduced in groups of up to four slots to carry-save pairs, and the
   // look-back pair takes the first slot. Lanes without look-ahead taps keep at least two
   // pairs, so that S4 adds.
@@ -141,6 +146,14 @@ module lane_correct #(
       end
     end
     return {list[1], list[0]};
+  endfunction
+
+  // Clamp a rounded result to 14 bits
+  function automatic logic [13:0] saturate(logic [HIGH-1:0] value);
+    if (value[HIGH-1:13] == {(HIGH-13){value[13]}}) begin
+      return value[13:0];
+    end
+    return {value[HIGH-1], {13{~value[HIGH-1]}}};
   endfunction
 
   function automatic int bit_count(logic [63:0] value);
@@ -382,8 +395,11 @@ module lane_correct #(
   logic [TREE_INPUTS*WIDTH-1:0] tree_words;
   logic [WIDTH-1:0]             tree_sum;
   logic [WIDTH-1:0]             tree_carry;
-  logic [WIDTH-1:0]             tree_q_sum;
-  logic [WIDTH-1:0]             tree_q_carry;
+  logic [HIGH-1:0]              tree_q_sum;
+  logic [HIGH-1:0]              tree_q_carry;
+  logic                         tree_q_low_carry;
+  logic                         tree_q_increment_positive;
+  logic                         tree_q_increment_negative;
 
   assign tree_words[WIDTH*PSUM_AT +: 2*GROUPS*WIDTH] = psum_words;
 
@@ -398,41 +414,58 @@ module lane_correct #(
     .carry (tree_carry)
   );
 
-  masked_register #(.WIDTH(WIDTH), .MASK(TREE_PLAN[WIDTH-1:0])) u_tree_q_sum (
+  // S4: add the low bits of the pair. The row constant is a multiple of 2^10, so these bits
+  // reach the result only through their carry and the two rounding increments.
+  logic [LOW:0] low_total;
+  logic         low_carry;
+  logic         increment_positive;
+  logic         increment_negative;
+
+  assign low_total = {1'b0, tree_sum[LOW-1:0]} + {1'b0, tree_carry[LOW-1:0]};
+  assign low_carry = low_total[LOW];
+  assign increment_positive = low_total[LOW-1];
+  assign increment_negative = low_total[LOW-1] & (|low_total[LOW-2:0]);
+
+  masked_register #(.WIDTH(HIGH), .MASK(TREE_PLAN[WIDTH-1:LOW])) u_tree_q_sum (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (tree_load),
-    .d       (tree_sum),
+    .d       (tree_sum[WIDTH-1:LOW]),
     .q       (tree_q_sum)
   );
 
-  masked_register #(.WIDTH(WIDTH), .MASK(TREE_PLAN[32 +: WIDTH])) u_tree_q_carry (
+  masked_register #(.WIDTH(HIGH), .MASK(TREE_PLAN[32+LOW +: HIGH])) u_tree_q_carry (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (tree_load),
-    .d       (tree_carry),
+    .d       (tree_carry[WIDTH-1:LOW]),
     .q       (tree_q_carry)
   );
 
-  // S5: carry-propagate add with the row constants, round half away from zero
-  logic [WIDTH-1:0]  total;
-  logic [WIDTH-11:0] truncated;
-  logic [WIDTH-11:0] round_positive;
-  logic [WIDTH-11:0] round_negative;
-  logic [WIDTH-11:0] rounded;
-  logic [13:0]       saturated;
+  gated_register #(.WIDTH(3)) u_tree_q_low (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (tree_load),
+    .d       ({low_carry, increment_positive, increment_negative}),
+    .q       ({tree_q_low_carry, tree_q_increment_positive, tree_q_increment_negative})
+  );
 
-  assign total = tree_q_sum + tree_q_carry + BIAS;
-  assign truncated = total[WIDTH-1:10];
-  assign round_positive = truncated + (WIDTH-10)'(total[9]);
-  assign round_negative = truncated + (WIDTH-10)'(total[9] & (|total[8:0]));
-  assign rounded = total[WIDTH-1] ? round_negative : round_positive;
+  // S5: add the high bits with the row constant, once as they are and once plus one, and
+  // pick by the rounding increment that the sign selects
+  logic [HIGH-1:0] truncated;
+  logic [HIGH-1:0] incremented;
+  logic            increment;
+  logic [13:0]     saturated;
 
-  // Saturate to 14 bits
-  assign saturated = (rounded[WIDTH-11:13] == {(WIDTH-23){rounded[13]}}) ? rounded[13:0]
-                                                                         : {rounded[WIDTH-11], {13{~rounded[WIDTH-11]}}};
+  assign truncated = tree_q_sum + tree_q_carry + BIAS_HIGH + HIGH'(tree_q_low_carry);
+  assign incremented = tree_q_sum + tree_q_carry + (BIAS_HIGH + 1'b1) + HIGH'(tree_q_low_carry);
+  assign increment = truncated[HIGH-1] ? tree_q_increment_negative : tree_q_increment_positive;
+
+  // Saturate both to 14 bits
+  assign saturated = increment ? saturate(incremented) : saturate(truncated);
 
   gated_register #(.WIDTH(14)) u_cor_q (
     .clk     (clk),

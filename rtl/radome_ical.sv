@@ -165,15 +165,32 @@ module radome_ical #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int PREV = (k + LANES - 1) % LANES;
 
-    // Each lane releases from a register of its own, one edge after the synchronizer, because
-    // one net cannot reach the flops of every lane along the strip within a period.
-    logic rst_lane_n;
+    // Each unit of a lane releases from a register of its own, one edge after the
+    // synchronizer, because one net cannot reach the flops of every lane along the strip
+    // within a period. The three registers are equal, and each is placed beside its unit.
+    logic rst_coef_n;
+    logic rst_correct_n;
+    logic rst_stats_n;
 
-    reset_stage u_rst_lane (
+    reset_stage u_rst_coef (
       .clk       (clk),
       .rst_in_n  (rst_clk_n),
       .test_mode (test_mode),
-      .rst_out_n (rst_lane_n)
+      .rst_out_n (rst_coef_n)
+    );
+
+    reset_stage u_rst_correct (
+      .clk       (clk),
+      .rst_in_n  (rst_clk_n),
+      .test_mode (test_mode),
+      .rst_out_n (rst_correct_n)
+    );
+
+    reset_stage u_rst_stats (
+      .clk       (clk),
+      .rst_in_n  (rst_clk_n),
+      .test_mode (test_mode),
+      .rst_out_n (rst_stats_n)
     );
 
     logic [47:0] sum_y;
@@ -184,7 +201,7 @@ module radome_ical #(
 
     coef_bank #(.TAPS(TAPS), .LANE(k)) u_coef (
       .clk           (clk),
-      .rst_n         (rst_lane_n),
+      .rst_n         (rst_coef_n),
       .scan_en       (scan_en),
       .swap          (swap),
       .link_load     (coef_load && !coef_source && coef_lane == k),
@@ -201,7 +218,7 @@ module radome_ical #(
 
     lane_correct #(.TAPS(TAPS), .LANE(k)) u_correct (
       .clk        (clk),
-      .rst_n      (rst_lane_n),
+      .rst_n      (rst_correct_n),
       .scan_en    (scan_en),
       .adc_sample (adc_data[k*12 +: 12]),
       .adc_valid  (adc_valid),
@@ -218,7 +235,7 @@ module radome_ical #(
 
     lane_stats #(.LANE(k)) u_stats (
       .clk          (clk),
-      .rst_n        (rst_lane_n),
+      .rst_n        (rst_stats_n),
       .scan_en      (scan_en),
       .y            (cor_bus[k*14 +: 14]),
       .y_valid      (cor_valid_lane[k]),

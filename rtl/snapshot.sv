@@ -131,6 +131,8 @@ module snapshot (
   logic       error_q;
   logic       issued_bank_q;
   logic       issued_loaded_q;
+  logic [1:0] hi_upper_q;
+  logic [1:0] hi_lower_q;
   logic [7:0] read_row_q;
   logic [1:0] read_word_q;
   logic       issue;
@@ -158,6 +160,8 @@ module snapshot (
       ack_q <= 1'b0;
       issued_bank_q <= 1'b0;
       issued_loaded_q <= 1'b0;
+      hi_upper_q <= 2'b00;
+      hi_lower_q <= 2'b00;
     end else begin
       pending_q <= snap_req;
       issued_q <= pending_q;
@@ -166,6 +170,12 @@ module snapshot (
       if (pending_q) begin
         issued_bank_q <= read_bank_q;
         issued_loaded_q <= issue;
+      end
+      if (issued_q) begin
+        for (int b = 0; b < 2; b++) begin
+          hi_upper_q[b] <= issued_loaded_q & (issued_bank_q == 1'(b)) & (read_word_q == 2'd2);
+          hi_lower_q[b] <= issued_loaded_q & (issued_bank_q == 1'(b)) & (read_word_q == 2'd1);
+        end
       end
     end
   end
@@ -254,23 +264,37 @@ module snapshot (
   );
 
   // Pick the word and answer
-  logic [95:0] frame;
+  // The hi macros sit at the far end of the strip. Their half of the answer multiplexer takes
+  // its selects from registers loaded while the macros are read, so that it is placed beside
+  // them and only the chosen bits cross the strip.
+  logic [31:0] hi_part;
+  logic [47:0] lo_frame;
+  logic [31:0] lo_part;
   logic [31:0] word;
   logic [31:0] rdata_q;
   logic        err_q;
 
-  assign frame = {dout_hi_q[issued_bank_q], dout_lo_q[issued_bank_q]};
+  logic [31:0] hi_upper;
+  logic [15:0] hi_lower;
+
+  assign hi_upper = ({32{hi_upper_q[0]}} & dout_hi_q[0][47:16]) | ({32{hi_upper_q[1]}} & dout_hi_q[1][47:16]);
+  assign hi_lower = ({16{hi_lower_q[0]}} & dout_hi_q[0][15:0]) | ({16{hi_lower_q[1]}} & dout_hi_q[1][15:0]);
+  assign hi_part = hi_upper | {hi_lower, 16'd0};
+
+  assign lo_frame = dout_lo_q[issued_bank_q];
 
   always_comb begin
     case (read_word_q)
-      2'd0: word = frame[31:0];
-      2'd1: word = frame[63:32];
-      default: word = frame[95:64];
+      2'd0: lo_part = lo_frame[31:0];
+      2'd1: lo_part = {16'd0, lo_frame[47:32]};
+      default: lo_part = '0;
     endcase
     if (!issued_loaded_q) begin
-      word = '0;
+      lo_part = '0;
     end
   end
+
+  assign word = hi_part | lo_part;
 
   gated_register #(.WIDTH(33)) u_answer (
     .clk     (clk),

@@ -126,11 +126,14 @@ are carried from frame to frame, never samples.
    * - S4
      - ``tree_q``
      - Booth selection of the look-ahead rows from the next frame, now in ``dist_q``, and
-       carry-save reduction of them and all ``psum_q`` pairs to one pair.
+       carry-save reduction of them and all ``psum_q`` pairs to one pair. The low 10 bits of
+       the pair are added at once, and only their carry and the two rounding increments are
+       held (``tree_q_low``) beside the high bits of the pair.
    * - S5
      - ``cor_q``
-     - Carry-propagate add of the pair and the row constant, both rounding increments, the
-       choice between them by the sign, and ``sat14``.
+     - Two carry-propagate adds of the high bits of the pair, the row constant and the low
+       carry, one of them plus 1, ``sat14`` of both, and the choice between them by the
+       rounding increment that the sign selects.
 
 Frame ``n`` is in ``in_q`` in cycle ``t``, its samples are in ``dist_q`` in cycle ``t+1``,
 output frame ``n`` is in ``psum_q`` in cycle ``t+2``, in ``tree_q`` in cycle ``t+3`` and in
@@ -143,6 +146,13 @@ the next row, or in a word of its own for the top row. The sign bit of every row
 and one constant replaces all sign extensions, ``-TAPS * 1365 * 2^14`` modulo ``2^W``, which
 S5 adds (``W`` is 29 with 7 taps). Every carry-save word is therefore unsigned and exact, and a pair register holds
 only the bits that can be set, so that with 7 or 9 taps no register bit is constant.
+
+The constant is a multiple of ``2^10``, so the low 10 bits of ``S`` are those of the pair
+alone. S4 adds them and keeps three bits: the carry into bit 10, the increment for
+``S >= 0`` (bit 9 of the low sum) and the increment for ``S < 0`` (bit 9 and any of bits 8
+to 0). With ``T`` the high bits of ``S``, that is ``S >> 10``, the rounded result is ``T``
+plus the increment of the sign of ``T``. S5 forms ``T`` and ``T + 1`` side by side and
+saturates both, so the choice is the last step and no increment follows the add.
 
 The groups follow from the roles. With 7 taps they are as below, and the number of 3:2
 levels is that of the widest tree in the stage.
@@ -188,54 +198,62 @@ Stage balance
 -------------
 
 Every stage from S2 to S5 must have its worst path within 1.0 ns of the slowest at the slow
-corner. S3 and S4 each end at seven 3:2 levels behind a Booth selection, S5 is a 29-bit
-carry-propagate add with the rounding, and S2 is a 13-bit subtraction, the saturation, up to
-2.5 mm of wire and the Booth recoding. The recoding sits at the end of S2 and not in S3 and
-S4 because that moves about 0.3 ns out of both filter stages into the stage that has the
-slack, at the cost of 18 flops in place of 12 for each sample held.
+corner. S3 and S4 each end at seven 3:2 levels behind a Booth selection, and S2 is a 13-bit
+subtraction, the saturation, up to 2.5 mm of wire and the Booth recoding. The recoding sits
+at the end of S2 and not in S3 and S4 because that moves about 0.3 ns out of both filter
+stages into the stage that has the slack, at the cost of 18 flops in place of 12 for each
+sample held.
 
-The table gives the worst path of each stage, from the launching clock edge to the data pin,
-from trial synthesis of lanes 0 and 7 at 6.25 ns at the slow corner with 5% derate and ideal
-clocks. The fast build is synthesized for speed and shows what each stage needs. The area
-build is the one that the flow makes, which lets every stage use the period. The wire of S2
-is not in either build and is estimated at 1.0 ns for 2.5 mm of buffered Metal5. The layout's
-per-stage table gives the figures that count.
+S5 first held the whole 29-bit add, then a 19-bit increment for the rounding, the choice by
+the sign and the saturation. At placement it needed 6.48 ns against 5.35 ns for S4, which
+broke the rule and missed the period. The low 10-bit add now ends S4, and S5 adds only the
+high 19 bits, once as they are and once plus 1, so that the increment is a choice and not
+a second carry chain. S4 of lanes 0 to 4 has more than 1.7 ns of slack, because their
+windows do not reach the next frame, and the low add costs lanes 5 to 7 about 0.5 ns. The
+rule is kept by the worst path of each stage over all lanes.
+
+The table gives the worst path of each stage over all lanes after placement at the slow
+corner, with ideal clocks and the uncertainty of the constraints. "Needed" is the path with
+the setup time of its register, as in the layout's per-stage table.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 30 30 30
 
    * - Stage
-     - Fast build, lanes 0 / 7 (ns)
-     - Area build, lanes 0 / 7 (ns)
-     - Expected after layout (ns)
+     - Needed, whole add in S5 (ns)
+     - Needed, low add in S4 (ns)
+     - Worst lane, low add in S4
    * - S2
-     - 3.12 / 3.11 and the wire
-     - 4.89 / 4.84 and the wire
-     - 4.1 to 4.3
+     - 5.63
+     - 5.84
+     - 5
    * - S3
-     - 4.46 / 4.62
-     - 5.63 / 5.82
-     - 4.7
+     - 5.51
+     - 5.68
+     - 4
    * - S4
-     - 1.29 / 4.67
-     - 1.24 / 5.79
-     - 4.8 (lane 7)
+     - 5.35
+     - 5.86
+     - 7
    * - S5
-     - 4.13 / 4.30
-     - 5.68 / 6.12
-     - 4.4
+     - 6.48
+     - 6.02
+     - 4
 
-S4 of lanes 0 to 4 is short, because their windows do not reach the next frame, but the
-rule is kept by the worst path of each stage over all lanes, which is that of lane 7.
+With the low add in S4 every stage is within 0.34 ns of the slowest. The last net of S5
+runs to ``cor_q`` at the north edge. On the worst lane it is a long wire whose slew adds to
+the setup time, so the S5 figure depends more on placement than on the adder.
 
 Valid frames
 ------------
 
 ``cor_valid`` of output frame ``n`` is the AND of the ``adc_valid`` bits of frames ``n-1``,
-``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. Each lane leaves reset
-from a reset register of its own, one ``clk`` edge after the rest of the ``clk`` domain,
-because one net cannot carry the release along the strip within a period. After ``rst_n``
+``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. Each unit of a
+lane (``coef_bank``, ``lane_correct`` and ``lane_stats``) leaves reset from a reset register
+of its own, one ``clk`` edge after the rest of the ``clk`` domain, because one net cannot
+carry the release along the strip within a period. The three registers of a lane release on
+the same edge. After ``rst_n``
 the frames before the first capture count as invalid, so output frame 0 after reset is
 invalid even when ``adc_valid`` is high from the start. The data registers of a frame that
 is not valid are held by their clock gates, so ``cor_data`` keeps the value of the last
@@ -255,7 +273,7 @@ valid output frame while ``cor_valid`` is low, and is 0 until the first valid on
      - the frame in ``dist_q`` is valid
    * - ``psum_q`` groups
      - frames ``n-1`` and ``n`` are valid
-   * - ``tree_q``
+   * - ``tree_q``, ``tree_q_low``
      - frames ``n-1``, ``n`` and ``n+1`` are valid
    * - ``cor_q``
      - the frame in ``tree_q`` is valid

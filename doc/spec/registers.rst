@@ -167,7 +167,7 @@ third edge at the latest.
 ``rst_n`` must be low for at least 8 ``clk`` cycles (50 ns). ``clk_down`` rises within
 three ``s_axi_aclk`` cycles (37.5 ns) of the fall, and the engine sees it one cycle later,
 within 50 ns. The ``clk`` domain leaves reset at the second ``clk`` edge after the rise, at
-least 6.25 ns after it (the correction lanes one edge later, from a reset register in each
+least 6.25 ns after it (the correction lanes one edge later, from reset registers in each
 lane), so ``clk_down`` is still high when the engine samples it. A pulse of
 19 ns was seen to leave an access waiting for good in simulation, until the next
 ``s_axi_aresetn``.
@@ -232,9 +232,12 @@ A read of the window takes four ``clk`` cycles from ``snap_req`` to ``snap_ack``
        since ``rst_n`` is not read.
    * - 3
      - Each macro output is registered at its pins (the access takes about 5.3 ns at the
-       slow corner). These 192 flops are gated and load only for the macros read.
+       slow corner). These 192 flops are gated and load only for the macros read. The
+       selects of the ``hi`` half of the answer are registered at the same edge.
    * - 4
-     - The word is selected and registered, zero for an empty bank or an error.
+     - The word is selected and registered, zero for an empty bank or an error. The ``hi``
+       macros are at the far end of the strip, so their bits are selected beside them and
+       only the chosen bits cross the strip.
    * - 5
      - ``snap_ack`` is high with ``snap_rdata`` and ``snap_err``.
 
