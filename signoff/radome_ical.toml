@@ -31,3 +31,16 @@ reason = "scan chains are stitched after global placement, so the RTL ties scan_
 
 [decks]
 extra_rules = false
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through a two-stage reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives every reset pin from the ports"
