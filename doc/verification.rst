@@ -1,0 +1,256 @@
+============
+Verification
+============
+
+The self-checking testbench ``radome_tb`` drives ``radome_ical`` at its ports and reads it
+only through its ports and its register bus. It was written from the specification and the
+interface document, not from the RTL. The design stands once in it, as ``dut``, with the
+default ``TAPS`` of 7. Every run is selected by plusargs and ends with ``BENCH PASS`` as
+its last line, or stops at the first ``BENCH FAIL`` with the cycle and the reason.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Contents
+   * - ``radome_tb``
+     - clocks and resets, the register helpers, the runs and the watchdog
+   * - ``sample_driver``
+     - random samples, a slow ramp, or model vectors from ``tests/cases``, with gaps in
+       ``adc_valid`` on request
+   * - ``cor_checker``
+     - the expected output of every frame from the correction rules, the latency check, the
+       ``cor_valid`` rule and the comparison with model vectors
+   * - ``stats_ref``
+     - the epoch sums of every lane and the sign window, from the checked outputs
+   * - ``snapshot_ref``
+     - the raw frames 0 to 255 of the last four epochs
+   * - ``solver_ref``
+     - the sign-LMS update and the coefficient formation of the solver section
+   * - ``die_emulator``, ``link_port``
+     - the other three dies of the ring, with frame building, CRC, hunting receiver, and the
+       faults that the runs inject
+   * - ``axil_master``
+     - AXI4-Lite reads and writes with response times, aborts on ``s_axi_aresetn`` and a
+       check that no response comes without an access
+
+The clocks come from one process, so every rising edge of ``s_axi_aclk`` falls on a rising
+edge of ``clk``. Every run starts with both resets low, releases them and asserts them again.
+A two-state simulator starts every flop at zero, and a register behind a closed clock gate
+takes a non-zero reset value (the identity tap, for example) only when its reset falls, which
+the second assertion provides. The bench drives its inputs with non-blocking assignments on the rising
+edge and samples the outputs on the same edge. The period is ``+period_ns`` (6.25 ns by
+default), and ``s_axi_aclk`` is half of that frequency.
+
+Checks in every run
+===================
+
+The checker numbers an input frame by the ``clk`` edge that captures it and expects it on
+``cor_data`` five cycles later. At the first valid output it looks for the latency of each
+lane between 1 and 12 cycles. A run stops with ``BENCH FAIL`` if the lanes differ, if the
+latency is not the specified 5 cycles, or if any later frame of any lane differs from the
+expected value at that latency. ``cor_valid`` must be high exactly when the frame and both
+of its neighbours were valid and captured outside reset. The specification does not say which
+edge after the release of ``rst_n`` captures the first frame, so the frames of the first three
+edges may count either way. While ``cor_valid`` is low, ``cor_data`` must hold its last value,
+which is 0 after a reset.
+
+The expected value of a frame follows the equation of the correction section with the
+active set that the bench expects. A swap switches the offsets from input frame 2 and the
+taps from output frame 2 of the swap epoch, and the bench arms it only when the protocol says
+that the die takes it. After ``rst_n`` both sets return to the identity filter.
+
+The ports are watched in every cycle: no link transfer and no ``cor_valid`` while ``rst_n``
+is low, no register bus transfer while ``s_axi_aresetn`` is low, no link word changed or
+dropped before it was taken, no AXI response without an access, and no frame from the
+design that fails its CRC or was never given to it. A watchdog stops a run after 400,000
+cycles.
+
+Runs
+====
+
+Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2 and
+``test=die_reset`` as die 1, and every other run as the master, die 0. ``+die=N`` overrides
+the choice and ``+seed=N`` changes the random samples and statistics. The findings are those
+of the design review and the protocol model cases (L1 to L7) of the link section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it covers
+     - Findings
+   * - ``test=correction``
+     - The solver forms set A from a written state with zero steps, distributes and commits
+       it, and every die swaps. Then 2048 model frames with set A run with gaps of one, two
+       and sixteen frames, alternate gaps and full-scale runs, and every output and
+       ``cor_valid`` is compared with the model and with the bench's own equation.
+     - R3, R9
+   * - ``test=swap``
+     - Set A, then the very different set B (gains near 2, opposite delays, offsets of
+       about 1500). The vectors carry the pulse of the swap epoch, so that vector 128 is its
+       frame 0, and every output frame around the swap is compared with the model.
+     - R13
+   * - ``test=signs``
+     - The design's SIGNS frame against its own lane-0 window, and lane 8 of the statistics
+       window against the correlation of the window with die 3's lane-7 signs: random signs
+       with eight invalid frames, a copy one frame late (lag 1 at full scale), an inverted
+       copy (lag 0 at full negative scale) and an epoch with no SIGNS frame.
+     - R4
+   * - ``test=slave``
+     - Die 3 loads the epoch from the emulated master, forwards the frames of dies 1 and 2,
+       sends lane-7 signs, STATS frames (lanes 0 to 7 against its outputs, lane 8 against
+       die 2's signs) and STATUS frames, takes a set from COEF frames and swaps at the
+       committed epoch. Solver SRAM windows are written and read on the slave die.
+     - R4, R5
+   * - ``test=link_reset``
+     - Die 2 forwards STATS frames of die 1. A bad CRC is dropped, counted in
+       ``CRC_ERRORS`` and not forwarded. The emulated sender is reset in each word of a
+       frame, and the design's receiver, the design's transmitter and the next die's
+       receiver each in each word of a frame. The cut frame and the one after it may be
+       lost, and the next one must be forwarded intact. Then the die loads again.
+     - R6
+   * - ``test=reset_alone``
+     - ``rst_n`` alone after a completed write to a state row that the reset pass rewrites,
+       with a read in the first cycle after it and a check that the write is not repeated.
+       ``s_axi_aresetn`` alone after a write to a statistics row that the next STATS frame
+       replaces and with a write whose data never came, with a read in the first cycle after
+       the release, taken no earlier than the fourth ``s_axi_aclk`` edge. Samples and the
+       ring run through both.
+     - R7, R14
+   * - ``test=reset_length``
+     - Random traffic (gaps, link noise, random control writes), then both resets together
+       at their minimum length, each alone, ``rst_n`` swept across all 14 ``clk`` cycles of
+       a shadow read and of a shadow write, ``s_axi_aresetn`` swept across a shadow write,
+       and both swept across a status read. OKAY is accepted only for a response within
+       three ``s_axi_aclk`` edges of the fall, with the value from before the reset.
+     - R7, R14
+   * - ``test=coef_resend``
+     - The COEF frame of die 3 lane 5 is lost on the hop into die 2 and must be sent again
+       before the commit. The first EPOCH frame that carries the commit is lost on the same
+       hop, so it does not return, and the commit must move one epoch later. Every die and
+       the design swap together at the final epoch, at least four epochs after the commit.
+     - R8, R16, L1, L2, L4
+   * - ``test=die_reset``
+     - Die 1 is reset alone in mid-epoch, reports itself unloaded, loads at the second
+       pulse, sends no statistics for its first loaded epoch and nine STATS frames for the
+       next. Releases one cycle before and just after a pulse realign too.
+     - R2
+   * - ``test=solver``
+     - Two updates with non-zero steps against ``solver_ref``: every COEF payload, die 0's
+       shadow set, the 36 state rows and ``SOL_UPDATES``. The emulated dies send new
+       statistics every epoch, and die 2 flags one epoch incomplete, which the master must
+       discard. A set that reaches a die while another is pending there stops the run.
+     - R1, R4, R15, L6
+   * - ``test=snapshot``
+     - An empty bank, the first capture with five invalid frames, the hold through the next
+       capture (``BUSY``, then ``FRESH``), the release, and reads of nine frames in each
+       state against the raw samples, at the specified response times.
+     - R18
+   * - ``test=workload``
+     - Continuous samples over three epochs with the solver, the ring and the register bus
+       busy. It prints ``FIGURE throughput_msps`` (valid corrected samples per microsecond
+       from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
+     -
+
+Cases not covered
+=================
+
+L3 and L5 of the protocol model are the bounds of the loss budget (four losses in one commit
+window, or a die reset that cuts a commit frame plus three losses), for which the protocol
+guarantees nothing, so no run expects a result from them. L7 (a STATUS frame crossing a
+pulse) needs the PHY to stall for hundreds of cycles and is not run. R17 (the 2^20 frame cap)
+needs more than 2^20 cycles and is covered only by the model. ``tb/pending`` lists these.
+
+Running
+=======
+
+Build the bench with Verilator from the repository root, with the RTL of ``design.json``
+and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry:
+
+.. code-block:: none
+
+   verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL --top-module radome_tb \
+       tb/radome_tb_pkg.sv tb/axil_master.sv tb/link_port.sv tb/die_emulator.sv \
+       tb/sample_driver.sv tb/cor_checker.sv tb/stats_ref.sv tb/snapshot_ref.sv \
+       tb/solver_ref.sv tb/radome_tb.sv rtl/*.sv KIT_MODELS
+   obj_dir/Vradome_tb +test=workload +period_ns=6.25
+
+The bench also runs unchanged in the team's simulator (see ``tools/``) with the kit's own
+cell models. The times below are the wall-clock times of the Verilator runs on the current
+RTL, one thread each, and every run ends with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Run
+     - Cycles
+     - Seconds
+   * - ``test=correction``
+     - 35,513
+     - 1.5
+   * - ``test=swap``
+     - 62,523
+     - 2.8
+   * - ``test=signs``
+     - 21,203
+     - 0.9
+   * - ``test=slave``
+     - 36,164
+     - 1.6
+   * - ``test=link_reset``
+     - 27,235
+     - 1.2
+   * - ``test=reset_alone``
+     - 27,155
+     - 1.4
+   * - ``test=reset_length``
+     - 8,435
+     - 0.4
+   * - ``test=coef_resend``
+     - 45,099
+     - 2.2
+   * - ``test=die_reset``
+     - 57,395
+     - 3.0
+   * - ``test=solver``
+     - 65,579
+     - 2.9
+   * - ``test=snapshot``
+     - 5,367
+     - 0.2
+   * - ``test=workload``
+     - 20,615
+     - 0.9
+   * - all twelve
+     - 412,283
+     - 19.2
+
+The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
+
+Vectors
+=======
+
+``model/cases.py`` writes every file in ``tests/cases`` from the unit models, and each file
+says so in its first line. Run ``python3 model/cases.py`` after a change to a model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``correction_input.hex``, ``correction_expected.hex``
+     - 2048 input frames with their valid bits, and the output frames of set A
+   * - ``swap_input.hex``, ``swap_expected.hex``
+     - 512 frames around a swap from set A to set B at vector 128
+   * - ``coefficient_sets.hex``
+     - the taps and offsets of die 0 in sets A and B
+   * - ``solver_state_a.hex``, ``solver_state_b.hex``
+     - the ``u_state_ram`` rows that give sets A and B
