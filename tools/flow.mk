@@ -14,6 +14,7 @@ SYNTH_FLOORPLAN ?=
 NETLIST = $(SYNTH_BUILD)/radome_ical.v
 RESULTS = $(LAYOUT_BUILD)/results/ihp-sg13g2/radome_ical/base
 LOGS = $(LAYOUT_BUILD)/logs/ihp-sg13g2/radome_ical/base
+REPORTS = $(LAYOUT_BUILD)/reports/ihp-sg13g2/radome_ical/base
 FLOORPLAN = $(LAYOUT_BUILD)/floorplan
 
 # The stock flow, on laypnr, from the gatesyn netlist
@@ -24,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place_report layout_defs clean_layout
+.PHONY: synth floorplan place place_report cts cts_report grt route route_report route_check final picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -64,5 +65,56 @@ place_report: place
 	  PROJECT_ROOT=$(CURDIR) $(LAYPNR) -threads $(THREADS) -exit flow/report_place.tcl \
 	  | tee $(LAYOUT_BUILD)/place_report.log
 
+# Clock tree, with repair after it
+cts: place
+	$(ORFS) cts
+	STAGE_DB=$(RESULTS)/4_cts.odb $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
+
+cts_report: cts
+	$(call stage_report,cts,4_cts.odb,slow)
+	$(call stage_report,cts,4_cts.odb,fast)
+
+# Global route, judged before the detailed route starts
+grt: cts
+	$(ORFS) grt
+
+# Detailed route and fill cells
+route: grt
+	$(ORFS) route
+	STAGE_DB=$(RESULTS)/5_route.odb $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
+
+# Routed timing on extracted wires
+route_report: route
+	$(call stage_report,route,5_route.odb,slow)
+	$(call stage_report,route,5_route.odb,fast)
+
+# Router markers and unrouted nets
+route_check: route
+	DRC_REPORT=$(REPORTS)/5_route_drc.rpt STAGE_DB=$(RESULTS)/5_route.odb \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/check_route.tcl
+
+# GDS merge and the final DEF for sign-off
+final: route
+	$(ORFS) finish
+	mkdir -p $(LAYOUT_BUILD)/final
+	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
+	cp $(RESULTS)/6_final.gds $(LAYOUT_BUILD)/final/radome_ical.gds
+
+# Picture of the final layout
+picture: $(BUILD)/pictures/final.png
+
+$(BUILD)/pictures/final.png: $(LAYOUT_BUILD)/final/radome_ical.def
+	@mkdir -p $(dir $@)
+	STAGE_DEF=$< PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl
+
+# Timing of one stage at the slow corner
+define stage_report
+	STAGE=$(1) STAGE_DB=$(RESULTS)/$(2) CORNER=$(3) REPORTS=$(LAYOUT_BUILD)/timing \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_stage.tcl | tee $(LAYOUT_BUILD)/$(1)_$(3)_report.log
+endef
+
 clean_layout:
 	rm -rf $(LAYOUT_BUILD)
+include tools/eqcheck.mk
