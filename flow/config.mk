@@ -45,6 +45,31 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # Repair
-# Hold into the SRAMs needs a margin at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs needs a margin, since the extracted routes come out slower on the early side
+# than the estimates. At 0.1 ns they missed hold by 0.08 ns at an SRAM data pin, at 0.2 ns by 0.03.
+export HOLD_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# Repair after the tree
+# The port budgets follow the built tree, so timing is repaired only once POST_CTS_TCL has read
+# the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SRAM_CLOCK_LEAD = 0.5
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/antenna.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 0
+# The router cures antennas of its own routes, so the flow's repair loop after it is left out.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -20,6 +20,9 @@ report_worst_slack -min -digits 3
 report_wns -digits 3 > $reports/wns.txt
 report_tns -digits 3 > $reports/tns.txt
 
+# Worst slack of each path group, setup and hold, for the slack check
+report_checks -path_delay min_max -group_path_count 1 -format end -digits 3 > $reports/place_slow.rpt
+
 # Worst 20 paths
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $reports/worst_paths.rpt

@@ -43,6 +43,19 @@ step early signoff run signoff/radome_ical.toml --early "$build/flow/results/ihp
 # Floorplan and scan targets
 step floorplan make check
 
+# Clock tree and detailed route, with routed timing at both corners
+step route make route_report THREADS="$threads"
+
+# Router markers and unrouted nets
+step routed_database make route_check THREADS="$threads"
+
+# Routed timing against the pending list
+step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/route_slow.rpt" \
+  --report "$build/flow/timing/route_fast.rpt" --pending signoff/pending --stage route
+
+# Routed netlist against the RTL
+step equivalence make equiv THREADS="$threads"
+
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
 echo "$passed passed, $failed failed"
