@@ -20,6 +20,8 @@ set_timing_derate -late 1.05 -net_delay
 # Test mode
 # test_mode is tied low in operation; high, it bypasses the reset synchronizers for scan test.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in operation; the shift mode times the scan paths with it high.
+set_case_analysis 0 [get_ports scan_en]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -647,7 +647,7 @@ answer whenever ``s_axi_aresetn`` is high, whatever the state of ``rst_n``. Ever
 decoded address reaches a resource of the ``clk`` domain, and answers SLVERR while the
 register file sees the ``clk`` domain in reset. The register file sees it in reset from the
 third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first rising edge of
-``s_axi_aclk`` after the ``clk`` domain leaves reset (two rising edges of ``clk`` after
+``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of ``clk`` after
 ``rst_n`` rises).
 
 ``rst_n`` alone

@@ -6,8 +6,8 @@ LANES = 8
 SUM_BITS = 48
 COUNT_CAP = 1 << 20
 
-# Result registers change at the second clk edge after the cycle of epoch_out
-RESULT_DELAY = 2
+# Result registers change at the third clk edge after the cycle of epoch_out
+RESULT_DELAY = 3
 
 
 def epoch_sums(y, valid, previous=None, previous_valid=0):

@@ -48,6 +48,36 @@ module lane_stats #(
     assign previous_valid = y_prev_valid;
   end
 
+  // Samples taken beside the multipliers
+  // y and the previous sample come from cor_q of two lanes, up to a lane column apart, so they
+  // are registered before the products to keep the wire out of the multiplier's cycle.
+  logic [13:0] sample_y_q;
+  logic [13:0] sample_previous_q;
+  logic        sample_valid_q;
+  logic        sample_previous_valid_q;
+  logic        sample_close_q;
+
+  gated_register #(.WIDTH(28)) u_sample_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (y_valid),
+    .d       ({previous, y}),
+    .q       ({sample_previous_q, sample_y_q})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid_q <= 1'b0;
+      sample_previous_valid_q <= 1'b0;
+      sample_close_q <= 1'b0;
+    end else begin
+      sample_valid_q <= y_valid;
+      sample_previous_valid_q <= previous_valid;
+      sample_close_q <= epoch_out;
+    end
+  end
+
   // Products of the frame
   logic signed [27:0] square;
   logic signed [27:0] lag;
@@ -58,15 +88,15 @@ module lane_stats #(
   logic               product_lag_valid_q;
   logic               product_close_q;
 
-  assign square = $signed(y) * $signed(y);
-  assign lag = $signed(y) * $signed(previous);
+  assign square = $signed(sample_y_q) * $signed(sample_y_q);
+  assign lag = $signed(sample_y_q) * $signed(sample_previous_q);
 
   gated_register #(.WIDTH(14 + 25 + 28)) u_product_q (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (y_valid),
-    .d       ({lag, square[26:2], y}),
+    .enable  (sample_valid_q),
+    .d       ({lag, square[26:2], sample_y_q}),
     .q       ({product_lag_q, product_square_q, product_y_q})
   );
 
@@ -76,9 +106,9 @@ module lane_stats #(
       product_lag_valid_q <= 1'b0;
       product_close_q <= 1'b0;
     end else begin
-      product_valid_q <= y_valid;
-      product_lag_valid_q <= y_valid & previous_valid;
-      product_close_q <= epoch_out;
+      product_valid_q <= sample_valid_q;
+      product_lag_valid_q <= sample_valid_q & sample_previous_valid_q;
+      product_close_q <= sample_close_q;
     end
   end
 

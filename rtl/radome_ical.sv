@@ -70,6 +70,59 @@ module radome_ical #(
     .rst_out_n (rst_axi_n)
   );
 
+  // Reset registers of the units
+  // Every unit of the clk domain releases from a reset register of its own, one edge after
+  // the synchronizer, so that the synchronizer drives a few registers and each register's
+  // fanout stays inside its unit. The lanes have theirs below.
+  logic rst_epoch_n;
+  logic rst_link_n;
+  logic rst_sign_n;
+  logic rst_solver_n;
+  logic rst_snapshot_n;
+  logic rst_regs_n;
+
+  reset_stage u_rst_epoch (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_epoch_n)
+  );
+
+  reset_stage u_rst_link (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_link_n)
+  );
+
+  reset_stage u_rst_sign (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sign_n)
+  );
+
+  reset_stage u_rst_solver (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_solver_n)
+  );
+
+  reset_stage u_rst_snapshot (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_snapshot_n)
+  );
+
+  reset_stage u_rst_regs (
+    .clk       (clk),
+    .rst_in_n  (rst_clk_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_regs_n)
+  );
+
   // Strap registers
   // The straps are timed like any other port, so they are taken into registers at the west
   // pins before they fan out into the link, the solver and the register file. The registers
@@ -165,9 +218,8 @@ module radome_ical #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int PREV = (k + LANES - 1) % LANES;
 
-    // Each unit of a lane releases from a register of its own, one edge after the
-    // synchronizer, because one net cannot reach the flops of every lane along the strip
-    // within a period. The three registers are equal, and each is placed beside its unit.
+    // Each unit of a lane has its own reset register too, because one net cannot reach the
+    // flops of every lane along the strip within a period.
     logic rst_coef_n;
     logic rst_correct_n;
     logic rst_stats_n;
@@ -268,7 +320,7 @@ module radome_ical #(
 
   sign_corr u_sign_corr (
     .clk          (clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_sign_n),
     .scan_en      (scan_en),
     .lane0_sign   (cor_bus[13]),
     .lane0_valid  (cor_valid_lane[0]),
@@ -311,7 +363,7 @@ module radome_ical #(
 
   epoch_ctrl #(.TAPS(TAPS)) u_epoch (
     .clk              (clk),
-    .rst_n            (rst_clk_n),
+    .rst_n            (rst_epoch_n),
     .scan_en          (scan_en),
     .ref_pulse        (ref_pulse),
     .strap_master     (strap_master_q),
@@ -363,7 +415,7 @@ module radome_ical #(
 
   stat_link u_link (
     .clk              (clk),
-    .rst_n            (rst_clk_n),
+    .rst_n            (rst_link_n),
     .scan_en          (scan_en),
     .lnk_tx_data      (lnk_tx_data),
     .lnk_tx_valid     (lnk_tx_valid),
@@ -415,7 +467,7 @@ module radome_ical #(
 
   lms_solver #(.TAPS(TAPS)) u_solver (
     .clk              (clk),
-    .rst_n            (rst_clk_n),
+    .rst_n            (rst_solver_n),
     .scan_en          (scan_en),
     .strap_master     (strap_master_q),
     .epoch_number     (epoch_number),
@@ -467,7 +519,7 @@ module radome_ical #(
 
   snapshot u_snapshot (
     .clk          (clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_snapshot_n),
     .scan_en      (scan_en),
     .capture      (capture),
     .epoch_number (epoch_number),
@@ -492,7 +544,7 @@ module radome_ical #(
   // Register file
   axil_regs #(.TAPS(TAPS)) u_regs (
     .clk               (clk),
-    .rst_clk_n         (rst_clk_n),
+    .rst_clk_n         (rst_regs_n),
     .s_axi_aclk        (s_axi_aclk),
     .rst_axi_n         (rst_axi_n),
     .test_mode         (test_mode),

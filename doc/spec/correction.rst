@@ -251,9 +251,9 @@ Valid frames
 ``cor_valid`` of output frame ``n`` is the AND of the ``adc_valid`` bits of frames ``n-1``,
 ``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. Each unit of a
 lane (``coef_bank``, ``lane_correct`` and ``lane_stats``) leaves reset from a reset register
-of its own, one ``clk`` edge after the rest of the ``clk`` domain, because one net cannot
-carry the release along the strip within a period. The three registers of a lane release on
-the same edge. After ``rst_n``
+of its own, like every other unit of the ``clk`` domain, one ``clk`` edge after the
+synchronizer, because one net cannot carry the release along the strip within a period.
+Every unit releases on the same edge. After ``rst_n``
 the frames before the first capture count as invalid, so output frame 0 after reset is
 invalid even when ``adc_valid`` is high from the start. The data registers of a frame that
 is not valid are held by their clock gates, so ``cor_data`` keeps the value of the last

@@ -121,8 +121,9 @@ would see them change at any time. The register file therefore follows three rul
    * - third ``s_axi_aclk`` edge
      - the engine sees ``clk_down``, ends a waiting access with SLVERR and refuses new
        accesses to the ``clk`` domain
-   * - second ``clk`` edge after the rise
-     - ``rst_clk_n`` releases and ``clk_down`` falls
+   * - third ``clk`` edge after the rise
+     - the units' reset registers release (``rst_clk_n`` one edge before) and ``clk_down``
+       falls
    * - two ``clk`` edges later
      - ``cross_rst_n`` releases and the engine launches accesses again
 
@@ -166,9 +167,10 @@ third edge at the latest.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles (50 ns). ``clk_down`` rises within
 three ``s_axi_aclk`` cycles (37.5 ns) of the fall, and the engine sees it one cycle later,
-within 50 ns. The ``clk`` domain leaves reset at the second ``clk`` edge after the rise, at
-least 6.25 ns after it (the correction lanes one edge later, from reset registers in each
-lane), so ``clk_down`` is still high when the engine samples it. A pulse of
+within 50 ns. The ``clk`` domain leaves reset at the third ``clk`` edge after the rise, at
+least 12.5 ns after it, because the synchronizer releases at the second edge and every unit
+then releases from a reset register of its own, so ``clk_down`` is still high when the
+engine samples it. A pulse of
 19 ns was seen to leave an access waiting for good in simulation, until the next
 ``s_axi_aresetn``.
 

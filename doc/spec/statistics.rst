@@ -55,10 +55,12 @@ its ``epoch_out`` to the cycle before the next ``epoch_out``, which are output f
 ``L-1`` of an epoch of ``L`` frames. The lag product of lane 0 in output frame 0 uses lane 7
 of the last output frame of the epoch before, and belongs to epoch ``e``.
 
-The inputs pass through one register stage, which forms the products, before they are added.
-The result registers therefore change at the second ``clk`` edge after the cycle of
-``epoch_out`` and then hold until the same point of the next epoch. If ``epoch_out`` is high
-in cycle ``c``, the results of the epoch that ended are visible from cycle ``c + 2``.
+The inputs pass through two register stages before they are added: one beside the
+multipliers, since ``y`` and the previous sample come from lanes up to a column apart, and
+one that forms the products. The result registers therefore change at the third ``clk`` edge
+after the cycle of ``epoch_out`` and then hold until the same point of the next epoch. If
+``epoch_out`` is high in cycle ``c``, the results of the epoch that ended are visible from
+cycle ``c + 3``.
 
 After ``rst_n`` every result is 0. The first results after reset cover the output frames
 from the release of the reset to the first ``epoch_out``, and are incomplete, because the
