@@ -50,8 +50,9 @@ Checks in every run
 ===================
 
 The checker numbers an input frame by the ``clk`` edge that captures it and expects it on
-``cor_data`` five cycles later. At the first valid output it looks for the latency of each
-lane between 1 and 12 cycles. A run stops with ``BENCH FAIL`` if the lanes differ, if the
+``cor_data`` five cycles later. At the first valid output it tries the specified latency on each
+lane first and then every latency between 1 and 12 cycles, because a run of equal samples
+at the start matches several. A run stops with ``BENCH FAIL`` if the lanes differ, if the
 latency is not the specified 5 cycles, or if any later frame of any lane differs from the
 expected value at that latency. ``cor_valid`` must be high exactly when the frame and both
 of its neighbours were valid and captured outside reset. The specification does not say which

@@ -5,7 +5,7 @@ Runs
 Every run of synthesis and layout that decided something is listed here, failed ones too.
 Timing is at the slow corner (1.08 V, 125 C) with the SDC's derates and uncertainty, and
 with ideal clocks before the clock tree. A record of each run follows the table. The
-figures come from the reports named in each record, on the commit named there.
+figures come from the reports named in each record.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +74,33 @@ figures come from the reports named in each record, on the commit named there.
      - not run
      - not run
      - 106,061 placed cells, 65.2% core
+   * - R07
+     - clock tree, global and detailed route, first pass
+     - detailed route
+     - +0.683
+     - 0
+     - -0.019 (slow), -0.001 (fast)
+     - 5 tracks on 5 edges
+     - 0
+     - 2.453 mm2 cells, 70% core
+   * - R08
+     - carry split into S4, snapshot answer mux at the macros, reset register per lane unit
+     - placement
+     - -1.302
+     - -65.23
+     - not run
+     - not run
+     - not run
+     - 92,428 cells
+   * - R09
+     - reset register per unit, lane statistics input stage, scan_en held low in func
+     - placement
+     - +0.039 (met)
+     - 0
+     - not run
+     - not run
+     - not run
+     - synthesis not counted
 
 R01: first cell count
 =====================
@@ -165,3 +192,50 @@ path, so S4 is 1.14 ns behind S5 and misses the 1.0 ns balance rule. Both point 
 carry-propagate add, rounding and saturation are the longest step; moving part of it into
 S4 shortens S5 and lengthens S4. Hold before any repair is -0.623 ns at the SRAM data pins,
 which hold repair after the clock tree is expected to cover.
+
+R07: first routed layout
+========================
+
+The clock tree was built by the tree builder alone, with eight sinks a cluster at most; the
+plan's placed trunk to 16 taps was not built. After the tree the constraints were read again
+with the tree built, and timing was repaired at both corners. Insertion delay at the slow
+corner averages 2.44 ns (1.53 to 2.57 ns), at the fast corner 1.08 ns. The tree builder
+already clocks the SRAMs 0.8 to 1.0 ns ahead of the register mean, because it counts their
+internal insertion delay, so the post-tree hook moves no SRAM clock pin.
+
+With the plan's global-route adjustments (0.65, 0.5 and 0.15) the global route overflowed
+by 349 to 465 tracks around the solver SRAM pins (x about 870 to 900 um) and the statistics
+of lane 0. Adjustments of 0.4, 0.3, 0.15 and 0 left 5 tracks on 5 edges that all had free
+tracks nearby, and detailed routing converged from 5,573 markers to none in about a minute.
+Routed and extracted, setup is met at the slow corner (+0.683 ns on ``clk``, +0.582 ns on
+``s_axi_aclk``). Hold misses by 0.019 ns at the slow corner and 0.001 ns at the fast corner,
+at ``A_DIN`` of ``u_snap_ram_b0_hi`` and ``u_snap_ram_b1_hi``, although the estimate during the
+flow gave +0.300 ns. A hold margin of 0.1, 0.2 and 0.3 ns gave -0.083, -0.031 and -0.019 ns
+at the slow corner. The equivalence check of the routed netlist gave no answer (exit 2): it
+found no partner for the scan lockup latches. ``strap_master_q`` arrives 0.4 ns after the
+mean clock arrival, over the 300 ps that port registers are allowed.
+
+R08 and R09: S5, the snapshot mux and the resets
+================================================
+
+R08 moved the add of the low ten carry-save bits into S4, so that S5 only chooses between
+the result and the result plus one, and built the hi half of the snapshot answer mux beside
+the hi macros. Every lane's stage slack became positive and the stage rule passed (largest
+gap 0.34 ns), but the block's WNS fell to -1.30 ns, 19 of the 20 worst paths from the
+``scan_en`` port, timed in the functional mode with 2.5 ns of input delay into every flop's
+scan enable::
+
+   scan_en (port)  ->  ...SCE (sg13g2_sdfrbpq_1)                         -1.302
+   u_regs.u_access.u_cfg  ->  u_regs.u_access.u_local                     -0.785
+   strap_master_q  ->  u_epoch.record_q                                  -0.726
+
+``scan_en`` is low in operation, so the functional mode now holds it at 0 by case analysis,
+and the shift mode times the scan paths. A second placement of the same RTL then showed
+the release of ``u_rst_clk`` reaching ``u_epoch`` through 35 repair buffers (-0.766 ns) and
+the lag products of the lane statistics taking ``y`` from the neighbouring lane's ``cor_q``
+inside the multiplier's cycle (-0.986 ns). Every unit of the ``clk`` domain now releases
+from a reset register of its own, so the synchronizer drives 30 registers, and the lane
+statistics register their inputs beside the multipliers. R09 met setup at placement (worst
++0.039 ns, at the solver SRAM read registers) and the stage rule::
+
+   S2 dist_q 5.338  S3 psum_q 5.559  S4 tree_q 5.633  S5 cor_q 6.024 ns needed

@@ -217,8 +217,13 @@ module cor_checker
   // Find the latency of the first valid output and hold every lane to it
   task automatic lock_latency();
     int found [LANES];
+    // Try the specified latency first, since a run of equal samples at the start matches
+    // several candidates. Every later frame is compared at the latency locked here.
     for (int lane = 0; lane < LANES; lane++) begin
       found[lane] = -1;
+      if (edge_count - LATENCY >= 1 && expected_valid(edge_count - LATENCY) != 0
+          && lane_of(cor_data, lane) == expected_lane(edge_count - LATENCY, lane))
+        found[lane] = LATENCY;
       for (int candidate = 1; candidate <= SEARCH && found[lane] < 0; candidate++)
         if (edge_count - candidate >= 1 && expected_valid(edge_count - candidate) != 0
             && lane_of(cor_data, lane) == expected_lane(edge_count - candidate, lane))
