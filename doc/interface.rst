@@ -606,10 +606,12 @@ Coefficient frames across a swap
     stays in the shadow set for the next swap. The die swaps only if it holds every lane of
     the committed set.
 
-    .. note::
-
-       Placeholder. Which coefficient frames the die accepts around a swap epoch, and how
-       they change ``SETS``, are taken from the statistics link section when it is written.
+    A frame whose last word arrives in the last cycle of an epoch (the cycle in which
+    ``ref_pulse`` is sampled high) is not loaded, and no word is delivered at ``t = 0``, so
+    the latest load before a swap is at ``t = -1``. A frame of set ``s`` for lane ``k`` sets
+    ``SETS`` pending set to ``s`` and the held mask to lane ``k`` alone when ``s`` differs from
+    the pending set, and adds lane ``k`` otherwise. At the swap the running set in ``SETS``
+    becomes the committed set. The statistics link section gives the die's commit record.
 
 Register writes to a shadow set across a swap
     The swap copies the shadow set into the active set in three parts, at the ends of

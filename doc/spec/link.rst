@@ -277,7 +277,7 @@ EPOCH, STATUS, SIGNS, STATS, COEF.
      - master, on ``sol_coef_req``. Destination ``sol_coef_dst``, epoch field
        ``epoch_number``.
 
-The STATS results of the previous epoch are stable from ``t = 6`` (statistics section), so
+The STATS results of the previous epoch are stable from ``t = 7`` (statistics section), so
 ``t = 64`` leaves them time. A die that is not loaded sends no frame at all.
 
 
