@@ -25,7 +25,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place_report cts cts_report grt route route_report route_check final picture clean_layout
+.PHONY: synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
+  eco_check port_spread final picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -93,8 +94,35 @@ route_check: route
 	DRC_REPORT=$(REPORTS)/5_route_drc.rpt STAGE_DB=$(RESULTS)/5_route.odb \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/check_route.tcl
 
+# Timing repair on the routed database
+# laypnr's repair_routed_timing extracts, repairs, reroutes the touched nets and undoes rounds that
+# leave router markers, so the stage is one command between removing and placing the fillers.
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb tools/routed_repair.tcl flow/config.mk constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	STAGE_DB=$@ $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
+
+# Timing and router markers after the repair
+eco_report: eco
+	$(call stage_report,eco,5_4_eco.odb,slow)
+	$(call stage_report,eco,5_4_eco.odb,fast)
+
+eco_check: eco
+	DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt STAGE_DB=$(RESULTS)/5_4_eco.odb \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/check_route.tcl
+
+# Port registers against the mean clock arrival
+port_spread: eco
+	STAGE_DB=$(RESULTS)/5_4_eco.odb PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  REPORTS=$(LAYOUT_BUILD)/timing $(LAYPNR) -threads $(THREADS) -exit tools/port_spread.tcl \
+	  | tee $(LAYOUT_BUILD)/port_spread.log
+
 # GDS merge and the final DEF for sign-off
-final: route
+# The flow's fill step would start again from 5_route.odb, so the repaired database takes its place.
+final: eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) finish
 	mkdir -p $(LAYOUT_BUILD)/final
 	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
