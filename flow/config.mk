@@ -73,3 +73,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 0
 # The router cures antennas of its own routes, so the flow's repair loop after it is left out.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Timing repair on the routed database
+# The repair times nominal wires, and sign-off the slow corner on 1.12 times their capacitance and
+# the fast one on 0.88. Without margins a 0.2 pF net missed the slew limit there by 0.05 ns and
+# setup by 0.33 ns, and a slew margin of 20 percent left a net over the limit by 0.02 ns, so the
+# repair holds every net to 1.5 ns. Paths with long nets read up to 0.43 ns slower at sign-off.
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN = 0.05
+export ECO_MAX_SLEW = 1.5

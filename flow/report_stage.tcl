@@ -21,13 +21,16 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Estimate or extract the wires
-if {$stage eq "route"} {
+# The timer takes the extracted wires through a SPEF file, which the router does not hand over itself.
+set reports $::env(REPORTS)
+file mkdir $reports
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/${stage}_$corner.spef
+  read_spef $reports/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
-set reports $::env(REPORTS)
-file mkdir $reports
 
 # Worst end of each group, the form the slack check reads
 # The timer's warnings land in the redirected report too, so they are moved out of it.

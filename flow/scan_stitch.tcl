@@ -82,6 +82,7 @@ set tiehi [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set port_buffers {}
 
 for {set k 0} {$k < $chains} {incr k} {
   set low [expr {$k * $count / $chains}]
@@ -110,14 +111,22 @@ for {set k 0} {$k < $chains} {incr k} {
     if {[[lindex $order end] getName] in $first_stages} { error "chain $k ends on two synchronizer stages" }
   }
 
-  # Feed the first flop from scan_in
+  # Feed the first flop from scan_in through a buffer
+  # Sign-off wants a buffer at every port that switches. Setup repair takes out a buffer in front of
+  # an s_axi_aclk flop unless it is marked dont_touch.
   set bterm [$block findBTerm "scan_in\[$k\]"]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$k\]"]
     $bterm connect $net
   }
-  set previous $net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+  $buffer setLocation {*}[[lindex $order 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
+  [$buffer findITerm X] connect $previous
+  lappend port_buffers [$buffer getName]
   set previous_flop ""
   set previous_clock ""
   set latches 0
@@ -169,6 +178,9 @@ for {set k 0} {$k < $chains} {incr k} {
   puts "scan: chain $k has [llength $order] flops ([llength $axi] on s_axi_aclk) and $latches lockup latch"
 }
 close $report
+
+# Keep the scan input buffers
+set_dont_touch [get_cells $port_buffers]
 
 # Connect the new cells to the supplies
 global_connect

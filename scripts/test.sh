@@ -49,11 +49,20 @@ step route make route_report THREADS="$threads"
 # Router markers and unrouted nets
 step routed_database make route_check THREADS="$threads"
 
-# Routed timing against the pending list
-step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/route_slow.rpt" \
-  --report "$build/flow/timing/route_fast.rpt" --pending signoff/pending --stage route
+# Timing repair on the routed database, with its timing at both corners
+step repair make eco_report THREADS="$threads"
 
-# Routed netlist against the RTL
+# Router markers and unrouted nets after the repair
+step repaired_database make eco_check THREADS="$threads"
+
+# Repaired timing against the pending list
+step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/eco_slow.rpt" \
+  --report "$build/flow/timing/eco_fast.rpt" --pending signoff/pending --stage route
+
+# Port registers near the mean clock arrival
+step port_spread make port_spread THREADS="$threads"
+
+# Repaired netlist against the RTL
 step equivalence make equiv THREADS="$threads"
 
 echo
