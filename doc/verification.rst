@@ -26,7 +26,8 @@ Structure
      - the expected output of every frame from the correction rules, the latency check, the
        ``cor_valid`` rule and the comparison with model vectors
    * - ``stats_ref``
-     - the epoch sums of every lane and the sign window, from the checked outputs
+     - the epoch sums of every lane and the sign window, from the checked outputs, and the
+       first results after a reset, from the release of ``rst_n`` to the next frame 0
    * - ``snapshot_ref``
      - the raw frames 0 to 255 of the last four epochs
    * - ``solver_ref``
@@ -107,11 +108,19 @@ of the design review and the protocol model cases (L1 to L7) of the link section
      - Die 3 loads the epoch from the emulated master, forwards the frames of dies 1 and 2,
        sends lane-7 signs, STATS frames (lanes 0 to 7 against its outputs, lane 8 against
        die 2's signs) and STATUS frames, takes a set from COEF frames and swaps at the
-       committed epoch. Solver SRAM windows are written and read on the slave die.
+       committed epoch. The set has the taps of set B with the small offsets of set A, so
+       that full-scale samples reach every tap of every lane. Before that, a set without lane 5 is committed, and the die must
+       keep its outputs, read ``SWAPPED_LAST`` low and report the set with mask ``8'hDF``
+       in ``SETS`` and in its STATUS frame of the swap epoch. Solver SRAM windows are written
+       and read on the slave die.
      - R4, R5
    * - ``test=link_reset``
-     - Die 2 forwards STATS frames of die 1. A bad CRC is dropped, counted in
-       ``CRC_ERRORS`` and not forwarded. The emulated sender is reset in each word of a
+     - Die 2 forwards STATS frames of die 1. Two bad CRCs are dropped, counted in
+       ``CRC_ERRORS`` and ``RESYNCS`` and not forwarded. Each sets ``CRC_ERROR`` and ``RESYNC``
+       in ``IRQ_STATUS``, and ``irq`` follows ``CRC_ERROR`` under its enable while the bits
+       are cleared one at a time. After every reset of the design's receiver in a frame,
+       both counters stay at 0, because the receiver hunts through the rest of the frame.
+       The emulated sender is reset in each word of a
        frame, and the design's receiver, the design's transmitter and the next die's
        receiver each in each word of a frame. The cut frame and the one after it may be
        lost, and the next one must be forwarded intact. Then the die loads again.
@@ -122,7 +131,9 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        ``s_axi_aresetn`` alone after a write to a statistics row that the next STATS frame
        replaces and with a write whose data never came, with a read in the first cycle after
        the release, taken no earlier than the fourth ``s_axi_aclk`` edge. Samples and the
-       ring run through both.
+       ring run through both. Before the resets, a single shadow write to each lane is
+       read back on every tap and the offset of that lane, and after ``rst_n`` the first
+       results are compared on every lane.
      - R7, R14
    * - ``test=reset_length``
      - Random traffic (gaps, link noise, random control writes), then both resets together
@@ -150,12 +161,14 @@ of the design review and the protocol model cases (L1 to L7) of the link section
      - R1, R4, R15, L6
    * - ``test=snapshot``
      - An empty bank, the first capture with five invalid frames, the hold through the next
-       capture (``BUSY``, then ``FRESH``), the release, and reads of nine frames in each
-       state against the raw samples, at the specified response times.
+       capture (``BUSY``, then ``FRESH``), the release, the capture after it in the first
+       bank again, and reads of nine frames in each state against the raw samples, at the
+       specified response times.
      - R18
    * - ``test=workload``
      - Continuous samples over three epochs with the solver, the ring and the register bus
-       busy. It prints ``FIGURE throughput_msps`` (valid corrected samples per microsecond
+       busy, after the first results, which cover the frames from the reset to the first
+       pulse. It prints ``FIGURE throughput_msps`` (valid corrected samples per microsecond
        from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
      -
 
@@ -194,44 +207,44 @@ RTL, one thread each, and every run ends with ``BENCH PASS``.
      - Cycles
      - Seconds
    * - ``test=correction``
-     - 35,513
-     - 1.5
+     - 39,609
+     - 3.6
    * - ``test=swap``
-     - 62,523
-     - 2.8
+     - 66,619
+     - 6.0
    * - ``test=signs``
      - 21,203
-     - 0.9
+     - 2.0
    * - ``test=slave``
-     - 36,164
-     - 1.6
+     - 56,644
+     - 5.2
    * - ``test=link_reset``
-     - 27,235
-     - 1.2
+     - 28,069
+     - 2.5
    * - ``test=reset_alone``
      - 27,155
-     - 1.4
+     - 2.4
    * - ``test=reset_length``
-     - 8,435
-     - 0.4
+     - 8,351
+     - 0.5
    * - ``test=coef_resend``
-     - 45,099
-     - 2.2
+     - 49,195
+     - 4.4
    * - ``test=die_reset``
      - 57,395
-     - 3.0
+     - 5.1
    * - ``test=solver``
-     - 65,579
-     - 2.9
+     - 69,675
+     - 6.4
    * - ``test=snapshot``
-     - 5,367
-     - 0.2
+     - 8,971
+     - 0.8
    * - ``test=workload``
-     - 20,615
-     - 0.9
+     - 21,115
+     - 1.9
    * - all twelve
-     - 412,283
-     - 19.2
+     - 454,001
+     - 40.9
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

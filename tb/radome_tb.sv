@@ -34,6 +34,12 @@ module radome_tb;
   localparam logic [31:0] SOL_ENABLE = 32'h1;
   localparam logic [31:0] COEF_SOURCE = 32'h2;
   localparam logic [31:0] SNAP_HOLD = 32'h4;
+  localparam logic [31:0] CRC_IRQ_ENABLE = 32'h200;
+
+  // IRQ_STATUS bits
+  localparam logic [31:0] IRQ_CRC = 32'h2;
+  localparam logic [31:0] IRQ_RESYNC = 32'h4;
+  localparam logic [31:0] IRQ_ALL = 32'h1F;
 
   // Response times in s_axi_aclk cycles
   localparam int FAST_CYCLES = 1;
@@ -614,6 +620,18 @@ module radome_tb;
     end
   endtask
 
+  // Compare one lane of a set, every tap and the offset
+  task automatic expect_lane(input int lane, input bit shadow);
+    int want;
+    for (int index = 0; index <= TAPS; index++) begin
+      if (index == TAPS)
+        want = shadow ? u_check.shadow_offset[lane] : u_check.active_offset_now[lane];
+      else
+        want = shadow ? u_check.shadow_taps[lane][index] : u_check.active_taps[lane][index];
+      reg_expect(coef_address(lane, shadow, (index == TAPS) ? 15 : index), want, 32'hFFFF_FFFF);
+    end
+  endtask
+
   task automatic check_id();
     logic [31:0] data;
     reg_read_timed(ID, data, FAST_CYCLES);
@@ -633,6 +651,13 @@ module radome_tb;
       end
     end
     $display("%s: statistics of %0d valid frames match on all lanes", test, u_stats.closed_count);
+  endtask
+
+  // Compare the results of the frames from a reset to the next pulse
+  task automatic check_first_statistics();
+    if (!u_stats.closed_partial)
+      fail("the last closed epoch did not start at a reset");
+    check_statistics();
   endtask
 
   task automatic start_samples(input int source, input int amplitude);
@@ -662,8 +687,11 @@ module radome_tb;
     realtime stop_time;
     real throughput;
     start_samples(0, 2047);
+    clocks(500);
     pulses_on = 1;
     signs_mode = 0;
+    after_pulse(100);
+    check_first_statistics();
     wait_solver_idle();
     set_steps(64, 256, 128, 64);
     reg_write(CTRL, SOL_ENABLE);
@@ -769,6 +797,14 @@ module radome_tb;
       fail($sformatf("SNAP_STATUS 0x%08h after the hold was released", status));
     check_snapshot_frames(first + 1, frames);
     report_progress("released bank read");
+
+    // read the next capture, which goes back to the first bank
+    after_pulse(300);
+    reg_read(SNAP_STATUS, status);
+    if (status[30] || status[28] != bank || status[15:0] != epoch + 16'd2)
+      fail($sformatf("SNAP_STATUS 0x%08h after the capture that followed the release", status));
+    check_snapshot_frames(first + 2, frames);
+    report_progress("next capture read");
   endtask
 
   // Read a clk-domain register after a reset, taking SLVERR until the crossing is clear
@@ -818,6 +854,13 @@ module radome_tb;
     after_pulse(600);
     write_shadow(2, 1, 1000);
     reg_expect(coef_address(2, 1, 1), 1000, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_shadow(lane, (lane + 4) % TAPS, 700 + 3 * lane);
+      expect_lane(lane, 1);
+    end
+    write_shadow(6, 15, 321);
+    expect_lane(6, 1);
+    report_progress("single shadow writes read back on every tap");
 
     // rst_n alone after a completed write to a state row, which the reset pass rewrites
     wait_solver_idle();
@@ -838,7 +881,9 @@ module radome_tb;
     report_progress("rst_n alone done, no write repeated");
 
     // s_axi_aresetn alone after a write to a statistics row that the next STATS frame replaces
-    repeat (3)
+    after_pulse(100);
+    check_first_statistics();
+    repeat (2)
       after_pulse(100);
     row = 16'(36 * 1 + 4 * 0);
     after_pulse(600);
@@ -1140,14 +1185,14 @@ module radome_tb;
   endtask
 
   // Send a file set to the design from the emulated master and follow it to the swap
-  task automatic master_swap(input int set_index, input logic [7:0] set);
+  task automatic master_swap(input int set_index, input int offset_index, input logic [7:0] set);
     int taps [9];
     logic [15:0] swap_epoch;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int tap = 0; tap < 9; tap++)
         taps[tap] = (tap < TAPS) ? set_tap(set_index, lane, tap) : 0;
-      u_ring.master_send(die, lane, set, taps, set_tap(set_index, lane, 9));
-      u_check.load_shadow(lane, taps, set_tap(set_index, lane, 9));
+      u_ring.master_send(die, lane, set, taps, set_tap(offset_index, lane, 9));
+      u_check.load_shadow(lane, taps, set_tap(offset_index, lane, 9));
     end
     clocks(400);
     reg_expect(SETS, {8'd0, 8'hFF, set, 8'd0}, 32'h00FF_FF00);
@@ -1160,6 +1205,38 @@ module radome_tb;
     after_pulse(8);
     reg_expect(SETS, {24'd0, set}, 32'h0000_00FF);
     report_progress($sformatf("swapped to set %0d from the emulated master", set));
+  endtask
+
+  // Send a set without one lane and commit it, which the die must not take
+  task automatic master_partial(input int set_index, input logic [7:0] set, input int missing);
+    int taps [9];
+    logic [15:0] swap_epoch;
+    logic [7:0] mask;
+    frame_t status;
+    mask = 8'hFF & ~(8'd1 << missing);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == missing)
+        continue;
+      for (int tap = 0; tap < 9; tap++)
+        taps[tap] = (tap < TAPS) ? set_tap(set_index, lane, tap) : 0;
+      u_ring.master_send(die, lane, set, taps, set_tap(set_index, lane, 9));
+      u_check.load_shadow(lane, taps, set_tap(set_index, lane, 9));
+    end
+    clocks(400);
+    reg_expect(SETS, {8'd0, mask, set, 8'd0}, 32'h00FF_FF00);
+    expect_set(1);
+    swap_epoch = u_ring.master_epoch + 16'd4;
+    u_ring.master_commit_swap(set, swap_epoch);
+    wait (u_ring.master_epoch == swap_epoch - 16'd1);
+    after_pulse(u_ring.status_delay + 300);
+    reg_expect(STATUS, 0, 32'h0002_0000);
+    reg_expect(SETS, {8'd0, mask, set, 8'd0}, 32'h00FF_FF00);
+    status = u_ring.last_status(die);
+    if (epoch_of(status) != swap_epoch || status[32*2 + 30] || status[32*2 + 16 +: 8] != set
+        || status[32*2 +: 8] != mask)
+      fail($sformatf("STATUS frame of epoch %0d with word 2 0x%08h after a commit of set %0d without lane %0d",
+                     epoch_of(status), word_of(status, 2), set, missing));
+    report_progress($sformatf("set %0d without lane %0d committed and not taken", set, missing));
   endtask
 
   // A slave die: loading, forwarding, its own frames and the solver SRAM windows
@@ -1187,7 +1264,11 @@ module radome_tb;
     read_error(16'h3800);
     report_progress("solver SRAM windows answered");
 
-    master_swap(0, 8'd1);
+    // a set without lane 5, then the taps of set B with the small offsets of set A, so that
+    // full-scale samples reach every tap
+    master_partial(0, 8'd2, 5);
+    master_swap(1, 0, 8'd1);
+    reg_expect(STATUS, 32'h0002_0000, 32'h0002_0000);
     after_pulse(u_ring.status_delay + 300);
     after_pulse(u_ring.status_delay + 300);
     if (stats_frames_checked < 8 || signs_frames_checked < 2)
@@ -1486,6 +1567,24 @@ module radome_tb;
     while (u_ring.u_port.taken_word != word);
   endtask
 
+  // Hold irq at one level for some clk cycles
+  task automatic expect_irq(input logic level, input int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (irq !== level)
+        fail($sformatf("irq is %b, expected %b", irq, level));
+    end
+  endtask
+
+  // A receiver reset in a frame hunts through its rest without counting it
+  task automatic expect_quiet_receiver();
+    logic [31:0] data;
+    read_after_reset(RESYNCS, data);
+    if (data[15:0] != 0)
+      fail($sformatf("RESYNCS reads %0d after rst_n cut a frame", data[15:0]));
+    reg_expect(CRC_ERRORS, 0, 32'h0000_FFFF);
+  endtask
+
   // Resets at every word of a frame on both sides of the design, bad CRCs, and recovery
   task automatic run_link_reset();
     logic [31:0] data;
@@ -1501,15 +1600,33 @@ module radome_tb;
     number = 1;
     expect_forwarded(number++);
 
-    // a bad CRC is dropped, counted and not forwarded
+    // a bad CRC is dropped, counted and not forwarded, and raises the interrupt
     reg_expect(CRC_ERRORS, 0, 32'h0000_FFFF);
-    u_ring.corrupt_next[TYPE_STATS] = 1;
-    u_ring.route(probe(number++), 1);
-    expect_forwarded(number++);
-    reg_expect(CRC_ERRORS, 1, 32'h0000_FFFF);
+    reg_expect(RESYNCS, 0, 32'h0000_FFFF);
+    reg_write(IRQ_STATUS, IRQ_ALL);
+    reg_write(CTRL, CRC_IRQ_ENABLE);
+    reg_expect(IRQ_STATUS, 0, IRQ_CRC | IRQ_RESYNC);
+    expect_irq(0, 64);
+    for (int errors = 1; errors <= 2; errors++) begin
+      u_ring.corrupt_next[TYPE_STATS] = 1;
+      u_ring.route(probe(number++), 1);
+      expect_forwarded(number++);
+      reg_expect(CRC_ERRORS, errors, 32'h0000_FFFF);
+      reg_expect(RESYNCS, errors, 32'h0000_FFFF);
+      reg_expect(IRQ_STATUS, IRQ_CRC | IRQ_RESYNC, IRQ_CRC | IRQ_RESYNC);
+      expect_irq(1, 16);
+      reg_write(IRQ_STATUS, IRQ_CRC);
+      reg_expect(IRQ_STATUS, IRQ_RESYNC, IRQ_CRC | IRQ_RESYNC);
+      reg_expect(IRQ_STATUS, IRQ_RESYNC, IRQ_CRC | IRQ_RESYNC);
+      expect_irq(0, 64);
+      reg_write(IRQ_STATUS, IRQ_RESYNC);
+      reg_expect(IRQ_STATUS, 0, IRQ_CRC | IRQ_RESYNC);
+    end
+    reg_write(CTRL, 0);
+    reg_write(IRQ_STATUS, IRQ_ALL);
     if (u_ring.expected_forward.size() != 0)
       fail("a frame with a bad CRC was forwarded or a good one lost");
-    report_progress("bad CRC dropped");
+    report_progress("bad CRC dropped, counted and signalled");
 
     // the emulated sender resets in each word of a frame
     for (int word = 1; word < 10; word++) begin
@@ -1532,6 +1649,7 @@ module radome_tb;
       clocks(4);
       forgive(cut);
       expect_forwarded(number++);
+      expect_quiet_receiver();
     end
     report_progress("receiver reset in every word");
 
@@ -1544,6 +1662,7 @@ module radome_tb;
       clocks(4);
       forgive(cut);
       expect_forwarded(number++);
+      expect_quiet_receiver();
     end
     report_progress("transmitter reset in every word");
 

@@ -31,6 +31,8 @@ module stats_ref
   int closed_count;
   bit closed_incomplete;
   bit closed_whole;
+  bit closed_partial;
+  bit after_reset;
   int closed_epochs;
   logic [255:0] closed_sign [2];
   logic [255:0] closed_sign_valid [2];
@@ -44,6 +46,8 @@ module stats_ref
     started = 0;
     closed_epochs = 0;
     closed_whole = 0;
+    closed_partial = 0;
+    after_reset = 0;
     previous_valid = 0;
     previous_y = 0;
   end
@@ -92,12 +96,28 @@ module stats_ref
     endcase
   endfunction
 
-  always @(posedge clk) begin
+  // Add one valid output frame to the sums
+  task automatic add_frame();
     int value;
     int lag_value;
     bit lag_valid;
+    count++;
+    if (count == COUNT_CAP)
+      incomplete = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      value = lane_value(lane);
+      lag_value = (lane == 0) ? previous_y : lane_value(lane - 1);
+      lag_valid = (lane == 0) ? previous_valid : 1'b1;
+      sum_y[lane] += value;
+      sum_yy[lane] += longint'(value) * value;
+      if (lag_valid)
+        sum_ylag[lane] += longint'(value) * lag_value;
+    end
+  endtask
+
+  always @(posedge clk) begin
     if (out_frame == 0) begin
-      if (started) begin
+      if (started || after_reset) begin
         for (int lane = 0; lane < LANES; lane++) begin
           closed_y[lane] = sum_y[lane];
           closed_yy[lane] = sum_yy[lane];
@@ -109,29 +129,25 @@ module stats_ref
           closed_sign[side] = window_sign[side];
           closed_sign_valid[side] = window_valid[side];
         end
-        closed_whole = 1;
+        closed_whole = started;
+        closed_partial = after_reset;
         closed_epochs++;
       end
       clear();
       started = 1;
+      after_reset = 0;
+    end
+    if (after_reset && rst_n) begin
+      if (!out_valid)
+        incomplete = 1;
+      if (out_valid)
+        add_frame();
     end
     if (started && out_frame >= 0) begin
       if (!out_valid)
         incomplete = 1;
-      if (out_valid && count < COUNT_CAP) begin
-        count++;
-        if (count == COUNT_CAP)
-          incomplete = 1;
-        for (int lane = 0; lane < LANES; lane++) begin
-          value = lane_value(lane);
-          lag_value = (lane == 0) ? previous_y : lane_value(lane - 1);
-          lag_valid = (lane == 0) ? previous_valid : 1'b1;
-          sum_y[lane] += value;
-          sum_yy[lane] += longint'(value) * value;
-          if (lag_valid)
-            sum_ylag[lane] += longint'(value) * lag_value;
-        end
-      end
+      if (out_valid && count < COUNT_CAP)
+        add_frame();
       if (out_frame < 256) begin
         window_sign[0][out_frame] = out_data[13];
         window_valid[0][out_frame] = out_valid;
@@ -143,10 +159,13 @@ module stats_ref
     previous_valid = out_valid;
   end
 
-  // An epoch cut by a reset is not closed whole
+  // An epoch cut by a reset is not closed whole, and the frames from the release to the next
+  // frame 0 form the first results after the reset
   always @(negedge rst_n) begin
     started = 0;
+    after_reset = 1;
     closed_whole = 0;
+    closed_partial = 0;
     previous_valid = 0;
     clear();
   end
