@@ -106,6 +106,20 @@ module axil_access #(
 
   assign cfg_addr = {cfg_word, 2'b00};
 
+  // Copy of the address for the local read mux
+  // cfg_addr runs to every target, so the mux over the lanes' statistics and coefficients
+  // takes its selects from a register of its own to keep that load off its path.
+  logic [15:2] select_word;
+
+  gated_register #(.WIDTH(14)) u_select (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (request_take),
+    .d       (request_addr[15:2]),
+    .q       (select_word)
+  );
+
   // Step through one access
   logic target_done;
 
@@ -177,7 +191,7 @@ module axil_access #(
   always_comb begin
     stats_lane = stats_results[223:0];
     for (int k = 1; k < 9; k++) begin
-      if (cfg_addr[9:6] == 4'(k)) begin
+      if (select_word[9:6] == 4'(k)) begin
         stats_lane = stats_results[k*224 +: 224];
       end
     end
@@ -186,7 +200,7 @@ module axil_access #(
   always_comb begin
     stats_word = stats_lane[31:0];
     for (int w = 1; w < 7; w++) begin
-      if (cfg_addr[4:2] == 3'(w)) begin
+      if (select_word[4:2] == 3'(w)) begin
         stats_word = stats_lane[w*32 +: 32];
       end
     end
@@ -198,19 +212,19 @@ module axil_access #(
   logic [31:0]        coef_word;
 
   always_comb begin
-    if (cfg_addr[6]) begin
-      coef_taps = shadow_taps_all[cfg_addr[9:7]*TAPS*14 +: TAPS*14];
-      coef_offset = shadow_offset_all[cfg_addr[9:7]*12 +: 12];
+    if (select_word[6]) begin
+      coef_taps = shadow_taps_all[select_word[9:7]*TAPS*14 +: TAPS*14];
+      coef_offset = shadow_offset_all[select_word[9:7]*12 +: 12];
     end else begin
-      coef_taps = active_taps_all[cfg_addr[9:7]*TAPS*14 +: TAPS*14];
-      coef_offset = active_offset_all[cfg_addr[9:7]*12 +: 12];
+      coef_taps = active_taps_all[select_word[9:7]*TAPS*14 +: TAPS*14];
+      coef_offset = active_offset_all[select_word[9:7]*12 +: 12];
     end
   end
 
   always_comb begin
     coef_word = {{20{coef_offset[11]}}, coef_offset};
     for (int j = 0; j < TAPS; j++) begin
-      if (cfg_addr[5:2] == 4'(j)) begin
+      if (select_word[5:2] == 4'(j)) begin
         coef_word = {{18{coef_taps[j*14+13]}}, coef_taps[j*14 +: 14]};
       end
     end
@@ -221,12 +235,12 @@ module axil_access #(
 
   always_comb begin
     local_rdata = '0;
-    if (cfg_addr[15:11] == 5'b00001) begin
+    if (select_word[15:11] == 5'b00001) begin
       local_rdata = coef_word;
-    end else if (cfg_addr[15:10] == 6'b000001) begin
+    end else if (select_word[15:10] == 6'b000001) begin
       local_rdata = stats_word;
     end else begin
-      case (cfg_addr[7:2])
+      case (select_word[7:2])
         6'h02: local_rdata = {10'd0, strap_die, strap_master, sol_busy, swapped_last,
                               epoch_loaded, epoch_number};
         6'h03: local_rdata = {8'd0, held_mask, pending_set, running_set};
