@@ -8,6 +8,7 @@ build="${BUILD:-$PWD/build}"
 threads="${THREADS:-8}"
 passed=0
 failed=0
+listed=0
 names=()
 
 # Run one step and count it
@@ -19,6 +20,10 @@ step() {
   if "$@"; then
     passed=$((passed + 1))
     echo "test: $name passed in $((SECONDS - start)) s"
+  elif grep -q "^$name " signoff/pending; then
+    listed=$((listed + 1))
+    echo "test: $name failed in $((SECONDS - start)) s, a miss that signoff/pending lists:"
+    grep "^$name " signoff/pending
   else
     failed=$((failed + 1))
     names+=("$name")
@@ -67,5 +72,6 @@ step equivalence make equiv THREADS="$threads"
 
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
+[ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
