@@ -5,7 +5,7 @@ EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: equiv equiv_synth equiv_route
+.PHONY: equiv equiv_inputs equiv_synth equiv_route
 
 # The check refuses inputs in its own folder and paths through a link, so each job runs in the real
 # path of its own folder with its inputs in in/. The RTL is proved against the synthesized netlist,
@@ -14,7 +14,8 @@ EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # which only the chains read, leave the repaired netlist.
 equiv: equiv_synth equiv_route
 
-equiv_synth: $(NETLIST)
+# Reference of the RTL and the synthesized netlist without its scan outputs
+equiv_inputs: $(NETLIST)
 	rm -rf $(EQUIV_BUILD)/synth
 	mkdir -p $(EQUIV_BUILD)/synth/in
 	cp $(EQUIV_LIBS) $(EQUIV_BUILD)/synth/in/
@@ -24,10 +25,12 @@ equiv_synth: $(NETLIST)
 	  -o $(EQUIV_BUILD)/synth/in/ref.v $(RTL_FILES) > $(EQUIV_BUILD)/synth/ref.log 2>&1 \
 	  || (tail -20 $(EQUIV_BUILD)/synth/ref.log; exit 1)
 	python3 tools/remove_ports.py $(NETLIST) $(EQUIV_BUILD)/synth/in/synth.v --top radome_ical --port scan_out
+
+equiv_synth: equiv_inputs
 	cp tools/eqcheck_synth.yaml $(EQUIV_BUILD)/synth/job.yaml
 	$(call eqcheck_job,$(EQUIV_BUILD)/synth)
 
-equiv_route: $(RESULTS)/5_4_eco.odb equiv_synth
+equiv_route: $(RESULTS)/5_4_eco.odb equiv_inputs
 	rm -rf $(EQUIV_BUILD)/route
 	mkdir -p $(EQUIV_BUILD)/route/in
 	cp $(EQUIV_LIBS) $(EQUIV_BUILD)/synth/in/ref.v.boxes $(EQUIV_BUILD)/synth/in/synth.v $(EQUIV_BUILD)/route/in/
