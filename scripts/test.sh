@@ -67,8 +67,9 @@ step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/ec
 # Port registers near the mean clock arrival
 step port_spread make port_spread THREADS="$threads"
 
-# Repaired netlist against the RTL
-step equivalence make equiv THREADS="$threads"
+# Repaired netlist against the synthesized one, and that against the RTL
+step equivalence_route make equiv_route THREADS="$threads"
+step equivalence make equiv_synth THREADS="$threads"
 
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
