@@ -101,6 +101,24 @@ figures come from the reports named in each record.
      - not run
      - not run
      - synthesis not counted
+   * - R10
+     - routed timing on extracted wires, routed repair stage
+     - routed repair
+     - -0.102 (sign-off)
+     - -0.15
+     - +0.245 (fast)
+     - 41 tracks, none short
+     - 0
+     - 124,958 placed cells, 72% core
+   * - R11
+     - address copy for the register file's read mux; whole sign-off
+     - routed repair
+     - -0.134 (sign-off)
+     - -0.75
+     - met
+     - 28 tracks, none short
+     - 0
+     - 93,235 synthesized cells
 
 R01: first cell count
 =====================
@@ -239,3 +257,43 @@ statistics register their inputs beside the multipliers. R09 met setup at placem
 +0.039 ns, at the solver SRAM read registers) and the stage rule::
 
    S2 dist_q 5.338  S3 psum_q 5.559  S4 tree_q 5.633  S5 cor_q 6.024 ns needed
+
+R10: the routed timing was read without its wires
+=================================================
+
+The routed report of R07 ran ``extract_parasitics`` without passing the result to the timer,
+so its +0.683 ns setup and -0.019 ns hold were timed without the extracted wires. Read back
+through a SPEF file, the routed database of R07 missed setup by 1.82 ns (TNS -49.7 ns) and
+met hold by +0.145 ns. The stage reports now write and read the SPEF. A routed repair stage
+was added after detailed routing: it repairs setup, hold and slew with extracted wires,
+reroutes the touched nets and takes back any round that leaves router markers. With a setup
+margin of 0.5 ns, a hold margin of 0.05 ns and a slew limit of 1.5 ns in its session, the
+whole sign-off run of that layout read::
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.10198 ns, u_regs.u_access.u_cfg... to
+                      u_regs.u_access.u_local...; 4 of 27981 endpoints miss, by 0.1498 ns
+   PASS  electrical   19 of 19;  clocks 16 of 16 (skew 0.509 ns, latency 3.11 ns, clock slew 58 ps)
+
+A 20% slew margin in the repair left two pins at 2.52 ns against the 2.507 ns limit, and a
+setup margin of 0.1 ns gave -0.29 ns at sign-off, whose slow corner takes the nominal
+capacitance times 1.12. Every register on a port path lies within 212 ps of its clock's mean
+arrival (``port_spread``). Each ``scan_in`` now has a buffer, which sign-off's port check asks
+for. The proof of the repaired netlist against the synthesized one passes (exit 0) once the
+lockup latches are taken off a copy; the proof of the synthesized netlist against the RTL
+ends undecided after about 1,100 s.
+
+R11: the register file's read mux
+=================================
+
+The four failing endpoints of R10 end at the register file's local read register, whose mux
+selects one word of the statistics and coefficient sets of all eight lanes, by nets of about
+0.3 pF that also carry ``cfg_addr`` to every target. The mux now takes its selects from a copy
+of the address register. The flow then met setup on its own nominal timing (+0.204 ns) with
+no router marker and no unrouted net, but sign-off still reads::
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.1343 ns, u_regs.u_access.u_select... to
+                      u_regs.u_access.u_local...; 13 of 28009 endpoints miss, by 0.7467 ns
+
+The path is the mux itself, whose sources lie along the 4.2 mm strip. The fix is a first
+stage that selects each lane's word beside the lane, which adds a cycle to the response of
+status and window reads; it is listed in ``signoff/pending`` and not made.
