@@ -91,18 +91,18 @@ def read_pending(path, design, stage_key):
                 continue
             fields = line.split(None, 1)
             key = fields[0]
-            parts = key.split(":")
-            if len(parts) < 2 or parts[1] != stage_key:
-                continue
-            if not fnmatch.fnmatchcase(design, parts[0]):
+            # Own rows: STAGE_CHECK or STAGE_CHECK/GROUP, with no colon, as the sign-off
+            # command leaves keys without one to the project
+            head, _, group = key.partition("/")
+            if ":" in key or not head.startswith(stage_key + "_"):
                 continue
             where = f"{path}:{number}"
-            if len(parts) not in (3, 4) or parts[2] not in CHECKS.values():
-                raise ParseError(f"{where}: key {key} is not {parts[0]}:{stage_key}:setup|hold[:GROUP]")
+            check = head[len(stage_key) + 1:]
+            if check not in CHECKS.values():
+                raise ParseError(f"{where}: key {key} is not {stage_key}_setup|hold[/GROUP]")
             if len(fields) < 2:
                 raise ParseError(f"{where}: row {key} gives no figure or reason")
-            check = parts[2]
-            group = parts[3] if len(parts) == 4 else "*"
+            group = group or "*"
             rows.append((key, (check, group), fields[1], where))
     return rows
 
@@ -146,7 +146,7 @@ def main():
         else:
             state = "MISS"
             misses.append(f"{check} slack {slack:.3f} ns in group {group} at {endpoint} "
-                          f"is listed under no {args.design}:{stage_key}:{check} row")
+                          f"is listed under no {stage_key}_{check} row")
         print(f"{check:6} {group:20} {slack:12.3f}  {state}")
     print()
 
