@@ -174,7 +174,8 @@ engine samples it. A pulse of
 19 ns was seen to leave an access waiting for good in simulation, until the next
 ``s_axi_aresetn``.
 
-``s_axi_aresetn`` must be low for at least 2 ``s_axi_aclk`` cycles (25 ns). ``axi_down``
+``s_axi_aresetn`` must be low for at least 4 ``s_axi_aclk`` cycles (50 ns), twice what the
+steps below need, so that the minimum matches the chip's reset generator. ``axi_down``
 rises within three ``clk`` cycles (18.75 ns) of the fall and ``axil_access`` sees it one
 cycle later, within 25 ns. ``rst_axi_n`` releases at the second ``s_axi_aclk`` edge after
 the rise, at least 12.5 ns after it, so ``axi_down`` is still high at that point.
