@@ -297,3 +297,21 @@ no router marker and no unrouted net, but sign-off still reads::
 The path is the mux itself, whose sources lie along the 4.2 mm strip. The fix is a first
 stage that selects each lane's word beside the lane, which adds a cycle to the response of
 status and window reads; it is listed in ``signoff/pending`` and not made.
+
+R11: whole sign-off
+===================
+
+The whole sign-off of the routed and repaired layout (``runs/signoff_R11.txt``) passed 26
+checks: design, size, placement, structure, grid, antenna, bench, equiv, parasitics,
+electrical, corners, crossings, macros, coverage, exceptions, constrained, clocks, sdc,
+routing, rtl, gatesim, power, ir, lvs, drc and goals. It failed two::
+
+   FAIL  slack    setup/func/slow_1p08V_125C: -0.1343 ns ... 13 of 28009 endpoints miss
+   FAIL  mutants  all: 80 % (at least 85), 24 of 30 caught
+
+Power on the workload is 72.6 mW, 32.0 mW of it in the clock. Hold is met at +0.239 ns,
+clock skew 0.374 ns and port skew 0.099 ns. The static drop reads 0.07% (0.85 mV), but the
+configuration gives no feed points, so the drop is fed over every TopMetal1 strap; the
+chip grid's crossings that the integration notes assume are not yet set as
+``power.sources``, and the real drop will be larger. The run was recorded into
+``runs/signoff.csv``.
