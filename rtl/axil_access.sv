@@ -107,8 +107,8 @@ module axil_access #(
   assign cfg_addr = {cfg_word, 2'b00};
 
   // Copy of the address for the local read mux
-  // cfg_addr runs to every target, so the mux over the lanes' statistics and coefficients
-  // takes its selects from a register of its own to keep that load off its path.
+  // cfg_addr runs to every target, so the lanes' selects come from a register of their own
+  // to keep that load off their path.
   logic [15:2] select_word;
 
   gated_register #(.WIDTH(14)) u_select (
@@ -184,89 +184,131 @@ module axil_access #(
   assign reg_coef_index = cfg_addr[5:2];
   assign reg_coef_data = cfg_wdata[13:0];
 
-  // Select one statistics word
-  logic [223:0] stats_lane;
-  logic [31:0]  stats_word;
+  // First select stage, one register for each lane
+  // The statistics and coefficient buses come from every lane along the strip. Each lane's
+  // word is selected and registered in the select cycle, so that the placer can put the
+  // register beside its lane, and the reply cycle picks one of the nine registered words on
+  // its way to the crossing. The wire across the strip is thus split over the two cycles that
+  // a local read already takes.
+  logic        window_coef;
+  logic        lane_load;
+  logic [31:0] lane_word [9];
+  logic [31:0] lane_word_q [9];
+
+  assign window_coef = select_word[15:11] == 5'b00001;
+  assign lane_load = (state_q == ACCESS_SELECT) & ~cfg_we;
+
+  for (genvar k = 0; k < 9; k++) begin : g_lane_select
+    logic [223:0] stats_lane;
+    logic [31:0]  stats_word;
+
+    assign stats_lane = stats_results[k*224 +: 224];
+
+    always_comb begin
+      stats_word = stats_lane[31:0];
+      for (int w = 1; w < 7; w++) begin
+        if (select_word[4:2] == 3'(w)) begin
+          stats_word = stats_lane[w*32 +: 32];
+        end
+      end
+    end
+
+    if (k < 8) begin : g_coef
+      logic [TAPS*14-1:0] coef_taps;
+      logic [11:0]        coef_offset;
+      logic [31:0]        coef_word;
+
+      assign coef_taps = select_word[6] ? shadow_taps_all[k*TAPS*14 +: TAPS*14]
+                                        : active_taps_all[k*TAPS*14 +: TAPS*14];
+      assign coef_offset = select_word[6] ? shadow_offset_all[k*12 +: 12]
+                                          : active_offset_all[k*12 +: 12];
+
+      always_comb begin
+        coef_word = {{20{coef_offset[11]}}, coef_offset};
+        for (int j = 0; j < TAPS; j++) begin
+          if (select_word[5:2] == 4'(j)) begin
+            coef_word = {{18{coef_taps[j*14+13]}}, coef_taps[j*14 +: 14]};
+          end
+        end
+      end
+
+      assign lane_word[k] = window_coef ? coef_word : stats_word;
+    end else begin : g_stats_only
+      assign lane_word[k] = stats_word;
+    end
+
+    gated_register #(.WIDTH(32)) u_lane_word (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (lane_load),
+      .d       (lane_word[k]),
+      .q       (lane_word_q[k])
+    );
+  end
+
+  // Second select stage
+  logic [31:0] stats_word;
+  logic [31:0] coef_word;
 
   always_comb begin
-    stats_lane = stats_results[223:0];
+    stats_word = lane_word_q[0];
     for (int k = 1; k < 9; k++) begin
       if (select_word[9:6] == 4'(k)) begin
-        stats_lane = stats_results[k*224 +: 224];
+        stats_word = lane_word_q[k];
       end
     end
   end
 
   always_comb begin
-    stats_word = stats_lane[31:0];
-    for (int w = 1; w < 7; w++) begin
-      if (select_word[4:2] == 3'(w)) begin
-        stats_word = stats_lane[w*32 +: 32];
+    coef_word = lane_word_q[0];
+    for (int k = 1; k < 8; k++) begin
+      if (select_word[9:7] == 3'(k)) begin
+        coef_word = lane_word_q[k];
       end
     end
   end
 
-  // Select one coefficient
-  logic [TAPS*14-1:0] coef_taps;
-  logic [11:0]        coef_offset;
-  logic [31:0]        coef_word;
+  // Read status registers
+  logic [31:0] status_word;
 
   always_comb begin
-    if (select_word[6]) begin
-      coef_taps = shadow_taps_all[select_word[9:7]*TAPS*14 +: TAPS*14];
-      coef_offset = shadow_offset_all[select_word[9:7]*12 +: 12];
-    end else begin
-      coef_taps = active_taps_all[select_word[9:7]*TAPS*14 +: TAPS*14];
-      coef_offset = active_offset_all[select_word[9:7]*12 +: 12];
-    end
+    case (select_word[7:2])
+      6'h02: status_word = {10'd0, strap_die, strap_master, sol_busy, swapped_last,
+                            epoch_loaded, epoch_number};
+      6'h03: status_word = {8'd0, held_mask, pending_set, running_set};
+      6'h08: status_word = {16'd0, crc_errors};
+      6'h09: status_word = {16'd0, resyncs};
+      6'h0A: status_word = {16'd0, sol_updates};
+      6'h10: status_word = {snap_busy, snap_fresh, snap_loaded, snap_bank, 3'd0, snap_count,
+                            snap_epoch};
+      default: status_word = '0;
+    endcase
   end
 
-  always_comb begin
-    coef_word = {{20{coef_offset[11]}}, coef_offset};
-    for (int j = 0; j < TAPS; j++) begin
-      if (select_word[5:2] == 4'(j)) begin
-        coef_word = {{18{coef_taps[j*14+13]}}, coef_taps[j*14 +: 14]};
-      end
-    end
-  end
+  logic [31:0] status_word_q;
 
-  // Read status and windows
+  gated_register #(.WIDTH(32)) u_status (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (lane_load),
+    .d       (status_word),
+    .q       (status_word_q)
+  );
+
+  // Pick the reply word
   logic [31:0] local_rdata;
 
   always_comb begin
-    local_rdata = '0;
-    if (select_word[15:11] == 5'b00001) begin
+    if (window_coef) begin
       local_rdata = coef_word;
     end else if (select_word[15:10] == 6'b000001) begin
       local_rdata = stats_word;
     end else begin
-      case (select_word[7:2])
-        6'h02: local_rdata = {10'd0, strap_die, strap_master, sol_busy, swapped_last,
-                              epoch_loaded, epoch_number};
-        6'h03: local_rdata = {8'd0, held_mask, pending_set, running_set};
-        6'h08: local_rdata = {16'd0, crc_errors};
-        6'h09: local_rdata = {16'd0, resyncs};
-        6'h0A: local_rdata = {16'd0, sol_updates};
-        6'h10: local_rdata = {snap_busy, snap_fresh, snap_loaded, snap_bank, 3'd0, snap_count,
-                              snap_epoch};
-        default: local_rdata = '0;
-      endcase
+      local_rdata = status_word_q;
     end
   end
-
-  // Register the selected word
-  // The statistics and coefficient buses come from every lane along the strip, so the
-  // selection gets a cycle of its own before the reply.
-  logic [31:0] local_rdata_q;
-
-  gated_register #(.WIDTH(32)) u_local (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .enable  ((state_q == ACCESS_SELECT) & ~cfg_we),
-    .d       (local_rdata),
-    .q       (local_rdata_q)
-  );
 
   // Reply unless the bus went into reset meanwhile
   logic done;
@@ -280,7 +322,7 @@ module axil_access #(
       reply_rdata = target_snap_q ? snap_rdata : sol_rdata;
     end else begin
       reply_err = 1'b0;
-      reply_rdata = cfg_we ? 32'd0 : local_rdata_q;
+      reply_rdata = cfg_we ? 32'd0 : local_rdata;
     end
   end
 

@@ -51,9 +51,13 @@ request, so a target may read them until it answers. The reply toggles ``reply_t
 and loads the held reply (error flag and read data). The engine takes it when it differs
 from ``reply_seen_q``.
 
-A read of a status register or window selects its word from the wide buses in one cycle and
-replies in the next. The statistics and coefficient buses come from all eight lanes, so the
-selection gets a whole ``clk`` cycle for the wire across the strip. A shadow write drives
+A read of a status register or window takes two ``clk`` cycles in ``axil_access``. In the
+select cycle each of nine lane registers (``u_lane_word``, one for each statistics unit, the
+first eight also for their lane's coefficients) takes the addressed word of its own lane, and
+``u_status`` takes the addressed status register. In the reply cycle one of these words goes
+to the crossing. The statistics and coefficient buses come from all eight lanes along the
+4.2 mm strip, so the lane registers are placed beside their lanes, and each cycle carries the
+wire across the strip only once. A shadow write drives
 ``reg_coef_load`` for one cycle, with ``reg_coef_lane``, ``reg_coef_index`` and
 ``reg_coef_data`` taken from the held request. It waits while the cycle is the first or
 second after ``swap``, because the active set copies the shadow set by tap role over three
