@@ -28,6 +28,10 @@ set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 # and the fast one on 0.88, hence the margins of config.mk. A round that leaves router markers is
 # taken back.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# At its default price of area the repair stopped at +0.26 ns on its own wires, which sign-off
+# read as -0.07 ns on a snapshot path across the strip (RSZ-9933). The block has 40% of its
+# cell area free, so area is priced lower.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $drc_report]
