@@ -77,8 +77,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Timing repair on the routed database
 # The repair times nominal wires, and sign-off the slow corner on 1.12 times their capacitance and
 # the fast one on 0.88. Without margins a 0.2 pF net missed the slew limit there by 0.05 ns and
-# setup by 0.33 ns, and a slew margin of 20 percent left a net over the limit by 0.02 ns, so the
-# repair holds every net to 1.5 ns. Paths with long nets read up to 0.43 ns slower at sign-off.
+# setup by 0.33 ns. Paths whose weak gates drive long nets read up to 0.57 ns slower at sign-off
+# (a snapshot path at +0.50 ns in the repair, with 1.26 ns of slew on an a22oi_1, read -0.07 ns),
+# so the repair holds every net to 1.0 ns of slew.
 export ECO_SETUP_MARGIN = 0.5
 export ECO_HOLD_MARGIN = 0.05
-export ECO_MAX_SLEW = 1.5
+export ECO_MAX_SLEW = 1.0
+# Percent of cell area that the repair may spend for one percent of the period
+export ECO_AREA_PER_PERIOD = 20
