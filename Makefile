@@ -8,7 +8,7 @@ CONFIG = signoff/radome_ical.toml
 include tools/flow.mk
 include tools/xprop.mk
 
-.PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan
+.PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources
 
 all: place
 
@@ -53,8 +53,12 @@ scan:
 
 checks: xprop slack_place utilization scan
 
-# Whole sign-off, from a clean checkout
-signoff:
+# Feed points of the drop analysis against the final straps
+power_sources: final
+	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml $(CONFIG)
+
+# Whole sign-off, from a clean checkout to the GDS, with the own checks first
+signoff: final picture power_sources checks port_spread
 	$(SIGNOFF) run $(CONFIG)
 
 docs:

@@ -31,8 +31,8 @@ step() {
   fi
 }
 
-# Sign-off checks of the sources and the bench
-step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants \
+# Sign-off checks of the sources and the bench, with coverage since the RTL freeze
+step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants,coverage \
   --out "$build/signoff/function"
 
 # Synthesis and placement at full size
@@ -47,6 +47,10 @@ step early signoff run signoff/radome_ical.toml --early "$build/flow/results/ihp
 
 # Floorplan and scan targets
 step floorplan make check
+
+# Feed points of the drop analysis against the straps of the frozen outline
+step power_sources python3 scripts/power_sources.py \
+  --def "$build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def" --toml signoff/radome_ical.toml
 
 # Clock tree and detailed route, with routed timing at both corners
 step route make route_report THREADS="$threads"
