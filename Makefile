@@ -5,6 +5,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/radome_ical.toml
 
+# Core outline, width and height in um, frozen at RTL freeze (specification, section Floorplan)
+FLOORPLAN_OUTLINE ?= 4233.60 846.72
+
 include tools/flow.mk
 include tools/xprop.mk
 

@@ -463,6 +463,26 @@ netlist, and the outline is frozen at RTL freeze.
    * - Utilization at the estimate
      - 2.463 / 3.969 = 62.1%
 
+The RTL was frozen at commit ``24c05c0``, and the outline was fixed from the netlist of that
+commit. The build takes it as ``FLOORPLAN_OUTLINE`` in the top ``Makefile``, so that later
+netlists keep it. An RTL change after the freeze needs a reason from a report, a review or a
+failing test, recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen quantity
+     - Value
+   * - Core
+     - 4233.60 x 846.72 um (224 rows), 3.585 mm2
+   * - Die
+     - 4248.96 x 861.84 um
+   * - Cells at the freeze
+     - 92,717 synthesized, 13,233 flops, 1.654 mm2 with scan flops, and 0.563 mm2 of SRAM
+   * - Starting utilization
+     - 62.1% of the core at the floorplan, 64.3% after placement (lanes 64.0%)
+
 Coordinates below are in micrometres from the south-west corner of the core.
 
 West end
