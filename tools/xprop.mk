@@ -6,6 +6,7 @@ XPROP_BUILD ?= $(BUILD)/xprop
 XPROP_RTL ?= $(wildcard $(CURDIR)/rtl/*.sv)
 XPROP_NETLIST ?= $(BUILD)/synth/radome_ical.v
 XPROP_SEED ?= 1
+XPROP_ARGS ?=
 XPROP_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 XPROP_MODELS = $(XPROP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(XPROP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -21,7 +22,7 @@ define xprop_run
 	@printf '%s\n' $(CURDIR)/tests/xprop/xprop_tb.sv $(2) $(XPROP_MODELS) > $(XPROP_BUILD)/$(1).f
 	@echo "xprop: $(1) in $(XPROP_BUILD)/$(1).log"
 	@timeout 300 $(POPPY) sim -f $(XPROP_BUILD)/$(1).f --top xprop_tb --seed $(XPROP_SEED) \
-	  -DFUNCTIONAL $(3) --threads 4 --build-threads 4 > $(XPROP_BUILD)/$(1).log 2>&1; \
+	  -DFUNCTIONAL $(3) $(XPROP_ARGS) --threads 4 --build-threads 4 > $(XPROP_BUILD)/$(1).log 2>&1; \
 	  status=$$?; \
 	  grep -v '^xprop: \(read\|write\) ' $(XPROP_BUILD)/$(1).log | tail -25; \
 	  [ $$status -eq 0 ] && [ "$$(grep '^xprop: \(PASS\|FAIL\)' $(XPROP_BUILD)/$(1).log)" = "xprop: PASS" ] \
