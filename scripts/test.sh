@@ -38,6 +38,10 @@ step function signoff run signoff/radome_ical.toml --only lock,design,bench,muta
 # Synthesis and placement at full size
 step place make place_report THREADS="$threads"
 
+# Four-state reset and identity-filter latency, on the RTL and the synthesized netlist
+step xprop make xprop
+step xprop_netlist make xprop_netlist
+
 # Placed timing against the pending list
 step placed_slack python3 scripts/check_slack.py --report "$build/flow/timing/place_slow.rpt" \
   --pending signoff/pending --stage place

@@ -5,7 +5,7 @@ module xprop_tb;
 
   localparam realtime CLK_HALF = 3.125ns;
   localparam int RST_CLK_CYCLES = 8;
-  localparam int RST_AXI_CYCLES = 2;
+  localparam int RST_AXI_CYCLES = 4;
   localparam realtime AXI_RESET_TIME = 4 * CLK_HALF * RST_AXI_CYCLES;
   localparam int RUN_CYCLES = 400;
   localparam int PULSE_CYCLE = 40;
@@ -182,6 +182,57 @@ module xprop_tb;
     end
   end
 
+  // Latency of the identity filter
+  // After reset every lane runs the identity filter, so each valid output lane is four times
+  // the sample that the lane took LATENCY cycles before. The first valid output names the
+  // latency that it matches, and every valid output is held to the specified one.
+  int latency_expected = 5;
+  int latency_found = 0;
+  int latency_checks = 0;
+  logic [95:0] taken [12];
+
+  initial begin
+    void'($value$plusargs("latency=%d", latency_expected));
+  end
+
+  always @(posedge clk) begin
+    taken[0] <= adc_data;
+    for (int i = 1; i < 12; i++) begin
+      taken[i] <= taken[i-1];
+    end
+  end
+
+  function automatic bit output_matches(input int latency);
+    for (int k = 0; k < 8; k++) begin
+      if (cor_data[14*k +: 14] !== {taken[latency-1][12*k +: 12], 2'b00}) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking && rst_n && cor_valid === 1'b1) begin
+      if (latency_found == 0) begin
+        latency_found = -1;
+        for (int latency = 1; latency <= 12; latency++) begin
+          if (latency_found < 0 && output_matches(latency)) begin
+            latency_found = latency;
+          end
+        end
+        $display("xprop: first valid output at cycle %0d, latency %0d cycles", cycle, latency_found);
+      end
+      latency_checks++;
+      if (!output_matches(latency_expected)) begin
+        failures++;
+        if (failures <= REPORT_LIMIT) begin
+          $error("xprop: cor_data %h at cycle %0d is not the identity filter at %0d cycles", cor_data,
+                 cycle, latency_expected);
+        end
+      end
+    end
+  end
+
   // Register bus points
   // Inputs change at the falling edge of clk inside the high half of s_axi_aclk, and a
   // handshake is read at the falling edge of clk before the next rising edge of s_axi_aclk.
@@ -277,6 +328,8 @@ module xprop_tb;
     // Run both clocks before the resets fall
     // A reset that is low from time zero has no falling edge, so both clocks run three
     // s_axi_aclk cycles first.
+    // The design's assertions are off until then, since they would read the unknown state.
+    $assertoff(0);
     repeat (6) @(negedge clk);
     adc_valid = 1'b1;
     next_samples();
@@ -285,6 +338,7 @@ module xprop_tb;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     @(negedge clk);
+    $asserton(0);
     checking = 1'b1;
     $display("xprop: resets asserted at cycle %0d, checking outputs from here", cycle);
     fork
@@ -329,8 +383,12 @@ module xprop_tb;
       end
     join
 
-    $display("xprop: %0d cycles after reset, %0d checks, %0d unknown", cycle - start_cycle, checks,
-             failures);
+    $display("xprop: %0d cycles after reset, %0d checks, %0d valid outputs at %0d cycles of latency, %0d failures",
+             cycle - start_cycle, checks, latency_checks, latency_expected, failures);
+    if (latency_checks == 0) begin
+      failures++;
+      $error("xprop: no valid output frame");
+    end
     if (failures == 0) begin
       $display("xprop: PASS");
     end else begin
