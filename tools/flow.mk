@@ -25,13 +25,40 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
+# Content stamps
+# A stamp is rewritten only when the digest of its inputs changes, so a stage is redone when the
+# content of its inputs changes and not when their dates do, as in a fresh checkout.
+STAMPS = $(BUILD)/stamps
+LAYOUT_REPORTS = flow/report_%.tcl flow/picture.tcl flow/check_route.tcl flow/write_%.tcl
+LAYOUT_INPUTS = flow/config.mk $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) constraints/func.sdc
+
+define stamp_recipe
+	@mkdir -p $(STAMPS)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp_recipe,tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES),)
+
+$(STAMPS)/floorplan.sha256: FORCE
+	$(call stamp_recipe,flow/floorplan.py,outline $(FLOORPLAN_OUTLINE))
+
+$(STAMPS)/layout.sha256: FORCE
+	$(call stamp_recipe,$(LAYOUT_INPUTS),)
+
+$(STAMPS)/eco.sha256: FORCE
+	$(call stamp_recipe,tools/routed_repair.tcl,)
+
+FORCE:
+
+.PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
   eco_check port_spread final picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+$(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) \
 	  gatesyn --run-record $(SYNTH_BUILD)/run.json tools/synth.tcl $(SYNTH_BUILD) $(RTL_FILES) \
@@ -40,13 +67,14 @@ $(NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
 	python3 tools/count_cells.py $(SYNTH_BUILD)/reports/cells.txt | tee $(SYNTH_BUILD)/reports/counts.txt
 
 # Outline, macros and pins from the netlist
-$(FLOORPLAN)/floorplan.mk: $(NETLIST) flow/floorplan.py
+$(FLOORPLAN)/floorplan.mk: $(NETLIST) $(STAMPS)/floorplan.sha256
 	python3 flow/floorplan.py --netlist $(NETLIST) --platform $(PLATFORM_DIR) --out $(FLOORPLAN) \
 	  --outline "$(FLOORPLAN_OUTLINE)"
 
 # Hand the netlist to the flow
-# A new netlist starts the layout afresh, since the flow is told to take its copy as current.
-$(RESULTS)/1_2_yosys.v: $(NETLIST) constraints/func.sdc $(FLOORPLAN)/floorplan.mk
+# A new netlist or a change in the layout's settings, scripts or constraints starts the layout
+# afresh, since the flow is told to take its copy as current.
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOORPLAN)/floorplan.mk $(STAMPS)/layout.sha256
 	rm -rf $(RESULTS) $(LOGS) $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/objects
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -99,7 +127,7 @@ route_check: route
 # leave router markers, so the stage is one command between removing and placing the fillers.
 eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb tools/routed_repair.tcl flow/config.mk constraints/func.sdc
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	STAGE_DB=$@ $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
 
