@@ -4,8 +4,9 @@ Radome-ICAL integration
 
 ``radome_ical`` is delivered as one hard macro for the strip between the sub-ADC
 deserializer and the output serializer of the die. The outline is a 5:1 rectangle, with a
-core 7.56 um inside it on every side. At the first estimate of the cell area the die is
-4502.40 um by 899.64 um, and the LEF view gives the frozen outline. The block uses Metal1 to
+core 7.68 um inside it east and west and 7.56 um north and south. The outline was frozen at
+the RTL freeze: the die is 4248.96 um by 861.84 um and the core 4233.60 um by 846.72 um. The
+block uses Metal1 to
 TopMetal1 for signals and supply. TopMetal2 is left free for the chip grid, and everything
 below it is obstructed over the whole macro except at the pins.
 
@@ -28,7 +29,7 @@ pin.
      - Pins, from west to east or from north to south
    * - South
      - ``adc_data`` lane 0 to lane 7, each lane's 12 bits under its own column (about
-       366 um wide), with ``clk`` at the centre of the edge and ``adc_valid`` just east of it
+       334 um wide), with ``clk`` at the centre of the edge and ``adc_valid`` just east of it
    * - North
      - ``cor_valid`` at the west end of lane 0, then ``cor_data`` lane 0 to lane 7, each
        lane's 14 bits over its own column
@@ -47,7 +48,8 @@ Supply
 ======
 
 The supply pins are vertical TopMetal1 straps, VSS and VDD alternating, 2.2 um wide and
-running the full height of the core, at a pitch of 59.28 um per net. The SRAM supplies
+running the full height of the core, at a pitch of 58.88 um per net (71 VDD and 74 VSS
+straps). The SRAM supplies
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to them inside the block.
 
 The chip grid is assumed to run TopMetal2 straps east-west across the block, VDD and VSS
@@ -58,7 +60,7 @@ the die (k = 0 to 3). The block's static drop, within 3% of 1.20 V (36 mV) on ea
 counts from the crossings. The chip's own drop down to the crossings adds to it and belongs
 to the chip's budget.
 
-A coarser grid still works up to 442 um per net, the pitch at which every strap keeps two
+A coarser grid still works up to 423 um per net, the pitch at which every strap keeps two
 crossings of its net wherever the block sits. The estimated drop on a strap then rises from
 about 3 mV to about 13 mV during a snapshot capture, and you must run the drop analysis again
 with the real crossings.
