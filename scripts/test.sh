@@ -68,6 +68,9 @@ step repair make eco_report THREADS="$threads"
 # Router markers and unrouted nets after the repair
 step repaired_database make eco_check THREADS="$threads"
 
+# Scan shift through every chain of the repaired netlist
+step scan_shift make scan SCAN_DEF="$build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
+
 # Repaired timing against the pending list
 step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/eco_slow.rpt" \
   --report "$build/flow/timing/eco_fast.rpt" --pending signoff/pending --stage route
