@@ -119,6 +119,24 @@ figures come from the reports named in each record.
      - 28 tracks, none short
      - 0
      - 93,235 synthesized cells
+   * - R12
+     - window read in a lane stage and a reply stage (RTL freeze, commit ``24c05c0``)
+     - routed repair
+     - -0.072 (sign-off)
+     - -0.07
+     - +0.067 (fast)
+     - 17 tracks, none short
+     - 0
+     - 92,717 synthesized cells, 64.3% core placed
+   * - R13
+     - routed repair at 1.0 ns of slew
+     - routed repair
+     - +0.068 (sign-off)
+     - 0
+     - +0.067 (fast)
+     - 17 tracks, none short
+     - 0
+     - 2.581 mm2 cells, 72% core
 
 R01: first cell count
 =====================
@@ -315,3 +333,64 @@ configuration gives no feed points, so the drop is fed over every TopMetal1 stra
 chip grid's crossings that the integration notes assume are not yet set as
 ``power.sources``, and the real drop will be larger. The run was recorded into
 ``runs/signoff.csv``.
+
+R12: the window read in two stages, and the RTL freeze
+=====================================================
+
+R11 left the register file's window read as the only failing path family. In
+``axil_access`` each of the nine statistics units (the first eight with their lane's
+coefficients) now has its own read register, loaded in the select cycle from the copied
+address register, and the reply cycle picks one of the nine registered words on its way to
+the crossing. The response times are those of the interface document, and the bench's
+twelve runs pass. A first try that loaded the lane registers at the request edge straight
+from the held request was worse at placement (-0.503 ns at ``u_lane_word``), because the
+request crosses the strip there with its decode, and was replaced before routing.
+
+At placement (ideal clocks) the worst path moved to the link transmitter (-0.751 ns, weak
+gates on long nets that the later repair sizes). The flow's routed repair met setup on its
+own wires (+0.262 ns, bound by a snapshot SRAM's read path), but sign-off read one endpoint
+at -0.072 ns::
+
+   fail setup/func/slow_1p08V_125C: -0.072375 ns, u_snapshot.hi_lower_q[1]$_DFFE_PP0P_/Q to
+        u_snapshot.u_answer.g_gate[4].bits_q[5]$_DFF_PP0_/D; 1 of 28621 endpoints miss
+
+The repair had read the same path at +0.502 ns, just above its 0.5 ns margin. The path
+crosses the strip, and an ``sg13g2_a22oi_1`` on it drove 0.096 pF at 1.26 ns of slew, where
+sign-off's 1.12 times the capacitance counts most. The RTL was frozen at this commit and the
+outline fixed from its netlist: core 4233.60 x 846.72 um, die 4248.96 x 861.84 um, 62.1% at
+the floorplan and 64.3% after placement.
+
+R13: the routed repair at 1.0 ns of slew
+========================================
+
+The routed repair now holds every net to 1.0 ns of slew (1.5 ns before) and prices area
+lower (``set_opt_config -area_per_period 20``, since 40% of the cell area is free). The
+snapshot path then reads +1.06 ns in the flow, and sign-off's slack check passes at every
+corner and in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sign-off figure
+     - R12
+     - R13
+   * - setup, func, slow corner
+     - -0.072 ns
+     - +0.068 ns
+   * - hold, func, fast corner
+     - +0.067 ns
+     - +0.067 ns
+   * - clock skew
+     - 0.426 ns
+     - 0.431 ns
+   * - port skew
+     - 0.136 ns
+     - 0.136 ns
+
+The worst setup path is now ``u_epoch.epoch_in_q`` into the east snapshot SRAM
+``u_snap_ram_b1_hi`` (+0.068 ns), then the coefficient source select from ``u_ctrl_low``
+into lane 6's shadow taps (+0.071 ns). The static drop, fed now only at the 284 VDD and 289 VSS
+crossings with the assumed chip straps (``power.sources``), reads 0.097% (1.17 mV) on the
+R12 layout. These figures come from ``signoff run --only slack,electrical,clocks,ir,power``
+on the final DEF, not from a whole run.
