@@ -52,8 +52,25 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+# CLOCK_TRUNK = 1 builds the planned trunk (clock_trunk.tcl): fixed buffers from the clk port to one
+# tap in each slice of the strip, a lead from the port for gates with deep trees behind them, and
+# the gated trees from the innermost gates out. The tree builder then builds below the taps alone,
+# and post_cts.tcl evens out the taps and s_axi_aclk with buffers at their tops.
+export CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+export CLOCK_TAPS = 16
+export CLOCK_TRUNK_SEGMENT = 280
+export CLOCK_LEAD_MIN = 1.0
+export CLOCK_LEAD_BUFFER = sg13g2_buf_16
+export CLOCK_LEAD_SEGMENT = 500
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
+# Without -max_skew the tree builder leaves up to 0.8 ns of skew inside a tap for timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -max_skew 0.15
+else
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+endif
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair after the tree
@@ -62,6 +79,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_SLEW = 0.15
+# s_axi_aclk, and the taps of the trunk, get buffers at their tops until their registers are
+# within half a buffer delay of the latest clock (clk on the tree builder's tree, which reached
+# the crossing registers 1.76 ns later than s_axi_aclk without them).
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_8
+export CLOCK_PAD_STEP = 0.12
+export CLOCK_PAD_INSET = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
