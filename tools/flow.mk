@@ -53,7 +53,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread final picture clean_layout
+  eco_check port_spread clock_taps final picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -145,6 +145,14 @@ port_spread: eco
 	STAGE_DB=$(RESULTS)/5_4_eco.odb PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
 	  REPORTS=$(LAYOUT_BUILD)/timing $(LAYPNR) -threads $(THREADS) -exit tools/port_spread.tcl \
 	  | tee $(LAYOUT_BUILD)/port_spread.log
+
+# Clock arrivals by slice or tap, crossing and port registers, and clock-pin slew at each corner
+clock_taps: eco
+	$(foreach corner,slow typ fast,STAGE=eco STAGE_DB=$(RESULTS)/5_4_eco.odb CORNER=$(corner) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) $(LAYPNR) -threads $(THREADS) -exit \
+	  scripts/clock_taps.tcl > $(LAYOUT_BUILD)/clock_taps_$(corner).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/clock_taps_$(corner).log; exit 1; }; \
+	  grep "^clock taps:" $(LAYOUT_BUILD)/clock_taps_$(corner).log;)
 
 # GDS merge and the final DEF for sign-off
 # The flow's fill step would start again from 5_route.odb, so the repaired database takes its place.
