@@ -137,6 +137,24 @@ figures come from the reports named in each record.
      - 17 tracks, none short
      - 0
      - 2.581 mm2 cells, 72% core
+   * - R14
+     - the plan's clock trunk to 16 taps (``CLOCK_TRUNK = 1``) against the builder's tree
+     - global route
+     - -0.274 (trunk), met (builder)
+     - -0.407 (trunk)
+     - +0.215 (trunk, fast)
+     - not judged
+     - not run
+     - 74% core (trunk), 72% (builder)
+   * - R15
+     - ``s_axi_aclk`` held to ``clk`` on the builder's tree
+     - routed repair
+     - +0.100 (sign-off)
+     - 0
+     - +0.108 (fast)
+     - 17 tracks, none short
+     - 0
+     - 72% core
 
 R01: first cell count
 =====================
@@ -394,3 +412,91 @@ into lane 6's shadow taps (+0.071 ns). The static drop, fed now only at the 284 
 crossings with the assumed chip straps (``power.sources``), reads 0.097% (1.17 mV) on the
 R12 layout. These figures come from ``signoff run --only slack,electrical,clocks,ir,power``
 on the final DEF, not from a whole run.
+
+R14: the planned clock trunk
+============================
+
+``flow/clock_trunk.tcl`` builds the trunk that the plan draws, when the layout is run with
+``CLOCK_TRUNK = 1``. It places 43 fixed ``sg13g2_buf_8`` on the strip's centre line, one
+repeater every 280 um, from ``clk`` at the centre of the south edge to 16 taps, and hangs
+each slice's 13 to 373 sinks (clock gates' clock pins included) on its tap. The gated trees
+are built from the innermost gates out, so that each outer net allows for the delay behind
+its gates, and without inverters, because the flow copies every clock inverter out to its
+loads before its own tree step (12,000 ``sg13g2_inv_8`` and 74% utilization in a first try).
+Gates with more than 1.0 ns of tree behind them (``u_gate_solver`` and one snapshot gate)
+hang on a lead of three ``sg13g2_buf_16`` from the port. The tree builder then builds only
+below the taps (``-clk_nets``), with ``-max_skew 0.15``, since without it the builder left up
+to 0.8 ns of skew inside a tap. ``flow/post_cts.tcl`` gives early taps and ``s_axi_aclk``
+buffers at their tops until they lie within half a buffer delay of the latest.
+
+Both trees were built on one placement of the frozen netlist and judged at the tree and at
+global route (``scripts/clock_taps.tcl`` and the stage reports), slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Builder's tree
+     - Trunk
+   * - insertion, mean (tree / global route)
+     - 3.189 / 3.307 ns
+     - 3.184 / 3.303 ns
+   * - register arrivals at global route
+     - 2.425 to 3.521 ns
+     - 2.673 to 3.679 ns
+   * - slice or tap means at global route
+     - 3.217 to 3.359 ns
+     - 3.194 to 3.406 ns
+   * - ``s_axi_aclk`` against ``clk`` at the crossing registers
+     - 1.427 against 3.183 ns
+     - 3.145 against 3.186 ns
+   * - port registers of ``clk`` from the mean, slow / fast
+     - -0.149 to +0.122 / -0.077 to +0.050 ns
+     - -0.080 to +0.102 / -0.046 to +0.046 ns
+   * - clock-pin slew, slow / typical / fast
+     - 111 / 72 / 50 ps
+     - 133 / 89 / 61 ps
+   * - setup WNS / TNS at global route
+     - met
+     - -0.274 / -0.407 ns
+   * - hold at global route, fast
+     - +0.251 ns
+     - +0.215 ns
+   * - clock cells and area
+     - 5,813 cells, 60,000 um2
+     - 3,719 cells (2,734 ``sg13g2_buf_16``), 142,000 um2
+
+The trunk is worse, so the layout keeps the tree builder's tree and the trunk stays behind
+the switch. Three causes show in the reports. The solver's capture clock passes three levels
+of gating (``u_gate_solver``, ``u_gate_engine``, ``u_mac.u_gate_acc``), whose nested trees,
+built one call apiece, are not balanced against each other, and four solver endpoints miss
+setup (worst ``u_solver.u_mac.negate_s2`` to ``u_solver.u_mac.acc[53]``, -0.274 ns). The trunk
+itself is 11 buffers deep, and 1.6 ns of it differs between an east and a west tap, so the 5%
+derate costs about 0.15 ns between the ends of the strip. The gated trees without inverters
+take ``sg13g2_buf_16`` often, which more than doubles the clock area, and the clock already
+takes 32 of the block's 73 mW. With the builder's tree, ``s_axi_aclk`` reached the crossing
+registers 1.76 ns before ``clk``; the padding of ``flow/post_cts.tcl`` now holds it to ``clk``
+on that tree too (run R15). No detailed route, routed repair or sign-off was run with the
+trunk, and a buffer list without ``sg13g2_buf_16`` for the gated trees was not tried.
+
+R15: s_axi_aclk held to clk
+===========================
+
+On the builder's tree ``flow/post_cts.tcl`` now takes the mean arrival of all ``clk``
+registers as the reference and puts one ``sg13g2_buf_8`` at a time at the top of
+``s_axi_aclk`` until its registers are within half a buffer delay of it. Eighteen buffers
+went in (1.468 to 3.391 ns against 3.347 ns on the placement estimates). On the extracted
+wires of the repaired layout the estimates came out long for the wide ``clk`` tree and less
+so for the buffer chain, so ``s_axi_aclk`` now lands 0.32 ns after ``clk`` at the crossing
+registers instead of 1.76 ns before (``make clock_taps``, slow corner)::
+
+   clock taps: crossing registers of clk, 45, least 2.318, mean 2.490, most 2.588 ns
+   clock taps: crossing registers of s_axi_aclk, 49, least 2.732, mean 2.815, most 2.846 ns
+   clock taps: port registers of clk, 416, from -0.113 to +0.072 ns of the mean 2.509 ns
+   clock taps: port registers of s_axi_aclk, 107, from -0.071 to +0.053 ns of the mean 2.803 ns
+   clock taps: eco typ clock slew at most 0.055 ns at clock pins, 0.099 ns in the trees, 7346 nets
+
+Sign-off's slack, electrical and clocks checks pass on this layout, with setup at +0.100 ns
+(slow corner), hold at +0.108 ns (fast corner), clock skew 0.436 ns and port skew 0.119 ns.
+Matching on the extracted wires would need the padding after routing, which was not tried.
