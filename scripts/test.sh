@@ -78,6 +78,9 @@ step routed_slack python3 scripts/check_slack.py --report "$build/flow/timing/ec
 # Port registers near the mean clock arrival
 step port_spread make port_spread THREADS="$threads"
 
+# Clock arrivals, crossing registers and clock-pin slew at each corner
+step clock_taps make clock_taps THREADS="$threads"
+
 # Repaired netlist against the synthesized one, and that against the RTL
 step equivalence_route make equiv_route THREADS="$threads"
 step equivalence make equiv_synth THREADS="$threads"
