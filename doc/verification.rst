@@ -75,10 +75,14 @@ cycles.
 Runs
 ====
 
-Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2 and
-``test=die_reset`` as die 1, and every other run as the master, die 0. ``+die=N`` overrides
-the choice and ``+seed=N`` changes the random samples and statistics. The findings are those
-of the design review and the protocol model cases (L1 to L7) of the link section.
+Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2,
+``test=correction``, ``test=swap`` and ``test=die_reset`` as die 1, and every other run as the
+master, die 0. ``+die=N`` overrides the choice and ``+seed=N`` changes the random samples and
+statistics. Random samples are uniform over the full 12-bit range, so every bit of a sample
+and every radix-4 digit of the filter's multipliers occurs in every lane. On a slave die the
+emulated master commits a set two or three epochs ahead of the first EPOCH frame that carries
+the commit, which a die must take like any other commit. The findings are those of the design
+review and the protocol model cases (L1 to L7) of the link section.
 
 .. list-table::
    :header-rows: 1
@@ -88,15 +92,16 @@ of the design review and the protocol model cases (L1 to L7) of the link section
      - What it covers
      - Findings
    * - ``test=correction``
-     - The solver forms set A from a written state with zero steps, distributes and commits
-       it, and every die swaps. Then 2048 model frames with set A run with gaps of one, two
-       and sixteen frames, alternate gaps and full-scale runs, and every output and
-       ``cor_valid`` is compared with the model and with the bench's own equation.
+     - Die 1 takes set A in COEF frames from the emulated master and swaps at the committed
+       epoch. Then 2048 model frames with set A run with gaps of one, two and sixteen frames,
+       alternate gaps and full-scale runs, and every output and ``cor_valid`` is compared
+       with the model and with the bench's own equation.
      - R3, R9
    * - ``test=swap``
-     - Set A, then the very different set B (gains near 2, opposite delays, offsets of
-       about 1500). The vectors carry the pulse of the swap epoch, so that vector 128 is its
-       frame 0, and every output frame around the swap is compared with the model.
+     - Die 1 takes set A and then the very different set B (gains near 2, opposite delays,
+       offsets of about 1500) in COEF frames from the emulated master. The vectors carry the
+       pulse of the swap epoch, so that vector 128 is its frame 0, and every output frame
+       around the swap is compared with the model.
      - R13
    * - ``test=signs``
      - The design's SIGNS frame against its own lane-0 window, and lane 8 of the statistics
@@ -109,10 +114,10 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        sends lane-7 signs, STATS frames (lanes 0 to 7 against its outputs, lane 8 against
        die 2's signs) and STATUS frames, takes a set from COEF frames and swaps at the
        committed epoch. The set has the taps of set B with the small offsets of set A, so
-       that full-scale samples reach every tap of every lane. Before that, a set without lane 5 is committed, and the die must
-       keep its outputs, read ``SWAPPED_LAST`` low and report the set with mask ``8'hDF``
-       in ``SETS`` and in its STATUS frame of the swap epoch. Solver SRAM windows are written
-       and read on the slave die.
+       that full-scale samples reach every tap of every lane. Before that, a set without
+       lane 5 is committed, and the die must keep its outputs, read ``SWAPPED_LAST`` low and
+       report the set with mask ``8'hDF`` in ``SETS`` and in its STATUS frame of the swap
+       epoch. Solver SRAM windows are written and read on the slave die.
      - R4, R5
    * - ``test=link_reset``
      - Die 2 forwards STATS frames of die 1. Two bad CRCs are dropped, counted in
@@ -120,11 +125,14 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        in ``IRQ_STATUS``, and ``irq`` follows ``CRC_ERROR`` under its enable while the bits
        are cleared one at a time. After every reset of the design's receiver in a frame,
        both counters stay at 0, because the receiver hunts through the rest of the frame.
-       The emulated sender is reset in each word of a
-       frame, and the design's receiver, the design's transmitter and the next die's
-       receiver each in each word of a frame. The cut frame and the one after it may be
-       lost, and the next one must be forwarded intact. Then the die loads again.
-     - R6
+       The emulated sender is reset in each word of a frame, and the design's receiver, the
+       design's transmitter and the next die's receiver each in each word of a frame. The
+       cut frame and the one after it may be
+       lost, and the next one must be forwarded intact. Then the die loads again, and a PHY
+       stall of 1600 cycles after the first two words of die 1's STATUS frame carries the
+       frame across a pulse. The design must drop it without forwarding it and without
+       counting an error, and stay loaded from the EPOCH frame that the stall delayed.
+     - R6, L7
    * - ``test=reset_alone``
      - ``rst_n`` alone after a completed write to a state row that the reset pass rewrites,
        with a read in the first cycle after it and a check that the write is not repeated.
@@ -140,7 +148,10 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        at their minimum length, each alone, ``rst_n`` swept across all 14 ``clk`` cycles of
        a shadow read and of a shadow write, ``s_axi_aresetn`` swept across a shadow write,
        and both swept across a status read. OKAY is accepted only for a response within
-       three ``s_axi_aclk`` edges of the fall, with the value from before the reset.
+       three ``s_axi_aclk`` edges of the fall, with the value from before the reset. Last,
+       ``test_mode`` is raised with ``scan_en`` low. A read of the ``clk`` domain must then
+       answer OKAY while ``rst_n`` is high and SLVERR while it is low, the reset must clear
+       a shadow write, and ``CTRL`` must keep its value.
      - R7, R14
    * - ``test=coef_resend``
      - The COEF frame of die 3 lane 5 is lost on the hop into die 2 and must be sent again
@@ -149,15 +160,19 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        the design swap together at the final epoch, at least four epochs after the commit.
      - R8, R16, L1, L2, L4
    * - ``test=die_reset``
-     - Die 1 is reset alone in mid-epoch, reports itself unloaded, loads at the second
-       pulse, sends no statistics for its first loaded epoch and nine STATS frames for the
-       next. Releases one cycle before and just after a pulse realign too.
-     - R2
+     - Die 1 holds a whole set from the emulated master, which commits it, and is reset
+       alone after word 2 of the first EPOCH frame that carries the commit. It must drop the
+       cut frame, report itself unloaded, load at the second pulse, hold no set and not swap
+       at the committed epoch (``SETS`` reads 0 and ``SWAPPED_LAST`` is low), send no
+       statistics for its first loaded epoch and nine STATS frames for the next. Releases
+       one cycle before and just after a pulse realign too.
+     - R2, L5
    * - ``test=solver``
-     - Two updates with non-zero steps against ``solver_ref``: every COEF payload, die 0's
-       shadow set, the 36 state rows and ``SOL_UPDATES``. The emulated dies send new
-       statistics every epoch, and die 2 flags one epoch incomplete, which the master must
-       discard. A set that reaches a die while another is pending there stops the run.
+     - Two updates with non-zero steps, starting from the written state of set B, against
+       ``solver_ref``: every COEF payload, die 0's shadow set, the 36 state rows and
+       ``SOL_UPDATES``. The emulated dies send new statistics every epoch, and die 2 flags
+       one epoch incomplete, which the master must discard. A set that reaches a die while
+       another is pending there stops the run.
      - R1, R4, R15, L6
    * - ``test=snapshot``
      - An empty bank, the first capture with five invalid frames, the hold through the next
@@ -172,14 +187,36 @@ of the design review and the protocol model cases (L1 to L7) of the link section
        from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
      -
 
+Statistics cap
+==============
+
+No run of ``radome_tb`` reaches the cap of 2^20 valid frames in an epoch (R17), because it
+would take more than a million cycles of the whole design. The unit testbench
+``tests/stats_cap/stats_cap_tb.sv`` drives two ``lane_stats`` instances, lane 0 and lane 3,
+with mostly full-scale samples and checks the results of epochs over the cap (2^20 + 700
+frames), one frame under it, exactly at it and short with gaps, against the accumulation rule
+of the statistics section. Over and at the cap, ``count`` must read 2^20, the sums must cover
+the first 2^20 frames only and ``incomplete`` must be set. One frame under it the epoch is
+complete. ``sign_corr`` needs no cap, because its window is 256 frames.
+
+.. code-block:: none
+
+   make stats_cap
+   make stats_cap STATS_CAP_ARGS=+cap=1048577
+
+The simulator runs it in ``build/units`` in about a second, and the run ends with
+``PASS stats_cap``. The plusarg ``cap`` sets the cap that the testbench expects, so a wrong
+value shows the check failing: with ``+cap=1048577`` the run reports 4 mismatches in the
+epochs over and at the cap and exits with an error. CI runs it.
+
 Cases not covered
 =================
 
-L3 and L5 of the protocol model are the bounds of the loss budget (four losses in one commit
-window, or a die reset that cuts a commit frame plus three losses), for which the protocol
-guarantees nothing, so no run expects a result from them. L7 (a STATUS frame crossing a
-pulse) needs the PHY to stall for hundreds of cycles and is not run. R17 (the 2^20 frame cap)
-needs more than 2^20 cycles and is covered only by the model. ``tb/pending`` lists these.
+L3 of the protocol model is the bound of the loss budget (four losses in one commit window),
+and L5 is that bound reached with a die reset, which counts as one of the losses. The
+protocol guarantees nothing beyond the bound, so no run expects a result from it. The run
+``test=die_reset`` checks what L5 requires of the die that is reset: the cut frame is lost
+and the die takes no swap without the whole set.
 
 Running
 =======
@@ -195,9 +232,10 @@ and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry
        tb/solver_ref.sv tb/radome_tb.sv rtl/*.sv KIT_MODELS
    obj_dir/Vradome_tb +test=workload +period_ns=6.25
 
-The bench also runs unchanged in the team's simulator (see ``tools/``) with the kit's own
-cell models. The times below are the wall-clock times of the Verilator runs on the current
-RTL, one thread each, and every run ends with ``BENCH PASS``.
+The bench also runs unchanged in the team's simulator with the kit's own cell and SRAM
+models: ``make bench_sim`` runs the twelve entries there and fails unless each ends with
+``BENCH PASS`` (about 2 minutes, and CI runs it). The times below are the wall-clock times of
+the Verilator runs on the frozen RTL, one thread each, and every run ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -207,44 +245,44 @@ RTL, one thread each, and every run ends with ``BENCH PASS``.
      - Cycles
      - Seconds
    * - ``test=correction``
-     - 39,609
-     - 3.6
+     - 15,041
+     - 1.4
    * - ``test=swap``
-     - 66,619
-     - 6.0
+     - 25,667
+     - 2.5
    * - ``test=signs``
      - 21,203
      - 2.0
    * - ``test=slave``
-     - 56,644
-     - 5.2
+     - 33,156
+     - 3.1
    * - ``test=link_reset``
-     - 28,069
+     - 23,973
      - 2.5
    * - ``test=reset_alone``
-     - 27,155
-     - 2.4
+     - 21,659
+     - 2.2
    * - ``test=reset_length``
-     - 8,351
-     - 0.5
+     - 9,091
+     - 0.8
    * - ``test=coef_resend``
-     - 49,195
+     - 45,499
      - 4.4
    * - ``test=die_reset``
-     - 57,395
-     - 5.1
+     - 45,107
+     - 4.2
    * - ``test=solver``
      - 69,675
-     - 6.4
+     - 6.7
    * - ``test=snapshot``
      - 8,971
-     - 0.8
+     - 1.1
    * - ``test=workload``
      - 21,115
-     - 1.9
+     - 2.0
    * - all twelve
-     - 454,001
-     - 40.9
+     - 340,157
+     - 32.9
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

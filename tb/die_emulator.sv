@@ -192,8 +192,10 @@ module die_emulator
     stats_state = state ^ 32'h5555_AAAA;
     for (int index = 0; index < DIES; index++) begin
       draw_stats(index);
-      sign_bits[index] = {draw(state), draw(state), draw(state), draw(state), draw(state), draw(state),
-                          draw(state), draw(state)};
+      for (int word = 7; word >= 0; word--) begin
+        state = shuffle(state);
+        sign_bits[index][32*word +: 32] = state;
+      end
       sign_valid[index] = '1;
     end
   endtask
@@ -210,26 +212,31 @@ module die_emulator
     longint value;
     logic [63:0] packed_sum;
     for (int lane = 0; lane < LANES; lane++) begin
-      value = longint'(draw(stats_state) % 2000001) - 1000000;
+      stats_state = shuffle(stats_state);
+      value = longint'(stats_state % 2000001) - 1000000;
       packed_sum = pack48(value, 1);
       stats_words[index][lane][0] = packed_sum[31:0];
       stats_words[index][lane][1] = packed_sum[63:32];
-      value = 64'd45_000_000_000 + longint'(draw(stats_state)) * 21;
+      stats_state = shuffle(stats_state);
+      value = 64'd45_000_000_000 + longint'(stats_state) * 21;
       packed_sum = pack48(value, 0);
       stats_words[index][lane][2] = packed_sum[31:0];
       stats_words[index][lane][3] = packed_sum[63:32];
-      value = longint'(draw(stats_state)) - 64'sd2147483648;
+      stats_state = shuffle(stats_state);
+      value = longint'(stats_state) - 64'sd2147483648;
       value = value * 4;
       packed_sum = pack48(value, 1);
       stats_words[index][lane][4] = packed_sum[31:0];
       stats_words[index][lane][5] = packed_sum[63:32];
       stats_words[index][lane][6] = 32'd4096;
     end
-    value = longint'(draw(stats_state) % 401) - 200;
+    stats_state = shuffle(stats_state);
+    value = longint'(stats_state % 401) - 200;
     packed_sum = pack48(value, 1);
     stats_words[index][8][0] = packed_sum[31:0];
     stats_words[index][8][1] = packed_sum[63:32];
-    value = longint'(draw(stats_state) % 401) - 200;
+    stats_state = shuffle(stats_state);
+    value = longint'(stats_state % 401) - 200;
     packed_sum = pack48(value, 1);
     stats_words[index][8][2] = packed_sum[31:0];
     stats_words[index][8][3] = packed_sum[63:32];
@@ -238,9 +245,10 @@ module die_emulator
     stats_words[index][8][6] = 32'd256;
   endtask
 
-  function automatic logic [31:0] draw_word();
-    return draw(stats_state);
-  endfunction
+  task automatic draw_word(output logic [31:0] word);
+    stats_state = shuffle(stats_state);
+    word = stats_state;
+  endtask
 
   function automatic bit emulated(int index);
     return index != design_die;

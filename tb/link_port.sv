@@ -30,6 +30,8 @@ module link_port
   bit busy;
   int sender_hold;
   int sender_hold_after_cut;
+  int stall_at;
+  int stall_cycles;
 
   int receiver_hold;
   int valid_gap_per_mille;
@@ -64,6 +66,8 @@ module link_port
     busy = 0;
     sender_hold = 0;
     sender_hold_after_cut = 8;
+    stall_at = -1;
+    stall_cycles = 0;
     receiver_hold = 0;
     valid_gap_per_mille = 0;
     ready_gap_per_mille = 0;
@@ -97,6 +101,12 @@ module link_port
   task automatic send_cut(input frame_t frame, input int words);
     send_queue.push_back(frame);
     cut_queue.push_back(words);
+  endtask
+
+  // Stall the PHY after some words of the next frame, holding the rest of it
+  task automatic stall_after(input int words, input int cycles);
+    stall_at = words;
+    stall_cycles = cycles;
   endtask
 
   // Put the receiver of the emulated neighbour into reset for a while
@@ -165,6 +175,10 @@ module link_port
         busy = 0;
         sender_hold = sender_hold_after_cut;
       end
+      else if (current_index == stall_at) begin
+        sender_hold = stall_cycles;
+        stall_at = -1;
+      end
     end
     if (sender_hold > 0)
       sender_hold--;
@@ -177,8 +191,10 @@ module link_port
     end
     // never drop a word that waits for ready
     gap = 0;
-    if (!(send_valid && !send_ready) && valid_gap_per_mille > 0)
-      gap = int'(draw(state) % 1000) < valid_gap_per_mille;
+    if (!(send_valid && !send_ready) && valid_gap_per_mille > 0) begin
+      state = shuffle(state);
+      gap = int'(state % 1000) < valid_gap_per_mille;
+    end
     if (busy && !gap && sender_hold == 0) begin
       send_valid <= 1'b1;
       send_data <= current[32*current_index +: 32];
@@ -208,8 +224,9 @@ module link_port
       receiver_hold--;
       take_ready <= 1'b0;
     end
-    else if (ready_gap_per_mille > 0 && int'(draw(state) % 1000) < ready_gap_per_mille) begin
-      take_ready <= 1'b0;
+    else if (ready_gap_per_mille > 0) begin
+      state = shuffle(state);
+      take_ready <= !(int'(state % 1000) < ready_gap_per_mille);
     end
     else begin
       take_ready <= 1'b1;

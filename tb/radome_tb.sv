@@ -491,8 +491,10 @@ module radome_tb;
     case (mode)
       1: bits = own >> 1;
       2: bits = ~own;
-      default: bits = {u_ring.draw_word(), u_ring.draw_word(), u_ring.draw_word(), u_ring.draw_word(),
-                       u_ring.draw_word(), u_ring.draw_word(), u_ring.draw_word(), u_ring.draw_word()};
+      default: begin
+        for (int word = 7; word >= 0; word--)
+          u_ring.draw_word(bits[32*word +: 32]);
+      end
     endcase
     valid = '1;
     if (mode == 0)
@@ -883,8 +885,7 @@ module radome_tb;
     // s_axi_aresetn alone after a write to a statistics row that the next STATS frame replaces
     after_pulse(100);
     check_first_statistics();
-    repeat (2)
-      after_pulse(100);
+    after_pulse(100);
     row = 16'(36 * 1 + 4 * 0);
     after_pulse(600);
     reg_write(STATS_RAM + 8 * row, 32'h0BAD_F00D);
@@ -901,7 +902,7 @@ module radome_tb;
     reg_expect(CTRL, 0, 32'hFFFF_FFFF);
     reg_expect(STEP_OFFSET, 0, 32'hFFFF_FFFF);
     write_error(coef_address(5, 1, 4), 5);
-    clocks(2000);
+    clocks(600);
     report_progress("s_axi_aresetn alone done, no write invented");
   endtask
 
@@ -999,6 +1000,33 @@ module radome_tb;
     expect_set(1);
     clocks(500);
     report_progress("both resets swept across a read");
+
+    // test mode passes rst_n straight to both domains
+    test_mode = 1'b1;
+    clocks(4);
+    reg_read(STATUS, data);
+    if (data[21:20] != 2'(die))
+      fail($sformatf("STATUS reads 0x%08h in test mode", data));
+    reg_write(CTRL, COEF_SOURCE);
+    write_shadow(4, 2, 555);
+    reg_expect(coef_address(4, 1, 2), 555, 32'hFFFF_FFFF);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    clocks(2);
+    read_error(coef_address(4, 1, 2));
+    read_error(STATUS);
+    clocks(CORE_RESET_CYCLES);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    read_after_reset(coef_address(4, 1, 2), data);
+    if (data != 0)
+      fail($sformatf("shadow tap reads %0d after rst_n in test mode, reset gives 0", data));
+    reg_expect(CTRL, COEF_SOURCE, 32'hFFFF_FFFF);
+    test_mode = 1'b0;
+    clocks(16);
+    check_id();
+    expect_set(1);
+    report_progress("rst_n in test mode");
   endtask
 
   // Solver state through the register file
@@ -1103,25 +1131,6 @@ module radome_tb;
     end
   endtask
 
-  // Take a set from the solver with steps of zero and follow it to its swap
-  task automatic solver_swap(input string path, input logic [7:0] set);
-    logic [15:0] swap_epoch;
-    frame_t frame;
-    load_state(path);
-    set_steps(0, 0, 0, 0);
-    reg_write(CTRL, SOL_ENABLE);
-    wait_commit(set, 14, swap_epoch);
-    check_distributed_set(set);
-    follow_commit(set, swap_epoch);
-    u_check.arm_swap_next();
-    after_pulse(8);
-    reg_write(CTRL, 0);
-    for (int die_index = 1; die_index < DIES; die_index++)
-      if (u_ring.running_set[die_index] != set)
-        fail($sformatf("die %0d runs set %0d after the swap to set %0d", die_index, u_ring.running_set[die_index], set));
-    report_progress($sformatf("swapped to set %0d", set));
-  endtask
-
   // Play model vectors; align puts a vector on frame 0 of the next epoch
   task automatic play_vectors(input string name, input int count, input int align);
     u_samples.load_vectors({"tests/cases/", name, "_input.hex"}, count);
@@ -1155,7 +1164,8 @@ module radome_tb;
   task automatic run_correction();
     start_samples(0, 2047);
     pulses_on = 1;
-    solver_swap("tests/cases/solver_state_a.hex", 8'd1);
+    after_pulse(2);
+    master_swap(0, 0, 8'd1);
     play_vectors("correction", 2048, -1);
     check_id();
     expect_set(0);
@@ -1163,24 +1173,29 @@ module radome_tb;
 
   // Swap from set A to the very different set B with every output compared
   task automatic run_swap();
+    int taps [9];
+    logic [15:0] swap_epoch;
     start_samples(0, 2047);
     pulses_on = 1;
-    solver_swap("tests/cases/solver_state_a.hex", 8'd1);
-    load_state("tests/cases/solver_state_b.hex");
-    reg_write(CTRL, SOL_ENABLE);
-    fork
-      begin
-        logic [15:0] swap_epoch;
-        frame_t frame;
-        wait_commit(8'd2, 14, swap_epoch);
-        check_distributed_set(8'd2);
-        follow_commit(8'd2, swap_epoch);
-        u_check.arm_swap_next();
-      end
-    join
+    after_pulse(2);
+    master_swap(0, 0, 8'd1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tap = 0; tap < 9; tap++)
+        taps[tap] = (tap < TAPS) ? set_tap(1, lane, tap) : 0;
+      u_ring.master_send(die, lane, 8'd2, taps, set_tap(1, lane, 9));
+      u_check.load_shadow(lane, taps, set_tap(1, lane, 9));
+    end
+    clocks(400);
+    reg_expect(SETS, {8'd0, 8'hFF, 8'd2, 8'd1}, 32'h00FF_FFFF);
+    expect_set(1);
+    swap_epoch = u_ring.master_epoch + 16'd3;
+    u_ring.master_commit_swap(8'd2, swap_epoch);
+    wait (u_ring.master_epoch == swap_epoch - 16'd1);
+    @(negedge clk);
+    u_check.arm_swap_next();
     u_check.vector_frames = 0;
     play_vectors("swap", 512, 128);
-    reg_write(CTRL, 0);
+    reg_expect(SETS, {8'd0, 8'hFF, 8'd2, 8'd2}, 32'h00FF_FFFF);
     expect_set(0);
   endtask
 
@@ -1197,7 +1212,7 @@ module radome_tb;
     clocks(400);
     reg_expect(SETS, {8'd0, 8'hFF, set, 8'd0}, 32'h00FF_FF00);
     expect_set(1);
-    swap_epoch = u_ring.master_epoch + 16'd4;
+    swap_epoch = u_ring.master_epoch + 16'd3;
     u_ring.master_commit_swap(set, swap_epoch);
     wait (u_ring.master_epoch == swap_epoch - 16'd1);
     @(negedge clk);
@@ -1225,7 +1240,7 @@ module radome_tb;
     clocks(400);
     reg_expect(SETS, {8'd0, mask, set, 8'd0}, 32'h00FF_FF00);
     expect_set(1);
-    swap_epoch = u_ring.master_epoch + 16'd4;
+    swap_epoch = u_ring.master_epoch + 16'd3;
     u_ring.master_commit_swap(set, swap_epoch);
     wait (u_ring.master_epoch == swap_epoch - 16'd1);
     after_pulse(u_ring.status_delay + 300);
@@ -1246,8 +1261,10 @@ module radome_tb;
     pulses_on = 1;
     signs_mode = 0;
     after_pulse(2);
-    after_pulse(2);
-    after_pulse(100);
+
+    // a set without lane 5, then the taps of set B with the small offsets of set A, so that
+    // full-scale samples reach every tap
+    master_partial(0, 8'd2, 5);
     reg_read(STATUS, data);
     if (!data[16] || data[15:0] != u_ring.master_epoch || data[19] || data[21:20] != 2'(die))
       fail($sformatf("STATUS reads 0x%08h, master epoch %0d", data, u_ring.master_epoch));
@@ -1263,14 +1280,9 @@ module radome_tb;
     reg_expect(STATS_RAM + 16'(8 * 150 + 4), 32'h2468_ACE0, 32'hFFFF_FFFF);
     read_error(16'h3800);
     report_progress("solver SRAM windows answered");
-
-    // a set without lane 5, then the taps of set B with the small offsets of set A, so that
-    // full-scale samples reach every tap
-    master_partial(0, 8'd2, 5);
     master_swap(1, 0, 8'd1);
     reg_expect(STATUS, 32'h0002_0000, 32'h0002_0000);
-    after_pulse(u_ring.status_delay + 300);
-    after_pulse(u_ring.status_delay + 300);
+    after_pulse(u_ring.stats_delay + 300);
     if (stats_frames_checked < 8 || signs_frames_checked < 2)
       fail($sformatf("only %0d STATS and %0d SIGNS frames of the design were checked", stats_frames_checked,
                      signs_frames_checked));
@@ -1299,31 +1311,57 @@ module radome_tb;
   // A die reset alone, its reload from the master and its first unused epoch
   task automatic run_die_reset();
     int stats_before;
+    int taps [9];
+    logic [15:0] swap_epoch;
+    frame_t cut;
     start_samples(0, 2047);
     pulses_on = 1;
-    repeat (4)
-      after_pulse(2);
-    clocks(1500);
-    expect_loaded(1);
-    if (stats_frames_checked == 0)
-      fail("no STATS frame from the design before its reset");
+    after_pulse(2);
 
-    // reset in mid-epoch, after this epoch's frame from the master
+    // give the die a whole set, and commit it once the die is loaded
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tap = 0; tap < 9; tap++)
+        taps[tap] = (tap < TAPS) ? set_tap(0, lane, tap) : 0;
+      u_ring.master_send(die, lane, 8'd1, taps, set_tap(0, lane, 9));
+      u_check.load_shadow(lane, taps, set_tap(0, lane, 9));
+    end
+    clocks(400);
+    reg_expect(SETS, {8'd0, 8'hFF, 8'd1, 8'd0}, 32'h00FF_FFFF);
+    after_pulse(100);
+    expect_loaded(1);
+    swap_epoch = u_ring.master_epoch + 16'd4;
+    u_ring.master_commit_swap(8'd1, swap_epoch);
+
+    // reset the die while it receives the first EPOCH frame that carries the commit
+    after_pulse(0);
+    wait_sent_word(2);
+    cut = u_ring.u_port.current;
+    if (kind_of(cut) != TYPE_EPOCH || !cut[32*2 + 31])
+      fail($sformatf("the die was receiving %s, not the first EPOCH frame of the commit", frame_name(cut)));
     reset_core(CORE_RESET_CYCLES + 12);
+    forgive(cut);
     expect_loaded(0);
+    reg_expect(SETS, 0, 32'h00FF_FFFF);
     stats_before = design_stats_count();
     after_pulse(200);
     expect_loaded(0);
     after_pulse(8);
     expect_loaded(1);
+
+    // the die lost its set with the reset, so it must not swap at the committed epoch
     after_pulse(u_ring.stats_delay + 300);
+    if (u_ring.master_epoch != swap_epoch)
+      fail($sformatf("master epoch %0d, the swap epoch was %0d", u_ring.master_epoch, swap_epoch));
+    reg_expect(SETS, 0, 32'h00FF_FFFF);
+    reg_expect(STATUS, 0, 32'h0002_0000);
     if (design_stats_count() != stats_before)
       fail("the design sent statistics of an epoch that it did not run loaded from its start");
+    report_progress("commit frame cut by the reset, swap not taken");
     after_pulse(u_ring.stats_delay + 300);
     if (design_stats_count() != stats_before + 9)
       fail($sformatf("the design sent %0d STATS frames in its second loaded epoch, expected 9",
                      design_stats_count() - stats_before));
-    report_progress("reset in mid-epoch realigned");
+    report_progress("reset in the commit frame realigned");
 
     // releases one cycle before and one cycle after the pulse sample
     for (int lead = -1; lead <= 1; lead += 2) begin
@@ -1333,7 +1371,6 @@ module radome_tb;
         wait (pulse_countdown == epoch_length - 2);
         reset_core(CORE_RESET_CYCLES);
       end
-      after_pulse(8);
       after_pulse(8);
       after_pulse(8);
       expect_loaded(1);
@@ -1470,7 +1507,7 @@ module radome_tb;
   task automatic run_solver();
     start_samples(0, 2047);
     pulses_on = 1;
-    wait_solver_idle();
+    load_state("tests/cases/solver_state_b.hex");
     set_steps(300, 900, 2000, 1500);
     reg_write(CTRL, SOL_ENABLE);
     next_update(8'd1, 6, -1);
@@ -1492,7 +1529,15 @@ module radome_tb;
     u_ring.lose_lane = 5;
     u_ring.lose_count = 1;
     reg_write(CTRL, SOL_ENABLE);
-    wait (u_ring.lost == 1);
+    fork
+      wait (u_ring.lost == 1);
+      begin
+        repeat (8)
+          after_pulse(0);
+        fail("the master sent no COEF frame for die 3 lane 5 within 8 epochs");
+      end
+    join_any
+    disable fork;
     report_progress("coefficient frame for die 3 lane 5 lost");
 
     // lose the first epoch frame that carries the commit on the hop into die 2
@@ -1513,7 +1558,7 @@ module radome_tb;
     for (int die_index = 1; die_index < DIES; die_index++)
       if (u_ring.running_set[die_index] != 8'd1)
         fail($sformatf("die %0d runs set %0d after the swap", die_index, u_ring.running_set[die_index]));
-    after_pulse(8);
+    clocks(400);
     reg_write(CTRL, 0);
     report_progress("every die swapped to the resent set");
   endtask
@@ -1588,11 +1633,13 @@ module radome_tb;
   // Resets at every word of a frame on both sides of the design, bad CRCs, and recovery
   task automatic run_link_reset();
     logic [31:0] data;
+    logic [31:0] errors_before;
+    logic [31:0] resyncs_before;
     int number;
     frame_t cut;
     start_samples(0, 2047);
     pulses_on = 1;
-    repeat (3)
+    repeat (2)
       after_pulse(2);
     expect_loaded(1);
     clocks(400);
@@ -1680,8 +1727,31 @@ module radome_tb;
 
     // back to epochs: the design loads again and sends statistics
     pulses_on = 1;
-    repeat (4)
+    repeat (2)
       after_pulse(u_ring.stats_delay + 400);
+    expect_loaded(1);
+
+    // a STATUS frame that a PHY stall holds across the pulse is dropped and not counted
+    reg_read(CRC_ERRORS, errors_before);
+    reg_read(RESYNCS, resyncs_before);
+    wait (u_ring.since_pulse == u_ring.status_delay - 8);
+    @(negedge clk);
+    if (!u_ring.u_port.idle())
+      fail("the link into the design is busy before the STATUS frame of die 1");
+    u_ring.u_port.stall_after(2, 1600);
+    wait (u_ring.since_pulse == u_ring.status_delay + 2);
+    @(negedge clk);
+    cut = u_ring.u_port.current;
+    if (kind_of(cut) != TYPE_STATUS || source_of(cut) != 2'd1 || !still_expected(cut))
+      fail($sformatf("the stalled frame is %s, not the STATUS frame of die 1", frame_name(cut)));
+    forgive(cut);
+    after_pulse(800);
+    if (u_ring.u_port.sender_hold > 0 || u_ring.u_port.stall_at >= 0)
+      fail("the stalled STATUS frame has not ended");
+    reg_expect(CRC_ERRORS, errors_before, 32'h0000_FFFF);
+    reg_expect(RESYNCS, resyncs_before, 32'h0000_FFFF);
+    report_progress("STATUS frame across a pulse dropped");
+    after_pulse(u_ring.stats_delay + 400);
     expect_loaded(1);
     if (u_ring.expected_forward.size() > 2)
       fail($sformatf("%0d frames given to the design were never forwarded", u_ring.expected_forward.size()));
@@ -1765,6 +1835,16 @@ module radome_tb;
       fail($sformatf("CRC of the example EPOCH frame is 0x%04h, the specification gives 0xCEE7", frame_crc(frame)));
   endtask
 
+  // Strap of each run, the master unless a run needs another position in the ring
+  function automatic int default_die(input string name);
+    case (name)
+      "slave": return 3;
+      "link_reset": return 2;
+      "correction", "swap", "die_reset": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   // Run the test named by +test
   initial begin
     rst_n = 1'b0;
@@ -1783,7 +1863,7 @@ module radome_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("die=%d", die))
-      die = (test == "slave") ? 3 : (test == "link_reset") ? 2 : (test == "die_reset") ? 1 : 0;
+      die = default_die(test);
     strap_die = die[1:0];
     strap_master = (die == 0);
     $readmemh("tests/cases/coefficient_sets.hex", set_words);

@@ -155,15 +155,21 @@ package radome_tb_pkg;
     return $signed(shifted) >>> (32 - width);
   endfunction
 
-  // Draw from a xorshift generator, so every simulator sees one sequence
-  function automatic logic [31:0] draw(inout logic [31:0] state);
-    logic [31:0] value;
-    value = state;
+  // Step a xorshift generator, so every simulator sees one sequence
+  function automatic logic [31:0] shuffle(input logic [31:0] value);
     value = value ^ (value << 13);
     value = value ^ (value >> 17);
     value = value ^ (value << 5);
-    state = value;
     return value;
+  endfunction
+
+  // Draw from a generator held in a local variable
+  // Generators held in module variables step with shuffle in the calling statement. A large
+  // build in one simulator was seen to lose the write of an inout argument there, which froze
+  // every random sample at one value.
+  function automatic logic [31:0] draw(inout logic [31:0] state);
+    state = shuffle(state);
+    return state;
   endfunction
 
 endpackage

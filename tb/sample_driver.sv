@@ -56,7 +56,7 @@ module sample_driver
     state = 32'h9E37_79B9 ^ value;
     if (state == 0)
       state = 1;
-    void'(draw(state));
+    state = shuffle(state);
   endtask
 
   task automatic load_vectors(input string path, input int count);
@@ -67,14 +67,14 @@ module sample_driver
     $display("samples: %0d vector frames from %s", count, path);
   endtask
 
-  function automatic logic [11:0] random_sample();
+  function automatic logic [11:0] random_sample(input logic [31:0] bits);
     int value;
-    value = int'(draw(state) % (2 * amplitude + 1)) - amplitude;
+    value = int'(bits % (2 * amplitude + 1)) - amplitude;
     return value[11:0];
   endfunction
 
   // Lane k of a tone takes the slowly ramping phase of sample 8n+k
-  function automatic logic [11:0] tone_sample(int index);
+  function automatic logic [11:0] tone_sample(int index, logic [31:0] bits);
     int phase;
     int value;
     phase = index % 1024;
@@ -82,7 +82,7 @@ module sample_driver
       value = (phase - 256) * amplitude / 256;
     else
       value = (768 - phase) * amplitude / 256;
-    value = value + int'(draw(state) % 9) - 4;
+    value = value + int'(bits % 9) - 4;
     return 12'(sat(value, 12));
   endfunction
 
@@ -108,13 +108,17 @@ module sample_driver
           end
         end
         SOURCE_TONE: begin
-          for (int lane = 0; lane < LANES; lane++)
-            data[12*lane +: 12] = tone_sample(8 * frame + lane);
+          for (int lane = 0; lane < LANES; lane++) begin
+            state = shuffle(state);
+            data[12*lane +: 12] = tone_sample(8 * frame + lane, state);
+          end
           valid = 1'b1;
         end
         default: begin
-          for (int lane = 0; lane < LANES; lane++)
-            data[12*lane +: 12] = random_sample();
+          for (int lane = 0; lane < LANES; lane++) begin
+            state = shuffle(state);
+            data[12*lane +: 12] = random_sample(state);
+          end
           valid = 1'b1;
         end
       endcase
@@ -123,8 +127,10 @@ module sample_driver
           valid = 1'b0;
           forced_gaps--;
         end
-        else if (gap_per_mille > 0 && int'(draw(state) % 1000) < gap_per_mille) begin
-          valid = 1'b0;
+        else if (gap_per_mille > 0) begin
+          state = shuffle(state);
+          if (int'(state % 1000) < gap_per_mille)
+            valid = 1'b0;
         end
       end
       frame++;
