@@ -10,6 +10,7 @@ FLOORPLAN_OUTLINE ?= 4233.60 846.72
 
 include tools/flow.mk
 include tools/xprop.mk
+include tools/units.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources
 
