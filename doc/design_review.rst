@@ -150,7 +150,8 @@ says what each run checks.
      - serious
      - The statistics accumulate at most 2^20 valid frames of an epoch, in the model and in
        the RTL, and flag the epoch incomplete when the cap is reached.
-     - model cases of the statistics, open for the RTL (no run reaches 2^20 frames)
+     - model cases of the statistics, and the unit testbench ``tests/stats_cap`` on the
+       RTL of ``lane_stats`` (``make stats_cap``)
    * - R18
      - A register read of a snapshot that spans a reference pulse mixed two epochs without
        any sign of it.

@@ -35,6 +35,10 @@ step() {
 step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants,coverage \
   --out "$build/signoff/function"
 
+# The bench's runs in the simulator, and the statistics cap on its unit bench
+step bench_sim make bench_sim
+step stats_cap make stats_cap
+
 # Synthesis and placement at full size
 step place make place_report THREADS="$threads"
 
