@@ -53,7 +53,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread clock_taps final picture clean_layout
+  eco_check port_spread clock_taps final views picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -163,6 +163,27 @@ final: eco
 	mkdir -p $(LAYOUT_BUILD)/final
 	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
 	cp $(RESULTS)/6_final.gds $(LAYOUT_BUILD)/final/radome_ical.gds
+
+# Hand-off views: GDS, DEF, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+# Each corner's timing view is written in a session of its own, since with both corners loaded the
+# fast view takes the slow corner's clock-to-output delays.
+VIEWS = $(LAYOUT_BUILD)/views
+
+# write_timing_model would count the SDC's driving cell into every arc, and the fast session has no
+# slow library for it to name, so the views come from a copy of the final SDC without those lines.
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	$(foreach corner,slow fast,$(ORFS) do-generate_abstract CORNERS=$(corner) ABSTRACT_SOURCE=6_views \
+	  > $(LAYOUT_BUILD)/views_$(corner).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/views_$(corner).log; exit 1; }; \
+	  cp $(RESULTS)/radome_ical_$(corner).lib $(VIEWS)/;)
+	cp $(RESULTS)/radome_ical.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(LAYOUT_BUILD)/final/radome_ical.gds $(LAYOUT_BUILD)/final/radome_ical.def $(VIEWS)/
+	cd $(VIEWS) && mv 6_final.v radome_ical.v && mv 6_final.spef radome_ical.spef && mv 6_final.sdc radome_ical.sdc
+	ls -l $(VIEWS)
 
 # Picture of the final layout
 picture: $(BUILD)/pictures/final.png
