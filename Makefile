@@ -62,7 +62,7 @@ power_sources: final
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml $(CONFIG)
 
 # Whole sign-off, from a clean checkout to the GDS, with the own checks first
-signoff: final picture power_sources checks port_spread clock_taps
+signoff: final views picture power_sources checks port_spread clock_taps
 	$(SIGNOFF) run $(CONFIG)
 
 docs:
