@@ -209,6 +209,24 @@ The simulator runs it in ``build/units`` in about a second, and the run ends wit
 value shows the check failing: with ``+cap=1048577`` the run reports 4 mismatches in the
 epochs over and at the cap and exits with an error. CI runs it.
 
+Four-state bench and scan shift
+===============================
+
+``tests/xprop/xprop_tb.sv`` runs in the simulator with four states, on the RTL
+(``make xprop``) and on the synthesized netlist with the kit's cell models
+(``make xprop_netlist``). It asserts both resets for their minimum lengths from a running,
+unknown state, then fails on any unknown control output in 400 cycles with samples, a
+reference pulse and register accesses. After reset every lane runs the identity filter, so
+each valid output lane must be four times the sample taken five cycles before. The bench
+names the latency that the first valid output matches and holds all 392 valid outputs to the
+specified one; ``XPROP_ARGS=+latency=4`` shows it failing on every frame. The design's own
+assertions are off until the resets are asserted, because before that they read the
+unknown state.
+
+``scripts/scan_shift.py`` (``make scan``) builds a netlist from a DEF, shifts a pattern
+through each of the 16 chains that the layout stitched and fails on a chain that is broken,
+misordered or of the wrong length. CI runs it on the repaired layout.
+
 Cases not covered
 =================
 

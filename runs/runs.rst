@@ -155,6 +155,15 @@ figures come from the reports named in each record.
      - 17 tracks, none short
      - 0
      - 72% core
+   * - R16
+     - whole sign-off of the R15 layout, with the bench's samples random again
+     - sign-off
+     - +0.100 (sign-off)
+     - 0
+     - +0.108 (fast)
+     - 17 tracks, none short
+     - 0
+     - 92,717 synthesized cells, 2.017 mm2
 
 R01: first cell count
 =====================
@@ -500,3 +509,57 @@ registers instead of 1.76 ns before (``make clock_taps``, slow corner)::
 Sign-off's slack, electrical and clocks checks pass on this layout, with setup at +0.100 ns
 (slow corner), hold at +0.108 ns (fast corner), clock skew 0.436 ns and port skew 0.119 ns.
 Matching on the extracted wires would need the padding after routing, which was not tried.
+
+R16: whole sign-off
+===================
+
+The whole sign-off of the R15 layout (``runs/signoff_R16.txt``, commit ``f702ad6``, run in
+the project's own checkout with the lock check) ended::
+
+   SIGNOFF PASS radome_ical: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, placement, structure, grid, antenna, crossings,
+equiv, bench, macros, parasitics, electrical, slack, corners, coverage, exceptions, clocks,
+constrained, sdc, routing, power, gatesim, rtl, lvs, ir, mutants, drc and goals. The figures
+were recorded into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R11
+     - R16
+   * - setup, slow corner
+     - -0.134 ns
+     - +0.100 ns
+   * - hold, fast corner
+     - +0.239 ns
+     - +0.108 ns
+   * - clock skew / port skew
+     - 0.374 / 0.099 ns
+     - 0.436 / 0.119 ns
+   * - power on the workload (clock)
+     - 72.6 mW (32.0)
+     - 141.0 mW (34.3)
+   * - static drop
+     - 0.07%, fed over every strap
+     - 0.13% (1.57 mV), fed at 284 and 289 crossings
+   * - mutants, all / control
+     - 80% / passes
+     - 90% (27 of 30) / 75% (15 of 20)
+   * - synthesized cells, cell area
+     - 93,235, 1.996 mm2
+     - 92,717, 2.017 mm2
+
+The power nearly doubled because the workload's samples are now random at full scale. In R11
+the bench's generator was frozen and every sample was -2047, so the lanes' data registers
+hardly toggled. The survivors of the mutants are 0 (the start of the coefficient send window,
+whose first COEF frame always queues behind the EPOCH frame), 2 (a shadow write in cycle 1 of
+a swap, which no port-level timing places), 14 (``frame_ok_q`` of the sign correlation, which
+every SIGNS frame reloads before use), and in control 90, 92, 97, 104 and 107. The bench's
+runs took 49 s in all while the other checks ran beside them (33 to 34 s in a bench check
+alone), over the 40 s that the bench check asks for, which it notes but does not fail. The
+``rtl`` check notes that 434 of 41,607 compare points rest on 20,000 random cycles rather than
+a proof (the lane statistics' product registers). DRC ran without the kit's extra rules
+(``extra_rules = false``, a design of over 10,000 cells) and without density.
