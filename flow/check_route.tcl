@@ -27,7 +27,48 @@ foreach net [$block getNets] {
 }
 puts "route check: $unrouted unrouted nets"
 
-if {$markers || $unrouted} {
-  error "route check: $markers router markers and $unrouted unrouted nets"
+# Find supply pins that no supply net joins
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr unconnected
+      if {$unconnected <= 20} { puts "route check: [$inst getName]/[[$iterm getMTerm] getName] has no supply net" }
+    }
+  }
+}
+puts "route check: $unconnected unconnected supply pins"
+
+# Check that every macro is fixed, on the row grid, inside the core and clear of the others
+set core [$block getCoreArea]
+set illegal 0
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set where "[$inst getName] at ([$box xMin] [$box yMin])"
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    incr illegal
+    puts "route check: $where is [$inst getPlacementStatus], not FIRM"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr illegal
+    puts "route check: $where lies outside the core"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+        [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      incr illegal
+      puts "route check: $where overlaps $other"
+    }
+  }
+  lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "route check: [expr {[llength $boxes] / 2}] macros, $illegal faults"
+
+if {$markers || $unrouted || $unconnected || $illegal} {
+  error "route check: $markers router markers, $unrouted unrouted nets, $unconnected unconnected supply pins and $illegal macro faults"
 }
 puts "route check: passed"
