@@ -50,6 +50,9 @@ step xprop_netlist make xprop_netlist
 step placed_slack python3 scripts/check_slack.py --report "$build/flow/timing/place_slow.rpt" \
   --pending signoff/pending --stage place
 
+# Stages S2 to S5 of the correction pipeline against the 1.0 ns rule
+step stage_table python3 scripts/stage_table.py "$build/flow/timing/stages.rpt"
+
 # Constraints and taps on the placed design
 step early signoff run signoff/radome_ical.toml --early "$build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"
 
