@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before any design work. The reviewers worked
 concrete cases through it and recomputed its budgets, and each finding below comes with the
 case that fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
-review of the revised plan. Every fix changed the plan, and no requirement was eased.
+review of the revised plan. R19 was found by a layout run of the frozen RTL, which built the
+plan's clock trunk and measured it against the tree builder's tree. Every fix changed the
+plan, and no requirement was eased.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
 says what each run checks.
@@ -159,3 +161,12 @@ says what each run checks.
      - A hold bit keeps the bank being read, new captures go to the other bank, and the
        held bank's epoch number is readable.
      - ``test=snapshot``
+   * - R19
+     - The plan's placed trunk to 16 taps, built on one placement, left the solver's three
+       nested clock gates unbalanced below one tap (four solver paths -0.27 ns at global
+       route) and took 2.4 times the clock area of the tree builder's tree.
+     - serious
+     - The layout uses the tree builder's tree from the ``clk`` pin, which keeps the port
+       registers within 0.12 ns of their clock's mean; the trunk stays available behind
+       ``CLOCK_TRUNK``, and ``s_axi_aclk`` is padded at its root to meet ``clk``.
+     - runs R14 and R15, ``make clock_taps``

@@ -604,6 +604,18 @@ time of the SRAM data inputs, up to 1.05 ns at the slow corner.
 delayed so that its insertion delay matches that of ``clk`` at the registers of the
 crossing, because the two clocks are timed as one synchronous pair.
 
+The trunk above is built by the layout when ``CLOCK_TRUNK`` is 1, but the signed-off layout
+uses the tree builder's own tree from the ``clk`` pin, with at most 8 sinks on a buffer. On
+one placement the trunk tied the builder's tree in insertion delay (3.18 ns at the slow
+corner), but the solver's three nested clock gates could not be balanced below one tap, so
+four solver paths missed setup by up to 0.27 ns at global route, and the gated trees, which
+must be built without inverters there, took 2.4 times the clock area. The builder's tree
+keeps the port registers within -0.113 to +0.072 ns of their clock's mean and the clock pins
+within 55 ps of slew at the typical corner. ``s_axi_aclk`` gets a chain of buffers at its
+root until it meets ``clk``'s mean arrival on the placement estimates, and on the routed
+wires it reaches the crossing registers 0.32 ns after ``clk``. The run records give the
+figures.
+
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
 at the port registers, at every corner. The port budgets count from that mean arrival, so the
 south, north and west port registers, which hang from different taps, must stay inside this
@@ -616,7 +628,8 @@ Power grid
 The block's supply ends at TopMetal1, because TopMetal2 belongs to the chip grid. Metal1
 follow-pin rails, 0.44 um wide, run along every row and join vertical TopMetal1 straps
 through stacked vias. The TopMetal1 straps, VSS and VDD alternating, are 2.2 um wide, run the
-full height of the core at a pitch of 59.28 um per net, and are the block's supply pins.
+full height of the core at a pitch of 58.88 um per net on the frozen outline, and are the
+block's supply pins.
 ``VDDARRAY!`` of the SRAMs is connected to VDD.
 
 The flat SRAMs have their supply pins upright on Metal4. Horizontal Metal5 straps, 2 um wide
@@ -624,14 +637,16 @@ at a pitch of 20 um, cross those pins and join the TopMetal1 straps above. On th
 snapshot SRAMs the same pins run east-west, so the TopMetal1 straps cross them directly and
 reach them through stacked vias. The strap offset is chosen so that a VDD strap lies inside
 both the periphery supply (``VDD!``) and the array supply (``VDDARRAY!``) of every upright
-SRAM. The chosen pitch of 59.28 um (26 tracks) equals the distance between the periphery
-supplies of the two SRAMs of a pair, so one offset serves the hi pair and the lo pair moves
-by at most half a pitch to match it.
+SRAM. The floorplan script divides the distance between the two snapshot pairs into a whole
+number of pitches near the nominal one, which gives 58.88 um on the frozen outline, so one
+offset serves both pairs.
 
 The chip's TopMetal2 straps are assumed to run east-west, VDD and VSS alternating, at a
 pitch of 200 um per net. The block's drop analysis feeds each net only at the crossings of
 its TopMetal1 straps with those straps, at y = 100 + 200k um for VDD and y = 200 + 200k um
-for VSS (k = 0 to 3, from the south edge of the die).
+for VSS (k = 0 to 3, from the south edge of the die). These are 284 points on VDD and 289 on
+VSS, which ``scripts/power_sources.py`` writes into the sign-off configuration from the
+straps of the layout. The routed layout drops 0.13% (1.57 mV) from them.
 
 Static drop budget
 ------------------
