@@ -92,7 +92,11 @@ asserted, because each reset is brought into the other domain synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's own port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
-and from the block with its Liberty view, which contains that delay.
+and from the block with its Liberty view, which contains that delay. On the signed-off
+layout (run R16 of the run records) the insertion delay of ``clk`` is 2.51 ns at the slow
+corner, 1.60 ns at the typical and 1.10 ns at the fast one, and that of ``s_axi_aclk`` 2.80,
+1.78 and 1.23 ns. ``make views`` writes the abstract LEF and a Liberty view for the slow
+and the fast corner, each from a session of its own.
 
 .. list-table::
    :header-rows: 1
