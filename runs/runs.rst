@@ -362,7 +362,7 @@ chip grid's crossings that the integration notes assume are not yet set as
 ``runs/signoff.csv``.
 
 R12: the window read in two stages, and the RTL freeze
-=====================================================
+======================================================
 
 R11 left the register file's window read as the only failing path family. In
 ``axil_access`` each of the nine statistics units (the first eight with their lane's
