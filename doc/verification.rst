@@ -66,6 +66,17 @@ active set that the bench expects. A swap switches the offsets from input frame 
 taps from output frame 2 of the swap epoch, and the bench arms it only when the protocol says
 that the die takes it. After ``rst_n`` both sets return to the identity filter.
 
+Three swaps also carry a register write to one shadow tap, timed so that its load would
+fall in cycle 1 or 2 after the swap strobe. The register file owns the shadow sets from the
+commit, so the die takes the swap with its held mask at zero. The bench takes the load of a
+shadow write to fall in the fourth ``clk`` cycle after the start edge of the write (the
+launch at the next ``s_axi_aclk`` edge, one cycle to see the toggle, then the select cycle),
+and it moves the pulse by one cycle when needed, so that the write starts on an
+``s_axi_aclk`` edge. A load due in cycle 1 must wait two ``clk`` cycles, so the write must
+answer after 4 ``s_axi_aclk`` cycles in place of 3, and one due in cycle 2 after 3 or 4.
+After the swap the active tap must read the value from before the write and the shadow tap
+the written value, and the outputs from frame 2 on are checked with the old tap.
+
 The ports are watched in every cycle: no link transfer and no ``cor_valid`` while ``rst_n``
 is low, no register bus transfer while ``s_axi_aresetn`` is low, no link word changed or
 dropped before it was taken, no AXI response without an access, and no frame from the
@@ -93,13 +104,14 @@ review and the protocol model cases (L1 to L7) of the link section.
      - Findings
    * - ``test=correction``
      - Die 1 takes set A in COEF frames from the emulated master and swaps at the committed
-       epoch. Then 2048 model frames with set A run with gaps of one, two and sixteen frames,
+       epoch, with a write to look-ahead tap 6 of lane 5 due in cycle 1 of the swap. Then 2048 model frames with set A run with gaps of one, two and sixteen frames,
        alternate gaps and full-scale runs, and every output and ``cor_valid`` is compared
        with the model and with the bench's own equation.
      - R3, R9
    * - ``test=swap``
      - Die 1 takes set A and then the very different set B (gains near 2, opposite delays,
-       offsets of about 1500) in COEF frames from the emulated master. The vectors carry the
+       offsets of about 1500) in COEF frames from the emulated master. The swap to set A
+       carries a write to look-ahead tap 4 of lane 7 due in cycle 2. The vectors carry the
        pulse of the swap epoch, so that vector 128 is its frame 0, and every output frame
        around the swap is compared with the model.
      - R13
@@ -113,8 +125,9 @@ review and the protocol model cases (L1 to L7) of the link section.
      - Die 3 loads the epoch from the emulated master, forwards the frames of dies 1 and 2,
        sends lane-7 signs, STATS frames (lanes 0 to 7 against its outputs, lane 8 against
        die 2's signs) and STATUS frames, takes a set from COEF frames and swaps at the
-       committed epoch. The set has the taps of set B with the small offsets of set A, so
-       that full-scale samples reach every tap of every lane. Before that, a set without
+       committed epoch, with a write to the centre tap of lane 3 due in cycle 1 of the
+       swap. The set has the taps of set B with the small offsets of set A, so that
+       full-scale samples reach every tap of every lane. Before that, a set without
        lane 5 is committed, and the die must keep its outputs, read ``SWAPPED_LAST`` low and
        report the set with mask ``8'hDF`` in ``SETS`` and in its STATUS frame of the swap
        epoch. Solver SRAM windows are written and read on the slave die.

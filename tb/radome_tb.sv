@@ -260,6 +260,7 @@ module radome_tb;
   int epoch_length;
   int pulse_countdown;
   int pulse_count;
+  int pulse_edge;
   logic timed_pulse;
 
   assign ref_pulse = timed_pulse | vector_pulse;
@@ -271,12 +272,15 @@ module radome_tb;
     epoch_length = 4096;
     pulse_countdown = 0;
     pulse_count = 0;
+    pulse_edge = 0;
   end
 
   // A pulse that the model vectors carry replaces the timed one and restarts the count
   always @(posedge clk) begin
-    if (ref_pulse)
+    if (ref_pulse) begin
       pulse_count++;
+      pulse_edge = cycle;
+    end
     if (vector_pulse) begin
       pulse_countdown = epoch_length - 1;
       pulse_held = 0;
@@ -1165,7 +1169,7 @@ module radome_tb;
     start_samples(0, 2047);
     pulses_on = 1;
     after_pulse(2);
-    master_swap(0, 0, 8'd1);
+    master_swap(0, 0, 8'd1, 1, 5, 6);
     play_vectors("correction", 2048, -1);
     check_id();
     expect_set(0);
@@ -1178,7 +1182,7 @@ module radome_tb;
     start_samples(0, 2047);
     pulses_on = 1;
     after_pulse(2);
-    master_swap(0, 0, 8'd1);
+    master_swap(0, 0, 8'd1, 2, 7, 4);
     for (int lane = 0; lane < LANES; lane++) begin
       for (int tap = 0; tap < 9; tap++)
         taps[tap] = (tap < TAPS) ? set_tap(1, lane, tap) : 0;
@@ -1199,8 +1203,58 @@ module radome_tb;
     expect_set(0);
   endtask
 
+  // Write one shadow item so that its load would fall in cycle 1 or 2 of the next swap
+  // The load of a shadow write falls in the fourth clk cycle after its start edge, and the
+  // swap strobe is high in the cycle after the edge that samples the pulse. A load due in
+  // cycle 1 must wait two clk cycles, one s_axi_aclk cycle, so its response is one late.
+  task automatic write_across_swap(input int swap_cycle, input int lane, input int index);
+    int swap_edge;
+    int start_edge;
+    int old_value;
+    int value;
+    int latency;
+    logic [2:0] response;
+
+    // place the pulse so that the write starts on an s_axi_aclk edge
+    swap_edge = pulse_edge + epoch_length;
+    start_edge = swap_edge + swap_cycle - 3;
+    if (start_edge % 2 == 0) begin
+      pulse_countdown++;
+      swap_edge++;
+      start_edge++;
+    end
+
+    old_value = (index == 15) ? u_check.shadow_offset[lane] : u_check.shadow_taps[lane][index];
+    value = (old_value >= 0) ? old_value - 1500 : old_value + 1500;
+    while (cycle < start_edge - 2)
+      @(posedge clk);
+    u_axi.write(coef_address(lane, 1, index), value, response);
+    if (response != 3'd0)
+      fail($sformatf("shadow write in cycle %0d of a swap answered %0d", swap_cycle, response));
+    if (2 * u_axi.last_start_edge - 1 != start_edge || pulse_edge != swap_edge)
+      fail($sformatf("shadow write started at edge %0d with the pulse at edge %0d, not %0d and %0d",
+                     2 * u_axi.last_start_edge - 1, pulse_edge, start_edge, swap_edge));
+    latency = u_axi.last_latency;
+    u_check.load_shadow_tap(lane, index, value);
+
+    // check that the swap took none of the write and the shadow set kept it
+    while (cycle < swap_edge + 8)
+      @(posedge clk);
+    reg_expect(coef_address(lane, 0, index), old_value, 32'hFFFF_FFFF);
+    reg_expect(coef_address(lane, 1, index), value, 32'hFFFF_FFFF);
+
+    // check the delay in the response
+    if (latency != WINDOW_CYCLES + 1 && (swap_cycle == 1 || latency != WINDOW_CYCLES))
+      fail($sformatf("shadow write due in cycle %0d of a swap answered after %0d cycles", swap_cycle, latency));
+    $display("%s: shadow write due in cycle %0d of the swap answered after %0d cycles and stayed in the shadow set",
+             test, swap_cycle, latency);
+  endtask
+
   // Send a file set to the design from the emulated master and follow it to the swap
-  task automatic master_swap(input int set_index, input int offset_index, input logic [7:0] set);
+  // The register file owns the shadow sets from the commit, so the die takes the swap with
+  // its held mask at zero, and one item of write_lane is written across the swap.
+  task automatic master_swap(input int set_index, input int offset_index, input logic [7:0] set,
+                             input int swap_cycle, input int write_lane, input int write_index);
     int taps [9];
     logic [15:0] swap_epoch;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1214,10 +1268,12 @@ module radome_tb;
     expect_set(1);
     swap_epoch = u_ring.master_epoch + 16'd3;
     u_ring.master_commit_swap(set, swap_epoch);
+    reg_write(CTRL, COEF_SOURCE);
     wait (u_ring.master_epoch == swap_epoch - 16'd1);
     @(negedge clk);
     u_check.arm_swap_next();
-    after_pulse(8);
+    write_across_swap(swap_cycle, write_lane, write_index);
+    reg_write(CTRL, 0);
     reg_expect(SETS, {24'd0, set}, 32'h0000_00FF);
     report_progress($sformatf("swapped to set %0d from the emulated master", set));
   endtask
@@ -1280,7 +1336,7 @@ module radome_tb;
     reg_expect(STATS_RAM + 16'(8 * 150 + 4), 32'h2468_ACE0, 32'hFFFF_FFFF);
     read_error(16'h3800);
     report_progress("solver SRAM windows answered");
-    master_swap(1, 0, 8'd1);
+    master_swap(1, 0, 8'd1, 1, 3, 3);
     reg_expect(STATUS, 32'h0002_0000, 32'h0002_0000);
     after_pulse(u_ring.stats_delay + 300);
     if (stats_frames_checked < 8 || signs_frames_checked < 2)
