@@ -130,7 +130,10 @@ review and the protocol model cases (L1 to L7) of the link section.
        full-scale samples reach every tap of every lane. Before that, a set without
        lane 5 is committed, and the die must keep its outputs, read ``SWAPPED_LAST`` low and
        report the set with mask ``8'hDF`` in ``SETS`` and in its STATUS frame of the swap
-       epoch. Solver SRAM windows are written and read on the slave die.
+       epoch. Four ``u_state_ram`` rows are written with distinct words and read back in
+       another order, with reads of different rows back to back, and each access must answer
+       at the response time of a free SRAM (4 cycles for a write, 5 for a read). The other
+       solver SRAM windows are written and read too.
      - R4, R5
    * - ``test=link_reset``
      - Die 2 forwards STATS frames of die 1. Two bad CRCs are dropped, counted in
@@ -168,9 +171,13 @@ review and the protocol model cases (L1 to L7) of the link section.
      - R7, R14
    * - ``test=coef_resend``
      - The COEF frame of die 3 lane 5 is lost on the hop into die 2 and must be sent again
-       before the commit. The first EPOCH frame that carries the commit is lost on the same
-       hop, so it does not return, and the commit must move one epoch later. Every die and
-       the design swap together at the final epoch, at least four epochs after the commit.
+       before the commit. The first two EPOCH frames that carry the commit are lost on the
+       same hop, and meanwhile the STATS frames of the emulated dies carry the commit word as
+       a lane-0 sum, which must not confirm it. Until an EPOCH frame with the commit has
+       returned, every EPOCH frame must move the swap epoch to its own epoch plus four. At
+       the swap epoch given first, ``SETS`` must still show the old running set with the new
+       set pending and held. Every die and the design swap together at the final epoch, at
+       least four epochs after the commit, and ``SWAPPED_LAST`` then reads high.
      - R8, R16, L1, L2, L4
    * - ``test=die_reset``
      - Die 1 holds a whole set from the emulated master, which commits it, and is reset
@@ -184,8 +191,11 @@ review and the protocol model cases (L1 to L7) of the link section.
      - Two updates with non-zero steps, starting from the written state of set B, against
        ``solver_ref``: every COEF payload, die 0's shadow set, the 36 state rows and
        ``SOL_UPDATES``. The emulated dies send new statistics every epoch, and die 2 flags
-       one epoch incomplete, which the master must discard. A set that reaches a die while
-       another is pending there stops the run.
+       one epoch incomplete, which the master must discard. In each update a state row is
+       read while ``SOL_BUSY`` is high. The read must wait for the end of the update, answer
+       within 3 cycles plus half of the longest update at 7 taps (1078 cycles plus four),
+       and return the row as the update left it. A set that reaches a die while another is
+       pending there stops the run.
      - R1, R4, R15, L6
    * - ``test=snapshot``
      - An empty bank, the first capture with five invalid frames, the hold through the next
@@ -276,44 +286,44 @@ the Verilator runs on the frozen RTL, one thread each, and every run ends with `
      - Cycles
      - Seconds
    * - ``test=correction``
-     - 15,041
+     - 15,059
      - 1.4
    * - ``test=swap``
      - 25,667
-     - 2.5
+     - 2.3
    * - ``test=signs``
      - 21,203
-     - 2.0
+     - 1.9
    * - ``test=slave``
-     - 33,156
-     - 3.1
+     - 33,157
+     - 3.0
    * - ``test=link_reset``
      - 23,973
-     - 2.5
-   * - ``test=reset_alone``
-     - 21,659
      - 2.2
+   * - ``test=reset_alone``
+     - 17,563
+     - 1.6
    * - ``test=reset_length``
      - 9,091
      - 0.8
    * - ``test=coef_resend``
-     - 45,499
-     - 4.4
+     - 49,219
+     - 4.5
    * - ``test=die_reset``
-     - 45,107
-     - 4.2
+     - 41,011
+     - 3.7
    * - ``test=solver``
      - 69,675
-     - 6.7
+     - 6.3
    * - ``test=snapshot``
      - 8,971
-     - 1.1
+     - 0.8
    * - ``test=workload``
      - 21,115
-     - 2.0
+     - 1.9
    * - all twelve
-     - 340,157
-     - 32.9
+     - 335,704
+     - 30.4
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

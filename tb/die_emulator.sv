@@ -66,6 +66,7 @@ module die_emulator
   bit send_status;
   bit send_signs;
   bit incomplete [DIES];
+  bit commit_decoy;
 
   // Master emulation when the design is a slave
   logic [15:0] master_epoch;
@@ -127,6 +128,7 @@ module die_emulator
     stats_state = 32'h1B87_3593;
     send_status = 1;
     send_signs = 1;
+    commit_decoy = 0;
     send_epoch_frames = 1;
     master_epoch = 0;
     master_commit = 0;
@@ -536,6 +538,11 @@ module die_emulator
         if (since_pulse == stats_delay && send_stats && index != 0 && loaded[index] && measured[index]) begin
           if (vary_stats)
             draw_stats(index);
+
+          // Copy the design's commit word into the lane-0 sum, which must not confirm it
+          if (commit_decoy && last_epoch_frame[32*2 + 31])
+            stats_words[index][0][0] = word_of(last_epoch_frame, 2);
+
           for (int lane = 0; lane < 9; lane++) begin
             for (int word = 0; word < 7; word++)
               sent_stats[(epoch[index] - 16'd1) % 4][index][lane][word] = stats_words[index][lane][word];

@@ -45,6 +45,8 @@ module radome_tb;
   localparam int FAST_CYCLES = 1;
   localparam int WINDOW_CYCLES = 3;
   localparam int SNAP_CYCLES = 5;
+  localparam int SRAM_WRITE_CYCLES = 4;
+  localparam int SRAM_READ_CYCLES = 5;
 
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 8;
@@ -542,6 +544,13 @@ module radome_tb;
                      cycles));
   endtask
 
+  task automatic reg_write_timed(input logic [15:0] address, input logic [31:0] data, input int cycles);
+    reg_write(address, data);
+    if (u_axi.last_latency != cycles)
+      fail($sformatf("write to 0x%04h answered after %0d cycles, specified %0d", address, u_axi.last_latency,
+                     cycles));
+  endtask
+
   task automatic read_error(input logic [15:0] address);
     logic [31:0] data;
     logic [2:0] response;
@@ -889,7 +898,6 @@ module radome_tb;
     // s_axi_aresetn alone after a write to a statistics row that the next STATS frame replaces
     after_pulse(100);
     check_first_statistics();
-    after_pulse(100);
     row = 16'(36 * 1 + 4 * 0);
     after_pulse(600);
     reg_write(STATS_RAM + 8 * row, 32'h0BAD_F00D);
@@ -1310,6 +1318,11 @@ module radome_tb;
     report_progress($sformatf("set %0d without lane %0d committed and not taken", set, missing));
   endtask
 
+  // Distinct words for state rows 7, 16, 25 and 34
+  function automatic logic [31:0] window_word(int row, bit high);
+    return high ? 32'h0123_4567 ^ (32'h2222_2222 * row) : 32'h89AB_CDEF ^ (32'h1111_1111 * row);
+  endfunction
+
   // A slave die: loading, forwarding, its own frames and the solver SRAM windows
   task automatic run_slave();
     logic [31:0] data;
@@ -1325,13 +1338,23 @@ module radome_tb;
     if (!data[16] || data[15:0] != u_ring.master_epoch || data[19] || data[21:20] != 2'(die))
       fail($sformatf("STATUS reads 0x%08h, master epoch %0d", data, u_ring.master_epoch));
 
-    // solver SRAM windows complete on a slave die
-    reg_write(STATE_RAM + 16'(8 * 7), 32'h89AB_CDEF);
-    reg_write(STATE_RAM + 16'(8 * 7 + 4), 32'h0123_4567);
+    // solver SRAM windows complete on a slave die, state rows at the times of a free SRAM
+    for (int row = 0; row < 4; row++) begin
+      reg_write_timed(STATE_RAM + 16'(72 * row + 56), window_word(row, 0), SRAM_WRITE_CYCLES);
+      reg_write_timed(STATE_RAM + 16'(72 * row + 60), window_word(row, 1), SRAM_WRITE_CYCLES);
+    end
+    for (int row = 3; row >= 0; row--) begin
+      reg_read_timed(STATE_RAM + 16'(72 * row + 56), data, SRAM_READ_CYCLES);
+      if (data != window_word(row, 0))
+        fail($sformatf("low word of state row %0d reads 0x%08h", 9 * row + 7, data));
+    end
+    for (int row = 0; row < 4; row++) begin
+      reg_read_timed(STATE_RAM + 16'(72 * row + 60), data, SRAM_READ_CYCLES);
+      if (data != window_word(row, 1))
+        fail($sformatf("high word of state row %0d reads 0x%08h", 9 * row + 7, data));
+    end
     reg_write(COEF_RAM + 16'(8 * 200), 32'h1357_9BDF);
     reg_write(STATS_RAM + 16'(8 * 150 + 4), 32'h2468_ACE0);
-    reg_expect(STATE_RAM + 16'(8 * 7), 32'h89AB_CDEF, 32'hFFFF_FFFF);
-    reg_expect(STATE_RAM + 16'(8 * 7 + 4), 32'h0123_4567, 32'hFFFF_FFFF);
     reg_expect(COEF_RAM + 16'(8 * 200), 32'h1357_9BDF, 32'hFFFF_FFFF);
     reg_expect(STATS_RAM + 16'(8 * 150 + 4), 32'h2468_ACE0, 32'hFFFF_FFFF);
     read_error(16'h3800);
@@ -1420,14 +1443,17 @@ module radome_tb;
     report_progress("reset in the commit frame realigned");
 
     // releases one cycle before and one cycle after the pulse sample
+    // Either release loads the die at the first pulse after an EPOCH frame, so the pulse
+    // just after an early release is skipped.
     for (int lead = -1; lead <= 1; lead += 2) begin
-      if (lead > 0)
+      if (lead > 0) begin
         reset_before_pulse(lead);
+        after_pulse(8);
+      end
       else begin
         wait (pulse_countdown == epoch_length - 2);
         reset_core(CORE_RESET_CYCLES);
       end
-      after_pulse(8);
       after_pulse(8);
       expect_loaded(1);
     end
@@ -1514,13 +1540,22 @@ module radome_tb;
       end
   endtask
 
+  // A read of a state row while an update runs waits for its end and returns the new row
+  localparam int BUSY_READ_AT = 1000;
+  localparam int BUSY_ROW = 10;
+  localparam int UPDATE_CYCLES = 1082;
+
   // Follow epochs until the master sends a new set, then check it against the reference
   task automatic next_update(input logic [7:0] set, input int epochs, input int flag_epoch);
     logic [31:0] data;
+    logic [31:0] busy_word;
+    bit busy_read;
+    int mark;
     logic [15:0] closed;
     int seen;
     logic [15:0] swap_epoch;
     frame_t frame;
+    busy_read = 0;
     seen = u_ring.coef_frames_seen;
     for (int count = 0; count < epochs; count++) begin
       after_pulse(30);
@@ -1540,7 +1575,19 @@ module radome_tb;
           fail($sformatf("the master sent a set from epoch %0d, which die 2 flagged incomplete", closed));
         continue;
       end
-      clocks(2500);
+      mark = cycle;
+      if (!busy_read) begin
+        wait (cycle >= pulse_edge + BUSY_READ_AT);
+        reg_read(STATUS, data);
+        if (data[18]) begin
+          reg_read(STATE_RAM + 16'(8 * BUSY_ROW + 4), busy_word);
+          if (u_axi.last_latency <= SRAM_READ_CYCLES || u_axi.last_latency > WINDOW_CYCLES + UPDATE_CYCLES / 2)
+            fail($sformatf("state read during an update answered after %0d cycles", u_axi.last_latency));
+          $display("%s: state read during an update answered after %0d cycles", test, u_axi.last_latency);
+          busy_read = 1;
+        end
+      end
+      wait (cycle >= mark + 2500);
       if (u_ring.coef_frames_seen >= seen + 24)
         break;
     end
@@ -1551,6 +1598,11 @@ module radome_tb;
     $display("%s: set %0d came from epoch %0d", test, set, closed);
     check_distributed_set(set);
     check_state_rows();
+    if (!busy_read)
+      fail("SOL_BUSY never seen high during the update");
+    if (busy_word != u_solver.state_row(BUSY_ROW / 8, BUSY_ROW % 8) >> 32)
+      fail($sformatf("state row %0d read during the update has high word 0x%08h, expected 0x%08h", BUSY_ROW,
+                     busy_word, u_solver.state_row(BUSY_ROW / 8, BUSY_ROW % 8) >> 32));
     reg_expect(SOL_UPDATES, u_solver.updates, 32'h0000_FFFF);
     wait_commit(set, 8, swap_epoch);
     follow_commit(set, swap_epoch);
@@ -1571,10 +1623,49 @@ module radome_tb;
     reg_write(CTRL, 0);
   endtask
 
+  // Hold each epoch frame to the commit rules of the master until the swap epoch
+  // Until a frame with the commit has come back, each epoch frame must move the swap epoch to
+  // its own epoch plus four, and the master's die must not swap at an epoch given earlier.
+  task automatic expect_postponed(input logic [7:0] set, input bit returned, inout logic [15:0] swap_epoch);
+    frame_t frame;
+    logic [31:0] data;
+    logic [15:0] first_epoch;
+    logic [15:0] expected;
+    int frames;
+    int lost;
+    first_epoch = swap_epoch;
+    forever begin
+      frames = u_ring.epoch_frames_seen;
+      lost = u_ring.lost;
+      wait (u_ring.epoch_frames_seen > frames);
+      @(negedge clk);
+      frame = u_ring.last_epoch_frame;
+      expected = returned ? swap_epoch : epoch_of(frame) + 16'd4;
+      if (!frame[32*2 + 31] || frame[32*2 + 16 +: 8] != set || frame[32*2 +: 16] != expected)
+        fail($sformatf("epoch frame %0d carries word 2 0x%08h, expected a commit of set %0d for epoch %0d",
+                       epoch_of(frame), word_of(frame, 2), set, expected));
+      if (expected != swap_epoch)
+        $display("%s: commit of set %0d moved to epoch %0d", test, set, expected);
+      swap_epoch = expected;
+      returned = returned || u_ring.lost == lost;
+
+      // check the master's die at the swap epoch that was given first
+      if (epoch_of(frame) == first_epoch && first_epoch != swap_epoch) begin
+        reg_read(SETS, data);
+        if (data[7:0] == set || data[15:8] != set || data[23:16] != 8'hFF)
+          fail($sformatf("SETS reads 0x%08h at epoch %0d, whose swap was postponed", data, first_epoch));
+        report_progress($sformatf("no swap at epoch %0d without a returned commit", first_epoch));
+      end
+      if (epoch_of(frame) == swap_epoch - 16'd1)
+        break;
+    end
+  endtask
+
   // A lost coefficient frame and its resend, and lost epoch frames around the commit
   task automatic run_coef_resend();
     logic [15:0] swap_epoch;
-    frame_t frame;
+    logic [31:0] data;
+    int lost_before;
     start_samples(0, 2047);
     pulses_on = 1;
     load_state("tests/cases/solver_state_a.hex");
@@ -1596,25 +1687,30 @@ module radome_tb;
     disable fork;
     report_progress("coefficient frame for die 3 lane 5 lost");
 
-    // lose the first epoch frame that carries the commit on the hop into die 2
+    // lose the first two epoch frames that carry the commit on the hop into die 2, while
+    // the STATS frames of the emulated dies carry the commit word as a sum
+    lost_before = u_ring.lost;
     u_ring.lose_kind = TYPE_EPOCH;
     u_ring.lose_destination = -1;
     u_ring.lose_lane = -1;
     u_ring.lose_commit_only = 1;
-    u_ring.lose_count = 1;
+    u_ring.lose_count = 2;
+    u_ring.commit_decoy = 1;
     wait_commit(8'd1, 12, swap_epoch);
     if (u_ring.held_mask[3] != 8'hFF)
       fail($sformatf("commit made while die 3 holds lanes 0x%02h of the set", u_ring.held_mask[3]));
     check_distributed_set(8'd1);
-    follow_commit(8'd1, swap_epoch);
-    if (u_ring.lost != 2)
-      fail("the epoch frame with the commit was never lost");
+    expect_postponed(8'd1, u_ring.lost == lost_before, swap_epoch);
+    u_ring.commit_decoy = 0;
+    if (u_ring.lost != lost_before + 2)
+      fail($sformatf("%0d epoch frames with the commit lost, expected 2", u_ring.lost - lost_before));
     u_check.arm_swap_next();
     after_pulse(8);
     for (int die_index = 1; die_index < DIES; die_index++)
       if (u_ring.running_set[die_index] != 8'd1)
         fail($sformatf("die %0d runs set %0d after the swap", die_index, u_ring.running_set[die_index]));
-    clocks(400);
+    reg_expect(STATUS, 32'h0002_0000, 32'h0002_0000);
+    reg_expect(SETS, {24'd0, 8'd1}, 32'h0000_00FF);
     reg_write(CTRL, 0);
     report_progress("every die swapped to the resent set");
   endtask
