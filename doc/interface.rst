@@ -150,8 +150,10 @@ the first frame that uses a new coefficient set and the first frame that uses ne
 Link and reference pulse
 ------------------------
 
-A word moves on a link stream in a cycle in which its valid and ready are both high. The
-statistics link section of the specification gives the frames, the CRC and the rules of the
+A word moves on a link stream in a cycle in which its valid and ready are both high. Once
+``lnk_tx_valid`` is high it stays high, with ``lnk_tx_data`` unchanged, until the word moves.
+While ``lnk_tx_valid`` is low, ``lnk_tx_data`` holds the last word that moved, or 0 if none
+has moved since ``rst_n``. The statistics link section of the specification gives the frames, the CRC and the rules of the
 ring. The input frame captured in ``in_q`` at the ``clk`` edge that samples ``ref_pulse``
 high is frame 0 of a new epoch.
 

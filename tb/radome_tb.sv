@@ -315,6 +315,27 @@ module radome_tb;
       fail("cor_valid high while rst_n is low");
   end
 
+  // Hold the link word until it moves, and the last one while none is offered
+  logic [31:0] tx_offered;
+  logic        tx_waiting;
+  logic [31:0] tx_moved;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tx_waiting <= 1'b0;
+      tx_moved <= '0;
+    end else begin
+      if (tx_waiting && (lnk_tx_valid !== 1'b1 || lnk_tx_data !== tx_offered))
+        fail("lnk_tx_valid or lnk_tx_data changed before the word moved");
+      if (lnk_tx_valid !== 1'b1 && lnk_tx_data !== tx_moved)
+        fail($sformatf("lnk_tx_data is %h with lnk_tx_valid low, not the last word %h", lnk_tx_data, tx_moved));
+      tx_waiting <= lnk_tx_valid === 1'b1 && lnk_tx_ready !== 1'b1;
+      tx_offered <= lnk_tx_data;
+      if (lnk_tx_valid === 1'b1 && lnk_tx_ready === 1'b1)
+        tx_moved <= lnk_tx_data;
+    end
+  end
+
   always @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
                            || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
