@@ -276,7 +276,8 @@ and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry
 The bench also runs unchanged in the team's simulator with the kit's own cell and SRAM
 models: ``make bench_sim`` runs the twelve entries there and fails unless each ends with
 ``BENCH PASS`` (about 2 minutes, and CI runs it). The times below are the wall-clock times of
-the Verilator runs on the frozen RTL, one thread each, and every run ends with ``BENCH PASS``.
+the Verilator runs in sign-off's bench check of the whole run R17, one thread each, and every
+run ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -290,16 +291,16 @@ the Verilator runs on the frozen RTL, one thread each, and every run ends with `
      - 1.4
    * - ``test=swap``
      - 25,667
-     - 2.3
+     - 2.5
    * - ``test=signs``
      - 21,203
-     - 1.9
+     - 2.2
    * - ``test=slave``
      - 33,157
      - 3.0
    * - ``test=link_reset``
      - 23,973
-     - 2.2
+     - 2.6
    * - ``test=reset_alone``
      - 17,563
      - 1.6
@@ -311,10 +312,10 @@ the Verilator runs on the frozen RTL, one thread each, and every run ends with `
      - 4.5
    * - ``test=die_reset``
      - 41,011
-     - 3.7
+     - 4.4
    * - ``test=solver``
      - 69,675
-     - 6.3
+     - 7.1
    * - ``test=snapshot``
      - 8,971
      - 0.8
@@ -323,7 +324,7 @@ the Verilator runs on the frozen RTL, one thread each, and every run ends with `
      - 1.9
    * - all twelve
      - 335,704
-     - 30.4
+     - 32.9
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

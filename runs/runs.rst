@@ -164,6 +164,15 @@ figures come from the reports named in each record.
      - 17 tracks, none short
      - 0
      - 92,717 synthesized cells, 2.017 mm2
+   * - R17
+     - whole sign-off of the same layout after the bench's new checks
+     - sign-off
+     - +0.100 (sign-off)
+     - 0
+     - +0.108 (fast)
+     - 17 tracks, none short
+     - 0
+     - 92,717 synthesized cells, 2.017 mm2
 
 R01: first cell count
 =====================
@@ -563,3 +572,25 @@ alone), over the 40 s that the bench check asks for, which it notes but does not
 ``rtl`` check notes that 434 of 41,607 compare points rest on 20,000 random cycles rather than
 a proof (the lane statistics' product registers). DRC ran without the kit's extra rules
 (``extra_rules = false``, a design of over 10,000 cells) and without density.
+
+R17: whole sign-off after the bench's new checks
+================================================
+
+The layout is that of R15 and R16. The bench gained a shadow write timed into cycles 1 and 2
+of three swaps, lost EPOCH frames that must not confirm a commit, read-back of the state SRAM
+window (idle and while the solver is busy), and a check that ``lnk_tx_data`` holds its word
+until it moves and the last word while none is offered, which the interface document now
+states. The whole run (``runs/signoff_R17.txt``, commit ``f180c01``) ended::
+
+   SIGNOFF PASS radome_ical: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check caught 28 of 30 (93%) and 17 of 20 in control logic (85%), against 27 and 15
+in R16: mutants 2 (the shadow write in cycle 1 of a swap), 107 (the commit's return) and 104
+(the transmit register reloading while idle) now fail their runs. The survivors are 0, 14, 90,
+92 and 97. For 0 the specification bounds the start of the send window without fixing it, and
+the mutant stays inside the bound. For 14, every SIGNS frame reloads the flag before use, and a
+reference of the partial epoch after a reset of ``rst_n`` alone would be needed. 90 captures the
+SRAM's read data in every cycle, which equals capturing it after each read at the ports. 92
+loads a staging register on other deliveries, which every COEF frame overwrites before use.
+97 would act only after the 16-bit epoch number wraps. The twelve runs took 335,704 cycles and
+32.9 s in the bench check. Every other figure equals R16's.
