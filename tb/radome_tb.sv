@@ -1206,17 +1206,13 @@ module radome_tb;
 
   // Swap from set A to the very different set B with every output compared
   task automatic run_swap();
-    int taps [9];
     logic [15:0] swap_epoch;
     start_samples(0, 2047);
     pulses_on = 1;
     after_pulse(2);
     master_swap(0, 0, 8'd1, 2, 7, 4);
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < 9; tap++)
-        taps[tap] = (tap < TAPS) ? set_tap(1, lane, tap) : 0;
-      u_ring.master_send(die, lane, 8'd2, taps, set_tap(1, lane, 9));
-      u_check.load_shadow(lane, taps, set_tap(1, lane, 9));
+      master_send_lane(1, 1, 8'd2, lane);
     end
     clocks(400);
     reg_expect(SETS, {8'd0, 8'hFF, 8'd2, 8'd1}, 32'h00FF_FFFF);
@@ -1279,18 +1275,24 @@ module radome_tb;
              test, swap_cycle, latency);
   endtask
 
+  // Send one lane of a file set from the emulated master, and tell the checker
+  task automatic master_send_lane(input int set_index, input int offset_index, input logic [7:0] set,
+                                  input int lane);
+    int taps [9];
+    for (int tap = 0; tap < 9; tap++)
+      taps[tap] = (tap < TAPS) ? set_tap(set_index, lane, tap) : 0;
+    u_ring.master_send(die, lane, set, taps, set_tap(offset_index, lane, 9));
+    u_check.load_shadow(lane, taps, set_tap(offset_index, lane, 9));
+  endtask
+
   // Send a file set to the design from the emulated master and follow it to the swap
   // The register file owns the shadow sets from the commit, so the die takes the swap with
   // its held mask at zero, and one item of write_lane is written across the swap.
   task automatic master_swap(input int set_index, input int offset_index, input logic [7:0] set,
                              input int swap_cycle, input int write_lane, input int write_index);
-    int taps [9];
     logic [15:0] swap_epoch;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < 9; tap++)
-        taps[tap] = (tap < TAPS) ? set_tap(set_index, lane, tap) : 0;
-      u_ring.master_send(die, lane, set, taps, set_tap(offset_index, lane, 9));
-      u_check.load_shadow(lane, taps, set_tap(offset_index, lane, 9));
+      master_send_lane(set_index, offset_index, set, lane);
     end
     clocks(400);
     reg_expect(SETS, {8'd0, 8'hFF, set, 8'd0}, 32'h00FF_FF00);
@@ -1309,7 +1311,6 @@ module radome_tb;
 
   // Send a set without one lane and commit it, which the die must not take
   task automatic master_partial(input int set_index, input logic [7:0] set, input int missing);
-    int taps [9];
     logic [15:0] swap_epoch;
     logic [7:0] mask;
     frame_t status;
@@ -1317,10 +1318,7 @@ module radome_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane == missing)
         continue;
-      for (int tap = 0; tap < 9; tap++)
-        taps[tap] = (tap < TAPS) ? set_tap(set_index, lane, tap) : 0;
-      u_ring.master_send(die, lane, set, taps, set_tap(set_index, lane, 9));
-      u_check.load_shadow(lane, taps, set_tap(set_index, lane, 9));
+      master_send_lane(set_index, set_index, set, lane);
     end
     clocks(400);
     reg_expect(SETS, {8'd0, mask, set, 8'd0}, 32'h00FF_FF00);
@@ -1411,7 +1409,6 @@ module radome_tb;
   // A die reset alone, its reload from the master and its first unused epoch
   task automatic run_die_reset();
     int stats_before;
-    int taps [9];
     logic [15:0] swap_epoch;
     frame_t cut;
     start_samples(0, 2047);
@@ -1420,10 +1417,7 @@ module radome_tb;
 
     // give the die a whole set, and commit it once the die is loaded
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < 9; tap++)
-        taps[tap] = (tap < TAPS) ? set_tap(0, lane, tap) : 0;
-      u_ring.master_send(die, lane, 8'd1, taps, set_tap(0, lane, 9));
-      u_check.load_shadow(lane, taps, set_tap(0, lane, 9));
+      master_send_lane(0, 0, 8'd1, lane);
     end
     clocks(400);
     reg_expect(SETS, {8'd0, 8'hFF, 8'd1, 8'd0}, 32'h00FF_FFFF);

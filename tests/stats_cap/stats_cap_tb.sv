@@ -20,37 +20,23 @@ module stats_cap_tb;
   logic        incomplete [2];
 
   // Lane 0 takes its lag sample from the frame before, lane 3 from its own frame
-  lane_stats #(.LANE(0)) u_lane0 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .y            (y),
-    .y_valid      (valid),
-    .y_prev       (y_prev),
-    .y_prev_valid (valid),
-    .epoch_out    (epoch_out),
-    .sum_y        (sum_y[0]),
-    .sum_yy       (sum_yy[0]),
-    .sum_ylag     (sum_ylag[0]),
-    .count        (count[0]),
-    .incomplete   (incomplete[0])
-  );
-
-  lane_stats #(.LANE(3)) u_lane3 (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .y            (y),
-    .y_valid      (valid),
-    .y_prev       (y_prev),
-    .y_prev_valid (valid),
-    .epoch_out    (epoch_out),
-    .sum_y        (sum_y[1]),
-    .sum_yy       (sum_yy[1]),
-    .sum_ylag     (sum_ylag[1]),
-    .count        (count[1]),
-    .incomplete   (incomplete[1])
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_lane
+    lane_stats #(.LANE(3 * k)) u_stats (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (1'b0),
+      .y            (y),
+      .y_valid      (valid),
+      .y_prev       (y_prev),
+      .y_prev_valid (valid),
+      .epoch_out    (epoch_out),
+      .sum_y        (sum_y[k]),
+      .sum_yy       (sum_yy[k]),
+      .sum_ylag     (sum_ylag[k]),
+      .count        (count[k]),
+      .incomplete   (incomplete[k])
+    );
+  end
 
   // Expected sums of the open epoch, for lane 0 and lane 3
   int cap;
@@ -74,14 +60,6 @@ module stats_cap_tb;
     clk = 1'b0;
     forever #3.125 clk = ~clk;
   end
-
-  // Step a xorshift generator
-  function automatic logic [31:0] shuffle(input logic [31:0] value);
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    return value;
-  endfunction
 
   // Mostly full-scale samples, so that the sums come close to their 48-bit bounds
   function automatic logic [13:0] sample(input logic [31:0] bits);
@@ -140,9 +118,9 @@ module stats_cap_tb;
     logic [13:0] value;
     logic [13:0] previous;
     @(negedge clk);
-    state = shuffle(state);
+    state = radome_tb_pkg::shuffle(state);
     value = sample(state);
-    state = shuffle(state);
+    state = radome_tb_pkg::shuffle(state);
     previous = sample(state);
     y = value;
     y_prev = previous;
