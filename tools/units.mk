@@ -2,7 +2,7 @@
 
 UNIT_BUILD ?= $(BUILD)/units
 STATS_CAP_ARGS ?=
-STATS_CAP_FILES = tests/scan/sg13g2_slgcp_1.v rtl/clock_gate.sv rtl/gated_register.sv rtl/lane_stats.sv \
+STATS_CAP_FILES = tb/radome_tb_pkg.sv tests/scan/sg13g2_slgcp_1.v rtl/clock_gate.sv rtl/gated_register.sv rtl/lane_stats.sv \
   tests/stats_cap/stats_cap_tb.sv
 
 .PHONY: stats_cap
@@ -20,12 +20,8 @@ stats_cap:
 
 # The testbench's runs in Poppy, with the kit's cell and SRAM models
 # Sign-off runs the same bench in Verilator; each run here must end with BENCH PASS as well.
-BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_MODELS = $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The kit's models are those of the four-state bench (xprop.mk).
+BENCH_MODELS = $(XPROP_MODELS)
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["files"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
