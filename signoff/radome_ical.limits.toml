@@ -104,3 +104,9 @@ min = 1280
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline frozen with the RTL: die of 4248.96 x 861.84 um, core 4233.60 x 846.72 um at 62% start utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3661900
+max = 3661950
