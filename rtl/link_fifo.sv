@@ -27,6 +27,11 @@ module link_fifo #(
   logic [4:0]  rd_ptr_step;
   logic [31:0] word_q [DEPTH];
 
+  // The read below serves exactly 20 words
+  if (DEPTH != 20) begin : g_depth_check
+    $error("link_fifo: the read select is written for 20 words");
+  end
+
   // Step a pointer round the ring
   assign wr_ptr_step = (wr_ptr_q == 5'(DEPTH - 1)) ? 5'd0 : wr_ptr_q + 5'd1;
   assign rd_ptr_step = (rd_ptr_q == 5'(DEPTH - 1)) ? 5'd0 : rd_ptr_q + 5'd1;
@@ -70,7 +75,10 @@ module link_fifo #(
     );
   end
 
-  assign rd_data = word_q[rd_ptr_q];
+  // Read words 16 to 19 by the pointer's low bits
+  // The 5-bit pointer could name 12 words that do not exist. Above 15 only its two low bits select,
+  // so every pointer value reads a kept word and the read is defined without a wider mux.
+  assign rd_data = rd_ptr_q[4] ? word_q[5'd16 + {3'd0, rd_ptr_q[1:0]}] : word_q[{1'b0, rd_ptr_q[3:0]}];
   assign readable = readable_q;
   assign used = pending_q + readable_q;
 

@@ -82,6 +82,9 @@ module link_frame (
   logic         step;
   logic [4:0]   payload_index;
   logic [223:0] stats_lane_words;
+  logic [31:0]  stats_word;
+  logic [31:0]  signs_word;
+  logic [31:0]  coef_word;
   logic [31:0]  payload;
   logic [31:0]  word;
   logic [15:0]  crc_next;
@@ -184,15 +187,37 @@ module link_frame (
   end
 
   // Select the payload word
+  // Each select names only the lanes and words that exist, and gives zero past them: the header
+  // words count as payload words 30 and 31, a local SIGNS frame's last word as word 16, and lane_q
+  // reaches 15 where the statistics hold 9 lanes.
   assign payload_index = index_q - 5'd2;
-  assign stats_lane_words = stats_results[lane_q * 224 +: 224];
+
+  always_comb begin
+    stats_lane_words = '0;
+    for (int lane = 0; lane < 9; lane++) begin
+      if (lane_q == 4'(lane)) stats_lane_words = stats_results[lane * 224 +: 224];
+    end
+  end
+
+  always_comb begin
+    stats_word = '0;
+    signs_word = '0;
+    coef_word = '0;
+    for (int index = 0; index < 16; index++) begin
+      if (payload_index == 5'(index)) begin
+        signs_word = signs_bits[index * 32 +: 32];
+        if (index < 7) stats_word = stats_lane_words[index * 32 +: 32];
+        if (index < 5) coef_word = sol_coef_payload[index * 32 +: 32];
+      end
+    end
+  end
 
   always_comb begin
     case (kind_q)
       EPOCH: payload = epoch_word;
-      STATS: payload = stats_lane_words[payload_index * 32 +: 32];
-      SIGNS: payload = signs_bits[payload_index * 32 +: 32];
-      COEF: payload = sol_coef_payload[payload_index * 32 +: 32];
+      STATS: payload = stats_word;
+      SIGNS: payload = signs_word;
+      COEF: payload = coef_word;
       default: payload = status_word;
     endcase
   end
