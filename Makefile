@@ -5,10 +5,15 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/radome_ical.toml
 
+# Keep a report's exit status where its output goes through tee
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
 # Core outline, width and height in um, frozen at RTL freeze (specification, section Floorplan)
 FLOORPLAN_OUTLINE ?= 4233.60 846.72
 
 include tools/flow.mk
+include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
 
@@ -55,6 +60,12 @@ scan:
 	$(PYTHON) scripts/scan_shift.py --chains $(RESULTS)/scan_chains.txt --def $(SCAN_DEF) \
 	  --build $(BUILD)/scan
 
+# Worst path into each stage of the correction pipeline on every lane, routed and repaired, slow corner
+stage_table: eco_report
+	python3 scripts/stage_table.py $(LAYOUT_BUILD)/timing/stages_eco_slow.rpt \
+	  | grep -v '^stage_table: reading' > $(LAYOUT_BUILD)/timing/stage_table.txt
+	cat $(LAYOUT_BUILD)/timing/stage_table.txt
+
 checks: xprop slack_place utilization scan
 
 # Feed points of the drop analysis against the final straps
@@ -62,7 +73,7 @@ power_sources: final
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml $(CONFIG)
 
 # Whole sign-off, from a clean checkout to the GDS, with the own checks first
-signoff: final views picture power_sources checks port_spread clock_taps
+signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes
 	$(SIGNOFF) run $(CONFIG)
 
 docs:

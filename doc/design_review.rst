@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before any design work. The revie
 concrete cases through it and recomputed its budgets, and each finding below comes with the
 case that fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
 review of the revised plan. R19 was found by a layout run of the frozen RTL, which built the
-plan's clock trunk and measured it against the tree builder's tree. Every fix changed the
-plan, and no requirement was eased.
+plan's clock trunk and measured it against the tree builder's tree. R20 to R24 were found in a
+review of the changed clock plan (the specification's Clock tree section without the trunk),
+given only the requirements and that plan, by a reviewer who had no part in it. Every fix changed
+the plan, and no requirement was eased. Where a fix is still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
 says what each run checks.
@@ -167,6 +169,47 @@ says what each run checks.
        route) and took 2.4 times the clock area of the tree builder's tree.
      - serious
      - The layout uses the tree builder's tree from the ``clk`` pin, which keeps the port
-       registers within 0.12 ns of their clock's mean; the trunk stays available behind
-       ``CLOCK_TRUNK``, and ``s_axi_aclk`` is padded at its root to meet ``clk``.
+       registers within 0.12 ns of their clock's mean, and the trunk's script is removed.
+       ``s_axi_aclk`` is padded at its port to meet ``clk`` on the extracted wires.
      - runs R14 and R15, ``make clock_taps``
+   * - R20
+     - The ``s_axi_aclk`` chain, whose cells bound it, is matched to the ``clk`` tree, whose wires
+       bound it, at one corner. Scaled to the fast corner, ``s_axi_aclk`` would lead ``clk`` by
+       0.30 to 0.47 ns on the crossing paths, which then need that much more hold delay. The match
+       also takes the whole clocks' means, not the crossing registers.
+     - serious
+     - The chain is sized at the slow corner, the first of the flow's corners, and the
+       specification says so. ``make clock_taps`` reports the crossing registers of both clocks
+       at the slow, typical and fast corners, the flow repairs hold at both corners, and sign-off
+       times the crossings at each. Open: sizing the chain on the routed wires to the crossing
+       registers.
+     - ``make clock_taps``, sign-off ``slack``
+   * - R21
+     - The skew of about 0.44 ns between gated and free registers has no budget. A coefficient
+       register behind a gate that launches late into a free register that captures early loses
+       0.83 ns of the period with the uncertainty and derates.
+     - moderate
+     - Sign-off times every such path with the propagated clocks, and the routed slack includes
+       the skew. Open: a skew target for the tree builder that balances gated against free
+       leaves.
+     - sign-off ``slack``, ``clocks``
+   * - R22
+     - An SRAM clock pin moved onto a tree net could make it drive 9 sinks, and a weak buffer at
+       the new net slows its edge.
+     - moderate
+     - A pin moves only onto a net with fewer than 8 sinks, and a buffer that its load slows past
+       150 ps is sized up to ``sg13g2_buf_8``. ``make clock_taps`` gives each SRAM's arrival.
+     - ``make clock_taps``, sign-off ``electrical``
+   * - R23
+     - The clock slew target was stated at the typical corner, which no sign-off check uses.
+     - minor
+     - The tree and the SRAM moves are checked at the slow corner in the flow, and ``make
+       clock_taps`` reports the slew at all three corners.
+     - ``make clock_taps``, sign-off ``clocks``
+   * - R24
+     - In shift mode both clocks run in phase, and a scan hop from an ``s_axi_aclk`` register to
+       a ``clk`` register or into a nested gate's subtree carries the clocks' offset as hold.
+     - moderate
+     - Lockup latches stand where a chain passes from ``s_axi_aclk`` flops to ``clk`` flops, the
+       flow repairs hold on scan hops, and sign-off checks hold in ``shift``.
+     - sign-off ``slack`` in ``shift``, scan shift check

@@ -563,18 +563,19 @@ apart.
    * - Edge
      - Pins, in order
    * - South
-     - ``adc_data`` lane 0 at the west to lane 7 at the east, each lane's 12 bits spread
-       over its own column, then ``clk`` at the centre of the die with ``adc_valid`` just
-       east of it
+     - ``adc_valid`` at the west end of lane 0, then ``adc_data`` lane 0 at the west to lane 7
+       at the east, each lane's 12 bits spread over its own column, and ``clk`` at the centre
+       of the die
    * - North
      - ``cor_valid`` at the west end of lane 0, then ``cor_data`` lane 0 to lane 7, each
        lane's 14 bits spread over its own column
    * - West
-     - from north to south: ``lnk_tx_*``, ``lnk_rx_*``, ``ref_pulse``, ``strap_master``,
-       ``strap_die``, ``s_axi_aclk``, ``s_axi_aresetn``, ``rst_n``, ``scan_en``,
-       ``test_mode``, then the register bus by channel (write address, write data, write
-       response, read address, read data) and ``irq``. ``scan_in[i]`` lies at the middle of
-       scan band ``i``
+     - from north to south: the register bus by channel (write address, write data, write
+       response, read address, read data), ``irq``, ``s_axi_aclk``, ``s_axi_aresetn``,
+       ``lnk_tx_*``, ``lnk_rx_*``, ``ref_pulse``, ``strap_master``, ``strap_die``, ``rst_n``,
+       ``scan_en`` and ``test_mode``. The register bus and the link face the upper band, where
+       the register file and the link are placed, and the reference pulse, straps and resets
+       come down towards epoch control. ``scan_in[i]`` lies at the middle of scan band ``i``
    * - East
      - ``scan_out[i]`` at the middle of scan band ``i``
 
@@ -584,13 +585,13 @@ The west edge carries 208 pins, about one every 4.3 um.
 Clock tree
 ==========
 
-``clk`` enters at the centre of the south edge. A placed trunk runs about 450 um north to the
-strip's centre line and splits east and west in a balanced binary tree of four levels to 16
-taps, one for each slice of 4487.04 / 16 = 280.44 um. The branches are W/4, W/8, W/16 and
-W/32 long, so every tap lies 450 + 1122 + 561 + 280 + 140 = 2553 um of wire from the pin and
-all taps see the same delay. The tree builder makes the local trees from the taps, with no
-more than 8 sinks on a buffer (the kit's fanout limit, which binds clocks too) and a clock
-slew of at most 150 ps at the typical corner.
+``clk`` enters at the centre of the south edge and drives one tree, built by the tree builder
+from the pin over the whole strip. The kit's fanout limit of 8 binds clock nets too, so every
+buffer of the tree drives at most 8 sinks (``CTS_CLUSTER_SIZE`` of 8) and the root's buffers
+stand at most 100 um apart (``CTS_BUF_DISTANCE``), which holds the slew at the clock pins to
+about 55 ps at the typical corner against the 150 ps limit. The 13,019 registers and 1,513
+clock gates of ``clk`` need at least 1,900 leaf buffers at 8 sinks each, and the tree holds
+about 5,800 buffers in all, because each clock gate gets a small tree of its own below it.
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that they see
 the clock about 0.5 ns early. The read path needs it. From the SRAM clock, the output is
@@ -598,28 +599,35 @@ valid after up to 5.30 ns at the slow corner, or 5.57 ns with the 5% late derate
 leaves 6.25 - 5.57 - 0.19 = 0.49 ns before the setup of the register at the pins, about
 0.4 ns after it, and the early clock adds 0.5 ns. The same 0.5 ns comes out of the address
 and data paths into the SRAM, which have several nanoseconds to spare, and it eases the hold
-time of the SRAM data inputs, up to 1.05 ns at the slow corner.
+time of the SRAM data inputs, up to 1.05 ns at the slow corner. An SRAM clock pin is moved up
+its branch to the net closest to that time on which its slew stays under 150 ps at the slow
+corner, sizing that net's buffer up to ``sg13g2_buf_8`` where needed, never onto a net that
+already drives 8 sinks and never past a clock gate, so the solver's SRAMs stay behind the solver's gate.
 
-``s_axi_aclk`` enters on the west edge and has a local tree in the west end. Its root is
-delayed so that its insertion delay matches that of ``clk`` at the registers of the
-crossing, because the two clocks are timed as one synchronous pair.
-
-The trunk above is built by the layout when ``CLOCK_TRUNK`` is 1, but the signed-off layout
-uses the tree builder's own tree from the ``clk`` pin, with at most 8 sinks on a buffer. On
-one placement the trunk tied the builder's tree in insertion delay (3.18 ns at the slow
-corner), but the solver's three nested clock gates could not be balanced below one tap, so
-four solver paths missed setup by up to 0.27 ns at global route, and the gated trees, which
-must be built without inverters there, took 2.4 times the clock area. The builder's tree
-keeps the port registers within -0.113 to +0.072 ns of their clock's mean and the clock pins
-within 55 ps of slew at the typical corner. ``s_axi_aclk`` gets a chain of buffers at its
-root until it meets ``clk``'s mean arrival on the placement estimates, and on the routed
-wires it reaches the crossing registers 0.32 ns after ``clk``. The run records give the
-figures.
+``s_axi_aclk`` enters on the west edge, and the tree builder gives it a small tree in the west
+end, which reaches its 229 registers about 1.7 ns before ``clk`` reaches its own. The two clocks
+are timed as one synchronous pair, so a chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port
+delays it, one buffer (about 0.12 ns) at a time, until its mean arrival meets that of ``clk``.
+The chain is sized on the placement estimate, which makes the ``clk`` tree 0.68 ns slower than
+the extracted wires do, since its long wires bound it, and the chain only 0.34 ns slower, since
+its cells bound it. The chain therefore aims 0.34 ns below ``clk``'s estimated mean
+(``CLOCK_PAD_OFFSET``), so that the two means meet on the extracted wires. The chain is sized at
+the slow corner, and the cells and wires scale differently with the corner, so the crossing
+registers' arrivals are reported at all three corners and hold is repaired at each.
 
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
-at the port registers, at every corner. The port budgets count from that mean arrival, so the
-south, north and west port registers, which hang from different taps, must stay inside this
-window. The balanced trunk is what makes that possible along a 4.5 mm strip.
+at the port registers, at every corner, because the port budgets count from that mean
+arrival. The port registers of the south, north and west edges lie within about 0.12 ns of
+it. The skew between any two registers of ``clk`` (about 0.44 ns at the slow corner) is bound
+by the clock gates: below a gate the tree is one or more levels deeper than beside it, and
+the solver's three nested gates add the most. The clock takes about a quarter of the block's
+power, in the tree's buffers and the 14,500 clock pins that toggle every cycle, and only the
+clock gates reduce it. The run records give the measured figures.
+
+The plan first drew a placed trunk from the pin to 16 taps along the strip's centre line.
+Built on one placement, it left the solver's nested gates unbalanced below one tap and took
+2.4 times the clock area of the tree above (design review R19), so the block uses the tree
+builder's tree.
 
 
 Power grid

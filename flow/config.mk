@@ -43,34 +43,23 @@ export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Repair
-# Hold into the SRAMs needs a margin, since the extracted routes come out slower on the early side
-# than the estimates. At 0.1 ns they missed hold by 0.08 ns at an SRAM data pin, at 0.2 ns by 0.03.
-export HOLD_SLACK_MARGIN = 0.3
+# A margin on hold serves the SRAM inputs, whose extracted wires come out faster than the estimates,
+# and costs a buffer on every scan hop and short data path that it covers. At 0.3 ns the tree's
+# repair put 15,200 hold buffers into the block, 9,300 of them on scan hops (run R17); the routed
+# repair's own hold margin, on extracted wires, takes over the rest.
+export HOLD_SLACK_MARGIN = 0.1
+# Buffer removal in timing repair undoes the buffering that the kit's fanout limit of 8 needs, and
+# the repair after global route puts it back (1,574 fanout buffers there in run h10).
+export SKIP_BUFFER_REMOVAL = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-# CLOCK_TRUNK = 1 builds the planned trunk (clock_trunk.tcl): fixed buffers from the clk port to one
-# tap in each slice of the strip, a lead from the port for gates with deep trees behind them, and
-# the gated trees from the innermost gates out. The tree builder then builds below the taps alone,
-# and post_cts.tcl evens out the taps and s_axi_aclk with buffers at their tops.
-export CLOCK_TRUNK ?= 0
-ifeq ($(CLOCK_TRUNK),1)
-export CLOCK_TAPS = 16
-export CLOCK_TRUNK_SEGMENT = 280
-export CLOCK_LEAD_MIN = 1.0
-export CLOCK_LEAD_BUFFER = sg13g2_buf_16
-export CLOCK_LEAD_SEGMENT = 500
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_trunk.tcl
-# Without -max_skew the tree builder leaves up to 0.8 ns of skew inside a tap for timing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 100 -max_skew 0.15
-else
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-endif
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair after the tree
@@ -80,11 +69,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_SLEW = 0.15
-# s_axi_aclk, and the taps of the trunk, get buffers at their tops until their registers are
-# within half a buffer delay of the latest clock (clk on the tree builder's tree, which reached
-# the crossing registers 1.76 ns later than s_axi_aclk without them).
-export CLOCK_TRUNK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+# s_axi_aclk gets buffers at its port until it meets clk less the offset (post_cts.tcl), one
+# buffer delay at a step.
+export CLOCK_PAD_BUFFER = sg13g2_buf_8
 export CLOCK_PAD_STEP = 0.12
+export CLOCK_PAD_OFFSET = 0.34
 export CLOCK_PAD_INSET = 20
 
 # Global route
@@ -105,7 +95,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # (a snapshot path at +0.50 ns in the repair, with 1.26 ns of slew on an a22oi_1, read -0.07 ns),
 # so the repair holds every net to 1.0 ns of slew.
 export ECO_SETUP_MARGIN = 0.5
-export ECO_HOLD_MARGIN = 0.05
+# Hold is held to 0.15 ns on the nominal wires, which left 0.06 to 0.08 ns at the fast corner at a
+# margin of 0.05 (runs h05 and h10).
+export ECO_HOLD_MARGIN = 0.15
 export ECO_MAX_SLEW = 1.0
 # Percent of cell area that the repair may spend for one percent of the period
 export ECO_AREA_PER_PERIOD = 20

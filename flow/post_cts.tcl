@@ -30,90 +30,33 @@ proc sink_count {net} {
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 
-# Even out the taps of the trunk
-# The tree builder builds each tap, the lead and the s_axi_aclk tree on its own, so the registers
-# of one can arrive tenths of a nanosecond before those of another. An early one gets a buffer at
-# its top, one a round, until it lies within half a buffer delay of the one that was latest at the
-# start, so a tap that overshoots raises no other. s_axi_aclk is held to clk in the same way, so
-# that the crossing registers of both clocks see the same insertion delay. The timer's latest
-# arrival at a clock pin comes from the falling edge, whose time is taken off.
-proc register_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set output ""
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
-    }
-    if {$output ne "" && [regexp {^sg13g2_(s?lgcp|buf|inv)} [$master getName]]} {
-      lappend pins {*}[register_pins $output]
-    } elseif {![$master isBlock]} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-set tap_pins {}
-set edges {}
-foreach net [$block getNets] {
-  if {[regexp {^clk_(tap_[0-9]+|lead)$} [$net getName]]} {
-    dict set tap_pins [$net getName] [register_pins $net]
-    dict set edges [$net getName] [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 1]]
-  }
-}
-if {![dict size $tap_pins]} {
-  # On the tree builder's own tree, clk is the reference that s_axi_aclk is held to.
-  dict set tap_pins clk [register_pins [$block findNet clk]]
-  dict set edges clk [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 1]]
-}
-dict set tap_pins s_axi_aclk [register_pins [$block findNet s_axi_aclk]]
-dict set edges s_axi_aclk [sta::time_sta_ui [lindex [[lindex [get_clocks s_axi_aclk] 0] waveform] 1]]
+# Pad s_axi_aclk at its root to meet clk
+# The tree builder builds the s_axi_aclk tree on its own, and it reaches its registers some 1.7 ns
+# before clk reaches its own, while the two clocks are timed as one synchronous pair. Buffers go in
+# at the port, one a round, until the mean arrival of s_axi_aclk lies within half a buffer delay of
+# clk's mean less CLOCK_PAD_OFFSET. The placement estimate makes clk's tree, which its long wires
+# bound, 0.68 ns slower than extraction does, and the chain of buffers, which its cells bound, only
+# 0.34 ns slower, so the chain stops short by the difference.
+set aclk_net [$block findNet s_axi_aclk]
+set box [[$aclk_net get1stBTerm] getBBox]
+set pad_place [list [expr {([$box xMin] + $::env(CLOCK_PAD_INSET) * 1000) / 1000.0}] [expr {[$box yMin] / 1000.0}]]
 set pad_cells {}
-for {set round 1} {[dict size $tap_pins] && $round <= 30} {incr round} {
+for {set round 1} {$round <= 30} {incr round} {
   estimate_parasitics -placement
-  set means {}
-  dict for {name pins} $tap_pins {
-    set times [lmap pin $pins { get_property $pin arrival_max }]
-    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $edges $name]}]
-  }
-  if {$round == 1} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
-  set early {}
-  dict for {name mean} $means {
-    if {$latest - $mean > $::env(CLOCK_PAD_STEP) / 2.0} { lappend early $name }
-  }
-  puts [format "clock taps: round %d, means from %.3f to %.3f ns, %d taps early" $round \
-    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] [llength $early]]
-  if {$round == 1} {
-    dict for {name mean} $means { puts [format "clock taps: %s at %.3f ns" $name $mean] }
-  }
-  if {![llength $early]} break
-  # The trunk buffer that drives a tap is kept from changes, so it is freed for the insertion.
-  # s_axi_aclk has its port as driver, and its buffers go in before all of its loads.
-  foreach name $early {
-    if {$name eq "clk"} { error "clock taps: clk arrives before s_axi_aclk, which has no tree to take back" }
-    set net [$block findNet $name]
-    if {$name eq "s_axi_aclk"} {
-      set box [[$net get1stBTerm] getBBox]
-      set place [list [expr {([$box xMin] + $::env(CLOCK_PAD_INSET) * 1000) / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-      set loads [lmap iterm [$net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-      set cell [insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -buffer_name ${name}_pad \
-        -net_name ${name}_pad -location $place]
-    } else {
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      unset_dont_touch [get_cells [$driver getName]]
-      set cell [insert_buffer -net $name -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -buffer_name ${name}_pad \
-        -net_name ${name}_pad -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
-      set_dont_touch [get_cells [$driver getName]]
-    }
-    lappend pad_cells [expr {[catch {$cell getName} cell_name] ? [get_full_name $cell] : $cell_name}]
-  }
+  set clk_mean [::clock_arrival::mean [lindex [dict values [::clock_arrival::sinks clk]] 0]]
+  set aclk_mean [::clock_arrival::mean [lindex [dict values [::clock_arrival::sinks s_axi_aclk]] 0]]
+  set target [expr {$clk_mean - $::env(CLOCK_PAD_OFFSET)}]
+  puts [format "clock pad: round %d, clk at %.3f ns, s_axi_aclk at %.3f ns, aim at %.3f ns" \
+    $round $clk_mean $aclk_mean $target]
+  if {$target - $aclk_mean <= $::env(CLOCK_PAD_STEP) / 2.0} break
+  set loads [lmap iterm [$aclk_net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set cell [insert_buffer -load_pins $loads -buffer_cell $::env(CLOCK_PAD_BUFFER) -buffer_name s_axi_aclk_pad \
+    -net_name s_axi_aclk_pad -location $pad_place]
+  lappend pad_cells [expr {[catch {$cell getName} cell_name] ? [get_full_name $cell] : $cell_name}]
 }
 if {[llength $pad_cells]} {
   set_dont_touch [get_cells $pad_cells]
-  puts "clock taps: [llength $pad_cells] buffers at the tops of the taps"
+  puts "clock pad: [llength $pad_cells] buffers at the s_axi_aclk port"
 }
 
 # Move the SRAM clock pins up their branches
@@ -155,8 +98,10 @@ foreach inst [$block getInsts] {
   if {$leaf < $target} { set candidates [lrange $candidates 0 0] }
 
   # Take the closest net on which the pin keeps a sharp edge
-  # A leaf net of the trunk's taps can be driven by a small buffer, which the macro's clock pin
-  # slows past the limit, so each move is timed and the next net is tried.
+  # A branch net can be driven by a small buffer, which the macro's clock pin slows past the limit.
+  # Such a buffer is sized up to SRAM_CLOCK_BUFFER before the next net is tried, since the nets
+  # nearest the aim in the long branches are often driven by sg13g2_buf_1 (run a2: an SRAM left
+  # 0.16 ns short of its aim, and its read path missed setup by 0.015 ns).
   set best $leaf_net
   foreach candidate [lsort -real -index 0 $candidates] {
     set net [lindex $candidate 1]
@@ -167,6 +112,17 @@ foreach inst [$block getInsts] {
       set best $net
       break
     }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq $::env(SRAM_CLOCK_BUFFER)} continue
+    replace_cell [get_cells [$driver getName]] $::env(SRAM_CLOCK_BUFFER)
+    estimate_parasitics -placement
+    if {[get_property [get_pins $name/A_CLK] slew_max] <= $::env(SRAM_CLOCK_SLEW)} {
+      puts "sram clock: [$driver getName] sized from $master to $::env(SRAM_CLOCK_BUFFER)"
+      set best $net
+      break
+    }
+    replace_cell [get_cells [$driver getName]] $master
   }
   if {[$clock_pin getNet] ne $best} {
     $clock_pin disconnect

@@ -71,4 +71,14 @@ foreach inst [get_cells -hierarchical *u_macro] {
   regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   puts "sram clock: [get_full_name $inst] arrives at $early to $late ns"
 }
+# Worst path into each stage of the correction pipeline on every lane
+set out [open $reports/stages_${stage}_$corner.rpt w]
+close $out
+for {set lane 0} {$lane < 8 && $corner eq "slow"} {incr lane} {
+  foreach register {dist_q psum_q tree_q cor_q} {
+    set ends [get_pins -quiet "g_lane?$lane?.u_correct.*${register}*/D"]
+    if {![llength $ends]} { error "no registers named $register in lane $lane" }
+    report_checks -path_delay max -to $ends -format full -digits 3 >> $reports/stages_${stage}_$corner.rpt
+  }
+}
 puts "wrote $reports/${stage}_$corner.rpt"

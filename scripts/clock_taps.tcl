@@ -1,4 +1,4 @@
-# Clock arrival by tap
+# Clock arrival by slice
 
 # Read the views of the corner and the design
 set platform $::env(PLATFORM_DIR)
@@ -28,34 +28,10 @@ if {$stage in {route eco}} {
 }
 
 set block [ord::get_db_block]
-set taps [expr {[info exists ::env(CLOCK_TAPS)] ? $::env(CLOCK_TAPS) : 16}]
 set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 0.150}]
 set core [$block getCoreArea]
-set slice [expr {double([$core dx]) / $taps}]
-
-# Find the tap above a clock net
-# A net is followed up through buffers, inverters and clock gates. Without a trunk the slice
-# that holds the register stands in for its tap.
-proc tap_of {net} {
-  set start [$net getName]
-  if {[info exists ::tap_cache($start)]} { return $::tap_cache($start) }
-  set tap ""
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[regexp {^clk_tap_([0-9]+)$} [$net getName] -> index]} { set tap $index; break }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-  }
-  set ::tap_cache($start) $tap
-  return $tap
-}
+set slices 16
+set slice [expr {double([$core dx]) / $slices}]
 
 # Collect the register arrivals of clk
 set arrivals [::clock_arrival::sinks clk]
@@ -64,38 +40,30 @@ set pins [lindex [dict values $arrivals] 0]
 set latest [tcl::mathfunc::max {*}[dict values $pins]]
 if {$latest < 0.1} { error [format "clock taps: the latest register of clk sees the clock at %.3f ns; is the tree built?" $latest] }
 set groups {}
-set traced 0
 foreach {pin time} $pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  set tap [tap_of [$iterm getNet]]
-  if {$tap ne ""} {
-    incr traced
-  } else {
-    set box [$inst getBBox]
-    set tap [expr {min($taps - 1, int((([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $slice))}]
-  }
-  dict lappend groups $tap $time
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set index [expr {min($slices - 1, int((([$box xMin] + [$box xMax]) / 2.0 - [$core xMin]) / $slice))}]
+  dict lappend groups $index $time
 }
-set by [expr {$traced ? "tap" : "slice"}]
-puts [format "clock taps: %s at %s, %d registers of clk, grouped by %s" $stage $corner [dict size $pins] $by]
 
-# Report each tap
+puts [format "clock taps: %s at %s, %d registers of clk, grouped by slice" $stage $corner [dict size $pins]]
+
+# Report each slice
 proc spread {times} {
   set sorted [lsort -real $times]
   list [llength $times] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $sorted end]
 }
-puts [format "%-8s %6s %8s %8s %8s %8s" $by count least mean most spread]
+puts [format "%-8s %6s %8s %8s %8s %8s" slice count least mean most spread]
 set means {}
-foreach tap [lsort -integer [dict keys $groups]] {
-  lassign [spread [dict get $groups $tap]] count least mean most
+foreach index [lsort -integer [dict keys $groups]] {
+  lassign [spread [dict get $groups $index]] count least mean most
   lappend means $mean
-  puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f" $tap $count $least $mean $most [expr {$most - $least}]]
+  puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f" $index $count $least $mean $most [expr {$most - $least}]]
 }
 lassign [spread [dict values $pins]] count least mean most
 puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f" all $count $least $mean $most [expr {$most - $least}]]
 set means [lsort -real $means]
-puts [format "clock taps: %s %s insertion mean %.3f ns, registers from %.3f to %.3f ns, tap means from %.3f to %.3f ns" \
+puts [format "clock taps: %s %s insertion mean %.3f ns, registers from %.3f to %.3f ns, slice means from %.3f to %.3f ns" \
   $stage $corner $mean $least $most [lindex $means 0] [lindex $means end]]
 
 # Report s_axi_aclk and the crossing registers

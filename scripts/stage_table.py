@@ -60,6 +60,7 @@ def main():
 
     # Take the worst path into each stage
     worst = {}
+    by_lane = {}
     for name in args.reports:
         print("stage_table: reading %s" % name)
         with open(name) as report:
@@ -72,6 +73,11 @@ def main():
                     continue
                 need = path["delay"] + path["setup"] - path["skew"]
                 path["need"] = need
+                lane = re.match(r"g_lane\[(\d)\]", path["end"])
+                if lane:
+                    key = (int(lane.group(1)), stage)
+                    if key not in by_lane or need > by_lane[key]["need"]:
+                        by_lane[key] = path
                 if stage not in worst or need > worst[stage]["need"]:
                     worst[stage] = path
     missing = [stage for stage, register in STAGES if stage not in worst]
@@ -106,6 +112,19 @@ def main():
             for row in rows:
                 out.write("  ".join(cell.ljust(width) for cell, width in zip(row[:9], widths)) + "\n")
             out.write(line + "\n")
+    # Every lane's stages, where the reports hold them
+    if by_lane:
+        print()
+        lane_head = ["Lane", "Stage", "Allowed (ns)", "Slack (ns)", "Needed (ns)", "Behind slowest (ns)",
+                     "Startpoint", "Endpoint"]
+        lane_rows = []
+        for (lane, stage), path in sorted(by_lane.items()):
+            lane_rows.append([str(lane), stage, "%.3f" % (path["delay"] + path["slack"]), "%.3f" % path["slack"],
+                              "%.3f" % path["need"], "%.3f" % (slowest - path["need"]), path["start"], path["end"]])
+        widths = [max(len(row[i]) for row in lane_rows + [lane_head]) for i in range(len(lane_head))]
+        for row in [lane_head] + lane_rows:
+            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+        print()
     print("stage_table: slowest stage needs %.3f ns; rule: every stage within %.1f ns of it: %s"
           % (slowest, LIMIT, "fail" if failed else "pass"))
     sys.exit(1 if failed else 0)

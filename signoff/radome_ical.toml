@@ -61,6 +61,107 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so the tester drives every reset pin from the ports"
 
+# Planted faults in the own checks
+# The layout tool's checks run through make with the repaired database marked old (-o), so that make
+# takes the copy's database as it is and rebuilds no stage.
+[[fault]]
+name = "stage_table_long_stage"
+build = "python3 tests/faults/damage.py stage build/flow/timing/stages.rpt"
+command = "python3 scripts/stage_table.py build/flow/timing/stages.rpt"
+says = "every stage within 1.0 ns of it: fail"
+
+[[fault]]
+name = "utilization_crowded_lanes"
+build = "python3 tests/faults/damage.py lanes build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"
+command = "python3 scripts/utilization.py --def build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --start build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def"
+says = "is over 70% at placement"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def", "build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def"]
+
+[[fault]]
+name = "floorplan_port_side"
+build = "python3 tests/faults/damage.py pin build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --port cor_valid"
+command = "python3 scripts/check_floorplan.py --def build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --config flow/config.mk"
+says = "port cor_valid is on the south edge, not the north"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"]
+
+[[fault]]
+name = "feed_points_moved_strap"
+build = "python3 tests/faults/damage.py strap build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def --net VDD"
+command = "python3 scripts/power_sources.py --def build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def --toml signoff/radome_ical.toml"
+says = "differ from the straps"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def"]
+
+[[fault]]
+name = "placed_slack_stale_row"
+build = "python3 tests/faults/damage.py slack build/flow/timing/place_slow.rpt --check hold --group clk --slack 0.015"
+command = "python3 scripts/check_slack.py --report build/flow/timing/place_slow.rpt --pending signoff/pending --stage place"
+says = "covers no negative slack, remove it"
+
+[[fault]]
+name = "routed_slack_hold"
+build = "python3 tests/faults/damage.py slack build/flow/timing/eco_fast.rpt --check hold --group clk --slack -0.042"
+command = "python3 scripts/check_slack.py --report build/flow/timing/eco_slow.rpt --report build/flow/timing/eco_fast.rpt --pending signoff/pending --stage route"
+says = "is listed under no routed_hold row"
+
+[[fault]]
+patch = "tests/faults/awready_reset.patch"
+command = "make xprop"
+says = "xprop: s_axi_awready is unknown"
+
+[[fault]]
+patch = "tests/faults/stats_cap_overrun.patch"
+command = "make stats_cap"
+says = "FAIL stats_cap: "
+
+[[fault]]
+name = "scan_crossed_chains"
+build = "python3 tests/faults/damage.py chains build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def --chains build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt --pair 3 4"
+command = "make scan SCAN_DEF=$PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
+says = "positions hold the wrong bit"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"]
+release = true
+
+[[fault]]
+name = "port_spread_late_clock"
+build = "make -f Makefile -f tests/faults/faults.mk fault_delay_port_clock THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb port_spread THREADS=4"
+says = "registers farther than 0.3 ns from the mean"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
+name = "clock_taps_overloaded_leaf"
+build = "make -f Makefile -f tests/faults/faults.mk fault_weak_clock_leaf THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb clock_taps THREADS=4"
+says = "clock pins over 0.15 ns at typ"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
+name = "routed_database_unrouted_net"
+build = "make -f Makefile -f tests/faults/faults.mk fault_cut_wire THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb eco_check THREADS=4"
+says = "irq has no wire"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+# Hand-off views, committed as built
+[[rebuilt]]
+committed = "views/radome_ical.lef"
+built = "build/flow/views/radome_ical.lef"
+
+[[rebuilt]]
+committed = "views/radome_ical_*.lib"
+built = "build/flow/views/radome_ical_*.lib"
+
+[[rebuilt]]
+committed = "views/radome_ical_*.sdc"
+built = "build/flow/views/radome_ical_*.sdc"
+
+[[rebuilt]]
+committed = "views/stage_table.txt"
+built = "build/flow/timing/stage_table.txt"
+
 # Static drop, fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 [power]
 # Feed points, written by scripts/power_sources.py from the final DEF
