@@ -53,7 +53,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread clock_taps final views picture clean_layout
+  eco_check port_spread clock_taps final picture clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -164,27 +164,6 @@ final: eco
 	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
 	cp $(RESULTS)/6_final.gds $(LAYOUT_BUILD)/final/radome_ical.gds
 
-# Hand-off views: GDS, DEF, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-# Each corner's timing view is written in a session of its own, since with both corners loaded the
-# fast view takes the slow corner's clock-to-output delays.
-VIEWS = $(LAYOUT_BUILD)/views
-
-# write_timing_model would count the SDC's driving cell into every arc, and the fast session has no
-# slow library for it to name, so the views come from a copy of the final SDC without those lines.
-views: final
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	$(foreach corner,slow fast,$(ORFS) do-generate_abstract CORNERS=$(corner) ABSTRACT_SOURCE=6_views \
-	  > $(LAYOUT_BUILD)/views_$(corner).log 2>&1 || { tail -20 $(LAYOUT_BUILD)/views_$(corner).log; exit 1; }; \
-	  cp $(RESULTS)/radome_ical_$(corner).lib $(VIEWS)/;)
-	cp $(RESULTS)/radome_ical.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
-	cp $(LAYOUT_BUILD)/final/radome_ical.gds $(LAYOUT_BUILD)/final/radome_ical.def $(VIEWS)/
-	cd $(VIEWS) && mv 6_final.v radome_ical.v && mv 6_final.spef radome_ical.spef && mv 6_final.sdc radome_ical.sdc
-	ls -l $(VIEWS)
-
 # Picture of the final layout
 picture: $(BUILD)/pictures/final.png
 
@@ -199,6 +178,22 @@ define stage_report
 	  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_stage.tcl | tee $(LAYOUT_BUILD)/$(1)_$(3)_report.log
 endef
+
+# Cells added after synthesis, by class and by the stage that added them, and the hold buffers'
+# endpoints with their hold slack at each corner
+RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+CELL_STAGES = place:3_place cts:4_cts grt:5_1_grt route:5_route eco:5_4_eco
+cell_classes: eco_report
+	rm -rf $(LAYOUT_BUILD)/cells
+	$(foreach entry,$(CELL_STAGES),STAGE=$(firstword $(subst :, ,$(entry))) \
+	  STAGE_DB=$(RESULTS)/$(lastword $(subst :, ,$(entry))).odb OUT=$(LAYOUT_BUILD)/cells \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/cell_list.tcl > $(LAYOUT_BUILD)/cells_$(firstword $(subst :, ,$(entry))).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/cells_$(firstword $(subst :, ,$(entry))).log; exit 1; };)
+	$(foreach corner,slow fast,STAGE=final STAGE_DB=$(RESULTS)/5_4_eco.odb OUT=$(LAYOUT_BUILD)/cells CORNER=$(corner) \
+	  SPEF=$(LAYOUT_BUILD)/timing/eco_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/cell_list.tcl > $(LAYOUT_BUILD)/cells_final_$(corner).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/cells_final_$(corner).log; exit 1; };)
+	python3 scripts/cell_classes.py --dir $(LAYOUT_BUILD)/cells --run "$(RUN)" | tee $(LAYOUT_BUILD)/cell_classes.txt
 
 clean_layout:
 	rm -rf $(LAYOUT_BUILD)
