@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# Planted faults in built files
+
+import argparse
+import os
+import re
+import sys
+
+
+def say(text):
+    print(f"fault: {text}", flush=True)
+
+
+def refuse(text):
+    sys.exit(f"fault: {text}")
+
+
+def open_copy(path):
+    # Refuse a path through a link, because the build link leads to the real layout build
+    if os.path.realpath(path) != os.path.abspath(path):
+        refuse(f"{path} leads through a link to {os.path.realpath(path)}; plant faults only in a copy")
+    with open(path) as handle:
+        return handle.read()
+
+
+def save(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+    say(f"wrote {path}")
+
+
+def stage(args):
+    """Lengthen the worst path into one pipeline stage by a delay cell."""
+    text = open_copy(args.report)
+    blocks = re.split(r"\n(?=Startpoint: )", text)
+    pattern = re.compile(r"Endpoint: \S*u_correct\.\S*%s" % re.escape(args.register))
+    hits = [k for k, block in enumerate(blocks) if pattern.search(block)]
+    if not hits:
+        refuse(f"no path in {args.report} ends at {args.register}")
+    row = re.compile(r"^(\s*)(-?\d+\.\d+)(\s+)(-?\d+\.\d+)( [\^v] )(\S+)(.*)$")
+
+    # Shift every data-path time after the launching Q pin
+    lines = blocks[hits[0]].split("\n")
+    out = []
+    state = "launch"
+    for line in lines:
+        match = row.match(line)
+        if state == "launch" and match and match.group(6).endswith("/Q"):
+            out.append(line)
+            time = float(match.group(4)) + args.ns
+            out.append(f"{match.group(1)}{args.ns:.3f}{match.group(3)}{time:.3f}{match.group(5)}fault_delay/X"
+                       " (sg13g2_dlygate4sd3_1)")
+            state = "data"
+            continue
+        if state == "data" and match:
+            line = f"{match.group(1)}{match.group(2)}{match.group(3)}{float(match.group(4)) + args.ns:.3f}" \
+                   f"{match.group(5)}{match.group(6)}{match.group(7)}"
+        elif state == "data" and line.strip().endswith("data arrival time"):
+            value = float(line.split()[0])
+            line = line.replace(f"{value:.3f}", f"{value + args.ns:.3f}", 1)
+            state = "required"
+        elif state == "required" and line.strip().endswith("data arrival time"):
+            value = float(line.split()[0])
+            line = line.replace(f"{value:.3f}", f"{value - args.ns:.3f}", 1)
+        elif state == "required" and re.search(r"slack \((MET|VIOLATED)\)", line):
+            value = float(line.split()[0]) - args.ns
+            line = re.sub(r"-?\d+\.\d+(\s+)slack \(\w+\)",
+                          lambda m: f"{value:.3f}{m.group(1)}slack ({'MET' if value >= 0 else 'VIOLATED'})", line)
+            state = "done"
+        out.append(line)
+    if state != "done":
+        refuse(f"cannot follow the path into {args.register} in {args.report}")
+    blocks[hits[0]] = "\n".join(out)
+    say(f"path into {args.register} lengthened by {args.ns:.3f} ns")
+    save(args.report, "\n".join(blocks))
+
+
+def lanes(args):
+    """Pull the placed cells of the west end into the lane region."""
+    text = open_copy(args.placed)
+    snapshots = sorted(int(x) for x in re.findall(
+        r"^\s*- \S+ RM_IHPSG13_1P_256x48_c2_bm_bist \+ FIXED \( (-?\d+) -?\d+ \)", text, re.M))
+    if len(snapshots) != 4:
+        refuse(f"{len(snapshots)} snapshot SRAMs in {args.placed}, where 4 stand in pairs")
+    west = snapshots[0]
+    shift = (snapshots[2] - snapshots[0]) // 2
+    moved = 0
+
+    def move(match):
+        nonlocal moved
+        x = int(match.group(3))
+        if x >= west:
+            return match.group(0)
+        moved += 1
+        return f"{match.group(1)}{match.group(2)}( {x + shift} {match.group(4)} )"
+
+    text = re.sub(r"^(\s*- \S+ sg13g2_\S+ )(.*?\+ PLACED )\( (-?\d+) (-?\d+) \)", move, text, flags=re.M)
+    if not moved:
+        refuse(f"no placed cell west of the snapshot SRAMs in {args.placed}")
+    say(f"moved {moved} cells of the west end {shift / 1000:.1f} um east, into the lanes")
+    save(args.placed, text)
+
+
+def pin(args):
+    """Put an output port on the south edge of the die."""
+    text = open_copy(args.placed)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \)", text, re.M)
+    pattern = re.compile(r"(^\s*- %s \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)"
+                         % re.escape(args.port), re.S | re.M)
+    found = pattern.search(text)
+    if not die or not found:
+        refuse(f"no die area or no placed port {args.port} in {args.placed}")
+    south = int(die.group(2)) + 360
+    text = text[:found.start()] + f"{found.group(1)}{found.group(2)} {south}{found.group(4)}N" + text[found.end():]
+    say(f"port {args.port} moved from y {int(found.group(3)) / 1000:.2f} to {south / 1000:.2f} um")
+    save(args.placed, text)
+
+
+def strap(args):
+    """Move one vertical supply strap sideways."""
+    text = open_copy(args.layout)
+    net = re.compile(r"^\s*- %s .*?;\s*$" % re.escape(args.net), re.S | re.M).search(text, text.find("\nSPECIALNETS "))
+    if not net or "\nSPECIALNETS " not in text:
+        refuse(f"no special net {args.net} in {args.layout}")
+    stripe = re.compile(r"(%s \d+ \+ SHAPE STRIPE \( )(-?\d+)( -?\d+ \) \( )(-?\d+)( -?\d+ \))" % args.layer)
+    for found in stripe.finditer(text, net.start(), net.end()):
+        if found.group(2) == found.group(4):
+            x = int(found.group(2)) + int(args.um * 1000)
+            text = (text[:found.start()] + f"{found.group(1)}{x}{found.group(3)}{x}{found.group(5)}"
+                    + text[found.end():])
+            say(f"{args.net} strap at x {int(found.group(2)) / 1000:.3f} moved to {x / 1000:.3f} um")
+            save(args.layout, text)
+            return
+    refuse(f"no vertical {args.layer} strap of {args.net} in {args.layout}")
+
+
+def slack(args):
+    """Set the worst slack of one path group in an end-format report."""
+    text = open_copy(args.report)
+    check = "max_delay/setup" if args.check == "setup" else "min_delay/hold"
+    group = re.search(r"^%s group %s\n(.*?)(?=^\S+ group |\Z)" % (re.escape(check), re.escape(args.group)),
+                      text, re.S | re.M)
+    if not group:
+        refuse(f"no {args.check} group {args.group} in {args.report}")
+    row = re.compile(r"^(\S+(?: \([^()]+\))?\s+)(-?\d+\.\d+)(\s+)(-?\d+\.\d+)(\s+)(-?\d+\.\d+) \((MET|VIOLATED)\)$", re.M)
+    found = row.search(text, group.start(1), group.end(1))
+    if not found:
+        refuse(f"no endpoint row in {args.check} group {args.group} of {args.report}")
+    required = float(found.group(2))
+    actual = required + args.slack if args.check == "hold" else required - args.slack
+    state = "MET" if args.slack >= 0 else "VIOLATED"
+    text = (text[:found.start()] + f"{found.group(1)}{required:.3f}{found.group(3)}{actual:.3f}{found.group(5)}"
+            f"{args.slack:.3f} ({state})" + text[found.end():])
+    say(f"{args.check} slack of group {args.group} set from {found.group(6)} to {args.slack:.3f} ns")
+    save(args.report, text)
+
+
+def chains(args):
+    """Cross two scan chains by swapping the scan inputs of one flop in each."""
+    listed = {}
+    with open(args.chains) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                listed.setdefault(int(words[0]), []).append(words[1])
+    flops = [listed.get(chain, [])[args.position:args.position + 1] for chain in args.pair]
+    if not all(flops):
+        refuse(f"chains {args.pair} have no position {args.position} in {args.chains}")
+    first, second = (f"( {flop[0]} SCD )" for flop in flops)
+    text = open_copy(args.layout)
+    if text.count(first) != 1 or text.count(second) != 1:
+        refuse(f"cannot find the scan input of each flop once in {args.layout}")
+    text = text.replace(first, "\0").replace(second, first).replace("\0", second)
+    say(f"chains {args.pair[0]} and {args.pair[1]} crossed at position {args.position}")
+    save(args.layout, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plant one fault in a built file of a copy of the project.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("stage", help=stage.__doc__)
+    command.add_argument("report")
+    command.add_argument("--register", default="psum_q")
+    command.add_argument("--ns", type=float, default=1.3)
+
+    command = commands.add_parser("lanes", help=lanes.__doc__)
+    command.add_argument("placed")
+
+    command = commands.add_parser("pin", help=pin.__doc__)
+    command.add_argument("placed")
+    command.add_argument("--port", default="cor_valid")
+
+    command = commands.add_parser("strap", help=strap.__doc__)
+    command.add_argument("layout")
+    command.add_argument("--net", default="VDD")
+    command.add_argument("--layer", default="TopMetal1")
+    command.add_argument("--um", type=float, default=10.0)
+
+    command = commands.add_parser("slack", help=slack.__doc__)
+    command.add_argument("report")
+    command.add_argument("--check", choices=("setup", "hold"), required=True)
+    command.add_argument("--group", required=True)
+    command.add_argument("--slack", type=float, required=True)
+
+    command = commands.add_parser("chains", help=chains.__doc__)
+    command.add_argument("layout")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--pair", type=int, nargs=2, default=(3, 4))
+    command.add_argument("--position", type=int, default=100)
+
+    args = parser.parse_args()
+    globals()[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
