@@ -92,12 +92,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The repair times nominal wires, and sign-off the slow corner on 1.12 times their capacitance and
 # the fast one on 0.88. Without margins a 0.2 pF net missed the slew limit there by 0.05 ns and
 # setup by 0.33 ns. Paths whose weak gates drive long nets read up to 0.57 ns slower at sign-off
-# (a snapshot path at +0.50 ns in the repair, with 1.26 ns of slew on an a22oi_1, read -0.07 ns),
-# so the repair holds every net to 1.0 ns of slew.
+# (a snapshot path at +0.50 ns in the repair, with 1.26 ns of slew on an a22oi_1, read -0.07 ns).
+# At a limit of 1.0 ns a snapshot answer path still crossed the strip on buf_2 and inv_1 drivers of
+# 0.15 to 0.33 pF (0.97 ns of slew in the repair, 1.04 ns and -0.050 ns of setup at sign-off, run
+# R18), so the repair holds every net to 0.75 ns.
 export ECO_SETUP_MARGIN = 0.5
 # Hold is held to 0.15 ns on the nominal wires, which left 0.06 to 0.08 ns at the fast corner at a
 # margin of 0.05 (runs h05 and h10).
 export ECO_HOLD_MARGIN = 0.15
-export ECO_MAX_SLEW = 1.0
+export ECO_MAX_SLEW = 0.75
 # Percent of cell area that the repair may spend for one percent of the period
 export ECO_AREA_PER_PERIOD = 20

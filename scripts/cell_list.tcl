@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 close $out
 puts "cell list: [llength [$block getInsts]] instances of $::env(STAGE) in $out_dir/cells_$::env(STAGE).tsv"
 
-if {$corner eq ""} { return }
+if {$corner eq ""} { exit }
 
 # Hold buffers and the endpoints they serve, with hold slack at one corner
 # A chain of hold buffers is followed to the first pin that is not a hold buffer's, and the
