@@ -169,7 +169,7 @@ picture: $(BUILD)/pictures/final.png
 
 $(BUILD)/pictures/final.png: $(LAYOUT_BUILD)/final/radome_ical.def
 	@mkdir -p $(dir $@)
-	STAGE_DEF=$< PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	STAGE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1000 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl
 
 # Timing of one stage at the slow corner
