@@ -50,7 +50,7 @@ step xprop_netlist make xprop_netlist
 step placed_slack python3 scripts/check_slack.py --report "$build/flow/timing/place_slow.rpt" \
   --pending signoff/pending --stage place
 
-# Stages S2 to S5 of the correction pipeline against the 1.0 ns rule
+# Stages S2 to S5 of the correction pipeline at placement against the 1.0 ns rule
 step stage_table python3 scripts/stage_table.py "$build/flow/timing/stages.rpt"
 
 # Constraints and taps on the placed design
@@ -87,6 +87,12 @@ step port_spread make port_spread THREADS="$threads"
 
 # Clock arrivals, crossing registers and clock-pin slew at each corner
 step clock_taps make clock_taps THREADS="$threads"
+
+# Stages of the correction pipeline on every lane after the repair
+step routed_stage_table make stage_table THREADS="$threads"
+
+# Hand-off views: LEF against the pins, netlist supplies, Liberty against flat timing per corner
+step views make views views_check THREADS="$threads"
 
 # Repaired netlist against the synthesized one, and that against the RTL
 step equivalence_route make equiv_route THREADS="$threads"
