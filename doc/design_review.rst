@@ -181,8 +181,10 @@ says what each run checks.
      - The chain is sized at the slow corner, the first of the flow's corners, and the
        specification says so. ``make clock_taps`` reports the crossing registers of both clocks
        at the slow, typical and fast corners, the flow repairs hold at both corners, and sign-off
-       times the crossings at each. Open: sizing the chain on the routed wires to the crossing
-       registers.
+       times the crossings at each. On the routed wires of run R19 the ``s_axi_aclk`` registers'
+       mean lies 0.042, 0.010 and 0.014 ns after ``clk``'s at the slow, typical and fast
+       corners, and the crossing registers' means 0.096, 0.046 and 0.039 ns apart. Open:
+       sizing the chain on the routed wires to the crossing registers.
      - ``make clock_taps``, sign-off ``slack``
    * - R21
      - The skew of about 0.44 ns between gated and free registers has no budget. A coefficient

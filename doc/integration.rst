@@ -28,15 +28,17 @@ pin.
    * - Edge
      - Pins, from west to east or from north to south
    * - South
-     - ``adc_data`` lane 0 to lane 7, each lane's 12 bits under its own column (about
-       334 um wide), with ``clk`` at the centre of the edge and ``adc_valid`` just east of it
+     - ``adc_valid`` at the west end of lane 0, then ``adc_data`` lane 0 to lane 7, each
+       lane's 12 bits under its own column (about 334 um wide), with ``clk`` at the centre of
+       the edge
    * - North
      - ``cor_valid`` at the west end of lane 0, then ``cor_data`` lane 0 to lane 7, each
        lane's 14 bits over its own column
    * - West
-     - ``lnk_tx_*``, ``lnk_rx_*``, ``ref_pulse``, ``strap_master``, ``strap_die``,
-       ``s_axi_aclk``, ``s_axi_aresetn``, ``rst_n``, ``scan_en``, ``test_mode``, the
-       register bus (``s_axi_*``) and ``irq``, with ``scan_in[15:0]`` spread over the height
+     - the register bus by channel (write address, write data, write response, read address,
+       read data), ``irq``, ``s_axi_aclk``, ``s_axi_aresetn``, ``lnk_tx_*``, ``lnk_rx_*``,
+       ``ref_pulse``, ``strap_master``, ``strap_die``, ``rst_n``, ``scan_en`` and
+       ``test_mode``, with ``scan_in[15:0]`` spread over the height
    * - East
      - ``scan_out[15:0]``, spread over the height
 
@@ -92,11 +94,36 @@ asserted, because each reset is brought into the other domain synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's own port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
-and from the block with its Liberty view, which contains that delay. On the signed-off
-layout (run R16 of the run records) the insertion delay of ``clk`` is 2.51 ns at the slow
-corner, 1.60 ns at the typical and 1.10 ns at the fast one, and that of ``s_axi_aclk`` 2.80,
-1.78 and 1.23 ns. ``make views`` writes the abstract LEF and a Liberty view for the slow
-and the fast corner, each from a session of its own.
+and from the block with its Liberty view, which contains that delay. The table gives the
+insertion delays of the signed-off layout (run R19 of the run records, ``make clock_taps``),
+as mean arrivals at the registers on extracted wires. The block expects the rising edges of
+both clocks at the same time at its two clock pins, and its ``s_axi_aclk`` chain matches the
+two insertion delays inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrival at the registers
+     - slow
+     - typical
+     - fast
+   * - ``clk``, all registers
+     - 2.535 ns
+     - 1.621 ns
+     - 1.116 ns
+   * - ``s_axi_aclk``, all registers
+     - 2.577 ns
+     - 1.631 ns
+     - 1.130 ns
+   * - ``clk`` port registers, from the mean
+     - -0.144 to +0.095 ns
+     - -0.097 to +0.058 ns
+     - -0.066 to +0.039 ns
+   * - clock-pin slew, at most
+     - 76 ps
+     - 51 ps
+     - 35 ps
 
 .. list-table::
    :header-rows: 1
@@ -150,27 +177,76 @@ bypasses both reset synchronizers, so the reset pins then act on every flop dire
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout into ``build/``. Timing views exist
-for the slow (``slow_1p08V_125C``), typical (``typ_1p20V_25C``) and fast
-(``fast_1p32V_m40C``) corners, and each one rests on the kit's SRAM Liberty for that corner.
+``make views`` builds every view from a clean checkout into ``build/flow/views/``, and
+``make commit_views`` copies the small ones into ``views/`` of the repository, where sign-off
+holds them equal to the ones just built. Timing views exist for the slow
+(``slow_1p08V_125C``), typical (``typ_1p20V_25C``) and fast (``fast_1p32V_m40C``) corners,
+each written in a session of its own and resting on the kit's SRAM Liberty for that corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 64 20
 
    * - View
      - Contents
+     - Size (run R19)
    * - GDS
      - the routed layout with the SRAMs and cells merged, for DRC and LVS at the chip
+     - about 160 MB
    * - LEF
      - outline, pins with their layers, TopMetal1 supply pins, obstruction on Metal1 to
-       TopMetal1
+       TopMetal1, nothing on TopMetal2
+     - 215 kB, in ``views/``
    * - Liberty
-     - a timing model for each corner, from constraints without the driving cells, so that
-       the chip's own drivers count
+     - a timing model for each corner, from constraints without the driving cells. Its
+       setup, hold and clock-tree arcs include the block's 5% derates, and its
+       clock-to-output arcs are nominal, so that your own derates apply to them
+     - 1.4 MB each, in ``views/``
    * - Netlist
-     - the final Verilog netlist with the scan chains stitched
+     - the final Verilog netlist with the scan chains stitched and the VDD and VSS pins of
+       every cell and SRAM connected
+     - about 35 MB
    * - SPEF
-     - the extracted parasitics for each corner
+     - the extracted parasitics for each corner. The kit's flow has one set of extraction
+       rules, so the three files carry the same wires
+     - about 190 MB each
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` and ``shift`` as read on the routed layout, each
+       port budget naming the register it counts from
+     - 230 kB each, in ``views/``
+
+``make views_check`` checks them. The LEF check compares the outline, the pins' layers,
+edges and order with the tables above, the obstructions and the top layer. The netlist check
+finds every supply pin on VDD or VSS. The Liberty check compares each corner's model with the
+block's flat timing at that corner: checks and clock-tree arcs agree within 0.5 ps and
+clock-to-output arcs within 0.25% of the arc.
+
+
+Scan and test
+=============
+
+Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
+each through its own east-west band. ``scan_en`` high selects shift, and ``test_mode`` high
+bypasses the reset synchronizers and opens the clock gates' test enables. In shift both clock
+ports carry the tester clock at 25 MHz, in phase, and the SRAMs are neither read nor written.
+The chains pass from ``s_axi_aclk`` flops to ``clk`` flops through one lockup latch each.
+
+
+Power and activity
+==================
+
+On the sustained workload of the testbench (every lane correcting, statistics running, the
+link busy), the block takes the power that sign-off reports at the typical corner, listed in
+the run records for run R19, and about a quarter of it in the clock. The static drop stays
+within the block's share of 3% when the chip feeds the TopMetal1 straps at the crossings
+given under Supply.
+
+
+What the chip must check
+========================
+
+The block's sign-off does not cover the offset between the two clock pins, the chip's drivers
+and loads on the ports (the views were timed with an ``sg13g2_buf_4`` and 10 fF), the drop of
+the chip grid down to the crossings, antenna effects of the chip's wires at the pins, the
+density fill and the reset order of the dies of the digitizer. Run them at the chip level with
+the views above.

@@ -381,7 +381,47 @@ stage and the expected delay of its worst path.
 The filter holds partial sums from one frame to the next, never raw samples, so every
 register from S2 to S5 ends a path with logic. Each of these stages must have its worst path
 within 1.0 ns of the slowest one at the slow corner, and the per-stage table of each layout
-shows this.
+shows this. On the routed, extracted and repaired layout of run R19 (``make stage_table``, with
+the SDC's derates and uncertainty), the worst path into each stage over all lanes is this, and
+``views/stage_table.txt`` gives every stage of every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 32 10 9 9
+
+   * - Stage
+     - Start
+     - End
+     - Needed (ns)
+     - Slack (ns)
+     - Gap (ns)
+   * - S2
+     - ``g_lane[0].u_correct.in_q_sample[4]``
+     - ``g_lane[6]`` ``u_dist_q``
+     - 5.522
+     - +0.574
+     - 0.319
+   * - S3
+     - ``g_lane[3].u_coef.u_active_own``
+     - ``g_lane[3]`` ``u_psum_q_sum``
+     - 5.841
+     - +0.315
+     - 0
+   * - S4
+     - ``g_lane[7].u_coef.u_active_ahead``
+     - ``g_lane[7]`` ``u_tree_q_low``
+     - 5.671
+     - +0.424
+     - 0.170
+   * - S5
+     - ``g_lane[1].u_correct.u_tree_q_carry``
+     - ``g_lane[1]`` ``u_cor_q``
+     - 5.620
+     - +0.476
+     - 0.221
+
+The time needed is the path delay plus the setup time less the clock skew, and the gap is the
+distance to the slowest stage.
 
 A frame that is on ``adc_data`` in cycle ``c`` is captured in ``in_q`` at the end of that
 cycle and is on ``cor_data`` in cycle ``c + 5``. The latency is 5 cycles on every lane and
@@ -740,3 +780,52 @@ stage of a reset synchronizer. ``scan_en`` and ``test_mode`` each get a buffer t
 
 In ``shift`` the SRAM wrappers hold the memory enable low, so the SRAMs are neither read nor
 written while the chains shift.
+
+
+Layout flow
+===========
+
+The layout runs the stock flow's stages on the synthesized netlist, with the block's own steps
+at each hook.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What the block adds
+   * - Floorplan
+     - the frozen outline, the SRAM places and the pins, the scan flop swap, the power grid
+   * - Placement
+     - scan stitching by location after the first global placement, and setup repair with
+       ideal clocks once the placement is resized, so that the stages after it repair little
+   * - Clock tree
+     - the ``s_axi_aclk`` chain, the early SRAM clocks, then setup and hold repair at both
+       corners with a hold margin of 0.1 ns
+   * - Global and detailed route
+     - layer adjustments that keep Metal2 and Metal3 open, antenna diodes, no route above
+       TopMetal1
+   * - Routed repair
+     - the block's timing ECO, described below
+   * - Finish
+     - fill, GDS merge and the hand-off views
+
+Routed repair
+-------------
+
+The routed repair is the block's timing ECO on the routed database, and every later timing
+fix goes through it. It reads the routed database and the committed constraints, extracts the
+wires with the kit's rules and repairs setup, hold, slew and capacitance on them. It may
+resize cells, insert buffers and hold buffers and move the cells it touches, but it never
+changes the function, the clock tree or the scan order, and the fill cells are taken out
+before it and put back after it.
+
+The repair holds setup to 0.5 ns, hold to 0.15 ns and every net to 0.75 ns of slew on nominal
+wires, because sign-off times the slow corner on 1.12 times the capacitance and the fast one on
+0.88. After each round it routes the touched nets again and extracts, and it takes a round back
+if the router leaves markers. The routed database check then counts markers, unrouted nets,
+unconnected supply pins and illegal SRAM places, and must find none.
+
+The repaired netlist is proved equal to the synthesized one, register by register, with scan
+held off, and the synthesized netlist to the RTL. A change to the margins or the repair script
+reruns only this stage and the ones after it.

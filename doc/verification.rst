@@ -230,7 +230,8 @@ complete. ``sign_corr`` needs no cap, because its window is 256 frames.
 The simulator runs it in ``build/units`` in about a second, and the run ends with
 ``PASS stats_cap``. The plusarg ``cap`` sets the cap that the testbench expects, so a wrong
 value shows the check failing: with ``+cap=1048577`` the run reports 4 mismatches in the
-epochs over and at the cap and exits with an error. CI runs it.
+epochs over and at the cap and exits with an error. CI runs it, and a planted fault in the
+RTL shows it failing in the sign-off's ``faults`` check.
 
 Four-state bench and scan shift
 ===============================
@@ -249,6 +250,64 @@ unknown state.
 ``scripts/scan_shift.py`` (``make scan``) builds a netlist from a DEF, shifts a pattern
 through each of the 16 chains that the layout stitched and fails on a chain that is broken,
 misordered or of the wrong length. CI runs it on the repaired layout.
+
+Own checks on planted faults
+============================
+
+Every check that the project writes is seen to fail on a planted bad input, as a ``[[fault]]``
+entry of ``signoff/radome_ical.toml`` that sign-off's ``faults`` check plants in a copy of the
+project and its build. The damage scripts and patches are in ``tests/faults/``, and the four
+marked release run only with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Check
+     - Planted fault
+     - It prints
+   * - stage table
+     - one S3 path 1.3 ns longer in the stage report
+     - ``every stage within 1.0 ns of it: fail``
+   * - utilization
+     - west-end cells moved into the lanes of the placed DEF
+     - ``is over 70% at placement``
+   * - floorplan
+     - ``cor_valid`` moved to the south edge
+     - ``port cor_valid is on the south edge, not the north``
+   * - feed points
+     - one VDD strap moved by 10 um
+     - ``differ from the straps``
+   * - placed slack
+     - placed hold met, so a pending row covers nothing
+     - ``covers no negative slack, remove it``
+   * - routed slack
+     - a hold miss of 0.042 ns at the fast corner
+     - ``is listed under no routed_hold row``
+   * - four-state bench
+     - the reset of ``aw_held_q`` dropped from the RTL
+     - ``s_axi_awready is unknown``
+   * - statistics cap bench
+     - the statistics take one frame past 2^20
+     - ``FAIL stats_cap:``
+   * - scan shift (release)
+     - two chains crossed in the repaired DEF
+     - ``positions hold the wrong bit``
+   * - port spread (release)
+     - a delay cell before the ``irq`` register's clock pin
+     - ``registers farther than 0.3 ns from the mean``
+   * - clock report (release)
+     - seven clock leaves merged onto one ``sg13g2_buf_1``
+     - ``clock pins over 0.15 ns at typ``
+   * - routed database (release)
+     - the wire of ``irq`` removed
+     - ``irq has no wire``
+
+The view checks were seen to fail by hand: a moved ``cor_data`` pin fails the LEF check, a setup
+arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the netlist check.
+The proof of the synthesized netlist against the RTL takes the RTL's x as free. With the
+out-of-range read of ``link_fifo`` put back, it ends undecided (exit 2), which counts as a
+failure.
 
 Cases not covered
 =================

@@ -173,6 +173,52 @@ figures come from the reports named in each record.
      - 17 tracks, none short
      - 0
      - 92,717 synthesized cells, 2.017 mm2
+   * - h05
+     - hold margin 0.05 ns after the tree, setup repair at placement, new RTL (defined reads)
+     - eco
+     - +0.371
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 113,810 cells, 1.836 mm2
+   * - h10
+     - as h05 with a hold margin of 0.1 ns
+     - eco
+     - +0.376
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0
+     - 113,692 cells, 1.837 mm2
+   * - a2
+     - h10 with buffer removal off, routed hold margin 0.15 ns, s_axi_aclk padded on arrival
+       means less 0.34 ns, no trunk
+     - eco
+     - -0.015
+     - -0.015
+     - +0.140 (fast)
+     - 0
+     - 0
+     - not classed
+   * - R18
+     - a2 with the SRAM clock's branch buffer sized up; whole sign-off
+     - sign-off
+     - -0.050 (sign-off)
+     - -0.050
+     - met
+     - 0
+     - 0
+     - 117,958 cells, 1.872 mm2
+   * - R19
+     - R18 with the routed repair holding nets to 0.75 ns of slew; whole sign-off
+     - sign-off
+     - +0.113 (sign-off)
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0
+     - 118,466 cells, 1.878 mm2
 
 R01: first cell count
 =====================
@@ -594,3 +640,124 @@ SRAM's read data in every cycle, which equals capturing it after each read at th
 loads a staging register on other deliveries, which every COEF frame overwrites before use.
 97 would act only after the 16-bit epoch number wraps. The twelve runs took 335,704 cycles and
 32.9 s in the bench check. Every other figure equals R16's.
+
+h05, h10, a2 and R18: the added cells at their cause
+=====================================================
+
+The layout of R17 held 125,509 placed cells and 2.017 mm2 of cells, against about 105,000 in the
+requirements. ``make cell_classes`` lists every stage's database and classes each cell by the
+step that added it (``runs/cells_R17.txt``). Of the 32,800 cells added after synthesis, 15,211
+were hold buffers (209,000 um2, 10% of the cell area), and 9,300 of those sat on scan hops
+(``SCD`` pins) and 3,400 on short data paths, all repaired to a median hold slack of 0.34 ns at the
+fast corner. The cause was ``HOLD_SLACK_MARGIN = 0.3``, set for the SRAM inputs, whose extracted
+wires came out faster than the estimates, and applied to every endpoint. The other large classes
+are the fanout buffering of the kit's limit of 8 (13,000 cells at placement, 1,500 more later) and
+the clock tree (5,800 buffers for 14,500 sinks).
+
+The placed timing of R17 was 0.751 ns short at the link transmitter, where an ``a21oi_1`` drove
+0.135 pF with 1.64 ns of slew, because the flow repairs setup only after the tree. A setup repair
+at placement (``flow/place_repair.tcl``) now takes placed timing to -0.077 ns (a snapshot read,
+whose SRAM clock comes early only with the tree).
+
+Runs h05 and h10 tried hold margins of 0.05 and 0.1 ns with that repair, on the RTL whose
+out-of-range reads are defined (the change is recorded below). Both cut the hold buffers to about
+1,400 and the cells to 113,700, with routed setup of +0.37 ns. h10 kept 0.081 ns of hold at the
+fast corner and h05 0.057, and 0.1 ns is the margin that the SRAM inputs are known to need, so it
+stays. Run a2 added the routed repair's hold margin of 0.15 ns (to keep sign-off's hold margin of
+R17), turned buffer removal off (in h10 the repair after global route put back 1,574 fanout
+buffers that the placement repair had removed) and padded ``s_axi_aclk`` on the arrival means less
+the estimate's bias. It missed setup by 0.015 ns on a snapshot read: that SRAM's clock pin had
+stopped 0.16 ns short of its aim, because the nets closer to the aim were driven by
+``sg13g2_buf_1``, which its pin load slowed past 150 ps. R18 sizes such a buffer up and met
++0.186 ns in the repair, but its whole sign-off missed setup by 0.050 ns on one snapshot answer
+path (``u_snapshot.hi_upper_q[1]`` to ``u_snapshot.u_answer``) that crossed the strip on
+``buf_2`` and ``inv_1`` drivers of 0.15 to 0.33 pF::
+
+   FAIL  slack        38 of 39 items passed, 258 s
+         fail setup/func/slow_1p08V_125C: -0.050147 ns (at least 0), u_snapshot.hi_upper_q[1]$_DFFE_PP0P_/Q
+         to u_snapshot.u_answer.g_gate[1].bits_q[6]$_DFF_PP0_/D; 1 of 28622 endpoints miss
+
+Its last driver had 0.97 ns of slew in the repair and 1.04 ns at sign-off, on 1.12 times the
+capacitance, so the routed repair now holds every net to 0.75 ns (run R19). R18 was stopped after
+that failure, with 22 checks passed and power, drop, DRC, LVS, mutants and the faults not run.
+
+Out-of-range reads
+------------------
+
+``link_fifo`` read its 20 words through a 5-bit pointer, and ``link_frame``'s payload selects
+reached past their lists (payload words 30 and 31 during the header, word 16 for a local SIGNS
+frame's last word, lanes up to 15 of 9), so the RTL held x there. This finding is the reason for
+the change after the freeze (commit ``f0e500b``). Above word 15 the FIFO selects by the two low
+pointer bits, and the frame's selects give zero past the words that exist. Synthesis went from
+92,717 to 93,670 cells. The proof of the synthesized netlist against the RTL now runs with the
+RTL's x free (``golden_x: free``) and passes in 12 s. With only ``link_frame`` mended, the same
+job ran out of its 600 s budget undecided (exit 2), so the don't-care had hidden the FIFO's read.
+
+R19: whole sign-off of the closed layout
+========================================
+
+The layout of R18 with the routed repair holding every net to 0.75 ns of slew (commit
+``34c9e8f``). The repair met +0.186 ns of setup and +0.140 ns of hold on its own wires, with no
+router marker. The whole run (``runs/signoff_R19.txt``) ended::
+
+   SIGNOFF PASS radome_ical: 31 passed; not applicable: frozen, levels, record
+
+Setup is +0.113 ns at the slow corner and hold +0.126 ns at the fast one, against +0.100 and
++0.108 ns in R17. The faults check caught all 8 faults of the project's own checks that run
+without ``--release``. ``runs/cells_R19.txt`` classes the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - R17
+     - R19
+   * - placed cells, without fill, taps and diodes
+     - 125,509
+     - 118,466
+   * - hold buffers
+     - 15,211
+     - 3,842
+   * - cell area
+     - 2.017 mm2
+     - 1.878 mm2
+   * - cell area over synthesis with scan flops (1.661 mm2)
+     - +21.4%
+     - +13.1%
+   * - routed utilization of the core
+     - 72%
+     - 68%
+   * - power on test=workload, typical corner
+     - 141.0 mW
+     - 135.5 mW
+   * - clock power
+     - 34.3 mW
+     - 32.2 mW
+   * - setup, slow corner, sign-off
+     - +0.100 ns
+     - +0.113 ns
+   * - hold, fast corner, sign-off
+     - +0.108 ns
+     - +0.126 ns
+   * - static drop, VDD
+     - 0.13%
+     - 0.16% (1.93 mV)
+   * - s_axi_aclk after clk, register means, slow / typical / fast
+     - +0.29 / not measured / not measured
+     - +0.042 / +0.010 / +0.014 ns
+
+The synthesized cell area without scan is 1.469 mm2, and the scan conversion adds 0.192 mm2
+(13,233 flops from ``dfrbpq_1`` to ``sdfrbpq_1``). Of the 24,800 cells added after synthesis,
+14,300 are buffers from placement (the timing-driven placement's buffering for the kit's fanout
+limit of 8, and the setup repair there), 2,300 are fanout buffers of the later repairs, 6,000 form
+the clock tree, 3,800 are hold buffers (1,300 of them added by
+the routed repair to keep its 0.15 ns), 1,200 repair slew and capacitance and 1,100 are tie cells.
+The placed count stays about 13,500 over the requirements' 105,000. What limits it is the fanout
+limit on a flat netlist with 13,233 flops and the clock tree for 14,500 sinks at 8 sinks a
+buffer; neither can shrink without a change to the function or to the kit's limits, which the
+frozen RTL rules out.
+
+The bench's runs took 45 s under the load of the whole run, over the 40 s that the bench check
+notes. The mutant survivors are those of R17 (0, 14, 90, 92, 97). The ``rtl`` check rests 386
+of 41,607 compare points on random cycles. DRC ran without the kit's extra rules and density.
