@@ -127,6 +127,10 @@ route_check: route
 # leave router markers, so the stage is one command between removing and placing the fillers.
 eco: $(RESULTS)/5_4_eco.odb
 
+# The routed database, for the repair that reads it, from a clean build too
+$(RESULTS)/5_route.odb: $(RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory route
+
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
 	STAGE_DB=$@ $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
