@@ -46,12 +46,12 @@ check: place
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Placed slack against the pending list
-slack_place:
+slack_place: place_report
 	$(PYTHON) scripts/check_slack.py --report $(LAYOUT_BUILD)/timing/place_slow.rpt \
 	  --pending signoff/pending --stage place
 
 # Core and region utilization at placement
-utilization:
+utilization: place
 	$(PYTHON) scripts/utilization.py --def $(RESULTS)/3_place.def --start $(RESULTS)/2_floorplan.def
 
 # Scan shift through the stitched chains
