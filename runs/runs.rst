@@ -761,3 +761,20 @@ frozen RTL rules out.
 The bench's runs took 45 s under the load of the whole run, over the 40 s that the bench check
 notes. The mutant survivors are those of R17 (0, 14, 90, 92, 97). The ``rtl`` check rests 386
 of 41,607 compare points on random cycles. DRC ran without the kit's extra rules and density.
+
+Release 1.0 and the clean rebuild
+---------------------------------
+
+The release run (``--release``, ``runs/signoff_release_1.0.txt``) on the layout of R19 ended
+SIGNOFF PASS with 32 checks, the four release-only faults and the record check among them.
+``make signoff THREADS=6`` from a clean clone with an empty HOME first stopped at once, because
+no rule built the routed database for the repair (fixed in ``11b8bfc``), and then at the placed
+slack check, which did not build the placed report it reads (fixed in ``03a2db4``). Continued in
+the same clone on ``03a2db4``, it rebuilt the layout and ended::
+
+   SIGNOFF PASS radome_ical: 31 passed; not applicable: lock, frozen, levels
+
+Every figure equals R19's (93,670 synthesized cells, 1.878 mm2, 135.5 mW, setup +0.113 ns,
+hold +0.126 ns), and the rebuilt views equal the committed ones. The lock check had nothing to
+compare in the clone, which has no locked folder beside it. The landing checks (``make test``)
+passed 23 steps, 0 failed, from a clean clone of ``03a2db4`` with an empty HOME.
