@@ -23,7 +23,7 @@ if {$mode eq "func"} {
 
 # Resolve the port budgets on the built tree
 # The budgets name a register near the mean clock arrival, which the constraints find only on
-# a built tree. The written file holds that register, so the top needs no helper to read it.
+# a built tree. The written file holds that register, so the top reads it with plain SDC commands.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
