@@ -43,9 +43,13 @@ The clocks come from one process, so every rising edge of ``s_axi_aclk`` falls o
 edge of ``clk``. Every run starts with both resets low, releases them and asserts them again.
 A two-state simulator starts every flop at zero, and a register behind a closed clock gate
 takes a non-zero reset value (the identity tap, for example) only when its reset falls, which
-the second assertion provides. The bench drives its inputs with non-blocking assignments on the rising
-edge and samples the outputs on the same edge. The period is ``+period_ns`` (6.25 ns by
-default), and ``s_axi_aclk`` is half of that frequency.
+the second assertion provides. The helpers set the inputs at the rising edge of ``clk``, and the
+bench presents them to the design at the falling edge, because a register behind a clock gate
+takes the rising edge one simulator step later and could otherwise see an input that changed at
+that edge. The outputs are sampled at the rising edge. The period of ``clk`` is fixed at
+6.25 ns, and ``s_axi_aclk`` runs at half that frequency. A run given another ``+period_ns``
+stops with ``BENCH FAIL``, because every delay of the bench is a constant (see Bench time).
+The resets are asserted and released a quarter period after a ``clk`` edge.
 
 Checks in every run
 ===================
@@ -151,13 +155,15 @@ review and the protocol model cases (L1 to L7) of the link section.
      - R6, L7
    * - ``test=reset_alone``
      - ``rst_n`` alone after a completed write to a state row that the reset pass rewrites,
-       with a read in the first cycle after it and a check that the write is not repeated.
+       late in an epoch whose SIGNS frame the die has used, with a read in the first cycle
+       after it and a check that the write is not repeated.
        ``s_axi_aresetn`` alone after a write to a statistics row that the next STATS frame
        replaces and with a write whose data never came, with a read in the first cycle after
        the release, taken no earlier than the fourth ``s_axi_aclk`` edge. Samples and the
        ring run through both. Before the resets, a single shadow write to each lane is
        read back on every tap and the offset of that lane, and after ``rst_n`` the first
-       results are compared on every lane.
+       results are compared on every lane. Lane 8 of those results must hold no sums, count
+       0 and the incomplete flag, because the die is not loaded until the next pulse.
      - R7, R14
    * - ``test=reset_length``
      - Random traffic (gaps, link noise, random control writes), then both resets together
@@ -185,7 +191,14 @@ review and the protocol model cases (L1 to L7) of the link section.
        cut frame, report itself unloaded, load at the second pulse, hold no set and not swap
        at the committed epoch (``SETS`` reads 0 and ``SWAPPED_LAST`` is low), send no
        statistics for its first loaded epoch and nine STATS frames for the next. Releases
-       one cycle before and just after a pulse realign too.
+       one cycle before and just after a pulse realign too. Last, the die takes a whole set
+       3 and the emulated master jumps to epoch ``0xBFF0``, sending an EPOCH frame with aux
+       ``0xBFF1`` whose commit names set 3 for epoch ``0x3FF1``, half the number range
+       behind. The die must clear that record at the next pulse. Pulses two cycles apart,
+       with no EPOCH frame and no samples, then count the number through its wrap to 64
+       past ``0x3FF1``, where ``STATUS`` must give that epoch, loaded, with
+       ``SWAPPED_LAST`` low, and ``SETS`` must still show set 3 pending and held and set 0
+       running.
      - R2, L5
    * - ``test=solver``
      - Two updates with non-zero steps, starting from the written state of set B, against
@@ -206,8 +219,8 @@ review and the protocol model cases (L1 to L7) of the link section.
    * - ``test=workload``
      - Continuous samples over three epochs with the solver, the ring and the register bus
        busy, after the first results, which cover the frames from the reset to the first
-       pulse. It prints ``FIGURE throughput_msps`` (valid corrected samples per microsecond
-       from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
+       pulse, lane 8 included. It prints ``FIGURE throughput_msps`` (valid corrected samples
+       per microsecond from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
      -
 
 Statistics cap
@@ -309,6 +322,88 @@ The proof of the synthesized netlist against the RTL takes the RTL's x as free. 
 out-of-range read of ``link_fifo`` put back, it ends undecided (exit 2), which counts as a
 failure.
 
+Mutants
+=======
+
+Sign-off's mutant check plants 30 mutants over all modules and 20 more in control logic, runs
+the twelve runs on each, and counts a mutant as caught when a run fails. It builds the bench
+around a flattened copy of the design that carries the mutants, while every other module comes
+from the unmutated RTL, so a mutant can be caught only through the ports of ``dut``. An
+instance of a design module inside ``radome_tb`` would always run unmutated. Run R17 left
+survivors 0, 14, 90, 92 and 97. With this bench the check catches 28 of 30 and 18 of 20
+(mutant 106 is proved equivalent and replaced).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 97
+     - ``record_q`` inverted in ``record_late`` of ``epoch_ctrl``
+     - caught by ``test=die_reset``
+   * - 14
+     - ``frame_ok_q`` of ``sign_corr`` never reset
+     - equivalent at the ports
+   * - 0
+     - ``SEND_FIRST`` of ``lms_dist`` read as 19 in place of 17
+     - inside the specification's bound
+   * - 90
+     - ``read_done_q`` of the state SRAM port always high
+     - equivalent at the ports
+   * - 92
+     - the staging load of COEF word 3 in ``epoch_ctrl`` taken on every delivered index 3
+     - equivalent at the ports
+
+Mutant 97 keeps a commit record whose swap epoch is not ahead of the new number, where the
+link section says that it is cleared without a swap. The kept record shows only as a swap
+when the number comes round to its swap epoch, at least 2^15 epochs later, since every EPOCH
+frame replaces the record and its number with its own. ``test=die_reset`` therefore gives the
+die such a record and then counts the number round, through its wrap, with pulses two cycles
+apart. At the specification's 4096 frames per epoch this would take 134 million cycles. The
+epoch number and the commit record follow the same rules at any spacing, and in epochs of two
+cycles no frame is sent, so nothing replaces the record. The phase takes 69,830 cycles (about
+3.5 s). With the mutant the die swaps at ``0x3FF1`` and ``STATUS`` reads ``0x00134031``
+64 epochs later, with ``SWAPPED_LAST`` set, so the run fails.
+
+Mutant 14 cannot change an output. ``frame_ok_q`` is read only for SIGNS words whose
+``rx_dlv_index`` is not 0, and word 0 of every SIGNS frame loads it. The link, reset by the
+same ``rst_n`` as ``sign_corr``, delivers a frame only once it is whole and its CRC is
+checked, and then in order: header, epoch word, payload words from index 0. When
+``epoch_in`` hides word 0 (``rx_dlv_valid`` is low in that cycle), the word after it is
+dropped in the same cycle and the cut stops the rest, so no later word of that frame is
+delivered. Every SIGNS word with index 1 to 17 therefore follows word 0 of its own frame since
+the last reset, and the value that the flag held before a reset is never used. The check of
+the partial epoch after ``rst_n`` alone, which the run records asked for, is now part of
+``test=reset_alone``: lane 8 of the first results must hold no sums. It cannot catch mutant
+14, but it failed as it should on a scratch copy of the RTL whose lane-8 accumulators and
+``done_q`` have no reset (``lane 8 word 2 of the first results after a reset reads
+0x00000008, expected 0x00000000``).
+
+Mutant 0 opens the solver's send window at ``t = 19`` in place of ``t = 17``. The master rules
+ask only that COEF frames are sent after ``t = 16`` and the last requested by ``t = 2560``, and
+the mutant keeps both. In ``test=solver`` and ``test=workload`` the words on ``lnk_tx`` were
+the same in every cycle with and without it, and in ``test=coef_resend`` the single frame
+resent in one epoch left two cycles later with the same words. A test that caught the mutant
+would fix the request cycle, which the specification leaves free.
+
+Mutant 90 makes the state SRAM port capture the macro's output in every cycle, not only in the
+cycle after a read. The macro's output changes only at the edge of a read, and
+``read_done_q`` is high in exactly the cycle after such an edge, so after the first read that
+follows a reset both versions of ``q`` are equal in every cycle. Before that read the mutant's
+``q`` holds the macro's last output in place of 0, and nothing reads ``q`` there: the solver
+engine reads a state row in step 0 of each row and uses it from step 7, and the register
+window takes ``q`` in the third cycle after its own grant.
+
+Mutant 92 loads the staging register of tap 6 whenever ``rx_dlv_index`` is 3, whatever the
+frame and even in cycles without a word. The register is read only at ``coef_load``, in the
+cycle after the last word of a COEF frame for the die. Word 3 of that frame loads it, and
+until ``coef_load`` the bus holds either word 3 again or word 4 of the same frame, because
+frames never interleave and ``rx_dlv_data`` changes only with a delivered word. A COEF frame
+cut by a pulse gives no ``coef_load``. The extra loads are therefore always overwritten before
+they are used.
+
 Cases not covered
 =================
 
@@ -334,56 +429,95 @@ and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry
 
 The bench also runs unchanged in the team's simulator with the kit's own cell and SRAM
 models: ``make bench_sim`` runs the twelve entries there and fails unless each ends with
-``BENCH PASS`` (about 2 minutes, and CI runs it). The times below are the wall-clock times of
-the Verilator runs in sign-off's bench check of the whole run R17, one thread each, and every
-run ends with ``BENCH PASS``.
+``BENCH PASS`` (about 90 seconds, and CI runs it).
+
+Bench time
+==========
+
+Sign-off asks that the twelve runs take under 40 s together, because ``gatesim`` and the
+mutant check repeat them many times. In run R17 they took 32.9 s, at 98 us a cycle. The design
+alone, driven by a bare loop without the bench's helpers, takes about 37 us a cycle with
+samples and 21 us without. Most of the rest came from the clock's delays, which were read from
+``+period_ns``: any delay read from a variable made each run about 1.7 times slower in
+Verilator. With constant delays, inputs that changed at the rising edge of ``clk`` raced with
+the registers behind clock gates and lost AXI transfers, so the bench now also presents its
+inputs at the falling edge. A cycle now takes about 55 us.
+
+The cycles go to epochs of 4096 cycles, the specification's minimum, which the protocol of
+each run needs (``test=solver`` runs 17 of them, ``test=coef_resend`` 12). The port and output
+checks run in every cycle, so the waits between steps were kept and ten runs keep their cycle
+counts. ``test=reset_alone`` gained one epoch, so that ``rst_n`` alone falls after a used
+SIGNS frame, and ``test=die_reset`` gained the 69,830 cycles of the stale commit. Every
+assertion and comparison of R17 is kept.
+
+The table gives the checks added to each run, the cycles, and the seconds that sign-off's
+bench check reported (processor time of each Verilator run, one thread each, all twelve side
+by side). The R17 figures come from the whole sign-off run R17. The new ones come from
+``signoff run signoff/radome_ical.toml --only design,bench`` on the working tree with these
+changes, on an idle machine of 15 cores. Four such checks gave 22.6 to 27.3 s in all, the
+runs being side by side, and the table shows the 22.6 s one. Every run ends with
+``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20
+   :widths: 20 38 21 21
 
    * - Run
-     - Cycles
-     - Seconds
+     - Checks added
+     - Cycles, R17 and now
+     - Seconds, R17 and now
    * - ``test=correction``
-     - 15,059
-     - 1.4
+     - none
+     - 15,059 / 15,059
+     - 1.4 / 0.8
    * - ``test=swap``
-     - 25,667
-     - 2.5
+     - none
+     - 25,667 / 25,667
+     - 2.5 / 1.4
    * - ``test=signs``
-     - 21,203
-     - 2.2
+     - none
+     - 21,203 / 21,203
+     - 2.2 / 1.2
    * - ``test=slave``
-     - 33,157
-     - 3.0
+     - none
+     - 33,157 / 33,157
+     - 3.0 / 1.9
    * - ``test=link_reset``
-     - 23,973
-     - 2.6
+     - none
+     - 23,973 / 23,973
+     - 2.6 / 1.3
    * - ``test=reset_alone``
-     - 17,563
-     - 1.6
+     - lane 8 of the first results after ``rst_n`` alone
+     - 17,563 / 21,659
+     - 1.6 / 1.2
    * - ``test=reset_length``
-     - 9,091
-     - 0.8
+     - none
+     - 9,091 / 9,091
+     - 0.8 / 0.5
    * - ``test=coef_resend``
-     - 49,219
-     - 4.5
+     - none
+     - 49,219 / 49,219
+     - 4.5 / 2.8
    * - ``test=die_reset``
-     - 41,011
-     - 4.4
+     - the stale commit cleared, the epoch number through its wrap
+     - 41,011 / 110,841
+     - 4.4 / 5.7
    * - ``test=solver``
-     - 69,675
-     - 7.1
+     - none
+     - 69,675 / 69,675
+     - 7.1 / 4.0
    * - ``test=snapshot``
-     - 8,971
-     - 0.8
+     - none
+     - 8,971 / 8,971
+     - 0.8 / 0.5
    * - ``test=workload``
-     - 21,115
-     - 1.9
+     - lane 8 of the first results after both resets
+     - 21,115 / 21,115
+     - 1.9 / 1.2
    * - all twelve
-     - 335,704
-     - 32.9
+     -
+     - 335,704 / 409,630
+     - 32.9 / 22.6
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

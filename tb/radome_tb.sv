@@ -9,6 +9,10 @@ module radome_tb;
   localparam int LATENCY = 5;
   localparam int WATCHDOG_CYCLES = 400000;
 
+  // The clk period is a constant, because a delay read from a variable made every run about 1.7
+  // times slower in Verilator
+  localparam real PERIOD_NS = 6.25;
+
   // Register map
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] CTRL = 16'h0004;
@@ -53,7 +57,6 @@ module radome_tb;
   localparam int BUS_RESET_CYCLES = 4;
 
   // Clocks and resets
-  real period_ns;
   logic clk;
   logic s_axi_aclk;
   logic rst_n;
@@ -101,6 +104,23 @@ module radome_tb;
   int adc_tag;
   logic vector_pulse;
 
+  // Inputs as the design sees them
+  logic [95:0]  adc_data_pin;
+  logic         adc_valid_pin;
+  logic         ref_pulse_pin;
+  logic         lnk_tx_ready_pin;
+  logic [31:0]  lnk_rx_data_pin;
+  logic         lnk_rx_valid_pin;
+  logic [15:0]  s_axi_awaddr_pin;
+  logic         s_axi_awvalid_pin;
+  logic [31:0]  s_axi_wdata_pin;
+  logic [3:0]   s_axi_wstrb_pin;
+  logic         s_axi_wvalid_pin;
+  logic         s_axi_bready_pin;
+  logic [15:0]  s_axi_araddr_pin;
+  logic         s_axi_arvalid_pin;
+  logic         s_axi_rready_pin;
+
   // Run settings
   string test;
   int seed;
@@ -111,36 +131,36 @@ module radome_tb;
     .s_axi_aclk    (s_axi_aclk),
     .rst_n         (rst_n),
     .s_axi_aresetn (s_axi_aresetn),
-    .adc_data      (adc_data),
-    .adc_valid     (adc_valid),
+    .adc_data      (adc_data_pin),
+    .adc_valid     (adc_valid_pin),
     .cor_data      (cor_data),
     .cor_valid     (cor_valid),
     .lnk_tx_data   (lnk_tx_data),
     .lnk_tx_valid  (lnk_tx_valid),
-    .lnk_tx_ready  (lnk_tx_ready),
-    .lnk_rx_data   (lnk_rx_data),
-    .lnk_rx_valid  (lnk_rx_valid),
+    .lnk_tx_ready  (lnk_tx_ready_pin),
+    .lnk_rx_data   (lnk_rx_data_pin),
+    .lnk_rx_valid  (lnk_rx_valid_pin),
     .lnk_rx_ready  (lnk_rx_ready),
-    .ref_pulse     (ref_pulse),
+    .ref_pulse     (ref_pulse_pin),
     .strap_master  (strap_master),
     .strap_die     (strap_die),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awaddr  (s_axi_awaddr_pin),
+    .s_axi_awvalid (s_axi_awvalid_pin),
     .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wdata   (s_axi_wdata_pin),
+    .s_axi_wstrb   (s_axi_wstrb_pin),
+    .s_axi_wvalid  (s_axi_wvalid_pin),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_bready  (s_axi_bready_pin),
+    .s_axi_araddr  (s_axi_araddr_pin),
+    .s_axi_arvalid (s_axi_arvalid_pin),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
+    .s_axi_rready  (s_axi_rready_pin),
     .irq           (irq),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -240,9 +260,7 @@ module radome_tb;
     s_axi_aclk = 1'b0;
     aclk_phase = 0;
     cycle = 0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 6.25;
-    #(period_ns);
+    #(PERIOD_NS);
     forever begin
       aclk_phase = !aclk_phase;
       if (aclk_phase)
@@ -250,10 +268,31 @@ module radome_tb;
       clk = 1'b1;
       s_axi_aclk = aclk_phase;
       cycle++;
-      #(period_ns / 2.0);
+      #(PERIOD_NS / 2.0);
       clk = 1'b0;
-      #(period_ns / 2.0);
+      #(PERIOD_NS / 2.0);
     end
+  end
+
+  // Present the inputs at the falling edge of clk
+  // The helpers set them at the rising edge. A register behind a clock gate takes that edge one
+  // simulator step late, and an input that changed at the edge could reach it already.
+  always @(negedge clk) begin
+    adc_data_pin <= adc_data;
+    adc_valid_pin <= adc_valid;
+    ref_pulse_pin <= ref_pulse;
+    lnk_tx_ready_pin <= lnk_tx_ready;
+    lnk_rx_data_pin <= lnk_rx_data;
+    lnk_rx_valid_pin <= lnk_rx_valid;
+    s_axi_awaddr_pin <= s_axi_awaddr;
+    s_axi_awvalid_pin <= s_axi_awvalid;
+    s_axi_wdata_pin <= s_axi_wdata;
+    s_axi_wstrb_pin <= s_axi_wstrb;
+    s_axi_wvalid_pin <= s_axi_wvalid;
+    s_axi_bready_pin <= s_axi_bready;
+    s_axi_araddr_pin <= s_axi_araddr;
+    s_axi_arvalid_pin <= s_axi_arvalid;
+    s_axi_rready_pin <= s_axi_rready;
   end
 
   // Pulse the shared reference every epoch_length cycles while pulses are on
@@ -591,30 +630,30 @@ module radome_tb;
   // Resets, asserted and released a quarter period after a clk edge
   task automatic reset_all(input int cycles);
     @(posedge clk);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     u_axi.idle();
     clocks(cycles);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
     @(posedge s_axi_aclk);
   endtask
 
   task automatic reset_core(input int cycles);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b0;
     clocks(cycles);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b1;
   endtask
 
   task automatic reset_bus(input int cycles);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     s_axi_aresetn = 1'b0;
     aclocks(cycles);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     s_axi_aresetn = 1'b1;
   endtask
 
@@ -690,10 +729,19 @@ module radome_tb;
   endtask
 
   // Compare the results of the frames from a reset to the next pulse
+  // The die is not loaded until that pulse and uses no SIGNS frame, so lane 8 must hold no sums
+  // of a frame that the epoch cut by the reset had used.
   task automatic check_first_statistics();
+    logic [31:0] data;
     if (!u_stats.closed_partial)
       fail("the last closed epoch did not start at a reset");
     check_statistics();
+    for (int index = 0; index < 7; index++) begin
+      reg_read(STATS_BASE + 16'(8 * 'h40 + 4 * index), data);
+      if (data !== sign_word(0, 0, 0, 1, index))
+        fail($sformatf("lane 8 word %0d of the first results after a reset reads 0x%08h, expected 0x%08h", index + 2,
+                       data, sign_word(0, 0, 0, 1, index)));
+    end
   endtask
 
   task automatic start_samples(input int source, input int amplitude);
@@ -898,7 +946,9 @@ module radome_tb;
     expect_lane(6, 1);
     report_progress("single shadow writes read back on every tap");
 
-    // rst_n alone after a completed write to a state row, which the reset pass rewrites
+    // rst_n alone after a completed write to a state row, which the reset pass rewrites, late in
+    // an epoch whose SIGNS frame the die has used
+    after_pulse(u_ring.signs_delay + 100);
     wait_solver_idle();
     reg_write(STATE_RAM + 16'(8 * 5), 32'hDEAD_BEEF);
     aclocks(3);
@@ -1043,13 +1093,13 @@ module radome_tb;
     reg_write(CTRL, COEF_SOURCE);
     write_shadow(4, 2, 555);
     reg_expect(coef_address(4, 1, 2), 555, 32'hFFFF_FFFF);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b0;
     clocks(2);
     read_error(coef_address(4, 1, 2));
     read_error(STATUS);
     clocks(CORE_RESET_CYCLES);
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     rst_n = 1'b1;
     read_after_reset(coef_address(4, 1, 2), data);
     if (data != 0)
@@ -1473,6 +1523,46 @@ module radome_tb;
       expect_loaded(1);
     end
     report_progress("releases around a pulse realigned");
+    run_stale_commit();
+  endtask
+
+  // A commit that is not ahead of the number that its EPOCH frame gives must be cleared
+  // Only the swap that a kept record would take when the number comes round shows the
+  // difference, so pulses two cycles apart count the number through 2^15 epochs and its wrap.
+  localparam logic [15:0] JUMP_EPOCH = 16'hBFF0;
+  localparam int PAST_STALE = 64;
+
+  task automatic run_stale_commit();
+    logic [15:0] stale;
+
+    // give the die a whole set, which a kept record would swap to
+    for (int lane = 0; lane < LANES; lane++)
+      master_send_lane(0, 0, 8'd3, lane);
+    clocks(400);
+    reg_expect(SETS, {8'd0, 8'hFF, 8'd3, 8'd0}, 32'h00FF_FFFF);
+
+    // move the master near the wrap and commit half the number range behind the next epoch
+    after_pulse(2);
+    u_ring.master_epoch = JUMP_EPOCH;
+    u_ring.epoch[0] = JUMP_EPOCH;
+    stale = JUMP_EPOCH + 16'd1 + 16'h8000;
+    u_ring.master_commit_swap(8'd3, stale);
+    wait (u_ring.since_pulse == u_ring.epoch_delay + 40);
+    u_ring.master_commit = 0;
+    if (u_ring.last_epoch_frame[32*2 +: 32] != {1'b1, 7'd0, 8'd3, stale})
+      fail($sformatf("the design forwarded word 2 0x%08h of the stale commit", word_of(u_ring.last_epoch_frame, 2)));
+
+    // count the number round with no EPOCH frame, past the stale swap epoch
+    u_samples.running = 0;
+    epoch_length = 2;
+    pulse_countdown = 1;
+    wait (u_ring.master_epoch == stale + 16'(PAST_STALE));
+    epoch_length = 4096;
+    pulse_countdown = epoch_length;
+    expect_loaded(1);
+    reg_expect(STATUS, 0, 32'h0002_0000);
+    reg_expect(SETS, {8'd0, 8'hFF, 8'd3, 8'd0}, 32'h00FF_FFFF);
+    report_progress($sformatf("no swap at epoch %0d of the stale commit, after the wrap", stale));
   endtask
 
   function automatic int design_stats_count();
@@ -2012,16 +2102,9 @@ module radome_tb;
     endcase
   endfunction
 
-  // Run the test named by +test
+  // Choose the run and the straps at time 0
   initial begin
-    rst_n = 1'b0;
-    s_axi_aresetn = 1'b0;
-
-    // Configure the helpers after their own initial blocks have run
-    #1;
-    u_check.enabled = 0;
-    strap_master = 1'b1;
-    strap_die = 2'd0;
+    real asked_ns;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -2033,12 +2116,24 @@ module radome_tb;
       die = default_die(test);
     strap_die = die[1:0];
     strap_master = (die == 0);
+    if ($value$plusargs("period_ns=%f", asked_ns) && (asked_ns < PERIOD_NS - 0.001 || asked_ns > PERIOD_NS + 0.001))
+      bench_fail($sformatf("+period_ns=%0.3f asked, but the bench runs clk at %0.3f ns only", asked_ns, PERIOD_NS));
+  end
+
+  // Run the test named by +test
+  initial begin
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+
+    // Configure the helpers after their own initial blocks have run
+    #1;
+    u_check.enabled = 0;
     $readmemh("tests/cases/coefficient_sets.hex", set_words);
     check_crc_example();
     u_samples.seed(seed);
     u_ring.configure(die, seed);
     u_ring.verbose = $test$plusargs("verbose");
-    $display("%s: die %0d, seed %0d, period %0.3f ns", test, die, seed, period_ns);
+    $display("%s: die %0d, seed %0d, period %0.3f ns", test, die, seed, PERIOD_NS);
 
     // Reset twice, because a two-state simulator starts every flop at zero, and only a falling
     // internal reset loads the non-zero reset values of registers behind closed clock gates
