@@ -330,8 +330,8 @@ the twelve runs on each, and counts a mutant as caught when a run fails. It buil
 around a flattened copy of the design that carries the mutants, while every other module comes
 from the unmutated RTL, so a mutant can be caught only through the ports of ``dut``. An
 instance of a design module inside ``radome_tb`` would always run unmutated. Run R17 left
-survivors 0, 14, 90, 92 and 97. With this bench the check catches 28 of 30 and 18 of 20
-(mutant 106 is proved equivalent and replaced).
+survivors 0, 14, 90, 92 and 97. With this bench the check of the whole sign-off run R20 caught
+28 of 30 and 18 of 20 (one control mutant proved equivalent and replaced).
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +452,10 @@ assertion and comparison of R17 is kept.
 
 The table gives the checks added to each run, the cycles, and the seconds that sign-off's
 bench check reported (processor time of each Verilator run, one thread each, all twelve side
-by side). The R17 figures come from the whole sign-off run R17. The new ones come from
-``signoff run signoff/radome_ical.toml --only design,bench`` on the working tree with these
-changes, on an idle machine of 15 cores. Four such checks gave 22.6 to 27.3 s in all, the
-runs being side by side, and the table shows the 22.6 s one. Every run ends with
+by side). The R17 figures come from the whole sign-off run R17, the new ones from the whole
+sign-off run R20 (commit ``c7b238d``), under the load of its other checks. In R19, on the old
+bench, the twelve runs took 45 s under the same load; in R20 they took 23.0 s. A run of the
+bench check alone on the same commit, on an idle machine, gave 22.6 s. Every run ends with
 ``BENCH PASS``.
 
 .. list-table::
@@ -469,23 +469,23 @@ runs being side by side, and the table shows the 22.6 s one. Every run ends with
    * - ``test=correction``
      - none
      - 15,059 / 15,059
-     - 1.4 / 0.8
+     - 1.4 / 0.9
    * - ``test=swap``
      - none
      - 25,667 / 25,667
-     - 2.5 / 1.4
+     - 2.5 / 1.6
    * - ``test=signs``
      - none
      - 21,203 / 21,203
-     - 2.2 / 1.2
+     - 2.2 / 1.4
    * - ``test=slave``
      - none
      - 33,157 / 33,157
-     - 3.0 / 1.9
+     - 3.0 / 2.1
    * - ``test=link_reset``
      - none
      - 23,973 / 23,973
-     - 2.6 / 1.3
+     - 2.6 / 1.5
    * - ``test=reset_alone``
      - lane 8 of the first results after ``rst_n`` alone
      - 17,563 / 21,659
@@ -501,11 +501,11 @@ runs being side by side, and the table shows the 22.6 s one. Every run ends with
    * - ``test=die_reset``
      - the stale commit cleared, the epoch number through its wrap
      - 41,011 / 110,841
-     - 4.4 / 5.7
+     - 4.4 / 5.5
    * - ``test=solver``
      - none
      - 69,675 / 69,675
-     - 7.1 / 4.0
+     - 7.1 / 3.9
    * - ``test=snapshot``
      - none
      - 8,971 / 8,971
@@ -517,7 +517,7 @@ runs being side by side, and the table shows the 22.6 s one. Every run ends with
    * - all twelve
      -
      - 335,704 / 409,630
-     - 32.9 / 22.6
+     - 32.9 / 23.0
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 

@@ -219,6 +219,16 @@ figures come from the reports named in each record.
      - 0
      - 0
      - 118,466 cells, 1.878 mm2
+   * - R20
+     - R19's layout with the bench that catches mutant 97 and runs in half the time; whole
+       sign-off
+     - sign-off
+     - +0.113 (sign-off)
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0
+     - 118,466 cells, 1.878 mm2
 
 R01: first cell count
 =====================
@@ -778,3 +788,71 @@ Every figure equals R19's (93,670 synthesized cells, 1.878 mm2, 135.5 mW, setup 
 hold +0.126 ns), and the rebuilt views equal the committed ones. The lock check had nothing to
 compare in the clone, which has no locked folder beside it. The landing checks (``make test``)
 passed 23 steps, 0 failed, from a clean clone of ``03a2db4`` with an empty HOME.
+
+R20: the bench for mutant 97, and its time
+==========================================
+
+Commit ``c7b238d`` changes only the testbench and the Verification document; RTL, constraints
+and layout are those of R19, and the build was not redone. Two faults of the bench were found:
+
+- Mutant 97 (a commit record kept although its swap epoch is not ahead of the new number)
+  shows only when the 16-bit epoch number comes round to the kept swap epoch, at least 2^15
+  epochs later, and no run went that far. ``test=die_reset`` now gives the die such a record
+  and counts the number through its wrap with pulses two cycles apart (69,830 cycles).
+- The clock's delays were read from ``+period_ns``, which made every Verilator run about 1.7
+  times slower than with constant delays. With constants, the inputs that the helpers change at
+  the rising edge of ``clk`` raced with the registers behind clock gates, so the bench now hands
+  them to the design at the falling edge. A ``+period_ns`` other than 6.25 ns stops a run with
+  ``BENCH FAIL``.
+
+``test=reset_alone`` now drops ``rst_n`` alone late in an epoch whose SIGNS frame was used, and
+the first results after a reset must hold no sums on lane 8, the partial-epoch reference that
+was asked for with mutant 14. That check failed as it should on a scratch copy of the RTL whose
+lane-8 accumulators have no reset; mutant 14 itself cannot reach a port, and the Verification
+document gives the argument, made by hand, not by a proof. No assertion or comparison was
+removed, and ten of the twelve runs keep their cycle counts.
+
+The whole run (``runs/signoff_R20.txt``) ended::
+
+   SIGNOFF PASS radome_ical: 31 passed; not applicable: frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - R19
+     - R20
+   * - bench, twelve runs, processor time under the whole run's load
+     - 45.1 s
+     - 23.0 s
+   * - bench cycles, twelve runs
+     - 335,704
+     - 409,630
+   * - mutants caught, all
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control
+     - 17 of 20
+     - 18 of 20
+   * - survivors
+     - 0, 14, 90, 92, 97
+     - 0, 14, 90, 92
+   * - coverage, lines and branches
+     - 98.96% and 97.42%
+     - 98.96% and 97.42%
+   * - gate simulation
+     - 24 of 24
+     - 24 of 24
+   * - setup and hold at sign-off
+     - +0.113 and +0.126 ns
+     - +0.113 and +0.126 ns
+   * - power on test=workload
+     - 135.5 mW
+     - 135.5 mW
+
+The bench check alone (``signoff run --only design,bench``) on the same commit on an idle
+machine took 22.6 s for the twelve runs. Survivors 0, 14, 90 and 92 stay listed, each with its
+reason in the Verification document's Mutants section; the mutant bar is met. ``make bench_sim``
+passed its twelve runs in the simulator on the same tree, in 94 s of wall time.
+

@@ -9,7 +9,7 @@ radome_ical,exceptions,8
 radome_ical,hold_slack_ns,0.126397
 radome_ical,max_delays_ns,16.25
 radome_ical,period_ns,6.25
-radome_ical,power_mw,135.516
+radome_ical,power_mw,135.52
 radome_ical,setup_slack_ns,0.113222
 radome_ical,synth_cells,93670
 radome_ical,timed_endpoints,83419
