@@ -183,8 +183,13 @@ says what each run checks.
        at the slow, typical and fast corners, the flow repairs hold at both corners, and sign-off
        times the crossings at each. On the routed wires of run R19 the ``s_axi_aclk`` registers'
        mean lies 0.042, 0.010 and 0.014 ns after ``clk``'s at the slow, typical and fast
-       corners, and the crossing registers' means 0.096, 0.046 and 0.039 ns apart. Open:
-       sizing the chain on the routed wires to the crossing registers.
+       corners, and the crossing registers' means 0.096, 0.046 and 0.039 ns apart, so the
+       scaled lead did not occur. In sign-off run R20 the paths into and out of the crossing
+       registers (``u_regs.u_cross``) keep at least 0.164 ns of hold and 0.225 ns of removal
+       at the fast corner and 0.340 ns of setup at the slow one, read from sign-off's timing
+       tables of each corner. The chain is therefore left as sized at the slow corner; sizing
+       it again on the routed wires was considered and not done, since no crossing path is
+       near its limit.
      - ``make clock_taps``, sign-off ``slack``
    * - R21
      - The skew of about 0.44 ns between gated and free registers has no budget. A coefficient

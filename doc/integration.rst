@@ -249,4 +249,8 @@ The block's sign-off does not cover the offset between the two clock pins, the c
 and loads on the ports (the views were timed with an ``sg13g2_buf_4`` and 10 fF), the drop of
 the chip grid down to the crossings, antenna effects of the chip's wires at the pins, the
 density fill and the reset order of the dies of the digitizer. Run them at the chip level with
-the views above.
+the views above. For the antenna check, the LEF gives the gate area behind each of the 226 read
+inputs, the diffusion area behind each of the 205 outputs, and the wire areas and ratios that
+the block's own wires already carry. Two inputs, ``scan_in[8]`` and ``test_mode``, also give a
+diffusion area, from the antenna diodes inside. The four unread address bits
+(``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) carry neither.
