@@ -197,8 +197,14 @@ says what each run checks.
        0.83 ns of the period with the uncertainty and derates.
      - moderate
      - Sign-off times every such path with the propagated clocks, and the routed slack includes
-       the skew. Open: a skew target for the tree builder that balances gated against free
-       leaves.
+       the skew. ``make clock_taps`` reports the registers behind a clock gate and the free ones
+       apart, without the SRAMs, whose clocks come early on purpose. On the routed layout of
+       run R19 the 12,331 gated registers of ``clk`` have their mean at 2.535 ns and the 681
+       free ones at 2.535 ns at the slow corner (1.621 and 1.619 ns typical, 1.116 and 1.114 ns
+       fast), so the tree builder balances the two groups and no target of its own was set.
+       The skew lies within each group: the gated registers span 2.280 to 2.666 ns and the free
+       ones 2.391 to 2.630 ns at the slow corner, and the setup slack of +0.113 ns at sign-off
+       includes it.
      - sign-off ``slack``, ``clocks``
    * - R22
      - An SRAM clock pin moved onto a tree net could make it drive 9 sinks, and a weak buffer at

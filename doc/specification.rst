@@ -658,11 +658,16 @@ registers' arrivals are reported at all three corners and hold is repaired at ea
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
 at the port registers, at every corner, because the port budgets count from that mean
 arrival. The port registers of the south, north and west edges lie within about 0.12 ns of
-it. The skew between any two registers of ``clk`` (about 0.44 ns at the slow corner) is bound
-by the clock gates: below a gate the tree is one or more levels deeper than beside it, and
-the solver's three nested gates add the most. The clock takes about a quarter of the block's
-power, in the tree's buffers and the 14,500 clock pins that toggle every cycle, and only the
-clock gates reduce it. The run records give the measured figures.
+it. The skew between any two registers of ``clk`` (0.39 ns between the earliest and the
+latest at the slow corner on the routed layout of run R19; sign-off's ``clock_skew_ns`` figure
+of run R20 is 0.50 ns) is bound by the clock gates: below a gate the tree is one or more
+levels deeper than beside it, and the solver's three nested gates add the most. The tree
+builder balances the gated and the free registers as groups: ``make clock_taps`` walks each
+register's clock net up to a clock gate or the port and reports both groups without the
+SRAMs, and their means lie within 0.002 ns of each other at every corner on the routed layout
+of run R19. The clock takes about a quarter of the block's power, in the tree's buffers and
+the 14,500 clock pins that toggle every cycle, and only the clock gates reduce it. The run
+records give the measured figures.
 
 The plan first drew a placed trunk from the pin to 16 taps along the strip's centre line.
 Built on one placement, it left the solver's nested gates unbalanced below one tap and took

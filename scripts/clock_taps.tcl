@@ -66,6 +66,43 @@ set means [lsort -real $means]
 puts [format "clock taps: %s %s insertion mean %.3f ns, registers from %.3f to %.3f ns, slice means from %.3f to %.3f ns" \
   $stage $corner $mean $least $most [lindex $means 0] [lindex $means end]]
 
+# Report the registers behind a clock gate against the free ones
+# Each register's clock net is walked up through buffers and inverters to a clock gate or a port.
+# The SRAMs, whose clocks come early on purpose, are reported on their own below.
+proc gated_by {net} {
+  if {[info exists ::gate_of([$net getName])]} { return $::gate_of([$net getName]) }
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set found [$inst getName]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set found [gated_by [$input getNet]] }
+      }
+    }
+  }
+  set ::gate_of([$net getName]) $found
+  return $found
+}
+set kinds {gated {} free {}}
+foreach {pin time} $pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  dict lappend kinds [expr {[gated_by $net] ne "" ? "gated" : "free"}] $time
+}
+foreach kind {gated free} {
+  if {![llength [dict get $kinds $kind]]} { error "clock taps: no $kind register of clk" }
+  lassign [spread [dict get $kinds $kind]] count least mean most
+  dict set kind_means $kind $mean
+  puts [format "clock taps: %s registers of clk, %d, least %.3f, mean %.3f, most %.3f ns" $kind $count $least $mean $most]
+}
+puts [format "clock taps: gated registers' mean %+.3f ns from the free ones'" \
+  [expr {[dict get $kind_means gated] - [dict get $kind_means free]}]]
+
 # Report s_axi_aclk and the crossing registers
 dict for {scene aclk_pins} [::clock_arrival::sinks s_axi_aclk] {
   lassign [spread [dict values $aclk_pins]] count least mean most
