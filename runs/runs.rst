@@ -856,3 +856,15 @@ machine took 22.6 s for the twelve runs. Survivors 0, 14, 90 and 92 stay listed,
 reason in the Verification document's Mutants section; the mutant bar is met. ``make bench_sim``
 passed its twelve runs in the simulator on the same tree, in 94 s of wall time.
 
+
+
+Release 1.1
+-----------
+
+The release run (``--release``, ``runs/signoff_release_1.1.txt``) on commit ``504ca48``, with
+the layout of R19 and the bench of R20, ended::
+
+   SIGNOFF PASS radome_ical: 32 passed; not applicable: frozen, levels
+
+Its figures equal R20's. The faults check caught all 12 planted faults, and the record check
+found the 17 figures of ``runs/signoff.csv`` unchanged.
