@@ -856,8 +856,6 @@ machine took 22.6 s for the twelve runs. Survivors 0, 14, 90 and 92 stay listed,
 reason in the Verification document's Mutants section; the mutant bar is met. ``make bench_sim``
 passed its twelve runs in the simulator on the same tree, in 94 s of wall time.
 
-
-
 Release 1.1
 -----------
 
