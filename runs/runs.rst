@@ -866,3 +866,17 @@ the layout of R19 and the bench of R20, ended::
 
 Its figures equal R20's. The faults check caught all 12 planted faults, and the record check
 found the 17 figures of ``runs/signoff.csv`` unchanged.
+
+D1: DRC with the kit's extra rules
+----------------------------------
+
+Sign-off's DRC leaves out the kit's extra rules in a design of over 10,000 cells, as the
+configuration's ``[decks] extra_rules = false`` and a release do. They were run once on the GDS of
+R19: ``signoff run --only drc`` from a clone of commit ``7a34544`` whose configuration set
+``extra_rules = true`` and changed nothing else (``runs/signoff_D1.txt``). The check ran 862 of
+the kit's rules, against 590 without the extra ones in R20, found no marker, and passed in
+7,025 s (117 minutes, most of it one rule file in one thread). The committed configuration keeps
+``extra_rules = false``, because the extra rules would add about two hours to every whole run;
+a new layout needs this run again. Density was not checked: the block carries no fill, which
+the chip adds (see the integration notes).
+
