@@ -455,8 +455,8 @@ bench check reported (processor time of each Verilator run, one thread each, all
 by side). The R17 figures come from the whole sign-off run R17, the new ones from the whole
 sign-off run R20 (commit ``c7b238d``), under the load of its other checks. In R19, on the old
 bench, the twelve runs took 45 s under the same load; in R20 they took 23.0 s. A run of the
-bench check alone on the same commit, on an idle machine, gave 22.6 s. Every run ends with
-``BENCH PASS``.
+bench check alone on the same commit, on an idle machine (run B1), gave 22.6 s. Every run
+ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1

@@ -229,6 +229,42 @@ figures come from the reports named in each record.
      - 0
      - 0
      - 118,466 cells, 1.878 mm2
+   * - REL1.0
+     - release run of R19's layout (``--release``), 32 checks, 12 of 12 faults
+     - sign-off
+     - +0.113 (sign-off)
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0
+     - 118,466 cells, 1.878 mm2
+   * - B1
+     - bench check alone on commit ``c7b238d``, idle machine: twelve runs in 22.6 s
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - REL1.1
+     - release run of R19's layout with R20's bench (``--release``), 32 checks, 12 of 12 faults
+     - sign-off
+     - +0.113 (sign-off)
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0
+     - 118,466 cells, 1.878 mm2
+   * - D1
+     - DRC with the kit's extra rules on R19's GDS: 862 rules, no marker, 117 minutes
+     - drc
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not counted
 
 R01: first cell count
 =====================
@@ -851,16 +887,18 @@ The whole run (``runs/signoff_R20.txt``) ended::
      - 135.5 mW
      - 135.5 mW
 
-The bench check alone (``signoff run --only design,bench``) on the same commit on an idle
-machine took 22.6 s for the twelve runs. Survivors 0, 14, 90 and 92 stay listed, each with its
+The bench check alone (``signoff run --only design,bench``, run B1) on the same commit on an
+idle machine took 22.6 s for the twelve runs. Survivors 0, 14, 90 and 92 stay listed, each with its
 reason in the Verification document's Mutants section; the mutant bar is met. ``make bench_sim``
-passed its twelve runs in the simulator on the same tree, in 94 s of wall time.
+passed its twelve runs in the simulator on the same tree, in 94 s of wall time. CI's checks
+(``make test``) passed 23 steps with 0 failed from clean clones with an empty HOME of
+``c7b238d`` and of the later commits ``3fb0b8b`` and ``c1507d8``, in about 15 minutes each.
 
 Release 1.1
 -----------
 
-The release run (``--release``, ``runs/signoff_release_1.1.txt``) on commit ``504ca48``, with
-the layout of R19 and the bench of R20, ended::
+The release run REL1.1 (``--release``, ``runs/signoff_release_1.1.txt``) on commit
+``504ca48``, with the layout of R19 and the bench of R20, ended::
 
    SIGNOFF PASS radome_ical: 32 passed; not applicable: frozen, levels
 
