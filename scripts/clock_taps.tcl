@@ -66,6 +66,13 @@ set means [lsort -real $means]
 puts [format "clock taps: %s %s insertion mean %.3f ns, registers from %.3f to %.3f ns, slice means from %.3f to %.3f ns" \
   $stage $corner $mean $least $most [lindex $means 0] [lindex $means end]]
 
+# Kind of a cell on a clock tree: gate, repeater (buffer or inverter) or sink
+proc clock_cell_kind {master} {
+  if {[string match sg13g2_*lgcp* $master]} { return gate }
+  if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} { return repeater }
+  return sink
+}
+
 # Report the registers behind a clock gate against the free ones
 # Each register's clock net is walked up through buffers and inverters to a clock gate or a port.
 # The SRAMs, whose clocks come early on purpose, are reported on their own below.
@@ -75,10 +82,10 @@ proc gated_by {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
+    set kind [clock_cell_kind [[$inst getMaster] getName]]
+    if {$kind eq "gate"} {
       set found [$inst getName]
-    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+    } elseif {$kind eq "repeater"} {
       foreach input [$inst getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set found [gated_by [$input getNet]] }
       }
@@ -178,8 +185,7 @@ while {[llength $queue]} {
     foreach other [$inst getITerms] {
       if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
     }
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master] || [string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+    if {[clock_cell_kind [[$inst getMaster] getName]] ne "sink"} {
       if {$output ne ""} { lappend queue $output }
       continue
     }
