@@ -175,7 +175,7 @@ of one domain alone never corrupts an access that the other domain is making.
      - every ``clk``-domain register, the active and shadow sets (to the identity filter),
        the statistics, the link, the solver state and the snapshot state
    * - ``s_axi_aresetn``
-     - the AXI slave, ``CTRL``, the four step registers and ``IRQ_STATUS``
+     - the AXI slave, ``CTRL``, the four step registers, ``IRQ_STATUS`` and ``SAT_STATUS``
 
 Each reset must stay low for at least its minimum length, given in the register file section
 of the specification, and both clocks must run during the whole low time. A shorter reset
@@ -233,8 +233,8 @@ the slave is still executing another access.
 
    * - Access
      - Cycles
-   * - register held in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, steps, ``IRQ_STATUS``),
-       or any access answered SLVERR by the register file itself
+   * - register held in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, steps, ``IRQ_STATUS``,
+       ``SAT_STATUS``), or any access answered SLVERR by the register file itself
      - 1
    * - status register, statistics window or coefficient window
      - 3
@@ -302,7 +302,7 @@ column tells which reset clears the register and whether a read needs the ``clk`
      - ``ID``
      - RO
      - constant
-     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x01``, ``[7:0]`` TAPS
+     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x02``, ``[7:0]`` TAPS
    * - ``0x004``
      - ``CTRL``
      - RW
@@ -364,6 +364,11 @@ column tells which reset clears the register and whether a read needs the ``clk`
      - RO
      - ``clk``
      - state of the readable snapshot bank, see below
+   * - ``0x044``
+     - ``SAT_STATUS``
+     - W1C
+     - ``s_axi_aclk``
+     - lanes whose samples reached full scale, see below
 
 ``CTRL`` fields, all reset to 0 by ``s_axi_aresetn``:
 
@@ -385,7 +390,7 @@ column tells which reset clears the register and whether a read needs the ``clk`
    * - ``[2]``
      - ``SNAP_HOLD``
      - keep the readable snapshot bank, see `Snapshot window`_
-   * - ``[12:8]``
+   * - ``[13:8]``
      - ``IRQ_ENABLE``
      - one enable for each bit of ``IRQ_STATUS``
 
@@ -444,6 +449,9 @@ a bit is set with its enable high, until the bit or the enable is cleared.
    * - ``[4]``
      - ``EPOCH``
      - a new epoch started (``in_q`` holds its frame 0)
+   * - ``[5]``
+     - ``SATURATION``
+     - a bit of ``SAT_STATUS`` is set, in every cycle in which one of its 16 events occurs
 
 ``SNAP_STATUS`` fields:
 
@@ -472,6 +480,54 @@ a bit is set with its enable high, until the bit or the enable is cleared.
    * - ``[31]``
      - ``BUSY``
      - a capture is being written into the other bank
+
+``SAT_STATUS`` bits, reset to 0 by ``s_axi_aresetn``. Each bit records that a lane's
+sample reached the end of its range at one of the two clamps of the correction, which is the
+first sign of an input that is overdriven or of coefficients that diverge. A few clipped
+samples hardly move the statistics of an epoch, so read this register to see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Name
+     - Event
+   * - ``[7:0]``
+     - ``COR_FULL``
+     - bit ``k``: lane ``k``'s corrected sample is -8192 or +8191 in a frame with
+       ``cor_valid`` high
+   * - ``[15:8]``
+     - ``SRC_FULL``
+     - bit ``8+k``: lane ``k``'s sample minus its offset, after the 12-bit clamp, is -2048 or
+       +2047 in a frame with ``adc_valid`` high
+
+A bit is set by a sample at full scale, whether or not the clamp changed it. A sample of
+exactly -2048 with an offset of 0 sets its ``SRC_FULL`` bit.
+
+Each event lasts one ``clk`` cycle and sets its bit at one rising edge of ``s_axi_aclk``,
+whichever of the two ``clk`` phases it falls in. Count rising edges of ``clk`` from the edge
+at which the frame is taken:
+
+- ``COR_FULL``: from the edge at which the sample appears on ``cor_data``, the bit reads 1
+  from the second or third edge after it, whichever is a rising edge of ``s_axi_aclk``.
+- ``SRC_FULL``: from the edge at which ``adc_data`` and ``adc_valid`` are taken, the bit
+  reads 1 from the third or fourth edge after it, whichever is a rising edge of
+  ``s_axi_aclk``.
+
+``IRQ_STATUS.SATURATION`` is set at the same edge, and ``irq`` follows one ``s_axi_aclk``
+cycle later if ``CTRL`` bit 13 is set. A read returns the bits as they are at the edge at
+which the read is executed.
+
+Writing 1 to a bit clears it. Bits ``[7:0]`` are cleared only with ``s_axi_wstrb[0]`` high,
+and bits ``[15:8]`` only with ``s_axi_wstrb[1]`` high. If a write of 1 and a new event meet
+on a bit at one edge, the bit stays set. Bits ``[31:16]`` read as zero and ignore writes.
+``rst_n`` does not clear ``SAT_STATUS``. The events stop while the ``clk`` domain is in
+reset, because no frame is valid then.
+
+Revision ``0x01`` of the block (release 1.1) has no ``SAT_STATUS``, and an access to
+``0x044`` there answers SLVERR. It also has only five bits in ``IRQ_STATUS`` and
+``IRQ_ENABLE``.
 
 Statistics window
 -----------------
@@ -646,16 +702,17 @@ The register file and the solver on a solver SRAM
 Resets and the register bus
 ===========================
 
-Registers in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, the steps and ``IRQ_STATUS``)
-answer whenever ``s_axi_aresetn`` is high, whatever the state of ``rst_n``. Every other
-decoded address reaches a resource of the ``clk`` domain, and answers SLVERR while the
-register file sees the ``clk`` domain in reset. The register file sees it in reset from the
+Registers in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, the steps, ``IRQ_STATUS`` and
+``SAT_STATUS``) answer whenever ``s_axi_aresetn`` is high, whatever the state of
+``rst_n``. Every other decoded address reaches a resource of the ``clk`` domain, and answers
+SLVERR while the register file sees the ``clk`` domain in reset. The register file sees it in reset from the
 third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first rising edge of
 ``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of ``clk`` after
 ``rst_n`` rises).
 
 ``rst_n`` alone
-    The ``clk`` domain is reset. ``CTRL``, the steps and ``IRQ_STATUS`` keep their values.
+    The ``clk`` domain is reset. ``CTRL``, the steps, ``IRQ_STATUS`` and ``SAT_STATUS``
+    keep their values.
     An access to the ``clk`` domain that is in progress ends with SLVERR, except that one
     whose ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the first or second rising edge of
     ``s_axi_aclk`` after ``rst_n`` falls can still be OKAY. An OKAY read returns the value
@@ -668,8 +725,8 @@ third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first risin
     The AXI slave loses every access in progress and gives no response to it. A write whose
     address and data were both taken before ``s_axi_aresetn`` fell may still be done in the
     ``clk`` domain, and no other write is done. A read taken before the fall may still reach
-    the snapshot or the solver, which changes nothing. ``IRQ_STATUS`` and ``irq`` clear at
-    once. ``CTRL`` and the steps clear just after the second rising edge of ``clk`` after the
+    the snapshot or the solver, which changes nothing. ``IRQ_STATUS``, ``SAT_STATUS`` and
+    ``irq`` clear at once. ``CTRL`` and the steps clear just after the second rising edge of ``clk`` after the
     fall, so the solver stops, the link becomes the coefficient source and ``SNAP_HOLD`` is
     released. The ``clk`` domain keeps running.
 

@@ -834,3 +834,128 @@ unconnected supply pins and illegal SRAM places, and must find none.
 The repaired netlist is proved equal to the synthesized one, register by register, with scan
 held off, and the synthesized netlist to the RTL. A change to the margins or the repair script
 reruns only this stage and the ones after it.
+
+
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 adds ``SAT_STATUS``, ``IRQ_STATUS`` bit 5 and its enable ``CTRL`` bit 13, and
+raises the revision in ``ID`` to ``0x02``. The block was already routed and handed over as
+release 1.1, so the change is made as a functional ECO on the routed and repaired database of
+release 1.1. Its pins, outline and every placed cell stay where they are. The released RTL,
+scripts and layout keep building unchanged, and the change lives in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Contents
+   * - ``eco/saturation.patch``
+     - the change to the RTL and the testbench, applied by the build to a copy of the
+       sources in ``build/eco/src``
+   * - ``eco/design.json``
+     - the design description of the patched copy, for sign-off
+   * - ``eco/saturation.tcl``
+     - the layout change on the released database
+   * - ``signoff/radome_ical_eco.toml``
+     - the ECO's own sign-off, with the same locked limits and a ``[frozen]`` table
+
+The patched copy is synthesized as the reference of the equivalence check, and the
+testbench runs on it. The synthesized netlist of the patched RTL differs from the released
+one by exactly the 50 new registers, so no released register changes its function.
+
+New logic
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Logic
+     - Clock
+     - Placed
+   * - ``cor_full_scale`` of each lane, 13 XOR gates and an AND tree on ``cor_q``
+     - none
+     - beside the lane's ``cor_q`` at the north edge
+   * - ``src_full_scale`` of each lane, on the lane's own ``dist_q`` digits
+     - none
+     - beside that ``dist_q`` group
+   * - ``event_now_q[20:5]`` and ``event_last_q[20:5]`` in ``axil_cross``
+     - ``clk``
+     - beside the five released stretchers, at the west end east of the solver SRAMs
+   * - ``sat_status_q[15:0]``, ``irq_status_q[5]``
+     - ``s_axi_aclk``
+     - beside ``irq_status_q``
+   * - ``u_ctrl_irq`` bit 5
+     - ``s_axi_aclk``, behind the gate of ``u_ctrl_irq``
+     - beside bits 0 to 4
+   * - decode of offset ``0x044``, the clear of ``SAT_STATUS``, the new read data bits and the
+       OKAY response at ``0x044``
+     - none
+     - beside the read data register ``u_r_data`` and the error flags
+
+The flags leave the lanes unregistered, because a register beside each lane would need
+``cross_rst_n`` across the strip. Rule 1 of the register file's resets holds for every new
+register: the stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
+``irq_status_q[5]`` by ``rst_axi_n``, and the enable bit by ``config_rst_n``, as their
+released neighbours are. Each flag is therefore a path of one ``clk`` period from a lane
+register through at most five gates and up to 3.5 mm of wire to its stretcher. At about
+0.3 ns per buffered millimetre at the slow corner this takes roughly 1.5 ns of the 6.25 ns.
+The ECO buffers these 16 nets and leaves every released net's buffering as it is.
+
+Read data and responses change only where the register map changed. The ECO adds an OR
+term at the ``d`` input of each read data bit that gains a value (bits 15 to 0 at ``0x044``,
+bit 13 of ``CTRL``, bit 5 of ``IRQ_STATUS``, bits 9 and 8 of ``ID``) and gates the error
+flag of a read or write at ``0x044`` low. Each term is enabled by the picked access and its
+decoded word address, rebuilt from the held address registers, so the released decode is
+left untouched.
+
+Clocks, resets and scan
+-----------------------
+
+Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). It hangs on a leaf net of the built
+clock tree of its own clock that drives fewer than eight sinks, the nearest such leaf
+first, so no tree buffer is added or resized and no leaf exceeds the kit's fanout limit of
+8. Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
+flops.
+
+Each new flop is linked into the scan chain of the nearest released flop of the same clock,
+right after it, so every chain keeps its ``s_axi_aclk`` part first and its single lockup
+latch, and no chain ends on a synchronizer. The ECO writes the new chain order, and the scan
+shift check runs through all 16 chains on the ECO's netlist.
+
+Method and targets
+------------------
+
+The ECO script reads the released routed and repaired database, takes out the fill cells,
+creates and connects the new cells by name, places each at the centre of the pins that it
+connects, and legalizes the new cells alone with every released cell locked. It then routes
+the new and changed nets incrementally, repairs slew, capacitance and timing of the nets that
+it touched, fills the rows again and writes the database. The finish stage merges the GDS
+and writes the views as for the released layout. The ``[frozen]`` table of the ECO's
+sign-off checks that the pins, the outline and the placement of every released cell are
+unchanged. The plan's targets stand there as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Cells added
+     - at most 700
+     - 50 flops, about 330 gates, buffers on the 16 flag nets
+   * - Cells resized
+     - 0
+     - released cells keep their masters
+   * - Cells moved
+     - 0
+     - released cells are locked
+   * - Nets rerouted
+     - at most 2,000
+     - about 600 new nets, 250 tapped lane and register nets, clock leaves, scan links
+   * - Setup and hold slack
+     - no worse than release 1.1 (R20: +0.113 ns, +0.126 ns)
+     - the new paths have several nanoseconds to spare

@@ -59,6 +59,13 @@ def identity_taps(taps):
     return values
 
 
+def full_scale(values, bits):
+    """True where a value is at either end of the range of its width."""
+    high = (1 << (bits - 1)) - 1
+    values = np.asarray(values, dtype=np.int64)
+    return (values == high) | (values == -high - 1)
+
+
 def corrected_samples(samples, offsets):
     """x' = sat12(x - offset), for frames of eight samples."""
     return saturate(np.asarray(samples, dtype=np.int64) - offsets, SAMPLE_BITS)
@@ -150,6 +157,8 @@ class Pipeline:
         self.active = {}
         self.cor_sample = np.zeros(LANES, dtype=np.int64)
         self.cor_valid = 0
+        self.source_full = np.zeros(LANES, dtype=bool)
+        self.output_full = np.zeros(LANES, dtype=bool)
         self.now = 0
 
     def output(self, frame):
@@ -177,6 +186,10 @@ class Pipeline:
         offsets = np.array([bank.active_offset for bank in self.banks], dtype=np.int64)
         self.xprime[t] = corrected_samples(self.in_sample, offsets)
         self.valid[t] = self.in_valid
+
+        # Full-scale flags of SAT_STATUS: x' of this cycle's frame, y of the frame in cor_q
+        self.source_full = full_scale(self.xprime[t], SAMPLE_BITS) & bool(self.in_valid)
+        self.output_full = full_scale(self.cor_sample, OUTPUT_BITS) & bool(self.cor_valid)
         self.active[t] = [bank.active_taps.copy() for bank in self.banks]
 
         # Output frame t-3 enters cor_q at the closing edge when frames t-4..t-2 are valid

@@ -16,17 +16,25 @@ RESYNCS = 0x024
 SOL_UPDATES = 0x028
 IRQ_STATUS = 0x030
 SNAP_STATUS = 0x040
+SAT_STATUS = 0x044
+
+# revision in ID[15:8]; release 1.1 is revision 1 and has no SAT_STATUS
+REVISION = 2
 
 # registers held in the s_axi_aclk domain, with their writable bits
 BUS_REGISTERS = {
     ID: 0,
-    CTRL: 0x1F07,
+    CTRL: 0x3F07,
     STEP_OFFSET: 0xFFF,
     STEP_GAIN: 0xFFF,
     STEP_DELAY: 0xFFF,
     STEP_DIE: 0xFFF,
-    IRQ_STATUS: 0x1F,
+    IRQ_STATUS: 0x3F,
+    SAT_STATUS: 0xFFFF,
 }
+
+# IRQ_STATUS bits
+SOL_DONE, CRC_ERROR, RESYNC, SNAP_DONE, EPOCH, SATURATION = range(6)
 
 # read-only registers that the clk domain answers
 CLOCK_REGISTERS = (STATUS, SETS, CRC_ERRORS, RESYNCS, SOL_UPDATES, SNAP_STATUS)
@@ -46,8 +54,8 @@ ERROR = "error"
 RESPONSE_CYCLES = {"local": 1, "error": 1, "status": 3, "stats": 3, "coef": 3, "snapshot": 5}
 
 
-def id_value(taps):
-    return 0x52490100 | taps
+def id_value(taps, revision=REVISION):
+    return 0x52490000 | revision << 8 | taps
 
 
 def decode(address, write, strobe=0xF, coef_source=0, taps=7):
@@ -130,3 +138,17 @@ def sign_extend(value, bits):
 def coef_word(value, bits):
     """Read value of a tap (14 bits) or offset (12 bits), sign-extended to 32 bits."""
     return sign_extend(value, bits) & 0xFFFFFFFF
+
+
+def clear_bits(old, data, strobe, writable):
+    """Value of a W1C register after a write: 1s in enabled bytes clear their bits."""
+    return old & ~write_bytes(0, data, strobe, writable)
+
+
+def sat_status_events(source_full, output_full):
+    """SAT_STATUS bits that one clk cycle sets, from the two flags of each lane."""
+    value = 0
+    for lane in range(8):
+        value |= int(bool(output_full[lane])) << lane
+        value |= int(bool(source_full[lane])) << (8 + lane)
+    return value

@@ -278,6 +278,32 @@ valid output frame while ``cor_valid`` is low, and is 0 until the first valid on
    * - ``cor_q``
      - the frame in ``tree_q`` is valid
 
+Full-scale flags
+----------------
+
+Each lane gives the register file two flags for ``SAT_STATUS``, both decoded from registers
+that the pipeline has anyway and valid for one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Flag
+     - High while
+   * - ``cor_full_scale``
+     - ``cor_q_valid`` is high and ``cor_q`` holds -8192 or +8191, so bits 12 to 0 all
+       differ from bit 13
+   * - ``src_full_scale``
+     - ``dist_q_valid`` is high and the lane's own sample in ``dist_q`` is -2048 or +2047
+
+``dist_q`` holds the sample as Booth digits ``{two, one, negative}``, so the 12-bit value is
+read back from them. The negative bit of digit ``i`` is sample bit ``2i+1``, and the one
+bit is the XOR of bits ``2i`` and ``2i-1``. A sample at full scale has every bit below the
+sign opposite to the sign, so its digits 0 to 4 have negative bits opposite to that of
+digit 5, digit 0 has its one bit opposite to it too, and digits 1 to 5 have their one bits
+at zero. ``model/correction.py`` gives the same flags from ``x'`` and ``y``.
+
+
 Coefficient bank
 ----------------
 

@@ -16,8 +16,8 @@ is built, how each reset reaches the other domain, and the snapshot unit.
      - Contents
    * - ``axil_regs``
      - ``s_axi_aclk``
-     - AXI channels, the access engine, ``ID``, ``CTRL``, the steps, ``IRQ_STATUS`` and
-       ``irq``
+     - AXI channels, the access engine, ``ID``, ``CTRL``, the steps, ``IRQ_STATUS``,
+       ``SAT_STATUS`` and ``irq``
    * - ``axil_reset``
      - both
      - four ``reset_sync`` instances that carry each reset into the other domain
@@ -70,6 +70,13 @@ a change of the lowest bit of ``crc_errors`` or ``resyncs``, ``snap_done`` and
 ``s_axi_aclk`` edge, and sets its bit of ``IRQ_STATUS`` there. A counter that has saturated
 gives no more events.
 
+The 16 full-scale flags of the lanes (``full_scale``, the correction section gives their
+logic) are events 5 to 20 of the same stretchers, ``event_now_q`` and ``event_last_q`` in
+``axil_cross``. Each stretched flag sets its bit of ``SAT_STATUS``, and any of them sets
+``IRQ_STATUS`` bit 5. The flags are decoded from lane registers without a register of their
+own, so each is a path of one ``clk`` period from a lane's ``cor_q`` or ``dist_q`` to the
+stretchers at the west end of the strip.
+
 Resets
 ------
 
@@ -97,7 +104,7 @@ would see them change at any time. The register file therefore follows three rul
      - Clears
    * - ``rst_axi_n``
      - at once by ``s_axi_aresetn``
-     - AXI channel registers, the engine, ``IRQ_STATUS``, ``irq``
+     - AXI channel registers, the engine, ``IRQ_STATUS``, ``SAT_STATUS``, ``irq``
    * - ``config_rst_n``
      - right after ``axi_down`` rises, released two ``clk`` edges after it falls
      - ``CTRL`` and the steps, which the ``clk`` domain reads every cycle
