@@ -70,7 +70,7 @@ checks: xprop slack_place utilization scan
 
 # Feed points of the drop analysis against the final straps
 power_sources: final
-	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml $(CONFIG)
+	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml signoff/radome_ical_base.toml
 
 # Whole sign-off, from a clean checkout to the GDS, with the own checks first
 signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes

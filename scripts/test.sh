@@ -61,7 +61,7 @@ step floorplan make check
 
 # Feed points of the drop analysis against the straps of the frozen outline
 step power_sources python3 scripts/power_sources.py \
-  --def "$build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def" --toml signoff/radome_ical.toml
+  --def "$build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def" --toml signoff/radome_ical_base.toml
 
 # Clock tree and detailed route, with routed timing at both corners
 step route make route_report THREADS="$threads"

@@ -1,0 +1,33 @@
+# Radome-ICAL release 1.2: the functional ECO on the released layout
+
+include = ["signoff/radome_ical.limits.toml", "signoff/radome_ical_base.toml"]
+name = "radome_ical-eco"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/radome_ical.v"
+def = "build/eco/flow/final/radome_ical.def"
+gds = "build/eco/flow/final/radome_ical.gds"
+
+# The released routed and repaired layout is the start, and its pins, outline and placement stay
+[frozen]
+start = "build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
+keep = ["pins", "outline", "placement"]
+reason = "release 1.2 is a functional ECO on the routed database of release 1.1, handed over to chip integration"
+
+# ECO plan, specification section Functional ECO of release 1.2
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
