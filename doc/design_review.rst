@@ -8,8 +8,11 @@ case that fails. R1 to R12 were found in the first plan. R13 to R18 were found i
 review of the revised plan. R19 was found by a layout run of the frozen RTL, which built the
 plan's clock trunk and measured it against the tree builder's tree. R20 to R24 were found in a
 review of the changed clock plan (the specification's Clock tree section without the trunk),
-given only the requirements and that plan, by a reviewer who had no part in it. Every fix changed
-the plan, and no requirement was eased. Where a fix is still open, its row says so.
+given only the requirements and that plan, by a reviewer who had no part in it. R25 to R40 were
+found in a review of the planned ECO of release 1.2 (``SAT_STATUS``), given only the
+requirements, the plan and the changed specification, by a reviewer who had no part in the
+change, before its RTL and layout script were written. Every fix changed the plan, and no
+requirement was eased. Where a fix is still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
 says what each run checks.
@@ -226,3 +229,109 @@ says what each run checks.
      - Lockup latches stand where a chain passes from ``s_axi_aclk`` flops to ``clk`` flops, the
        flow repairs hold on scan hops, and sign-off checks hold in ``shift``.
      - sign-off ``slack`` in ``shift``, scan shift check
+   * - R25
+     - The plan cleared bit 8 of ``ID`` (revision ``0x01`` to ``0x02``) with an OR term, so
+       ``ID`` would read ``0x52490307``.
+     - serious
+     - Bit 8 gets an AND term that clears it on a read of ``ID``, and bit 9 an OR term.
+     - ``test=slave`` reads ``ID``; the equivalence check against the patched RTL
+   * - R26
+     - The nearest leaf with a free sink could be a gated clock, so a stretcher or a
+       ``SAT_STATUS`` flop would clock only when its gate opens, and scan would not show it.
+     - serious
+     - Every new flop but ``u_ctrl_irq`` bit 5 hangs on a free-running leaf, one reached from
+       the clock port through buffers and inverters alone. Where those are full, a leaf buffer
+       of the siblings' master joins their parent net.
+     - ``make clock_taps`` on the ECO layout, sign-off ``clocks`` and ``electrical``, the
+       bench on the ECO netlist
+   * - R27
+     - Placing every cell at the centre of its pins put lane 7's stretchers 1.5 mm east of the
+       register file, off the plan's table.
+     - moderate
+     - Gates go to the centre of the cells they connect, flops beside the released cells that
+       the table names, and the flag buffers along their lines.
+     - the ECO's placement report in runs/
+   * - R28
+     - 32 new sinks on ``cross_rst_n``, 17 on ``rst_axi_n`` and taps on lane registers whose
+       drivers may already drive 8 would break the fanout limit.
+     - serious
+     - A new input joins a net with fewer than eight sinks, or a buffer on it that has one, and
+       a new buffer hangs on such a net where the loads need more room.
+     - sign-off ``electrical``
+   * - R29
+     - The plan said no released register changes its function and left out the clear of
+       ``IRQ_STATUS`` bit 5 and the ``irq`` term, so ``irq`` would never rise for
+       ``SATURATION``.
+     - serious
+     - The plan names the four released registers whose next state changes (``u_r_data``,
+       ``b_err_q``, ``r_err_q``, ``irq_q``) and adds the clear and the ``irq`` term.
+     - ``test=slave`` with ``irq`` under ``CTRL`` bit 13; the equivalence check
+   * - R30
+     - Unregistered flags decoded from ``cor_q`` can pass through +8191 while the lane's
+       registers clear at an asynchronous ``rst_n``, and set a ``SAT_STATUS`` bit that no
+       sample caused. An event just before the fall of ``rst_n`` had no defined outcome.
+     - serious
+     - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its own reset, so a flag
+       changes only at an edge or to zero. The interface gives the window in which an event is
+       lost at the fall of ``rst_n``.
+     - ``test=reset_alone``; gate simulation of the ECO netlist
+   * - R31
+     - Which events are recorded around ``s_axi_aresetn`` was not defined.
+     - moderate
+     - The interface gives the edge after the rise from which every event is recorded.
+     - ``test=slave``
+   * - R32
+     - The model's 12-bit flag stood one cycle ahead of the hardware's, and its helper mixed
+       two pipeline points under one cycle.
+     - minor
+     - The model says which frame each flag belongs to and when the lane registers it.
+     - review of ``model/correction.py``
+   * - R33
+     - The read-back from the Booth digits holds only if the recoder gives the negative bit of a
+       zero digit as the sample bit, which the plan did not state.
+     - moderate
+     - The correction section states the recoder's rule, and the flag was checked against all
+       4,096 sample values.
+     - the equivalence and rtl checks of the ECO netlist against the patched RTL, the bench
+   * - R34
+     - ``dist_q_valid`` and ``cor_q_valid`` were not defined, so a flag might need lane 0's
+       valid bit across the strip.
+     - minor
+     - Both are named as each lane's own valid registers.
+     - the ECO's timing report of the flag paths
+   * - R35
+     - The wire delay of 0.3 ns per buffered millimetre had no source.
+     - minor
+     - The plan quotes the slack of the flag paths from the ECO's timing report instead.
+     - the ECO's timing report in runs/
+   * - R36
+     - A read at the edge that sets a bit had no defined result.
+     - minor
+     - A read returns the bits as they were just before the edge at which ``s_axi_rvalid``
+       rises.
+     - ``test=slave``
+   * - R37
+     - New flops join the chains near the register file, so the chains are no longer of equal
+       length, and new scan hops may cross into gated subtrees in ``shift``.
+     - minor
+     - The plan states the unequal lengths, and sign-off times ``shift`` at both corners.
+     - scan shift check through all 16 chains, sign-off ``slack`` in ``shift``
+   * - R38
+     - Firmware of release 1.1 may have written 1 to ``CTRL`` bit 13, which release 1.1
+       ignored, and would then see ``irq`` for ``SATURATION``. Bit 5 could also be read as a
+       level of ``SAT_STATUS``.
+     - minor
+     - The interface tells release 1.1 firmware to keep bit 13 at 0 and states that bit 5 is an
+       event bit.
+     - ``test=slave``
+   * - R39
+     - The fill cells are taken out and placed again, so the frozen placement check would fail
+       on them.
+     - moderate
+     - The ``[frozen]`` table excepts the fill cells, with the reason.
+     - sign-off ``frozen``
+   * - R40
+     - The verification and integration documents and this table did not mention the change.
+     - minor
+     - They describe release 1.2.
+     - review of the documents

@@ -510,24 +510,39 @@ whichever of the two ``clk`` phases it falls in. Count rising edges of ``clk`` f
 at which the frame is taken:
 
 - ``COR_FULL``: from the edge at which the sample appears on ``cor_data``, the bit reads 1
-  from the second or third edge after it, whichever is a rising edge of ``s_axi_aclk``.
+  from the third or fourth edge after it, whichever is a rising edge of ``s_axi_aclk``.
 - ``SRC_FULL``: from the edge at which ``adc_data`` and ``adc_valid`` are taken, the bit
-  reads 1 from the third or fourth edge after it, whichever is a rising edge of
+  reads 1 from the fourth or fifth edge after it, whichever is a rising edge of
   ``s_axi_aclk``.
 
-``IRQ_STATUS.SATURATION`` is set at the same edge, and ``irq`` follows one ``s_axi_aclk``
-cycle later if ``CTRL`` bit 13 is set. A read returns the bits as they are at the edge at
-which the read is executed.
+``IRQ_STATUS.SATURATION`` is set at the same edge, and ``irq`` rises one ``s_axi_aclk`` cycle
+later if ``CTRL`` bit 13 is set. ``SATURATION`` is an event bit like the others: it is set
+again by every event, even one whose ``SAT_STATUS`` bit is already set, and clearing
+``SAT_STATUS`` does not clear it.
+
+A read of ``SAT_STATUS`` returns the bits as they were just before the rising edge of
+``s_axi_aclk`` at which ``s_axi_rvalid`` rises. A bit that is set at that edge is seen by
+the next read.
 
 Writing 1 to a bit clears it. Bits ``[7:0]`` are cleared only with ``s_axi_wstrb[0]`` high,
 and bits ``[15:8]`` only with ``s_axi_wstrb[1]`` high. If a write of 1 and a new event meet
 on a bit at one edge, the bit stays set. Bits ``[31:16]`` read as zero and ignore writes.
-``rst_n`` does not clear ``SAT_STATUS``. The events stop while the ``clk`` domain is in
-reset, because no frame is valid then.
+
+Around a reset:
+
+- ``rst_n`` does not clear ``SAT_STATUS``. The events stop while the ``clk`` domain is in
+  reset, because no frame is valid then. An event is lost if ``rst_n`` falls before the second
+  edge after its sample appeared on ``cor_data`` (``COR_FULL``), or before the third edge
+  after ``adc_data`` was taken (``SRC_FULL``).
+- ``s_axi_aresetn`` clears ``SAT_STATUS`` and ``IRQ_STATUS`` at once, and events are lost
+  while it is low. Every event whose sample appears on ``cor_data``, or is taken from
+  ``adc_data``, at or after the third rising edge of ``s_axi_aclk`` after ``s_axi_aresetn``
+  rises is recorded. An earlier one may be lost.
 
 Revision ``0x01`` of the block (release 1.1) has no ``SAT_STATUS``, and an access to
 ``0x044`` there answers SLVERR. It also has only five bits in ``IRQ_STATUS`` and
-``IRQ_ENABLE``.
+``IRQ_ENABLE``, and it ignores writes to ``CTRL`` bit 13. Firmware written for release 1.1
+must therefore keep that bit at 0, or handle ``SATURATION``.
 
 Statistics window
 -----------------

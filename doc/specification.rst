@@ -10,7 +10,7 @@ subtracts each lane's offset and filters each lane with taps that apply gain and
 delay together. It also measures the statistics of the corrected samples, from which the
 master die solves new coefficients for every die of the digitizer.
 
-The block is one flat macro, ``radome_ical``, in IHP SG13G2. It contains about 105,000
+The block is one flat macro, ``radome_ical``, in IHP SG13G2. It contains about 118,500
 placed cells and seven SRAM macros, and it is closed at 6.25 ns at the slow corner
 (1.08 V, 125 C). A NumPy model in ``model/`` defines every output bit, statistic, frame
 and coefficient, and the unit sections of this document state the rules that it
@@ -474,6 +474,68 @@ offsets and the first output frame that uses the new taps.
 .. include:: spec/registers.rst
 
 
+Size
+====
+
+The block is planned at about 118,500 placed cells, without fill and taps, with ``TAPS`` at 7.
+Synthesis gives 93,670 cells, and the layout adds the buffering that the kit's fanout limit of
+8 needs on a flat netlist of 13,233 registers, a clock tree whose leaves drive 8 sinks at
+most, and the timing and hold repairs. The table gives each step's share in the layout of
+run R19, whose 118,466 placed cells are the count that sign-off reports. The Radome-ICAL
+requirements estimate about 105,000. The buffering and the tree are what keep the block over
+that estimate, and neither can shrink without a change to the function or to the kit's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cells
+     - Total
+   * - Synthesis, with 13,233 registers and 1,513 clock gates
+     - 93,670
+     - 93,670
+   * - Synthesized buffers, inverters and ties that the layout takes out
+     - -4,584
+     - 89,086
+   * - Tie cells, one for each tied pin
+     - 1,089
+     - 90,175
+   * - Scan lockup latches (9) with their ties, and chain-end buffers (32)
+     - 50
+     - 90,225
+   * - Port buffers
+     - 392
+     - 90,617
+   * - Buffering for the fanout limit, slew and load at placement
+     - 15,138
+     - 105,755
+   * - Setup repair at placement
+     - 506
+     - 106,261
+   * - Clock tree, with the padding of ``s_axi_aclk``
+     - 5,986
+     - 112,247
+   * - Setup repair after the tree
+     - 220
+     - 112,467
+   * - Repair after global routing, of fanout, slew, load and setup
+     - 1,363
+     - 113,830
+   * - Slew and load repair on the routed wires
+     - 788
+     - 114,618
+   * - Hold buffers (7 at placement, 901 after the tree, 1,631 after global routing and
+       1,303 on the routed wires)
+     - 3,842
+     - 118,460
+   * - Antenna diodes
+     - 6
+     - 118,466
+
+The swap to scan flops replaces each register in place and adds no cell.
+
+
 Floorplan
 =========
 
@@ -862,80 +924,106 @@ scripts and layout keep building unchanged, and the change lives in ``eco/``.
      - the ECO's own sign-off, with the same locked limits and a ``[frozen]`` table
 
 The patched copy is synthesized as the reference of the equivalence check, and the
-testbench runs on it. The synthesized netlist of the patched RTL differs from the released
-one by exactly the 50 new registers, so no released register changes its function.
+testbench runs on it. Its synthesized netlist has the 13,233 registers of the released one
+under the same names and 66 new ones. Four released registers change their next state: the
+read data register ``u_r_data``, the response error flags ``b_err_q`` and ``r_err_q``, and
+``irq_q``. Every other released register keeps its function.
 
 New logic
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 34 14 52
 
    * - Logic
      - Clock
      - Placed
-   * - ``cor_full_scale`` of each lane, 13 XOR gates and an AND tree on ``cor_q``
-     - none
-     - beside the lane's ``cor_q`` at the north edge
-   * - ``src_full_scale`` of each lane, on the lane's own ``dist_q`` digits
-     - none
-     - beside that ``dist_q`` group
-   * - ``event_now_q[20:5]`` and ``event_last_q[20:5]`` in ``axil_cross``
+   * - full-scale decode of ``cor_q`` (13 XOR gates and an AND tree with ``cor_q_valid``) and
+       of the lane's own ``dist_q`` digits with ``dist_q_valid``, into ``cor_full_q`` and
+       ``src_full_q``
      - ``clk``
-     - beside the five released stretchers, at the west end east of the solver SRAMs
-   * - ``sat_status_q[15:0]``, ``irq_status_q[5]``
+     - beside the lane's ``cor_q`` and its own ``dist_q`` group, the flops on the lane's
+       reset
+   * - ``event_now_q[20:5]`` and ``event_last_q[20:5]`` in ``axil_cross``, with the OR of each
+       pair
+     - ``clk``
+     - beside the five released stretchers, at the west end east of the solver SRAMs, on
+       ``cross_rst_n``
+   * - ``sat_status_q[15:0]`` and its clear, ``irq_status_q[5]`` and its clear (bit 5 of a
+       write of 1 to ``IRQ_STATUS`` with ``s_axi_wstrb[0]``), the OR of the 16 stretched
+       flags
      - ``s_axi_aclk``
-     - beside ``irq_status_q``
+     - beside ``irq_status_q``, on ``rst_axi_n``
    * - ``u_ctrl_irq`` bit 5
      - ``s_axi_aclk``, behind the gate of ``u_ctrl_irq``
-     - beside bits 0 to 4
-   * - decode of offset ``0x044``, the clear of ``SAT_STATUS``, the new read data bits and the
-       OKAY response at ``0x044``
+     - beside bits 0 to 4, on ``config_rst_n``
+   * - decode of offsets ``0x000``, ``0x004``, ``0x030`` and ``0x044`` from the held
+       addresses, the new read data bits, the OKAY response at ``0x044`` and the ``irq``
+       term ``irq_status_q[5] & CTRL[13]``
      - none
-     - beside the read data register ``u_r_data`` and the error flags
+     - beside ``u_r_data``, the error flags and ``irq_q``
 
-The flags leave the lanes unregistered, because a register beside each lane would need
-``cross_rst_n`` across the strip. Rule 1 of the register file's resets holds for every new
-register: the stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
+Each lane registers its two flags, so a flag changes only at a ``clk`` edge or, at the
+lane's reset, to zero. The multi-bit decode can pass through a full-scale pattern while
+``cor_q`` clears at an asynchronous reset, and the register keeps that glitch off the long
+wire. The flag registers are written and read in the ``clk`` domain, so they take the lane's
+reset. Rule 1 of the register file's resets holds for every new register that the other
+domain reads: the stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
 ``irq_status_q[5]`` by ``rst_axi_n``, and the enable bit by ``config_rst_n``, as their
-released neighbours are. Each flag is therefore a path of one ``clk`` period from a lane
-register through at most five gates and up to 3.5 mm of wire to its stretcher. At about
-0.3 ns per buffered millimetre at the slow corner this takes roughly 1.5 ns of the 6.25 ns.
-The ECO buffers these 16 nets and leaves every released net's buffering as it is.
+released neighbours are.
 
-Read data and responses change only where the register map changed. The ECO adds an OR
-term at the ``d`` input of each read data bit that gains a value (bits 15 to 0 at ``0x044``,
-bit 13 of ``CTRL``, bit 5 of ``IRQ_STATUS``, bits 9 and 8 of ``ID``) and gates the error
-flag of a read or write at ``0x044`` low. Each term is enabled by the picked access and its
-decoded word address, rebuilt from the held address registers, so the released decode is
-left untouched.
+Each flag is then a path of one ``clk`` period from a flop beside its lane, over up to
+3.5 mm of wire, to its stretcher. The ECO buffers these 16 nets along a straight line at a
+fixed pitch and leaves every released net's buffering as it is. The ECO's timing report gives
+the slack of these paths.
+
+Read data and responses change only where the register map changed. Bits 15 to 0 at
+``0x044``, bit 13 of ``CTRL``, bit 5 of ``IRQ_STATUS`` and bit 9 of ``ID`` gain an OR term at
+the ``d`` input of their read data bit, and bit 8 of ``ID`` an AND term that clears it. The
+error flag of a read or a write at ``0x044`` gets an AND term that clears it. Each term is
+enabled by the picked access and its decoded word address, rebuilt from the held address
+registers, so the released decode is left untouched.
 
 Clocks, resets and scan
 -----------------------
 
-Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). It hangs on a leaf net of the built
-clock tree of its own clock that drives fewer than eight sinks, the nearest such leaf
-first, so no tree buffer is added or resized and no leaf exceeds the kit's fanout limit of
-8. Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
+Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). Except for bit 5 of ``u_ctrl_irq``,
+each hangs on a free-running leaf of its own clock, one whose path from the clock port passes
+only buffers and inverters and no clock gate. The ECO takes the nearest such leaf that drives
+fewer than eight sinks. Where the leaves near the register file are full, it adds a leaf
+buffer of its siblings' master on their parent net, if that net drives fewer than eight
+sinks, so no released clock buffer is resized and no net exceeds the kit's fanout limit of 8.
+Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
 flops.
+
+Every other net that the ECO loads (the reset nets, ``scan_en``, the lane registers that the
+decode reads and the held address and data registers) obeys the same rule. A new input joins
+the net itself when the net drives fewer than eight sinks, or else a buffer on it that does,
+and a new buffer hangs on such a net where the new loads need more room.
 
 Each new flop is linked into the scan chain of the nearest released flop of the same clock,
 right after it, so every chain keeps its ``s_axi_aclk`` part first and its single lockup
-latch, and no chain ends on a synchronizer. The ECO writes the new chain order, and the scan
-shift check runs through all 16 chains on the ECO's netlist.
+latch, and no chain ends on a synchronizer. The chains that pass the register file and the
+lanes grow by the new flops, so the chains are no longer all of one length. The ECO writes
+the new chain order, and the scan shift check runs through all 16 chains on the ECO's
+netlist. Sign-off times both modes, ``shift`` too, at both corners.
 
 Method and targets
 ------------------
 
-The ECO script reads the released routed and repaired database, takes out the fill cells,
-creates and connects the new cells by name, places each at the centre of the pins that it
-connects, and legalizes the new cells alone with every released cell locked. It then routes
-the new and changed nets incrementally, repairs slew, capacitance and timing of the nets that
-it touched, fills the rows again and writes the database. The finish stage merges the GDS
-and writes the views as for the released layout. The ``[frozen]`` table of the ECO's
-sign-off checks that the pins, the outline and the placement of every released cell are
-unchanged. The plan's targets stand there as goals.
+The ECO script reads the released routed and repaired database and takes out the fill
+cells. It creates and connects the new cells by name. Gates are placed at the centre of the
+cells that they connect, the flops at the released cells named in the table, and the flag
+buffers along their lines. The script legalizes the new cells alone with every released cell
+locked. It then routes the new and changed nets incrementally, reports timing at both
+corners on extracted wires, fills the rows again and writes the database. The finish stage
+merges the GDS and writes the views as for the released layout.
+
+The ``[frozen]`` table of the ECO's sign-off checks that the pins, the outline and the
+placement of every released cell are unchanged. The fill cells are its only exception,
+because they are taken out and placed again around the new cells. The plan's targets stand
+there as goals.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +1034,8 @@ unchanged. The plan's targets stand there as goals.
      - Derivation
    * - Cells added
      - at most 700
-     - 50 flops, about 330 gates, buffers on the 16 flag nets
+     - 66 flops, about 330 gates, buffers on the 16 flag nets, on the reset and scan enable
+       nets and leaf buffers
    * - Cells resized
      - 0
      - released cells keep their masters
@@ -958,4 +1047,4 @@ unchanged. The plan's targets stand there as goals.
      - about 600 new nets, 250 tapped lane and register nets, clock leaves, scan links
    * - Setup and hold slack
      - no worse than release 1.1 (R20: +0.113 ns, +0.126 ns)
-     - the new paths have several nanoseconds to spare
+     - the new paths start and end at flops with most of a period to spare

@@ -187,7 +187,8 @@ class Pipeline:
         self.xprime[t] = corrected_samples(self.in_sample, offsets)
         self.valid[t] = self.in_valid
 
-        # Full-scale flags of SAT_STATUS: x' of this cycle's frame, y of the frame in cor_q
+        # Full-scale flags of SAT_STATUS: x' of the frame in in_q, y of the frame in cor_q
+        # The lane registers the x' flag two cycles later and the y flag one cycle later.
         self.source_full = full_scale(self.xprime[t], SAMPLE_BITS) & bool(self.in_valid)
         self.output_full = full_scale(self.cor_sample, OUTPUT_BITS) & bool(self.cor_valid)
         self.active[t] = [bank.active_taps.copy() for bank in self.banks]

@@ -146,7 +146,7 @@ def clear_bits(old, data, strobe, writable):
 
 
 def sat_status_events(source_full, output_full):
-    """SAT_STATUS bits that one clk cycle sets, from the two flags of each lane."""
+    """SAT_STATUS bits that the two flags of each lane set, each flag for its own frame."""
     value = 0
     for lane in range(8):
         value |= int(bool(output_full[lane])) << lane

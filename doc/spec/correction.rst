@@ -281,28 +281,30 @@ valid output frame while ``cor_valid`` is low, and is 0 until the first valid on
 Full-scale flags
 ----------------
 
-Each lane gives the register file two flags for ``SAT_STATUS``, both decoded from registers
-that the pipeline has anyway and valid for one cycle.
+Each lane gives the register file two flags for ``SAT_STATUS``. Both are decoded from
+registers that the pipeline has anyway and registered beside the lane, in ``cor_full_q`` and
+``src_full_q``, which the lane's reset clears.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Flag
-     - High while
-   * - ``cor_full_scale``
+   * - Register
+     - Loaded with 1 when, in the cycle before
+   * - ``cor_full_q``
      - ``cor_q_valid`` is high and ``cor_q`` holds -8192 or +8191, so bits 12 to 0 all
        differ from bit 13
-   * - ``src_full_scale``
+   * - ``src_full_q``
      - ``dist_q_valid`` is high and the lane's own sample in ``dist_q`` is -2048 or +2047
 
-``dist_q`` holds the sample as Booth digits ``{two, one, negative}``, so the 12-bit value is
-read back from them. The negative bit of digit ``i`` is sample bit ``2i+1``, and the one
-bit is the XOR of bits ``2i`` and ``2i-1``. A sample at full scale has every bit below the
-sign opposite to the sign, so its digits 0 to 4 have negative bits opposite to that of
-digit 5, digit 0 has its one bit opposite to it too, and digits 1 to 5 have their one bits
-at zero. ``model/correction.py`` gives the same flags from ``x'`` and ``y``.
-
+``dist_q_valid`` and ``cor_q_valid`` are the lane's own valid bits of the frame in ``dist_q``
+and in ``cor_q``, in the valid chain of every lane. ``dist_q`` holds the sample as Booth
+digits ``{two, one, negative}``, so the 12-bit value is read back from them. ``booth_recode``
+gives the negative bit of digit ``i`` as sample bit ``2i+1``, also for a digit of zero, and
+the one bit as the XOR of bits ``2i`` and ``2i-1``. A sample at full scale has every bit below
+the sign opposite to the sign, so its digits 0 to 4 have negative bits opposite to that of
+digit 5, digit 0 has its one bit opposite to it too, and digits 1 to 5 have their one bits at
+zero. ``model/correction.py`` gives the same flags from ``x'`` and ``y``.
 
 Coefficient bank
 ----------------

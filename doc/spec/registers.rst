@@ -73,9 +73,8 @@ gives no more events.
 The 16 full-scale flags of the lanes (``full_scale``, the correction section gives their
 logic) are events 5 to 20 of the same stretchers, ``event_now_q`` and ``event_last_q`` in
 ``axil_cross``. Each stretched flag sets its bit of ``SAT_STATUS``, and any of them sets
-``IRQ_STATUS`` bit 5. The flags are decoded from lane registers without a register of their
-own, so each is a path of one ``clk`` period from a lane's ``cor_q`` or ``dist_q`` to the
-stretchers at the west end of the strip.
+``IRQ_STATUS`` bit 5. Each flag is registered beside its lane, so it is a path of one ``clk``
+period from that register to the stretchers at the west end of the strip.
 
 Resets
 ------
