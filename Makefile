@@ -17,7 +17,8 @@ include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
 
-.PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources
+.PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
+  picture
 
 all: place
 
@@ -71,6 +72,15 @@ checks: xprop slack_place utilization scan
 # Feed points of the drop analysis against the final straps
 power_sources: final
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml signoff/radome_ical_base.toml
+
+# Placement picture by unit, of the final layout or of another DEF
+PICTURE_DEF ?= $(LAYOUT_BUILD)/final/radome_ical.def
+PICTURE ?= $(BUILD)/pictures/final.png
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+picture: $(PICTURE_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE)
 
 # Whole sign-off, from a clean checkout to the GDS, with the own checks first
 signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes

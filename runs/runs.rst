@@ -265,6 +265,15 @@ figures come from the reports named in each record.
      - not run
      - 0
      - not counted
+   * - P1
+     - placement picture of R19's final DEF by unit: no lane lies in its own column
+     - picture
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 118,460 cells drawn
 
 R01: first cell count
 =====================
@@ -918,3 +927,85 @@ the kit's rules, against 590 without the extra ones in R20, found no marker, and
 a new layout needs this run again. Density was not checked: the block carries no fill, which
 the chip adds (see the integration notes).
 
+P1: the placement picture by unit
+=================================
+
+The README's picture of R19 showed mostly the TopMetal1 straps and the clock tree. ``make
+picture`` now draws the placement of a DEF with KLayout's Python module (``flow/picture.py``),
+each standard cell in the colour of its unit, the SRAMs outlined and named, and each pin
+marked on its edge in the colour of its port group, without straps or wires. A cell whose
+instance name starts with ``g_lane[k]``, ``u_snapshot``, ``u_link``, ``u_sign_corr``,
+``u_solver``, ``u_regs`` or ``u_epoch`` belongs to that unit. The cells that synthesis and the
+repairs named on their own take the unit that most of their nearest named neighbours share on
+the signal nets, and the clock tree takes none. The edges come from the pins' places in the
+DEF::
+
+   picture: 118460 standard cells and 7 macros
+   picture: units spread over the nets in 14 rounds
+   picture: samples pins: 97 south
+   picture: corrected samples pins: 113 north
+   picture: register bus pins: 117 west
+   picture: link pins: 68 west
+   picture: clocks, resets, straps, scan pins: 1 south, 23 west, 16 east
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Shows
+     - Size
+   * - before (R19)
+     - all layers of the routed DEF, TopMetal1 straps on top
+     - 1000 pixels wide, about 340 kB
+   * - after (P1)
+     - cells by unit, SRAMs, pins by group and edge, legend
+     - 1400 x 421 pixels, 245 kB
+
+The picture shows that the placement does not keep the lanes in the columns of the
+specification's Floorplan section. The floorplan's lane regions are 334 um wide from
+x = 1,238 um, and each lane's registers (``g_lane[k]``, found by name) lie mostly elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Own column (um)
+     - Registers in it
+     - Median x of the registers (um)
+   * - 0
+     - 1,238 to 1,572
+     - 1%
+     - 2,922
+   * - 1
+     - 1,572 to 1,906
+     - 29%
+     - 2,857
+   * - 2
+     - 1,906 to 2,240
+     - 12%
+     - 2,558
+   * - 3
+     - 2,240 to 2,574
+     - 7%
+     - 2,891
+   * - 4
+     - 2,574 to 2,909
+     - 0%
+     - 3,220
+   * - 5
+     - 2,909 to 3,243
+     - 7%
+     - 3,228
+   * - 6
+     - 3,243 to 3,577
+     - 21%
+     - 3,252
+   * - 7
+     - 3,577 to 3,911
+     - 1%
+     - 2,415
+
+The statistics of all eight lanes lie between x = 1,560 and 2,500 um, and the correction
+pipelines and coefficient banks between x = 2,100 and 4,000 um (5th to 95th percentile of
+each unit's registers). Sign-off passed on this layout (R20), and the layout was not changed.
+The cost of the longer sample and corrected-sample wires was not measured.
