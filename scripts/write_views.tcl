@@ -13,7 +13,8 @@ foreach sram $srams {
   read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
 }
 read_db $::env(STAGE_DB)
-read_spef $::env(STAGE_SPEF)
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 
 # Write the netlist with the supply pins of every cell and macro
 if {$mode eq "func"} {
