@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stamp is rewritten only when the digest of its inputs changes, so a stage is redone when the
 # content of its inputs changes and not when their dates do, as in a fresh checkout.
 STAMPS = $(BUILD)/stamps
-LAYOUT_REPORTS = flow/report_%.tcl flow/picture.tcl flow/check_route.tcl flow/write_%.tcl
+LAYOUT_REPORTS = flow/report_%.tcl flow/check_route.tcl flow/write_%.tcl
 LAYOUT_INPUTS = flow/config.mk $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) constraints/func.sdc
 
 define stamp_recipe
@@ -53,7 +53,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread clock_taps final picture clean_layout
+  eco_check port_spread clock_taps final clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -167,14 +167,6 @@ final: eco
 	mkdir -p $(LAYOUT_BUILD)/final
 	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
 	cp $(RESULTS)/6_final.gds $(LAYOUT_BUILD)/final/radome_ical.gds
-
-# Picture of the final layout
-picture: $(BUILD)/pictures/final.png
-
-$(BUILD)/pictures/final.png: $(LAYOUT_BUILD)/final/radome_ical.def
-	@mkdir -p $(dir $@)
-	STAGE_DEF=$< PICTURE=$@ PICTURE_WIDTH=1000 PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
 
 # Timing of one stage at the slow corner
 define stage_report
