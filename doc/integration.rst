@@ -198,28 +198,65 @@ each written in a session of its own and resting on the kit's SRAM Liberty for t
        TopMetal1, nothing on TopMetal2
      - 215 kB, in ``views/``
    * - Liberty
-     - a timing model for each corner, from constraints without the driving cells. Its
-       setup, hold and clock-tree arcs include the block's 5% derates, and its
-       clock-to-output arcs are nominal, so that your own derates apply to them
+     - a timing model for each corner, from constraints without the driving cells and on
+       that corner's SPEF. Its setup, hold and clock-tree arcs include the block's 5% derates,
+       and its clock-to-output arcs are nominal, so that your own derates apply to them
      - 1.4 MB each, in ``views/``
    * - Netlist
      - the final Verilog netlist with the scan chains stitched and the VDD and VSS pins of
        every cell and SRAM connected
      - about 35 MB
    * - SPEF
-     - the extracted parasitics for each corner. The kit's flow has one set of extraction
-       rules, so the three files carry the same wires
-     - about 190 MB each
+     - the parasitics that sign-off times at each corner, one file a corner (see below)
+     - about 135 MB each (run V1), and their totals in ``views/``
    * - SDC
      - the block's constraints for ``func`` and ``shift`` as read on the routed layout, each
        port budget naming the register it counts from
      - 230 kB each, in ``views/``
 
+The parasitics are extracted once from the routed layout, with the kit's nominal extraction
+rules and the via resistances of the technology LEF, as sign-off's timing extracts them. The
+kit has no rules for the other corners, so the slow and fast files are the nominal one with
+every capacitance, couplings included, scaled in the ``*C_UNIT`` line. The resistance is the
+same at every corner. Time the block at each corner with that corner's file, and make sure
+that your timer reads the value of ``*C_UNIT`` and not only its unit, or it times the slow and
+fast corners on nominal capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - File
+     - Corner
+     - ``*C_UNIT``
+     - Resistance
+     - Net capacitance
+   * - ``radome_ical_slow.spef``
+     - ``slow_1p08V_125C``
+     - 1.12 PF
+     - nominal
+     - 1300.462 pF
+   * - ``radome_ical_typ.spef``
+     - ``typ_1p20V_25C``
+     - 1 PF
+     - nominal
+     - 1161.127 pF
+   * - ``radome_ical_fast.spef``
+     - ``fast_1p32V_m40C``
+     - 0.88 PF
+     - nominal
+     - 1021.792 pF
+
+The three files equal those on which sign-off run R20 timed the layout of R19, apart from the
+date in their header (run V1), and ``views/radome_ical_parasitics.txt`` lists their totals.
+
 ``make views_check`` checks them. The LEF check compares the outline, the pins' layers,
 edges and order with the tables above, the obstructions and the top layer. The netlist check
 finds every supply pin on VDD or VSS. The Liberty check compares each corner's model with the
-block's flat timing at that corner: checks and clock-tree arcs agree within 0.5 ps and
-clock-to-output arcs within 0.25% of the arc.
+block's flat timing on that corner's SPEF: checks and clock-tree arcs agree within 0.5 ps and
+clock-to-output arcs within 0.25% of the arc. The SPEF check finds each file's ``*C_UNIT`` at
+its corner's scale, no other line that differs between the files, every loaded net of the
+layout annotated and the totals of ``views/`` true.
 
 
 Scan and test

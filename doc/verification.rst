@@ -318,6 +318,8 @@ marked release run only with ``--release``.
 
 The view checks were seen to fail by hand: a moved ``cor_data`` pin fails the LEF check, a setup
 arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the netlist check.
+The SPEF check fails on the SPEF views of R19, one nominal file under three names (``slow is
+scaled by 1, not 1.12``), and on a fast file with one line changed (run V1).
 The proof of the synthesized netlist against the RTL takes the RTL's x as free. With the
 out-of-range read of ``link_fifo`` put back, it ends undecided (exit 2), which counts as a
 failure.

@@ -274,6 +274,15 @@ figures come from the reports named in each record.
      - not run
      - not run
      - 118,460 cells drawn
+   * - V1
+     - views of R19's layout on sign-off's parasitics: SPEF equal to R20's at every corner
+     - views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
 
 R01: first cell count
 =====================
@@ -1009,3 +1018,62 @@ The statistics of all eight lanes lie between x = 1,560 and 2,500 um, and the co
 pipelines and coefficient banks between x = 2,100 and 4,000 um (5th to 95th percentile of
 each unit's registers). Sign-off passed on this layout (R20), and the layout was not changed.
 The cost of the longer sample and corrected-sample wires was not measured.
+
+V1: hand-off parasitics as sign-off times them
+==============================================
+
+Sign-off's timing in R20 extracted the final DEF once with OpenROAD, the kit's nominal rules
+(``IHP_rcx_patterns.rules``, equal to the platform's ``rcx_patterns.rules``) and the via
+resistances of the technology LEF (Cont 22, Via1 to Via4 20, TopVia1 4 and TopVia2 2.2 ohm).
+It then timed each corner on a copy that differs only in ``*C_UNIT``: 1.12 PF at slow, 1 PF at
+typical and 0.88 PF at fast. The resistance is the same at every corner, and the couplings of
+over 0.1 fF stay couplings and scale with the rest. Its corners check notes::
+
+   IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+The views of R19 were characterised otherwise. ``make views`` copied the flow's
+``6_final.spef`` under all three corner names, and that file comes from the router's own
+extraction after the platform's ``setRC.tcl`` has set Via1 to TopVia2 to a tenth of the LEF's
+resistance. On the 119,061 nets that it shares with sign-off's typical file, it carries 3.1%
+more capacitance in total and 7.2% more on the median net, and 23% of the resistance in total.
+With the LEF's via resistances the router's extraction comes within 1% of sign-off's
+resistance on 96% of the nets, but its capacitance stays 7% high on the median net. The views
+are therefore extracted by OpenROAD as sign-off's timing is, and the slow and fast files scale
+``*C_UNIT`` by 1.12 and 0.88.
+
+``make views views_check`` ran on a copy of R19's final database in 1.5 minutes at two
+threads. Each of the three SPEF files equals sign-off's R20 file of its corner apart from the
+``*DATE`` line. The Liberty check passed at every corner, the SPEF check passed, and ``signoff
+run --only rebuilt`` in a clone whose build folder held these views passed 8 of 8 items. The
+SPEF check failed on R19's views (``slow is scaled by 1, not 1.12``) and on a fast file with one
+line changed. The models moved as follows (first entry of each table, worst port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19 views
+     - V1 views
+   * - net capacitance, slow / typical / fast
+     - 1196.6 pF at every corner
+     - 1300.5 / 1161.1 / 1021.8 pF
+   * - net resistance, every corner
+     - 4.93 Mohm
+     - 21.26 Mohm
+   * - ``clk`` clock-tree path, rise, slow / typical / fast
+     - 3.432 / 2.181 / 1.465 ns
+     - 3.604 / 2.241 / 1.487 ns
+   * - ``cor_data[109]`` clock to output, rise, slow / typical / fast
+     - 5.480 / 3.468 / 2.307 ns
+     - 5.755 / 3.521 / 2.278 ns
+   * - ``lnk_tx_ready`` hold, rise, slow / typical / fast
+     - 2.713 / 1.699 / 1.142 ns
+     - 2.802 / 1.727 / 1.154 ns
+
+The constraint views now name other reference registers for the port budgets, because the
+mean clock arrivals move with the parasitics. The build folder's views are still R19's, so
+``signoff run --only rebuilt`` on it fails on the three models, the two constraint files and
+the missing table until ``make views`` runs there. The flow's own timing reports (stage table,
+clock report, port spread, cell classes) and the routed repair still time the router's
+extraction with the vias of ``setRC.tcl``, and the clock insertion delays in the integration
+notes come from it. Neither was run again here.

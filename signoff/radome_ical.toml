@@ -105,6 +105,11 @@ built = "build/flow/views/radome_ical_*.lib"
 committed = "views/radome_ical_*.sdc"
 built = "build/flow/views/radome_ical_*.sdc"
 
+# Parasitics of each corner's SPEF view, which is too large to commit, as sign-off's timing extracts them
+[[rebuilt]]
+committed = "views/radome_ical_parasitics.txt"
+built = "build/flow/views/radome_ical_parasitics.txt"
+
 [[rebuilt]]
 committed = "views/stage_table.txt"
 built = "build/flow/timing/stage_table.txt"
