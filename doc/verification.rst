@@ -455,10 +455,8 @@ assertion and comparison of R17 is kept.
 The table gives the checks added to each run, the cycles, and the seconds that sign-off's
 bench check reported (processor time of each Verilator run, one thread each, all twelve side
 by side). The R17 figures come from the whole sign-off run R17, the new ones from the whole
-sign-off run R20 (commit ``c7b238d``), under the load of its other checks. In R19, on the old
-bench, the twelve runs took 45 s under the same load; in R20 they took 23.0 s. A run of the
-bench check alone on the same commit, on an idle machine (run B1), gave 22.6 s. Every run
-ends with ``BENCH PASS``.
+sign-off run R20 (commit ``c7b238d``), under the load of its other checks. Every run ends
+with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +520,62 @@ ends with ``BENCH PASS``.
      - 32.9 / 23.0
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
+
+The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
+so the time that a run waits for a core is left out of it. The cores that sign-off is given
+(``-j``) decide how many runs and other checks share the machine, and they hardly move the
+figure. What raises it is a machine that is busy as a whole, because each run then runs more
+slowly on its core. The table gives the bench check alone and the whole runs, with the share
+of the machine's processor time in use while the runs ran and the one-minute load average
+after them, the measurement's own processes included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 12 12
+
+   * - Measurement
+     - Cores, ``-j``
+     - Machine in use, load average
+     - Seconds
+     - Run
+   * - bench check alone, idle machine
+     - not recorded
+     - idle
+     - 22.6
+     - B1
+   * - bench check alone
+     - 1 to 3, 1 to 12
+     - 13 to 36%, 2.7 to 7.7
+     - 24.1 to 28.3
+     - B2 to B7
+   * - bench check alone, machine busy
+     - 1 to 3, 1 to 12
+     - 71 to 85%, 9.1 to 13.5
+     - 29.6 to 31.7
+     - B8 to B10
+   * - whole sign-off
+     - 15, 12
+     - not recorded
+     - 23.0
+     - R20
+   * - ``make signoff`` from a clean clone
+     - 15, none given
+     - not recorded
+     - 57.7
+     - C1
+
+The old bench shows the same. It took 24.5 s in the release run REL1.0 and 45.1 s in R19,
+both with ``-j 12``. In R19 a run of CI's checks shared the machine, and the twelve runs took
+81 s of wall time for their 45 s of processor time.
+
+``make signoff`` runs sign-off without ``-j``, so sign-off takes every core that it may run
+on (15 on the team's machine) and starts all its checks at once, the twelve runs among them.
+You will see between about 23 s and 58 s. Expect 23 to 28 s when the machine has cores to
+spare, about 30 s when it is three-quarters busy, and up to 58 s (run C1) when it is full.
+The load beside C1 was not recorded, so how much of its time came from the sign-off's own
+checks at 15 cores and how much from other work is not known. Above 40 s the bench check
+prints a note and still passes. To read the bench's own figure, run ``make sim`` on a quiet
+machine.
 
 Vectors
 =======
