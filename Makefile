@@ -16,6 +16,7 @@ include tools/flow.mk
 include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
+include tools/eco.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
   picture
@@ -82,9 +83,14 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE)
 
-# Whole sign-off, from a clean checkout to the GDS, with the own checks first
-signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes
-	$(SIGNOFF) run $(CONFIG)
+# Whole sign-off of both releases, from a clean checkout to the GDS, with the own checks first
+# The released layout of release 1.1 is signed off on its own configuration, then the ECO of release
+# 1.2 on its own. Twelve cores leave three to the rest of the machine, so that runs repeat.
+SIGNOFF_JOBS ?= 12
+signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes \
+  eco_views eco_checks eco_equiv eco_picture
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst $(BUILD)/doc/specification.html
