@@ -86,10 +86,15 @@ eco_equiv: eco_layout eco_synth
 
 # Hand-off views of release 1.2, built from the ECO's database
 eco_views: eco_final
-	$(ECO_ON_LAYOUT) views views_check COMMITTED_VIEWS=eco/views
+	$(ECO_ON_LAYOUT) views views_check
 
+# Views that differ from release 1.1's into eco/views; the abstract stays views/radome_ical.lef
 eco_commit_views: eco_views
-	$(ECO_ON_LAYOUT) commit_views COMMITTED_VIEWS=eco/views
+	mkdir -p eco/views
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_FLOW)/views/radome_ical_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),$(ECO_FLOW)/views/radome_ical_$(mode).sdc) \
+	  $(ECO_FLOW)/views/radome_ical_parasitics.txt $(ECO_FLOW)/timing/stage_table.txt eco/views/
+	cmp views/radome_ical.lef $(ECO_FLOW)/views/radome_ical.lef
 
 eco_picture: eco_final
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_FLOW)/final/radome_ical.def \
