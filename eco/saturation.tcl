@@ -574,6 +574,36 @@ dict for {index pair} $flag_lines {
   puts "eco: flag [expr {$index + 5}] runs [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000}] um through $count buffers"
 }
 
+# Find where the chain goes on from a flop's output net
+# A hop may pass hold buffers. A buffer that feeds nothing but the hop moves with it, else the chain
+# input itself moves. The result is the input to move and the chain input reached.
+proc chain_input {iterm} {
+  set cell [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set name [$cell getName]
+  expr {($pin eq "SCD" && [string match sg13g2_sdfrbp* [[$cell getMaster] getName]]) ||
+        ($pin eq "D" && [string match scan_lockup_* $name]) ||
+        ($pin eq "A" && [string match scan_out_buffer_* $name])}
+}
+
+proc chain_hop {net {depth 0}} {
+  set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $inputs {
+    if {[chain_input $iterm]} { return [list $iterm $iterm] }
+  }
+  if {$depth >= 6} { return "" }
+  foreach iterm $inputs {
+    set cell [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} continue
+    set out [pin_net $cell X]
+    set found [chain_hop $out [expr {$depth + 1}]]
+    if {$found eq ""} continue
+    if {[sinks $out] == 1} { return [list $iterm [lindex $found 1]] }
+    return $found
+  }
+  return ""
+}
+
 # Link each new flop into the chain right after the nearest released flop of its clock
 foreach flop $new_flops {
   set port [dict get $flop_clock [$flop getName]]
@@ -589,19 +619,12 @@ foreach flop $new_flops {
     }
   }
   set link [pin_net $best Q]
-  set out [pin_net $flop Q]
-  foreach iterm [$link getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set cell [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set name [$cell getName]
-    if {($pin eq "SCD" && [string match sg13g2_sdfrbp* [[$cell getMaster] getName]]) ||
-        ($pin eq "D" && [string match scan_lockup_* $name]) ||
-        ($pin eq "A" && [string match scan_out_buffer_* $name])} {
-      $iterm disconnect
-      $iterm connect $out
-    }
-  }
+  set hop [chain_hop $link]
+  if {$hop eq ""} { error "eco: no chain hop after [$best getName]" }
+  set moved [lindex $hop 0]
+  touch [$moved getNet]
+  $moved disconnect
+  $moved connect [pin_net $flop Q]
   [$flop findITerm SCD] connect $link
   touch $link
   lappend scan_links [list [$best getName] [$flop getName]]
