@@ -31,3 +31,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Hand-off views of release 1.2, committed as built from the ECO's database
+# Pins and outline are kept, so the abstract must equal the LEF of release 1.1.
+[[rebuilt]]
+committed = "views/radome_ical.lef"
+built = "build/eco/flow/views/radome_ical.lef"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_*.lib"
+built = "build/eco/flow/views/radome_ical_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_*.sdc"
+built = "build/eco/flow/views/radome_ical_*.sdc"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_parasitics.txt"
+built = "build/eco/flow/views/radome_ical_parasitics.txt"
+
+[[rebuilt]]
+committed = "eco/views/stage_table.txt"
+built = "build/eco/flow/timing/stage_table.txt"
