@@ -209,6 +209,31 @@ proc redirect_d {flop net} {
   $iterm connect $net
 }
 
+# Keep a copy of the wire of every net on a pin
+# The abstract LEF gives antenna figures of each pin's net, so these wires must stay as released.
+# A copy is detached from a shadow net, and a detached wire can only be attached again, once.
+proc wire_signature {wire} {
+  set box [$wire getBBox]
+  list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc keep_wire {net} {
+  set shadow [odb::dbNet_create $::block "eco_kept_[incr ::kept_count]"]
+  set copy [odb::dbWire_create $shadow]
+  $copy append [$net getWire]
+  $copy detach
+  dict set ::kept_wires [$net getName] [list $copy $shadow [wire_signature [$net getWire]]]
+}
+
+set kept_wires [dict create]
+set kept_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  keep_wire $net
+}
+puts "eco: kept the wires of [dict size $kept_wires] pin nets"
+
 # Take out the fill cells and start the incremental route
 # The router's settings are those of the flow.
 remove_fillers
@@ -428,7 +453,9 @@ redirect_d $read_error [gate sg13g2_and2_1 r_err_d A [pin_net $read_error D] \
   B [gate sg13g2_nand2_1 r_err_keep A $pick_read B $is_sat(ar)]]
 
 # Place the gates at the centre of the cells that they connect
-# Cells come in the order they were made, so every driver already has a place.
+# Cells come in the order they were made, so every driver already has a place. Gates keep 40 um
+# from the west edge of the core, where the wires of the west pins run to their registers.
+set west_limit [expr {[[$block getCoreArea] xMin] + 40000}]
 foreach cell $new_cells {
   if {[$cell getPlacementStatus] ne "NONE"} continue
   set xs {}
@@ -446,7 +473,7 @@ foreach cell $new_cells {
     }
   }
   if {[llength $xs] == 0} { error "eco: [$cell getName] connects no placed cell" }
-  $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+  $cell setLocation [expr {max($west_limit, int([tcl::mathop::+ {*}$xs] / [llength $xs]))}] \
     [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   $cell setPlacementStatus PLACED
 }
@@ -672,6 +699,22 @@ dict for {key iterms} $groups {
   feed [$block findNet $net_name] $iterms "${kind}_[incr count]"
 }
 
+# Keep new cells from under the low wires of the pin nets
+# A pin under such a wire can only be reached if the router moves the pin net, so the legalizer
+# gets a blockage over each Metal1 and Metal2 shape of a pin net that the change leaves alone.
+set wire_blockages {}
+set shape_itr [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
+dict for {name item} $kept_wires {
+  if {[dict exists $touched $name]} continue
+  $shape_itr begin [[$block findNet $name] getWire]
+  while {[$shape_itr next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+    lappend wire_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - 500}] [$shape yMin] \
+      [expr {[$shape xMax] + 500}] [$shape yMax]]
+  }
+}
+
 # Legalize the new cells alone
 # Every released cell is locked, so the legalizer moves only what the ECO added.
 set locked {}
@@ -682,8 +725,9 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+foreach blockage $wire_blockages { odb::dbBlockage_destroy $blockage }
 check_placement -verbose
-puts "eco: [llength $new_cells] cells added, [llength $locked] released cells locked"
+puts "eco: [llength $new_cells] cells added, [llength $locked] released cells locked, [llength $wire_blockages] wire blockages"
 
 # Route the new and changed nets
 # Released nets whose pins changed lose their wires, so that the router draws them anew.
@@ -699,6 +743,7 @@ dict for {name value} $touched {
 }
 puts "eco: [dict size $touched] released nets touched, $rerouted of them unrouted for the router"
 global_route -end_incremental
+
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
@@ -710,6 +755,67 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Give the pin nets that the router moved their released wires again
+proc restore_moved {} {
+  set moved {}
+  dict for {name item} $::kept_wires {
+    lassign $item copy shadow signature
+    set net [$::block findNet $name]
+    if {[dict exists $::touched $name] || [wire_signature [$net getWire]] eq $signature} continue
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    odb::dbNet_destroy $shadow
+    keep_wire $net
+    lappend moved $name
+  }
+  return $moved
+}
+
+proc marker_nets {report} {
+  set names {}
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend names [string range $source 4 end]
+      }
+    }
+  }
+  close $file
+  lsort -unique $names
+}
+
+set held [restore_moved]
+puts "eco: [llength $held] pin nets take their released wires again: $held"
+detailed_route -check_only -output_drc $drc_report
+
+# Route the other nets at each marker again, with the restored pin nets held as special nets
+# The router treats the wires of a special net as fixed metal.
+for {set round 1} {$round <= 4 && [llength [set nets [marker_nets $drc_report]]] > 0} {incr round} {
+  set redrawn 0
+  foreach name $nets {
+    if {[dict exists $kept_wires $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr redrawn
+    }
+  }
+  puts "eco: round $round, [llength $nets] nets at router markers, $redrawn of them drawn again"
+  foreach name $held { [$block findNet $name] setSpecial }
+  detailed_route {*}$route_args
+  foreach name $held { [$block findNet $name] clearSpecial }
+  set moved [restore_moved]
+  set held [lsort -unique [concat $held $moved]]
+  puts "eco: round $round gave [llength $moved] more pin nets their released wires: $moved"
+  detailed_route -check_only -output_drc $drc_report
+}
+dict for {name item} $kept_wires {
+  lassign $item copy shadow signature
+  odb::dbWire_destroy $copy
+  odb::dbNet_destroy $shadow
+}
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
