@@ -136,6 +136,14 @@ def search(work, args):
             or not (work / "reduced.aig").exists():
         return "undecided", f"the register merge did not end, see {work}/merge.log"
 
+    # Take a merge that leaves a constant output as the answer
+    header = (work / "reduced.aig").read_bytes().split(b"\n", 2)
+    sizes = header[0].split()
+    if sizes[3] == b"0" and sizes[5] == b"0" and header[1] in (b"0", b"1"):
+        if header[1] == b"0":
+            return "equivalent", "the register merge left no difference"
+        return "different", "the register merge left outputs that always differ"
+
     # Look for a short difference, then for an inductive invariant
     for step, command, limit in (
             ("bmc", f"bmc3 -F {args.depth} -T {args.bmc}", args.bmc),
@@ -239,7 +247,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="folder for the mutated copies and logs")
     parser.add_argument("--budget", type=int, default=1800, help="seconds for each search")
-    parser.add_argument("--bmc", type=int, default=300, help="seconds for the short search")
+    parser.add_argument("--bmc", type=int, default=120, help="seconds for the short search")
     parser.add_argument("--depth", type=int, default=40, help="cycles of the short search")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--only", default="", help="comma-separated mutant names")
