@@ -145,6 +145,7 @@ def search(work, args):
         return "different", "the register merge left outputs that always differ"
 
     # Look for a short difference, then for an inductive invariant
+    frames = "no"
     for step, command, limit in (
             ("bmc", f"bmc3 -F {args.depth} -T {args.bmc}", args.bmc),
             ("pdr", f"pdr -T {args.budget}", args.budget)):
@@ -154,9 +155,12 @@ def search(work, args):
         found = re.search(r"Output 0 of miter .* was asserted in frame (\d+)", text)
         if found:
             return "different", f"{step} found a difference in cycle {found.group(1)}"
+        reached = re.search(r"No output asserted in (\d+) frames", text)
+        if step == "bmc" and reached:
+            frames = reached.group(1)
         if step == "pdr" and status == 0 and re.search(r"Property proved", text):
             return "equivalent", "pdr found an inductive invariant"
-    return "undecided", f"no difference in {args.depth} cycles and no proof within {args.budget} s"
+    return "undecided", f"no difference in {frames} cycles and no proof within {args.budget} s"
 
 
 def miter(entry, scope, mode, work, args):
