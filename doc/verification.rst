@@ -347,16 +347,16 @@ survivors 0, 14, 90, 92 and 97. With this bench the check of the whole sign-off 
      - caught by ``test=die_reset``
    * - 14
      - ``frame_ok_q`` of ``sign_corr`` never reset
-     - equivalent at the ports
+     - proved equivalent at the ports (run P2)
    * - 0
      - ``SEND_FIRST`` of ``lms_dist`` read as 19 in place of 17
      - inside the specification's bound
    * - 90
      - ``read_done_q`` of the state SRAM port always high
-     - equivalent at the ports
+     - argued equivalent at the ports, proof undecided (run P2), open survivor
    * - 92
      - the staging load of COEF word 3 in ``epoch_ctrl`` taken on every delivered index 3
-     - equivalent at the ports
+     - argued equivalent at the ports, proof undecided (run P2), open survivor
 
 Mutant 97 keeps a commit record whose swap epoch is not ahead of the new number, where the
 link section says that it is cleared without a swap. The kept record shows only as a swap
@@ -405,6 +405,92 @@ until ``coef_load`` the bus holds either word 3 again or word 4 of the same fram
 frames never interleave and ``rx_dlv_data`` changes only with a delivered word. A COEF frame
 cut by a pulse gives no ``coef_load``. The extra loads are therefore always overwritten before
 they are used.
+
+Proofs of the survivors
+-----------------------
+
+The arguments above for 14, 90 and 92 were made by hand. ``make mutant_proofs`` checks them
+formally against the unmutated RTL with Yosys and ABC:
+
+.. code-block:: none
+
+   make mutant_proofs BUILD=/path/to/build MUTANT_BUDGET=600 MUTANT_JOBS=2
+
+``tests/mutants/mutants.toml`` lists each mutant with its patch, the top-level instances that
+its proof keeps (the scope), the signals that it watches and the verdict that is expected. The
+target copies ``rtl/`` into ``$(BUILD)/mutants/NUMBER/rtl``, applies the patch there, proves
+the mutated copy against ``rtl/`` and prints one line for each mutant. It exits with an error
+when a verdict differs from the expected one, unless the mutant is listed under ``[open]`` with
+its reason and its proof ended undecided. An error of a tool, a patch that does not apply or a
+miter that compares no output is never a pass. Three mutants that the bench catches (20, 1 and
+104, one in each scope) must end with a difference, and so must mutant 14 with the link cut
+out (``14-alone``), which shows that the proof of 14 rests on the link's delivery order.
+
+Each proof reads both designs from ``radome_ical`` and cuts out every top-level instance
+outside its scope. The outputs of a cut instance become inputs that both designs share, and its
+inputs become compared outputs, so outputs of the scope that are equal in every cycle give
+ports that are equal in every cycle. The two designs are joined in a miter under these
+conditions:
+
+- Every register of the scopes runs on ``clk``, and clock gates are read as enables. The proof
+  fails if a latch or a second clock remains.
+- ``scan_en`` is held low, because the RTL has no scan chain. ``test_mode`` and the resets are
+  free inputs, and the resets act at the clock edge.
+- Every register starts at 0 in both designs. The reset is a free input, so this start covers
+  every input sequence that begins with a reset. The never-reset ``frame_ok_q`` of mutant 14
+  starts free in the mutant.
+- Undefined values of the RTL, the padding of list selects past their end, are read as 0 in
+  both designs (957 to 3,268 bits by scope).
+- An SRAM read returns a word that both designs share, and the output holds until the next
+  read. The pins at every enabled edge are compared, so both designs read the same words up to
+  the first cycle in which their pins differ.
+
+Where the mutated register can differ in a reachable state, a miter of all outputs is too hard
+for the search. The proof then watches the signals through which the register is read and
+runs in two steps. The first proves the watched signals equal in both designs. The second cuts
+them, feeds their readers in both designs from one shared input and proves the outputs equal.
+Together the two steps give equal ports. In each step ABC first merges the registers that stay
+equal. A merge that leaves the output constant is the answer. Otherwise a bounded search for
+a difference runs (up to 40 cycles or 120 s) and last the property-directed search (``pdr``),
+whose inductive invariant is the proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 28 44
+
+   * - Mutant
+     - Scope
+     - Watched signals
+     - Result, run P2
+   * - 14
+     - link, ``sign_corr``
+     - ``use_word``
+     - equivalent: the watch proved by ``pdr`` in 0.09 s, the cut step closed by the register
+       merge, 72 s in all
+   * - 90
+     - ``lms_solver``
+     - ``c_value`` of ``lms_path``, ``rdata`` of ``lms_window``
+     - undecided: no difference in 23 cycles (120 s), no invariant in 600 s
+   * - 92
+     - link, ``epoch_ctrl``, the eight ``coef_bank``
+     - ``value`` of tap 6 in each ``coef_bank``
+     - undecided: no difference in 28 cycles (120 s), no invariant in 600 s
+   * - 20, 1, 104
+     - one in each scope
+     - none
+     - different in cycle 8, 3 and 1 of the bounded search
+   * - 14-alone
+     - ``sign_corr`` without the link
+     - ``use_word``
+     - watched signal different in cycle 0
+
+Longer searches on the watch step were also undecided: ``pdr`` for 1,200 s on both, for
+1,500 s on 90, with localization abstraction (``pdr -t``) for 1,800 s on both, and
+interpolation (``int``) for 900 s on 92. Before the watch was added, the miters of all outputs
+had run a bounded search of 300 s and about 13 minutes of ``pdr`` with no result for any of the
+three, when they were stopped. Mutants 90 and 92 therefore stay survivors, argued by hand but
+not proved. The flow's equivalence checker could not be used for these proofs
+(``tools/README.rst``).
 
 Cases not covered
 =================
