@@ -234,7 +234,8 @@ says what each run checks.
        ``ID`` would read ``0x52490307``.
      - serious
      - Bit 8 gets an AND term that clears it on a read of ``ID``, and bit 9 an OR term.
-     - ``test=slave`` reads ``ID``; the equivalence check against the patched RTL
+     - ``test=slave`` and ``test=correction`` read ``ID``; sign-off ``equiv`` and ``rtl`` of
+       the ECO
    * - R26
      - The nearest leaf with a free sink could be a gated clock, so a stretcher or a
        ``SAT_STATUS`` flop would clock only when its gate opens, and scan would not show it.
@@ -265,7 +266,8 @@ says what each run checks.
      - serious
      - The plan names the four released registers whose next state changes (``u_r_data``,
        ``b_err_q``, ``r_err_q``, ``irq_q``) and adds the clear and the ``irq`` term.
-     - ``test=slave`` with ``irq`` under ``CTRL`` bit 13; the equivalence check
+     - ``test=correction`` (clear of bit 5 with and without ``s_axi_wstrb[0]``, ``irq`` under
+       ``CTRL`` bit 13 in both clk phases); sign-off ``equiv`` of the ECO
    * - R30
      - Unregistered flags decoded from ``cor_q`` can pass through +8191 while the lane's
        registers clear at an asynchronous ``rst_n``, and set a ``SAT_STATUS`` bit that no
@@ -274,25 +276,30 @@ says what each run checks.
      - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its own reset, so a flag
        changes only at an edge or to zero. The interface gives the window in which an event is
        lost at the fall of ``rst_n``.
-     - ``test=reset_alone``; gate simulation of the ECO netlist
+     - ``test=reset_alone`` (``rst_n`` alone keeps the bits); the registers are in the
+       netlist, which sign-off ``equiv`` proves. No run here simulates cell delays, so the
+       glitch itself is not shown.
    * - R31
      - Which events are recorded around ``s_axi_aresetn`` was not defined.
      - moderate
      - The interface gives the edge after the rise from which every event is recorded.
-     - ``test=slave``
+     - ``test=reset_alone`` checks the clear; events near the release are not tested, and the
+       bench's model leaves them undecided
    * - R32
      - The model's 12-bit flag stood one cycle ahead of the hardware's, and its helper mixed
        two pipeline points under one cycle.
      - minor
      - The model says which frame each flag belongs to and when the lane registers it.
-     - review of ``model/correction.py``
+     - not covered by a test: the bench keeps its own timing of the flags and does not run the
+       model
    * - R33
      - The read-back from the Booth digits holds only if the recoder gives the negative bit of a
        zero digit as the sample bit, which the plan did not state.
      - moderate
      - The correction section states the recoder's rule, and the flag was checked against all
        4,096 sample values.
-     - the equivalence and rtl checks of the ECO netlist against the patched RTL, the bench
+     - ``test=correction`` (values at and one LSB inside full scale on lanes 0 and 7, 22 source
+       patterns one bit off on every lane); sign-off ``rtl`` of the ECO
    * - R34
      - ``dist_q_valid`` and ``cor_q_valid`` were not defined, so a flag might need lane 0's
        valid bit across the strip.
@@ -309,7 +316,8 @@ says what each run checks.
      - minor
      - A read returns the bits as they were just before the edge at which ``s_axi_rvalid``
        rises.
-     - ``test=slave``
+     - ``test=correction`` reads each flag at the edge before, at and after the one that
+       sets it, in both clk phases
    * - R37
      - New flops join the chains near the register file, so the chains are no longer of equal
        length, and new scan hops may cross into gated subtrees in ``shift``.
@@ -323,12 +331,14 @@ says what each run checks.
      - minor
      - The interface tells release 1.1 firmware to keep bit 13 at 0 and states that bit 5 is an
        event bit.
-     - ``test=slave``
+     - ``test=correction`` checks that bit 5 stays set after ``SAT_STATUS`` is cleared and that
+       ``irq`` follows ``CTRL`` bit 13; release 1.1 firmware itself is not run
    * - R39
      - The fill cells are taken out and placed again, so the frozen placement check would fail
        on them.
      - moderate
-     - The ``[frozen]`` table excepts the fill cells, with the reason.
+     - Sign-off's frozen check passed on the ECO layout with no exception listed, so none was
+       added.
      - sign-off ``frozen``
    * - R40
      - The verification and integration documents and this table did not mention the change.

@@ -990,20 +990,24 @@ Clocks, resets and scan
 
 Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). Except for bit 5 of ``u_ctrl_irq``,
 each hangs on a free-running leaf of its own clock, one whose path from the clock port passes
-only buffers and inverters and no clock gate. The ECO takes the nearest such leaf that drives
-fewer than eight sinks. Where the leaves near the register file are full, it adds a leaf
-buffer of its siblings' master on their parent net, if that net drives fewer than eight
-sinks, so no released clock buffer is resized and no net exceeds the kit's fanout limit of 8.
+only buffers and inverters and no clock gate. The ECO takes the nearest such leaf within 300 um that drives
+fewer than eight sinks, and a flop more than 40 um from its leaf moves beside the leaf's
+buffer. Where no leaf has room, it adds an ``sg13g2_buf_4`` leaf on the parent net of the
+nearest leaf, if that net drives fewer than eight sinks, so no released clock buffer is
+resized and no net exceeds the kit's fanout limit of 8.
 Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
 flops.
 
 Every other net that the ECO loads (the reset nets, ``scan_en``, the lane registers that the
 decode reads and the held address and data registers) obeys the same rule. A new input joins
-the net itself when the net drives fewer than eight sinks, or else a buffer on it that does,
-and a new buffer hangs on such a net where the new loads need more room.
+the net itself when the net drives fewer than eight sinks, or else a buffer above or below it
+that does, and a new buffer hangs on such a net where the new loads need more room. Where a
+net drives eight inputs and no buffer on it has room, a new ``sg13g2_buf_2`` takes over the
+two inputs farthest from its driver. This is the only change to the buffering of released
+nets, and the run records name each net where it was made.
 
 Each new flop is linked into the scan chain of the nearest released flop of the same clock,
-right after it, so every chain keeps its ``s_axi_aclk`` part first and its single lockup
+right after it, across the hold buffers that the routed repair put on some scan hops, so every chain keeps its ``s_axi_aclk`` part first and its single lockup
 latch, and no chain ends on a synchronizer. The chains that pass the register file and the
 lanes grow by the new flops, so the chains are no longer all of one length. The ECO writes
 the new chain order, and the scan shift check runs through all 16 chains on the ECO's
@@ -1017,13 +1021,19 @@ cells. It creates and connects the new cells by name. Gates are placed at the ce
 cells that they connect, the flops at the released cells named in the table, and the flag
 buffers along their lines. The script legalizes the new cells alone with every released cell
 locked. It then routes the new and changed nets incrementally, reports timing at both
-corners on extracted wires, fills the rows again and writes the database. The finish stage
+corners on extracted wires, fills the rows again and writes the database.
+
+The abstract LEF gives the antenna figures of the wires of each pin's net, so these wires must
+stay as released for the LEF to stay that of release 1.1. The router may move a neighbour of a
+new wire, so the script keeps a copy of every pin net's wire, keeps the new gates 40 um from
+the west pins and keeps the new cells from under the Metal1 and Metal2 wires of the pin nets.
+A pin net that the router still moves gets its released wire back, and the other nets at the
+router's markers are routed again with that pin net held as a special net, whose wires the
+router treats as fixed. The finish stage
 merges the GDS and writes the views as for the released layout.
 
 The ``[frozen]`` table of the ECO's sign-off checks that the pins, the outline and the
-placement of every released cell are unchanged. The fill cells are its only exception,
-because they are taken out and placed again around the new cells. The plan's targets stand
-there as goals.
+placement of every released cell are unchanged. The plan's targets stand there as goals.
 
 .. list-table::
    :header-rows: 1
