@@ -78,11 +78,12 @@ power_sources: final
 # Placement picture by unit, of the final layout or of another DEF
 PICTURE_DEF ?= $(LAYOUT_BUILD)/final/radome_ical.def
 PICTURE ?= $(BUILD)/pictures/final.png
+PICTURE_ARGS ?=
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
-	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE)
+	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
 
 # Whole sign-off of both releases, from a clean checkout to the GDS, with the own checks first
 # The released layout of release 1.1 is signed off on its own configuration, then the ECO of release

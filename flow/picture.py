@@ -34,6 +34,16 @@ PORT_GROUPS = [
 ]
 EDGES = ["north", "south", "west", "east"]
 
+# Groups of an ECO's cells, drawn over the released cells in grey, the last group taking the rest
+ECO_GROUPS = [
+    ("flag repeaters", r"eco_flag_", 0xE15759),
+    ("lane flags", r"eco_l\d_|g_lane", 0x4E79A7),
+    ("clock, reset, scan", r"eco_(leaf|reset|enable|room)_", 0x59A14F),
+    ("register file", r"", 0x7B2CBF),
+]
+RELEASED = ("released cells", 0xD9D9D9)
+ECO_MARK = 8.0
+
 # Sizes in micrometres
 TEXT = 36.0
 PIN_TICK = 24.0
@@ -208,6 +218,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--highlight", help="list of an ECO's cells, one name first on each line")
     args = parser.parse_args()
 
     # Read the masters and the layout
@@ -229,14 +240,32 @@ def main():
     if not cells or not macros:
         sys.exit("picture: the layout has no standard cells or no macros")
 
-    # Give every standard cell a unit
-    unit = assign_units([cell[0] for cell in cells], design["nets"])
+    # Give every standard cell a unit, or with a list of an ECO's cells a group of the ECO
+    # The ECO's cells are drawn as marks of ECO_MARK um, since most are a few um wide.
+    if args.highlight:
+        names = {line.split()[0].replace("\\", "") for line in open(args.highlight) if line.strip()}
+        groups = ECO_GROUPS
+        other = RELEASED
+        unit = []
+        for cell in cells:
+            if cell[0].replace("\\", "") in names:
+                unit.append(next(n for n, (_, pattern, _) in enumerate(groups) if re.match(pattern, cell[0])))
+            else:
+                unit.append(len(groups))
+        found = sum(1 for number in unit if number < len(groups))
+        log(f"{found} of the {len(names)} listed cells found")
+        if found != len(names):
+            sys.exit("picture: some listed cells are not in the layout")
+    else:
+        groups = [(label, pattern, colour) for label, pattern, colour in UNITS]
+        other = OTHER
+        unit = assign_units([cell[0] for cell in cells], design["nets"])
     counts = Counter(unit)
-    for number, (label, _, _) in enumerate(UNITS):
+    for number, (label, _, _) in enumerate(groups):
         log(f"{label}: {counts[number]} cells")
         if counts[number] == 0:
             sys.exit(f"picture: no cell of {label} found")
-    log(f"{OTHER[0]}: {counts[len(UNITS)]} cells")
+    log(f"{other[0]}: {counts[len(groups)]} cells")
 
     layout = db.Layout()
     layout.dbu = 1.0 / UM
@@ -244,13 +273,17 @@ def main():
     die_layer = layout.layer(1, 0)
     macro_layer = layout.layer(2, 0)
     label_layer = layout.layer(3, 0)
-    unit_layers = [layout.layer(10 + number, 0) for number in range(len(UNITS) + 1)]
+    unit_layers = [layout.layer(10 + number, 0) for number in range(len(groups) + 1)]
     group_layers = [layout.layer(40 + number, 0) for number in range(len(PORT_GROUPS))]
 
     # Draw the die and the cells of each unit
     top.shapes(die_layer).insert(db.Box(*die))
-    for cell, number in zip(cells, unit):
-        top.shapes(unit_layers[number]).insert(cell_box(cell, masters, scale))
+    mark = round(ECO_MARK * UM / 2)
+    for cell, number in sorted(zip(cells, unit), key=lambda item: -item[1]):
+        box = cell_box(cell, masters, scale)
+        if args.highlight and number < len(groups):
+            box = db.Box(box.center().x - mark, box.center().y - mark, box.center().x + mark, box.center().y + mark)
+        top.shapes(unit_layers[number]).insert(box)
 
     # Outline the macros and name them by instance
     for macro in macros:
@@ -303,7 +336,7 @@ def main():
     row = round(LEGEND_ROW * UM)
     swatch = round(TEXT * UM)
     first_row = die[1] - gap - 2 * swatch - row
-    labels = [label for label, _, _ in UNITS] + [OTHER[0]]
+    labels = [label for label, _, _ in groups] + [other[0]]
     for number, (label, layer) in enumerate(zip(labels, unit_layers)):
         x = die[0] + (number % LEGEND_COLUMNS) * column
         y = first_row - (number // LEGEND_COLUMNS) * row
@@ -324,8 +357,8 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     styles = [(die_layer, 0xFFFFFF, 0x606060, 1), (macro_layer, None, 0x000000, 2), (label_layer, 0x000000, 0x000000, 0)]
-    styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(unit_layers, UNITS)]
-    styles += [(unit_layers[-1], OTHER[1], OTHER[1], 0)]
+    styles += [(unit_layers[-1], other[1], other[1], 0)]
+    styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(unit_layers, groups)]
     styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(group_layers, PORT_GROUPS)]
     for layer, fill, frame, width in styles:
         properties = lay.LayerProperties()
