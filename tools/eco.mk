@@ -96,6 +96,10 @@ eco_commit_views: eco_views
 	  $(ECO_FLOW)/views/radome_ical_parasitics.txt $(ECO_FLOW)/timing/stage_table.txt eco/views/
 	cmp views/radome_ical.lef $(ECO_FLOW)/views/radome_ical.lef
 
+# Pictures of the ECO's placement, by unit and with the ECO's cells over the released ones
 eco_picture: eco_final
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_FLOW)/final/radome_ical.def \
 	  PICTURE=$(ECO_BUILD)/pictures/final.png
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO_FLOW)/final/radome_ical.def \
+	  PICTURE=$(ECO_BUILD)/pictures/eco_cells.png \
+	  PICTURE_ARGS="--highlight $(ECO_FLOW)/reports/ihp-sg13g2/radome_ical/base/eco_cells.txt"
