@@ -631,6 +631,21 @@ proc chain_hop {net {depth 0}} {
   return ""
 }
 
+# Add a delay cell on a new scan hop, beside the cell that it feeds
+# A new flop's leaf is not its chain neighbours', so each hop into and out of it takes one
+# sg13g2_dlygate4sd1_1 for hold in shift, where the hop has the whole 40 ns period.
+proc scan_delay {net sink} {
+  set name "eco_scan_[llength $::new_cells]"
+  set cell [odb::dbInst_create $::block [$::db findMaster sg13g2_dlygate4sd1_1] $name]
+  $cell setLocation {*}[$sink getLocation]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  set out [odb::dbNet_create $::block "${name}_y"]
+  [$cell findITerm X] connect $out
+  lappend ::new_cells $cell
+  return $out
+}
+
 # Link each new flop into the chain right after the nearest released flop of its clock
 foreach flop $new_flops {
   set port [dict get $flop_clock [$flop getName]]
@@ -651,8 +666,8 @@ foreach flop $new_flops {
   set moved [lindex $hop 0]
   touch [$moved getNet]
   $moved disconnect
-  $moved connect [pin_net $flop Q]
-  [$flop findITerm SCD] connect $link
+  $moved connect [scan_delay [pin_net $flop Q] [$moved getInst]]
+  [$flop findITerm SCD] connect [scan_delay $link $flop]
   touch $link
   lappend scan_links [list [$best getName] [$flop getName]]
   dict set scan_enable [$flop getName] [pin_net $best SCE]

@@ -38,7 +38,7 @@ EDGES = ["north", "south", "west", "east"]
 ECO_GROUPS = [
     ("flag repeaters", r"eco_flag_", 0xE15759),
     ("lane flags", r"eco_l\d_|g_lane", 0x4E79A7),
-    ("clock, reset, scan", r"eco_(leaf|reset|enable|room)_", 0x59A14F),
+    ("clock, reset, scan", r"eco_(leaf|reset|enable|room|scan)_", 0x59A14F),
     ("register file", r"", 0x7B2CBF),
 ]
 RELEASED = ("released cells", 0xD9D9D9)
