@@ -53,3 +53,12 @@ built = "build/eco/flow/views/radome_ical_parasitics.txt"
 [[rebuilt]]
 committed = "eco/views/stage_table.txt"
 built = "build/eco/flow/timing/stage_table.txt"
+
+# Planted fault in the own checks on the ECO's layout
+# Two neighbouring chains swapped in the ECO's DEF must fail the scan shift check on the new order.
+[[fault]]
+name = "eco_scan_crossed_chains"
+build = "python3 tests/faults/damage.py chains build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def --chains build/eco/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt --pair 11 12"
+command = "make scan BUILD=$PWD/build/eco LAYOUT_BUILD=$PWD/build/eco/flow SCAN_DEF=$PWD/build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
+says = "positions hold the wrong bit"
+needs = ["build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def", "build/eco/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt"]
