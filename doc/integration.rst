@@ -279,6 +279,40 @@ within the block's share of 3% when the chip feeds the TopMetal1 straps at the c
 given under Supply.
 
 
+Release 1.2
+===========
+
+Release 1.2 adds the saturation flags: ``SAT_STATUS`` at offset ``0x044``, bit 5
+(``SATURATION``) of ``IRQ_STATUS`` with its enable in ``CTRL`` bit 13, and revision ``0x02`` in
+``ID``. The Radome-ICAL interface document gives the register and its timing. The change was
+made as an ECO on the routed layout of release 1.1, so nothing that you placed or connected
+moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Outline, pins, supply
+     - unchanged. The abstract LEF is ``views/radome_ical.lef`` of release 1.1, byte for byte,
+       antenna figures included, because the wires of every pin net are kept.
+   * - Placement
+     - every cell of release 1.1 in its place and with its master; the new cells sit in free
+       sites
+   * - Liberty, SDC, parasitics table
+     - new files in ``eco/views/``, built from the ECO's layout by ``make eco_views``, with
+       the same arcs and the same checks as the released ones
+   * - GDS, DEF, netlist, SPEF
+     - built into ``build/eco/flow/views/`` by ``make eco_views``
+   * - Registers and interrupt
+     - ``SAT_STATUS`` answers OKAY where release 1.1 answered SLVERR, and ``irq`` also rises
+       for ``SATURATION`` once firmware sets ``CTRL`` bit 13
+
+Firmware written for release 1.1 keeps working if it leaves ``CTRL`` bit 13 at 0, which
+release 1.1 ignored. Read ``ID[15:8]`` to tell the releases apart.
+
+
 What the chip must check
 ========================
 

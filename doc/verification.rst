@@ -492,6 +492,63 @@ three, when they were stopped. Mutants 90 and 92 therefore stay survivors, argue
 not proved. The flow's equivalence checker could not be used for these proofs
 (``tools/README.rst``).
 
+Release 1.2
+===========
+
+The bench of release 1.2 is the released bench with the bench part of ``eco/saturation.patch``,
+and it runs on the patched RTL in ``build/eco/src`` (``eco/design.json``). It keeps the twelve
+runs and every released check. A model of ``SAT_STATUS`` and ``IRQ_STATUS`` bit 5, built from
+the ports alone, holds every OKAY read of the two registers in every run to the exact bits.
+Each full-scale sample on ``cor_data`` and each full-scale sample minus its offset on
+``adc_data`` is an event at the edge that the interface document gives, and a write to either
+register clears at the edge at which its ``s_axi_bvalid`` rises. Events near a reset stay
+undecided, because the interface lets the crossing drop them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks added
+   * - ``test=slave``
+     - ``0x044`` answers OKAY in one cycle to a read and a write (also at ``0x047``),
+       ``0x040`` still needs the ``clk`` domain, ``0x048`` answers SLVERR with zero data, and
+       ``ID`` reads ``0x52490207``. At the end, eight windows of 1 to 128 cycles of random
+       samples with gains hold both registers to the model.
+   * - ``test=correction``
+     - ``CTRL`` bit 13 alone reads back; an event sets ``IRQ_STATUS`` bit 5 alone, which a
+       clear of the other bits or a write without ``s_axi_wstrb[0]`` keeps; ``irq`` follows
+       ``CTRL`` bit 13 and rises one ``s_axi_aclk`` cycle after bit 5 is set, in both
+       ``clk`` phases. On lanes 0 and 7: source samples at full scale with and without the
+       clamp and one LSB inside, and corrected samples at -8192 and +8191 and one LSB inside,
+       found by a search over the active taps. For both flags on both lanes and in both
+       phases, reads at the edge before, at and after the edge that sets the bit, a clear at
+       the next edge that shows the bit was set once, and an event and a clear at one edge,
+       which leave it set. 22 source patterns and 52 corrected samples one bit off full
+       scale set nothing, and neither do full-scale frames with ``adc_valid`` low. Byte
+       strobes: 1 clears and 0 does not, ``[7:0]`` only with ``s_axi_wstrb[0]``, ``[15:8]``
+       only with ``s_axi_wstrb[1]``, and ``[31:16]`` read 0.
+   * - ``test=reset_alone``
+     - -2048 and +2047 on every lane set ``0xFFFF``; ``rst_n`` alone keeps ``SAT_STATUS``,
+       ``IRQ_STATUS`` bit 5, ``CTRL`` bit 13 and ``irq``; ``s_axi_aresetn`` alone clears them.
+
+Every run passes on the patched RTL. On the released RTL the same bench fails in five runs, as
+it must: ``correction`` and ``reset_length`` on ``ID reads 0x52490107``, ``slave`` and
+``reset_alone`` on ``0x0044`` answered SLVERR, and ``link_reset`` on an ``IRQ_STATUS`` read
+without ``SATURATION``. Events near the release of ``s_axi_aresetn`` are not tested, and no run
+here has cell delays, so the decode glitch that the lane registers keep off the flags (design
+review R30) is not shown.
+
+The project's checks run on the ECO's layout through ``make eco_checks`` and ``make
+eco_equiv``: the stage table, router markers, port spread and clock report as for the
+released layout, the scan shift check through the new chain order of all 16 chains, the
+four-state bench on the patched RTL and on the ECO's netlist, and both equivalence proofs (the
+patched RTL against its synthesis, and the ECO's netlist against that synthesis). Sign-off's
+mutant check on the patched RTL drew none of its survivors from the new logic. Its survivor
+15 is the change that R20 numbered 14 (``frame_ok_q`` never reset), which run P2 proved
+equivalent on the released RTL, whose ``sign_corr`` and link the patch leaves unchanged.
+
+
 Cases not covered
 =================
 
