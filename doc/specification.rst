@@ -974,9 +974,10 @@ domain reads: the stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
 released neighbours are.
 
 Each flag is then a path of one ``clk`` period from a flop beside its lane, over up to
-3.5 mm of wire, to its stretcher. The ECO buffers these 16 nets along a straight line at a
-fixed pitch and leaves every released net's buffering as it is. The ECO's timing report gives
-the slack of these paths.
+3.5 mm of wire, to its stretcher. The ECO buffers these 16 nets along a straight line, with a
+buffer beside the lane's register and one every 400 um after it. In run E4 the lines were 1.5
+to 3.4 mm long, and the worst of these paths, into ``event_now_q[17]``, kept 2.58 ns of slack
+at the slow corner on the ECO's nominal extraction.
 
 Read data and responses change only where the register map changed. Bits 15 to 0 at
 ``0x044``, bit 13 of ``CTRL``, bit 5 of ``IRQ_STATUS`` and bit 9 of ``ID`` gain an OR term at
@@ -1058,3 +1059,9 @@ placement of every released cell are unchanged. The plan's targets stand there a
    * - Setup and hold slack
      - no worse than release 1.1 (R20: +0.113 ns, +0.126 ns)
      - the new paths start and end at flops with most of a period to spare
+
+Run E4 measured 635 cells added, none resized, moved or removed, and 1,310 nets rerouted, with
+setup +0.109 ns and hold +0.127 ns. Setup is 4 ps short of its goal on a released link path
+that the ECO does not touch, because the clock tree's delays moved with its new sinks, and the
+run records give the path. The cells added include 132 delay cells on the new scan hops, which
+hold in ``shift`` needed (run E3).
