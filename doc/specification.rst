@@ -22,8 +22,8 @@ The digitizer
 
 A digitizer module stacks four dies and interleaves them again to 5.12 GS/s. Die ``d``,
 set by ``strap_die``, samples 195.3 ps after die ``d-1``, a quarter of the die's sample
-period of 781.25 ps. The die with ``strap_master`` high is the master. It runs the solver and owns the
-epoch number, while every die corrects its own samples and measures its own statistics.
+period of 781.25 ps. The die with ``strap_master`` high is the master. It runs the solver and
+holds the epoch number, while each die corrects its samples and measures their statistics.
 
 The dies form a ring through a die-to-die serial PHY outside the block. Die ``d`` sends to
 die ``d+1`` mod 4 and receives from die ``d-1`` mod 4, on 32-bit valid/ready streams.
@@ -35,8 +35,8 @@ next form an epoch. Statistics are gathered over an epoch, a snapshot is capture
 start, and a new coefficient set takes effect at the start of an epoch that the master
 commits. Pulses must be at least 4096 frames (25.6 us) apart, which is the time that the
 link and the solver are given for their work in each epoch. The link and solver sections
-derive the margins. Statistics accumulate at most 2^20 valid frames of an epoch, so a long
-epoch never wraps a 48-bit sum.
+derive the margins. Statistics accumulate at most 2^20 valid frames of an epoch, which keeps
+a 48-bit sum of a long epoch from wrapping.
 
 Numbers
 -------
@@ -156,15 +156,15 @@ Clocks and modes
 
 ``s_axi_aclk`` is divided by 2 from the source of ``clk`` outside the block, and each of its
 rising edges coincides with a rising edge of ``clk``. The constraints declare it as a
-generated clock of ``clk`` on its own port, so every path between the domains is timed as a
-synchronous path and no synchronizer is used between them. Requests between the domains
+generated clock of ``clk`` on its port. The paths between the domains are therefore timed as
+synchronous paths, and no synchronizer is used between them. Requests between the domains
 cross as toggles whose address and data are held for at least one ``s_axi_aclk`` period, so
 no logic depends on which ``clk`` edge the divided clock starts on.
 
 The block has two modes. In ``func`` both clocks run as above. In ``shift`` both clock
 ports carry the 25 MHz (40 ns) tester clock in phase and ``scan_en`` is high. Clock gating
 is used throughout, with the kit's ``sg13g2_slgcp_1`` behind ``clock_gate``, whose test
-enable is ``scan_en``, so every gate is open while the chains shift.
+enable is ``scan_en``, which opens the gates while the chains shift.
 
 
 Resets
@@ -173,15 +173,15 @@ Resets
 Each domain has its own reset. ``rst_n`` resets the ``clk`` domain and ``s_axi_aresetn`` the
 ``s_axi_aclk`` domain. Each is asserted asynchronously and released through a
 ``reset_sync`` of two flops, which gives the domain's synchronized reset (``rst_clk_n`` in
-the ``clk`` domain). With ``test_mode`` high the synchronizers are bypassed, so the reset
-pins control every flop directly.
+the ``clk`` domain). With ``test_mode`` high the synchronizers are bypassed, and the reset
+pins then control the flops directly.
 
 Either reset may be asserted alone while the other domain runs. Its assertion and its
 release are both brought into the other domain synchronously. The surviving domain blocks
-the crossing first, and the registers on the side being reset clear only after that, so a
-transfer into the running domain is never corrupted or replayed. No port accepts a transfer
-while the logic behind it is in reset. The Radome-ICAL interface document gives the minimum
-length of each reset and what the ports show during it. The register file section gives what
+the crossing first, and the registers on the side being reset clear only after that. This
+keeps a transfer into the running domain from being corrupted or replayed. No port accepts a
+transfer while the logic behind it is in reset. The Radome-ICAL interface document gives the
+minimum length of each reset and what the ports show during it. The register file section gives what
 a reset of one domain alone does inside the block and the outcome of an access in flight.
 
 After ``rst_n`` the active and shadow coefficient sets are the identity filter (centre tap
@@ -342,7 +342,7 @@ Drivers are ``sg13g2_buf_4`` and loads 10 fF at every port.
      - east
      - 2.5 ns, used in ``shift``
 
-The behaviour at every port and the register map are given in the Radome-ICAL interface
+You can find the behaviour at each port and the register map in the Radome-ICAL interface
 document.
 
 
@@ -458,8 +458,8 @@ strobes, each high for one cycle except ``window_out``.
    * - ``capture``
      - ``in_q`` holds frame 0 of an epoch at which a snapshot capture starts
 
-``coef_bank`` staggers ``swap`` by tap role, so that every output frame uses the taps of
-exactly one set. The correction section names the first input frame that uses the new
+``coef_bank`` staggers ``swap`` by tap role, so that each output frame uses the taps of a
+single set. The correction section names the first input frame that uses the new
 offsets and the first output frame that uses the new taps.
 
 
@@ -623,7 +623,7 @@ open logic keeps a 40 um halo, and every other macro edge inside the core keeps 
 solver, link, register file, epoch control and sign correlator are placed in the bands, with
 the port registers of each SRAM at its pins.
 
-The exact length of the west end moves by up to half a strap pitch from 900 um, so that the
+The length of the west end moves by up to half a strap pitch from 900 um, so that the
 supply straps land on the upright SRAMs (see the power grid below). It is 897.12 um at the
 estimate. Its free area is then 0.794 mm2 less 0.280 mm2 of SRAM and 0.105 mm2 of halos,
 0.409 mm2, so its logic of about 0.3 mm2 starts at about 73%. That is denser than the lanes,
@@ -688,10 +688,10 @@ Clock tree
 ==========
 
 ``clk`` enters at the centre of the south edge and drives one tree, built by the tree builder
-from the pin over the whole strip. The kit's fanout limit of 8 binds clock nets too, so every
-buffer of the tree drives at most 8 sinks (``CTS_CLUSTER_SIZE`` of 8) and the root's buffers
-stand at most 100 um apart (``CTS_BUF_DISTANCE``), which holds the slew at the clock pins to
-about 55 ps at the typical corner against the 150 ps limit. The 13,019 registers and 1,513
+from the pin over the whole strip. The kit's fanout limit of 8 applies to clock nets too.
+Each buffer of the tree therefore drives at most 8 sinks (``CTS_CLUSTER_SIZE`` of 8), and the
+root's buffers stand at most 100 um apart (``CTS_BUF_DISTANCE``), which holds the slew at the
+clock pins to about 55 ps at the typical corner against the 150 ps limit. The 13,019 registers and 1,513
 clock gates of ``clk`` need at least 1,900 leaf buffers at 8 sinks each, and the tree holds
 about 5,800 buffers in all, because each clock gate gets a small tree of its own below it.
 
@@ -703,12 +703,13 @@ leaves 6.25 - 5.57 - 0.19 = 0.49 ns before the setup of the register at the pins
 and data paths into the SRAM, which have several nanoseconds to spare, and it eases the hold
 time of the SRAM data inputs, up to 1.05 ns at the slow corner. An SRAM clock pin is moved up
 its branch to the net closest to that time on which its slew stays under 150 ps at the slow
-corner, sizing that net's buffer up to ``sg13g2_buf_8`` where needed, never onto a net that
-already drives 8 sinks and never past a clock gate, so the solver's SRAMs stay behind the solver's gate.
+corner, sizing that net's buffer up to ``sg13g2_buf_8`` where needed. A pin is not moved onto
+a net that already drives 8 sinks or past a clock gate, which keeps the solver's SRAMs behind
+the solver's gate.
 
 ``s_axi_aclk`` enters on the west edge, and the tree builder gives it a small tree in the west
-end, which reaches its 229 registers about 1.7 ns before ``clk`` reaches its own. The two clocks
-are timed as one synchronous pair, so a chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port
+end, which reaches its 229 registers about 1.7 ns before ``clk`` reaches its own. Because the two
+clocks are timed as one synchronous pair, a chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port
 delays it, one buffer (about 0.12 ns) at a time, until its mean arrival meets that of ``clk``.
 The chain is sized on the placement estimate, which makes the ``clk`` tree 0.68 ns slower than
 the extracted wires do, since its long wires bound it, and the chain only 0.34 ns slower, since
@@ -721,10 +722,10 @@ Every register on a port path must see its clock within 300 ps of that clock's m
 at the port registers, at every corner, because the port budgets count from that mean
 arrival. The port registers of the south, north and west edges lie within about 0.12 ns of
 it. The skew between any two registers of ``clk`` (0.39 ns between the earliest and the
-latest at the slow corner on the routed layout of run R19; sign-off's ``clock_skew_ns`` figure
-of run R20 is 0.50 ns) is bound by the clock gates: below a gate the tree is one or more
-levels deeper than beside it, and the solver's three nested gates add the most. The tree
-builder balances the gated and the free registers as groups: ``make clock_taps`` walks each
+latest at the slow corner on the routed layout of run R19, and 0.50 ns in sign-off's
+``clock_skew_ns`` figure of run R20) is bound by the clock gates. Below a gate the tree is one
+or more levels deeper than beside it, and the solver's three nested gates add the most. The
+tree builder balances the gated and the free registers as groups. ``make clock_taps`` walks each
 register's clock net up to a clock gate or the port and reports both groups without the
 SRAMs, and their means lie within 0.002 ns of each other at every corner on the routed layout
 of run R19. The clock takes about a quarter of the block's power, in the tree's buffers and
@@ -767,7 +768,7 @@ Static drop budget
 ------------------
 
 The static drop must stay within 3% of the 1.20 V typical supply, 36 mV, on VDD and on VSS
-separately. The chip's own drop down to the crossings is not part of this budget.
+separately. The drop of the chip grid down to the crossings is not part of this budget.
 
 The estimate below is for planning only and is replaced by the power and drop figures of
 each routed layout. The power of about 120 mW at 1.20 V (100 mA) is a switched-capacitance
@@ -852,8 +853,8 @@ written while the chains shift.
 Layout flow
 ===========
 
-The layout runs the stock flow's stages on the synthesized netlist, with the block's own steps
-at each hook.
+The layout runs the stock flow's stages on the synthesized netlist, with the block's steps at
+each hook.
 
 .. list-table::
    :header-rows: 1
@@ -883,8 +884,8 @@ Routed repair
 The routed repair is the block's timing ECO on the routed database, and every later timing
 fix goes through it. It reads the routed database and the committed constraints, extracts the
 wires with the kit's rules and repairs setup, hold, slew and capacitance on them. It may
-resize cells, insert buffers and hold buffers and move the cells it touches, but it never
-changes the function, the clock tree or the scan order, and the fill cells are taken out
+resize cells, insert buffers and hold buffers and move the cells it touches, but it does not
+change the function, the clock tree or the scan order, and the fill cells are taken out
 before it and put back after it.
 
 The repair holds setup to 0.5 ns, hold to 0.15 ns and every net to 0.75 ns of slew on nominal
@@ -921,7 +922,7 @@ scripts and layout keep building unchanged, and the change lives in ``eco/``.
    * - ``eco/saturation.tcl``
      - the layout change on the released database
    * - ``signoff/radome_ical_eco.toml``
-     - the ECO's own sign-off, with the same locked limits and a ``[frozen]`` table
+     - the ECO's sign-off, with the same locked limits and a ``[frozen]`` table
 
 The patched copy is synthesized as the reference of the equivalence check, and the
 testbench runs on it. Its synthesized netlist has the 13,233 registers of the released one
@@ -964,12 +965,12 @@ New logic
      - none
      - beside ``u_r_data``, the error flags and ``irq_q``
 
-Each lane registers its two flags, so a flag changes only at a ``clk`` edge or, at the
-lane's reset, to zero. The multi-bit decode can pass through a full-scale pattern while
+Each lane registers its two flags. A flag therefore changes only at a ``clk`` edge or, at
+the lane's reset, to zero. The multi-bit decode can pass through a full-scale pattern while
 ``cor_q`` clears at an asynchronous reset, and the register keeps that glitch off the long
 wire. The flag registers are written and read in the ``clk`` domain, so they take the lane's
-reset. Rule 1 of the register file's resets holds for every new register that the other
-domain reads: the stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
+reset. Rule 1 of the register file's resets holds for each new register that the other
+domain reads. The stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
 ``irq_status_q[5]`` by ``rst_axi_n``, and the enable bit by ``config_rst_n``, as their
 released neighbours are.
 
@@ -991,11 +992,11 @@ Clocks, resets and scan
 
 Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). Except for bit 5 of ``u_ctrl_irq``,
 each hangs on a free-running leaf of its own clock, one whose path from the clock port passes
-only buffers and inverters and no clock gate. The ECO takes the nearest such leaf within 300 um that drives
-fewer than eight sinks, and a flop more than 40 um from its leaf moves beside the leaf's
-buffer. Where no leaf has room, it adds an ``sg13g2_buf_4`` leaf on the parent net of the
-nearest leaf, if that net drives fewer than eight sinks, so no released clock buffer is
-resized and no net exceeds the kit's fanout limit of 8.
+only buffers and inverters and no clock gate. The ECO takes the nearest such leaf within
+300 um that drives fewer than eight sinks, and a flop more than 40 um from its leaf moves
+beside the leaf's buffer. Where no leaf has room, it adds an ``sg13g2_buf_4`` leaf on the
+parent net of the nearest leaf, if that net drives fewer than eight sinks. No released clock
+buffer is resized in this way, and no net exceeds the kit's fanout limit of 8.
 Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
 flops.
 
@@ -1008,9 +1009,10 @@ two inputs farthest from its driver. This is the only change to the buffering of
 nets, and the run records name each net where it was made.
 
 Each new flop is linked into the scan chain of the nearest released flop of the same clock,
-right after it, across the hold buffers that the routed repair put on some scan hops, so every chain keeps its ``s_axi_aclk`` part first and its single lockup
-latch, and no chain ends on a synchronizer. The chains that pass the register file and the
-lanes grow by the new flops, so the chains are no longer all of one length. The ECO writes
+right after it, across the hold buffers that the routed repair put on some scan hops. Each
+chain keeps its ``s_axi_aclk`` part first and its single lockup latch, and no chain ends on a
+synchronizer. The chains that pass the register file and the lanes grow by the new flops, and
+the chains are therefore no longer all of one length. The ECO writes
 the new chain order, and the scan shift check runs through all 16 chains on the ECO's
 netlist. Sign-off times both modes, ``shift`` too, at both corners.
 
@@ -1030,11 +1032,13 @@ new wire, so the script keeps a copy of every pin net's wire, keeps the new gate
 the west pins and keeps the new cells from under the Metal1 and Metal2 wires of the pin nets.
 A pin net that the router still moves gets its released wire back, and the other nets at the
 router's markers are routed again with that pin net held as a special net, whose wires the
-router treats as fixed. The finish stage
-merges the GDS and writes the views as for the released layout.
+router treats as fixed. The finish stage merges the GDS and writes the views as for the
+released layout.
 
 The ``[frozen]`` table of the ECO's sign-off checks that the pins, the outline and the
-placement of every released cell are unchanged. The plan's targets stand there as goals.
+placement of every released cell are unchanged. The targets of the plan are given below as
+goals.
+
 
 .. list-table::
    :header-rows: 1
