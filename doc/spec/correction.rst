@@ -2,8 +2,8 @@ Correction pipeline
 ===================
 
 Each of the eight lanes has a ``lane_correct`` and a ``coef_bank``. Lane ``k`` subtracts its
-offset from the sample of its own sub-ADC, sends the corrected sample to every lane whose
-window reads it, and filters its own window with its taps. All lanes have the same five
+offset from the sample of its sub-ADC, sends the corrected sample to each lane whose window
+reads it, and filters its window with its taps. All lanes have the same five
 stages, and a frame leaves ``cor_q`` four cycles after it was in ``in_q``.
 
 Function
@@ -19,9 +19,9 @@ For sample ``m = 8n + k`` (frame ``n``, lane ``k``) the corrected sample is
 
 where ``c_k[j]`` are the active taps of lane ``k`` and ``H = (TAPS-1)/2``. ``sat12`` and
 ``sat14`` clamp to the range of a 12-bit and a 14-bit two's complement number. ``round``
-rounds to nearest with ties away from zero, so ``y = (S + 512) >> 10`` for ``S >= 0`` and
+rounds to nearest with ties away from zero, which gives ``y = (S + 512) >> 10`` for ``S >= 0`` and
 ``y = -((-S + 512) >> 10)`` for ``S < 0``, with ``>>`` a shift of a non-negative number.
-The sum is exact, because every product and every partial sum is kept in full width.
+The sum is exact, because each product and partial sum is kept in full width.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ The sum is exact, because every product and every partial sum is kept in full wi
 
 Tap ``j`` of lane ``k`` reads lane ``(k + j - H) mod 8``. Where ``k + j - H`` is negative
 it reads the previous frame (a look-back tap), where it is 8 or more it reads the next frame
-(a look-ahead tap), and otherwise the frame of the output (an own-frame tap). Each tap keeps
-its role for good. With 7 taps the roles are as follows.
+(a look-ahead tap), and otherwise the frame of the output (an own-frame tap). A tap does not
+change its role. With 7 taps the roles are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +97,9 @@ Stages
 ------
 
 The filter is in transposed form across frames. A product is formed in the cycle in which
-its sample is in ``dist_q``, so the look-back products of output frame ``n`` are formed one
-cycle before its own-frame products and the look-ahead products one cycle after. Partial sums
-are carried from frame to frame, never samples.
+its sample is in ``dist_q``. The look-back products of output frame ``n`` are therefore formed
+one cycle before its own-frame products and the look-ahead products one cycle after. Partial
+sums are carried from frame to frame, and samples are not.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ are carried from frame to frame, never samples.
      - ``dist_q``
      - At the source lane, ``x' = sat12(in_q - offset)``. The sample then runs along the strip
        to each lane that reads it, which recodes it into six radix-4 Booth digits (negative,
-       one, two) and holds the digits in its own ``dist_q``, one entry for each lane that it
+       one, two) and holds the digits in its ``dist_q``, one entry for each lane that it
        reads.
    * - S3
      - ``psum_q``
@@ -144,15 +144,16 @@ Each Booth row is a digit times the tap in 15 bits, at bit ``2i``. A negative di
 the inverted multiple and a completion bit of weight ``2^(2i)``, which sits in a free bit of
 the next row, or in a word of its own for the top row. The sign bit of every row is inverted
 and one constant replaces all sign extensions, ``-TAPS * 1365 * 2^14`` modulo ``2^W``, which
-S5 adds (``W`` is 29 with 7 taps). Every carry-save word is therefore unsigned and exact, and a pair register holds
-only the bits that can be set, so that with 7 or 9 taps no register bit is constant.
+S5 adds (``W`` is 29 with 7 taps). Each carry-save word is therefore unsigned and exact, and a
+pair register holds only the bits that can be set, so that with 7 or 9 taps no register bit is
+constant.
 
 The constant is a multiple of ``2^10``, so the low 10 bits of ``S`` are those of the pair
 alone. S4 adds them and keeps three bits: the carry into bit 10, the increment for
 ``S >= 0`` (bit 9 of the low sum) and the increment for ``S < 0`` (bit 9 and any of bits 8
 to 0). With ``T`` the high bits of ``S``, that is ``S >> 10``, the rounded result is ``T``
 plus the increment of the sign of ``T``. S5 forms ``T`` and ``T + 1`` side by side and
-saturates both, so the choice is the last step and no increment follows the add.
+saturates both. The choice is then the last step, and no increment follows the add.
 
 The groups follow from the roles. With 7 taps they are as below, and the number of 3:2
 levels is that of the widest tree in the stage.
@@ -197,8 +198,8 @@ levels is that of the widest tree in the stage.
 Stage balance
 -------------
 
-Every stage from S2 to S5 must have its worst path within 1.0 ns of the slowest at the slow
-corner. S3 and S4 each end at seven 3:2 levels behind a Booth selection, and S2 is a 13-bit
+The stages from S2 to S5 are balanced against the rule of the pipeline and latency section.
+S3 and S4 each end at seven 3:2 levels behind a Booth selection, and S2 is a 13-bit
 subtraction, the saturation, up to 2.5 mm of wire and the Booth recoding. The recoding sits
 at the end of S2 and not in S3 and S4 because that moves about 0.3 ns out of both filter
 stages into the stage that has the slack, at the cost of 18 flops in place of 12 for each
@@ -251,13 +252,13 @@ Valid frames
 ``cor_valid`` of output frame ``n`` is the AND of the ``adc_valid`` bits of frames ``n-1``,
 ``n`` and ``n+1``, on every lane, whichever frames the lane's window reads. Each unit of a
 lane (``coef_bank``, ``lane_correct`` and ``lane_stats``) leaves reset from a reset register
-of its own, like every other unit of the ``clk`` domain, one ``clk`` edge after the
-synchronizer, because one net cannot carry the release along the strip within a period.
-Every unit releases on the same edge. After ``rst_n``
-the frames before the first capture count as invalid, so output frame 0 after reset is
-invalid even when ``adc_valid`` is high from the start. The data registers of a frame that
-is not valid are held by their clock gates, so ``cor_data`` keeps the value of the last
-valid output frame while ``cor_valid`` is low, and is 0 until the first valid one.
+of its own, like the other units of the ``clk`` domain, one ``clk`` edge after the
+synchronizer, because one net cannot carry the release along the strip within a period. All
+units release on the same edge. After ``rst_n`` the frames before the first capture count as
+invalid, and output frame 0 after reset is therefore invalid even when ``adc_valid`` is high
+from the start. The data registers of a frame that is not valid are held by their clock
+gates. ``cor_data`` keeps the value of the last valid output frame while ``cor_valid`` is
+low, and is 0 until the first valid one.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +267,7 @@ valid output frame while ``cor_valid`` is low, and is 0 until the first valid on
    * - Registers
      - Loaded when
    * - ``in_q``
-     - in every cycle, so ``raw_sample`` shows the port whatever ``adc_valid`` is
+     - in every cycle, and ``raw_sample`` shows the port whatever ``adc_valid`` is
    * - ``dist_q``
      - the frame in ``in_q`` is valid (``dist_valid``, lane 0's copy of the ``in_q`` valid bit)
    * - ``psum_q_back``
@@ -292,17 +293,17 @@ registers that the pipeline has anyway and registered beside the lane, in ``cor_
    * - Register
      - Loaded with 1 when, in the cycle before
    * - ``cor_full_q``
-     - ``cor_q_valid`` is high and ``cor_q`` holds -8192 or +8191, so bits 12 to 0 all
-       differ from bit 13
+     - ``cor_q_valid`` is high and ``cor_q`` holds -8192 or +8191 (bits 12 to 0 all
+       differ from bit 13)
    * - ``src_full_q``
      - ``dist_q_valid`` is high and the lane's own sample in ``dist_q`` is -2048 or +2047
 
-``dist_q_valid`` and ``cor_q_valid`` are the lane's own valid bits of the frame in ``dist_q``
-and in ``cor_q``, in the valid chain of every lane. ``dist_q`` holds the sample as Booth
-digits ``{two, one, negative}``, so the 12-bit value is read back from them. ``booth_recode``
+``dist_q_valid`` and ``cor_q_valid`` are the lane's valid bits of the frame in ``dist_q`` and
+in ``cor_q``, in the valid chain of every lane. ``dist_q`` holds the sample as Booth digits
+``{two, one, negative}``, and the 12-bit value is read back from them. ``booth_recode``
 gives the negative bit of digit ``i`` as sample bit ``2i+1``, also for a digit of zero, and
-the one bit as the XOR of bits ``2i`` and ``2i-1``. A sample at full scale has every bit below
-the sign opposite to the sign, so its digits 0 to 4 have negative bits opposite to that of
+the one bit as the XOR of bits ``2i`` and ``2i-1``. A sample at full scale has each bit below
+the sign opposite to the sign. Its digits 0 to 4 therefore have negative bits opposite to that of
 digit 5, digit 0 has its one bit opposite to it too, and digits 1 to 5 have their one bits at
 zero. ``model/correction.py`` gives the same flags from ``x'`` and ``y``.
 
@@ -328,8 +329,8 @@ the register file loads. After ``rst_n`` both are the identity filter, centre ta
    * - both in one cycle
      - the link load alone, and the register load is lost
 
-The register file and the link never load in one cycle, because a control bit gives the
-shadow set to one of them, so the last row only says which wins. ``shadow_taps`` and
+The register file and the link do not load in the same cycle, because a control bit gives the
+shadow set to one of them. The last row only says which wins. ``shadow_taps`` and
 ``shadow_offset`` show the shadow set, and ``active_taps`` and ``active_offset`` the active
 set, to the register file.
 
@@ -338,7 +339,7 @@ Swap
 
 At a swap the active set is loaded from the shadow set through clock gates, with no data
 multiplexer. The active registers are in three parts by role, and each part loads one cycle
-after the part before it, so that every output frame is computed with one set. Count the
+after the part before it, so that each output frame is computed with one set. Count the
 cycles from the cycle in which ``swap`` is high, when ``in_q`` holds frame 0 of the swap
 epoch.
 
@@ -364,15 +365,16 @@ The first input frame with the new offsets is frame 2, and the first output fram
 new taps is frame 2, on every lane and every die. Output frame 2 of the swap epoch is in
 ``cor_q`` in cycle 6, two cycles after ``epoch_out``. Output frames 0 and 1 of the swap
 epoch use the old taps and output frame 2 on the new. Because the window spans three frames,
-two outputs mix offsets at the boundary: output frame 1 of the lanes with look-ahead taps
+two outputs mix offsets at the boundary. Output frame 1 of the lanes with look-ahead taps
 reads lanes 0 to H-1 of input frame 2 with their new offsets, and output frame 2 of the
 lanes with look-back taps reads lanes 8-H to 7 of input frame 1 with their old offsets.
-Every other sample of every output frame is corrected with the offsets of its own set.
+All other samples of an output frame are corrected with the offsets of its set.
 
 The epoch before the swap epoch therefore runs wholly on the old set and the epoch after it
-wholly on the new set, while the swap epoch runs on both. The three parts of ``active_taps`` change at the ends
-of cycles 1, 2 and 3, so a read of the active set in cycles 2 and 3 sees some taps of each
-set.
+wholly on the new set, while the swap epoch runs on both. The three parts of ``active_taps``
+change at the ends of cycles 1, 2 and 3, and a read of the active set in cycles 2 and 3
+therefore sees some taps of each set.
+
 
 Each part copies the shadow set as it stands in the cycle of its strobe. A shadow load
 requested in cycle 1 reaches the own-frame and look-ahead parts of that swap but not the
