@@ -1,7 +1,7 @@
 Lane statistics
 ===============
 
-Each lane has a ``lane_stats`` that reads its own ``cor_q`` and that of the lane before it.
+Each lane has a ``lane_stats`` that reads its ``cor_q`` and that of the lane before it.
 Over every epoch it sums the corrected samples, their squares and their products with the
 sample before them in time, and at the end of the epoch it moves the sums into result
 registers, which the STATS frames and the register file read.
@@ -39,18 +39,18 @@ For lane ``k`` and the output frames ``n`` of one epoch:
 A frame is accumulated when its ``cor_valid`` is high and fewer than 2^20 frames of the
 epoch have been accumulated before it. A later frame of the epoch adds to none of the sums.
 The lag product needs both samples valid. On lanes 1 to 7 both belong to one output frame,
-so the lag sum has exactly ``count`` terms. On lane 0 the earlier sample is lane 7 of the
-output frame before, so the first frame after a gap, and output frame 0 of an epoch whose
-previous frame was invalid, add no lag product.
+and the lag sum has ``count`` terms. On lane 0 the earlier sample is lane 7 of the output
+frame before. The first frame after a gap, and output frame 0 of an epoch whose previous
+frame was invalid, therefore add no lag product on lane 0.
 
 With ``|y| <= 2^13`` and at most 2^20 frames, ``|sum_y| <= 2^33`` and ``sum_yy`` and
-``|sum_ylag|`` are at most 2^46, so no sum can wrap, whatever the spacing of the pulses.
+``|sum_ylag|`` are at most 2^46. No sum can wrap, whatever the spacing of the pulses.
 
 Epoch boundary
 --------------
 
 ``epoch_out`` is high in the cycle in which ``cor_q`` holds output frame 0 of an epoch. The
-sums of epoch ``e`` cover exactly the output frames that are in ``cor_q`` from the cycle of
+sums of epoch ``e`` cover the output frames that are in ``cor_q`` from the cycle of
 its ``epoch_out`` to the cycle before the next ``epoch_out``, which are output frames 0 to
 ``L-1`` of an epoch of ``L`` frames. The lag product of lane 0 in output frame 0 uses lane 7
 of the last output frame of the epoch before, and belongs to epoch ``e``.
@@ -66,8 +66,9 @@ After ``rst_n`` every result is 0. The first results after reset cover the outpu
 from the release of the reset to the first ``epoch_out``, and are incomplete, because the
 first output frames after reset are invalid.
 
-The swap epoch runs on two coefficient sets, as the correction section shows, so its sums
-mix the old and the new set. The epochs on either side of it each run on one set.
+The swap epoch runs on two coefficient sets, as the correction section shows, and its sums
+mix the old and the new set.
+ The epochs on either side of it each run on one set.
 
 Results
 -------
