@@ -7,7 +7,7 @@ through the die-to-die PHY outside the block. A word moves at a ``clk`` edge at 
 valid and ready are both high. ``stat_link`` frames, checks, forwards and delivers the
 frames, ``epoch_ctrl`` keeps the epoch number, the strobes and the die's view of the
 coefficient sets, and ``sign_corr`` correlates the boundary signs. The master is the die
-whose ``strap_master`` is high; ``strap_die`` gives each die its place in the ring, and the
+whose ``strap_master`` is high. ``strap_die`` gives each die its place in the ring, and the
 two straps are independent.
 
 In every epoch the master sends one EPOCH frame, which travels the whole ring and returns to
@@ -101,16 +101,16 @@ The receiver checks every frame before it uses it. It writes the words of a fram
 forwarding FIFO as they arrive and computes the CRC. A frame is good when its header has the
 sync pattern, a type from 1 to 5, ``[3:0]`` zero and a lane within the range of its type,
 and its CRC word matches. A good frame is kept, and a bad one is removed from the FIFO,
-counted in ``crc_errors`` and never forwarded.
+counted in ``crc_errors`` and not forwarded.
 
-After its own reset and after every bad frame, the receiver hunts. It discards words until
+After its reset and after each bad frame, the receiver hunts. It discards words until
 one passes the header checks, and takes that word as the start of a frame. If the frame
 then fails its CRC, the receiver hunts again from the word after its CRC word. The receiver is back
 in step once a frame is good. ``resyncs`` counts the bad frames after which the receiver
 hunts. A bad frame found while hunting counts in ``crc_errors`` but not again in
 ``resyncs``. Both counters saturate at ``16'hFFFF`` and are cleared only by ``rst_n``.
 
-A good frame is used as follows, where ``d`` is the die's own ``strap_die``.
+A good frame is used as follows, where ``d`` is the die's ``strap_die``.
 
 .. list-table::
    :header-rows: 1
@@ -127,38 +127,38 @@ A good frame is used as follows, where ``d`` is the die's own ``strap_die``.
    * - any other
      - forwarded
 
-A frame that a die addresses to itself never goes on the wire. The master's own STATS,
-STATUS and COEF frames are delivered to its own consumers through the same delivery bus.
+A frame that a die addresses to itself does not go on the wire. The master's STATS, STATUS
+and COEF frames are delivered to its consumers through the same delivery bus.
 
 The FIFO holds 20 words, one frame of the longest type (19 words) and the word that the
 registered ``lnk_rx_ready`` can still let in after it falls. ``lnk_rx_ready`` is high in a
 cycle if, in the cycle before, the FIFO and the port register together held at most 18
-words. So a frame that arrives alone always fits, and no word is ever refused by a full FIFO.
+words. A frame that arrives alone therefore fits, and no word is refused by a full FIFO.
 The transmitter sends one frame at a time and chooses at each frame boundary. A forwarded
-frame at the head of the FIFO wins over the die's own frames, so a die always finishes its
-own frame while it keeps receiving, and never holds up the ring for longer than one of its
-frames.
+frame at the head of the FIFO wins over the die's own frames. A die therefore finishes the
+frame that it is sending while it keeps receiving, and holds up the ring for no longer than
+one of its frames.
 
-Every frame that reaches the master ends there, so the master's FIFO always drains without
-the transmitter. No cycle of waiting can form around the ring.
+Every frame that reaches the master ends there, and the master's FIFO therefore drains
+without the transmitter. No cycle of waiting can form around the ring.
 
 Each frame belongs to one epoch, and no frame crosses a pulse. In the cycle of
 ``epoch_in``:
 
-* every frame that is in the FIFO and has not started to leave it is dropped;
-* a frame that is being received is dropped when it ends;
-* every request for an own frame that has not started is dropped;
-* a frame that is being sent is finished, so that the next die stays in step;
-* a delivery in progress is cut: the rest of its words are not delivered and
-  ``rx_dlv_last`` is never given for it.
+* every frame that is in the FIFO and has not started to leave it is dropped
+* a frame that is being received is dropped when it ends
+* every request for an own frame that has not started is dropped
+* a frame that is being sent is finished, so that the next die stays in step
+* a delivery in progress is cut, the rest of its words are not delivered, and
+  ``rx_dlv_last`` is not given for it.
 
-So a frame is used only when its header and CRC words both move on ``lnk_rx`` within one
+A frame is therefore used only when its header and CRC words both move on ``lnk_rx`` within one
 epoch and it leaves the FIFO before the next ``epoch_in``. Frames cut in this way are not
 counted as errors. The schedule below ends all traffic long before the pulse, so they occur
 only when pulses come closer than the minimum epoch or the PHY stalls for hundreds of cycles.
 
 A transmitter that leaves reset starts with a header. A frame cut by a reset of the sender
-or of the receiver is lost together with the frame after it at most: the receiver takes the
+or of the receiver is lost together with the frame after it at most. The receiver takes the
 first header after the cut as a payload word, fails the frame at its CRC word and then
 hunts for the next header.
 
@@ -168,7 +168,7 @@ Delivery bus
 ``stat_link`` delivers every good frame addressed to the die, every EPOCH frame and every
 frame that the die sends to itself, one payload word per cycle, with the header fields held
 beside each word. Payload word ``i`` (frame word ``i+2``) has ``rx_dlv_index = i``. The words
-of a frame come in order, possibly with gaps, and frames never interleave. Use a frame only
+of a frame come in order, possibly with gaps, and frames do not interleave. Use a frame only
 at its word with ``rx_dlv_last`` high, having seen its word 0 in the same epoch.
 
 .. list-table::
@@ -226,18 +226,18 @@ cycles of an epoch as ``t``, with ``t = 0`` in the cycle of ``epoch_in``.
 Epoch number
 ~~~~~~~~~~~~
 
-The master owns the epoch number. It is 0 after ``rst_n`` and counts up by one at every
-pulse, modulo 2^16, so its first epoch is 1, and it is loaded from its first pulse on. A die with ``strap_master`` low
-loads the aux field of the last EPOCH frame delivered to it in an epoch at the next pulse,
-and from then on it is loaded. If no EPOCH frame was delivered in an epoch, a loaded die
-counts up by one, and a die that is not loaded stays at 0. The source field of the EPOCH
+The master holds the epoch number. It is 0 after ``rst_n`` and counts up by one at every
+pulse, modulo 2^16. Its first epoch is therefore 1, and it is loaded from its first pulse
+on. A die with ``strap_master`` low loads the aux field of the last EPOCH frame delivered to
+it in an epoch at the next pulse, and from then on it is loaded. If no EPOCH frame was
+delivered in an epoch, a loaded die counts up by one, and a die that is not loaded stays at 0. The source field of the EPOCH
 frame tells the die which die is the master, and its STATS and STATUS frames go there.
 
 A die reports the statistics of an epoch only if it was loaded at the pulse that started the
 epoch and the pulse that ended it gave the number one higher, by counting or by loading.
 ``stats_usable`` is high through the next epoch when that holds. The first epoch after a
-load is therefore never reported, nor an epoch at whose end the master's number jumped (the
-master was reset).
+load is therefore not reported, and neither is an epoch at whose end the master's number
+jumped (the master was reset).
 
 ``epoch_one_set`` is high when the previous epoch ran on one set from start to end, that is
 when no swap was taken at the pulse that started it. The swap epoch itself runs on both sets
@@ -277,8 +277,8 @@ EPOCH, STATUS, SIGNS, STATS, COEF.
      - master, on ``sol_coef_req``. Destination ``sol_coef_dst``, epoch field
        ``epoch_number``.
 
-The STATS results of the previous epoch are stable from ``t = 7`` (statistics section), so
-``t = 64`` leaves them time. A die that is not loaded sends no frame at all.
+The STATS results of the previous epoch are stable from ``t = 7`` (statistics section), well
+before ``t = 64``. A die that is not loaded sends no frame at all.
 
 
 Coefficient sets on a die
@@ -303,22 +303,22 @@ identity set that ``coef_bank`` holds after reset.
      - the die took the swap at the last swap epoch that its commit record named
 
 A COEF frame for the die with set id ``s`` and lane ``k`` loads that whole lane of the shadow
-set in one cycle: ``coef_load`` is high, with ``coef_lane``, ``coef_taps`` and
-``coef_offset``, in the cycle after its last word is delivered. If ``s`` differs from ``pending_set``, ``pending_set``
-becomes ``s`` and ``held_mask`` becomes lane ``k`` alone; otherwise lane ``k`` is added. A
-frame that is sent again simply loads the same lane again.
+set in one cycle. ``coef_load`` is high, with ``coef_lane``, ``coef_taps`` and
+``coef_offset``, in the cycle after its last word is delivered. If ``s`` differs from
+``pending_set``, ``pending_set`` becomes ``s`` and ``held_mask`` becomes lane ``k`` alone.
+Otherwise lane ``k`` is added. A frame that is sent again loads the same lane again.
 
 ``epoch_ctrl`` does not use a frame whose last word is delivered in the last cycle of an
 epoch, the cycle in which ``ref_pulse`` is sampled high. Such an EPOCH frame neither loads
 the number nor changes the record, and such a COEF frame is not loaded. The latest load of
-an epoch is therefore at ``t = -1``, before the swap, and since no word is delivered at
+an epoch is therefore at ``t = -1``, before the swap. Because no word is delivered at
 ``t = 0`` and a new frame has five payload words, no load falls in cycles 1 and 2 of a swap
 (``t = 1`` and ``t = 2``).
 
 While ``coef_source`` (``CTRL.COEF_SOURCE``) is high the register file owns the shadow
 sets. COEF frames are then neither loaded nor recorded, ``held_mask`` is held at zero, and the
 die takes a committed swap with whatever the register file has written. This is a bench and
-bring-up mode; a ring in which any die is in it never commits a set.
+bring-up mode, and a ring in which any die is in it does not commit a set.
 
 The two-step commit
 -------------------
@@ -331,8 +331,8 @@ Die rules
 
 Each die keeps a commit record: bit 31, the set id and the swap epoch of word 2 of the last
 EPOCH frame delivered to it. On a die with ``strap_master`` low that is the last EPOCH frame
-received. On the master it is the last EPOCH frame that returned round the ring, so its
-record is the proof that every other die received the same commit.
+received. On the master it is the last EPOCH frame that returned round the ring, and its
+record therefore shows that every other die received the same commit.
 
 At a pulse that gives the die epoch number ``X``, a record with bit 31 set and swap epoch
 ``X`` is used and cleared. The die takes the swap (``swap`` at ``t = 0``) if and only if
@@ -349,7 +349,7 @@ Master rules
 ~~~~~~~~~~~~
 
 The solver on the master drives ``sol_coef_*`` and ``sol_commit_*`` by the rules below. The
-master's own die follows the die rules, with its COEF and STATUS frames delivered locally.
+master's die follows the die rules, with its COEF and STATUS frames delivered locally.
 ``N`` is the master's ``epoch_number``.
 
 1. One set at most is pending. Form a new set only after the swap epoch of the last
@@ -371,7 +371,7 @@ master's own die follows the die rules, with its COEF and STATUS frames delivere
    ``{1, 7'b0, S, X}`` for the current commit ``(S, X)``. Only a frame delivered before the
    next ``epoch_in`` counts, which the delivery bus ensures.
 6. At each ``epoch_in`` of an epoch ``N < X``, if the commit is not yet confirmed, postpone
-   it: present ``sol_commit_epoch = N + 4`` by ``t = 15``, with the same set.
+   it by presenting ``sol_commit_epoch = N + 4`` by ``t = 15``, with the same set.
 7. Once confirmed, keep ``sol_commit_*`` unchanged until epoch ``X`` has started, then lower
    ``sol_commit_valid``.
 8. From the STATUS frames of epoch ``X`` take each die's running set (aux ``[7:0]``). Start
@@ -381,9 +381,9 @@ master's own die follows the die rules, with its COEF and STATUS frames delivere
 
 Rule 1 keeps the pending set single (design review R1). Rules 3 and 4 resend what a die lacks
 and commit only what every die holds (R8). Rules 4 to 6 are the fix of the second review's
-case 4. The master's own die swaps only on a returned frame, so a lost EPOCH frame can no
-longer make it swap alone, and the postponement keeps every die that has seen an older swap
-epoch from using it.
+case 4. The master's die swaps only on a returned frame, and a lost EPOCH frame can
+therefore no longer make it swap alone. The postponement keeps every die that has seen an
+older swap epoch from using it.
 
 What is guaranteed
 ~~~~~~~~~~~~~~~~~~
@@ -394,7 +394,7 @@ Call the epochs from the commit's first EPOCH frame to its swap epoch the commit
   same epoch to the committed set, or none does and the commit moves further ahead. Four
   losses can split the dies (the model shows such a case below).
 * If every loss falls on one hop (one faulty link, or one die whose receiver drops frames),
-  the dies never split, however many frames are lost. The commit moves ahead each epoch
+  the dies do not split, however many frames are lost. The commit moves ahead each epoch
   until a frame returns.
 * A die swaps only to a set of which it holds every lane from the current distribution, and
   its STATUS reports the set that it runs.
@@ -409,14 +409,14 @@ Boundary sign correlation
 -------------------------
 
 ``sign_corr`` keeps the signs and valid bits of the sign window: lane 0 on every die, for
-its own correlation, and lane 7 as well, which die 3 sends instead of lane 0. The sign of an
+its correlation, and lane 7 as well, which die 3 sends instead of lane 0. The sign of an
 output is bit 13 of ``cor_q`` (1 for a negative value), and its valid bit is the lane's
 ``cor_valid``. Window frame ``i`` is the output frame in ``cor_q`` at ``t = 4 + i``.
 
 At ``t = 260`` the window is complete and ``tx_ready`` pulses, and ``tx_bits`` holds the
 payload of the SIGNS frame (``tx_bits[32i+31:32i]`` is word ``2+i``) until the next window
 starts. From the SIGNS frame of die ``d-1`` (received bits ``r``, valid bits ``rv``) and its
-own lane-0 window (``s``, ``sv``), with a sign counted as +1 for bit 0 and -1 for bit 1, it
+lane-0 window (``s``, ``sv``), with a sign counted as +1 for bit 0 and -1 for bit 1, it
 forms
 
 .. code-block:: none
@@ -433,8 +433,8 @@ A SIGNS frame counts when it is delivered whole within the epoch of its window, 
 epoch field equal to the die's ``epoch_number``. A second frame in one epoch replaces the
 first. At ``epoch_out`` (``t = 4``) of the next epoch the results move to ``lag0``,
 ``lag1``, ``count`` and ``incomplete``, and form lane 8 of the STATS frames sent at
-``t = 64``. The correlation of a frame ends two cycles after its last word, so a frame
-delivered up to the cycle before ``epoch_in`` is in time.
+``t = 64``. The correlation of a frame ends two cycles after its last word, and a frame
+delivered up to the cycle before ``epoch_in`` is therefore in time.
 
 
 Minimum epoch length
@@ -442,8 +442,8 @@ Minimum epoch length
 
 The budget assumes that the PHY delivers a word at most ``L = 64`` cycles after it moved on
 the sender's ``lnk_tx``, and that it does not hold ``lnk_tx_ready`` low for longer than that
-in total per frame. A die forwards only checked frames, so the CRC word of a forwarded frame
-of ``n`` words moves on ``lnk_tx`` ``n + P`` cycles after it moved on ``lnk_rx``, with
+in total per frame. Because a die forwards only checked frames, the CRC word of a forwarded
+frame of ``n`` words moves on ``lnk_tx`` ``n + P`` cycles after it moved on ``lnk_rx``, with
 ``P = 3`` when ``lnk_tx_ready`` is high. A frame therefore takes ``n + P + L`` cycles a hop
 when nothing is ahead of it, and each word of other traffic on a hop can delay it by one
 cycle at most.
@@ -491,7 +491,7 @@ Words on each hop in one epoch, with the master at ring position ``m``:
      - 305
 
 The busiest hop carries 305 words, 7.4% of a 4096-cycle epoch. Bounding each frame by its
-own hops and every other word on them gives the latest times below. The solver's update
+hops and all other words on them gives the latest times below. The solver's update
 takes at most 1142 cycles (solver section).
 
 .. list-table::
@@ -516,7 +516,7 @@ takes at most 1142 cycles (solver section).
 The last event of an epoch is therefore the arrival of STATUS at ``t = 3309``, which leaves
 787 cycles before the next pulse of a 4096-cycle epoch for the solver to decide its commit,
 and the EPOCH frame returns with 2756 cycles to spare. Pulses closer than 4096 cycles are not
-supported: frames that are still in flight at the pulse are dropped, which the protocol
+supported. Frames that are still in flight at the pulse are dropped, which the protocol
 treats as losses, and the statistics of such an epoch may be missing.
 
 
@@ -545,14 +545,14 @@ pending, a second commit while one is recorded, a commit moved earlier, a return
 that differs from the one sent, a STATUS frame from a die that is not loaded or twice in one
 epoch, and any frame that comes back to its source. The checked properties are:
 
-* one pending set: every COEF frame in flight carries the pending set and generation;
-* agreement: at every pulse the dies not reset since their last STATUS before the commit
+* One pending set. Every COEF frame in flight carries the pending set and generation.
+* Agreement. At every pulse the dies not reset since their last STATUS before the commit
   either all take the swap or none does, the master only after a returned frame, and only at
-  the committed epoch;
-* data: a die swaps only to lanes of the committed generation, and runs only set 0, the
-  pending set or the one before it;
-* order: a die's commit record never moves to an earlier epoch and never names a second set;
-* progress: a commit ends within ``4 + 3`` epochs, and no state is a deadlock.
+  the committed epoch.
+* Data. A die swaps only to lanes of the committed generation, and runs only set 0, the
+  pending set or the one before it.
+* Order. A die's commit record does not move to an earlier epoch or name a second set.
+* Progress. A commit ends within ``4 + 3`` epochs, and no state is a deadlock.
 
 ``model/murphi/link_rx.m`` models one hop of the receive pipeline cycle by cycle: a sender
 that holds valid until its word moves, the port register with the registered ready, the
@@ -561,8 +561,8 @@ pending words, and the router with the drop at the pulse. Frames are two or thre
 and the FIFO has one word more than the longest, as in the RTL. A word can be corrupted on
 the wire (twice per run), the pulse can come in any cycle (twice), and the sender and the
 receiver can each be reset once. It checks that the router reads only whole good frames,
-word after word, that it never forwards a frame that crossed a pulse, that the FIFO never
-overflows and no word is read that is not kept, and that from every state frames are read
+word after word, that it forwards no frame that crossed a pulse, that the FIFO does not
+overflow and no word is read that is not kept, and that from every state frames are read
 again (liveness).
 
 .. list-table::
@@ -623,20 +623,20 @@ die numbers are those of the model, with die 0 as master.
        1 swaps alone at the old epoch (``AHEAD = 3``).
      - the commit is four epochs ahead, so that four frames carry it
    * - L3
-     - The same with four frames: the first reaches dies 1 and 2 and is lost on hop 2 to 3,
+     - The same with four frames. The first reaches dies 1 and 2 and is lost on hop 2 to 3,
        and the three frames of the postponed commit are lost on hop 0 to 1. Die 2 swaps
        alone (``LOSSES = 4``).
-     - none; this is the bound of three losses
+     - none, because this is the bound of three losses
    * - L4
      - Without postponement, hop 1 to 2 drops every EPOCH frame. Die 1 holds the commit, the
-       master never sees a return and does not swap, and die 1 swaps alone
+       master sees no return and does not swap, and die 1 swaps alone
        (``POSTPONE = false``, ``BURST``).
      - postpone while no frame has returned
    * - L5
      - Die 2 is reset while it receives the first frame of a commit. The cut frame counts as
        a loss for dies 3 and 0, so with three more losses die 1 swaps alone. The first
        draft of the model left cut frames out of the count.
-     - none; a cut frame is one of the three losses
+     - none, because a cut frame is one of the three losses
    * - L6
      - Two consecutive sets get the same id. All COEF frames of the second set for die 1 are
        lost, its STATUS still reports the first set's lanes as the pending set, the master
@@ -652,8 +652,8 @@ die numbers are those of the model, with die 0 as master.
        (``link_rx``, ``MARGIN = 1``).
      - ready counts the port register and leaves two words
    * - L9
-     - The FIFO holds exactly one longest frame. A frame that arrives alone fills it, ready
-       falls before its CRC word, and the hop stops for good (``link_rx``,
+     - The FIFO holds one longest frame and no more. A frame that arrives alone fills it,
+       ready falls before its CRC word, and the hop stalls for good (``link_rx``,
        ``DEPTH = MAXLEN``).
      - the FIFO holds one word more than the longest frame
    * - L10
@@ -673,7 +673,7 @@ not in it. The loss budget is per commit window, so runs with losses in many con
 windows are covered only window by window, and die resets are limited to one per round and
 only for dies other than the master. ``link_rx`` has one hop and one sender, so the
 arbitration between forwarded and own frames and the delivery bus are not in it. It treats
-the CRC as perfect and a corrupted header as never passing the header checks, while the real
+the CRC as perfect and a corrupted header as always failing the header checks, while the real
 CRC misses one error pattern in 2^16 and a corrupted payload word can look like a header,
 which at most costs the frames around it.
 
@@ -732,7 +732,7 @@ Ports
      - COEF frame from the solver, held until acknowledged, word 2 lowest
    * - ``sol_coef_ack``
      - out
-     - one-cycle pulse when the frame has been taken; the inputs may then change
+     - one-cycle pulse when the frame has been taken, after which the inputs may change
    * - ``rx_dlv_*``
      - out
      - delivery bus, from registers, with ``rx_dlv_valid`` held low while ``epoch_in`` is
@@ -817,8 +817,9 @@ Ports
 
 After ``rst_n`` every output is zero. The reset of the ``clk`` domain clears the FIFO, the
 receiver (which then hunts), the transmitter (which then starts with a header) and every
-epoch and set register, so a die leaves reset unloaded and running set 0, and
+epoch and set register. A die therefore leaves reset unloaded and running set 0, and
 ``lnk_rx_ready`` is low while ``rst_n`` is asserted.
+
 
 
 Model
