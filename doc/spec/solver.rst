@@ -10,8 +10,8 @@ The distribution logic then sends the set in COEF frames and commits its swap ep
 
 All arithmetic runs on one shared multiply-accumulate unit, scheduled in fixed control
 steps. On a die with ``strap_master`` low the solver's clock is gated off, and it opens
-only while the register file accesses a solver SRAM, so those accesses complete on every
-die.
+only while the register file accesses a solver SRAM, which lets those accesses complete on
+every die.
 
 Update state
 ------------
@@ -84,19 +84,19 @@ and ``STEP_DIE``, taken when the update starts.
      - ``u = sat20(u - s_u * sign(R(d+1) - R(d)))``, ``d+1`` taken modulo 4
      - the same rule across the boundaries of the die
 
-Three references are never stepped, so that all lanes cannot drift together:
-the gain of lane 0 of die 0, the delay of lane 0 of every die, and the die delay of die 0.
-Their rows are still read and written, so a value that you write into one of them through the
-register file is kept and applied. The delay of lane 0 defines the position of its die, and
+Three references are not stepped, so that all lanes cannot drift together. They are the gain
+of lane 0 of die 0, the delay of lane 0 of every die, and the die delay of die 0. Their rows
+are still read and written, and a value that you write into one of them through the register
+file is therefore kept and applied. The delay of lane 0 defines the position of its die, and
 the die delays move whole dies against die 0.
 
-Every value depends only on the statistics and on its own old state, so the order of the
-updates within an epoch does not change a result. The model runs them in the order of the
+Each value depends only on the statistics and on its old state, and the order of the updates
+within an epoch therefore does not change a result. The model runs them in the order of the
 schedule below.
 
 The delay rules assume that the input's autocorrelation falls across one sample of the die,
-which holds for inputs below about a quarter of the die's sample rate. Gain errors bias the
-lag products, so the delays settle after the gains.
+which holds for inputs below about a quarter of the die's sample rate. Because gain errors
+bias the lag products, the delays settle after the gains.
 
 Coefficients
 ------------
@@ -111,14 +111,14 @@ rounded to nearest with ties away from zero:
 * ``c[j] = rnd(W * h[j])`` at every other tap,
 * the offset of the set is ``O``.
 
-No tap saturates. ``|W|`` is at most 8191 and ``|h[j]|`` at most 3705, so a side tap is at
-most 7409, and the centre tap is at most 8191. Taps at or above ``TAPS`` are zero in the COEF
+No tap saturates. ``|W|`` is at most 8191 and ``|h[j]|`` at most 3705. A side tap is
+therefore at most 7409, and the centre tap is at most 8191. Taps at or above ``TAPS`` are zero in the COEF
 frame. The reset state gives the identity filter.
 
 The kernel is a windowed derivative, ``h[H+n] = (-1)^(n+1) cos^2(pi n / (2H+2)) / n`` and
 ``h[H-n] = -h[H+n]``, rounded to Q2.12. Its slope at zero frequency is 1.0 (1.0005 at 9 taps
-after rounding), so ``D`` moves the output by ``D`` samples to first order. A positive ``D`` gives a sample taken
-later.
+after rounding), and ``D`` therefore moves the output by ``D`` samples to first order. A
+positive ``D`` gives a sample taken later.
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +153,12 @@ word of the last frame was delivered. Otherwise the epoch is discarded.
 * ``CTRL.SOL_ENABLE`` is high.
 * No update is running, and no set is pending (the distribution phase is IDLE).
 
-A STATS frame that arrives while ``sol_busy`` is high is not stored and does not count, so
-its epoch cannot complete. By the budget below this only happens when the pulses are closer than
-the minimum epoch.
+A STATS frame that arrives while ``sol_busy`` is high is not stored and does not count, and
+its epoch cannot complete. By the budget below this only happens when the pulses are closer
+than the minimum epoch.
 
 Clearing ``SOL_ENABLE``, also by ``s_axi_aresetn``, stops new updates. An update that has
-started always ends, with the steps that it took at its start.
+started runs to its end, with the steps that it took at its start.
 
 Hardware and schedule
 ---------------------
@@ -166,8 +166,8 @@ Hardware and schedule
 The solver follows the hardware model of the reference on low-power DSP architectures by
 scheduling and assignment (hearing-aid example), section 2.1: functional units, memories,
 interconnect and a controller. It has one functional unit, the multiply-accumulate unit. Its
-operands sit in clock-gated registers, so they hold still between operations and need no
-hold multiplexer.
+operands sit in clock-gated registers, which hold them between operations without a hold
+multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -176,24 +176,24 @@ hold multiplexer.
    * - Part
      - Contents
    * - Functional unit
-     - ``acc = base + (C or -C) + A * B``: a 14 x 13 signed multiplier into a product
+     - ``acc = base + (C or -C) + A * B``, with a 14 x 13 signed multiplier into a product
        register, then a 54-bit adder into the accumulator. ``base`` is 0 or the accumulator.
        An operation issued in step ``s`` loads A and B at the end of ``s``, the product and C at
-       the end of ``s+1`` and the accumulator at the end of ``s+2``, so its result is read in
+       the end of ``s+1`` and the accumulator at the end of ``s+2``. Its result is read in
        step ``s+3``.
    * - Memories
-     - the three SRAMs, each with its own capture register at the pins, and the result
+     - the three SRAMs, each with a capture register at its pins, and the result
        registers: the four error signs, the new lane state, the die delay, the power sum
        ``Psum`` and the taps of the lane being formed
    * - Interconnect
-     - A from the steps, ``U``, ``G`` or ``W``; B from the signs, 1, ``D`` or the kernel; C
+     - A from the steps, ``U``, ``G`` or ``W``. B from the signs, 1, ``D`` or the kernel. C
        from the statistics capture (signed, unsigned, or unsigned times 32), ``Psum``, the state
-       capture, ``T`` or the rounding constant 2^11 (2^11 - 1 for a negative product)
+       capture, ``T`` or the rounding constant 2^11 (2^11 - 1 for a negative product).
    * - Controller
      - a step counter that runs fixed programs: the power sum, then for each die the die
        delay and its eight lanes
 
-The schedule follows section 3.1 of the same reference: the number of control steps is fixed
+The schedule follows section 3.1 of the same reference. The number of control steps is fixed,
 and the resources are the fewest that meet it, here one unit. A read issued in step ``s`` is
 in its capture register in step ``s+3``, which the programs allow for. The lane program, for
 lane ``k`` of die ``d``:
@@ -206,7 +206,7 @@ lane ``k`` of die ``d``:
      - SRAM
      - Operation (result read in the step given)
    * - 0
-     - read ``Y``; read the lane's state row
+     - read ``Y`` and the lane's state row
      -
    * - 2
      - read ``P``
@@ -293,14 +293,14 @@ end of a pass of the programs. ``N`` is the master's ``epoch_number``.
      - IDLE (no set pending, the solver may form a set), DIST (a set is pending and being
        sent) or COMMIT (the set is committed and its swap epoch is ahead)
    * - set id ``S``
-     - the id of the last set formed, 0 after reset; a new set gets ``S + 1``, with 255
-       followed by 1
+     - the id of the last set formed, 0 after reset. A new set gets ``S + 1``, with 255
+       followed by 1.
    * - committed set
-     - the id that STATS frames must name for an update, 0 after reset; it becomes ``S``
-       when the commit is made
+     - the id that STATS frames must name for an update, 0 after reset. It becomes ``S``
+       when the commit is made.
    * - committed slot
-     - the ``u_coef_ram`` slot of the committed set, 0 after reset; the pending set is in
-       the other one
+     - the ``u_coef_ram`` slot of the committed set, 0 after reset. The pending set is in
+       the other one.
    * - swap epoch ``X``, confirmed
      - the commit presented on ``sol_commit_*``, and whether an EPOCH frame carrying it has
        come back
@@ -352,24 +352,24 @@ EPOCH frame takes them at ``t = 16``.
 A pending set is sent lane by lane, the lowest need bit first (bit ``8 d + k``, die 0 lane 0
 to die 3 lane 7). While one frame is with the link, the sender reads the three rows of the
 next lane of the pending slot into a second buffer. When ``sol_coef_ack`` comes, it clears
-the need bit of the frame just sent and presents the next frame in the following cycle, so
-the link can send the frames with one idle cycle between them. ``sol_coef_req`` rises only
+the need bit of the frame just sent and presents the next frame in the following cycle. The
+link can therefore send the frames with one idle cycle between them. ``sol_coef_req`` rises only
 while ``epoch_loaded`` is high and the phase is DIST, from ``t = 18`` to ``t = 2560``.
 
 At ``epoch_in`` a request that has not been acknowledged is withdrawn, the prefetched lane is
 dropped, and both need bits stay set. The link still finishes a remote frame that it was
-sending at the pulse and reads the payload as it goes, so the sender holds the payload until
-that frame's acknowledge or ``t = 128``, whichever comes first. The frame's 8 words and at
+sending at the pulse and reads the payload as it goes. The sender therefore holds the payload
+until that frame's acknowledge or ``t = 128``, whichever comes first. The frame's 8 words and at
 most 64 cycles of stall end by ``t = 72``. Such a frame counts as not sent, and its lane is
 sent again, which the dies accept.
 
 Repeated sets
 ~~~~~~~~~~~~~
 
-A die that missed a swap runs an older set, so its STATS never name the committed set and no
-update can start. The master then forms a repeated set: one pass of the die and lane programs
-with every sign at zero, which writes the coefficients of the unchanged state into the
-pending slot under a new id. It is distributed and committed like any set, and the die that
+A die that missed a swap runs an older set. Its STATS then do not name the committed set, and
+no update can start. The master then forms a repeated set in one pass of the die and lane
+programs with every sign at zero, which writes the coefficients of the unchanged state into
+the pending slot under a new id. It is distributed and committed like any set, and the die that
 was behind swaps to it with the others. The pass takes as long as the one after reset and is
 not counted in ``SOL_UPDATES``. The solver asks for it at ``epoch_in`` in IDLE when a loaded
 die reported another running set, and runs it when ``SOL_ENABLE`` is high and no update
@@ -379,11 +379,11 @@ corrected in the same way.
 Budget
 ~~~~~~
 
-The link section gives the latest cycles of an epoch of 4096 cycles: the last STATS frame at
-the master by ``t = 940``. The update is running from ``t = 944`` and ends by ``t = 2086``
-at the longest filter, 2022 at 7 taps. The first request is up 10 cycles after the last cycle
-of the update. With the transmitter free, a remote frame takes 9 cycles from request to
-request and a frame of the master's own die 7, so the last of the 32 requests is up by
+In an epoch of 4096 cycles the link section gives the last STATS frame at the master by
+``t = 940``. The update is running from ``t = 944`` and ends by ``t = 2086`` at the longest
+filter, 2022 at 7 taps. The first request is raised 10 cycles after the last cycle of the
+update. With the transmitter free, a remote frame takes 9 cycles from request to request and
+a frame of the master's own die 7, and the last of the 32 requests is therefore raised by
 ``t = 2086 + 10 + 8 x 7 + 23 x 9 = 2359``, 201 cycles before the limit of ``t = 2560``.
 The STATUS frames that report the whole set reach the master by ``t = 3309``, and the commit
 is made at the next ``epoch_in``.
@@ -459,9 +459,9 @@ three SRAMs while ``sol_busy`` is high.
 
 * An access that arrives while ``sol_busy`` is high is done after the pass. A read returns
   the row as the pass left it, and a write is not seen by that pass.
-* An access to ``u_stats_ram`` waits for any row write of the intake in the same cycle, so a
-  write of yours to a row that a frame writes at once lands after the frame's write.
-* A distribution read of the three rows of one lane takes three consecutive cycles, so an
+* An access to ``u_stats_ram`` waits for any row write of the intake in the same cycle. A
+  write of yours to a row that a frame writes at once therefore lands after the frame's write.
+* A distribution read of the three rows of one lane takes three consecutive cycles, and an
   access to ``u_coef_ram`` lands before or after all three.
 * Every window can be written. A write changes the 32-bit half that its address names.
 * An address from ``0x3800`` to ``0x3FFF`` answers ``sol_err``.
@@ -494,7 +494,8 @@ which is decoded from the control step register.
      - from ``epoch_ctrl``
    * - ``rx_dlv_*``
      - in
-     - delivery bus; the solver takes STATS, STATUS and EPOCH frames
+     - delivery bus, from which the solver takes STATS, STATUS and EPOCH frames
+
    * - ``sol_coef_req``, ``sol_coef_dst[1:0]``, ``sol_coef_lane[2:0]``,
        ``sol_coef_set[7:0]``, ``sol_coef_payload[159:0]``
      - out
