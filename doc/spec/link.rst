@@ -230,8 +230,9 @@ The master holds the epoch number. It is 0 after ``rst_n`` and counts up by one 
 pulse, modulo 2^16. Its first epoch is therefore 1, and it is loaded from its first pulse
 on. A die with ``strap_master`` low loads the aux field of the last EPOCH frame delivered to
 it in an epoch at the next pulse, and from then on it is loaded. If no EPOCH frame was
-delivered in an epoch, a loaded die counts up by one, and a die that is not loaded stays at 0. The source field of the EPOCH
-frame tells the die which die is the master, and its STATS and STATUS frames go there.
+delivered in an epoch, a loaded die counts up by one, and a die that is not loaded stays at
+0. The source field of the EPOCH frame tells the die which die is the master, and its STATS
+and STATUS frames go there.
 
 A die reports the statistics of an epoch only if it was loaded at the pulse that started the
 epoch and the pulse that ended it gave the number one higher, by counting or by loading.

@@ -112,8 +112,8 @@ rounded to nearest with ties away from zero:
 * the offset of the set is ``O``.
 
 No tap saturates. ``|W|`` is at most 8191 and ``|h[j]|`` at most 3705. A side tap is
-therefore at most 7409, and the centre tap is at most 8191. Taps at or above ``TAPS`` are zero in the COEF
-frame. The reset state gives the identity filter.
+therefore at most 7409, and the centre tap is at most 8191. Taps at or above ``TAPS`` are
+zero in the COEF frame. The reset state gives the identity filter.
 
 The kernel is a windowed derivative, ``h[H+n] = (-1)^(n+1) cos^2(pi n / (2H+2)) / n`` and
 ``h[H-n] = -h[H+n]``, rounded to Q2.12. Its slope at zero frequency is 1.0 (1.0005 at 9 taps
