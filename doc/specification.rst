@@ -691,9 +691,10 @@ Clock tree
 from the pin over the whole strip. The kit's fanout limit of 8 applies to clock nets too.
 Each buffer of the tree therefore drives at most 8 sinks (``CTS_CLUSTER_SIZE`` of 8), and the
 root's buffers stand at most 100 um apart (``CTS_BUF_DISTANCE``), which holds the slew at the
-clock pins to about 55 ps at the typical corner against the 150 ps limit. The 13,019 registers and 1,513
-clock gates of ``clk`` need at least 1,900 leaf buffers at 8 sinks each, and the tree holds
-about 5,800 buffers in all, because each clock gate gets a small tree of its own below it.
+clock pins to about 55 ps at the typical corner against the 150 ps limit. The 13,019
+registers and 1,513 clock gates of ``clk`` need at least 1,900 leaf buffers at 8 sinks each,
+and the tree holds about 5,800 buffers in all, because each clock gate gets a small tree of
+its own below it.
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that they see
 the clock about 0.5 ns early. The read path needs it. From the SRAM clock, the output is
