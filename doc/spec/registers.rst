@@ -4,8 +4,7 @@ Register file and snapshot
 The register file ``axil_regs`` is the AXI4-Lite slave of the block. It runs at
 ``s_axi_aclk`` and reaches the ``clk`` domain through a toggle handshake with held address
 and data. The interface document gives its register map, its response times and what you
-see at the ports when two requests or a reset meet an access. This section describes how it
-is built, how each reset reaches the other domain, and the snapshot unit.
+see at the ports when two requests or a reset meet an access.
 
 .. list-table::
    :header-rows: 1
@@ -47,22 +46,24 @@ is timed as a synchronous path of one ``clk`` period, and no synchronizer is use
 A launch toggles ``request_toggle_q`` and loads the held request (write flag, word address
 and write data). ``axil_access`` sees the toggle differ from ``request_seen_q``, copies the
 request into ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, and keeps them until the next
-request, so a target may read them until it answers. The reply toggles ``reply_toggle_q``
+request. A target may therefore read them until it answers. The reply toggles ``reply_toggle_q``
 and loads the held reply (error flag and read data). The engine takes it when it differs
 from ``reply_seen_q``.
 
 A read of a status register or window takes two ``clk`` cycles in ``axil_access``. In the
 select cycle each of nine lane registers (``u_lane_word``, one for each statistics unit, the
-first eight also for their lane's coefficients) takes the addressed word of its own lane, and
+first eight also for their lane's coefficients) takes the addressed word of its lane, and
 ``u_status`` takes the addressed status register. In the reply cycle one of these words goes
-to the crossing. The statistics and coefficient buses come from all eight lanes along the
-4.2 mm strip, so the lane registers are placed beside their lanes, and each cycle carries the
-wire across the strip only once. A shadow write drives
-``reg_coef_load`` for one cycle, with ``reg_coef_lane``, ``reg_coef_index`` and
-``reg_coef_data`` taken from the held request. It waits while the cycle is the first or
-second after ``swap``, because the active set copies the shadow set by tap role over three
-edges, and a load between them would reach some roles and not others. Requests to ``snap`` and ``sol`` are one
-``clk`` cycle pulses, and the target answers with a pulse on its ``_ack``.
+to the crossing. Because the statistics and coefficient buses come from all eight lanes along
+the 4.2 mm strip, the lane registers are placed beside their lanes, and each cycle carries the
+wire across the strip only once.
+
+A shadow write drives ``reg_coef_load`` for one cycle, with ``reg_coef_lane``,
+``reg_coef_index`` and ``reg_coef_data`` taken from the held request. It waits while the cycle
+is the first or second after ``swap``, because the active set copies the shadow set by tap
+role over three edges, and a load between them would reach some roles and not others.
+Requests to ``snap`` and ``sol`` are one ``clk`` cycle pulses, and the target answers with a
+pulse on its ``_ack``.
 
 Interrupt events come from the ``clk`` domain as single-cycle pulses: ``sol_done_pulse``,
 a change of the lowest bit of ``crc_errors`` or ``resyncs``, ``snap_done`` and
@@ -73,13 +74,13 @@ gives no more events.
 The 16 full-scale flags of the lanes (``full_scale``, the correction section gives their
 logic) are events 5 to 20 of the same stretchers, ``event_now_q`` and ``event_last_q`` in
 ``axil_cross``. Each stretched flag sets its bit of ``SAT_STATUS``, and any of them sets
-``IRQ_STATUS`` bit 5. Each flag is registered beside its lane, so it is a path of one ``clk``
-period from that register to the stretchers at the west end of the strip.
+``IRQ_STATUS`` bit 5. Each flag is registered beside its lane and reaches the stretchers at
+the west end of the strip over a path of one ``clk`` period.
 
 Resets
 ------
 
-A reset asserts asynchronously in its own domain. Its assertion must not reach the other
+A reset asserts asynchronously in its domain. Its assertion must not reach the other
 domain asynchronously, because that domain samples the crossing registers every cycle and
 would see them change at any time. The register file therefore follows three rules.
 
@@ -91,7 +92,7 @@ would see them change at any time. The register file therefore follows three rul
    watched domain left reset. The watches are ``clk_down`` (in ``s_axi_aclk``) and
    ``axi_down`` (in ``clk``).
 3. The crossing registers clear only after a watch has risen. The surviving domain stops
-   taking toggles from the edge at which it sees its watch, so it samples the crossing
+   taking toggles from the edge at which it sees its watch. It therefore samples the crossing
    registers before they clear and ignores them afterwards.
 
 .. list-table::
@@ -164,13 +165,13 @@ would see them change at any time. The register file therefore follows three rul
 
 An access that ``axil_access`` had taken before it saw ``axi_down`` is marked as an orphan.
 It still completes at its target, because a target must not be left with half a transfer,
-but it gives no reply, so it cannot be taken for the answer to a later access. A new request
+but it gives no reply and cannot be taken for the answer to a later access. A new request
 is taken only when the access unit is idle again.
 
 Minimum reset lengths
 ---------------------
 
-A reset must last until the other domain has seen it, or the crossing is never cleared and
+A reset must last until the other domain has seen it, or the crossing is not cleared and
 an access can be lost in the reset domain while the other waits for its reply. In silicon
 the first stage of a watch can miss the first edge after the fall, so the watch rises at the
 third edge at the latest.
@@ -179,16 +180,15 @@ third edge at the latest.
 three ``s_axi_aclk`` cycles (37.5 ns) of the fall, and the engine sees it one cycle later,
 within 50 ns. The ``clk`` domain leaves reset at the third ``clk`` edge after the rise, at
 least 12.5 ns after it, because the synchronizer releases at the second edge and every unit
-then releases from a reset register of its own, so ``clk_down`` is still high when the
-engine samples it. A pulse of
-19 ns was seen to leave an access waiting for good in simulation, until the next
+then releases from a reset register of its own. ``clk_down`` is therefore still high when
+the engine samples it. In simulation a pulse of 19 ns left an access waiting until the next
 ``s_axi_aresetn``.
 
 ``s_axi_aresetn`` must be low for at least 4 ``s_axi_aclk`` cycles (50 ns), twice what the
 steps below need, so that the minimum matches the chip's reset generator. ``axi_down``
 rises within three ``clk`` cycles (18.75 ns) of the fall and ``axil_access`` sees it one
 cycle later, within 25 ns. ``rst_axi_n`` releases at the second ``s_axi_aclk`` edge after
-the rise, at least 12.5 ns after it, so ``axi_down`` is still high at that point.
+the rise, at least 12.5 ns after it, and ``axi_down`` is still high at that point.
 
 Both clocks must run during each reset, because the watches and the crossing reset are
 registers. Other units may need a longer ``rst_n``, and their sections say so.
@@ -197,7 +197,7 @@ Test mode
 ---------
 
 With ``test_mode`` high every ``reset_sync`` passes its input straight through and holds
-its own two stages out of reset, so that scan shift passes through them. The watches then
+its two stages out of reset, so that scan shift passes through them. The watches then
 follow the reset pins, ``cross_rst_n`` is ``rst_n`` AND ``s_axi_aresetn``, and
 ``config_rst_n`` is ``s_axi_aresetn``. The first stage of every ``reset_sync`` is
 ``stage1_q`` and the second ``stage2_q``.
@@ -218,12 +218,12 @@ Capture
 A ``capture`` strobe that comes while no capture runs starts one in the bank that is not
 readable. In the strobe cycle the strobe itself enables the write of row 0, and a row
 counter then drives rows 1 to 255. ``raw_samples`` goes from ``in_q`` of the lanes straight
-to the SRAM inputs, with no register between. The capture bus spans at most four lanes and
-the path has no logic, so it fits the cycle even with the SRAM clock pins 0.5 ns early.
+to the SRAM inputs, with no register between. Because the capture bus spans at most four
+lanes and the path has no logic, it fits the cycle even with the SRAM clock pins 0.5 ns early.
 
 A row holds the four 12-bit samples of its lanes as ``in_q`` held them, also in a frame
-with ``raw_valid`` low. The 48 bits of a row leave no spare bit, so the valid bits are not
-stored. Each bank instead keeps the number of its frames that were valid, and the epoch
+with ``raw_valid`` low. The 48 bits of a row leave no spare bit for the valid bits, which
+are not stored. Each bank instead keeps the number of its frames that were valid, and the epoch
 number of the strobe cycle. Both are gated registers loaded only while their bank is
 written.
 
@@ -255,18 +255,19 @@ A read of the window takes four ``clk`` cycles from ``snap_req`` to ``snap_ack``
      - ``snap_ack`` is high with ``snap_rdata`` and ``snap_err``.
 
 A capture always writes the bank that is not readable, and the readable bank changes only at
-the end of a capture or while none runs. A read therefore never meets a write on one macro,
+the end of a capture or while none runs. A read therefore does not meet a write on one macro,
 whichever cycle it reaches the SRAMs in.
 
 After ``rst_n`` every bank is empty and bank 0 is readable. The SRAM contents stay, but
-they are never returned until a new capture has been written over them. While ``scan_en``
+they are not returned until a new capture has been written over them. While ``scan_en``
 is high the wrapper holds the macro enable low.
 
 SRAM wrapper
 ------------
 
 ``sram_256x48`` wraps ``RM_IHPSG13_1P_256x48_c2_bm_bist``. It ties the BIST inputs low,
-``A_DLY`` high and every bit of the write mask high, so a write always stores a whole row.
+``A_DLY`` high and every bit of the write mask high, and a write therefore stores a whole row.
+
 
 .. list-table::
    :header-rows: 1
