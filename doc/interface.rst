@@ -2,12 +2,12 @@
 Radome-ICAL interface
 =====================
 
-This document tells you what you see at the ports of ``radome_ical`` and in its register
-map. A testbench that drives the ports and reads the registers as described here needs no
-other knowledge of the design. The unit sections of the specification define the arithmetic
-of the samples, statistics and coefficients, and the link frames. This document gives the
-timing and the rules at the ports, and the outcome wherever two requests can meet on one
-register, coefficient set or SRAM.
+You control and observe ``radome_ical`` through its ports and its AXI4-Lite register map. A
+testbench that drives the ports and reads the registers as described here needs no other
+knowledge of the design. The unit sections of the specification define the arithmetic of the
+samples, statistics and coefficients, and the link frames. The timing and the rules at the
+ports are given here, with the outcome wherever two requests can meet on one register,
+coefficient set or SRAM.
 
 
 Ports
@@ -153,8 +153,8 @@ Link and reference pulse
 A word moves on a link stream in a cycle in which its valid and ready are both high. Once
 ``lnk_tx_valid`` is high it stays high, with ``lnk_tx_data`` unchanged, until the word moves.
 While ``lnk_tx_valid`` is low, ``lnk_tx_data`` holds the last word that moved, or 0 if none
-has moved since ``rst_n``. The statistics link section of the specification gives the frames, the CRC and the rules of the
-ring. The input frame captured in ``in_q`` at the ``clk`` edge that samples ``ref_pulse``
+has moved since ``rst_n``. The statistics link section of the specification gives the
+frames, the CRC and the rules of the ring. The input frame captured in ``in_q`` at the ``clk`` edge that samples ``ref_pulse``
 high is frame 0 of a new epoch.
 
 
@@ -162,8 +162,8 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its
-own domain. The register file also brings each reset into the other domain, so that a reset
-of one domain alone never corrupts an access that the other domain is making.
+domain. The register file also brings each reset into the other domain, so that a reset of
+one domain alone does not corrupt an access that the other domain is making.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +212,8 @@ every other access. A read answered SLVERR returns zero data.
 ``s_axi_awready`` is high while the slave holds no write address, ``s_axi_wready`` while
 it holds no write data and ``s_axi_arready`` while it holds no read address. The address
 and the data of a write can arrive in either order, and the write starts once both are held.
-A held address or data word is released when its response is taken, so the next write
-address is accepted one cycle after ``s_axi_bvalid`` and ``s_axi_bready`` were both high,
+A held address or data word is released when its response is taken. The next write address
+is therefore accepted one cycle after ``s_axi_bvalid`` and ``s_axi_bready`` were both high,
 and the same holds for reads.
 
 The slave executes one access at a time. When a write and a read are both waiting, the write
@@ -483,8 +483,8 @@ a bit is set with its enable high, until the bit or the enable is cleared.
 
 ``SAT_STATUS`` bits, reset to 0 by ``s_axi_aresetn``. Each bit records that a lane's
 sample reached the end of its range at one of the two clamps of the correction, which is the
-first sign of an input that is overdriven or of coefficients that diverge. A few clipped
-samples hardly move the statistics of an epoch, so read this register to see them.
+first sign of an input that is overdriven or of coefficients that diverge. Because a few
+clipped samples hardly move the statistics of an epoch, read this register to see them.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ samples hardly move the statistics of an epoch, so read this register to see the
        +2047 in a frame with ``adc_valid`` high
 
 A bit is set by a sample at full scale, whether or not the clamp changed it. A sample of
-exactly -2048 with an offset of 0 sets its ``SRC_FULL`` bit.
+-2048 with an offset of 0 sets its ``SRC_FULL`` bit.
 
 Each event lasts one ``clk`` cycle and sets its bit at one rising edge of ``s_axi_aclk``,
 whichever of the two ``clk`` phases it falls in. Count rising edges of ``clk`` from the edge
@@ -516,7 +516,7 @@ at which the frame is taken:
   ``s_axi_aclk``.
 
 ``IRQ_STATUS.SATURATION`` is set at the same edge, and ``irq`` rises one ``s_axi_aclk`` cycle
-later if ``CTRL`` bit 13 is set. ``SATURATION`` is an event bit like the others: it is set
+later if ``CTRL`` bit 13 is set. ``SATURATION`` is an event bit like the others. It is set
 again by every event, even one whose ``SAT_STATUS`` bit is already set, and clearing
 ``SAT_STATUS`` does not clear it.
 
@@ -576,8 +576,8 @@ SLVERR, and so does every write.
        signs valid, ``[31]`` incomplete)
 
 Each word is read from the result registers in one ``clk`` cycle. The result registers of
-every lane are replaced at the close of each epoch, so a sequence of reads that spans the
-close of an epoch returns words of two epochs. Read ``STATUS.EPOCH`` before and after the
+every lane are replaced at the close of each epoch. A sequence of reads that spans the close
+of an epoch therefore returns words of two epochs. Read ``STATUS.EPOCH`` before and after the
 sequence if you need to know that it did not span a close.
 
 Coefficient window
@@ -633,7 +633,8 @@ The banks follow these rules:
 3. When ``SNAP_HOLD`` is low, ``FRESH`` is set and no capture is being written, the other
    bank becomes readable and ``FRESH`` is cleared.
 4. A read always takes the bank that is readable in the ``clk`` cycle in which it reaches
-   the SRAMs. That bank is never the one being written, so a read never waits for a capture.
+   the SRAMs. That bank is not the one being written, and a read therefore does not wait
+   for a capture.
 
 A capture that starts in cycle ``C`` (capture strobe high, ``in_q`` holding frame 0) writes
 frame ``i`` at the end of cycle ``C + i``, and ends at the end of cycle ``C + 255``. The
@@ -641,8 +642,8 @@ bank switch of rule 2 happens at that edge. ``SNAP_STATUS.EPOCH`` of the new ban
 epoch number in cycle ``C``.
 
 To read a whole capture of one epoch, set ``SNAP_HOLD``, read ``SNAP_STATUS``, read the
-frames you need, and clear ``SNAP_HOLD``. The bank cannot change while the bit is set, so
-every frame comes from the epoch that ``SNAP_STATUS.EPOCH`` gave. Without the hold, a
+frames you need, and clear ``SNAP_HOLD``. Because the bank cannot change while the bit is
+set, every frame comes from the epoch that ``SNAP_STATUS.EPOCH`` gave. Without the hold, a
 sequence of reads that spans the end of a capture returns frames of two epochs.
 
 Solver SRAM windows
@@ -667,42 +668,42 @@ Register read and write
     ``s_axi_bvalid`` before a read that must see a write.
 
 Register writes and coefficient frames on a shadow set
-    They never meet, because ``CTRL.COEF_SOURCE`` lets exactly one of them load the shadow
+    They do not meet, because ``CTRL.COEF_SOURCE`` lets only one of them load the shadow
     sets. A change of ``COEF_SOURCE`` applies from the ``clk`` cycle after the write to
-    ``CTRL``. A coefficient frame is loaded as a whole lane in one cycle, so it is loaded
+    ``CTRL``. Because a coefficient frame is loaded as a whole lane in one cycle, it is loaded
     entirely under the old source or entirely under the new one.
 
 Coefficient frames across a swap
     A coefficient frame loads one whole lane of the shadow set in one ``clk`` cycle. The
-    load is kept out of cycles 1 and 2 of a swap, as for register writes, so a frame loaded
-    in cycle 0 or before is part of the new active set and one loaded in cycle 3 or later
-    stays in the shadow set for the next swap. The die swaps only if it holds every lane of
+    load is kept out of cycles 1 and 2 of a swap, as for register writes. A frame loaded in
+    cycle 0 or before is therefore part of the new active set, and one loaded in cycle 3 or
+    later stays in the shadow set for the next swap. The die swaps only if it holds every lane of
     the committed set.
 
     A frame whose last word arrives in the last cycle of an epoch (the cycle in which
-    ``ref_pulse`` is sampled high) is not loaded, and no word is delivered at ``t = 0``, so
-    the latest load before a swap is at ``t = -1``. A frame of set ``s`` for lane ``k`` sets
+    ``ref_pulse`` is sampled high) is not loaded, and no word is delivered at ``t = 0``. The
+    latest load before a swap is therefore at ``t = -1``. A frame of set ``s`` for lane ``k`` sets
     ``SETS`` pending set to ``s`` and the held mask to lane ``k`` alone when ``s`` differs from
     the pending set, and adds lane ``k`` otherwise. At the swap the running set in ``SETS``
     becomes the committed set. The statistics link section gives the die's commit record.
 
 Register writes to a shadow set across a swap
     The swap copies the shadow set into the active set in three parts, at the ends of
-    cycles 1, 2 and 3 after the swap strobe (correction section). The register file never
-    loads a shadow coefficient in cycles 1 and 2, and delays a write that falls there by
+    cycles 1, 2 and 3 after the swap strobe (correction section). The register file does not
+    load a shadow coefficient in cycles 1 and 2, and delays a write that falls there by
     up to two ``clk`` cycles, which can add one cycle to its response. A write loaded in
     cycle 0 or before is therefore part of the new active set, and one loaded in cycle 3 or
     later stays in the shadow set for the next swap. The swap takes each write whole or not
     at all.
 
 Register reads of the active set across a swap
-    A read returns one tap or the offset as held in one ``clk`` cycle, so it returns either
-    the old or the new value, never a mix. A sequence of reads that spans a swap can return
+    A read returns one tap or the offset as held in one ``clk`` cycle, and therefore returns
+    either the old or the new value, not a mix. A sequence of reads that spans a swap can return
     taps of both sets.
 
 A read of the snapshot bank being captured
     It cannot happen (rule 4 of `Snapshot window`_). With ``SNAP_HOLD`` set, the readable
-    bank never changes.
+    bank does not change.
 
 The register file and the solver on a solver SRAM
     The solver has priority on every SRAM port. An access that arrives while a solver
@@ -710,7 +711,7 @@ The register file and the solver on a solver SRAM
     returns the row as the update left it, and a write is not seen by that update. A write
     to a row of ``u_stats_ram`` that a STATS frame writes in the same cycle lands after
     the frame's write. The three rows of one lane that the distribution reads from
-    ``u_coef_ram`` are read in consecutive cycles, so an access to ``u_coef_ram`` lands
+    ``u_coef_ram`` are read in consecutive cycles, and an access to ``u_coef_ram`` lands
     before or after all three.
 
 
@@ -720,8 +721,8 @@ Resets and the register bus
 Registers in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, the steps, ``IRQ_STATUS`` and
 ``SAT_STATUS``) answer whenever ``s_axi_aresetn`` is high, whatever the state of
 ``rst_n``. Every other decoded address reaches a resource of the ``clk`` domain, and answers
-SLVERR while the register file sees the ``clk`` domain in reset. The register file sees it in reset from the
-third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first rising edge of
+SLVERR while the register file sees the ``clk`` domain in reset. The register file sees it
+in reset from the third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first rising edge of
 ``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of ``clk`` after
 ``rst_n`` rises).
 
@@ -733,17 +734,18 @@ third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first risin
     ``s_axi_aclk`` after ``rst_n`` falls can still be OKAY. An OKAY read returns the value
     read before the reset. A write answered SLVERR may have been done before the reset.
     After the ``clk`` domain leaves reset, an access waits for up to two ``s_axi_aclk``
-    cycles while the crossing is cleared, then completes normally. No access is ever
-    repeated after the reset, and exactly one response is given to every access.
+    cycles while the crossing is cleared, then completes normally. No access is repeated
+    after the reset, and each access gets a single response.
 
 ``s_axi_aresetn`` alone
     The AXI slave loses every access in progress and gives no response to it. A write whose
     address and data were both taken before ``s_axi_aresetn`` fell may still be done in the
     ``clk`` domain, and no other write is done. A read taken before the fall may still reach
     the snapshot or the solver, which changes nothing. ``IRQ_STATUS``, ``SAT_STATUS`` and
-    ``irq`` clear at once. ``CTRL`` and the steps clear just after the second rising edge of ``clk`` after the
-    fall, so the solver stops, the link becomes the coefficient source and ``SNAP_HOLD`` is
-    released. The ``clk`` domain keeps running.
+    ``irq`` clear at once. ``CTRL`` and the steps clear just after the second rising edge of
+    ``clk`` after the fall. The solver then stops, the link becomes the coefficient source and
+    ``SNAP_HOLD`` is released.
+ The ``clk`` domain keeps running.
 
 Both resets
     Every register is cleared. The first access is taken at the fourth rising edge of
