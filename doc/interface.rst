@@ -154,8 +154,8 @@ A word moves on a link stream in a cycle in which its valid and ready are both h
 ``lnk_tx_valid`` is high it stays high, with ``lnk_tx_data`` unchanged, until the word moves.
 While ``lnk_tx_valid`` is low, ``lnk_tx_data`` holds the last word that moved, or 0 if none
 has moved since ``rst_n``. The statistics link section of the specification gives the
-frames, the CRC and the rules of the ring. The input frame captured in ``in_q`` at the ``clk`` edge that samples ``ref_pulse``
-high is frame 0 of a new epoch.
+frames, the CRC and the rules of the ring. The input frame captured in ``in_q`` at the
+``clk`` edge that samples ``ref_pulse`` high is frame 0 of a new epoch.
 
 
 Resets
@@ -722,9 +722,9 @@ Registers in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, the steps, ``IRQ_STATU
 ``SAT_STATUS``) answer whenever ``s_axi_aresetn`` is high, whatever the state of
 ``rst_n``. Every other decoded address reaches a resource of the ``clk`` domain, and answers
 SLVERR while the register file sees the ``clk`` domain in reset. The register file sees it
-in reset from the third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first rising edge of
-``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of ``clk`` after
-``rst_n`` rises).
+in reset from the third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first
+rising edge of ``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of
+``clk`` after ``rst_n`` rises).
 
 ``rst_n`` alone
     The ``clk`` domain is reset. ``CTRL``, the steps, ``IRQ_STATUS`` and ``SAT_STATUS``
