@@ -5,9 +5,8 @@ Radome-ICAL integration
 ``radome_ical`` is delivered as one hard macro for the strip between the sub-ADC
 deserializer and the output serializer of the die. The outline is a 5:1 rectangle, with a
 core 7.68 um inside it east and west and 7.56 um north and south. The outline was frozen at
-the RTL freeze: the die is 4248.96 um by 861.84 um and the core 4233.60 um by 846.72 um. The
-block uses Metal1 to
-TopMetal1 for signals and supply. TopMetal2 is left free for the chip grid, and everything
+the RTL freeze, with the die at 4248.96 um by 861.84 um and the core at 4233.60 um by
+846.72 um. The block uses Metal1 to TopMetal1 for signals and supply. TopMetal2 is left free for the chip grid, and everything
 below it is obstructed over the whole macro except at the pins.
 
 You place the macro in R0, with its south edge facing the deserializer and its north edge
@@ -29,11 +28,11 @@ pin.
      - Pins, from west to east or from north to south
    * - South
      - ``adc_valid`` at the west end of lane 0, then ``adc_data`` lane 0 to lane 7, each
-       lane's 12 bits under its own column (about 334 um wide), with ``clk`` at the centre of
+       lane's 12 bits under its column (about 334 um wide), with ``clk`` at the centre of
        the edge
    * - North
      - ``cor_valid`` at the west end of lane 0, then ``cor_data`` lane 0 to lane 7, each
-       lane's 14 bits over its own column
+       lane's 14 bits over its column
    * - West
      - the register bus by channel (write address, write data, write response, read address,
        read data), ``irq``, ``s_axi_aclk``, ``s_axi_aresetn``, ``lnk_tx_*``, ``lnk_rx_*``,
@@ -43,7 +42,7 @@ pin.
      - ``scan_out[15:0]``, spread over the height
 
 Every signal port was timed with an ``sg13g2_buf_4`` driving it and a load of 10 fF. Time
-the chip's own drivers and loads against the block's Liberty view.
+the chip's drivers and loads against the block's Liberty view.
 
 
 Supply
@@ -51,16 +50,16 @@ Supply
 
 The supply pins are vertical TopMetal1 straps, VSS and VDD alternating, 2.2 um wide and
 running the full height of the core, at a pitch of 58.88 um per net (71 VDD and 74 VSS
-straps). The SRAM supplies
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to them inside the block.
+straps). The SRAM supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined to them inside the
+block.
 
 The chip grid is assumed to run TopMetal2 straps east-west across the block, VDD and VSS
 alternating, at a pitch of 200 um per net. It must place TopVia2 arrays at every crossing
 with a TopMetal1 strap of the same net. The block's drop analysis feeds each net only at those
 crossings, at y = 100 + 200k um for VDD and y = 200 + 200k um for VSS from the south edge of
 the die (k = 0 to 3). The block's static drop, within 3% of 1.20 V (36 mV) on each net,
-counts from the crossings. The chip's own drop down to the crossings adds to it and belongs
-to the chip's budget.
+counts from the crossings. The drop of the chip grid down to the crossings adds to it and
+belongs to the chip's budget.
 
 A coarser grid still works up to 423 um per net, the pitch at which every strap keeps two
 crossings of its net wherever the block sits. The estimated drop on a strap then rises from
@@ -92,7 +91,7 @@ covered by the block's sign-off, and you must keep it below the hold uncertainty
 time the crossing paths again with the offset. Both clocks must run while either reset is
 asserted, because each reset is brought into the other domain synchronously.
 
-The port budgets count from the mean arrival of each clock at the block's own port
+The port budgets count from the mean arrival of each clock at the block's port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
 and from the block with its Liberty view, which contains that delay. The table gives the
 insertion delays of the signed-off layout (run R19 of the run records, ``make clock_taps``),
@@ -160,8 +159,8 @@ with both clocks running, as the Radome-ICAL interface document states under Res
 power-up both resets must be asserted before the first access.
 
 ``strap_master`` and ``strap_die`` are static. They must be stable before ``rst_n`` is
-released and must not change while the block is out of reset. Exactly one die of the
-digitizer has ``strap_master`` high, and the four dies carry different ``strap_die`` values
+released and must not change while the block is out of reset. One die of the digitizer, and
+only one, has ``strap_master`` high, and the four dies carry different ``strap_die`` values
 in ring order.
 
 ``ref_pulse`` is high for one ``clk`` cycle and must reach all four dies on the same ``clk``
@@ -171,7 +170,7 @@ edge, at least 4096 cycles after the previous pulse.
 ``d+1`` mod 4. A word moves on a cycle in which valid and ready are both high.
 
 ``test_mode`` and ``scan_en`` must be held low in functional operation. ``test_mode`` high
-bypasses both reset synchronizers, so the reset pins then act on every flop directly.
+bypasses both reset synchronizers, and the reset pins then act on the flops directly.
 
 
 Hand-off views
@@ -200,7 +199,7 @@ each written in a session of its own and resting on the kit's SRAM Liberty for t
    * - Liberty
      - a timing model for each corner, from constraints without the driving cells and on
        that corner's SPEF. Its setup, hold and clock-tree arcs include the block's 5% derates,
-       and its clock-to-output arcs are nominal, so that your own derates apply to them
+       and its clock-to-output arcs are nominal, so that your derates apply to them
      - 1.4 MB each, in ``views/``
    * - Netlist
      - the final Verilog netlist with the scan chains stitched and the VDD and VSS pins of
@@ -215,9 +214,9 @@ each written in a session of its own and resting on the kit's SRAM Liberty for t
      - 230 kB each, in ``views/``
 
 The parasitics are extracted once from the routed layout, with the kit's nominal extraction
-rules and the via resistances of the technology LEF, as sign-off's timing extracts them. The
-kit has no rules for the other corners, so the slow and fast files are the nominal one with
-every capacitance, couplings included, scaled in the ``*C_UNIT`` line. The resistance is the
+rules and the via resistances of the technology LEF, as sign-off's timing extracts them.
+Because the kit has no rules for the other corners, the slow and fast files are the nominal
+one with every capacitance, couplings included, scaled in the ``*C_UNIT`` line. The resistance is the
 same at every corner. Time the block at each corner with that corner's file, and make sure
 that your timer reads the value of ``*C_UNIT`` and not only its unit, or it times the slow and
 fast corners on nominal capacitance.
@@ -253,8 +252,8 @@ date in their header (run V1), and ``views/radome_ical_parasitics.txt`` lists th
 ``make views_check`` checks them. The LEF check compares the outline, the pins' layers,
 edges and order with the tables above, the obstructions and the top layer. The netlist check
 finds every supply pin on VDD or VSS. The Liberty check compares each corner's model with the
-block's flat timing on that corner's SPEF: checks and clock-tree arcs agree within 0.5 ps and
-clock-to-output arcs within 0.25% of the arc. The SPEF check finds each file's ``*C_UNIT`` at
+block's flat timing on that corner's SPEF. Checks and clock-tree arcs must agree within
+0.5 ps, and clock-to-output arcs within 0.25% of the arc. The SPEF check finds each file's ``*C_UNIT`` at
 its corner's scale, no other line that differs between the files, every loaded net of the
 layout annotated and the totals of ``views/`` true.
 
@@ -263,7 +262,7 @@ Scan and test
 =============
 
 Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge,
-each through its own east-west band. ``scan_en`` high selects shift, and ``test_mode`` high
+each through its east-west band. ``scan_en`` high selects shift, and ``test_mode`` high
 bypasses the reset synchronizers and opens the clock gates' test enables. In shift both clock
 ports carry the tester clock at 25 MHz, in phase, and the SRAMs are neither read nor written.
 The chains pass from ``s_axi_aclk`` flops to ``clk`` flops through one lockup latch each.
@@ -298,8 +297,8 @@ moves.
      - unchanged. The abstract LEF is ``views/radome_ical.lef`` of release 1.1, byte for byte,
        antenna figures included, because the wires of every pin net are kept.
    * - Placement
-     - every cell of release 1.1 in its place and with its master; the new cells sit in free
-       sites
+     - every cell of release 1.1 in its place and with its master. The new cells sit in free
+       sites.
    * - Liberty, SDC, parasitics table
      - new files in ``eco/views/``, built from the ECO's layout by ``make eco_views``, with
        the same arcs and the same checks as the released ones
@@ -322,6 +321,7 @@ the chip grid down to the crossings, antenna effects of the chip's wires at the 
 density fill and the reset order of the dies of the digitizer. Run them at the chip level with
 the views above. For the antenna check, the LEF gives the gate area behind each of the 226 read
 inputs, the diffusion area behind each of the 205 outputs, and the wire areas and ratios that
-the block's own wires already carry. Two inputs, ``scan_in[8]`` and ``test_mode``, also give a
+the block's wires already carry.
+ Two inputs, ``scan_in[8]`` and ``test_mode``, also give a
 diffusion area, from the antenna diodes inside. The four unread address bits
 (``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) carry neither.
