@@ -2,12 +2,12 @@
 Radome-ICAL integration
 =======================
 
-``radome_ical`` is delivered as one hard macro for the strip between the sub-ADC
-deserializer and the output serializer of the die. The outline is a 5:1 rectangle, with a
-core 7.68 um inside it east and west and 7.56 um north and south. The outline was frozen at
-the RTL freeze, with the die at 4248.96 um by 861.84 um and the core at 4233.60 um by
-846.72 um. The block uses Metal1 to TopMetal1 for signals and supply. TopMetal2 is left free for the chip grid, and everything
-below it is obstructed over the whole macro except at the pins.
+``radome_ical`` is delivered as one hard macro for the strip between the sub-ADC deserializer
+and the output serializer of the die. The outline is a 5:1 rectangle, with a core 7.68 um inside
+it east and west and 7.56 um north and south. The outline was frozen at the RTL freeze, with the
+die at 4248.96 um by 861.84 um and the core at 4233.60 um by 846.72 um. The block uses Metal1 to
+TopMetal1 for signals and supply. TopMetal2 is left free for the chip grid, and everything below
+it is obstructed over the whole macro except at the pins.
 
 You place the macro in R0, with its south edge facing the deserializer and its north edge
 facing the serializer, because both sample buses follow the sub-ADC order from west to east.
@@ -214,12 +214,12 @@ each written in a session of its own and resting on the kit's SRAM Liberty for t
      - 230 kB each, in ``views/``
 
 The parasitics are extracted once from the routed layout, with the kit's nominal extraction
-rules and the via resistances of the technology LEF, as sign-off's timing extracts them.
-Because the kit has no rules for the other corners, the slow and fast files are the nominal
-one with every capacitance, couplings included, scaled in the ``*C_UNIT`` line. The resistance is the
-same at every corner. Time the block at each corner with that corner's file, and make sure
-that your timer reads the value of ``*C_UNIT`` and not only its unit, or it times the slow and
-fast corners on nominal capacitance.
+rules and the via resistances of the technology LEF, as sign-off's timing extracts them. Because
+the kit has no rules for the other corners, the slow and fast files are the nominal one with
+every capacitance, couplings included, scaled in the ``*C_UNIT`` line. The resistance is the
+same at every corner. Time the block at each corner with that corner's file, and make sure that
+your timer reads the value of ``*C_UNIT`` and not only its unit, or it times the slow and fast
+corners on nominal capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +252,10 @@ date in their header (run V1), and ``views/radome_ical_parasitics.txt`` lists th
 ``make views_check`` checks them. The LEF check compares the outline, the pins' layers,
 edges and order with the tables above, the obstructions and the top layer. The netlist check
 finds every supply pin on VDD or VSS. The Liberty check compares each corner's model with the
-block's flat timing on that corner's SPEF. Checks and clock-tree arcs must agree within
-0.5 ps, and clock-to-output arcs within 0.25% of the arc. The SPEF check finds each file's ``*C_UNIT`` at
-its corner's scale, no other line that differs between the files, every loaded net of the
+block's flat timing on that corner's SPEF. Checks and clock-tree arcs must agree within 0.5 ps,
+and clock-to-output arcs within 0.25% of the arc. The SPEF check finds each file's ``*C_UNIT``
+at its corner's scale, no other line that differs between the files, every loaded net of the
 layout annotated and the totals of ``views/`` true.
-
 
 Scan and test
 =============
