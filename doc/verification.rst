@@ -39,8 +39,8 @@ Structure
      - AXI4-Lite reads and writes with response times, aborts on ``s_axi_aresetn`` and a
        check that no response comes without an access
 
-The clocks come from one process, so every rising edge of ``s_axi_aclk`` falls on a rising
-edge of ``clk``. Every run starts with both resets low, releases them and asserts them again.
+Because the clocks come from one process, every rising edge of ``s_axi_aclk`` falls on a
+rising edge of ``clk``. Every run starts with both resets low, releases them and asserts them again.
 A two-state simulator starts every flop at zero, and a register behind a closed clock gate
 takes a non-zero reset value (the identity tap, for example) only when its reset falls, which
 the second assertion provides. The helpers set the inputs at the rising edge of ``clk``, and the
@@ -70,21 +70,21 @@ active set that the bench expects. A swap switches the offsets from input frame 
 taps from output frame 2 of the swap epoch, and the bench arms it only when the protocol says
 that the die takes it. After ``rst_n`` both sets return to the identity filter.
 
-Three swaps also carry a register write to one shadow tap, timed so that its load would
-fall in cycle 1 or 2 after the swap strobe. The register file owns the shadow sets from the
-commit, so the die takes the swap with its held mask at zero. The bench takes the load of a
-shadow write to fall in the fourth ``clk`` cycle after the start edge of the write (the
-launch at the next ``s_axi_aclk`` edge, one cycle to see the toggle, then the select cycle),
-and it moves the pulse by one cycle when needed, so that the write starts on an
-``s_axi_aclk`` edge. A load due in cycle 1 must wait two ``clk`` cycles, so the write must
-answer after 4 ``s_axi_aclk`` cycles in place of 3, and one due in cycle 2 after 3 or 4.
-After the swap the active tap must read the value from before the write and the shadow tap
-the written value, and the outputs from frame 2 on are checked with the old tap.
+Three swaps also carry a register write to one shadow tap, timed so that its load would fall in
+cycle 1 or 2 after the swap strobe. The register file holds the shadow sets from the commit on,
+and the die therefore takes the swap with its held mask at zero. The bench takes the load of a
+shadow write to fall in the fourth ``clk`` cycle after the start edge of the write (the launch
+at the next ``s_axi_aclk`` edge, one cycle to see the toggle, then the select cycle), and it
+moves the pulse by one cycle when needed, so that the write starts on an ``s_axi_aclk`` edge. A
+load due in cycle 1 must wait two ``clk`` cycles. The write must therefore answer after 4
+``s_axi_aclk`` cycles in place of 3, and one due in cycle 2 after 3 or 4. After the swap the
+active tap must read the value from before the write and the shadow tap the written value, and
+the outputs from frame 2 on are checked with the old tap.
 
 The ports are watched in every cycle: no link transfer and no ``cor_valid`` while ``rst_n``
 is low, no register bus transfer while ``s_axi_aresetn`` is low, no link word changed or
 dropped before it was taken, no AXI response without an access, and no frame from the
-design that fails its CRC or was never given to it. A watchdog stops a run after 400,000
+design that fails its CRC or was not given to it. A watchdog stops a run after 400,000
 cycles.
 
 Runs
@@ -93,11 +93,11 @@ Runs
 Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2,
 ``test=correction``, ``test=swap`` and ``test=die_reset`` as die 1, and every other run as the
 master, die 0. ``+die=N`` overrides the choice and ``+seed=N`` changes the random samples and
-statistics. Random samples are uniform over the full 12-bit range, so every bit of a sample
-and every radix-4 digit of the filter's multipliers occurs in every lane. On a slave die the
-emulated master commits a set two or three epochs ahead of the first EPOCH frame that carries
-the commit, which a die must take like any other commit. The findings are those of the design
-review and the protocol model cases (L1 to L7) of the link section.
+statistics. Random samples are uniform over the full 12-bit range, and every bit of a sample and
+every radix-4 digit of the filter's multipliers therefore occurs in every lane. On a slave die
+the emulated master commits a set two or three epochs ahead of the first EPOCH frame that
+carries the commit, which a die must take like any other commit. The findings are those of the
+design review and the protocol model cases (L1 to L7) of the link section.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +108,10 @@ review and the protocol model cases (L1 to L7) of the link section.
      - Findings
    * - ``test=correction``
      - Die 1 takes set A in COEF frames from the emulated master and swaps at the committed
-       epoch, with a write to look-ahead tap 6 of lane 5 due in cycle 1 of the swap. Then 2048 model frames with set A run with gaps of one, two and sixteen frames,
-       alternate gaps and full-scale runs, and every output and ``cor_valid`` is compared
-       with the model and with the bench's own equation.
+       epoch, with a write to look-ahead tap 6 of lane 5 due in cycle 1 of the swap. Then
+       2048 model frames with set A run with gaps of one, two and sixteen frames, alternate
+       gaps and full-scale runs, and every output and ``cor_valid`` is compared with the
+       model and with the bench's equation.
      - R3, R9
    * - ``test=swap``
      - Die 1 takes set A and then the very different set B (gains near 2, opposite delays,
@@ -120,7 +121,7 @@ review and the protocol model cases (L1 to L7) of the link section.
        around the swap is compared with the model.
      - R13
    * - ``test=signs``
-     - The design's SIGNS frame against its own lane-0 window, and lane 8 of the statistics
+     - The design's SIGNS frame against its lane-0 window, and lane 8 of the statistics
        window against the correlation of the window with die 3's lane-7 signs: random signs
        with eight invalid frames, a copy one frame late (lag 1 at full scale), an inverted
        copy (lag 0 at full negative scale) and an epoch with no SIGNS frame.
@@ -147,8 +148,8 @@ review and the protocol model cases (L1 to L7) of the link section.
        both counters stay at 0, because the receiver hunts through the rest of the frame.
        The emulated sender is reset in each word of a frame, and the design's receiver, the
        design's transmitter and the next die's receiver each in each word of a frame. The
-       cut frame and the one after it may be
-       lost, and the next one must be forwarded intact. Then the die loads again, and a PHY
+       cut frame and the one after it may be lost, and the next one must be forwarded
+       intact. Then the die loads again, and a PHY
        stall of 1600 cycles after the first two words of die 1's STATUS frame carries the
        frame across a pulse. The design must drop it without forwarding it and without
        counting an error, and stay loaded from the EPOCH frame that the stall delayed.
@@ -158,7 +159,7 @@ review and the protocol model cases (L1 to L7) of the link section.
        late in an epoch whose SIGNS frame the die has used, with a read in the first cycle
        after it and a check that the write is not repeated.
        ``s_axi_aresetn`` alone after a write to a statistics row that the next STATS frame
-       replaces and with a write whose data never came, with a read in the first cycle after
+       replaces and with a write whose data did not come, with a read in the first cycle after
        the release, taken no earlier than the fourth ``s_axi_aclk`` edge. Samples and the
        ring run through both. Before the resets, a single shadow write to each lane is
        read back on every tap and the offset of that lane, and after ``rst_n`` the first
@@ -180,7 +181,7 @@ review and the protocol model cases (L1 to L7) of the link section.
        before the commit. The first two EPOCH frames that carry the commit are lost on the
        same hop, and meanwhile the STATS frames of the emulated dies carry the commit word as
        a lane-0 sum, which must not confirm it. Until an EPOCH frame with the commit has
-       returned, every EPOCH frame must move the swap epoch to its own epoch plus four. At
+       returned, every EPOCH frame must move the swap epoch to its epoch plus four. At
        the swap epoch given first, ``SETS`` must still show the old running set with the new
        set pending and held. Every die and the design swap together at the final epoch, at
        least four epochs after the commit, and ``SWAPPED_LAST`` then reads high.
@@ -241,8 +242,8 @@ complete. ``sign_corr`` needs no cap, because its window is 256 frames.
    make stats_cap STATS_CAP_ARGS=+cap=1048577
 
 The simulator runs it in ``build/units`` in about a second, and the run ends with
-``PASS stats_cap``. The plusarg ``cap`` sets the cap that the testbench expects, so a wrong
-value shows the check failing: with ``+cap=1048577`` the run reports 4 mismatches in the
+``PASS stats_cap``. The plusarg ``cap`` sets the cap that the testbench expects, and a wrong
+value shows the check failing. With ``+cap=1048577`` the run reports 4 mismatches in the
 epochs over and at the cap and exits with an error. CI runs it, and a planted fault in the
 RTL shows it failing in the sign-off's ``faults`` check.
 
@@ -256,7 +257,7 @@ unknown state, then fails on any unknown control output in 400 cycles with sampl
 reference pulse and register accesses. After reset every lane runs the identity filter, so
 each valid output lane must be four times the sample taken five cycles before. The bench
 names the latency that the first valid output matches and holds all 392 valid outputs to the
-specified one; ``XPROP_ARGS=+latency=4`` shows it failing on every frame. The design's own
+specified one. With ``XPROP_ARGS=+latency=4`` it fails on every frame. The design's
 assertions are off until the resets are asserted, because before that they read the
 unknown state.
 
@@ -264,8 +265,8 @@ unknown state.
 through each of the 16 chains that the layout stitched and fails on a chain that is broken,
 misordered or of the wrong length. CI runs it on the repaired layout.
 
-Own checks on planted faults
-============================
+Project checks on planted faults
+================================
 
 Every check that the project writes is seen to fail on a planted bad input, as a ``[[fault]]``
 entry of ``signoff/radome_ical.toml`` that sign-off's ``faults`` check plants in a copy of the
@@ -292,7 +293,7 @@ marked release run only with ``--release``.
      - one VDD strap moved by 10 um
      - ``differ from the straps``
    * - placed slack
-     - placed hold met, so a pending row covers nothing
+     - placed hold met, which leaves a pending row that covers nothing
      - ``covers no negative slack, remove it``
    * - routed slack
      - a hold miss of 0.042 ns at the fast corner
@@ -316,8 +317,9 @@ marked release run only with ``--release``.
      - the wire of ``irq`` removed
      - ``irq has no wire``
 
-The view checks were seen to fail by hand: a moved ``cor_data`` pin fails the LEF check, a setup
-arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the netlist check.
+The view checks were seen to fail by hand. A moved ``cor_data`` pin fails the LEF check, a
+setup arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the
+netlist check.
 The SPEF check fails on the SPEF views of R19, one nominal file under three names (``slow is
 scaled by 1, not 1.12``), and on a fast file with one line changed (run V1).
 The proof of the synthesized netlist against the RTL takes the RTL's x as free. With the
@@ -330,7 +332,7 @@ Mutants
 Sign-off's mutant check plants 30 mutants over all modules and 20 more in control logic, runs
 the twelve runs on each, and counts a mutant as caught when a run fails. It builds the bench
 around a flattened copy of the design that carries the mutants, while every other module comes
-from the unmutated RTL, so a mutant can be caught only through the ports of ``dut``. An
+from the unmutated RTL. A mutant can therefore be caught only through the ports of ``dut``. An
 instance of a design module inside ``radome_tb`` would always run unmutated. Run R17 left
 survivors 0, 14, 90, 92 and 97. With this bench the check of the whole sign-off run R20 caught
 28 of 30 and 18 of 20 (one control mutant proved equivalent and replaced).
@@ -367,18 +369,18 @@ apart. At the specification's 4096 frames per epoch this would take 134 million 
 epoch number and the commit record follow the same rules at any spacing, and in epochs of two
 cycles no frame is sent, so nothing replaces the record. The phase takes 69,830 cycles (about
 3.5 s). With the mutant the die swaps at ``0x3FF1`` and ``STATUS`` reads ``0x00134031``
-64 epochs later, with ``SWAPPED_LAST`` set, so the run fails.
+64 epochs later, with ``SWAPPED_LAST`` set, and the run fails.
 
 Mutant 14 cannot change an output. ``frame_ok_q`` is read only for SIGNS words whose
 ``rx_dlv_index`` is not 0, and word 0 of every SIGNS frame loads it. The link, reset by the
 same ``rst_n`` as ``sign_corr``, delivers a frame only once it is whole and its CRC is
 checked, and then in order: header, epoch word, payload words from index 0. When
 ``epoch_in`` hides word 0 (``rx_dlv_valid`` is low in that cycle), the word after it is
-dropped in the same cycle and the cut stops the rest, so no later word of that frame is
-delivered. Every SIGNS word with index 1 to 17 therefore follows word 0 of its own frame since
-the last reset, and the value that the flag held before a reset is never used. The check of
+dropped in the same cycle and the cut stops the rest. No later word of that frame is
+delivered, and every SIGNS word with index 1 to 17 therefore follows word 0 of its frame since
+the last reset. The value that the flag held before a reset is not used. The check of
 the partial epoch after ``rst_n`` alone, which the run records asked for, is now part of
-``test=reset_alone``: lane 8 of the first results must hold no sums. It cannot catch mutant
+``test=reset_alone``, where lane 8 of the first results must hold no sums. It cannot catch mutant
 14, but it failed as it should on a scratch copy of the RTL whose lane-8 accumulators and
 ``done_q`` have no reset (``lane 8 word 2 of the first results after a reset reads
 0x00000008, expected 0x00000000``).
@@ -392,17 +394,17 @@ would fix the request cycle, which the specification leaves free.
 
 Mutant 90 makes the state SRAM port capture the macro's output in every cycle, not only in the
 cycle after a read. The macro's output changes only at the edge of a read, and
-``read_done_q`` is high in exactly the cycle after such an edge, so after the first read that
-follows a reset both versions of ``q`` are equal in every cycle. Before that read the mutant's
-``q`` holds the macro's last output in place of 0, and nothing reads ``q`` there: the solver
-engine reads a state row in step 0 of each row and uses it from step 7, and the register
-window takes ``q`` in the third cycle after its own grant.
+``read_done_q`` is high only in the cycle after such an edge. After the first read that
+follows a reset both versions of ``q`` are therefore equal in every cycle. Before that read
+the mutant's ``q`` holds the macro's last output in place of 0, and nothing reads ``q``
+there. The solver engine reads a state row in step 0 of each row and uses it from step 7,
+and the register window takes ``q`` in the third cycle after its grant.
 
 Mutant 92 loads the staging register of tap 6 whenever ``rx_dlv_index`` is 3, whatever the
 frame and even in cycles without a word. The register is read only at ``coef_load``, in the
 cycle after the last word of a COEF frame for the die. Word 3 of that frame loads it, and
 until ``coef_load`` the bus holds either word 3 again or word 4 of the same frame, because
-frames never interleave and ``rx_dlv_data`` changes only with a delivered word. A COEF frame
+frames do not interleave and ``rx_dlv_data`` changes only with a delivered word. A COEF frame
 cut by a pulse gives no ``coef_load``. The extra loads are therefore always overwritten before
 they are used.
 
@@ -422,28 +424,28 @@ target copies ``rtl/`` into ``$(BUILD)/mutants/NUMBER/rtl``, applies the patch t
 the mutated copy against ``rtl/`` and prints one line for each mutant. It exits with an error
 when a verdict differs from the expected one, unless the mutant is listed under ``[open]`` with
 its reason and its proof ended undecided. An error of a tool, a patch that does not apply or a
-miter that compares no output is never a pass. Three mutants that the bench catches (20, 1 and
+miter that compares no output counts as a failure. Three mutants that the bench catches (20, 1 and
 104, one in each scope) must end with a difference, and so must mutant 14 with the link cut
 out (``14-alone``), which shows that the proof of 14 rests on the link's delivery order.
 
 Each proof reads both designs from ``radome_ical`` and cuts out every top-level instance
 outside its scope. The outputs of a cut instance become inputs that both designs share, and its
-inputs become compared outputs, so outputs of the scope that are equal in every cycle give
-ports that are equal in every cycle. The two designs are joined in a miter under these
+inputs become compared outputs. Outputs of the scope that are equal in every cycle therefore
+give ports that are equal in every cycle. The two designs are joined in a miter under these
 conditions:
 
 - Every register of the scopes runs on ``clk``, and clock gates are read as enables. The proof
   fails if a latch or a second clock remains.
 - ``scan_en`` is held low, because the RTL has no scan chain. ``test_mode`` and the resets are
   free inputs, and the resets act at the clock edge.
-- Every register starts at 0 in both designs. The reset is a free input, so this start covers
-  every input sequence that begins with a reset. The never-reset ``frame_ok_q`` of mutant 14
+- Every register starts at 0 in both designs. Because the reset is a free input, this start
+  covers every input sequence that begins with a reset. The never-reset ``frame_ok_q`` of mutant 14
   starts free in the mutant.
 - Undefined values of the RTL, the padding of list selects past their end, are read as 0 in
   both designs (957 to 3,268 bits by scope).
 - An SRAM read returns a word that both designs share, and the output holds until the next
-  read. The pins at every enabled edge are compared, so both designs read the same words up to
-  the first cycle in which their pins differ.
+  read. The pins at every enabled edge are compared, and both designs therefore read the same
+  words up to the first cycle in which their pins differ.
 
 Where the mutated register can differ in a reachable state, a miter of all outputs is too hard
 for the search. The proof then watches the signals through which the register is read and
@@ -465,16 +467,16 @@ whose inductive invariant is the proof.
    * - 14
      - link, ``sign_corr``
      - ``use_word``
-     - equivalent: the watch proved by ``pdr`` in 0.09 s, the cut step closed by the register
-       merge, 72 s in all
+     - equivalent, with the watch proved by ``pdr`` in 0.09 s and the cut step closed by the
+       register merge, 72 s in all
    * - 90
      - ``lms_solver``
      - ``c_value`` of ``lms_path``, ``rdata`` of ``lms_window``
-     - undecided: no difference in 23 cycles (120 s), no invariant in 600 s
+     - undecided, with no difference in 23 cycles (120 s) and no invariant in 600 s
    * - 92
      - link, ``epoch_ctrl``, the eight ``coef_bank``
      - ``value`` of tap 6 in each ``coef_bank``
-     - undecided: no difference in 28 cycles (120 s), no invariant in 600 s
+     - undecided, with no difference in 28 cycles (120 s) and no invariant in 600 s
    * - 20, 1, 104
      - one in each scope
      - none
@@ -489,8 +491,8 @@ Longer searches on the watch step were also undecided: ``pdr`` for 1,200 s on bo
 interpolation (``int``) for 900 s on 92. Before the watch was added, the miters of all outputs
 had run a bounded search of 300 s and about 13 minutes of ``pdr`` with no result for any of the
 three, when they were stopped. Mutants 90 and 92 therefore stay survivors, argued by hand but
-not proved. The flow's equivalence checker could not be used for these proofs
-(``tools/README.rst``).
+not proved. The flow's equivalence checker could not be used for these proofs (see the Tools
+document).
 
 Release 1.2
 ===========
@@ -516,8 +518,8 @@ undecided, because the interface lets the crossing drop them.
        ``ID`` reads ``0x52490207``. At the end, eight windows of 1 to 128 cycles of random
        samples with gains hold both registers to the model.
    * - ``test=correction``
-     - ``CTRL`` bit 13 alone reads back; an event sets ``IRQ_STATUS`` bit 5 alone, which a
-       clear of the other bits or a write without ``s_axi_wstrb[0]`` keeps; ``irq`` follows
+     - ``CTRL`` bit 13 alone reads back. An event sets ``IRQ_STATUS`` bit 5 alone, which a
+       clear of the other bits or a write without ``s_axi_wstrb[0]`` keeps. ``irq`` follows
        ``CTRL`` bit 13 and rises one ``s_axi_aclk`` cycle after bit 5 is set, in both
        ``clk`` phases. On lanes 0 and 7: source samples at full scale with and without the
        clamp and one LSB inside, and corrected samples at -8192 and +8191 and one LSB inside,
@@ -525,19 +527,20 @@ undecided, because the interface lets the crossing drop them.
        phases, reads at the edge before, at and after the edge that sets the bit, a clear at
        the next edge that shows the bit was set once, and an event and a clear at one edge,
        which leave it set. 22 source patterns and 52 corrected samples one bit off full
-       scale set nothing, and neither do full-scale frames with ``adc_valid`` low. Byte
-       strobes: 1 clears and 0 does not, ``[7:0]`` only with ``s_axi_wstrb[0]``, ``[15:8]``
-       only with ``s_axi_wstrb[1]``, and ``[31:16]`` read 0.
+       scale set nothing, and neither do full-scale frames with ``adc_valid`` low. For the
+       byte strobes, 1 clears and 0 does not, ``[7:0]`` only with ``s_axi_wstrb[0]``,
+       ``[15:8]`` only with ``s_axi_wstrb[1]``, and ``[31:16]`` read 0.
    * - ``test=reset_alone``
-     - -2048 and +2047 on every lane set ``0xFFFF``; ``rst_n`` alone keeps ``SAT_STATUS``,
-       ``IRQ_STATUS`` bit 5, ``CTRL`` bit 13 and ``irq``; ``s_axi_aresetn`` alone clears them.
+     - -2048 and +2047 on every lane set ``0xFFFF``. ``rst_n`` alone keeps ``SAT_STATUS``,
+       ``IRQ_STATUS`` bit 5, ``CTRL`` bit 13 and ``irq``, and ``s_axi_aresetn`` alone clears
+       them.
 
 Every run passes on the patched RTL. On the released RTL the same bench fails in five runs, as
 it must: ``correction`` and ``reset_length`` on ``ID reads 0x52490107``, ``slave`` and
 ``reset_alone`` on ``0x0044`` answered SLVERR, and ``link_reset`` on an ``IRQ_STATUS`` read
-without ``SATURATION``. Events near the release of ``s_axi_aresetn`` are not tested, and no run
-here has cell delays, so the decode glitch that the lane registers keep off the flags (design
-review R30) is not shown.
+without ``SATURATION``. Events near the release of ``s_axi_aresetn`` are not tested. No run
+here has cell delays, and the decode glitch that the lane registers keep off the flags
+(design review R30) is therefore not shown.
 
 The project's checks run on the ECO's layout through ``make eco_checks`` and ``make
 eco_equiv``: the stage table, router markers, port spread and clock report as for the
@@ -572,8 +575,8 @@ and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry
        tb/solver_ref.sv tb/radome_tb.sv rtl/*.sv KIT_MODELS
    obj_dir/Vradome_tb +test=workload +period_ns=6.25
 
-The bench also runs unchanged in the team's simulator with the kit's own cell and SRAM
-models: ``make bench_sim`` runs the twelve entries there and fails unless each ends with
+The bench also runs unchanged in the team's simulator with the kit's cell and SRAM models.
+``make bench_sim`` runs the twelve entries there and fails unless each ends with
 ``BENCH PASS`` (about 90 seconds, and CI runs it).
 
 Bench time
@@ -583,15 +586,15 @@ Sign-off asks that the twelve runs take under 40 s together, because ``gatesim``
 mutant check repeat them many times. In run R17 they took 32.9 s, at 98 us a cycle. The design
 alone, driven by a bare loop without the bench's helpers, takes about 37 us a cycle with
 samples and 21 us without. Most of the rest came from the clock's delays, which were read from
-``+period_ns``: any delay read from a variable made each run about 1.7 times slower in
+``+period_ns``. Any delay read from a variable made each run about 1.7 times slower in
 Verilator. With constant delays, inputs that changed at the rising edge of ``clk`` raced with
-the registers behind clock gates and lost AXI transfers, so the bench now also presents its
-inputs at the falling edge. A cycle now takes about 55 us.
+the registers behind clock gates and lost AXI transfers, and the bench therefore also
+presents its inputs at the falling edge. A cycle now takes about 55 us.
 
-The cycles go to epochs of 4096 cycles, the specification's minimum, which the protocol of
-each run needs (``test=solver`` runs 17 of them, ``test=coef_resend`` 12). The port and output
-checks run in every cycle, so the waits between steps were kept and ten runs keep their cycle
-counts. ``test=reset_alone`` gained one epoch, so that ``rst_n`` alone falls after a used
+The cycles go to epochs of 4096 cycles, the specification's minimum, which the protocol of each
+run needs (``test=solver`` runs 17 of them, ``test=coef_resend`` 12). Because the port and
+output checks run in every cycle, the waits between steps were kept, and ten runs keep their
+cycle counts. ``test=reset_alone`` gained one epoch, so that ``rst_n`` alone falls after a used
 SIGNS frame, and ``test=die_reset`` gained the 69,830 cycles of the stale commit. Every
 assertion and comparison of R17 is kept.
 
@@ -665,12 +668,12 @@ with ``BENCH PASS``.
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
 
 The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
-so the time that a run waits for a core is left out of it. The cores that sign-off is given
+which leaves out the time that a run waits for a core. The cores that sign-off is given
 (``-j``) decide how many runs and other checks share the machine, and they hardly move the
 figure. What raises it is a machine that is busy as a whole, because each run then runs more
 slowly on its core. The table gives the bench check alone and the whole runs, with the share
 of the machine's processor time in use while the runs ran and the one-minute load average
-after them, the measurement's own processes included.
+after them, the measurement's processes included.
 
 .. list-table::
    :header-rows: 1
@@ -711,13 +714,15 @@ The old bench shows the same. It took 24.5 s in the release run REL1.0 and 45.1 
 both with ``-j 12``. In R19 a run of CI's checks shared the machine, and the twelve runs took
 81 s of wall time for their 45 s of processor time.
 
-``make signoff`` runs sign-off without ``-j``, so sign-off takes every core that it may run
-on (15 on the team's machine) and starts all its checks at once, the twelve runs among them.
+Because ``make signoff`` runs sign-off without ``-j``, sign-off takes every core that it may
+run on (15 on the team's machine) and starts all its checks at once, the twelve runs among
+them.
 You will see between about 23 s and 58 s. Expect 23 to 28 s when the machine has cores to
 spare, about 30 s when it is three-quarters busy, and up to 58 s (run C1) when it is full.
-The load beside C1 was not recorded, so how much of its time came from the sign-off's own
-checks at 15 cores and how much from other work is not known. Above 40 s the bench check
-prints a note and still passes. To read the bench's own figure, run ``make sim`` on a quiet
+The load beside C1 was not recorded, and it is not known how much of its time came from
+sign-off's checks at 15 cores and how much from other work. Above 40 s the bench check
+prints a note and still passes. To read the bench's figure,
+ run ``make sim`` on a quiet
 machine.
 
 Vectors
