@@ -2,16 +2,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work. The reviewers worked
-concrete cases through it and recomputed its budgets, and each finding below comes with the
-case that fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
+The plan was reviewed against the requirements before any design work. Concrete cases were
+worked through it and its budgets recomputed, and each finding below comes with the case that
+fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
 review of the revised plan. R19 was found by a layout run of the frozen RTL, which built the
-plan's clock trunk and measured it against the tree builder's tree. R20 to R24 were found in a
-review of the changed clock plan (the specification's Clock tree section without the trunk),
-given only the requirements and that plan, by a reviewer who had no part in it. R25 to R40 were
-found in a review of the planned ECO of release 1.2 (``SAT_STATUS``), given only the
-requirements, the plan and the changed specification, by a reviewer who had no part in the
-change, before its RTL and layout script were written. Every fix changed the plan, and no
+plan's clock trunk and measured it against the tree builder's tree. R20 to R24 were found in an
+independent review of the changed clock plan (the specification's Clock tree section without
+the trunk), given only the requirements and that plan. R25 to R40 were found in an independent
+review of the planned ECO of release 1.2 (``SAT_STATUS``), given only the requirements, the
+plan and the changed specification, before its RTL and layout script were written. Every fix changed the plan, and no
 requirement was eased. Where a fix is still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
@@ -40,7 +39,7 @@ says what each run checks.
        reset releases one cycle apart around a pulse left two dies one epoch apart for good,
        so statistics never matched and swaps fell on different pulses.
      - serious
-     - The master owns the epoch number and sends it early in each epoch, and every die loads
+     - The master holds the epoch number and sends it early in each epoch, and every die loads
        it at the next pulse. A die not yet loaded sends no statistics and takes no swap, and
        the first epoch after loading is not used.
      - ``test=die_reset``
@@ -70,7 +69,7 @@ says what each run checks.
      - A receiver reset after word 4 of a 10-word frame took word 4 as a header, and every
        later frame on that hop failed its CRC until both dies were reset together.
      - serious
-     - Every header carries a sync pattern. After its own reset or a bad CRC a receiver
+     - Every header carries a sync pattern. After its reset or a bad CRC a receiver
        discards words until a frame with the sync pattern and a good CRC starts, and a
        transmitter leaves reset at a frame boundary.
      - ``test=link_reset``
@@ -125,8 +124,8 @@ says what each run checks.
        before its own products and the look-ahead products one cycle after.
      - serious
      - ``coef_bank`` staggers the swap strobe by tap role. Look-back taps change one cycle
-       before own-frame taps and look-ahead taps one cycle after, so every output frame uses
-       the taps of one set.
+       before own-frame taps and look-ahead taps one cycle after, so that each output frame
+       uses the taps of one set.
      - ``test=swap``
    * - R14
      - An asynchronous reset of one domain cleared toggle and address flops while the running
@@ -190,8 +189,8 @@ says what each run checks.
        scaled lead did not occur. In sign-off run R20 the paths into and out of the crossing
        registers (``u_regs.u_cross``) keep at least 0.164 ns of hold and 0.225 ns of removal
        at the fast corner and 0.340 ns of setup at the slow one, read from sign-off's timing
-       tables of each corner. The chain is therefore left as sized at the slow corner; sizing
-       it again on the routed wires was considered and not done, since no crossing path is
+       tables of each corner. The chain is therefore left as sized at the slow corner. Sizing
+       it again on the routed wires was considered and not done, because no crossing path is
        near its limit.
      - ``make clock_taps``, sign-off ``slack``
    * - R21
@@ -204,9 +203,9 @@ says what each run checks.
        apart, without the SRAMs, whose clocks come early on purpose. On the routed layout of
        run R19 the 12,331 gated registers of ``clk`` have their mean at 2.535 ns and the 681
        free ones at 2.535 ns at the slow corner (1.621 and 1.619 ns typical, 1.116 and 1.114 ns
-       fast), so the tree builder balances the two groups and no target of its own was set.
-       The skew lies within each group: the gated registers span 2.280 to 2.666 ns and the free
-       ones 2.391 to 2.630 ns at the slow corner, and the setup slack of +0.113 ns at sign-off
+       fast). The tree builder therefore balances the two groups, and no separate target was
+       set. The skew lies within each group. The gated registers span 2.280 to 2.666 ns and the
+       free ones 2.391 to 2.630 ns at the slow corner, and the setup slack of +0.113 ns at sign-off
        includes it.
      - sign-off ``slack``, ``clocks``
    * - R22
@@ -234,8 +233,8 @@ says what each run checks.
        ``ID`` would read ``0x52490307``.
      - serious
      - Bit 8 gets an AND term that clears it on a read of ``ID``, and bit 9 an OR term.
-     - ``test=slave`` and ``test=correction`` read ``ID``; sign-off ``equiv`` and ``rtl`` of
-       the ECO
+     - ``test=slave`` and ``test=correction`` read ``ID``, and sign-off ``equiv`` and ``rtl``
+       of the ECO
    * - R26
      - The nearest leaf with a free sink could be a gated clock, so a stretcher or a
        ``SAT_STATUS`` flop would clock only when its gate opens, and scan would not show it.
@@ -251,7 +250,7 @@ says what each run checks.
      - moderate
      - Gates go to the centre of the cells they connect, flops beside the released cells that
        the table names, and the flag buffers along their lines.
-     - the ECO's placement report in runs/
+     - the ECO's placement report in the run records
    * - R28
      - 32 new sinks on ``cross_rst_n``, 17 on ``rst_axi_n`` and taps on lane registers whose
        drivers may already drive 8 would break the fanout limit.
@@ -267,31 +266,31 @@ says what each run checks.
      - The plan names the four released registers whose next state changes (``u_r_data``,
        ``b_err_q``, ``r_err_q``, ``irq_q``) and adds the clear and the ``irq`` term.
      - ``test=correction`` (clear of bit 5 with and without ``s_axi_wstrb[0]``, ``irq`` under
-       ``CTRL`` bit 13 in both clk phases); sign-off ``equiv`` of the ECO
+       ``CTRL`` bit 13 in both clk phases), and sign-off ``equiv`` of the ECO
    * - R30
      - Unregistered flags decoded from ``cor_q`` can pass through +8191 while the lane's
        registers clear at an asynchronous ``rst_n``, and set a ``SAT_STATUS`` bit that no
        sample caused. An event just before the fall of ``rst_n`` had no defined outcome.
      - serious
-     - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its own reset, so a flag
-       changes only at an edge or to zero. The interface gives the window in which an event is
+     - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its reset, and a flag
+       therefore changes only at an edge or to zero. The interface gives the window in which an event is
        lost at the fall of ``rst_n``.
-     - ``test=reset_alone`` (``rst_n`` alone keeps the bits); the registers are in the
+     - ``test=reset_alone`` (``rst_n`` alone keeps the bits). The registers are in the
        netlist, which sign-off ``equiv`` proves. No run here simulates cell delays, so the
        glitch itself is not shown.
    * - R31
      - Which events are recorded around ``s_axi_aresetn`` was not defined.
      - moderate
      - The interface gives the edge after the rise from which every event is recorded.
-     - ``test=reset_alone`` checks the clear; events near the release are not tested, and the
-       bench's model leaves them undecided
+     - ``test=reset_alone`` checks the clear. Events near the release are not tested, and the
+       bench's model leaves them undecided.
    * - R32
      - The model's 12-bit flag stood one cycle ahead of the hardware's, and its helper mixed
        two pipeline points under one cycle.
      - minor
      - The model says which frame each flag belongs to and when the lane registers it.
-     - not covered by a test: the bench keeps its own timing of the flags and does not run the
-       model
+     - not covered by a test, because the bench keeps its own timing of the flags and does not
+       run the model
    * - R33
      - The read-back from the Booth digits holds only if the recoder gives the negative bit of a
        zero digit as the sample bit, which the plan did not state.
@@ -299,18 +298,18 @@ says what each run checks.
      - The correction section states the recoder's rule, and the flag was checked against all
        4,096 sample values.
      - ``test=correction`` (values at and one LSB inside full scale on lanes 0 and 7, 22 source
-       patterns one bit off on every lane); sign-off ``rtl`` of the ECO
+       patterns one bit off on every lane), and sign-off ``rtl`` of the ECO
    * - R34
      - ``dist_q_valid`` and ``cor_q_valid`` were not defined, so a flag might need lane 0's
        valid bit across the strip.
      - minor
-     - Both are named as each lane's own valid registers.
+     - Both are named as each lane's valid registers.
      - the ECO's timing report of the flag paths
    * - R35
      - The wire delay of 0.3 ns per buffered millimetre had no source.
      - minor
      - The plan quotes the slack of the flag paths from the ECO's timing report instead.
-     - the ECO's timing report in runs/
+     - the ECO's timing report in the run records
    * - R36
      - A read at the edge that sets a bit had no defined result.
      - minor
@@ -332,7 +331,8 @@ says what each run checks.
      - The interface tells release 1.1 firmware to keep bit 13 at 0 and states that bit 5 is an
        event bit.
      - ``test=correction`` checks that bit 5 stays set after ``SAT_STATUS`` is cleared and that
-       ``irq`` follows ``CTRL`` bit 13; release 1.1 firmware itself is not run
+       ``irq`` follows ``CTRL`` bit 13. Release 1.1 firmware itself is not run.
+
    * - R39
      - The fill cells are taken out and placed again, so the frozen placement check would fail
        on them.
