@@ -4,14 +4,14 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Concrete cases were
 worked through it and its budgets recomputed, and each finding below comes with the case that
-fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second
-review of the revised plan. R19 was found by a layout run of the frozen RTL, which built the
-plan's clock trunk and measured it against the tree builder's tree. R20 to R24 were found in an
-independent review of the changed clock plan (the specification's Clock tree section without
-the trunk), given only the requirements and that plan. R25 to R40 were found in an independent
-review of the planned ECO of release 1.2 (``SAT_STATUS``), given only the requirements, the
-plan and the changed specification, before its RTL and layout script were written. Every fix changed the plan, and no
-requirement was eased. Where a fix is still open, its row says so.
+fails. R1 to R12 were found in the first plan. R13 to R18 were found in a second review of the
+revised plan. R19 was found by a layout run of the frozen RTL, which built the plan's clock
+trunk and measured it against the tree builder's tree. R20 to R24 were found in an independent
+review of the changed clock plan (the specification's Clock tree section without the trunk),
+given only the requirements and that plan. R25 to R40 were found in an independent review of the
+planned ECO of release 1.2 (``SAT_STATUS``), given only the requirements, the plan and the
+changed specification, before its RTL and layout script were written. Every fix changed the
+plan, and no requirement was eased. Where a fix is still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
 says what each run checks.
@@ -273,8 +273,8 @@ says what each run checks.
        sample caused. An event just before the fall of ``rst_n`` had no defined outcome.
      - serious
      - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its reset, and a flag
-       therefore changes only at an edge or to zero. The interface gives the window in which an event is
-       lost at the fall of ``rst_n``.
+       therefore changes only at an edge or to zero. The interface gives the window in which
+       an event is lost at the fall of ``rst_n``.
      - ``test=reset_alone`` (``rst_n`` alone keeps the bits). The registers are in the
        netlist, which sign-off ``equiv`` proves. No run here simulates cell delays, so the
        glitch itself is not shown.
