@@ -250,7 +250,7 @@ says what each run checks.
      - moderate
      - Gates go to the centre of the cells they connect, flops beside the released cells that
        the table names, and the flag buffers along their lines.
-     - the ECO's placement report in the run records
+     - the ECO's placement report in runs/
    * - R28
      - 32 new sinks on ``cross_rst_n``, 17 on ``rst_axi_n`` and taps on lane registers whose
        drivers may already drive 8 would break the fanout limit.
@@ -309,7 +309,7 @@ says what each run checks.
      - The wire delay of 0.3 ns per buffered millimetre had no source.
      - minor
      - The plan quotes the slack of the flag paths from the ECO's timing report instead.
-     - the ECO's timing report in the run records
+     - the ECO's timing report in runs/
    * - R36
      - A read at the edge that sets a bit had no defined result.
      - minor
@@ -332,7 +332,6 @@ says what each run checks.
        event bit.
      - ``test=correction`` checks that bit 5 stays set after ``SAT_STATUS`` is cleared and that
        ``irq`` follows ``CTRL`` bit 13. Release 1.1 firmware itself is not run.
-
    * - R39
      - The fill cells are taken out and placed again, so the frozen placement check would fail
        on them.

@@ -320,7 +320,6 @@ the chip grid down to the crossings, antenna effects of the chip's wires at the 
 density fill and the reset order of the dies of the digitizer. Run them at the chip level with
 the views above. For the antenna check, the LEF gives the gate area behind each of the 226 read
 inputs, the diffusion area behind each of the 205 outputs, and the wire areas and ratios that
-the block's wires already carry.
- Two inputs, ``scan_in[8]`` and ``test_mode``, also give a
+the block's wires already carry. Two inputs, ``scan_in[8]`` and ``test_mode``, also give a
 diffusion area, from the antenna diodes inside. The four unread address bits
 (``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) carry neither.

@@ -744,8 +744,7 @@ rising edge of ``s_axi_aclk`` after the ``clk`` domain leaves reset (three risin
     the snapshot or the solver, which changes nothing. ``IRQ_STATUS``, ``SAT_STATUS`` and
     ``irq`` clear at once. ``CTRL`` and the steps clear just after the second rising edge of
     ``clk`` after the fall. The solver then stops, the link becomes the coefficient source and
-    ``SNAP_HOLD`` is released.
- The ``clk`` domain keeps running.
+    ``SNAP_HOLD`` is released. The ``clk`` domain keeps running.
 
 Both resets
     Every register is cleared. The first access is taken at the fourth rising edge of

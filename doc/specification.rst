@@ -1040,7 +1040,6 @@ The ``[frozen]`` table of the ECO's sign-off checks that the pins, the outline a
 placement of every released cell are unchanged. The targets of the plan are given below as
 goals.
 
-
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40

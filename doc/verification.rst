@@ -486,13 +486,13 @@ whose inductive invariant is the proof.
      - ``use_word``
      - watched signal different in cycle 0
 
-Longer searches on the watch step were also undecided: ``pdr`` for 1,200 s on both, for
-1,500 s on 90, with localization abstraction (``pdr -t``) for 1,800 s on both, and
-interpolation (``int``) for 900 s on 92. Before the watch was added, the miters of all outputs
-had run a bounded search of 300 s and about 13 minutes of ``pdr`` with no result for any of the
-three, when they were stopped. Mutants 90 and 92 therefore stay survivors, argued by hand but
-not proved. The flow's equivalence checker could not be used for these proofs (see the Tools
-document).
+Longer searches on the watch step were also undecided: ``pdr`` for 1,200 s on both, for 1,500 s
+on 90, with localization abstraction (``pdr -t``) for 1,800 s on both, and interpolation
+(``int``) for 900 s on 92. Before the watch was added, the miters of all outputs had run a
+bounded search of 300 s and about 13 minutes of ``pdr`` with no result for any of the three,
+when they were stopped. Mutants 90 and 92 therefore stay survivors, argued by hand but not
+proved. The flow's equivalence checker could not be used for these proofs
+(``tools/README.rst``).
 
 Release 1.2
 ===========
@@ -721,8 +721,7 @@ You will see between about 23 s and 58 s. Expect 23 to 28 s when the machine has
 spare, about 30 s when it is three-quarters busy, and up to 58 s (run C1) when it is full.
 The load beside C1 was not recorded, and it is not known how much of its time came from
 sign-off's checks at 15 cores and how much from other work. Above 40 s the bench check
-prints a note and still passes. To read the bench's figure,
- run ``make sim`` on a quiet
+prints a note and still passes. To read the bench's figure, run ``make sim`` on a quiet
 machine.
 
 Vectors

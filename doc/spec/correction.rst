@@ -198,8 +198,8 @@ levels is that of the widest tree in the stage.
 Stage balance
 -------------
 
-The stages from S2 to S5 are balanced against the rule of the pipeline and latency section.
-S3 and S4 each end at seven 3:2 levels behind a Booth selection, and S2 is a 13-bit
+Every stage from S2 to S5 must have its worst path within 1.0 ns of the slowest at the slow
+corner. S3 and S4 each end at seven 3:2 levels behind a Booth selection, and S2 is a 13-bit
 subtraction, the saturation, up to 2.5 mm of wire and the Booth recoding. The recoding sits
 at the end of S2 and not in S3 and S4 because that moves about 0.3 ns out of both filter
 stages into the stage that has the slack, at the cost of 18 flops in place of 12 for each
@@ -374,7 +374,6 @@ The epoch before the swap epoch therefore runs wholly on the old set and the epo
 wholly on the new set, while the swap epoch runs on both. The three parts of ``active_taps``
 change at the ends of cycles 1, 2 and 3, and a read of the active set in cycles 2 and 3
 therefore sees some taps of each set.
-
 
 Each part copies the shadow set as it stands in the cycle of its strobe. A shadow load
 requested in cycle 1 reaches the own-frame and look-ahead parts of that swap but not the

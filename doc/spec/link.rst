@@ -822,7 +822,6 @@ epoch and set register. A die therefore leaves reset unloaded and running set 0,
 ``lnk_rx_ready`` is low while ``rst_n`` is asserted.
 
 
-
 Model
 -----
 

@@ -268,7 +268,6 @@ SRAM wrapper
 ``sram_256x48`` wraps ``RM_IHPSG13_1P_256x48_c2_bm_bist``. It ties the BIST inputs low,
 ``A_DLY`` high and every bit of the write mask high, and a write therefore stores a whole row.
 
-
 .. list-table::
    :header-rows: 1
    :widths: 18 8 74

@@ -495,7 +495,6 @@ which is decoded from the control step register.
    * - ``rx_dlv_*``
      - in
      - delivery bus, from which the solver takes STATS, STATUS and EPOCH frames
-
    * - ``sol_coef_req``, ``sol_coef_dst[1:0]``, ``sol_coef_lane[2:0]``,
        ``sol_coef_set[7:0]``, ``sol_coef_payload[159:0]``
      - out

@@ -67,8 +67,7 @@ from the release of the reset to the first ``epoch_out``, and are incomplete, be
 first output frames after reset are invalid.
 
 The swap epoch runs on two coefficient sets, as the correction section shows, and its sums
-mix the old and the new set.
- The epochs on either side of it each run on one set.
+mix the old and the new set. The epochs on either side of it each run on one set.
 
 Results
 -------
