@@ -336,8 +336,8 @@ says what each run checks.
      - The fill cells are taken out and placed again, so the frozen placement check would fail
        on them.
      - moderate
-     - Sign-off's frozen check passed on the ECO layout with no exception listed, so none was
-       added.
+     - Sign-off's frozen check passed on the ECO layout with no exception listed (runs E3 and
+       E4), so none was added.
      - sign-off ``frozen``
    * - R40
      - The verification and integration documents and this table did not mention the change.
