@@ -285,7 +285,7 @@ says what each run checks.
      - ``test=reset_alone`` checks the clear. Events near the release are not tested, and the
        bench's model leaves them undecided.
    * - R32
-     - The model's 12-bit flag stood one cycle ahead of the hardware's, and its helper mixed
+     - The model's 12-bit flag stood one cycle ahead of the hardware's, and its function mixed
        two pipeline points under one cycle.
      - minor
      - The model says which frame each flag belongs to and when the lane registers it.
