@@ -480,8 +480,8 @@ foreach cell $new_cells {
 
 # Clock leaves
 # A free-running leaf drives flop clock pins and reaches its clock port through buffers and
-# inverters alone, never through a clock gate.
-proc clock_root {net} {
+# inverters alone. Without through_gates the trace stops at a clock gate or any other cell.
+proc clock_port {net {through_gates 1}} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
@@ -489,21 +489,15 @@ proc clock_root {net} {
     set cell [driver $net]
     if {$cell eq ""} { return "" }
     set master [[$cell getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return "" }
-    set net [pin_net $cell A]
-  }
-  return ""
-}
-
-# Trace a flop's clock to its port, through clock gates too
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    if {[string match *slgcp* $master]} {
+      if {!$through_gates} { return "" }
+      set input CLK
+    } elseif {!$through_gates && ![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return ""
+    } else {
+      set input A
     }
-    set cell [driver $net]
-    if {$cell eq ""} { return "" }
-    set net [pin_net $cell [expr {[string match *slgcp* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    set net [pin_net $cell $input]
   }
   return ""
 }
@@ -518,7 +512,7 @@ foreach inst [$block getInsts] {
   dict lappend scan_flops [clock_port $net] [list $inst $x $y]
   if {[dict exists $leaf_seen [$net getName]]} continue
   dict set leaf_seen [$net getName] 1
-  set port [clock_root $net]
+  set port [clock_port $net 0]
   if {$port in {clk s_axi_aclk}} { dict lappend leaves $port $net }
 }
 foreach port {clk s_axi_aclk} {
