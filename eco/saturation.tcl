@@ -17,15 +17,8 @@ proc db_name {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} { error "eco: no instance $name" }
-  return $inst
-}
-
 # Find a register of the RTL, whatever suffix synthesis gave its flop
 proc find_reg {name} {
-  set pattern "[db_name $name]\$_DFF*"
   set found {}
   foreach suffix {_DFF_PP0_ _DFFE_PP0P_} {
     set inst [$::block findInst "[db_name $name]\$$suffix"]
