@@ -28,6 +28,7 @@ module axil_regs #(
   output logic                   s_axi_rvalid,
   input  logic                   s_axi_rready,
   output logic                   irq,
+  input  logic [15:0]            full_scale,
 
   output logic                   sol_enable,
   output logic                   coef_source,
@@ -84,7 +85,7 @@ module axil_regs #(
   input  logic                   sol_err
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h01, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(TAPS)};
 
   // Resets seen across the domains
   logic clk_down;
@@ -112,7 +113,7 @@ module axil_regs #(
   logic        response_err;
   logic [31:0] response_rdata;
   logic        response_take;
-  logic [4:0]  event_seen;
+  logic [20:0] event_seen;
   logic        request_valid;
   logic        request_we;
   logic [15:2] request_addr;
@@ -121,10 +122,10 @@ module axil_regs #(
   logic        reply;
   logic        reply_err;
   logic [31:0] reply_rdata;
-  logic [4:0]  event_pulse;
+  logic [20:0] event_pulse;
   logic [31:0] w_data_q;
 
-  axil_cross #(.EVENTS(5)) u_cross (
+  axil_cross #(.EVENTS(21)) u_cross (
     .clk            (clk),
     .s_axi_aclk     (s_axi_aclk),
     .cross_rst_n    (cross_rst_n),
@@ -165,7 +166,7 @@ module axil_regs #(
     .reply             (reply),
     .reply_err         (reply_err),
     .reply_rdata       (reply_rdata),
-    .event_pulse       (event_pulse),
+    .event_pulse       (event_pulse[4:0]),
     .strap_master      (strap_master),
     .strap_die         (strap_die),
     .epoch_number      (epoch_number),
@@ -300,7 +301,7 @@ module axil_regs #(
     if (word[15:8] == 8'h00) begin
       case (word[7:2])
         6'h00: classify = write ? CLASS_ERROR : CLASS_LOCAL;
-        6'h01, 6'h04, 6'h05, 6'h06, 6'h07, 6'h0C: classify = CLASS_LOCAL;
+        6'h01, 6'h04, 6'h05, 6'h06, 6'h07, 6'h0C, 6'h11: classify = CLASS_LOCAL;
         6'h02, 6'h03, 6'h08, 6'h09, 6'h0A, 6'h10: classify = write ? CLASS_ERROR : CLASS_CLOCKED;
         default: classify = CLASS_ERROR;
       endcase
@@ -416,7 +417,7 @@ module axil_regs #(
   // reads them every cycle.
   logic        local_write;
   logic [2:0]  ctrl_bits;
-  logic [4:0]  irq_enable;
+  logic [5:0]  irq_enable;
   logic [3:0]  step_write;
 
   assign local_write = pick_write & execute_local;
@@ -430,12 +431,12 @@ module axil_regs #(
     .q       (ctrl_bits)
   );
 
-  gated_register #(.WIDTH(5)) u_ctrl_irq (
+  gated_register #(.WIDTH(6)) u_ctrl_irq (
     .clk     (s_axi_aclk),
     .rst_n   (config_rst_n),
     .scan_en (scan_en),
     .enable  (local_write & (pick_addr[7:2] == 6'h01) & w_strb_q[1]),
-    .d       (w_data_q[12:8]),
+    .d       (w_data_q[13:8]),
     .q       (irq_enable)
   );
 
@@ -472,20 +473,40 @@ module axil_regs #(
   assign step_delay = g_step[2].value;
   assign step_die = g_step[3].value;
 
+  // Full-scale events of the lanes, after the event stretchers
+  assign event_pulse[20:5] = full_scale;
+
   // Interrupt status, set by events and cleared by writing 1
-  logic [4:0] irq_status_q;
-  logic [4:0] irq_clear;
+  logic [5:0] irq_status_q;
+  logic [5:0] irq_clear;
   logic       irq_q;
 
-  assign irq_clear = (local_write & (pick_addr[7:2] == 6'h0C) & w_strb_q[0]) ? w_data_q[4:0] : 5'd0;
+  assign irq_clear = (local_write & (pick_addr[7:2] == 6'h0C) & w_strb_q[0]) ? w_data_q[5:0] : 6'd0;
 
   always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       irq_status_q <= '0;
       irq_q <= 1'b0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | event_seen;
+      irq_status_q <= (irq_status_q & ~irq_clear) | {|event_seen[20:5], event_seen[4:0]};
       irq_q <= |(irq_status_q & irq_enable);
+    end
+  end
+
+  // Saturation status, one bit for each lane and clamp, cleared by writing 1
+  logic [15:0] sat_status_q;
+  logic [15:0] sat_clear;
+  logic        sat_write;
+
+  assign sat_write = local_write & (pick_addr[7:2] == 6'h11);
+  assign sat_clear[7:0] = (sat_write & w_strb_q[0]) ? w_data_q[7:0] : 8'd0;
+  assign sat_clear[15:8] = (sat_write & w_strb_q[1]) ? w_data_q[15:8] : 8'd0;
+
+  always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      sat_status_q <= '0;
+    end else begin
+      sat_status_q <= (sat_status_q & ~sat_clear) | event_seen[20:5];
     end
   end
 
@@ -498,12 +519,13 @@ module axil_regs #(
   always_comb begin
     case (pick_addr[7:2])
       6'h00: local_rdata = ID_VALUE;
-      6'h01: local_rdata = {19'd0, irq_enable, 5'd0, ctrl_bits};
+      6'h01: local_rdata = {18'd0, irq_enable, 5'd0, ctrl_bits};
       6'h04: local_rdata = {20'd0, step_offset};
       6'h05: local_rdata = {20'd0, step_gain};
       6'h06: local_rdata = {20'd0, step_delay};
       6'h07: local_rdata = {20'd0, step_die};
-      6'h0C: local_rdata = {27'd0, irq_status_q};
+      6'h0C: local_rdata = {26'd0, irq_status_q};
+      6'h11: local_rdata = {16'd0, sat_status_q};
       default: local_rdata = '0;
     endcase
   end

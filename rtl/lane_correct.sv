@@ -17,7 +17,9 @@ module lane_correct #(
   input  logic               dist_valid,
   input  logic [TAPS*14-1:0] taps,
   output logic [13:0]        cor_sample,
-  output logic               cor_valid
+  output logic               cor_valid,
+  output logic               src_full_scale,
+  output logic               cor_full_scale
 );
 
   // Taps that read the previous frame (look-back), this frame (own) and the next (look-ahead)
@@ -477,5 +479,42 @@ module lane_correct #(
   );
 
   assign cor_valid = cor_q_valid;
+
+  // Full-scale flags for the register file
+  // The own sample is read back from its Booth digits in dist_q, so the flag needs no copy of
+  // the sample. It is at -2048 or +2047 when the digit signs 0 to 4 and the low bit of digit 0
+  // all differ from the sign of digit 5, and the low bits of digits 1 to 5 are all zero.
+  logic [17:0] own_digits;
+  logic        own_sign;
+  logic        src_full;
+  logic        cor_full;
+  logic        src_full_q;
+  logic        cor_full_q;
+
+  assign own_digits = dist_q_digits[18*LANE +: 18];
+  assign own_sign = own_digits[15];
+  assign src_full = dist_q_valid
+                    & (own_digits[0] ^ own_sign) & (own_digits[3] ^ own_sign)
+                    & (own_digits[6] ^ own_sign) & (own_digits[9] ^ own_sign)
+                    & (own_digits[12] ^ own_sign) & (own_digits[1] ^ own_sign)
+                    & ~(own_digits[4] | own_digits[7] | own_digits[10] | own_digits[13]
+                        | own_digits[16]);
+  assign cor_full = cor_q_valid & (cor_sample[12:0] == {13{~cor_sample[13]}});
+
+  // Register the flags beside the lane
+  // A flag then changes only at a clock edge or to zero at the lane's reset, so the long wire to
+  // the register file never carries a glitch of the decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_full_q <= 1'b0;
+      cor_full_q <= 1'b0;
+    end else begin
+      src_full_q <= src_full;
+      cor_full_q <= cor_full;
+    end
+  end
+
+  assign src_full_scale = src_full_q;
+  assign cor_full_scale = cor_full_q;
 
 endmodule

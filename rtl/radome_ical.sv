@@ -208,6 +208,7 @@ module radome_ical #(
   logic [LANES-1:0]         raw_valid;
   logic [LANES*14-1:0]      cor_bus;
   logic [LANES-1:0]         cor_valid_lane;
+  logic [2*LANES-1:0]       full_scale;
   logic [LANES*TAPS*14-1:0] active_taps_all;
   logic [LANES*12-1:0]      active_offset_all;
   logic [LANES*TAPS*14-1:0] shadow_taps_all;
@@ -269,20 +270,22 @@ module radome_ical #(
     );
 
     lane_correct #(.TAPS(TAPS), .LANE(k)) u_correct (
-      .clk        (clk),
-      .rst_n      (rst_correct_n),
-      .scan_en    (scan_en),
-      .adc_sample (adc_data[k*12 +: 12]),
-      .adc_valid  (adc_valid),
-      .offset     (active_offset_all[k*12 +: 12]),
-      .raw_sample (raw_bus[k*12 +: 12]),
-      .raw_valid  (raw_valid[k]),
-      .src_sample (dist_bus[k*12 +: 12]),
-      .dist_in    (dist_bus),
-      .dist_valid (raw_valid[0]),
-      .taps       (active_taps_all[k*TAPS*14 +: TAPS*14]),
-      .cor_sample (cor_bus[k*14 +: 14]),
-      .cor_valid  (cor_valid_lane[k])
+      .clk            (clk),
+      .rst_n          (rst_correct_n),
+      .scan_en        (scan_en),
+      .adc_sample     (adc_data[k*12 +: 12]),
+      .adc_valid      (adc_valid),
+      .offset         (active_offset_all[k*12 +: 12]),
+      .raw_sample     (raw_bus[k*12 +: 12]),
+      .raw_valid      (raw_valid[k]),
+      .src_sample     (dist_bus[k*12 +: 12]),
+      .dist_in        (dist_bus),
+      .dist_valid     (raw_valid[0]),
+      .taps           (active_taps_all[k*TAPS*14 +: TAPS*14]),
+      .cor_sample     (cor_bus[k*14 +: 14]),
+      .cor_valid      (cor_valid_lane[k]),
+      .src_full_scale (full_scale[LANES+k]),
+      .cor_full_scale (full_scale[k])
     );
 
     lane_stats #(.LANE(k)) u_stats (
@@ -567,6 +570,7 @@ module radome_ical #(
     .s_axi_rvalid      (s_axi_rvalid),
     .s_axi_rready      (s_axi_rready),
     .irq               (irq),
+    .full_scale        (full_scale),
     .sol_enable        (sol_enable),
     .coef_source       (coef_source),
     .snap_hold         (snap_hold),

@@ -83,7 +83,8 @@ module axil_master
   // concerns the rising edge that follows, so no simulator can order it against the slave
 
   // Write one word; response is ABORTED if aresetn fell first
-  task automatic write(input logic [15:0] address, input logic [31:0] data, output logic [2:0] response);
+  task automatic write(input logic [15:0] address, input logic [31:0] data, output logic [2:0] response,
+                       input logic [3:0] strobe = 4'hF);
     bit address_pending;
     bit data_pending;
     bit address_taken;
@@ -94,7 +95,7 @@ module axil_master
     awaddr <= address;
     awvalid <= 1'b1;
     wdata <= data;
-    wstrb <= 4'hF;
+    wstrb <= strobe;
     wvalid <= 1'b1;
     bready <= 1'b1;
     address_pending = 1;

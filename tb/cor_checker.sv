@@ -207,6 +207,19 @@ module cor_checker
     return result;
   endfunction
 
+  // Frames as captured, for the full-scale flags of the sources
+  function automatic bit frame_taken(int capture);
+    return state_history[capture % DEPTH] != DROPPED && valid_history[capture % DEPTH];
+  endfunction
+
+  function automatic bit frame_unsure(int capture);
+    return state_history[capture % DEPTH] == UNSURE;
+  endfunction
+
+  function automatic int source_sample(int capture, int lane);
+    return corrected[capture % DEPTH][lane];
+  endfunction
+
   function automatic bit frame_matches(int capture);
     for (int lane = 0; lane < LANES; lane++)
       if (lane_of(cor_data, lane) != expected_lane(capture, lane))

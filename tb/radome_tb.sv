@@ -27,6 +27,8 @@ module radome_tb;
   localparam logic [15:0] SOL_UPDATES = 16'h0028;
   localparam logic [15:0] IRQ_STATUS = 16'h0030;
   localparam logic [15:0] SNAP_STATUS = 16'h0040;
+  localparam logic [15:0] SAT_STATUS = 16'h0044;
+  localparam logic [15:0] UNUSED_STATUS = 16'h0048;
   localparam logic [15:0] STATS_BASE = 16'h0400;
   localparam logic [15:0] COEF_BASE = 16'h0800;
   localparam logic [15:0] SNAP_BASE = 16'h1000;
@@ -39,11 +41,13 @@ module radome_tb;
   localparam logic [31:0] COEF_SOURCE = 32'h2;
   localparam logic [31:0] SNAP_HOLD = 32'h4;
   localparam logic [31:0] CRC_IRQ_ENABLE = 32'h200;
+  localparam logic [31:0] SAT_IRQ_ENABLE = 32'h2000;
 
   // IRQ_STATUS bits
   localparam logic [31:0] IRQ_CRC = 32'h2;
   localparam logic [31:0] IRQ_RESYNC = 32'h4;
-  localparam logic [31:0] IRQ_ALL = 32'h1F;
+  localparam logic [31:0] IRQ_SATURATION = 32'h20;
+  localparam logic [31:0] IRQ_ALL = 32'h3F;
 
   // Response times in s_axi_aclk cycles
   localparam int FAST_CYCLES = 1;
@@ -51,6 +55,10 @@ module radome_tb;
   localparam int SNAP_CYCLES = 5;
   localparam int SRAM_WRITE_CYCLES = 4;
   localparam int SRAM_READ_CYCLES = 5;
+
+  // Sample sources
+  localparam int SOURCE_RANDOM = 0;
+  localparam int SOURCE_DIRECTED = 3;
 
   // Minimum reset lengths
   localparam int CORE_RESET_CYCLES = 8;
@@ -377,8 +385,8 @@ module radome_tb;
 
   always @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
-                           || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
-      fail("register bus offers a transfer while s_axi_aresetn is low");
+                           || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1 || irq === 1'b1))
+      fail("register bus offers a transfer or irq while s_axi_aresetn is low");
   end
 
   task automatic fail(input string message);
@@ -627,6 +635,218 @@ module radome_tb;
       fail($sformatf("write to 0x%04h answered %0d, expected SLVERR", address, response));
   endtask
 
+  // Watch irq through a reset that must keep it
+  bit irq_watch;
+  bit irq_dropped;
+
+  initial begin
+    irq_watch = 0;
+    irq_dropped = 0;
+  end
+
+  always @(posedge clk)
+    if (irq_watch && irq !== 1'b1)
+      irq_dropped = 1;
+
+  // Full-scale events, and SAT_STATUS and IRQ_STATUS bit 5 as the ports give them
+  // Each event is kept as the clk cycle of the s_axi_aclk edge at which the interface says that
+  // its bit reads 1, and index 16 stands for IRQ_STATUS bit 5. Events near a reset are kept as
+  // undecided, because the crossing may drop them. Every read of the two registers is held to
+  // the events, and every write to them clears at the edge at which its bvalid rises.
+  localparam int SAT_IRQ = 16;
+  localparam int SAT_HISTORY = 32;
+  localparam int SAT_BLIND_CYCLES = 12;
+  localparam int COR_DELAY = 3;
+  localparam int SRC_DELAY = 4;
+
+  int sat_sure [SAT_IRQ+1][SAT_HISTORY];
+  int sat_maybe [SAT_IRQ+1][SAT_HISTORY];
+  int sat_sure_next [SAT_IRQ+1];
+  int sat_maybe_next [SAT_IRQ+1];
+  int sat_cleared [SAT_IRQ+1];
+  int sat_blind_until;
+  bit sat_resetting;
+  bit sat_record;
+  int sat_reads;
+  int cor_seen [LANES][int];
+  int src_seen [LANES][int];
+
+  initial begin
+    for (int index = 0; index <= SAT_IRQ; index++) begin
+      sat_cleared[index] = 0;
+      sat_sure_next[index] = 0;
+      sat_maybe_next[index] = 0;
+      for (int position = 0; position < SAT_HISTORY; position++) begin
+        sat_sure[index][position] = -1;
+        sat_maybe[index][position] = -1;
+      end
+    end
+    sat_blind_until = 0;
+    sat_resetting = 0;
+    sat_record = 0;
+    sat_reads = 0;
+  end
+
+  // s_axi_aclk rises on the odd clk cycles
+  function automatic int bus_edge_from(input int from);
+    return (from % 2 == 1) ? from : from + 1;
+  endfunction
+
+  function automatic void sat_maybe_at(input int index, input int due);
+    sat_maybe[index][sat_maybe_next[index]] = due;
+    sat_maybe_next[index] = (sat_maybe_next[index] + 1) % SAT_HISTORY;
+  endfunction
+
+  // Keep an event of a flag that rose at a clk cycle, after the delay of the interface
+  function automatic void sat_event(input int index, input int from, input bit unsure);
+    int due;
+    due = bus_edge_from(from);
+    if (unsure || due <= sat_blind_until)
+      sat_maybe_at(index, due);
+    else begin
+      sat_sure[index][sat_sure_next[index]] = due;
+      sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    int value;
+
+    // undecide the events in flight when a reset falls, and drop them all on s_axi_aresetn
+    if (!rst_n || !s_axi_aresetn) begin
+      if (!sat_resetting) begin
+        for (int index = 0; index <= SAT_IRQ; index++)
+          for (int position = 0; position < SAT_HISTORY; position++)
+            if (sat_sure[index][position] > cycle) begin
+              sat_maybe_at(index, sat_sure[index][position]);
+              sat_sure[index][position] = -1;
+            end
+      end
+      if (!s_axi_aresetn)
+        for (int index = 0; index <= SAT_IRQ; index++)
+          sat_cleared[index] = cycle + 1;
+      sat_resetting = 1;
+      sat_blind_until = cycle + SAT_BLIND_CYCLES;
+    end
+    else begin
+      sat_resetting = 0;
+    end
+
+    // corrected samples that appeared at this edge
+    if (cor_valid === 1'b1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        value = signed_field({18'd0, cor_data[14*lane +: 14]}, 14);
+        if (sat_record)
+          cor_seen[lane][value] = cycle;
+        if (value == 8191 || value == -8192) begin
+          sat_event(lane, cycle + COR_DELAY, 0);
+          sat_event(SAT_IRQ, cycle + COR_DELAY, 0);
+        end
+      end
+    end
+
+    // samples less their offsets of the frame captured at this edge
+    if (u_check.frame_taken(cycle)) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        value = u_check.source_sample(cycle, lane);
+        if (sat_record)
+          src_seen[lane][value] = cycle;
+        if (value == 2047 || value == -2048) begin
+          sat_event(LANES + lane, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
+          sat_event(SAT_IRQ, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
+        end
+      end
+    end
+  end
+
+  // Bits that a read executed at the s_axi_aclk edge of a cycle must and may return
+  function automatic void sat_expect(input int at, output logic [SAT_IRQ:0] sure, output logic [SAT_IRQ:0] maybe);
+    sure = '0;
+    maybe = '0;
+    for (int index = 0; index <= SAT_IRQ; index++) begin
+      for (int position = 0; position < SAT_HISTORY; position++) begin
+        if (sat_sure[index][position] >= sat_cleared[index] && sat_sure[index][position] <= at)
+          sure[index] = 1'b1;
+        if (sat_maybe[index][position] >= sat_cleared[index] && sat_maybe[index][position] <= at)
+          maybe[index] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit sat_due(input int index, input int at);
+    for (int position = 0; position < SAT_HISTORY; position++)
+      if (sat_sure[index][position] == at)
+        return 1;
+    return 0;
+  endfunction
+
+  // Follow the writes and reads of SAT_STATUS and IRQ_STATUS on the bus
+  logic [15:2] bus_write_address;
+  logic [31:0] bus_write_data;
+  logic [3:0]  bus_write_strobe;
+  logic [15:2] bus_read_address;
+  bit          bus_bvalid_seen;
+  bit          bus_rvalid_seen;
+
+  always @(posedge s_axi_aclk) begin
+    logic [SAT_IRQ:0] sure;
+    logic [SAT_IRQ:0] maybe;
+    if (!s_axi_aresetn) begin
+      bus_bvalid_seen = 0;
+      bus_rvalid_seen = 0;
+    end
+    else begin
+      if (s_axi_awvalid_pin && s_axi_awready === 1'b1)
+        bus_write_address = s_axi_awaddr_pin[15:2];
+      if (s_axi_wvalid_pin && s_axi_wready === 1'b1) begin
+        bus_write_data = s_axi_wdata_pin;
+        bus_write_strobe = s_axi_wstrb_pin;
+      end
+      if (s_axi_arvalid_pin && s_axi_arready === 1'b1)
+        bus_read_address = s_axi_araddr_pin[15:2];
+
+      // a write clears at the edge at which its bvalid rose, two clk cycles ago
+      if (s_axi_bvalid === 1'b1 && !bus_bvalid_seen && s_axi_bresp == 2'b00) begin
+        if (bus_write_address == SAT_STATUS[15:2])
+          for (int index = 0; index < 2 * LANES; index++)
+            if (bus_write_data[index] && bus_write_strobe[index / 8])
+              sat_cleared[index] = cycle - 2;
+        if (bus_write_address == IRQ_STATUS[15:2] && bus_write_data[5] && bus_write_strobe[0])
+          sat_cleared[SAT_IRQ] = cycle - 2;
+      end
+      bus_bvalid_seen = s_axi_bvalid === 1'b1;
+
+      // a read returns the register as it was one s_axi_aclk edge before its rvalid rose
+      if (s_axi_rvalid === 1'b1 && !bus_rvalid_seen && s_axi_rresp == 2'b00) begin
+        sat_expect(cycle - 4, sure, maybe);
+        if (bus_read_address == SAT_STATUS[15:2]) begin
+          sat_reads++;
+          if (s_axi_rdata[31:16] != 0 || (s_axi_rdata[15:0] & sure[15:0]) != sure[15:0]
+              || (s_axi_rdata[15:0] & ~(sure[15:0] | maybe[15:0])) != 0)
+            fail($sformatf("SAT_STATUS reads 0x%08h at cycle %0d, the samples give 0x%04h and leave 0x%04h open",
+                           s_axi_rdata, cycle - 4, sure[15:0], maybe[15:0]));
+        end
+        if (bus_read_address == IRQ_STATUS[15:2]
+            && (s_axi_rdata[31:6] != 0 || (sure[SAT_IRQ] && !s_axi_rdata[5])
+                || (s_axi_rdata[5] && !sure[SAT_IRQ] && !maybe[SAT_IRQ])))
+          fail($sformatf("IRQ_STATUS reads 0x%08h at cycle %0d, the samples give SATURATION %s", s_axi_rdata,
+                         cycle - 4, sure[SAT_IRQ] ? "1" : (maybe[SAT_IRQ] ? "0 or 1" : "0")));
+      end
+      bus_rvalid_seen = s_axi_rvalid === 1'b1;
+    end
+  end
+
+  // Write IRQ_STATUS or SAT_STATUS with byte strobes
+  task automatic write_status(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [2:0] response;
+    u_axi.write(address, data, response, strobe);
+    if (response != 3'd0)
+      fail($sformatf("write of 0x%08h to 0x%04h answered %0d", data, address, response));
+    if (u_axi.last_latency != FAST_CYCLES)
+      fail($sformatf("write to 0x%04h answered after %0d cycles, specified %0d", address, u_axi.last_latency,
+                     FAST_CYCLES));
+  endtask
+
   // Resets, asserted and released a quarter period after a clk edge
   task automatic reset_all(input int cycles);
     @(posedge clk);
@@ -710,7 +930,7 @@ module radome_tb;
   task automatic check_id();
     logic [31:0] data;
     reg_read_timed(ID, data, FAST_CYCLES);
-    if (data != {16'h5249, 8'h01, 8'(TAPS)})
+    if (data != {16'h5249, 8'h02, 8'(TAPS)})
       fail($sformatf("ID reads 0x%08h", data));
   endtask
 
@@ -945,6 +1165,7 @@ module radome_tb;
     write_shadow(6, 15, 321);
     expect_lane(6, 1);
     report_progress("single shadow writes read back on every tap");
+    run_check(CHECK_EVERY_LANE);
 
     // rst_n alone after a completed write to a state row, which the reset pass rewrites, late in
     // an epoch whose SIGNS frame the die has used
@@ -961,9 +1182,10 @@ module radome_tb;
     reg_expect(STATE_RAM + 16'(8 * 5 + 4), 32'h100, 32'hFFFF_FFFF);
     expect_set(1);
     expect_set(0);
-    reg_expect(CTRL, COEF_SOURCE, 32'hFFFF_FFFF);
+    reg_expect(CTRL, COEF_SOURCE | SAT_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(STEP_OFFSET, 32'h123, 32'hFFFF_FFFF);
     reg_expect(STEP_GAIN, 32'h45, 32'hFFFF_FFFF);
+    run_check(CHECK_KEPT);
     report_progress("rst_n alone done, no write repeated");
 
     // s_axi_aresetn alone after a write to a statistics row that the next STATS frame replaces
@@ -973,6 +1195,7 @@ module radome_tb;
     after_pulse(600);
     reg_write(STATS_RAM + 8 * row, 32'h0BAD_F00D);
     after_pulse(u_ring.stats_delay + 400);
+    u_samples.source = SOURCE_DIRECTED;
     write_shadow(5, 2, 777);
     u_axi.write_address_only(coef_address(5, 1, 4));
     reset_bus(BUS_RESET_CYCLES + 1);
@@ -985,6 +1208,7 @@ module radome_tb;
     reg_expect(CTRL, 0, 32'hFFFF_FFFF);
     reg_expect(STEP_OFFSET, 0, 32'hFFFF_FFFF);
     write_error(coef_address(5, 1, 4), 5);
+    run_check(CHECK_CLEARED);
     clocks(600);
     report_progress("s_axi_aresetn alone done, no write invented");
   endtask
@@ -1243,6 +1467,654 @@ module radome_tb;
     u_samples.source = 0;
   endtask
 
+  // Directed frames between frames of zeros
+  task automatic start_directed();
+    u_samples.directed.delete();
+    u_samples.source = SOURCE_DIRECTED;
+    clocks(8);
+  endtask
+
+  function automatic logic [96:0] frame_of(input int raw [LANES], input bit valid);
+    logic [95:0] data;
+    for (int lane = 0; lane < LANES; lane++)
+      data[12*lane +: 12] = 12'(raw[lane]);
+    return {valid, data};
+  endfunction
+
+  // Place frames so that the first is captured at the clk edge of a cycle
+  task automatic frames_at(input int capture, input logic [96:0] frames [$]);
+    if (cycle > capture - 2 || u_samples.directed.size() != 0)
+      fail($sformatf("frames for the edge of cycle %0d placed too late", capture));
+    while (cycle < capture - 2)
+      @(posedge clk);
+    @(negedge clk);
+    if (cycle != capture - 2)
+      fail($sformatf("frames for the edge of cycle %0d placed too late", capture));
+    foreach (frames[index])
+      u_samples.directed.push_back(frames[index]);
+  endtask
+
+  // Place one frame, captured at an edge of the given parity a few cycles ahead
+  task automatic lone_frame(input logic [96:0] frame, input int parity, output int capture);
+    logic [96:0] frames [$];
+    frames.push_back(frame);
+    capture = cycle + 6;
+    if (capture % 2 != parity)
+      capture++;
+    frames_at(capture, frames);
+  endtask
+
+  task automatic wait_cycle(input int target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // Start an access at the s_axi_aclk edge of a cycle, which is called two clk edges before
+  task automatic wait_start(input int start);
+    if (start % 2 == 0 || cycle > start - 2)
+      fail($sformatf("an access cannot start at cycle %0d any more", start));
+    wait_cycle(start - 2);
+  endtask
+
+  task automatic check_start(input int start);
+    if (2 * u_axi.last_start_edge - 1 != start)
+      fail($sformatf("access started at cycle %0d, not %0d", 2 * u_axi.last_start_edge - 1, start));
+  endtask
+
+  // Let the last events land, then clear SAT_STATUS and IRQ_STATUS bit 5
+  task automatic clear_sat();
+    clocks(12);
+    write_status(SAT_STATUS, 32'h0000_FFFF, 4'hF);
+    write_status(IRQ_STATUS, IRQ_SATURATION, 4'hF);
+  endtask
+
+  // Corrected sample of a lane, before its clamp, for a frame between frames of zeros
+  function automatic longint lone_sum(input int lane, input int raw [LANES]);
+    longint sum;
+    int position;
+    int value;
+    sum = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      position = lane + tap - (TAPS - 1) / 2;
+      value = (position >= 0 && position < LANES) ? raw[position] : 0;
+      sum += longint'(u_check.active_taps[lane][tap])
+             * longint'(sat(longint'(value) - u_check.active_offset_now[(position + LANES) % LANES], 12));
+    end
+    return round_shift(sum, 10);
+  endfunction
+
+  // Find a lone frame that gives a lane exactly a corrected sample without its clamp, from its
+  // own sample and a neighbour's, with the active set
+  task automatic find_output(input int lane, input int target, output int raw [LANES]);
+    int neighbour;
+    int nudge;
+    int guess;
+    int centre;
+    centre = u_check.active_taps[lane][(TAPS - 1) / 2];
+    neighbour = (lane < LANES - 1) ? lane + 1 : lane - 1;
+    if (centre == 0)
+      fail($sformatf("lane %0d has no centre tap", lane));
+    for (int step = 0; step <= 2048; step++) begin
+      nudge = (step % 2 == 0) ? step / 2 : -(step + 1) / 2;
+      foreach (raw[index])
+        raw[index] = 0;
+      raw[neighbour] = nudge;
+      raw[lane] = u_check.active_offset_now[lane];
+      guess = raw[lane] + int'((longint'(target) - lone_sum(lane, raw)) * 1024 / centre);
+      for (int own = guess - 2; own <= guess + 2; own++) begin
+        if (own < -2048 || own > 2047)
+          continue;
+        raw[lane] = own;
+        if (lone_sum(lane, raw) == target)
+          return;
+      end
+    end
+    fail($sformatf("no lone frame gives lane %0d the corrected sample %0d (centre %0d, offset %0d)", lane, target,
+                   centre, u_check.active_offset_now[lane]));
+  endtask
+
+  // A frame of zeros with one lane at a raw value
+  function automatic void one_lane(input int lane, input int value, output int raw [LANES]);
+    foreach (raw[index])
+      raw[index] = 0;
+    raw[lane] = value;
+  endfunction
+
+  // The end of the range that the offset of a lane lets a clamped sample reach
+  function automatic int clamp_end(input int lane);
+    return (u_check.active_offset_now[lane] < 0) ? 2047 : -2048;
+  endfunction
+
+  // Hold one lone frame to its bit: the flag seen on the ports, then SAT_STATUS
+  task automatic expect_lone(input int lane, input bit cor, input int value, input int raw [LANES], input string what);
+    logic [31:0] data;
+    int capture;
+    int index;
+    bit want;
+    index = cor ? lane : LANES + lane;
+    want = cor ? (value == 8191 || value == -8192) : (value == 2047 || value == -2048);
+    clear_sat();
+    lone_frame(frame_of(raw, 1), 0, capture);
+    wait_cycle(capture + 12);
+    if (cor && !(cor_seen[lane].exists(value) && cor_seen[lane][value] == capture + LATENCY - 1))
+      fail($sformatf("lane %0d gave no corrected sample %0d for %s", lane, value, what));
+    if (!cor && !(src_seen[lane].exists(value) && src_seen[lane][value] == capture))
+      fail($sformatf("lane %0d took no sample %0d less its offset for %s", lane, value, what));
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data[index] != want)
+      fail($sformatf("SAT_STATUS bit %0d reads %0b after %s on lane %0d", index, data[index], what, lane));
+  endtask
+
+  // Full scale at the clamps of a lane, reached exactly and through the clamp, and one LSB inside
+  task automatic full_scale_values(input int lane);
+    int raw [LANES];
+    int offset;
+    int full;
+    int near;
+    bit cor;
+    int value;
+    string what;
+    offset = u_check.active_offset_now[lane];
+    full = clamp_end(lane);
+    near = (full > 0) ? full - 1 : full + 1;
+    if (offset == 0)
+      fail($sformatf("lane %0d has no offset, so no sample reaches full scale through its clamp", lane));
+    for (int step = 0; step < 8; step++) begin
+      cor = step >= 3;
+      case (step)
+        0: begin
+          value = full;
+          one_lane(lane, full + offset, raw);
+          what = "an unclamped source sample at full scale";
+        end
+        1: begin
+          value = near;
+          one_lane(lane, near + offset, raw);
+          what = "a source sample one LSB inside full scale";
+        end
+        2, 3: begin
+          value = (step == 2) ? full : ((full > 0) ? 8191 : -8192);
+          one_lane(lane, full, raw);
+          what = (step == 2) ? "a source sample clamped to full scale" : "a corrected sample clamped to full scale";
+          if (step == 3 && lone_sum(lane, raw) >= -8192 && lone_sum(lane, raw) <= 8191)
+            fail($sformatf("lane %0d reaches only %0d from a clamped sample, not beyond full scale", lane,
+                           lone_sum(lane, raw)));
+        end
+        default: begin
+          value = (step == 4) ? 8191 : ((step == 5) ? -8192 : ((step == 6) ? 8190 : -8191));
+          find_output(lane, value, raw);
+          what = $sformatf("an exact corrected sample of %0d", value);
+        end
+      endcase
+      expect_lone(lane, cor, value, raw, what);
+    end
+    report_progress($sformatf("full-scale values on lane %0d", lane));
+  endtask
+
+  // The edge at which a lone event sets its bits, in both clk phases, and that it sets them once
+  task automatic full_scale_timing(input int lane);
+    logic [31:0] data;
+    int raw [LANES];
+    logic [96:0] frame;
+    int index;
+    int delay;
+    int capture;
+    int due;
+    int start;
+    int want;
+    for (int cor = 0; cor < 2; cor++) begin
+      index = cor ? lane : LANES + lane;
+      delay = cor ? LATENCY - 1 + COR_DELAY : SRC_DELAY;
+      if (cor)
+        find_output(lane, (clamp_end(lane) > 0) ? 8191 : -8192, raw);
+      else
+        one_lane(lane, clamp_end(lane), raw);
+      frame = frame_of(raw, 1);
+      for (int parity = 0; parity < 2; parity++) begin
+
+        // read SAT_STATUS, then IRQ_STATUS, at the edge before, the edge of the interface and the next edge
+        for (int probe = 0; probe < 6; probe++) begin
+          clear_sat();
+          lone_frame(frame, parity, capture);
+          due = bus_edge_from(capture + delay);
+          start = due + 2 * (probe % 3) - 2;
+          want = (probe % 3 == 0) ? 0 : 1;
+          wait_start(start);
+          reg_read_timed((probe < 3) ? SAT_STATUS : IRQ_STATUS, data, FAST_CYCLES);
+          check_start(start);
+          if (data[(probe < 3) ? index : 5] != want)
+            fail($sformatf("%s bit %0d reads %0b at cycle %0d, for an event of the frame captured at cycle %0d",
+                           (probe < 3) ? "SAT_STATUS" : "IRQ_STATUS", (probe < 3) ? index : 5, want == 0, start,
+                           capture));
+          if (!sat_due(index, due))
+            fail($sformatf("the ports give the event of the frame captured at cycle %0d another edge than %0d",
+                           capture, due));
+        end
+
+        // clear at the edge of the event, which keeps the bit, and at the next edge, which clears it
+        for (int shift = 0; shift <= 2; shift += 2) begin
+          clear_sat();
+          lone_frame(frame, parity, capture);
+          due = bus_edge_from(capture + delay);
+          wait_start(due + shift - 2);
+          write_status(SAT_STATUS, 32'(1) << index, 4'hF);
+          check_start(due + shift - 2);
+          reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+          if (data[index] != (shift == 0))
+            fail($sformatf("SAT_STATUS bit %0d reads %0b after a clear at cycle %0d and an event at cycle %0d",
+                           index, data[index], due + shift, due));
+        end
+      end
+    end
+    report_progress($sformatf("full-scale events in both phases on lane %0d", lane));
+  endtask
+
+  // Samples and corrected samples one bit away from full scale set no bit
+  task automatic full_scale_patterns();
+    logic [31:0] data;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int value;
+    int capture;
+    int ends [2];
+    int targets [$];
+    int covered;
+    ends = '{0, LANES - 1};
+
+    // source samples, on every lane whose offset lets them through
+    clear_sat();
+    for (int flip = 0; flip < 11; flip++)
+      for (int sign = 0; sign < 2; sign++) begin
+        value = sign ? (-2048 ^ (1 << flip)) : (2047 ^ (1 << flip));
+        foreach (raw[lane]) begin
+          raw[lane] = value + u_check.active_offset_now[lane];
+          if (raw[lane] < -2048 || raw[lane] > 2047)
+            raw[lane] = 0;
+        end
+        frames.push_back(frame_of(raw, 1));
+      end
+    capture = cycle + 6;
+    frames_at(capture, frames);
+    wait_cycle(capture + frames.size() + 12);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data[15:8] != 0)
+      fail($sformatf("SAT_STATUS reads 0x%08h after source samples one bit from full scale", data));
+    for (int flip = 0; flip < 11; flip++)
+      for (int sign = 0; sign < 2; sign++) begin
+        value = sign ? (-2048 ^ (1 << flip)) : (2047 ^ (1 << flip));
+        covered = 0;
+        foreach (ends[position])
+          if (src_seen[ends[position]].exists(value) && src_seen[ends[position]][value] >= capture)
+            covered++;
+        if (covered == 0)
+          fail($sformatf("no lane at the ends of the strip took the sample %0d less its offset", value));
+      end
+
+    // corrected samples on both end lanes, each between frames of zeros
+    clear_sat();
+    frames = {};
+    foreach (ends[position])
+      for (int flip = 0; flip < 13; flip++)
+        for (int sign = 0; sign < 2; sign++) begin
+          value = sign ? (-8192 ^ (1 << flip)) : (8191 ^ (1 << flip));
+          find_output(ends[position], value, raw);
+          frames.push_back(frame_of(raw, 1));
+          frames.push_back({1'b1, 96'd0});
+          targets.push_back(value);
+        end
+    capture = cycle + 6;
+    frames_at(capture, frames);
+    wait_cycle(capture + frames.size() + 12);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data[0] || data[LANES - 1])
+      fail($sformatf("SAT_STATUS reads 0x%08h after corrected samples one bit from full scale", data));
+    foreach (targets[position])
+      if (!(cor_seen[ends[position / 26]].exists(targets[position])
+            && cor_seen[ends[position / 26]][targets[position]] >= capture))
+        fail($sformatf("lane %0d gave no corrected sample %0d", ends[position / 26], targets[position]));
+    report_progress("samples one bit from full scale set no bit");
+  endtask
+
+  // Full-scale samples in frames that are not valid, and held registers, set no bit
+  task automatic full_scale_invalid();
+    logic [31:0] data;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int capture;
+    one_lane(0, clamp_end(0), raw);
+    raw[LANES - 1] = clamp_end(LANES - 1);
+
+    // two valid frames, then the same frame with adc_valid low, which keeps both flags' registers
+    clear_sat();
+    frames = {};
+    frames.push_back(frame_of(raw, 1));
+    frames.push_back(frame_of(raw, 1));
+    for (int index = 0; index < 48; index++)
+      frames.push_back(frame_of(raw, 0));
+    capture = cycle + 6;
+    frames_at(capture, frames);
+    wait_cycle(capture + 12);
+    if (cor_valid !== 1'b0 || signed_field({18'd0, cor_data[13:0]}, 14) != ((clamp_end(0) > 0) ? 8191 : -8192))
+      fail($sformatf("cor_data holds 0x%028h with cor_valid %b, not the full-scale sample", cor_data, cor_valid));
+    write_status(SAT_STATUS, 32'h0000_FFFF, 4'hF);
+    write_status(IRQ_STATUS, IRQ_SATURATION, 4'hF);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 0)
+      fail($sformatf("SAT_STATUS reads 0x%08h while full-scale samples come with adc_valid low", data));
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (data[5])
+      fail("IRQ_STATUS bit 5 set while full-scale samples come with adc_valid low");
+    if (cycle >= capture + frames.size())
+      fail("the frames with adc_valid low ended before the read");
+
+    // a lone invalid frame between valid frames of zeros
+    wait_cycle(capture + frames.size());
+    clear_sat();
+    lone_frame(frame_of(raw, 0), 1, capture);
+    wait_cycle(capture + 12);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 0)
+      fail($sformatf("SAT_STATUS reads 0x%08h after a full-scale frame with adc_valid low", data));
+    report_progress("full-scale samples without adc_valid or cor_valid set no bit");
+  endtask
+
+  // Byte strobes and write-1-to-clear of SAT_STATUS
+  task automatic sat_strobes();
+    logic [31:0] data;
+    int raw [LANES];
+    int capture;
+    logic [31:0] writes [8];
+    logic [3:0] strobes [8];
+    logic [31:0] left [8];
+    writes = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h0000_FF00, 32'h0000_0080, 32'h0000_8000,
+               32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    strobes = '{4'b1111, 4'b1100, 4'b1110, 4'b1101, 4'b0001, 4'b0010, 4'b0010, 4'b0001};
+    left = '{32'h8181, 32'h8181, 32'h8181, 32'h8181, 32'h8101, 32'h0101, 32'h0001, 32'h0000};
+    one_lane(0, clamp_end(0), raw);
+    raw[LANES - 1] = clamp_end(LANES - 1);
+    clear_sat();
+    lone_frame(frame_of(raw, 1), 0, capture);
+    wait_cycle(capture + 12);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 32'h8181)
+      fail($sformatf("SAT_STATUS reads 0x%08h after full-scale samples on lanes 0 and 7", data));
+    foreach (writes[step]) begin
+      write_status(SAT_STATUS, writes[step], strobes[step]);
+      reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+      if (data != left[step])
+        fail($sformatf("SAT_STATUS reads 0x%08h after a write of 0x%08h with strobes %b, expected 0x%08h", data,
+                       writes[step], strobes[step], left[step]));
+    end
+    report_progress("SAT_STATUS cleared byte by byte");
+  endtask
+
+  // IRQ_STATUS bit 5, CTRL bit 13 and irq, between the capture and the next pulse
+  task automatic check_saturation_irq();
+    logic [31:0] data;
+    logic [31:0] others;
+    logic [2:0] response;
+    int raw [LANES];
+    int capture;
+    int due;
+    one_lane(0, clamp_end(0), raw);
+    if (pulse_countdown < 1500)
+      after_pulse(400);
+    wait_cycle(pulse_edge + 400);
+    reg_write(CTRL, 32'hFFFF_E000);
+    reg_expect(CTRL, SAT_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_write(CTRL, 0);
+    clear_sat();
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    others = data & 32'h1F;
+    if (others == 0)
+      fail("no other IRQ_STATUS bit is set to hold against bit 5");
+
+    // an event with its enable low sets bit 5 alone and leaves irq low
+    lone_frame(frame_of(raw, 1), 0, capture);
+    expect_irq(0, 16);
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (data != (others | IRQ_SATURATION))
+      fail($sformatf("IRQ_STATUS reads 0x%08h after a full-scale event, expected 0x%08h", data,
+                     others | IRQ_SATURATION));
+    reg_write(IRQ_STATUS, others);
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (data != IRQ_SATURATION)
+      fail($sformatf("IRQ_STATUS reads 0x%08h after its other bits were cleared", data));
+    write_status(IRQ_STATUS, IRQ_SATURATION, 4'b1110);
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (data != IRQ_SATURATION)
+      fail($sformatf("IRQ_STATUS reads 0x%08h after a write of bit 5 without strobe 0", data));
+
+    // irq follows the enable and the bit
+    reg_write(CTRL, SAT_IRQ_ENABLE);
+    clocks(2);
+    expect_irq(1, 8);
+    u_axi.write(CTRL, 0, response, 4'b1101);
+    if (response != 3'd0)
+      fail($sformatf("write to CTRL without strobe 1 answered %0d", response));
+    reg_expect(CTRL, SAT_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_irq(1, 4);
+    reg_write(CTRL, 0);
+    clocks(2);
+    expect_irq(0, 8);
+    reg_write(CTRL, SAT_IRQ_ENABLE);
+    clocks(2);
+    expect_irq(1, 8);
+    reg_write(IRQ_STATUS, IRQ_SATURATION);
+    clocks(2);
+    expect_irq(0, 8);
+
+    // irq rises one s_axi_aclk cycle after the edge that sets bit 5, in both clk phases
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_sat();
+      lone_frame(frame_of(raw, 1), parity, capture);
+      due = bus_edge_from(capture + SRC_DELAY);
+      do begin
+        @(negedge clk);
+        if ((cycle < due + 2 && irq !== 1'b0) || (cycle >= due + 2 && irq !== 1'b1))
+          fail($sformatf("irq is %b at cycle %0d, bit 5 is set at cycle %0d", irq, cycle, due));
+      end while (cycle < due + 4);
+    end
+    reg_write(IRQ_STATUS, IRQ_SATURATION);
+    reg_write(CTRL, 0);
+    clocks(2);
+    expect_irq(0, 4);
+    report_progress("IRQ_STATUS bit 5 and irq under CTRL bit 13");
+  endtask
+
+  // Full-scale samples of both signs on every lane, with the identity filter and no offsets
+  task automatic saturate_every_lane();
+    logic [31:0] data;
+    logic [96:0] frames [$];
+    int capture;
+    foreach (u_check.active_offset_now[lane])
+      if (u_check.active_offset_now[lane] != 0 || u_check.active_taps[lane][(TAPS - 1) / 2] != 4096)
+        fail($sformatf("lane %0d does not run the identity filter", lane));
+    start_directed();
+    clear_sat();
+    frames.push_back({1'b1, {LANES{12'h800}}});
+    frames.push_back({1'b1, 96'd0});
+    frames.push_back({1'b1, {LANES{12'h7FF}}});
+    capture = cycle + 6;
+    frames_at(capture, frames);
+    wait_cycle(capture + 14);
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 32'h0000_FFFF)
+      fail($sformatf("SAT_STATUS reads 0x%08h after samples of -2048 and 2047 on every lane", data));
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (!data[5])
+      fail($sformatf("IRQ_STATUS reads 0x%08h after samples of -2048 and 2047 on every lane", data));
+    u_samples.source = SOURCE_RANDOM;
+  endtask
+
+  // SAT_STATUS at 0x044 between SNAP_STATUS and an address that the map leaves free
+  task automatic check_status_map();
+    logic [31:0] data;
+    logic [2:0] response;
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    write_status(SAT_STATUS, 32'h0000_FFFF, 4'hF);
+    u_axi.read(SAT_STATUS + 16'd3, data, response);
+    if (response != 3'd0 || data[31:16] != 0)
+      fail($sformatf("read of 0x%04h answered %0d with 0x%08h", SAT_STATUS + 16'd3, response, data));
+    reg_read_timed(SNAP_STATUS, data, WINDOW_CYCLES);
+    write_error(SNAP_STATUS, 32'h0);
+    read_error(UNUSED_STATUS);
+    write_error(UNUSED_STATUS, 32'hFFFF_FFFF);
+    check_id();
+    report_progress("SAT_STATUS answers at 0x044, its neighbours as before");
+  endtask
+
+  // Full-scale events of random samples, in windows of 1 to 128 cycles
+  task automatic sat_windows();
+    logic [31:0] data;
+    logic [31:0] union_bits;
+    union_bits = 0;
+    for (int window = 0; window < 8; window++) begin
+      write_status(SAT_STATUS, 32'h0000_FFFF, 4'hF);
+      write_status(IRQ_STATUS, IRQ_SATURATION, 4'hF);
+      clocks(1 << window);
+      reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+      union_bits |= data;
+      reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    end
+    $display("%s: SAT_STATUS matched the samples in eight windows, bits 0x%04h seen", test, union_bits[15:0]);
+  endtask
+
+  // SAT_STATUS, IRQ_STATUS bit 5 and irq after rst_n alone, which keeps them
+  task automatic check_sat_kept();
+    logic [31:0] data;
+    irq_watch = 0;
+    if (irq_dropped)
+      fail("irq fell through rst_n alone");
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 32'h0000_FFFF)
+      fail($sformatf("SAT_STATUS reads 0x%08h after rst_n alone", data));
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (!data[5])
+      fail($sformatf("IRQ_STATUS reads 0x%08h after rst_n alone", data));
+  endtask
+
+  // The same after s_axi_aresetn alone, which clears them
+  task automatic check_sat_cleared();
+    logic [31:0] data;
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 0)
+      fail($sformatf("SAT_STATUS reads 0x%08h after s_axi_aresetn alone", data));
+    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
+    if (data[5])
+      fail($sformatf("IRQ_STATUS reads 0x%08h after s_axi_aresetn alone", data));
+    expect_irq(0, 4);
+    u_samples.source = SOURCE_RANDOM;
+    report_progress("SAT_STATUS and irq cleared by s_axi_aresetn alone");
+  endtask
+
+  // Directed checks of the full-scale flags, each in a process of its own
+  // The simulator builds every process as one function, and the main sequence is already the
+  // largest to compile, so a run asks for a check by its number and waits until it is done.
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_MAP = 1;
+  localparam int CHECK_IRQ = 2;
+  localparam int CHECK_VALUES = 3;
+  localparam int CHECK_TIMING = 4;
+  localparam int CHECK_PATTERNS = 5;
+  localparam int CHECK_INVALID = 6;
+  localparam int CHECK_EVERY_LANE = 7;
+  localparam int CHECK_KEPT = 8;
+  localparam int CHECK_CLEARED = 9;
+  localparam int CHECK_WINDOWS = 10;
+
+  int check_asked;
+
+  initial
+    check_asked = CHECK_NONE;
+
+  task automatic run_check(input int number);
+    check_asked = number;
+    wait (check_asked == CHECK_NONE);
+  endtask
+
+  initial forever begin
+    wait (check_asked == CHECK_MAP);
+    check_status_map();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    logic [31:0] data;
+    wait (check_asked == CHECK_IRQ);
+    start_directed();
+    sat_record = 1;
+    clear_sat();
+    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
+    if (data != 0)
+      fail($sformatf("SAT_STATUS reads 0x%08h after it was cleared with samples of zero", data));
+    check_saturation_irq();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    int ends [2];
+    wait (check_asked == CHECK_VALUES);
+    ends = '{0, LANES - 1};
+    foreach (ends[position])
+      full_scale_values(ends[position]);
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    int ends [2];
+    wait (check_asked == CHECK_TIMING);
+    ends = '{0, LANES - 1};
+    foreach (ends[position])
+      full_scale_timing(ends[position]);
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_PATTERNS);
+    full_scale_patterns();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_INVALID);
+    full_scale_invalid();
+    sat_strobes();
+    sat_record = 0;
+    u_samples.source = SOURCE_RANDOM;
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_EVERY_LANE);
+    saturate_every_lane();
+    reg_write(CTRL, COEF_SOURCE | SAT_IRQ_ENABLE);
+    clocks(2);
+    expect_irq(1, 8);
+    irq_dropped = 0;
+    irq_watch = 1;
+    report_progress("SAT_STATUS set on every lane");
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_KEPT);
+    check_sat_kept();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_CLEARED);
+    check_sat_cleared();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_WINDOWS);
+    sat_windows();
+    check_asked = CHECK_NONE;
+  end
+
   // Correction with set A against the model, with gaps of several lengths
   task automatic run_correction();
     start_samples(0, 2047);
@@ -1252,6 +2124,10 @@ module radome_tb;
     play_vectors("correction", 2048, -1);
     check_id();
     expect_set(0);
+
+    // lone full-scale frames with set A, then frames near full scale
+    for (int number = CHECK_IRQ; number <= CHECK_INVALID; number++)
+      run_check(number);
   endtask
 
   // Swap from set A to the very different set B with every output compared
@@ -1399,6 +2275,7 @@ module radome_tb;
     pulses_on = 1;
     signs_mode = 0;
     after_pulse(2);
+    run_check(CHECK_MAP);
 
     // a set without lane 5, then the taps of set B with the small offsets of set A, so that
     // full-scale samples reach every tap
@@ -1438,6 +2315,7 @@ module radome_tb;
       fail("the design forwarded no frame");
     $display("%s: %0d frames forwarded intact, %0d STATS and %0d SIGNS frames checked", test, u_ring.forwarded,
              stats_frames_checked, signs_frames_checked);
+    run_check(CHECK_WINDOWS);
   endtask
 
   // Release rst_n alone so that it rises a given number of cycles before the next pulse sample
@@ -2034,7 +2912,7 @@ module radome_tb;
       noise[31:0] = header(4'(1 + index % 5), 2'(index), 2'(index + 1), 4'd0);
       u_ring.u_port.send_cut(noise, 1 + index);
     end
-    u_axi.write(CTRL, draw(state) & 32'h0000_1F06, response);
+    u_axi.write(CTRL, draw(state) & 32'h0000_3F06, response);
     u_axi.write(STEP_GAIN, draw(state), response);
     u_axi.write(coef_address(3, 1, 2), draw(state), response);
     u_axi.write(STATS_RAM + 16'(8 * 210), draw(state), response);

@@ -18,6 +18,7 @@ module sample_driver
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_VECTORS = 1;
   localparam int SOURCE_TONE = 2;
+  localparam int SOURCE_DIRECTED = 3;
 
   int source;
   int amplitude;
@@ -31,6 +32,10 @@ module sample_driver
   int vector_index;
   int pulse_tag;
   bit vectors_done;
+
+  // Frames that a run places one by one, {valid, data}, and the frame between them
+  logic [96:0] directed [$];
+  logic [96:0] directed_idle;
 
   int frame;
 
@@ -50,6 +55,7 @@ module sample_driver
     vector_index = 0;
     vectors_done = 0;
     frame = 0;
+    directed_idle = {1'b1, 96'd0};
   end
 
   task automatic seed(input int value);
@@ -114,6 +120,12 @@ module sample_driver
           end
           valid = 1'b1;
         end
+        SOURCE_DIRECTED: begin
+          if (directed.size() > 0)
+            {valid, data} = directed.pop_front();
+          else
+            {valid, data} = directed_idle;
+        end
         default: begin
           for (int lane = 0; lane < LANES; lane++) begin
             state = shuffle(state);
@@ -122,7 +134,7 @@ module sample_driver
           valid = 1'b1;
         end
       endcase
-      if (source != SOURCE_VECTORS) begin
+      if (source != SOURCE_VECTORS && source != SOURCE_DIRECTED) begin
         if (forced_gaps > 0) begin
           valid = 1'b0;
           forced_gaps--;
