@@ -16,7 +16,6 @@ include tools/flow.mk
 include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
-include tools/eco.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
@@ -58,7 +57,7 @@ utilization: place
 	$(PYTHON) scripts/utilization.py --def $(RESULTS)/3_place.def --start $(RESULTS)/2_floorplan.def
 
 # Scan shift through the stitched chains
-SCAN_DEF ?= $(RESULTS)/3_place.def
+SCAN_DEF ?= $(RESULTS)/4_cts.def
 scan:
 	$(PYTHON) scripts/scan_shift.py --chains $(RESULTS)/scan_chains.txt --def $(SCAN_DEF) \
 	  --build $(BUILD)/scan
@@ -85,14 +84,12 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
 
-# Whole sign-off of both releases, from a clean checkout to the GDS, with the own checks first
-# The released layout of release 1.1 is signed off on its own configuration, then the ECO of release
-# 1.2 on its own. Twelve cores leave three to the rest of the machine, so that runs repeat.
+# Whole sign-off from a clean checkout to the GDS, with the own checks first
+# Twelve cores leave three to the rest of the machine, so that runs repeat.
 SIGNOFF_JOBS ?= 12
 signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes \
-  eco_views eco_checks eco_equiv eco_picture
+  equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst $(BUILD)/doc/specification.html
