@@ -18,17 +18,19 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
-# Estimate or extract the wires
-# The timer takes the extracted wires through a SPEF file, which the router does not hand over itself.
+# Read the routed wires or estimate them
+# Routed stages are timed on the kit's extraction of their DEF, scaled to the corner as sign-off
+# scales it. The router's own extraction would take the vias of setRC.tcl, a tenth of the LEF's.
 set reports $::env(REPORTS)
 file mkdir $reports
 if {$stage in {route eco}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/${stage}_$corner.spef
-  read_spef $reports/${stage}_$corner.spef
+  if {![info exists ::env(SPEF)] || ![file readable $::env(SPEF)]} {
+    error "$stage timing: no parasitics of the $corner corner (SPEF)"
+  }
+  read_spef $::env(SPEF)
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 

@@ -4,31 +4,55 @@
 set platform $::env(PLATFORM_DIR)
 set stage $::env(STAGE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set views [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 if {![dict exists $views $corner]} { error "clock taps: no corner '$corner', only [dict keys $views]" }
 lassign [dict get $views $corner] cells srams
-read_liberty $platform/lib/$cells.lib
+set libraries [list $platform/lib/$cells.lib]
 foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $platform/lib/${sram}_$srams.lib
+  lappend libraries $platform/lib/${sram}_$srams.lib
+}
+foreach library $libraries {
+  if {![file readable $library]} { error "clock taps: cannot read $library for the $corner corner" }
+  read_liberty $library
 }
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+if {![file readable $sdc]} { error "clock taps: no constraints for the mode '$mode' at $sdc" }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+
+# Read the routed wires or estimate them
+# Routed stages are timed on the kit's extraction of their DEF, scaled to the corner as sign-off
+# scales it. The router's own extraction would take the vias of setRC.tcl, a tenth of the LEF's.
 if {$stage in {route eco}} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  if {![info exists ::env(SPEF)] || ![file readable $::env(SPEF)]} {
+    error "clock taps: no parasitics of $stage at the $corner corner (SPEF)"
+  }
+  read_spef $::env(SPEF)
 } elseif {$stage eq "grt"} {
+  source $platform/setRC.tcl
   estimate_parasitics -global_routing
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
 }
 
+# Take the slew limit from the locked limits
+# Where the locked limits do not set clock_slew_ps, sign-off's figure for IHP holds, 150 ps at typ.
+set slew_limit 0.150
+set file [open $::env(PROJECT_ROOT)/signoff/radome_ical.limits.toml]
+if {[regexp -line {^\s*clock_slew_ps\s*=\s*([0-9.]+)} [read $file] -> picoseconds]} {
+  set slew_limit [expr {$picoseconds / 1000.0}]
+}
+close $file
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} { set slew_limit $::env(CLOCK_SLEW_LIMIT) }
+
 set block [ord::get_db_block]
-set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 0.150}]
 set core [$block getCoreArea]
 set slices 16
 set slice [expr {double([$core dx]) / $slices}]
@@ -46,7 +70,7 @@ foreach {pin time} $pins {
   dict lappend groups $index $time
 }
 
-puts [format "clock taps: %s at %s, %d registers of clk, grouped by slice" $stage $corner [dict size $pins]]
+puts [format "clock taps: %s at %s in %s mode, %d registers of clk, grouped by slice" $stage $corner $mode [dict size $pins]]
 
 # Report each slice
 proc spread {times} {
@@ -163,44 +187,126 @@ foreach inst [get_cells -hierarchical *u_macro] {
   puts "clock taps: sram [get_full_name $inst] at $early to $late ns"
 }
 
-# Check the slew at every pin of the clock trees
-# Every net from a clock port down through buffers, inverters and clock gates is walked, and the
-# slew is read at each pin on it.
-set worst_sink 0.0
-set worst_tree 0.0
-set over 0
+# Report the skew as the timer sees it
+report_clock_skew -digits 3
+report_clock_skew -hold -digits 3
+
+# Read the slew at every pin of the clock network
+# The walk starts at the clock ports and goes on through every cell whose output carries a clock
+# in this mode, buffers, inverters, clock gates and muxes alike, and stops at register and SRAM
+# clock pins.
+proc pin_kind {inst pin} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return sram }
+  set kind [clock_cell_kind [$master getName]]
+  if {$kind eq "gate"} { return gate }
+  if {$kind eq "repeater"} { return buffer }
+  if {[get_property $pin is_register_clock]} { return register }
+  if {[string match sg13g2_mux* [$master getName]]} { return mux }
+  return logic
+}
+set queue {}
+foreach source [lsort -unique [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]] {
+  set bterm [$block findBTerm $source]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock taps: clock source $source is no connected port" }
+  lappend queue [$bterm getNet]
+}
 set seen {}
-set queue [list [$block findNet clk] [$block findNet s_axi_aclk]]
+set slews {}
 while {[llength $queue]} {
   set queue [lassign $queue net]
   if {[dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set name [$inst getName]/[[$iterm getMTerm] getName]
-    set slew [get_property [get_pins $name] slew_max]
-    set worst_tree [expr {max($worst_tree, $slew)}]
-    if {[$iterm isOutputSignal]} continue
-    set output ""
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
-    }
-    if {[clock_cell_kind [[$inst getMaster] getName]] ne "sink"} {
-      if {$output ne ""} { lappend queue $output }
-      continue
-    }
-    set worst_sink [expr {max($worst_sink, $slew)}]
-    if {$slew > $slew_limit} {
-      incr over
-      if {$over <= 10} { puts [format "clock taps: slew %.3f ns at %s" $slew $name] }
+    set pin [get_pins $name]
+    set kind [pin_kind $inst $pin]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0} { error "clock taps: no slew at $name at $corner" }
+    dict lappend slews $kind [list $slew $name]
+    if {$kind in {register sram}} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set driven [get_pins [$inst getName]/[[$output getMTerm] getName]]
+      if {[llength [get_property $driven clocks]]} { lappend queue [$output getNet] }
     }
   }
 }
-puts [format "clock taps: %s %s clock slew at most %.3f ns at clock pins, %.3f ns in the trees, %d nets" \
-  $stage $corner $worst_sink $worst_tree [dict size $seen]]
+if {![dict exists $slews register]} { error "clock taps: no register clock pin on the clock network in $mode mode" }
 
-# Report the skew as the timer sees it
-report_clock_skew -digits 3
-report_clock_skew -hold -digits 3
-if {$corner eq "typ" && $over} { error "clock taps: $over clock pins over $slew_limit ns at typ" }
+# Check that every loaded clock net has its wires
+# The annotation report lists each driver without parasitics on an indented line.
+if {$stage in {route eco}} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "clock taps: cannot read the parasitic annotation report"
+  }
+  set bare {}
+  foreach line [split $text "\n"] {
+    if {[string match " *" $line]} { dict set bare [string trim $line] 1 }
+  }
+  foreach name [dict keys $seen] {
+    set net [$block findNet $name]
+    set drivers [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    foreach driver $drivers {
+      if {[dict exists $bare $driver] && [llength [$net getITerms]] > 1} {
+        error "clock taps: clock net $name has no parasitics in $::env(SPEF)"
+      }
+    }
+  }
+  puts "clock taps: $unannotated drivers without parasitics, none on the [dict size $seen] clock nets"
+}
+
+# Report the worst pin of each kind
+# The limit binds at register and SRAM clock pins. Sign-off's clock-pin slew counts the register
+# pins alone, so its figure is the register line. Pins inside the trees are held to no limit here.
+proc display {name} { string map {\\ ""} $name }
+puts [format "%-9s %6s %9s  %s" kind pins "worst ns" pin]
+set over {sink {} tree {}}
+set tops {}
+set count 0
+foreach kind {buffer gate mux logic register sram} {
+  if {![dict exists $slews $kind]} {
+    puts [format "%-9s %6d" $kind 0]
+    dict set tops $kind {0.0 none}
+    continue
+  }
+  set sorted [lsort -real -decreasing -index 0 [dict get $slews $kind]]
+  dict set tops $kind [lindex $sorted 0]
+  incr count [llength $sorted]
+  puts [format "%-9s %6d %9.4f  %s" $kind [llength $sorted] [lindex $sorted 0 0] [display [lindex $sorted 0 1]]]
+  set group [expr {$kind in {register sram} ? "sink" : "tree"}]
+  foreach entry $sorted {
+    if {[lindex $entry 0] <= $slew_limit} break
+    dict lappend over $group $entry
+  }
+}
+set tree [lindex [lsort -real -decreasing -index 0 [lmap kind {buffer gate mux logic} { dict get $tops $kind }]] 0]
+puts [format "clock taps: %s %s %s clock slew at most %.3f ns at register clock pins (%s), %.3f ns at SRAM clock pins (%s), %.3f ns inside the trees (%s), %d pins on %d nets" \
+  $stage $corner $mode [lindex [dict get $tops register] 0] [display [lindex [dict get $tops register] 1]] \
+  [lindex [dict get $tops sram] 0] [display [lindex [dict get $tops sram] 1]] \
+  [lindex $tree 0] [display [lindex $tree 1]] $count [dict size $seen]]
+foreach group {sink tree} {
+  foreach entry [lrange [lsort -real -decreasing -index 0 [dict get $over $group]] 0 9] {
+    puts [format "clock taps: slew %.3f ns at %s" [lindex $entry 0] [display [lindex $entry 1]]]
+  }
+}
+set tree_over [llength [dict get $over tree]]
+if {$tree_over} {
+  puts [format "clock taps: %d pins inside the trees over %g ns at %s, which the limit leaves out" $tree_over $slew_limit $corner]
+}
+
+# Fail on clock pins over the limit, which binds at the typical corner as in sign-off
+set sink_over [llength [dict get $over sink]]
+if {$sink_over} {
+  if {$corner eq "typ"} {
+    error [format "clock taps: %d clock pins over %g ns at typ in %s mode" $sink_over $slew_limit $mode]
+  }
+  puts [format "clock taps: %d clock pins over %g ns at %s, where the limit does not bind" $sink_over $slew_limit $corner]
+}
 puts "clock taps: done"
