@@ -114,6 +114,7 @@ route: grt
 
 # Routed timing on extracted wires
 route_report: route
+	$(call kit_parasitics,5_route,route)
 	$(call stage_report,route,5_route.odb,slow)
 	$(call stage_report,route,5_route.odb,fast)
 
@@ -137,6 +138,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256
 
 # Timing and router markers after the repair
 eco_report: eco
+	$(call kit_parasitics,5_4_eco,eco)
 	$(call stage_report,eco,5_4_eco.odb,slow)
 	$(call stage_report,eco,5_4_eco.odb,fast)
 
@@ -146,17 +148,21 @@ eco_check: eco
 
 # Port registers against the mean clock arrival
 port_spread: eco
+	$(call kit_parasitics,5_4_eco,eco)
 	STAGE_DB=$(RESULTS)/5_4_eco.odb PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  SLOW_SPEF=$(LAYOUT_BUILD)/timing/eco_slow.spef FAST_SPEF=$(LAYOUT_BUILD)/timing/eco_fast.spef \
 	  REPORTS=$(LAYOUT_BUILD)/timing $(LAYPNR) -threads $(THREADS) -exit tools/port_spread.tcl \
 	  | tee $(LAYOUT_BUILD)/port_spread.log
 
 # Clock arrivals by slice or tap, crossing and port registers, and clock-pin slew at each corner
 clock_taps: eco
-	$(foreach corner,slow typ fast,STAGE=eco STAGE_DB=$(RESULTS)/5_4_eco.odb CORNER=$(corner) \
+	$(call kit_parasitics,5_4_eco,eco)
+	$(foreach corner,slow typ fast,$(foreach mode,func shift,STAGE=eco STAGE_DB=$(RESULTS)/5_4_eco.odb \
+	  CORNER=$(corner) MODE=$(mode) SPEF=$(LAYOUT_BUILD)/timing/eco_$(corner).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) $(LAYPNR) -threads $(THREADS) -exit \
-	  scripts/clock_taps.tcl > $(LAYOUT_BUILD)/clock_taps_$(corner).log 2>&1 \
-	  || { tail -20 $(LAYOUT_BUILD)/clock_taps_$(corner).log; exit 1; }; \
-	  grep "^clock taps:" $(LAYOUT_BUILD)/clock_taps_$(corner).log;)
+	  scripts/clock_taps.tcl > $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log; exit 1; }; \
+	  grep "^clock taps:" $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log;))
 
 # GDS merge and the final DEF for sign-off
 # The flow's fill step would start again from 5_route.odb, so the repaired database takes its place.
@@ -168,9 +174,18 @@ final: eco
 	cp $(RESULTS)/6_final.def $(LAYOUT_BUILD)/final/radome_ical.def
 	cp $(RESULTS)/6_final.gds $(LAYOUT_BUILD)/final/radome_ical.gds
 
+# Kit parasitics of a routed stage at each corner, as sign-off extracts them
+define kit_parasitics
+	[ $(RESULTS)/$(1).def -nt $(RESULTS)/$(1).odb ] || \
+	  STAGE_DB=$(RESULTS)/$(1).odb $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) THREADS=$(THREADS) bash scripts/stage_parasitics.sh \
+	  $(RESULTS)/$(1).def $(LAYOUT_BUILD)/timing/$(2) $(foreach corner,$(VIEW_CORNERS),$(corner) $($(corner)_CAP_PF))
+endef
+
 # Timing of one stage at the slow corner
 define stage_report
 	STAGE=$(1) STAGE_DB=$(RESULTS)/$(2) CORNER=$(3) REPORTS=$(LAYOUT_BUILD)/timing \
+	  SPEF=$(LAYOUT_BUILD)/timing/$(1)_$(3).spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_stage.tcl | tee $(LAYOUT_BUILD)/$(1)_$(3)_report.log
 endef

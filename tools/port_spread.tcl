@@ -15,8 +15,17 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# Read the kit's parasitics of each corner
+# These are the parasitics that sign-off times. laypnr's extract_parasitics would take the vias
+# of setRC.tcl, at a tenth of the technology LEF's resistance.
+foreach corner {slow fast} {
+  set variable [string toupper $corner]_SPEF
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    error "port spread: no parasitics of the $corner corner ($variable)"
+  }
+  read_spef -corner $corner $::env($variable)
+}
 
 # Allowed distance from the mean, the larger of 2 % of the period and 300 ps
 set limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIMIT) : 0.3}]
