@@ -42,7 +42,13 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Region plans for global placement: none, columns, fold or array (flow/place_regions.tcl). Each
+# plan lost to the free placement on wire, cells and placed slack (runs PL3 to PL5).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_regions.tcl
+export PLACE_REGIONS ?= none
+export PLACE_REGION_BAND ?= 20
+export PLACE_REGION_STATS ?= 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Repair
@@ -58,14 +64,22 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree is built of buffers. Of inverters it needs two cells for each level that keeps the
+# polarity, and at a distance of 100 um between cells, which the builder takes as 151 um, it was
+# 29 to 41 cells deep across the strip with 5,763 cells. Buffers 250 um apart gave 2,982 cells
+# and the same 86 ps of slew at the registers on the same placement (runs T1 to T9).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 250 -no_inverters
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair after the tree
 # The port budgets follow the built tree, so timing is repaired only once POST_CTS_TCL has read
 # the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The scan chains are relinked along the clock tree before its repair, so that a hop's two clock
+# paths part low in the tree, where the derates cost its hold little. A subtree whose leaves lie
+# within this depth of its root, in ns at the fast corner, is ordered by place alone.
+export SCAN_CLUSTER_DEPTH = 0.3
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_SLEW = 0.15

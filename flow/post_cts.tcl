@@ -134,6 +134,10 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 
+# Relink the scan chains along the tree
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
