@@ -334,8 +334,11 @@ the twelve runs on each, and counts a mutant as caught when a run fails. It buil
 around a flattened copy of the design that carries the mutants, while every other module comes
 from the unmutated RTL. A mutant can therefore be caught only through the ports of ``dut``. An
 instance of a design module inside ``radome_tb`` would always run unmutated. Run R17 left
-survivors 0, 14, 90, 92 and 97. With this bench the check of the whole sign-off run R20 caught
-28 of 30 and 18 of 20 (one control mutant proved equivalent and replaced).
+survivors 0, 14, 90, 92 and 97, and with the bench that catches 97 the whole sign-off run R20
+caught 28 of 30 and 18 of 20. On the RTL of release 2.0 the check of run P3 (``--only mutants
+-j 4``, 11 min 39 s) again caught 28 of 30 and 18 of 20, with one control mutant proved
+equivalent by sign-off and replaced. Its survivors are 0, 15, 90 and 92. Survivor 15 is the
+change that R20 numbered 14, and the other numbers are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +350,18 @@ survivors 0, 14, 90, 92 and 97. With this bench the check of the whole sign-off 
    * - 97
      - ``record_q`` inverted in ``record_late`` of ``epoch_ctrl``
      - caught by ``test=die_reset``
-   * - 14
+   * - 15
      - ``frame_ok_q`` of ``sign_corr`` never reset
-     - proved equivalent at the ports (run P2)
+     - proved equivalent at the ports (runs P2 and P6)
    * - 0
      - ``SEND_FIRST`` of ``lms_dist`` read as 19 in place of 17
-     - inside the specification's bound
+     - inside the specification's bound, proof undecided (runs P6 and P8)
    * - 90
      - ``read_done_q`` of the state SRAM port always high
-     - argued equivalent at the ports, proof undecided (run P2), open survivor
+     - argued equivalent at the ports, proof undecided (runs P5 and P6), open survivor
    * - 92
      - the staging load of COEF word 3 in ``epoch_ctrl`` taken on every delivered index 3
-     - argued equivalent at the ports, proof undecided (run P2), open survivor
+     - argued equivalent at the ports, proof undecided (runs P4 and P6), open survivor
 
 Mutant 97 keeps a commit record whose swap epoch is not ahead of the new number, where the
 link section says that it is cleared without a swap. The kept record shows only as a swap
@@ -371,7 +374,7 @@ cycles no frame is sent, so nothing replaces the record. The phase takes 69,830 
 3.5 s). With the mutant the die swaps at ``0x3FF1`` and ``STATUS`` reads ``0x00134031``
 64 epochs later, with ``SWAPPED_LAST`` set, and the run fails.
 
-Mutant 14 cannot change an output. ``frame_ok_q`` is read only for SIGNS words whose
+Mutant 15 cannot change an output. ``frame_ok_q`` is read only for SIGNS words whose
 ``rx_dlv_index`` is not 0, and word 0 of every SIGNS frame loads it. The link, reset by the
 same ``rst_n`` as ``sign_corr``, delivers a frame only once it is whole and its CRC is
 checked, and then in order: header, epoch word, payload words from index 0. When
@@ -381,7 +384,7 @@ delivered, and every SIGNS word with index 1 to 17 therefore follows word 0 of i
 the last reset. The value that the flag held before a reset is not used. The check of
 the partial epoch after ``rst_n`` alone, which the run records asked for, is now part of
 ``test=reset_alone``, where lane 8 of the first results must hold no sums. It cannot catch mutant
-14, but it failed as it should on a scratch copy of the RTL whose lane-8 accumulators and
+15, but it failed as it should on a scratch copy of the RTL whose lane-8 accumulators and
 ``done_q`` have no reset (``lane 8 word 2 of the first results after a reset reads
 0x00000008, expected 0x00000000``).
 
@@ -411,22 +414,24 @@ they are used.
 Proofs of the survivors
 -----------------------
 
-The arguments above for 14, 90 and 92 were made by hand. ``make mutant_proofs`` checks them
+The arguments above for 15, 90 and 92 were made by hand. ``make mutant_proofs`` checks them
 formally against the unmutated RTL with Yosys and ABC:
 
 .. code-block:: none
 
-   make mutant_proofs BUILD=/path/to/build MUTANT_BUDGET=600 MUTANT_JOBS=2
+   make mutant_proofs BUILD=/path/to/build MUTANT_JOBS=2
 
 ``tests/mutants/mutants.toml`` lists each mutant with its patch, the top-level instances that
-its proof keeps (the scope), the signals that it watches and the verdict that is expected. The
-target copies ``rtl/`` into ``$(BUILD)/mutants/NUMBER/rtl``, applies the patch there, proves
-the mutated copy against ``rtl/`` and prints one line for each mutant. It exits with an error
-when a verdict differs from the expected one, unless the mutant is listed under ``[open]`` with
-its reason and its proof ended undecided. An error of a tool, a patch that does not apply or a
-miter that compares no output counts as a failure. Three mutants that the bench catches (20, 1 and
-104, one in each scope) must end with a difference, and so must mutant 14 with the link cut
-out (``14-alone``), which shows that the proof of 14 rests on the link's delivery order.
+its proof keeps (the scope), the signals that it watches or cuts, the engines that it runs and
+the verdict that is expected. The target copies ``rtl/`` into ``$(BUILD)/mutants/NAME/rtl``,
+applies the patch there, proves the mutated copy against ``rtl/`` and prints one line for each
+mutant, with the time of every engine. It exits with an error when a verdict differs from the
+expected one, unless the mutant is listed under ``[open]`` with its reason and its proof ended
+undecided. An error of a tool, an engine that ends without a verdict, a patch that does not
+apply, a cut that finds no reader or a miter that compares no output counts as a failure. The
+patch of 90 gives ``lms_port`` a parameter that only ``u_state_port`` sets, because sign-off
+plants the mutant in that instance alone. The patch of run P2 changed the module, and with it
+the coefficient and statistics ports.
 
 Each proof reads both designs from ``radome_ical`` and cuts out every top-level instance
 outside its scope. The outputs of a cut instance become inputs that both designs share, and its
@@ -439,60 +444,103 @@ conditions:
 - ``scan_en`` is held low, because the RTL has no scan chain. ``test_mode`` and the resets are
   free inputs, and the resets act at the clock edge.
 - Every register starts at 0 in both designs. Because the reset is a free input, this start
-  covers every input sequence that begins with a reset. The never-reset ``frame_ok_q`` of mutant 14
-  starts free in the mutant.
+  covers every input sequence that begins with a reset. The never-reset ``frame_ok_q`` of
+  mutant 15 starts free in the mutant.
 - Undefined values of the RTL, the padding of list selects past their end, are read as 0 in
   both designs (957 to 3,268 bits by scope).
 - An SRAM read returns a word that both designs share, and the output holds until the next
   read. The pins at every enabled edge are compared, and both designs therefore read the same
   words up to the first cycle in which their pins differ.
 
-Where the mutated register can differ in a reachable state, a miter of all outputs is too hard
-for the search. The proof then watches the signals through which the register is read and
-runs in two steps. The first proves the watched signals equal in both designs. The second cuts
-them, feeds their readers in both designs from one shared input and proves the outputs equal.
-Together the two steps give equal ports. In each step ABC first merges the registers that stay
-equal. A merge that leaves the output constant is the answer. Otherwise a bounded search for
-a difference runs (up to 40 cycles or 120 s) and last the property-directed search (``pdr``),
-whose inductive invariant is the proof.
+Mutant 15 is proved in two steps. The first proves the watched signal ``use_word`` equal in
+both designs. The second cuts it, feeds its readers in both designs from one shared input and
+proves the outputs equal. Together the two steps give equal ports.
+
+Mutants 90 and 92 are proved in one step that compares the ports and the cut signals, through
+which the mutated register is read. The readers of a cut signal in both designs take the
+value of the unmutated design, and the mutant's own value is compared. A difference in such a
+miter is a real one, because up to the first cycle in which a cut signal differs both designs
+run exactly as without the cut. The cut is made on the bits of the netlist, because Yosys's
+``expose -cut`` leaves a signal unconnected when it is an alias of another name. Signals
+listed as ``free`` (in mutant 90 the statistics, coefficient and power sums that ``c_value``
+also reads) feed their readers in both designs from one shared input and are compared too. Such an input
+covers every value, and an equivalence proved with it holds for the design. A difference found
+with it can be one that no input sequence reaches.
+
+In each step ABC first merges the registers that stay equal. A merge that leaves the output
+constant is the answer. Otherwise the engines of the entry run in turn, by default a bounded
+search for a difference (``bmc3``, up to 40 cycles or 120 s) and then the property-directed
+search (``pdr``), whose inductive invariant is the proof. A ``pdr`` that reaches its time
+limit is undecided.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 20 28 44
+   :widths: 10 22 26 42
 
    * - Mutant
      - Scope
-     - Watched signals
-     - Result, run P2
-   * - 14
+     - Watched or cut signals
+     - Result, run P6
+   * - 15
      - link, ``sign_corr``
-     - ``use_word``
-     - equivalent, with the watch proved by ``pdr`` in 0.09 s and the cut step closed by the
-       register merge, 72 s in all
+     - watched ``use_word``
+     - equivalent, with the watch proved by ``pdr`` in under 1 s and the cut step closed by
+       the register merge, 51 s in all
+   * - 0
+     - ``lms_solver``
+     - ``formed`` of ``lms_dist`` free
+     - undecided, with no difference in 15 cycles of ``bmc3`` (600 s)
    * - 90
      - ``lms_solver``
-     - ``c_value`` of ``lms_path``, ``rdata`` of ``lms_window``
-     - undecided, with no difference in 23 cycles (120 s) and no invariant in 600 s
+     - cut ``c_value`` of ``lms_path``, four signals free
+     - undecided, with no difference in 22 cycles (120 s) and no invariant from ``pdr`` in
+       900 s (frame 16), 1,063 s in all
    * - 92
      - link, ``epoch_ctrl``, the eight ``coef_bank``
-     - ``value`` of tap 6 in each ``coef_bank``
-     - undecided, with no difference in 28 cycles (120 s) and no invariant in 600 s
+     - cut ``value`` of tap 6 in each ``coef_bank``
+     - undecided, with no difference in 29 cycles (120 s) and no invariant from ``pdr`` in
+       900 s (frame 19), 1,036 s in all
    * - 20, 1, 104
      - one in each scope
      - none
-     - different in cycle 8, 3 and 1 of the bounded search
-   * - 14-alone
+     - different in cycle 8, 3 and 1 of the bounded search, 17 to 48 s
+   * - 15-alone
      - ``sign_corr`` without the link
-     - ``use_word``
+     - watched ``use_word``
      - watched signal different in cycle 0
+   * - 90-bad, 92-bad
+     - as 90 and 92
+     - as 90 and 92
+     - different in cycle 5 and 9 of the bounded search, 40 s and 17 s
 
-Longer searches on the watch step were also undecided: ``pdr`` for 1,200 s on both, for 1,500 s
-on 90, with localization abstraction (``pdr -t``) for 1,800 s on both, and interpolation
-(``int``) for 900 s on 92. Before the watch was added, the miters of all outputs had run a
-bounded search of 300 s and about 13 minutes of ``pdr`` with no result for any of the three,
-when they were stopped. Mutants 90 and 92 therefore stay survivors, argued by hand but not
-proved. The flow's equivalence checker could not be used for these proofs
-(``tools/README.rst``).
+Mutant 0 needs a formed set, which the solver has only after its initial pass of about 1,000
+cycles, far beyond a bounded search. Its proof therefore takes the ``formed`` strobe of
+``lms_dist`` as a shared input, so that a difference would show the later request of a COEF
+frame at the solver's ports. Because the changed window makes most of the solver's registers
+differ, the register merge keeps 4,396 of 4,800, and ``bmc3`` reached only 15 cycles in 600 s
+and 14 in 300 s, short of the first request. Mutant 0 is listed under ``[open]``. Its change
+lies in the timing that the specification leaves free, and it stays a survivor by design.
+
+Run P6 ran every entry in 27 min 51 s with two jobs. It failed on mutant 0 alone, whose
+undecided verdict the target did not yet accept. Run P8 repeated the eight entries other than
+90 and 92 with the final settings, and every verdict was as expected (9 min 3 s). A claim that
+the caught mutant 1 is equivalent, given to the script in a scratch configuration (run P9),
+ended with a difference in cycle 3 and exit status 1.
+
+The entries 90-bad and 92-bad show that the cut proofs find a planted fault. 90-bad captures
+``q`` after writes in place of reads, and 92-bad also loads the staging register of tap 6 from
+word 4. Both are read only through the cut signals, and both must end with a difference.
+
+Longer searches were also undecided. In run P4 the cut miter of 92 ran ``pdr`` for 1,500 s
+(frame 22 reached) after 28 cycles of ``bmc3`` without a difference. In run P5 the cut miter of
+90 with the four free signals ran ``pdr`` for 1,500 s after 21 cycles of ``bmc3``, and the cut
+miter without them was stopped after 576 s of ``pdr``. Run P2 had run ``pdr`` for up to 1,800 s,
+with localization abstraction for 1,800 s and interpolation for 900 s, on the watched signals.
+Mutants 90 and 92 therefore stay survivors, argued by hand but not proved. The invariant that a
+proof of 90 needs ties the step counter of ``lms_sched`` and the state of ``lms_window`` to
+the first read after a reset. For 92 it ties the delivery registers of ``stat_link`` to the
+frame in progress. Neither is found by ``pdr`` on its own. The flow's equivalence checker
+could not be used for these proofs (see the Tools document, section Notes on the tools).
 
 Release 1.2
 ===========

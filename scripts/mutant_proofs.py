@@ -2,6 +2,7 @@
 # Mutant proofs against the RTL
 
 import argparse
+import fnmatch
 import json
 import re
 import shutil
@@ -46,6 +47,8 @@ def design_script(rtl, keep, free_start, watch, mode, name, out):
     elif mode == "cut":
         # Feed every reader of a watched signal from one input that both designs share
         outputs = f"expose -cut {watched}\ndelete -port {watched}"
+    elif mode == "first":
+        outputs = f"expose {watched}"
     else:
         outputs = ""
     return f"""
@@ -128,13 +131,22 @@ def free_start_kept(path, wire, may_go):
     return set(net["attributes"].get("init", "x")) <= {"x"}
 
 
-def search(work, args):
+def engine_limit(command, args):
+    found = re.search(r"-T (\d+)", command)
+    return int(found.group(1)) if found else args.budget
+
+
+def search(work, entry, engines, args):
     # Merge the registers that stay equal, which keeps the behaviour from the start state
+    started = time.time()
     merge = (f"read_aiger {work}/miter.aig; print_stats; &get -n; &scorr -C 20000; &put; print_stats; "
              f"write_aiger {work}/reduced.aig")
-    if run(["yosys-abc", "-c", merge], work / "merge.log", args.budget) != 0 \
-            or not (work / "reduced.aig").exists():
+    status = run(["yosys-abc", "-c", merge], work / "merge.log", args.budget)
+    if status is None:
         return "undecided", f"the register merge did not end, see {work}/merge.log"
+    if status != 0 or not (work / "reduced.aig").exists():
+        return "error", f"the register merge failed, see {work}/merge.log"
+    attempts = [f"merge {time.time() - started:.0f} s"]
 
     # Take a merge that leaves a constant output as the answer
     header = (work / "reduced.aig").read_bytes().split(b"\n", 2)
@@ -144,40 +156,115 @@ def search(work, args):
             return "equivalent", "the register merge left no difference"
         return "different", "the register merge left outputs that always differ"
 
-    # Look for a short difference, then for an inductive invariant
+    # Run the engines in turn until one decides
     frames = "no"
-    for step, command, limit in (
-            ("bmc", f"bmc3 -F {args.depth} -T {args.bmc}", args.bmc),
-            ("pdr", f"pdr -T {args.budget}", args.budget)):
+    for index, command in enumerate(engines):
+        step = f"{index}_{command.split()[0]}"
+        started = time.time()
         status = run(["yosys-abc", "-c", f"read_aiger {work}/reduced.aig; {command}"],
-                     work / f"{step}.log", limit + 600)
-        text = (work / f"{step}.log").read_text()
+                     work / f"{step}.log", engine_limit(command, args) + 300)
+        seconds = time.time() - started
+        text = (work / f"{step}.log").read_text() if (work / f"{step}.log").exists() else ""
+        attempts.append(f"{command} {seconds:.0f} s")
+        tried = ", ".join(attempts)
+        if status is None:
+            continue
+        ended = re.search(r"was asserted in frame|^Property proved|^Networks are"
+                          r"|No output (asserted|failed)|UNDECIDED|Reached timeout", text, re.M)
+        if status != 0 or not ended:
+            return "error", (f"{command} ended with status {status} and no verdict, "
+                             f"see {work}/{step}.log")
         found = re.search(r"Output 0 of miter .* was asserted in frame (\d+)", text)
-        if found:
-            return "different", f"{step} found a difference in cycle {found.group(1)}"
-        reached = re.search(r"No output asserted in (\d+) frames", text)
-        if step == "bmc" and reached:
+        if status == 0 and found:
+            free = entry.get("free")
+            caveat = f", with {', '.join(free)} free" if free else ""
+            return "different", (f"{command} found a difference in cycle {found.group(1)}{caveat} "
+                                 f"({tried})")
+        reached = re.search(r"No output (?:asserted|failed) in (\d+) frames", text)
+        if reached:
             frames = reached.group(1)
-        if step == "pdr" and status == 0 and re.search(r"Property proved", text):
-            return "equivalent", "pdr found an inductive invariant"
-    return "undecided", f"no difference in {frames} cycles and no proof within {args.budget} s"
+        proved = re.search(r"^(Property proved|Networks are equivalent)", text, re.M)
+        if status == 0 and proved and not found:
+            return "equivalent", f"{command} proved the miter ({tried})"
+    return "undecided", f"no difference in {frames} cycles and no proof ({', '.join(attempts)})"
+
+
+def cut_readers(path, out, patterns):
+    # Give the readers of each cut signal an input of their own, and keep its driver on the
+    # output. This works on bits, because expose -cut leaves a signal unconnected when an alias
+    # of another name drives it.
+    design = json.loads(path.read_text())
+    module = next(iter(design["modules"].values()))
+    ports = module["ports"]
+    names = [name for name, port in ports.items() if port["direction"] == "output"
+             and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    top = max(bit for net in module["netnames"].values() for bit in net["bits"]
+              if isinstance(bit, int))
+    rewire = {}
+    for name in names:
+        fresh = []
+        for bit in ports[name]["bits"]:
+            if isinstance(bit, int) and bit not in rewire:
+                top += 1
+                rewire[bit] = top
+            fresh.append(rewire.get(bit, bit))
+        ports[f"{name}.i"] = {"direction": "input", "bits": fresh}
+        module["netnames"][f"{name}.i"] = {"hide_name": 0, "bits": fresh, "attributes": {}}
+    read = 0
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "input":
+                read += sum(bit in rewire for bit in bits)
+                cell["connections"][pin] = [rewire.get(bit, bit) for bit in bits]
+    out.write_text(json.dumps(design))
+    return {name: len(ports[name]["bits"]) for name in names}, read
+
+
+def feed_from_gold(raw, out, pairs):
+    # Let the readers of each cut signal in both designs take the gold driver
+    design = json.loads(raw.read_text())
+    module = design["modules"]["miter"]
+    ports = module["ports"]
+    rewire = {}
+    for signal in pairs:
+        source = ports[f"gold_{signal}"]["bits"]
+        for old, new in zip(ports[f"in_{signal}.i"]["bits"], source):
+            rewire[old] = new
+        del ports[f"in_{signal}.i"]
+    for name in [name for name in ports if name.startswith(("gold_", "gate_"))]:
+        del ports[name]
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            cell["connections"][pin] = [rewire.get(bit, bit) for bit in bits]
+    for net in module["netnames"].values():
+        net["bits"] = [rewire.get(bit, bit) for bit in net["bits"]]
+    out.write_text(json.dumps(design))
+    return len(rewire)
 
 
 def miter(entry, scope, mode, work, args):
     work.mkdir(parents=True, exist_ok=True)
-    watch = entry.get("watch", [])
+    free_signals = entry.get("free", [])
+    signals = entry.get("cut", []) + free_signals if mode == "first" else entry.get("watch", [])
 
     # Read both designs, cut to the scope
     for name, rtl, free in (("gold", ROOT / "rtl", []),
                             ("gate", work.parent / "rtl", entry["free_start"])):
         script = work / f"{name}.ys"
-        script.write_text(design_script(rtl, scope, free, watch, mode, name, work))
+        script.write_text(design_script(rtl, scope, free, signals, mode, name, work))
         if run(["yosys", "-q", "-l", str(work / f"{name}.log"), str(script)],
                work / f"{name}.out", 1800) != 0:
             return "error", f"yosys failed on {name}, see {work}/{name}.log"
         outputs = output_ports(work / f"{name}.json")
-        if mode == "watch" and len(outputs) < len(watch) or not outputs:
+        if mode == "watch" and len(outputs) < len(signals) or not outputs:
             return "error", f"{name}: only the outputs {outputs} are compared"
+        if mode == "first":
+            pairs, read = cut_readers(work / f"{name}.json", work / f"{name}_cut.json", signals)
+            if not all(any(fnmatch.fnmatchcase(cut, pattern) for cut in pairs)
+                       for pattern in signals) or not read:
+                return "error", f"{name}: only {sorted(pairs)} are cut, with {read} reader pins"
+            log(f"{entry['name']} {mode}: {name} cuts {len(pairs)} signals before {read} "
+                "reader pins")
         problems = check_clocks(work / f"{name}.json")
         if problems:
             return "error", f"{name}: {problems[0]} ({len(problems)} in all)"
@@ -188,11 +275,31 @@ def miter(entry, scope, mode, work, args):
             if not free_start_kept(work / f"{name}.json", wire, mode == "cut"):
                 return "error", f"{name}: {wire} is missing or has a start value"
 
-    # Join them in a miter and write the model
+    # Join them in a miter
+    if mode == "first":
+        (work / "join.ys").write_text(f"""
+read_json {work}/gold_cut.json
+read_json {work}/gate_cut.json
+miter -equiv -flatten -make_outputs gold gate miter
+hierarchy -top miter
+write_json {work}/miter_raw.json
+""")
+        if run(["yosys", "-q", "-l", str(work / "join.log"), str(work / "join.ys")],
+               work / "join.out", 1800) != 0:
+            return "error", f"yosys failed on the miter, see {work}/join.log"
+        fed = {signal: width for signal, width in pairs.items()
+               if not any(fnmatch.fnmatchcase(signal, pattern) for pattern in free_signals)}
+        bits = feed_from_gold(work / "miter_raw.json", work / "miter_fed.json", fed)
+        log(f"{entry['name']} {mode}: {len(pairs)} cut signals, {bits} bits fed from gold, "
+            f"{len(pairs) - len(fed)} free")
+        source = f"read_json {work}/miter_fed.json"
+    else:
+        source = f"read_rtlil {work}/gold.il\nread_rtlil {work}/gate.il\n" \
+                 "miter -equiv -flatten gold gate miter"
+
+    # Write the model
     (work / "miter.ys").write_text(f"""
-read_rtlil {work}/gold.il
-read_rtlil {work}/gate.il
-miter -equiv -flatten gold gate miter
+{source}
 hierarchy -top miter
 async2sync
 dffunmap
@@ -210,7 +317,8 @@ write_aiger -zinit -map {work}/miter.map {work}/miter.aig
     latches = re.search(r"(\d+)\s+\$_DFF_P_", stat)
     log(f"{entry['name']} {mode}: miter of {ports.group(1) if ports else '?'} port bits and "
         f"{latches.group(1) if latches else '?'} registers")
-    return search(work, args)
+    default = [f"bmc3 -F {args.depth} -T {args.bmc}", f"pdr -T {args.budget}"]
+    return search(work, entry, entry.get("engines", default), args)
 
 
 def prove(entry, scope, args, out):
@@ -229,6 +337,11 @@ def prove(entry, scope, args, out):
                              capture_output=True, text=True).stdout
     if not changed:
         return number, "error", "the patch changes nothing", 0.0
+
+    # Compare the ports and the cut signals, whose readers in both designs take the gold value
+    if entry.get("cut") or entry.get("free"):
+        verdict, detail = miter(entry, scope, "first", work / "first", args)
+        return number, verdict, f"ports and cut signals: {detail}", time.time() - started
 
     if not entry.get("watch"):
         verdict, detail = miter(entry, scope, "full", work / "full", args)
@@ -255,14 +368,15 @@ def main():
     parser.add_argument("--depth", type=int, default=40, help="cycles of the short search")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--only", default="", help="comma-separated mutant names")
+    parser.add_argument("--config", default=str(MUTANTS / "mutants.toml"))
     args = parser.parse_args()
 
-    config = tomllib.loads((MUTANTS / "mutants.toml").read_text())
+    config = tomllib.loads(Path(args.config).read_text())
     entries = config["mutant"]
     if args.only:
         chosen = set(args.only.split(","))
         entries = [entry for entry in entries if entry.get("name", str(entry["number"])) in chosen]
-    open_list = {int(n): reason for n, reason in config.get("open", {}).items()}
+    open_list = config.get("open", {})
     out = Path(args.build).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
@@ -279,8 +393,8 @@ def main():
     for entry, (number, verdict, detail, seconds) in zip(entries, results):
         if verdict == entry["expect"]:
             outcome = "pass"
-        elif verdict == "undecided" and entry["expect"] == "equivalent" and number in open_list:
-            outcome = f"open survivor ({open_list[number]})"
+        elif verdict == "undecided" and entry["name"] in open_list:
+            outcome = f"open survivor ({open_list[entry['name']]})"
         else:
             outcome = "FAIL"
             failed += 1
