@@ -14,7 +14,26 @@ START_UTILIZATION = 0.62
 # Placement adds port buffers and timing repair; more than a tenth over the start is a warning
 # sign that the lanes will overfill after the clock tree.
 PLACED_UTILIZATION = 0.62 * 1.10
-LANE_DENSITY = 0.70
+
+# Lane placement bounds, each from the worst lane of run b11
+# A block is the x range of the central share of all lanes' filter or statistics registers.
+BLOCK_SHARE = 0.90
+# The blocks are 1564 and 997 um wide, and 30% more is allowed before a lane counts as scattered.
+BLOCK_WIDTH = {"filter": 1564.0 * 1.3, "stats": 997.0 * 1.3}
+# Lane 4 keeps 90.3% between the snapshot pairs, and ten points cover another placement.
+LANE_SPAN_SHARE = 0.903 - 0.10
+# Lane 0 keeps 67.5% of its filter registers in the block, less ten points.
+FILTER_SHARE = 0.675 - 0.10
+# Lane 5 keeps 60.0% of its statistics registers in the block, less ten points.
+STATS_SHARE = 0.600 - 0.10
+# The farthest in_q register of lane 3 is 1207 um from its pin, x plus y, and 30% more is allowed.
+IN_Q_REACH = 1207.0 * 1.3
+# The farthest cor_q register of lane 3 is 2446 um from its pin, and 30% more is allowed.
+COR_Q_REACH = 2446.0 * 1.3
+# The port strip ends 26.4 um past the halo in run b11, and 60 um leaves room for repair.
+PORT_REACH = 60.0
+RELAY_DEPTH = 8
+
 PIN_HALO = 40.0
 CHANNEL = 80.0
 CHAINS = 16
@@ -291,20 +310,197 @@ def main():
         if inside:
             fail("%d cells in the halo of %s, such as %s" % (len(inside), role, inside[0]))
 
-    # Lane densities
+    # Take the lanes' span from the snapshot pairs
     if len(placed) == len(ROLES):
         lane_x0, lane_x1 = placed["b1_lo"]["box"][2], placed["b0_hi"]["box"][0]
-        width = (lane_x1 - lane_x0) / 8
-        for k in range(8):
-            column = (lane_x0 + k * width, core[1], lane_x0 + (k + 1) * width, core[3])
-            used = sum(overlap(column, b) for name, b in cells)
-            free = (column[2] - column[0]) * (column[3] - column[1]) - sum(overlap(column, b) for b in blockages)
-            density = used / free
-            note("lane %d density %.1f%%" % (k, 100 * density))
-            if density > LANE_DENSITY:
-                fail("lane %d is %.1f%% full, over %.0f%%" % (k, 100 * density, 100 * LANE_DENSITY))
     else:
-        lane_x0, lane_x1, width = core[0], core[2], (core[2] - core[0]) / 8
+        lane_x0, lane_x1 = core[0], core[2]
+    width = (lane_x1 - lane_x0) / 8
+
+    # Walk the netlist through buffers
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif directions.get((components[inst]["master"], pin)) == "OUTPUT":
+                return (inst, pin)
+        return None
+
+    def relay(inst):
+        found = re.match(r"sg13g2_(buf|inv|dlygate)", components[inst]["master"])
+        if not found:
+            return None
+        return "A", "Y" if found.group(1) == "inv" else "X"
+
+    def source(net):
+        # First driver behind a chain of buffers
+        for _ in range(RELAY_DEPTH):
+            found = driver(net)
+            through = relay(found[0]) if found and found[0] != "PIN" else None
+            if not through:
+                return found
+            net = net_of.get((found[0], through[0]))
+        return None
+
+    def sinks(net):
+        # Loads behind a tree of buffers
+        found = []
+        todo = [(net, 0)]
+        while todo:
+            current, depth = todo.pop()
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    if pins.get(pin, {}).get("direction") == "OUTPUT":
+                        found.append((inst, pin))
+                elif directions.get((components[inst]["master"], pin)) == "OUTPUT":
+                    continue
+                elif relay(inst) and depth < RELAY_DEPTH:
+                    todo.append((net_of.get((inst, relay(inst)[1])), depth + 1))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def is_register(inst):
+        return inst != "PIN" and re.match(r"sg13g2_s?df", components[inst]["master"])
+
+    def centre(name):
+        x0, y0, x1, y1 = box(components[name], sizes)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+    # Sort the lanes' registers
+    groups = {k: {"all": [], "filter": [], "stats": [], "in_q": [], "cor_q": []} for k in range(8)}
+    for name in components:
+        found = re.match(r"g_lane\[(\d+)\]\.(u_\w+)\.(\S+)", name.replace("\\", ""))
+        if not found or not is_register(name) or int(found.group(1)) not in groups:
+            continue
+        group = groups[int(found.group(1))]
+        unit, rest = found.group(2), found.group(3)
+        group["all"].append(name)
+        if unit in ("u_correct", "u_coef"):
+            group["filter"].append(name)
+        if unit == "u_stats":
+            group["stats"].append(name)
+        if unit == "u_correct" and rest.startswith("in_q_sample["):
+            group["in_q"].append(name)
+        if unit == "u_correct" and rest.startswith("u_cor_q."):
+            group["cor_q"].append(name)
+
+    # Find the filter and statistics blocks
+    blocks = {}
+    for kind, label in (("filter", "filters"), ("stats", "statistics")):
+        xs = sorted(centre(name)[0] for k in groups for name in groups[k][kind])
+        if not xs:
+            fail("no %s registers of the lanes" % label)
+            continue
+        cut = int(len(xs) * (1 - BLOCK_SHARE) / 2)
+        blocks[kind] = (xs[cut], xs[-1 - cut])
+        note("%s block x = %.1f to %.1f um holds %.0f%% of %d registers"
+             % (label, xs[cut], xs[-1 - cut], 100 * BLOCK_SHARE, len(xs)))
+        if xs[-1 - cut] - xs[cut] > BLOCK_WIDTH[kind]:
+            fail("the %s block is %.0f um wide, over %.0f um" % (label, xs[-1 - cut] - xs[cut], BLOCK_WIDTH[kind]))
+    if len(blocks) == 2 and blocks["stats"][0] + blocks["stats"][1] > blocks["filter"][0] + blocks["filter"][1]:
+        fail("the statistics block lies east of the filter block")
+
+    # Hold each lane to its blocks and pins
+    def share(names, low, high):
+        return sum(low <= centre(name)[0] <= high for name in names) / len(names)
+
+    def reach(registers, port, trace):
+        # Distance of each register to the port bit it reads or drives
+        lengths = []
+        for name in registers:
+            found = trace(name)
+            if not found:
+                fail("%s reaches no %s pin through buffers" % (name, port))
+                continue
+            x, y = centre(name)
+            lengths.append(min(abs(x - pins[pin]["x"]) + abs(y - pins[pin]["y"]) for pin in found))
+        return lengths
+
+    def sample_pin(name):
+        found = source(net_of.get((name, "D")))
+        return [found[1]] if found and found[0] == "PIN" and found[1].startswith("adc_data[") else []
+
+    def output_pins(name):
+        return [pin for inst, pin in sinks(net_of.get((name, "Q"))) if inst == "PIN" and pin.startswith("cor_data[")]
+
+    note("lane   in span   filters   stats   in_q median/max um   cor_q median/max um")
+    for k in range(8 if len(blocks) == 2 else 0):
+        group = groups[k]
+        empty = [kind for kind in group if not group[kind]]
+        if empty:
+            fail("lane %d has no %s registers" % (k, " or ".join(empty)))
+            continue
+        span = share(group["all"], lane_x0, lane_x1)
+        filters = share(group["filter"], *blocks["filter"])
+        stats = share(group["stats"], *blocks["stats"])
+        inputs = reach(group["in_q"], "adc_data", sample_pin)
+        outputs = reach(group["cor_q"], "cor_data", output_pins)
+        if not inputs or not outputs:
+            continue
+        note("lane %d  %6.1f%%  %7.1f%%  %6.1f%%  %9.0f / %4.0f  %15.0f / %4.0f"
+             % (k, 100 * span, 100 * filters, 100 * stats, statistics.median(inputs), max(inputs),
+                statistics.median(outputs), max(outputs)))
+        if span < LANE_SPAN_SHARE:
+            fail("lane %d has %.1f%% of its registers between the snapshot pairs, under %.1f%%"
+                 % (k, 100 * span, 100 * LANE_SPAN_SHARE))
+        if filters < FILTER_SHARE:
+            fail("lane %d has %.1f%% of its filter registers in the filter block, under %.1f%%"
+                 % (k, 100 * filters, 100 * FILTER_SHARE))
+        if stats < STATS_SHARE:
+            fail("lane %d has %.1f%% of its statistics registers in the statistics block, under %.1f%%"
+                 % (k, 100 * stats, 100 * STATS_SHARE))
+        if max(inputs) > IN_Q_REACH:
+            fail("lane %d has an in_q register %.0f um from its adc_data pin, over %.0f um"
+                 % (k, max(inputs), IN_Q_REACH))
+        if max(outputs) > COR_Q_REACH:
+            fail("lane %d has a cor_q register %.0f um from its cor_data pin, over %.0f um"
+                 % (k, max(outputs), COR_Q_REACH))
+
+    # Hold the port registers at the solver SRAMs
+    for role in ("stats_ram", "state_ram", "coef_ram"):
+        if role not in placed:
+            continue
+        sram = placed[role]
+        found = set()
+        for (inst, pin), net in net_of.items():
+            if inst != sram["name"] or pin == "A_CLK":
+                continue
+            kind = directions.get((sram["master"], pin))
+            if kind == "INPUT":
+                start = source(net)
+                if start and is_register(start[0]):
+                    found.add(start[0])
+            elif kind == "OUTPUT":
+                found.update(inst for inst, _ in sinks(net) if is_register(inst))
+        if not found:
+            fail("no port registers found at %s" % role)
+            continue
+        x0, y0, x1, y1 = sram["box"]
+        halo = next((b for b in blockages if b[0] <= x0 and b[1] <= y0 and b[2] >= x1 and b[3] >= y1), None)
+        if halo is None:
+            fail("no halo around %s" % role)
+            continue
+        edge = ROLES[role][1]
+        astray = []
+        farthest = 0.0
+        for name in found:
+            cell = box(components[name], sizes)
+            gap = halo[1] - cell[3] if edge == "south" else cell[1] - halo[3]
+            depth = gap + cell[3] - cell[1]
+            if gap < 0 or depth > PORT_REACH or not halo[0] <= (cell[0] + cell[2]) / 2 <= halo[2]:
+                astray.append((abs(depth), name))
+            else:
+                farthest = max(farthest, depth)
+        held = 1.0 - len(astray) / len(found)
+        note("%s %d port registers, %.1f%% within %.0f um of the %s halo, farthest %.1f um"
+             % (role, len(found), 100 * held, PORT_REACH, edge, farthest))
+        if astray:
+            name = max(astray)[1]
+            fail("%d of %d port registers of %s lie outside the %.0f um strip along its %s halo, such as %s at "
+                 "(%.1f %.1f)" % (len(astray), len(found), role, PORT_REACH, edge, name.replace("\\", ""),
+                                  *centre(name)))
 
     # Pin sides
     def side_of(pin):
@@ -359,15 +555,6 @@ def main():
                     fail("%s routes signals up to %s" % (fastroute, span[1]))
 
     # Scan flops and clocks
-    def driver(net):
-        for inst, pin in nets.get(net, []):
-            if inst == "PIN":
-                if pins.get(pin, {}).get("direction") == "INPUT":
-                    return ("PIN", pin)
-            elif directions.get((components[inst]["master"], pin)) == "OUTPUT":
-                return (inst, pin)
-        return None
-
     source_memo = {}
 
     def source_port(net):

@@ -9,12 +9,14 @@ import sys
 
 SNAPSHOT_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ANTENNACELL"}
-LANES = 8
+REGISTER = re.compile(r"sg13g2_s?df")
+LANE_UNIT = re.compile(r"g_lane\[\d+\]\.(u_\w+)\.")
+BLOCK_SHARE = 0.90
 REGION_LIMIT = 70.0
 START_PLAN = 62.0
 START_TOLERANCE = 1.0
 PLAN = {"lanes": 61.0}
-JUDGED = ("lanes", "west end")
+JUDGED = ("lanes", "west end", "filters", "statistics")
 
 
 class InputError(Exception):
@@ -229,10 +231,21 @@ def main():
         ("lanes", (lanes_west, y0, lanes_east, y1)),
         ("hi pair", (lanes_east, y0, x1, y1)),
     ]
-    column = (lanes_east - lanes_west) / LANES
-    for k in range(LANES):
-        left = lanes_west + k * column
-        regions.append((f"lane {k}", (left, y0, left + column, y1)))
+
+    # Find the filter and statistics blocks
+    # Each block is the x range of the central 90% of all lanes' filter or statistics registers.
+    lane_units = {}
+    for name, master, _, box in components:
+        found = LANE_UNIT.match(name.replace("\\", ""))
+        if found and REGISTER.match(master):
+            lane_units.setdefault(found.group(1), []).append((box[0] + box[2]) / 2)
+    for label, units in (("filters", ("u_correct", "u_coef")), ("statistics", ("u_stats",))):
+        xs = sorted(x for unit in units for x in lane_units.get(unit, []))
+        if not xs:
+            print(f"utilization: FAIL, no {label} registers of the lanes")
+            return 1
+        cut = int(len(xs) * (1 - BLOCK_SHARE) / 2)
+        regions.append((label, (xs[cut], y0, xs[-1 - cut], y1)))
 
     # Sum the cell area in each region
     # Free area leaves out the SRAMs, their halos and the hard placement blockages.

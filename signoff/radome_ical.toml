@@ -8,6 +8,28 @@ synth = "build/synth/radome_ical.v"
 def = "build/flow/final/radome_ical.def"
 gds = "build/flow/final/radome_ical.gds"
 
+# Goals of release 2.0, 5% below release 1.2 in cells and power, with release 1.2's slack kept
+# and its outline
+[[goal]]
+figure = "placed_cells"
+max = 113000
+
+[[goal]]
+figure = "power_mw"
+max = 129.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.109
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.127
+
+[[goal]]
+figure = "die_area_um2"
+max = 3661924
+
 # Planted faults in the own checks
 # The layout tool's checks run through make with the repaired database marked old (-o), so that make
 # takes the copy's database as it is and rebuilds no stage.
@@ -29,6 +51,13 @@ name = "floorplan_port_side"
 build = "python3 tests/faults/damage.py pin build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --port cor_valid"
 command = "python3 scripts/check_floorplan.py --def build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --config flow/config.mk"
 says = "port cor_valid is on the south edge, not the north"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"]
+
+[[fault]]
+name = "floorplan_sram_port_register"
+build = "python3 tests/faults/damage.py sram build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --sram state_ram"
+command = "python3 scripts/check_floorplan.py --def build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --config flow/config.mk"
+says = "port registers of state_ram lie outside the 60 um strip along its south halo"
 needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"]
 
 [[fault]]

@@ -116,6 +116,39 @@ def pin(args):
     save(args.placed, text)
 
 
+def sram(args):
+    """Move one port register of a solver SRAM to the far side of the SRAM."""
+    text = open_copy(args.placed)
+    macro = re.search(r"^\s*- u_solver\.u_%s\.\S+ \S+ \+ FIXED \( (-?\d+) (-?\d+) \)" % re.escape(args.sram), text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not macro or not die:
+        refuse(f"no die area or no placed u_{args.sram} in {args.placed}")
+
+    # Take the halo around the SRAM from the blockages
+    x, y = int(macro.group(1)), int(macro.group(2))
+    halo = None
+    for rect in re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M):
+        x0, y0, x1, y1 = map(int, rect)
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            halo = (y0, y1)
+    if halo is None:
+        refuse(f"no placement blockage around u_{args.sram} in {args.placed}")
+
+    # Mirror the register across the halo
+    wanted = "u_solver.u_%s_port.%s" % (args.sram.replace("_ram", ""), args.register)
+    place = re.compile(r"^(\s*- (\S+) sg13g2_\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \w+)", re.M)
+    found = next((m for m in place.finditer(text) if m.group(2).replace("\\", "").split("$")[0] == wanted), None)
+    if not found:
+        refuse(f"no placed register {wanted} in {args.placed}")
+    old_y = int(found.group(4))
+    new_y = halo[0] + halo[1] - old_y
+    if not int(die.group(2)) <= new_y <= int(die.group(4)) - 10000:
+        refuse(f"no room on the far side of u_{args.sram} for {wanted}")
+    text = text[:found.start()] + f"{found.group(1)}{found.group(3)} {new_y}{found.group(5)}" + text[found.end():]
+    say(f"{wanted} moved from y {old_y / 1000:.2f} to {new_y / 1000:.2f} um, across u_{args.sram}")
+    save(args.placed, text)
+
+
 def strap(args):
     """Move one vertical supply strap sideways."""
     text = open_copy(args.layout)
@@ -190,6 +223,11 @@ def main():
     command = commands.add_parser("pin", help=pin.__doc__)
     command.add_argument("placed")
     command.add_argument("--port", default="cor_valid")
+
+    command = commands.add_parser("sram", help=sram.__doc__)
+    command.add_argument("placed")
+    command.add_argument("--sram", default="state_ram")
+    command.add_argument("--register", default="q[0]")
 
     command = commands.add_parser("strap", help=strap.__doc__)
     command.add_argument("layout")
