@@ -42,13 +42,19 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-# Region plans for global placement: none, columns, fold or array (flow/place_regions.tcl). Each
-# plan lost to the free placement on wire, cells and placed slack (runs PL3 to PL5).
+# The port registers of each flat SRAM are fenced during global placement in a strip along its
+# pin edge (flow/place_regions.tcl). With PLACE_PORT_REGIONS at 0 they are moved into a strip
+# of PLACE_PORT_STRIP um after global placement instead (run F8).
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_regions.tcl
+export PLACE_PORT_REGIONS ?= 1
+export PLACE_PORT_STRIP ?= 20
+# Region plans for the lanes: none, columns, fold or array. Each plan lost to the free placement
+# on wire, cells and placed slack (runs PL3 to PL5), so none is used.
 export PLACE_REGIONS ?= none
 export PLACE_REGION_BAND ?= 20
 export PLACE_REGION_STATS ?= 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Repair
@@ -112,8 +118,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # R18), so the repair holds every net to 0.75 ns.
 export ECO_SETUP_MARGIN = 0.5
 # Hold is held to 0.15 ns on the nominal wires, which left 0.06 to 0.08 ns at the fast corner at a
-# margin of 0.05 (runs h05 and h10).
+# margin of 0.05 (runs h05 and h10). The SRAM clock pins and the paths between the clocks take
+# more (flow/repair_hold_margins.tcl).
 export ECO_HOLD_MARGIN = 0.15
+export ECO_SRAM_HOLD_MARGIN = 0.08
+export ECO_CROSSING_HOLD_MARGIN = 0.04
 export ECO_MAX_SLEW = 0.75
+# The repair costs the wires near its target at 1.12 times their capacitance, as sign-off times the
+# slow corner (tools/routed_repair.tcl).
+export ECO_WIRE_SHARE = 0.012
 # Percent of cell area that the repair may spend for one percent of the period
 export ECO_AREA_PER_PERIOD = 20

@@ -2,8 +2,40 @@
 
 source $::env(PROJECT_ROOT)/flow/regions.tcl
 
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# Keep the port registers of each flat SRAM at its pins
+# Placed freely, a quarter of the state SRAM's port registers went to the band on the far side
+# of the SRAM, and an address net then ran 1 mm round it, with 0.40 ns of slew at the fast corner
+# against the SRAM's limit of 0.38 ns (run F1). Each SRAM whose pins face a logic band gets a
+# strip along that edge, outside its halo, that holds its port registers at half density.
+foreach sram [$block getInsts] {
+  if {!$::env(PLACE_PORT_REGIONS) || ![[$sram getMaster] isBlock]} continue
+  set edge [sram_pin_edge $sram]
+  if {$edge ni {south north}} continue
+  set members [sram_port_registers $sram]
+  set area 0.0
+  foreach inst $members {
+    set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+  }
+  set box [$sram getBBox]
+  lassign [sram_halo $sram] west south east north
+  set depth [expr {max(round(10 * $unit), round($area / 0.5 / [$box dx]))}]
+  if {$edge eq "south"} {
+    set y1 [expr {[$box yMin] - $south}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {[$box yMax] + $north}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  set name ports_[lindex [split [string map {\\ {}} [$sram getName]] .] 1]
+  make_region $name [list [list [$box xMin] $y0 [$box xMax] $y1]] $members INCLUSIVE
+  puts [format "regions: %s, %d registers at the %s pins, y = %.1f to %.1f um" $name [llength $members] \
+    $edge [expr {$y0 / double($unit)}] [expr {$y1 / double($unit)}]]
+}
+
 if {$::env(PLACE_REGIONS) eq "none"} return
-set unit [[ord::get_db_block] getDbUnitsPerMicron]
 
 # Group the cells by unit
 label_cones

@@ -140,6 +140,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
 detailed_placement
 check_placement -verbose
 

@@ -13,8 +13,9 @@ proc unit_of {name} {
 }
 
 proc is_sequential {master} {
-  expr {[$master isBlock] || [string match sg13g2_*df* [$master getName]] \
-    || [string match sg13g2_*lgcp* [$master getName]] || [string match sg13g2_dl* [$master getName]]}
+  set name [$master getName]
+  expr {[$master isBlock] || [string match sg13g2_*df* $name] || [string match sg13g2_*lgcp* $name] \
+    || ([string match sg13g2_dl* $name] && ![string match sg13g2_dlygate* $name])}
 }
 
 # Label each gate with the units whose registers its output cone reaches
@@ -159,4 +160,114 @@ proc remove_regions {} {
   }
   foreach region [$block getRegions] { odb::dbRegion_destroy $region }
   if {$count} { puts "regions: removed $count groups and their regions" }
+}
+
+# Registers at the signal pins of an SRAM
+# They drive its inputs or load its outputs, directly or through buffers.
+proc sram_port_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[is_sequential [$cell getMaster]]} {
+          if {![[$cell getMaster] isBlock] && $cell ni $found} { lappend found $cell }
+          break
+        }
+        set input [lindex [lmap pin [$cell getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        if {$input eq "" || [llength [$cell getITerms]] > 4} break
+        set net [$input getNet]
+      }
+    } else {
+      set nets [list $net]
+      for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set cell [$load getInst]
+            if {$cell eq $sram} continue
+            if {[is_sequential [$cell getMaster]]} {
+              if {![[$cell getMaster] isBlock] && $cell ni $found} { lappend found $cell }
+            } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [[$cell getMaster] getName]]} {
+              foreach pin [$cell getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  return $found
+}
+
+# Edge of an SRAM that holds its signal pins
+proc sram_pin_edge {sram} {
+  set box [$sram getBBox]
+  set sums {west 0 east 0 south 0 north 0}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [dict create west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    dict incr sums $edge
+  }
+  lindex [lsort -stride 2 -index 1 -integer -decreasing $sums] 0
+}
+
+# Placement blockage around an SRAM, the halo
+proc sram_halo {sram} {
+  set box [$sram getBBox]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set halo [$blockage getBBox]
+    if {[$halo xMin] <= [$box xMin] && [$halo xMax] >= [$box xMax] && [$halo yMin] <= [$box yMin] \
+      && [$halo yMax] >= [$box yMax]} {
+      return [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$halo xMax] - [$box xMax]}] [expr {[$halo yMax] - [$box yMax]}]]
+    }
+  }
+  error "regions: no halo around [$sram getName]"
+}
+
+# Move the port registers of each flat SRAM to its pins
+# A register on the far side of the SRAM, or beyond the strip outside its halo, goes to the
+# strip, at its own x within the SRAM's span. Detailed placement then legalizes it.
+proc move_sram_port_registers {strip} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set depth [expr {round($strip * $unit)}]
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set edge [sram_pin_edge $sram]
+    if {$edge ni {south north}} continue
+    set box [$sram getBBox]
+    lassign [sram_halo $sram] west south east north
+    if {$edge eq "south"} {
+      set y1 [expr {[$box yMin] - $south}]
+      set y0 [expr {$y1 - $depth}]
+    } else {
+      set y0 [expr {[$box yMax] + $north}]
+      set y1 [expr {$y0 + $depth}]
+    }
+    set moved 0
+    set members [sram_port_registers $sram]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      if {$y >= $y0 && $y <= $y1 - [[$inst getMaster] getHeight]} continue
+      set x [expr {min(max($x, [$box xMin] - $west), [$box xMax] + $east - [[$inst getMaster] getWidth])}]
+      $inst setLocation $x [expr {($y0 + $y1) / 2}]
+      incr moved
+    }
+    puts "regions: moved $moved of [llength $members] port registers of [$sram getName] to its $edge pins"
+  }
 }

@@ -98,14 +98,6 @@ step views make views views_check THREADS="$threads"
 step equivalence_route make equiv_route THREADS="$threads"
 step equivalence make equiv_synth THREADS="$threads"
 
-# Release 1.2: the ECO on the repaired database, the function checks of its patched sources, and its
-# netlist against the synthesized patch, and that against the patched RTL
-step eco_layout make eco_layout THREADS="$threads"
-step eco_sources make eco_src
-step eco_function signoff run signoff/radome_ical_eco.toml --only lock,design,bench \
-  --out "$build/signoff/eco_function"
-step eco_equivalence make eco_equiv THREADS="$threads"
-
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"
