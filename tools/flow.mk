@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stamp is rewritten only when the digest of its inputs changes, so a stage is redone when the
 # content of its inputs changes and not when their dates do, as in a fresh checkout.
 STAMPS = $(BUILD)/stamps
-LAYOUT_REPORTS = flow/report_%.tcl flow/check_route.tcl flow/write_%.tcl
+LAYOUT_REPORTS = flow/report_%.tcl flow/check_route.tcl flow/write_%.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl
 LAYOUT_INPUTS = flow/config.mk $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) constraints/func.sdc
 
 define stamp_recipe
@@ -48,7 +48,7 @@ $(STAMPS)/layout.sha256: FORCE
 	$(call stamp_recipe,$(LAYOUT_INPUTS),)
 
 $(STAMPS)/eco.sha256: FORCE
-	$(call stamp_recipe,tools/routed_repair.tcl,)
+	$(call stamp_recipe,tools/routed_repair.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl,)
 
 FORCE:
 

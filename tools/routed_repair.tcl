@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# Give the SRAM inputs and the clock crossings more hold margin
+source $::env(PROJECT_ROOT)/flow/repair_hold_margins.tcl
+
+# Extract with the technology LEF's cut resistances, as sign-off does
+source $::env(PROJECT_ROOT)/flow/kit_vias.tcl
+
 # Time the routed database on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
@@ -18,6 +24,9 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
 # Take out the fillers so that hold cells find room
 remove_fillers
+
+# Size the s_axi_aclk chain on the extracted wires
+source $::env(PROJECT_ROOT)/flow/clock_pad_routed.tcl
 
 # Tighten the slew limit for this session
 # The repair checks limits without the margin of repair_design, so the limit itself is lowered.
@@ -32,7 +41,12 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # read as -0.07 ns on a snapshot path across the strip (RSZ-9933). The block has 40% of its
 # cell area free, so area is priced lower.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+# The repair's fill share, over 0.002, puts ten times the share on the wire capacitance near the
+# target, so a share of 0.012 has it repair the late paths on 1.12 times their wire capacitance, as
+# sign-off times the slow corner (run F9: a register-file path at +0.28 ns in the repair read
+# +0.08 ns at sign-off).
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -fill_share $::env(ECO_WIRE_SHARE) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $drc_report]
 
