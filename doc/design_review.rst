@@ -10,8 +10,11 @@ trunk and measured it against the tree builder's tree. R20 to R24 were found in 
 review of the changed clock plan (the specification's Clock tree section without the trunk),
 given only the requirements and that plan. R25 to R40 were found in an independent review of the
 planned ECO of release 1.2 (``SAT_STATUS``), given only the requirements, the plan and the
-changed specification, before its RTL and layout script were written. Every fix changed the
-plan, and no requirement was eased. Where a fix is still open, its row says so.
+changed specification, before its RTL and layout script were written. R41 to R57 were found in
+an independent review of release 2.0's changed layout plan (placement, clock tree and scan),
+given only the requirements and that plan, after the placement trials and before the release
+layout was built. Every fix changed the plan, and no requirement was eased. Where a fix is
+still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
 says what each run checks.
@@ -344,3 +347,121 @@ says what each run checks.
      - minor
      - They describe release 1.2.
      - review of the documents
+   * - R41
+     - The plan measured lane-to-lane distance between the filters only. Each sample leaves its
+       port register at the south pins and crosses to its readers' filters in stage S2, up to
+       3.3 mm for lane 0, so S2 could carry 0.6 to 0.9 ns more wire than S3 to S5.
+     - major
+     - The per-stage table is timed on the routed layout at the slow corner on sign-off's
+       parasitics, for every stage of every lane, against the 1.0 ns rule.
+     - ``make stage_table`` on the release 2.0 layout (R22)
+   * - R42
+     - ``g_lane[0].u_correct.in_q_valid`` drives 182 pins in all eight lanes (168 clock-gate
+       enables) in one cycle, up to 3.3 mm away, since synthesis merged the lanes' valid
+       registers.
+     - moderate
+     - Left to the repairs, which buffer the net as any other; the path is timed at both
+       corners.
+     - sign-off ``slack`` (R22)
+   * - R43
+     - The epoch swap strobe reaches all lanes in one cycle.
+     - none
+     - It drives only one strobe flop in each lane and the register file, and each lane's
+       strobes are local.
+     - sign-off ``slack`` (R22)
+   * - R44
+     - The address and write-enable nets of the two snapshot pairs are shared and span 2,673
+       um, and the SRAM clock is 0.5 ns early.
+     - moderate
+     - The paths are timed into all four macros at both corners; registering them at each
+       pair would change the RTL and is not made.
+     - sign-off ``slack`` (R22)
+   * - R45
+     - About 3,300 nets run from the filters and statistics to the register file and the link,
+       and the lo snapshot pair blocks Metal1 to Metal4 over 596 um of the height, so routes
+       west of it could overflow.
+     - moderate
+     - The link and the register file lie east of the lo pair where the placer puts them; the
+       global route's overflow is read before the detailed route.
+     - the global route of R22's layout (overflow in ``runs/``), 0 router markers
+   * - R46
+     - The plan's two logic bands of 264 um do not fit: three SRAMs and two such bands need
+       884 um of an 846.72 um core.
+     - minor
+     - The Floorplan section gives the bands of the frozen core, 245 um each.
+     - the Floorplan section
+   * - R47
+     - A clock gate (``sg13g2_slgcp_1``) driving 8 registers gives 0.147 ns of slew at the slow
+       corner without wire, and the plan did not say whether gates keep a buffer below them.
+     - major
+     - The tree builder keeps one buffer below every gate with more than a few sinks; the
+       clock report reads every pin of the tree at each corner and mode and fails over the
+       limit.
+     - ``make clock_taps`` and sign-off ``clocks`` (R22)
+   * - R48
+     - With the skew unbounded, port registers may see their clock far from its mean, and a
+       ``cor_q`` at 3.0 ns latency has little of its 2.5 ns output budget left.
+     - moderate
+     - The port budgets take their reference pin at the mean clock arrival; the port spread
+       check holds every port register within 300 ps of it.
+     - ``make port_spread``, sign-off ``port_skew_ns`` (R22)
+   * - R49
+     - Sizing the ``s_axi_aclk`` chain only on the routed wires undoes the hold repair made
+       against the old offset, and the chain matches clk's mean, not the crossing registers.
+     - moderate
+     - The chain is sized before the routed repair, which then repairs hold on the new clock,
+       and crossing paths are timed both ways at both corners.
+     - the routed repair's log, sign-off ``slack`` and ``crossings`` (R22)
+   * - R50
+     - The SRAM read paths rely on the 0.5 ns early clock, which a tree that spends skew may
+       not give.
+     - moderate
+     - The SRAM clock pins move up their branches after the tree, as before, and each read
+       path is timed.
+     - sign-off ``slack`` (R22)
+   * - R51
+     - The solver's multiply path missed the synthesis estimate by 1.31 ns and may land in a
+       narrow band.
+     - minor
+     - Placed slack and the routed repair cover it.
+     - placed slack check, sign-off ``slack`` (R22)
+   * - R52
+     - After relinking, the chain list, the lockup latch and the rule against ending on a
+       synchronizer must still hold, and the shift test must fail on a wrong list.
+     - major
+     - The relinking keeps each chain's flops, its latch on the ``s_axi_aclk`` clock net and
+       the synchronizer rule, and rewrites the chain list; the old list fails the shift test.
+     - scan shift through all 16 chains on the repaired netlist, S2's failing old list
+   * - R53
+     - The floorplan check could not fail: the lanes' span holds any placement, and the pins
+       no longer follow the placement.
+     - major
+     - The check holds each lane's share in the filter and statistics blocks, the distance of
+       its port registers from its pins and each SRAM's port registers at its pins, and fails
+       on a moved register. The pins stay as released, so that the block can replace release
+       1.2's.
+     - ``make check``, fault ``floorplan_sram_port_register``
+   * - R54
+     - The filters packed into 1.27 mm2 may raise the static drop above the strip's average.
+     - minor
+     - The drop is analysed on the release 2.0 placement.
+     - sign-off ``ir`` (R22)
+   * - R55
+     - The plan's savings (2,852 clock cells and 1,759 hold buffers) do not reach the 6,101
+       cells of the goal.
+     - minor
+     - The run records give the cells by class against release 1.2, and a miss stays listed.
+     - ``runs/`` before-and-after table, ``signoff/pending``
+   * - R56
+     - The plan counted 1,442 gates with 8 registers or fewer; the netlist has 1,513 gates.
+     - minor
+     - 1,442 counts only ``clk``'s gates with at most 8 registers; the netlist's 1,513 include
+       ``s_axi_aclk``'s 29.
+     - the Clock tree section
+   * - R57
+     - Hold at the fast corner could fall under the goal once the latency spread and the
+       derates on unshared clock paths add up.
+     - moderate
+     - Hold is repaired on the routed wires at both corners with a margin, and a miss of the
+       goal stays listed.
+     - sign-off ``slack`` in both modes (R22)

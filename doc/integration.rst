@@ -94,10 +94,10 @@ asserted, because each reset is brought into the other domain synchronously.
 The port budgets count from the mean arrival of each clock at the block's port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
 and from the block with its Liberty view, which contains that delay. The table gives the
-insertion delays of the signed-off layout (run R19 of the run records, ``make clock_taps``),
-as mean arrivals at the registers on extracted wires. The block expects the rising edges of
-both clocks at the same time at its two clock pins, and its ``s_axi_aclk`` chain matches the
-two insertion delays inside it.
+insertion delays of release 2.0's signed-off layout (run R22 of the run records, ``make
+clock_taps`` on sign-off's parasitics), as mean arrivals at the registers. The block expects
+the rising edges of both clocks at the same time at its two clock pins, and its ``s_axi_aclk``
+chain, sized on the routed wires, matches the two insertion delays inside it.
 
 .. list-table::
    :header-rows: 1
@@ -108,21 +108,27 @@ two insertion delays inside it.
      - typical
      - fast
    * - ``clk``, all registers
-     - 2.535 ns
-     - 1.621 ns
-     - 1.116 ns
+     - 3.222 ns
+     - 1.999 ns
+     - 1.324 ns
    * - ``s_axi_aclk``, all registers
-     - 2.577 ns
-     - 1.631 ns
-     - 1.130 ns
+     - 3.102 ns
+     - 1.956 ns
+     - 1.346 ns
    * - ``clk`` port registers, from the mean
-     - -0.144 to +0.095 ns
-     - -0.097 to +0.058 ns
-     - -0.066 to +0.039 ns
-   * - clock-pin slew, at most
-     - 76 ps
-     - 51 ps
-     - 35 ps
+     - -0.111 to +0.073 ns
+     - -0.059 to +0.036 ns
+     - -0.036 to +0.019 ns
+   * - clock-pin slew at registers, at most
+     - 94 ps
+     - 61 ps
+     - 40 ps
+
+On sign-off's parasitics at the slow corner, ``clk`` reaches its registers 0.164 ns earlier
+than in release 1.2 (3.386 ns) and ``s_axi_aclk`` 0.144 ns later (2.963 ns), because the tree
+is built of buffers and the ``s_axi_aclk`` chain is sized on the routed wires. The table of
+release 1.1's notes, from the clock report of that time, timed no wires and read 2.535 ns. A chip
+whose tree was balanced to release 1.2's views must be balanced again to release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -188,14 +194,14 @@ each written in a session of its own and resting on the kit's SRAM Liberty for t
 
    * - View
      - Contents
-     - Size (run R19)
+     - Size (run R22)
    * - GDS
      - the routed layout with the SRAMs and cells merged, for DRC and LVS at the chip
      - about 160 MB
    * - LEF
      - outline, pins with their layers, TopMetal1 supply pins, obstruction on Metal1 to
        TopMetal1, nothing on TopMetal2
-     - 215 kB, in ``views/``
+     - 220 kB, in ``views/``
    * - Liberty
      - a timing model for each corner, from constraints without the driving cells and on
        that corner's SPEF. Its setup, hold and clock-tree arcs include the block's 5% derates,
@@ -234,20 +240,20 @@ corners on nominal capacitance.
      - ``slow_1p08V_125C``
      - 1.12 PF
      - nominal
-     - 1300.462 pF
+     - 1306.877 pF
    * - ``radome_ical_typ.spef``
      - ``typ_1p20V_25C``
      - 1 PF
      - nominal
-     - 1161.127 pF
+     - 1166.855 pF
    * - ``radome_ical_fast.spef``
      - ``fast_1p32V_m40C``
      - 0.88 PF
      - nominal
-     - 1021.792 pF
+     - 1026.832 pF
 
-The three files equal those on which sign-off run R20 timed the layout of R19, apart from the
-date in their header (run V1), and ``views/radome_ical_parasitics.txt`` lists their totals.
+The totals are those of release 2.0 (run R22), which sign-off's timing read as its wire
+capacitance at each corner, and ``views/radome_ical_parasitics.txt`` lists them.
 
 ``make views_check`` checks them. The LEF check compares the outline, the pins' layers,
 edges and order with the tables above, the obstructions and the top layer. The netlist check
@@ -264,15 +270,17 @@ Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on th
 each through its east-west band. ``scan_en`` high selects shift, and ``test_mode`` high
 bypasses the reset synchronizers and opens the clock gates' test enables. In shift both clock
 ports carry the tester clock at 25 MHz, in phase, and the SRAMs are neither read nor written.
-The chains pass from ``s_axi_aclk`` flops to ``clk`` flops through one lockup latch each.
+The chains pass from ``s_axi_aclk`` flops to ``clk`` flops through one lockup latch each. In
+release 2.0 the flops of each chain are linked in the order of the clock tree, so the chain
+order differs from release 1.2's; the DEF and the netlist give it.
 
 
 Power and activity
 ==================
 
 On the sustained workload of the testbench (every lane correcting, statistics running, the
-link busy), the block takes the power that sign-off reports at the typical corner, listed in
-the run records for run R19, and about a quarter of it in the clock. The static drop stays
+link busy), the block takes 135.0 mW at the typical corner (run R22), 31.7 mW of it in the
+clock. The static drop stays
 within the block's share of 3% when the chip feeds the TopMetal1 straps at the crossings
 given under Supply.
 
@@ -299,10 +307,11 @@ moves.
      - every cell of release 1.1 in its place and with its master. The new cells sit in free
        sites.
    * - Liberty, SDC, parasitics table
-     - new files in ``eco/views/``, built from the ECO's layout by ``make eco_views``, with
+     - new files in ``eco/views/`` of release 1.2's commit, built from the ECO's layout by
+       ``make eco_views``, with
        the same arcs and the same checks as the released ones
    * - GDS, DEF, netlist, SPEF
-     - built into ``build/eco/flow/views/`` by ``make eco_views``
+     - built into ``build/eco/flow/views/`` by ``make eco_views`` of that commit
    * - Registers and interrupt
      - ``SAT_STATUS`` answers OKAY where release 1.1 answered SLVERR, and ``irq`` also rises
        for ``SATURATION`` once firmware sets ``CTRL`` bit 13
@@ -310,6 +319,34 @@ moves.
 Firmware written for release 1.1 keeps working if it leaves ``CTRL`` bit 13 at 0, which
 release 1.1 ignored. Read ``ID[15:8]`` to tell the releases apart.
 
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of release 1.2's function, at the same clock, outline and pins, so
+it replaces release 1.2 in place. Register map and behaviour are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.0 against release 1.2
+   * - Outline, pins, supply
+     - unchanged: the abstract LEF has release 1.2's size, pins, pin layers and shapes and
+       obstructions. The antenna figures of the pins differ, because the wires behind them
+       are new: use release 2.0's LEF for the chip's antenna check.
+   * - Placement, netlist, GDS, SPEF
+     - new. 114,463 placed cells against 119,101, the same seven SRAM places
+   * - Liberty, SDC
+     - new, with the same arcs, checks and corners. The clock insertion delays are longer
+       (see Clocks), and setup slack inside the block is +0.232 ns, hold +0.137 ns
+   * - Scan
+     - the same 16 chains with the same flops and ports, in a new order along the clock tree
+   * - Power
+     - 135.0 mW at the typical corner against 136.3 mW, 31.7 mW of it in the clock
+   * - Static drop
+     - 0.15% (1.82 mV) at the same feed points
 
 What the chip must check
 ========================

@@ -10,7 +10,7 @@ subtracts each lane's offset and filters each lane with taps that apply gain and
 delay together. It also measures the statistics of the corrected samples, from which the
 master die solves new coefficients for every die of the digitizer.
 
-The block is one flat macro, ``radome_ical``, in IHP SG13G2. It contains about 118,500
+The block is one flat macro, ``radome_ical``, in IHP SG13G2. It contains about 114,500
 placed cells and seven SRAM macros, and it is closed at 6.25 ns at the slow corner
 (1.08 V, 125 C). A NumPy model in ``model/`` defines every output bit, statistic, frame
 and coefficient, and the unit sections of this document state the rules that it
@@ -477,13 +477,13 @@ offsets and the first output frame that uses the new taps.
 Size
 ====
 
-The block is planned at about 118,500 placed cells, without fill and taps, with ``TAPS`` at 7.
-Synthesis gives 93,670 cells, and the layout adds the buffering that the kit's fanout limit of
-8 needs on a flat netlist of 13,233 registers, a clock tree whose leaves drive 8 sinks at
-most, and the timing and hold repairs. The table gives each step's share in the layout of
-run R19, whose 118,466 placed cells are the count that sign-off reports. The Radome-ICAL
-requirements estimate about 105,000. The buffering and the tree are what keep the block over
-that estimate, and neither can shrink without a change to the function or to the kit's limits.
+The block is planned at about 114,500 placed cells, without fill and taps, with ``TAPS`` at 7.
+Synthesis gives 94,214 cells, and the layout adds the buffering that the kit's fanout limit of
+8 needs on a flat netlist of 13,299 registers, a clock tree whose leaves drive 8 sinks at most,
+and the timing and hold repairs. The table gives each step's share in the layout of run R22,
+by the cell classes of ``make cell_classes``. The Radome-ICAL requirements estimate about
+105,000. Release 1.2 had 119,101 placed cells, 5,969 of them in the clock tree and 3,842 hold
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -492,46 +492,42 @@ that estimate, and neither can shrink without a change to the function or to the
    * - Step
      - Cells
      - Total
-   * - Synthesis, with 13,233 registers and 1,513 clock gates
-     - 93,670
-     - 93,670
-   * - Synthesized buffers, inverters and ties that the layout takes out
-     - -4,584
-     - 89,086
-   * - Tie cells, one for each tied pin
-     - 1,089
-     - 90,175
-   * - Scan lockup latches (9) with their ties, and chain-end buffers (32)
-     - 50
-     - 90,225
+   * - Synthesis, with 13,299 registers and 1,513 clock gates, less the buffers, inverters and
+       ties that the layout takes out
+     - 89,209
+     - 89,209
+   * - Tie cells, one for each tied pin, most of them on the SRAMs' test inputs
+     - 1,083
+     - 90,292
+   * - Scan lockup latches with their ties, and chain-end buffers
+     - 48
+     - 90,340
    * - Port buffers
      - 392
-     - 90,617
-   * - Buffering for the fanout limit, slew and load at placement
-     - 15,138
-     - 105,755
-   * - Setup repair at placement
-     - 506
-     - 106,261
+     - 90,732
+   * - Buffering at placement, for the fanout limit, slew, load and setup, with the
+       ``scan_en`` tree
+     - 15,664
+     - 106,396
    * - Clock tree, with the padding of ``s_axi_aclk``
-     - 5,986
-     - 112,247
+     - 2,777
+     - 109,173
    * - Setup repair after the tree
-     - 220
-     - 112,467
-   * - Repair after global routing, of fanout, slew, load and setup
-     - 1,363
-     - 113,830
+     - 411
+     - 109,584
+   * - Repair after global routing, of fanout, slew and load
+     - 1,503
+     - 111,087
    * - Slew and load repair on the routed wires
-     - 788
-     - 114,618
-   * - Hold buffers (7 at placement, 901 after the tree, 1,631 after global routing and
-       1,303 on the routed wires)
-     - 3,842
-     - 118,460
+     - 2,004
+     - 113,091
+   * - Hold buffers (4 at placement, 352 after the tree, 271 after global routing and 741 on
+       the routed wires)
+     - 1,368
+     - 114,459
    * - Antenna diodes
-     - 6
-     - 118,466
+     - 4
+     - 114,463
 
 The swap to scan flops replaces each register in place and adds no cell.
 
@@ -591,7 +587,7 @@ West end
 --------
 
 The west end is about 900 um long. It holds the west pins' logic and the three solver SRAMs,
-which lie flat in three rows across the strip's height, from x = 60 to x = 844.48. The 60 um
+which lie flat in three rows across the strip's height, from x = 74.88 to x = 859.36. The 75 um
 strip between them and the west edge holds the port registers of the west pins and their
 wires into the bands.
 
@@ -605,11 +601,11 @@ wires into the bands.
      - Pin edge
    * - ``u_coef_ram``
      - R0
-     - 765.74 to 884.52
+     - 727.94 to 846.72
      - south, into the upper band
    * - ``u_state_ram``
      - R0
-     - 382.87 to 501.65
+     - 363.97 to 482.75
      - south, into the lower band
    * - ``u_stats_ram``
      - MX
@@ -617,7 +613,8 @@ wires into the bands.
      - north, into the lower band
 
 The SRAMs' signal pins all lie on one long edge (south in R0), which is why each faces a
-logic band. The two bands between the rows are (884.52 - 3 x 118.78) / 2 = 264.09 um high.
+logic band. The two bands between the rows of the frozen core are (846.72 - 3 x 118.78) / 2 =
+245.19 um high (264.09 um on the core of the first estimate).
 The lower band has a pin edge on both sides and the upper band one. A pin edge that faces
 open logic keeps a 40 um halo, and every other macro edge inside the core keeps 6 um. The
 solver, link, register file, epoch control and sign correlator are placed in the bands, with
@@ -641,16 +638,52 @@ the 6 um edge halos a pair takes 2 x 118.78 + 80 + 12 = 329.56 um of length, and
 288.04 um above it holds logic and the east-west routing. The lo pair stores lanes 0 to 3
 and the hi pair lanes 4 to 7, so no capture bus spans more than four lanes.
 
-The lanes are columns of equal width in sub-ADC order between the two pairs. At the estimate
-they run from x = 1226.68 to x = 4157.48, which makes each lane 2930.80 / 8 = 366.35 um
-wide. Each lane's input pins, S1 to S5 and output pins lie in its own column, and only S2
-and the swap strobe run along the strip. Long east-west nets are planned on Metal5. The
-lanes' cells, about 1.55 mm2, fill their 2.592 mm2 at 60% before the clock tree and
-repairs. The floorplan check measures the density of the lanes and of the west end at
-placement.
+The lanes lie between the two pairs, from x = 1,238 to 3,911 um. Every lane's filter reads the
+samples of six of the other seven lanes, because the window of 7 taps wraps round the ring of 8
+lanes, so no order of lanes in columns keeps those reads short: in columns of 334 um the mean
+distance from a reader to its source is 2.83 columns, about 950 um. The block therefore has no
+lane columns. The placer packs the eight filters (each lane's correction pipeline and
+coefficient bank) into one block at the east end of the span, lanes 0 to 3 mostly in the south
+half and 4 to 7 in the north half, and the eight lanes' statistics into one block west of it,
+next to the link and the register file, which read their results. Each lane's sample registers
+stand at its pins on the south edge. Long east-west nets are planned on Metal5.
+
+Three region plans were placed against the free placement on the same netlist: lanes in columns
+in sub-ADC order, a folded ring (lanes 0 to 3 south, 7 to 4 north), and one block of filters
+with one of statistics. Each gave more wire, more cells and worse placed slack (runs PL3 to
+PL5), so the lanes are placed without regions. The floorplan check measures the placement that
+ships.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure, measured at placement
+     - Held by the floorplan check
+   * - share of a lane's registers between the snapshot pairs
+     - at least 80.3%
+   * - share of a lane's filter registers in the filter block (the box of 90% of all lanes'
+       filter registers, at most 2,033 um wide)
+     - at least 57.5%
+   * - share of a lane's statistics registers in the statistics block (likewise, at most
+       1,296 um wide, west of the filter block)
+     - at least 50%
+   * - distance of a lane's sample registers from their pins, and of its corrected-sample
+       registers from theirs
+     - at most 1,569 um and 3,180 um
+   * - share of a solver SRAM's port registers in the 60 um strip along its pin edge
+     - 100%
+
+The bounds are the worst lane of run F3 with a margin, and the run records give each lane's
+figures on the released layout.
 
 Every SRAM read port is registered by flops placed at its pins, because the access time of
 up to 5.30 ns at the slow corner leaves about 0.4 ns of the period (see the clock tree below).
+The port registers of each flat solver SRAM are fenced during global placement in a strip
+along its pin edge, outside its halo, sized to hold them at half density. Placed freely, a
+quarter of the state SRAM's port registers went to the band on the far side of the SRAM, and an
+address net ran about 1 mm round it (run F1). The fence is the block's only placement region.
+The snapshot pairs' port registers stand in their channels without one.
 
 Pins
 ----
@@ -688,13 +721,18 @@ Clock tree
 ==========
 
 ``clk`` enters at the centre of the south edge and drives one tree, built by the tree builder
-from the pin over the whole strip. The kit's fanout limit of 8 applies to clock nets too.
-Each buffer of the tree therefore drives at most 8 sinks (``CTS_CLUSTER_SIZE`` of 8), and the
-root's buffers stand at most 100 um apart (``CTS_BUF_DISTANCE``), which holds the slew at the
-clock pins to about 55 ps at the typical corner against the 150 ps limit. The 13,019
-registers and 1,513 clock gates of ``clk`` need at least 1,900 leaf buffers at 8 sinks each,
-and the tree holds about 5,800 buffers in all, because each clock gate gets a small tree of
-its own below it.
+from the pin over the whole strip. The kit's fanout limit of 8 applies to clock nets too, so
+each cell of the tree drives at most 8 sinks. The tree is built of buffers only, at most 250 um
+apart. An inverter tree needs two cells for each level that keeps the polarity: release 1.1's,
+with cells at most 100 um apart (which the builder widened to 151 um), had 5,834 cells for
+``clk``, 29 to 44 deep, and 1,441 of its 1,442 gates with 8 registers or fewer had an inverter
+pair below them. On the same placement the buffer tree took 2,982 cells for both clocks, 16 to
+23 deep, with the same 86 ps of slew at the registers at the slow corner before repair (runs T1
+to T9). Farther apart the buffers raise that slew, so the distance is not stretched to save
+more. The 13,019 registers and 1,484 clock gates of ``clk`` need at least 1,900 leaf buffers at
+8 sinks each, and each clock gate keeps a buffer below it, since a gate driving 8 registers
+alone gives about 0.15 ns of slew at the slow corner. The tree is not bounded in skew: a bound
+of 0.2 ns cost 0.16 ns of setup after the tree and saved 32 hold buffers (run G3).
 
 The SRAM clock pins are taken from the tree ahead of the register leaves, so that they see
 the clock about 0.5 ns early. The read path needs it. From the SRAM clock, the output is
@@ -709,28 +747,28 @@ a net that already drives 8 sinks or past a clock gate, which keeps the solver's
 the solver's gate.
 
 ``s_axi_aclk`` enters on the west edge, and the tree builder gives it a small tree in the west
-end, which reaches its 229 registers about 1.7 ns before ``clk`` reaches its own. Because the two
-clocks are timed as one synchronous pair, a chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port
-delays it, one buffer (about 0.12 ns) at a time, until its mean arrival meets that of ``clk``.
-The chain is sized on the placement estimate, which makes the ``clk`` tree 0.68 ns slower than
-the extracted wires do, since its long wires bound it, and the chain only 0.34 ns slower, since
-its cells bound it. The chain therefore aims 0.34 ns below ``clk``'s estimated mean
-(``CLOCK_PAD_OFFSET``), so that the two means meet on the extracted wires. The chain is sized at
-the slow corner, and the cells and wires scale differently with the corner, so the crossing
-registers' arrivals are reported at all three corners and hold is repaired at each.
+end, which reaches its 239 registers well before ``clk`` reaches its own, while the two clocks
+are timed as one synchronous pair. A chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port delays
+it. The tree stage sizes the chain on the placement estimate, one buffer (about 0.12 ns) at a
+time, aiming 0.34 ns below ``clk``'s estimated mean (``CLOCK_PAD_OFFSET``), because the estimate
+makes the ``clk`` tree slower than the extracted wires do. The routed repair then reads both
+clocks' register means on the extracted wires and adds buffers at the port, or takes them out,
+until the means lie within half a buffer of each other, and routes the changed nets before it
+repairs hold and setup. The crossing registers' arrivals are reported at all three corners, and
+hold is repaired at each.
 
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
 at the port registers, at every corner, because the port budgets count from that mean
 arrival. The port registers of the south, north and west edges lie within about 0.12 ns of
-it. The skew between any two registers of ``clk`` (0.39 ns between the earliest and the
-latest at the slow corner on the routed layout of run R19, and 0.50 ns in sign-off's
-``clock_skew_ns`` figure of run R20) is bound by the clock gates. Below a gate the tree is one
-or more levels deeper than beside it, and the solver's three nested gates add the most. The
+it. The skew between any two registers of ``clk`` (0.295 ns in sign-off's ``clock_skew_ns``
+figure of run R22, against 0.493 ns in release 1.2) is bound by the clock gates. Below a gate the
+tree is one level deeper than beside it, and the solver's three nested gates add the most. The
 tree builder balances the gated and the free registers as groups. ``make clock_taps`` walks each
-register's clock net up to a clock gate or the port and reports both groups without the
-SRAMs, and their means lie within 0.002 ns of each other at every corner on the routed layout
-of run R19. The clock takes about a quarter of the block's power, in the tree's buffers and
-the 14,500 clock pins that toggle every cycle, and only the clock gates reduce it. The run
+register's clock net up to a clock gate or the port and reports both groups without the SRAMs;
+on the routed layout of run R22 their means lie 0.021 ns apart at the slow corner. It also reads
+the slew at every pin of both trees, at three corners in both modes, on sign-off's parasitics.
+The clock takes about a quarter of the block's power, in the tree's buffers and
+the 14,800 clock pins that toggle every cycle, and only the clock gates reduce it. The run
 records give the measured figures.
 
 The plan first drew a placed trunk from the pin to 16 taps along the strip's centre line.
@@ -842,10 +880,25 @@ Scan
 
 Every flop is a scan flop. Sixteen chains of equal length run from ``scan_in`` on the west
 edge to ``scan_out`` on the east edge. Chain ``i`` runs through east-west band ``i`` of the
-strip, 884.52 / 16 = 55.28 um high (14 or 15 rows), and is stitched by location after global
+strip, 846.72 / 16 = 52.92 um high (14 rows), and is stitched by location after global
 placement. Within a chain the ``s_axi_aclk`` flops come first, and the chain passes into the
-``clk`` flops once, through a lockup latch (``sg13g2_dllrq_1``). No chain ends on the first
-stage of a reset synchronizer. ``scan_en`` and ``test_mode`` each get a buffer tree.
+``clk`` flops once, through a lockup latch (``sg13g2_dllrq_1``) on the clock net of the last
+``s_axi_aclk`` flop. No chain ends on the first stage of a reset synchronizer.
+
+Once the clock tree is built, and before its repair, each chain's flops are linked again in the
+order of the tree: each clock's flops by its tree, sibling subtrees from west to east, and a
+subtree whose leaves lie within 0.3 ns of its root (``SCAN_CLUSTER_DEPTH``) by place. A hop's
+two clock paths then part low in the tree. Hold on a scan hop depends on the part of the two
+paths that the flops do not share, on which the timing derates of 0.95 and 1.05 work, and hops
+whose paths parted near the root of release 1.1's tree lost about 0.1 ns of hold at the fast
+corner. The chains keep their flops, ports, latch and rules, and the chain list that the scan
+shift check reads is written again. On release 1.1's placement the relinking took the hold
+buffers from 3,842 to 2,083 for 1.5% more routed wire (run S2).
+
+``scan_en`` and ``test_mode`` each get a buffer tree. The functional constraints hold
+``scan_en`` low, so the timer sees no slew on its tree. Its tree from global placement is
+therefore taken out before the resize step and built again by that step's repair with
+``scan_en`` free, which holds every net of it to the slew limit.
 
 In ``shift`` the SRAM wrappers hold the memory enable low, so the SRAMs are neither read nor
 written while the chains shift.
@@ -866,11 +919,14 @@ each hook.
    * - Floorplan
      - the frozen outline, the SRAM places and the pins, the scan flop swap, the power grid
    * - Placement
-     - scan stitching by location after the first global placement, and setup repair with
-       ideal clocks once the placement is resized, so that the stages after it repair little
+     - the fence of the SRAM port registers during global placement, scan stitching by
+       location after it, the ``scan_en`` tree built again at the resize step, and setup repair
+       with ideal clocks once the placement is resized, so that the stages after it repair
+       little
    * - Clock tree
-     - the ``s_axi_aclk`` chain, the early SRAM clocks, then setup and hold repair at both
-       corners with a hold margin of 0.1 ns
+     - a buffer tree, the ``s_axi_aclk`` chain on the placement estimate, the early SRAM clocks,
+       the scan chains linked again along the tree, then setup and hold repair at both corners
+       with a hold margin of 0.1 ns
    * - Global and detailed route
      - layer adjustments that keep Metal2 and Metal3 open, antenna diodes, no route above
        TopMetal1
@@ -889,10 +945,13 @@ resize cells, insert buffers and hold buffers and move the cells it touches, but
 change the function, the clock tree or the scan order, and the fill cells are taken out
 before it and put back after it.
 
-The repair holds setup to 0.5 ns, hold to 0.15 ns and every net to 0.75 ns of slew on nominal
-wires, because sign-off times the slow corner on 1.12 times the capacitance and the fast one on
-0.88. After each round it routes the touched nets again and extracts, and it takes a round back
-if the router leaves markers. The routed database check then counts markers, unrouted nets,
+Before it repairs, the stage sizes the ``s_axi_aclk`` chain on the extracted wires (see the
+clock tree above). It extracts with the technology LEF's cut resistances, as sign-off does,
+since the platform's settings give the cuts a tenth of them. The repair holds setup to 0.5 ns,
+hold to 0.15 ns and every net to 0.75 ns of slew on nominal wires, and it costs the wires near
+its target at 1.12 times their capacitance, because sign-off times the slow corner on 1.12 times
+the capacitance and the fast one on 0.88. After each round it routes the touched nets again and
+extracts, and it takes a round back if the router leaves markers. The routed database check then counts markers, unrouted nets,
 unconnected supply pins and illegal SRAM places, and must find none.
 
 The repaired netlist is proved equal to the synthesized one, register by register, with scan
@@ -900,36 +959,20 @@ held off, and the synthesized netlist to the RTL. A change to the margins or the
 reruns only this stage and the ones after it.
 
 
-Functional ECO of release 1.2
-=============================
+Saturation status of release 1.2
+================================
 
-Release 1.2 adds ``SAT_STATUS``, ``IRQ_STATUS`` bit 5 and its enable ``CTRL`` bit 13, and
-raises the revision in ``ID`` to ``0x02``. The block was already routed and handed over as
-release 1.1, so the change is made as a functional ECO on the routed and repaired database of
-release 1.1. Its pins, outline and every placed cell stay where they are. The released RTL,
-scripts and layout keep building unchanged, and the change lives in ``eco/``.
+Release 1.2 added ``SAT_STATUS``, ``IRQ_STATUS`` bit 5 and its enable ``CTRL`` bit 13, and
+raised the revision in ``ID`` to ``0x02``. The block had been routed and handed over as release
+1.1, so release 1.2 made the change as a functional ECO on release 1.1's routed and repaired
+database, with its pins, outline and every placed cell kept. Release 2.0 carries the same
+change in the RTL and lays the block out again. Its synthesized netlist is byte for byte the
+netlist that release 1.2's ECO was proved against. This section describes the logic of the
+change, which the RTL keeps, and records how release 1.2 was built.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Part
-     - Contents
-   * - ``eco/saturation.patch``
-     - the change to the RTL and the testbench, applied by the build to a copy of the
-       sources in ``build/eco/src``
-   * - ``eco/design.json``
-     - the design description of the patched copy, for sign-off
-   * - ``eco/saturation.tcl``
-     - the layout change on the released database
-   * - ``signoff/radome_ical_eco.toml``
-     - the ECO's sign-off, with the same locked limits and a ``[frozen]`` table
-
-The patched copy is synthesized as the reference of the equivalence check, and the
-testbench runs on it. Its synthesized netlist has the 13,233 registers of the released one
-under the same names and 66 new ones. Four released registers change their next state: the
-read data register ``u_r_data``, the response error flags ``b_err_q`` and ``r_err_q``, and
-``irq_q``. Every other released register keeps its function.
+The change adds 66 registers to the 13,233 of release 1.1. Four registers of release 1.1
+change their next state: the read data register ``u_r_data``, the response error flags
+``b_err_q`` and ``r_err_q``, and ``irq_q``. Every other register keeps its function.
 
 New logic
 ---------
@@ -976,10 +1019,11 @@ domain reads. The stretchers are cleared by ``cross_rst_n``, ``SAT_STATUS`` and
 released neighbours are.
 
 Each flag is then a path of one ``clk`` period from a flop beside its lane, over up to
-3.5 mm of wire, to its stretcher. The ECO buffers these 16 nets along a straight line, with a
-buffer beside the lane's register and one every 400 um after it. In run E4 the lines were 1.5
-to 3.4 mm long, and the worst of these paths, into ``event_now_q[17]``, kept 2.58 ns of slack
-at the slow corner on the ECO's nominal extraction.
+3.5 mm of wire, to its stretcher. Release 1.2's ECO buffered these 16 nets along straight
+lines of 1.5 to 3.4 mm, with a buffer every 400 um, and the worst of these paths, into
+``event_now_q[17]``, kept 2.58 ns of slack at the slow corner (run E4). In release 2.0 the
+placement's repairs buffer them as any other net, and the placed column of the table above
+gives release 1.2's places.
 
 Read data and responses change only where the register map changed. Bits 15 to 0 at
 ``0x044``, bit 13 of ``CTRL``, bit 5 of ``IRQ_STATUS`` and bit 9 of ``ID`` gain an OR term at
@@ -988,84 +1032,15 @@ error flag of a read or a write at ``0x044`` gets an AND term that clears it. Ea
 enabled by the picked access and its decoded word address, rebuilt from the held address
 registers, so the released decode is left untouched.
 
-Clocks, resets and scan
------------------------
+Release 1.2's ECO
+-----------------
 
-Every new flop is a scan flop (``sg13g2_sdfrbpq_1``). Except for bit 5 of ``u_ctrl_irq``,
-each hangs on a free-running leaf of its own clock, one whose path from the clock port passes
-only buffers and inverters and no clock gate. The ECO takes the nearest such leaf within
-300 um that drives fewer than eight sinks, and a flop more than 40 um from its leaf moves
-beside the leaf's buffer. Where no leaf has room, it adds an ``sg13g2_buf_4`` leaf on the
-parent net of the nearest leaf, if that net drives fewer than eight sinks. No released clock
-buffer is resized in this way, and no net exceeds the kit's fanout limit of 8.
-Bit 5 of ``u_ctrl_irq`` takes the gated clock of bits 0 to 4, whose gate then drives six
-flops.
-
-Every other net that the ECO loads (the reset nets, ``scan_en``, the lane registers that the
-decode reads and the held address and data registers) obeys the same rule. A new input joins
-the net itself when the net drives fewer than eight sinks, or else a buffer above or below it
-that does, and a new buffer hangs on such a net where the new loads need more room. Where a
-net drives eight inputs and no buffer on it has room, a new ``sg13g2_buf_2`` takes over the
-two inputs farthest from its driver. This is the only change to the buffering of released
-nets, and the run records name each net where it was made.
-
-Each new flop is linked into the scan chain of the nearest released flop of the same clock,
-right after it, across the hold buffers that the routed repair put on some scan hops. Each
-chain keeps its ``s_axi_aclk`` part first and its single lockup latch, and no chain ends on a
-synchronizer. The chains that pass the register file and the lanes grow by the new flops, and
-the chains are therefore no longer all of one length. The ECO writes
-the new chain order, and the scan shift check runs through all 16 chains on the ECO's
-netlist. Sign-off times both modes, ``shift`` too, at both corners.
-
-Method and targets
-------------------
-
-The ECO script reads the released routed and repaired database and takes out the fill
-cells. It creates and connects the new cells by name. Gates are placed at the centre of the
-cells that they connect, the flops at the released cells named in the table, and the flag
-buffers along their lines. The script legalizes the new cells alone with every released cell
-locked. It then routes the new and changed nets incrementally, reports timing at both
-corners on extracted wires, fills the rows again and writes the database.
-
-The abstract LEF gives the antenna figures of the wires of each pin's net, so these wires must
-stay as released for the LEF to stay that of release 1.1. The router may move a neighbour of a
-new wire, so the script keeps a copy of every pin net's wire, keeps the new gates 40 um from
-the west pins and keeps the new cells from under the Metal1 and Metal2 wires of the pin nets.
-A pin net that the router still moves gets its released wire back, and the other nets at the
-router's markers are routed again with that pin net held as a special net, whose wires the
-router treats as fixed. The finish stage merges the GDS and writes the views as for the
-released layout.
-
-The ``[frozen]`` table of the ECO's sign-off checks that the pins, the outline and the
-placement of every released cell are unchanged. The targets of the plan are given below as
-goals.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Figure
-     - Goal
-     - Derivation
-   * - Cells added
-     - at most 700
-     - 66 flops, about 330 gates, buffers on the 16 flag nets, on the reset and scan enable
-       nets and leaf buffers
-   * - Cells resized
-     - 0
-     - released cells keep their masters
-   * - Cells moved
-     - 0
-     - released cells are locked
-   * - Nets rerouted
-     - at most 2,000
-     - about 600 new nets, 250 tapped lane and register nets, clock leaves, scan links
-   * - Setup and hold slack
-     - no worse than release 1.1 (R20: +0.113 ns, +0.126 ns)
-     - the new paths start and end at flops with most of a period to spare
-
-Run E4 measured 635 cells added, none resized, moved or removed, and 1,310 nets rerouted, with
-setup +0.109 ns and hold +0.127 ns. Setup is 4 ps short of its goal on a released link path
-that the ECO does not touch, because the clock tree's delays moved with its new sinks, and the
-run records give the path. The cells added include 132 delay cells on the new scan hops, which
-hold in ``shift`` needed (run E3).
+The ECO script read release 1.1's routed and repaired database, created and connected the new
+cells by name, hung each new flop on a free-running clock leaf within the fanout limit of 8,
+linked the new flops into the scan chains beside the nearest flop of their clock, legalized the
+new cells with every released cell locked and routed the changed nets incrementally. It kept
+the wires of every pin net, so that release 1.2's abstract LEF equals release 1.1's. Its
+sign-off (run E4) checked that the pins, the outline and every released cell's place were
+unchanged and measured 635 cells added, none resized, moved or removed, 1,310 nets rerouted,
+setup +0.109 ns and hold +0.127 ns, with 132 delay cells on the new scan hops, which hold in
+``shift`` needed (run E3). Release 1.2 builds from its release commit, which the README names.

@@ -542,12 +542,12 @@ the first read after a reset. For 92 it ties the delivery registers of ``stat_li
 frame in progress. Neither is found by ``pdr`` on its own. The flow's equivalence checker
 could not be used for these proofs (see the Tools document, section Notes on the tools).
 
-Release 1.2
-===========
+Saturation status
+=================
 
-The bench of release 1.2 is the released bench with the bench part of ``eco/saturation.patch``,
-and it runs on the patched RTL in ``build/eco/src`` (``eco/design.json``). It keeps the twelve
-runs and every released check. A model of ``SAT_STATUS`` and ``IRQ_STATUS`` bit 5, built from
+Release 1.2 added the saturation status as an ECO, with a patch of the RTL and the bench in a
+copy of the sources. Since release 2.0 the change is in ``rtl/`` and ``tb/``, and the bench
+equals the locked one. It keeps the twelve runs and every check of release 1.1. A model of ``SAT_STATUS`` and ``IRQ_STATUS`` bit 5, built from
 the ports alone, holds every OKAY read of the two registers in every run to the exact bits.
 Each full-scale sample on ``cor_data`` and each full-scale sample minus its offset on
 ``adc_data`` is an event at the edge that the interface document gives, and a write to either
@@ -583,21 +583,19 @@ undecided, because the interface lets the crossing drop them.
        ``IRQ_STATUS`` bit 5, ``CTRL`` bit 13 and ``irq``, and ``s_axi_aresetn`` alone clears
        them.
 
-Every run passes on the patched RTL. On the released RTL the same bench fails in five runs, as
-it must: ``correction`` and ``reset_length`` on ``ID reads 0x52490107``, ``slave`` and
+Every run passes on the RTL. On release 1.1's RTL the same bench fails in five runs, as it
+must: ``correction`` and ``reset_length`` on ``ID reads 0x52490107``, ``slave`` and
 ``reset_alone`` on ``0x0044`` answered SLVERR, and ``link_reset`` on an ``IRQ_STATUS`` read
 without ``SATURATION``. Events near the release of ``s_axi_aresetn`` are not tested. No run
 here has cell delays, and the decode glitch that the lane registers keep off the flags
 (design review R30) is therefore not shown.
 
-The project's checks run on the ECO's layout through ``make eco_checks`` and ``make
-eco_equiv``: the stage table, router markers, port spread and clock report as for the
-released layout, the scan shift check through the new chain order of all 16 chains, the
-four-state bench on the patched RTL and on the ECO's netlist, and both equivalence proofs (the
-patched RTL against its synthesis, and the ECO's netlist against that synthesis). Sign-off's
-mutant check on the patched RTL drew none of its survivors from the new logic. Its survivor
-15 is the change that R20 numbered 14 (``frame_ok_q`` never reset), which run P2 proved
-equivalent on the released RTL, whose ``sign_corr`` and link the patch leaves unchanged.
+In release 1.2 the project's checks ran on the ECO's layout through make targets of its
+release commit: the stage table, router markers, port spread and clock report, the scan shift
+check through the new chain order of all 16 chains, the four-state bench on the patched RTL and
+on the ECO's netlist, and both equivalence proofs. In release 2.0 the same checks run on the
+new layout through ``make signoff`` and CI. Sign-off's mutant check drew none of its survivors
+from the new logic (see Mutants).
 
 
 Cases not covered
