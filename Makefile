@@ -87,7 +87,7 @@ picture: $(PICTURE_DEF)
 # Whole sign-off from a clean checkout to the GDS, with the own checks first
 # Twelve cores leave three to the rest of the machine, so that runs repeat.
 SIGNOFF_JOBS ?= 12
-signoff: final views views_check stage_table picture power_sources checks port_spread clock_taps cell_classes \
+signoff: final views views_check stage_table picture power_sources check checks port_spread clock_taps cell_classes \
   equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
