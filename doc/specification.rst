@@ -950,7 +950,10 @@ clock tree above). It extracts with the technology LEF's cut resistances, as sig
 since the platform's settings give the cuts a tenth of them. The repair holds setup to 0.5 ns,
 hold to 0.15 ns and every net to 0.75 ns of slew on nominal wires, and it costs the wires near
 its target at 1.12 times their capacitance, because sign-off times the slow corner on 1.12 times
-the capacitance and the fast one on 0.88. After each round it routes the touched nets again and
+the capacitance and the fast one on 0.88. The same costing makes hold look better near its
+target, so the SRAM clock pins get 0.08 ns and the paths between the two clocks 0.04 ns more
+hold uncertainty in the repair's session alone; a margin of 0.18 ns everywhere would have cost
+3,100 hold buffers (run F10). After each round it routes the touched nets again and
 extracts, and it takes a round back if the router leaves markers. The routed database check then counts markers, unrouted nets,
 unconnected supply pins and illegal SRAM places, and must find none.
 
