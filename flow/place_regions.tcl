@@ -20,15 +20,8 @@ foreach sram [$block getInsts] {
     set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
   }
   set box [$sram getBBox]
-  lassign [sram_halo $sram] west south east north
   set depth [expr {max(round(10 * $unit), round($area / 0.5 / [$box dx]))}]
-  if {$edge eq "south"} {
-    set y1 [expr {[$box yMin] - $south}]
-    set y0 [expr {$y1 - $depth}]
-  } else {
-    set y0 [expr {[$box yMax] + $north}]
-    set y1 [expr {$y0 + $depth}]
-  }
+  lassign [sram_port_strip $sram $edge $depth] y0 y1
   set name ports_[lindex [split [string map {\\ {}} [$sram getName]] .] 1]
   make_region $name [list [list [$box xMin] $y0 [$box xMax] $y1]] $members INCLUSIVE
   puts [format "regions: %s, %d registers at the %s pins, y = %.1f to %.1f um" $name [llength $members] \

@@ -239,6 +239,18 @@ proc sram_halo {sram} {
   error "regions: no halo around [$sram getName]"
 }
 
+# Strip along the pin edge of a flat SRAM, outside its halo, as {y0 y1}
+proc sram_port_strip {sram edge depth} {
+  set box [$sram getBBox]
+  lassign [sram_halo $sram] west south east north
+  if {$edge eq "south"} {
+    set y1 [expr {[$box yMin] - $south}]
+    return [list [expr {$y1 - $depth}] $y1]
+  }
+  set y0 [expr {[$box yMax] + $north}]
+  list $y0 [expr {$y0 + $depth}]
+}
+
 # Move the port registers of each flat SRAM to its pins
 # A register on the far side of the SRAM, or beyond the strip outside its halo, goes to the
 # strip, at its own x within the SRAM's span. Detailed placement then legalizes it.
@@ -252,13 +264,7 @@ proc move_sram_port_registers {strip} {
     if {$edge ni {south north}} continue
     set box [$sram getBBox]
     lassign [sram_halo $sram] west south east north
-    if {$edge eq "south"} {
-      set y1 [expr {[$box yMin] - $south}]
-      set y0 [expr {$y1 - $depth}]
-    } else {
-      set y0 [expr {[$box yMax] + $north}]
-      set y1 [expr {$y0 + $depth}]
-    }
+    lassign [sram_port_strip $sram $edge $depth] y0 y1
     set moved 0
     set members [sram_port_registers $sram]
     foreach inst $members {
