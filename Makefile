@@ -16,6 +16,7 @@ include tools/flow.mk
 include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
+include tools/trials.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
