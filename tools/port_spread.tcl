@@ -29,7 +29,7 @@ foreach corner {slow fast} {
 
 # Allowed distance from the mean, the larger of 2 % of the period and 300 ps
 set limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIMIT) : 0.3}]
-set skipped_ports {scan_en test_mode scan_in* scan_out*}
+set skipped_ports {scan_en test_mode}
 
 # Collect the registers that a port reaches or that drive a port
 proc skipped {name} {
