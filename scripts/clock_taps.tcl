@@ -152,7 +152,7 @@ foreach clock {clk s_axi_aclk} {
 }
 
 # Report the port registers against the mean of their clock
-set skipped {scan_en test_mode scan_in* scan_out* clk s_axi_aclk}
+set skipped {scan_en test_mode clk s_axi_aclk}
 set port_cells {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
