@@ -115,10 +115,10 @@ chain, sized on the routed wires, matches the two insertion delays inside it.
      - 3.102 ns
      - 1.956 ns
      - 1.346 ns
-   * - ``clk`` port registers, from the mean
+   * - ``clk`` port registers, from the mean (scan ports' registers included, run V3)
      - -0.111 to +0.073 ns
      - -0.059 to +0.036 ns
-     - -0.036 to +0.019 ns
+     - -0.036 to +0.028 ns
    * - clock-pin slew at registers, at most
      - 94 ps
      - 61 ps
