@@ -355,13 +355,14 @@ change that R20 numbered 14, and the other numbers are unchanged.
      - proved equivalent at the ports (runs P2 and P6)
    * - 0
      - ``SEND_FIRST`` of ``lms_dist`` read as 19 in place of 17
-     - inside the specification's bound, proof undecided (runs P6 and P8)
+     - inside the specification's bound; seen at the solver's ports with the ``formed``
+       strobe free (run P12)
    * - 90
      - ``read_done_q`` of the state SRAM port always high
-     - argued equivalent at the ports, proof undecided (runs P5 and P6), open survivor
+     - proved equivalent at the solver's ports and cut signals (runs P11 and P12)
    * - 92
      - the staging load of COEF word 3 in ``epoch_ctrl`` taken on every delivered index 3
-     - argued equivalent at the ports, proof undecided (runs P4 and P6), open survivor
+     - argued equivalent at the ports, proof undecided (runs P4, P6 and P12), open survivor
 
 Mutant 97 keeps a commit record whose swap epoch is not ahead of the new number, where the
 link section says that it is cleared without a swap. The kept record shows only as a swap
@@ -415,11 +416,11 @@ Proofs of the survivors
 -----------------------
 
 The arguments above for 15, 90 and 92 were made by hand. ``make mutant_proofs`` checks them
-formally against the unmutated RTL with Yosys and ABC:
+formally against the unmutated RTL with Yosys and ABC, and proves 15 and 90:
 
 .. code-block:: none
 
-   make mutant_proofs BUILD=/path/to/build MUTANT_JOBS=2
+   make mutant_proofs BUILD=/path/to/build MUTANT_JOBS=3
 
 ``tests/mutants/mutants.toml`` lists each mutant with its patch, the top-level instances that
 its proof keeps (the scope), the signals that it watches or cuts, the engines that it runs and
@@ -470,8 +471,10 @@ with it can be one that no input sequence reaches.
 In each step ABC first merges the registers that stay equal. A merge that leaves the output
 constant is the answer. Otherwise the engines of the entry run in turn, by default a bounded
 search for a difference (``bmc3``, up to 40 cycles or 120 s) and then the property-directed
-search (``pdr``), whose inductive invariant is the proof. A ``pdr`` that reaches its time
-limit is undecided.
+search (``pdr``), whose inductive invariant is the proof. The entries 0, 90 and 92 also run
+``dprove``, ABC's sequential equivalence check, which merges equal registers, tries induction
+and interpolation and searches for differences. An engine that reaches its time limit is
+undecided, and the next one runs.
 
 .. list-table::
    :header-rows: 1
@@ -480,30 +483,30 @@ limit is undecided.
    * - Mutant
      - Scope
      - Watched or cut signals
-     - Result, run P6
+     - Result, run P12
    * - 15
      - link, ``sign_corr``
      - watched ``use_word``
-     - equivalent, with the watch proved by ``pdr`` in under 1 s and the cut step closed by
-       the register merge, 51 s in all
+     - equivalent, with the watch proved and the cut step closed by the register merge, 100 s
+       in all
    * - 0
      - ``lms_solver``
      - ``formed`` of ``lms_dist`` free
-     - undecided, with no difference in 15 cycles of ``bmc3`` (600 s)
+     - different in cycle 28, found by ``dprove`` (575 s) after 80 cycles of ``bmc3``
+       (300 s), 957 s in all
    * - 90
      - ``lms_solver``
      - cut ``c_value`` of ``lms_path``, four signals free
-     - undecided, with no difference in 22 cycles (120 s) and no invariant from ``pdr`` in
-       900 s (frame 16), 1,063 s in all
+     - equivalent, proved by ``dprove`` in 82 s after 120 s of ``bmc3``, 293 s in all
    * - 92
      - link, ``epoch_ctrl``, the eight ``coef_bank``
      - cut ``value`` of tap 6 in each ``coef_bank``
-     - undecided, with no difference in 29 cycles (120 s) and no invariant from ``pdr`` in
-       900 s (frame 19), 1,036 s in all
+     - undecided, with no difference in 16 cycles (120 s), no invariant from ``pdr`` in
+       900 s (frame 17) and no answer from ``dprove`` in 1,226 s, 2,280 s in all
    * - 20, 1, 104
      - one in each scope
      - none
-     - different in cycle 8, 3 and 1 of the bounded search, 17 to 48 s
+     - different in cycle 8, 3 and 1 of the bounded search, 20 to 70 s
    * - 15-alone
      - ``sign_corr`` without the link
      - watched ``use_word``
@@ -511,36 +514,34 @@ limit is undecided.
    * - 90-bad, 92-bad
      - as 90 and 92
      - as 90 and 92
-     - different in cycle 5 and 9 of the bounded search, 40 s and 17 s
+     - different in cycle 5 and 9 of the bounded search, 49 s and 19 s
 
 Mutant 0 needs a formed set, which the solver has only after its initial pass of about 1,000
 cycles, far beyond a bounded search. Its proof therefore takes the ``formed`` strobe of
-``lms_dist`` as a shared input, so that a difference would show the later request of a COEF
-frame at the solver's ports. Because the changed window makes most of the solver's registers
-differ, the register merge keeps 4,396 of 4,800, and ``bmc3`` reached only 15 cycles in 600 s
-and 14 in 300 s, short of the first request. Mutant 0 is listed under ``[open]``. Its change
-lies in the timing that the specification leaves free, and it stays a survivor by design.
+``lms_dist`` as a shared input, so that a difference shows the later request of a COEF frame at
+the solver's ports. Because the changed window makes most of the solver's registers differ, the
+register merge keeps most of them, and ``bmc3`` reaches fewer than 30 cycles. ``dprove`` found
+the difference in cycle 28. With ``formed`` free the difference need not be one that the bench's
+inputs reach; it confirms that the mutant changes the request cycle, which the specification
+leaves free, so 0 stays a survivor by design.
 
-Run P6 ran every entry in 27 min 51 s with two jobs. It failed on mutant 0 alone, whose
-undecided verdict the target did not yet accept. Run P8 repeated the eight entries other than
-90 and 92 with the final settings, and every verdict was as expected (9 min 3 s). A claim that
-the caught mutant 1 is equivalent, given to the script in a scratch configuration (run P9),
-ended with a difference in cycle 3 and exit status 1.
+Run P12 ran every entry with the final configuration in 39 min 40 s with three jobs, and every
+verdict was as expected (``runs/mutant_proofs_P12.txt``). Earlier, run P6 had ended undecided
+on 0 and 90 with ``bmc3`` and ``pdr`` alone. A claim that the caught mutant 1 is equivalent,
+given to the script in a scratch configuration (run P9), ended with a difference in cycle 3 and
+exit status 1.
 
 The entries 90-bad and 92-bad show that the cut proofs find a planted fault. 90-bad captures
 ``q`` after writes in place of reads, and 92-bad also loads the staging register of tap 6 from
 word 4. Both are read only through the cut signals, and both must end with a difference.
 
-Longer searches were also undecided. In run P4 the cut miter of 92 ran ``pdr`` for 1,500 s
-(frame 22 reached) after 28 cycles of ``bmc3`` without a difference. In run P5 the cut miter of
-90 with the four free signals ran ``pdr`` for 1,500 s after 21 cycles of ``bmc3``, and the cut
-miter without them was stopped after 576 s of ``pdr``. Run P2 had run ``pdr`` for up to 1,800 s,
-with localization abstraction for 1,800 s and interpolation for 900 s, on the watched signals.
-Mutants 90 and 92 therefore stay survivors, argued by hand but not proved. The invariant that a
-proof of 90 needs ties the step counter of ``lms_sched`` and the state of ``lms_window`` to
-the first read after a reset. For 92 it ties the delivery registers of ``stat_link`` to the
-frame in progress. Neither is found by ``pdr`` on its own. The flow's equivalence checker
-could not be used for these proofs (see the Tools document, section Notes on the tools).
+Longer searches of 92 were also undecided. In run P4 its cut miter ran ``pdr`` for 1,500 s
+(frame 22 reached) after 28 cycles of ``bmc3`` without a difference, and ABC's k-induction
+(``ind``, up to 40 frames, with and without uniqueness constraints) did not close it. Mutant 92
+therefore stays a survivor, argued by hand but not proved. The invariant that its proof needs
+ties the delivery registers of ``stat_link`` to the frame in progress, and neither ``pdr`` nor
+``dprove`` finds it on its own. The flow's equivalence checker could not be used for these
+proofs (see the Tools document, section Notes on the tools).
 
 Saturation status
 =================

@@ -23,10 +23,11 @@ def log(message):
     print(f"mutant_proofs: {message}", flush=True)
 
 
-def run(command, log_path, timeout):
+def run(command, log_path, timeout, cwd=None):
     with open(log_path, "w") as out:
         try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=cwd)
         except subprocess.TimeoutExpired:
             return None
     return result.returncode
@@ -161,8 +162,9 @@ def search(work, entry, engines, args):
     for index, command in enumerate(engines):
         step = f"{index}_{command.split()[0]}"
         started = time.time()
+        # In the proof's folder, since dprove writes an unsolved miter into the working folder
         status = run(["yosys-abc", "-c", f"read_aiger {work}/reduced.aig; {command}"],
-                     work / f"{step}.log", engine_limit(command, args) + 300)
+                     work / f"{step}.log", engine_limit(command, args) + 300, cwd=work)
         seconds = time.time() - started
         text = (work / f"{step}.log").read_text() if (work / f"{step}.log").exists() else ""
         attempts.append(f"{command} {seconds:.0f} s")
