@@ -152,20 +152,8 @@ foreach clock {clk s_axi_aclk} {
 }
 
 # Report the port registers against the mean of their clock
-set skipped {scan_en test_mode clk s_axi_aclk}
-set port_cells {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set skip 0
-  foreach pattern $skipped { if {[string match $pattern $name]} { set skip 1 } }
-  if {$skip} continue
-  if {[get_property $port direction] eq "input"} {
-    set ends [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set ends [get_fanin -to $port -startpoints_only -only_cells]
-  }
-  foreach cell $ends { dict set port_cells [get_full_name $cell] 1 }
-}
+source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+set port_cells [port_registers]
 foreach clock {clk s_axi_aclk} {
   set clock_pins [lindex [dict values [::clock_arrival::sinks $clock]] 0]
   set mean [::clock_arrival::mean $clock_pins]
