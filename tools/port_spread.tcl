@@ -29,30 +29,10 @@ foreach corner {slow fast} {
 
 # Allowed distance from the mean, the larger of 2 % of the period and 300 ps
 set limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIMIT) : 0.3}]
-set skipped_ports {scan_en test_mode}
 
 # Collect the registers that a port reaches or that drive a port
-proc skipped {name} {
-  foreach pattern $::skipped_ports {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set registers {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {[skipped $name] || $name in $clock_ports} continue
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells]
-  }
-  foreach cell $cells {
-    set cell_name [get_full_name $cell]
-    if {$cell_name ne ""} { dict lappend registers $cell_name $name }
-  }
-}
+source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
+set registers [port_registers]
 puts "port spread: [dict size $registers] cells on port paths"
 
 # Compare each with the mean arrival of its clock at each corner

@@ -47,7 +47,6 @@ dict for {key members} $groups {
     while {$j < [llength $members] && [llength $chunk] < $K && [lindex $members $j 0] - [lindex $first 0] <= $D * $unit} {
       lappend chunk [lindex $members $j]; incr j
     }
-    set keeper [lindex $chunk 0 1]
     set shared [[lindex $chunk 0 2] getNet]
     foreach member [lrange $chunk 1 end] {
       lassign $member position tie load
