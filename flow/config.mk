@@ -54,6 +54,21 @@ export PLACE_REGIONS ?= none
 export PLACE_REGION_BAND ?= 20
 export PLACE_REGION_STATS ?= 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
+# Spare cells
+# Groups of spare cells go in after global placement, on a uniform base of at most SPARE_PITCH um
+# and at the registers of the units where fixes are likely (specification, section Spare cells).
+# Every group holds SPARE_CELLS, its inputs tied low, and a tie-high cell left open.
+export SPARE_PITCH = 300
+export SPARE_MACRO_HALO = 10
+export SPARE_TIE_FANOUT = 8
+export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+  sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+SPARE_LANES = 0 1 2 3 4 5 6 7
+export SPARE_UNITS = regs_axi:u_regs.*:s_axi_aclk regs_clk:u_regs.*:clk epoch:u_epoch.*:clk \
+  link:u_link.*:clk link_fifo:u_link.u_fifo*:clk \
+  solver_control:u_solver.u_sched*,u_solver.u_window*,u_solver.u_intake*:clk \
+  $(foreach lane,$(SPARE_LANES),lane$(lane)_stats:g_lane?$(lane)?.u_stats.*:clk \
+    lane$(lane)_flags:g_lane?$(lane)?.u_correct.*full_q*:clk)
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
@@ -76,6 +91,7 @@ export TNS_END_PERCENT = 100
 # and the same 86 ps of slew at the registers on the same placement (runs T1 to T9).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_inverters
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair after the tree
