@@ -920,7 +920,7 @@ each hook.
      - the frozen outline, the SRAM places and the pins, the scan flop swap, the power grid
    * - Placement
      - the fence of the SRAM port registers during global placement, scan stitching by
-       location after it, the ``scan_en`` tree built again at the resize step, and setup repair
+       location after it and the spare cell groups (from release 2.1), the ``scan_en`` tree built again at the resize step, and setup repair
        with ideal clocks once the placement is resized, so that the stages after it repair
        little
    * - Clock tree
@@ -961,6 +961,271 @@ The repaired netlist is proved equal to the synthesized one, register by registe
 held off, and the synthesized netlist to the RTL. A change to the margins or the repair script
 reruns only this stage and the ones after it.
 
+
+Spare cells
+===========
+
+From release 2.1 the layout holds groups of spare cells, so that a fault found after tape-out
+can be fixed by a change of the metal and via layers alone. A spare is an ordinary cell of the
+kit whose inputs are tied to a constant and whose outputs are open. A fix cuts the tie of each
+input that it needs, routes the new signals to the spare and takes its output to the loads,
+all in metal. The spares are placed with the rest of the logic and stay in the layout, unused,
+until a later release uses them.
+
+Kinds of cells
+--------------
+
+The kinds follow from the changes that a metal-only fix of this block must make: a new
+register bit with its next-state and enable logic, an inverted or gated control term, a mux on
+a data bit and a stronger driver for a longer wire. Every group holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 14 44
+
+   * - Cell
+     - Count
+     - Area, um2
+     - Leakage, pW
+     - Serves
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - 720.8
+     - a register bit, the block's own scan flop with an asynchronous reset
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 36.29
+     - 492.7
+     - the enable of that bit (the hold mux), or a mux on a data bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 29.03
+     - 328.3
+     - a gated control term, or the next-state term of the bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.14
+     - 241.1
+     - a term of three inputs, such as a set or clear beside an enable
+   * - ``sg13g2_inv_2``
+     - 1
+     - 7.26
+     - 126.0
+     - an inverted control term
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - 184.8
+     - a flipped bit, or one bit of a compare
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - 337.4
+     - a stronger driver of a long net, or a repeater of a fix that spans several groups
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.03
+     - 231.4
+     - the ties of the group's 29 inputs, at most 8 pins each
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.26
+     - 58.1
+     - a spare constant 1, output open
+   * - Group
+     - 17
+     - 219.54
+     - 2,720.6
+     -
+
+Areas are from the kit's LEF and leakage from the typical library (1.20 V, 25 C). The flop is
+the only scan flop of a group. A group's cells can build a new register bit with an enable
+(flop, mux and one gate), or two inverted or gated terms and a mux, in one fix.
+
+A used spare flop needs a clock, a reset and a decision on scan:
+
+- Clock. The fix cuts the tie of ``CLK`` and joins it to a leaf net of the clock tree of the
+  needed clock (``clk`` or ``s_axi_aclk``), or to the output of the unit's clock gate where the
+  bit is gated. The leaf must drive fewer than 8 sinks, since the kit's fanout limit of 8 holds
+  on clock nets. The new sink adds one pin of load to the leaf, and its skew follows the leaf.
+- Reset. ``RESET_B`` is cut from its tie and joined to a leaf of the domain's synchronized
+  reset (``rst_clk_n`` or the register bus reset) with fewer than 8 sinks. A bit that resets to 1
+  takes the group's inverter on ``D`` and on ``Q``.
+- Scan. A used flop stays off the scan chains, with ``SCE`` and ``SCD`` still tied low, so it
+  captures ``D`` in both modes. The chains keep their lengths and the test program treats the
+  bit as a non-scan register, which loses only that bit's faults. Where the bit must be
+  scanned, the fix cuts one hop of a nearby chain of the same clock, takes it through ``SCD``
+  and ``Q`` of the spare and joins ``SCE`` to a leaf of the ``scan_en`` tree. That chain grows
+  by one bit, and the chain list for the tester changes with it.
+
+An unused spare flop has every input tied low, ``CLK`` included. It is held in reset, it is no
+sink of the clock tree and it has no switching power.
+
+Where the groups go
+-------------------
+
+Faults are most likely in control: the register file, epoch control, the link, the solver's
+control and the flags and statistics of each lane. Those units get a group of their own at the
+mean place of their registers, and a uniform base covers the rest of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 12 24
+
+   * - Group
+     - Registers (instance names)
+     - Clock
+     - Groups
+   * - ``regs_axi``, ``regs_clk``
+     - ``u_regs``, one group for each clock
+     - both
+     - 2
+   * - ``epoch``
+     - ``u_epoch``
+     - ``clk``
+     - 1
+   * - ``link``, ``link_fifo``
+     - ``u_link``, and its FIFO ``u_link.u_fifo``
+     - ``clk``
+     - 2
+   * - ``solver_control``
+     - ``u_solver.u_sched``, ``u_window`` and ``u_intake``
+     - ``clk``
+     - 1
+   * - ``laneK_stats``, ``laneK_flags``
+     - ``g_lane[K].u_stats``, and the full-scale flags ``g_lane[K].u_correct.*full_q``
+     - ``clk``
+     - 16
+   * - ``base_R_CC``
+     - the core cut into 15 x 3 equal cells of 282.24 um, a group at each centre
+     - any
+     - 45
+
+A base site that falls on an SRAM or within 10 um of it moves to the nearest side of that SRAM.
+The unit groups are placed from the global placement, which is the first time that the
+registers have places. In all, the layout holds 67 groups, 804 spare gates and 335 tie cells,
+1,139 cells of 14,710 um2. That is 0.78% of release 2.0's cell area of 1.877 mm2, and their
+leakage is 0.18 uW at the typical corner, since every input is static.
+
+Pitch
+-----
+
+A fix puts a spare between a driver and its loads, so the path gains a wire from the driver
+to the spare, the spare itself and a wire back. The table gives the delay that this adds at
+the slow corner when the driver is the block's weakest register output (``sg13g2_sdfrbpq_1``)
+and each wire is ``d`` long. Wires are the platform's signal estimate at 1.12 times its
+capacitance (0.194 fF/um and 2.07 ohm/um), as sign-off times the slow corner, and the
+figures are read from the kit's slow tables (``scripts/spare_pitch.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Spare
+     - 100 um
+     - 200 um
+     - 250 um
+     - 300 um
+     - 350 um
+     - 400 um
+   * - ``nand2_1``
+     - 0.37 ns
+     - 0.66 ns
+     - 0.81 ns
+     - 0.95 ns
+     - 1.10 ns
+     - 1.25 ns
+   * - ``mux2_1``
+     - 0.42 ns
+     - 0.63 ns
+     - 0.74 ns
+     - 0.84 ns
+     - 0.95 ns
+     - 1.05 ns
+   * - ``buf_4``
+     - 0.31 ns
+     - 0.48 ns
+     - 0.56 ns
+     - 0.64 ns
+     - 0.73 ns
+     - 0.81 ns
+
+The budget of a fix is 1.0 ns. In every unit that has a group of its own, the median register
+has more than 1.0 ns of setup slack at the slow corner in release 2.0 (run S0). The share below
+1.0 ns is largest in the snapshot ports and the lanes' filters, where a fix would take the
+nearest ``buf_4`` as its driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Registers
+     - Count
+     - Worst, ns
+     - Median, ns
+     - Below 1.0 ns
+   * - ``u_regs``
+     - 712
+     - 0.377
+     - 2.819
+     - 154
+   * - ``u_epoch``
+     - 323
+     - 0.412
+     - 1.701
+     - 94
+   * - ``u_link``
+     - 1,005
+     - 0.231
+     - 3.814
+     - 147
+   * - solver control
+     - 308
+     - 1.044
+     - 2.290 to 2.471
+     - 0
+   * - lane statistics
+     - 3,479
+     - 0.305
+     - 3.792
+     - 351
+   * - lane flags
+     - 16
+     - 2.303
+     - 3.119
+     - 0
+
+A gate 300 um away each way adds 0.95 ns, so the pitch is 300 um. With the core cut into cells
+of 282.24 um, every point of the core lies within 282 um of a base group (half a cell each
+way), and the 95th percentile of that distance over a uniform spread of registers is
+1.684 x 141.12 = 238 um. The bounds on the final layout are therefore a worst distance of 300 um
+and a 95th percentile of 240 um from every register to a group of each kind.
+
+A fix that crosses the strip, such as a lane's flag into the register file 1.2 to 2.8 mm away,
+cannot be made with one spare. It takes a ``buf_4`` of each group along the way, about
+0.64 ns for every 300 um, so it fits only on the register bus side, whose ``s_axi_aclk`` period
+is 12.5 ns, or on a signal that the specification already treats as quasi-static.
+
+Ties and holding
+----------------
+
+Every spare input is tied low on a net of its own group, with at most 8 pins on a tie cell.
+Signal routes start at Metal2, so each tie reaches its pins through Metal2 and Via1, where a
+fix can cut it without touching the base layers. The group's tie-high cell gives a 1 to a fix
+that needs one, such as a NAND gate used as an inverter. Every spare output is open.
+
+The spares are inserted by a script after global placement (``flow/spares.tcl``) and
+legalized by detailed placement with the other cells. They and their tie nets are marked
+dont_touch, so no repair removes, resizes or buffers them. The spare flops lose the mark only
+during the tree step, since the tree builder can stop on a dont_touch flop, and get it back
+before the repair after the tree. A spare flop's ``CLK`` is on a tie net, so the tree builder
+never counts it as a sink.
+
+The project's spare check reads the final DEF. It counts the spares by kind and group, checks
+every tie and open output and the marks above, and measures the distance from every register
+to the nearest group of each kind against the bounds. The floorplan check holds the same
+bounds on the placed design in CI.
 
 Saturation status of release 1.2
 ================================

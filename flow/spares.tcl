@@ -110,8 +110,6 @@ set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set power [$block findNet VDD]
-set ground [$block findNet VSS]
 set inserted 0
 set ties 0
 foreach site $sites {
@@ -154,8 +152,6 @@ foreach site $sites {
   set offsets [list $left $left]
   set slot 0
   foreach inst $cells {
-    [$inst findITerm VDD] connect $power
-    [$inst findITerm VSS] connect $ground
     set row [expr {$slot % 2}]
     set cx [lindex $offsets $row]
     $inst setLocation $cx [expr {$y + ($row ? 0 : -$row_height)}]
@@ -166,4 +162,7 @@ foreach site $sites {
   }
   incr inserted [llength $cells]
 }
+
+# Join the supply pins by the grid's rules
+global_connect
 puts "spares: [llength $sites] groups, $inserted cells, $ties of them tie cells"

@@ -15,6 +15,7 @@ CLASSES = [
     ("fill", r"^FILLER_"),
     ("taps and end caps", r"^(TAP|PHY|tap|ENDCAP)"),
     ("antenna diodes", r"^ANTENNA"),
+    ("spare cells", r"^spare_"),
     ("clock tree", r"^(clkbuf|clkload|delaybuf|cts)"),
     ("clock root padding", r"^s_axi_aclk_pad"),
     ("port buffers", r"^(input|output)\d+$"),

@@ -157,7 +157,12 @@ def main():
 
         # Find flops that no chain reaches
         listed = {flop for chain in chains for flop in chain}
-        flops = {name for name, master in instances.items() if PLAIN_FLOP.match(master)}
+        # Leave out the spare flops, which join no chain until a fix uses them
+        flops = {name for name, master in instances.items()
+                 if PLAIN_FLOP.match(master) and not name.startswith("spare_")}
+        spares = sum(1 for name, master in instances.items()
+                     if PLAIN_FLOP.match(master) and name.startswith("spare_"))
+        say(f"{spares} spare flops are left out of the chains")
         outside = sorted(flops - listed)
         if outside:
             raise CheckError(f"{len(outside)} of {len(flops)} flops are in no chain, "
