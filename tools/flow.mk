@@ -209,3 +209,11 @@ cell_classes: eco_report
 clean_layout:
 	rm -rf $(LAYOUT_BUILD)
 include tools/eqcheck.mk
+
+# Setup slack of each unit's registers on the repaired database, for the spare pitch
+unit_slack: eco
+	$(call kit_parasitics,5_4_eco,eco)
+	STAGE_DB=$(RESULTS)/5_4_eco.odb SPEF=$(LAYOUT_BUILD)/timing/eco_slow.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PROJECT_ROOT=$(CURDIR) $(LAYPNR) -threads $(THREADS) -exit scripts/unit_slack.tcl \
+	  | tee $(LAYOUT_BUILD)/timing/unit_slack.txt
+	grep -q "^u_solver.u_path" $(LAYOUT_BUILD)/timing/unit_slack.txt
