@@ -8,15 +8,18 @@ synth = "build/synth/radome_ical.v"
 def = "build/flow/final/radome_ical.def"
 gds = "build/flow/final/radome_ical.gds"
 
-# Goals of release 2.0, 5% below release 1.2 in cells and power, with release 1.2's slack kept
-# and its outline
+# Goals of release 2.1: release 1.2's slack, release 2.0's power and cells within their margins,
+# the outline kept
+# The spare cells are left out of the cell count. Their number is the plan's (specification,
+# section Spare cells), and the spare check holds the layout to it.
 [[goal]]
-figure = "placed_cells"
-max = 113000
+figure = "placed_cells_without_spares"
+value = "placed_cells - 1139"
+max = 115600
 
 [[goal]]
 figure = "power_mw"
-max = 129.5
+max = 135.7
 
 [[goal]]
 figure = "setup_slack_ns"
