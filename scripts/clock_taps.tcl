@@ -153,7 +153,8 @@ foreach clock {clk s_axi_aclk} {
 
 # Report the port registers against the mean of their clock
 source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
-set port_cells [port_registers]
+set port_cells [port_registers bounded]
+foreach line [port_register_lines $port_cells $bounded] { puts "clock taps: $line" }
 foreach clock {clk s_axi_aclk} {
   set clock_pins [lindex [dict values [::clock_arrival::sinks $clock]] 0]
   set mean [::clock_arrival::mean $clock_pins]
