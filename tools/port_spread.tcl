@@ -32,8 +32,8 @@ set limit [expr {[info exists ::env(PORT_SPREAD_LIMIT)] ? $::env(PORT_SPREAD_LIM
 
 # Collect the registers that a port reaches or that drive a port
 source $::env(PROJECT_ROOT)/scripts/port_registers.tcl
-set registers [port_registers]
-puts "port spread: [dict size $registers] cells on port paths"
+set registers [port_registers bounded]
+foreach line [port_register_lines $registers $bounded] { puts "port spread: $line" }
 
 # Compare each with the mean arrival of its clock at each corner
 set worst 0.0
