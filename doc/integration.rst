@@ -115,7 +115,7 @@ chain, sized on the routed wires, matches the two insertion delays inside it.
      - 3.102 ns
      - 1.956 ns
      - 1.346 ns
-   * - ``clk`` port registers, from the mean (scan ports' registers included, run V3)
+   * - ``clk`` port registers, from the mean (435 registers, run V4)
      - -0.111 to +0.073 ns
      - -0.059 to +0.036 ns
      - -0.036 to +0.028 ns
@@ -123,6 +123,41 @@ chain, sized on the routed wires, matches the two insertion delays inside it.
      - 94 ps
      - 61 ps
      - 40 ps
+
+A port register is a register at the end of a path from an input that is timed against a
+clock, or a register that drives an output. This is the set that sign-off's port check counts,
+435 registers of ``clk`` and 106 of ``s_axi_aclk`` on release 2.0's layout, the scan ports'
+registers among them. The port spread and the clock report count the same set and print it
+with the registers that they leave out. The paths from ``rst_n`` and ``s_axi_aresetn`` are
+bounded by ``set_max_delay`` alone and take no budget from the clock, so a register that only a
+reset reaches carries no port budget. In the functional mode that leaves out three registers
+of the reset synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Register
+     - Clock
+     - Port
+     - Path
+   * - ``u_rst_clk.stage1_q``
+     - ``clk``
+     - ``rst_n``
+     - input buffer, six repeaters and the OR with ``test_mode`` to the clear pin
+   * - ``u_rst_clk.stage2_q``
+     - ``clk``
+     - ``rst_n``
+     - the same clear net
+   * - ``u_rst_axi.stage2_q``
+     - ``s_axi_aclk``
+     - ``s_axi_aresetn``
+     - input buffer and the OR with ``test_mode`` to the clear pin
+
+``u_rst_axi.stage1_q`` shares that clear net but still counts, because it is the head of scan
+chain 2 and ``scan_in[2]`` reaches it on a path timed against ``clk``. In the shift mode the
+resets reach every register through the test-mode bypass, and the same 435 and 106 registers
+count.
 
 On sign-off's parasitics at the slow corner, ``clk`` reaches its registers 0.164 ns earlier
 than in release 1.2 (3.386 ns) and ``s_axi_aclk`` 0.144 ns later (2.963 ns), because the tree
