@@ -55,20 +55,26 @@ export PLACE_REGION_BAND ?= 20
 export PLACE_REGION_STATS ?= 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 # Spare cells
-# Groups of spare cells go in after global placement, on a uniform base of at most SPARE_PITCH um
+# Groups of spare cells go in after scan stitching, on a uniform base of at most SPARE_PITCH um
 # and at the registers of the units where fixes are likely (specification, section Spare cells).
-# Every group holds SPARE_CELLS, its inputs tied low, and a tie-high cell left open.
-export SPARE_PITCH = 300
-export SPARE_MACRO_HALO = 10
+# Every group holds SPARE_CELLS, their inputs tied low but for SPARE_TIE_HIGH_PINS, which join
+# the group's tie-high cell.
+export SPARE_PITCH = 200
+export SPARE_DISTANCE_P95 = 160
+export SPARE_MACRO_HALO = 40
 export SPARE_TIE_FANOUT = 8
-export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
-  sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_nand2_1 \
+  sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 \
+  sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+export SPARE_TIE_HIGH_PINS = SET_B
 SPARE_LANES = 0 1 2 3 4 5 6 7
 export SPARE_UNITS = regs_axi:u_regs.*:s_axi_aclk regs_clk:u_regs.*:clk epoch:u_epoch.*:clk \
   link:u_link.*:clk link_fifo:u_link.u_fifo*:clk \
   solver_control:u_solver.u_sched*,u_solver.u_window*,u_solver.u_intake*:clk \
+  snapshot:u_snapshot.*:clk \
   $(foreach lane,$(SPARE_LANES),lane$(lane)_stats:g_lane?$(lane)?.u_stats.*:clk \
-    lane$(lane)_flags:g_lane?$(lane)?.u_correct.*full_q*:clk)
+    lane$(lane)_source_flag:g_lane?$(lane)?.u_correct.src_full_q*:clk \
+    lane$(lane)_result_flag:g_lane?$(lane)?.u_correct.cor_full_q*:clk)
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
@@ -91,7 +97,6 @@ export TNS_END_PERCENT = 100
 # and the same 86 ps of slew at the registers on the same placement (runs T1 to T9).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 250 -no_inverters
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
 # Repair after the tree
@@ -137,8 +142,9 @@ export ECO_SETUP_MARGIN = 0.5
 # margin of 0.05 (runs h05 and h10). The SRAM clock pins and the paths between the clocks take
 # more (flow/repair_hold_margins.tcl).
 export ECO_HOLD_MARGIN = 0.15
-export ECO_SRAM_HOLD_MARGIN = 0.08
+export ECO_SRAM_HOLD_MARGIN = 0.11
 export ECO_CROSSING_HOLD_MARGIN = 0.04
+export ECO_PORT_HOLD_MARGIN = 0.06
 export ECO_MAX_SLEW = 0.75
 # The repair costs the wires near its target at 1.12 times their capacitance, as sign-off times the
 # slow corner (tools/routed_repair.tcl).

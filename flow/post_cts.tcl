@@ -25,16 +25,6 @@ proc sink_count {net} {
   return $count
 }
 
-# Hold the spare flops again
-set spare_flops 0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    incr spare_flops
-  }
-}
-puts "spares: $spare_flops spare flops held again"
-
 # Read the constraints again
 # With the tree built the port budgets take a reference pin at the mean clock arrival.
 set ::clock_tree_built 1

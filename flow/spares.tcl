@@ -72,14 +72,13 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Group sites of the units
-# Each unit's group goes to the mean place of its registers on the named clock, as global placement
-# left them.
+# Each unit's group goes to the median place of its registers on the named clock, as global
+# placement left them.
 foreach entry $::env(SPARE_UNITS) {
   lassign [split $entry :] name patterns clock
   set patterns [split $patterns ,]
-  set count 0
-  set sum_x 0
-  set sum_y 0
+  set xs {}
+  set ys {}
   foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
     set plain [string map {\\ {}} [$inst getName]]
@@ -90,22 +89,23 @@ foreach entry $::env(SPARE_UNITS) {
     if {!$matched} continue
     if {[spare_clock_port [[$inst findITerm CLK] getNet]] ne $clock} continue
     set box [$inst getBBox]
-    incr count
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+  set count [llength $xs]
   if {!$count} { error "spares: no registers of $patterns on $clock for group $name" }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set x [lindex [lsort -integer $xs] [expr {$count / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {$count / 2}]]
   lappend sites [list $name {*}[spare_clear_of_macros $x $y]]
-  puts [format "spares: group %s at (%.1f, %.1f) um, mean of %d registers" $name \
+  puts [format "spares: group %s at (%.1f, %.1f) um, median of %d registers" $name \
     [expr {double($x) / $unit_um}] [expr {double($y) / $unit_um}] $count]
 }
 
 # Insert each group
 # The cells of a group are laid side by side in two rows about its site, and detailed placement
 # legalizes them with the rest. Inputs are tied low in sets of at most SPARE_TIE_FANOUT pins, one
-# tie cell a set, and a tie-high cell is left open for a fix that needs a 1.
+# tie cell a set. The tie-high cell holds the set input of the second flop inactive and gives a
+# fix its 1.
 set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -124,13 +124,23 @@ foreach site $sites {
     incr index
   }
 
-  # Tie every input low
+  # Tie every input low but the high pins
+  set high [odb::dbInst_create $block $tie_high "spare_${group}_tiehi_0"]
+  set high_net [odb::dbNet_create $block "spare_${group}_high_0"]
+  [$high findITerm L_HI] connect $high_net
+  incr ties
   set pins {}
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend pins $iterm }
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in $::env(SPARE_TIE_HIGH_PINS)} {
+        $iterm connect $high_net
+      } else {
+        lappend pins $iterm
+      }
     }
   }
+  $high_net setDoNotTouch 1
   set tie_index 0
   for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
     set tie [odb::dbInst_create $block $tie_low "spare_${group}_tielo_$tie_index"]
@@ -142,8 +152,7 @@ foreach site $sites {
     incr tie_index
     incr ties
   }
-  lappend cells [odb::dbInst_create $block $tie_high "spare_${group}_tiehi_0"]
-  incr ties
+  lappend cells $high
 
   # Lay the cells about the site
   set total 0
