@@ -15,3 +15,22 @@ set hold [expr {0.05 + $::env(ECO_CROSSING_HOLD_MARGIN)}]
 set_clock_uncertainty -hold $hold -from [get_clocks clk] -to [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold $hold -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 puts [format "hold margins: %.3f ns between clk and s_axi_aclk" $hold]
+
+# Widen it at the registers behind the data inputs
+# The input ports' short paths into their registers (adc_data into in_q, s_axi_wdata into w_data)
+# read 0.05 to 0.06 ns less hold at sign-off's fast corner than the repair's 0.15 ns, at 0.094 to
+# 0.118 ns in run S1. Their clock pins alone get the extra margin.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+set pins {}
+foreach end [find_timing_paths -from $inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  if {![$end is_check]} continue
+  set cell [[$end pin] instance]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+    if {$pin ni $pins} { lappend pins $pin }
+  }
+}
+if {![llength $pins]} { error "hold margins: no registers behind the data inputs" }
+set hold [expr {0.05 + $::env(ECO_PORT_HOLD_MARGIN)}]
+set_clock_uncertainty -hold $hold $pins
+puts [format "hold margins: %d clock pins behind the data inputs at %.3f ns of hold uncertainty" [llength $pins] $hold]
