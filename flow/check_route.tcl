@@ -68,7 +68,21 @@ foreach inst [$block getInsts] {
 }
 puts "route check: [expr {[llength $boxes] / 2}] macros, $illegal faults"
 
-if {$markers || $unrouted || $unconnected || $illegal} {
-  error "route check: $markers router markers, $unrouted unrouted nets, $unconnected unconnected supply pins and $illegal macro faults"
+# Check that every spare and tie net of the spares still carries dont_touch
+# The mark is not written to the DEF, so the spare check on the final DEF cannot read it.
+set spares 0
+set unmarked 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {![string match spare_* [$object getName]]} continue
+  incr spares
+  if {![$object isDoNotTouch]} {
+    incr unmarked
+    if {$unmarked <= 20} { puts "route check: [$object getName] is not dont_touch" }
+  }
+}
+puts "route check: $spares spare cells and tie nets, $unmarked without dont_touch"
+
+if {$markers || $unrouted || $unconnected || $illegal || $unmarked} {
+  error "route check: $markers router markers, $unrouted unrouted nets, $unconnected unconnected supply pins, $illegal macro faults and $unmarked spares without dont_touch"
 }
 puts "route check: passed"

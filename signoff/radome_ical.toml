@@ -124,6 +124,14 @@ says = "irq has no wire"
 needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
 release = true
 
+[[fault]]
+name = "routed_database_unmarked_spare"
+build = "make -f Makefile -f tests/faults/faults.mk fault_unmark_spare THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb eco_check THREADS=4"
+says = "spare_base_0_00_sdfrbpq_1_0 is not dont_touch"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
 # Hand-off views, committed as built
 [[rebuilt]]
 committed = "views/radome_ical.lef"
