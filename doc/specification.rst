@@ -920,7 +920,7 @@ each hook.
      - the frozen outline, the SRAM places and the pins, the scan flop swap, the power grid
    * - Placement
      - the fence of the SRAM port registers during global placement, scan stitching by
-       location after it and the spare cell groups (from release 2.1), the ``scan_en`` tree built again at the resize step, and setup repair
+       location after it with the spare cell groups after that (from release 2.1), the ``scan_en`` tree built again at the resize step, and setup repair
        with ideal clocks once the placement is resized, so that the stages after it repair
        little
    * - Clock tree
@@ -977,11 +977,12 @@ Kinds of cells
 
 The kinds follow from the changes that a metal-only fix of this block must make: a new
 register bit with its next-state and enable logic, an inverted or gated control term, a mux on
-a data bit and a stronger driver for a longer wire. Every group holds the same cells.
+a data bit and a stronger driver for a longer wire. A fix also needs a delay where a new path
+is short, and a diode where a new wire is long. Every group holds the same cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 12 14 44
+   :widths: 24 8 12 14 42
 
    * - Cell
      - Count
@@ -993,16 +994,21 @@ a data bit and a stronger driver for a longer wire. Every group holds the same c
      - 63.50
      - 720.8
      - a register bit, the block's own scan flop with an asynchronous reset
+   * - ``sg13g2_sdfbbp_1``
+     - 1
+     - 63.50
+     - 815.8
+     - a second bit, a bit that resets to 1 (``SET_B``), or one that needs ``Q_N``
    * - ``sg13g2_mux2_1``
      - 2
      - 36.29
      - 492.7
-     - the enable of that bit (the hold mux), or a mux on a data bit
+     - the enable of a bit (the hold mux), or a mux on a data bit
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
      - 29.03
      - 328.3
-     - a gated control term, or the next-state term of the bit
+     - a gated control term, or the next-state term of a bit
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1 each
      - 18.14
@@ -1023,55 +1029,73 @@ a data bit and a stronger driver for a longer wire. Every group holds the same c
      - 14.52
      - 337.4
      - a stronger driver of a long net, or a repeater of a fix that spans several groups
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.33
+     - 399.9
+     - hold delay on a new short path (0.27 ns at the fast corner)
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5.44
+     - 4.3
+     - a diode for a long new wire into a gate
    * - ``sg13g2_tielo``
-     - 4
-     - 29.03
-     - 231.4
-     - the ties of the group's 29 inputs, at most 8 pins each
+     - 5
+     - 36.29
+     - 289.2
+     - the ties of the group's 36 low inputs, at most 8 pins each
    * - ``sg13g2_tiehi``
      - 1
      - 7.26
      - 58.1
-     - a spare constant 1, output open
+     - the tie of ``SET_B``, and a 1 for a fix that needs one
    * - Group
-     - 17
-     - 219.54
-     - 2,720.6
+     - 21
+     - 312.08
+     - 3,998.3
      -
 
-Areas are from the kit's LEF and leakage from the typical library (1.20 V, 25 C). The flop is
-the only scan flop of a group. A group's cells can build a new register bit with an enable
-(flop, mux and one gate), or two inverted or gated terms and a mux, in one fix.
+Areas are from the kit's LEF and leakage from the typical library (1.20 V, 25 C). The two flops
+are the only scan flops of a group. With them a group can build a field of two bits with their
+enables (two flops, two muxes), or a register bit and two inverted or gated terms, in one fix.
+The second flop has a set input, so a bit that resets to 1 needs no inverters.
 
 A used spare flop needs a clock, a reset and a decision on scan:
 
 - Clock. The fix cuts the tie of ``CLK`` and joins it to a leaf net of the clock tree of the
-  needed clock (``clk`` or ``s_axi_aclk``), or to the output of the unit's clock gate where the
-  bit is gated. The leaf must drive fewer than 8 sinks, since the kit's fanout limit of 8 holds
-  on clock nets. The new sink adds one pin of load to the leaf, and its skew follows the leaf.
-- Reset. ``RESET_B`` is cut from its tie and joined to a leaf of the domain's synchronized
-  reset (``rst_clk_n`` or the register bus reset) with fewer than 8 sinks. A bit that resets to 1
-  takes the group's inverter on ``D`` and on ``Q``.
+  needed clock (``clk`` or ``s_axi_aclk``), below the unit's clock gate where the bit is gated,
+  so that it sits at the level of its neighbours. The leaf must drive fewer than 8 sinks, since
+  the kit's fanout limit of 8 holds on clock nets. The wire to the flop loads the leaf, so the
+  fix must time the leaf's other sinks again and the clock slew at every corner. A leaf near
+  the group is the one to take, because a long wire on a leaf of ``buf_2`` delays all its sinks.
+- Reset. ``RESET_B`` is cut from its tie and joined to the reset net of the registers that the
+  fix sits beside and that its RTL change names, such as ``config_rst_n`` for a ``CTRL`` bit,
+  ``cross_rst_n`` for the stretchers or a lane's own reset for its flags. The leaf must drive
+  fewer than 8 pins.
+- Hold. A new path between neighbouring flops can miss hold at the fast corner, and a metal fix
+  can add no cell, so the group's delay cell goes on it.
 - Scan. A used flop stays off the scan chains, with ``SCE`` and ``SCD`` still tied low, so it
   captures ``D`` in both modes. The chains keep their lengths and the test program treats the
   bit as a non-scan register, which loses only that bit's faults. Where the bit must be
   scanned, the fix cuts one hop of a nearby chain of the same clock, takes it through ``SCD``
   and ``Q`` of the spare and joins ``SCE`` to a leaf of the ``scan_en`` tree. That chain grows
-  by one bit, and the chain list for the tester changes with it.
+  by one bit, and the chain list for the tester changes with it. Such a hop usually needs the
+  delay cell as well.
 
-An unused spare flop has every input tied low, ``CLK`` included. It is held in reset, it is no
-sink of the clock tree and it has no switching power.
+An unused spare flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, and the
+second flop's ``SET_B`` high. Both are held in reset, are no sinks of the clock tree and have no
+switching power, and in a four-state simulation their outputs are 0 from the start.
 
 Where the groups go
 -------------------
 
 Faults are most likely in control: the register file, epoch control, the link, the solver's
-control and the flags and statistics of each lane. Those units get a group of their own at the
-mean place of their registers, and a uniform base covers the rest of the core.
+control, the snapshot control and the flags and statistics of each lane. Those units get a
+group of their own at the median place of their registers, and a uniform base covers the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 44 12 24
+   :widths: 24 42 12 22
 
    * - Group
      - Registers (instance names)
@@ -1093,68 +1117,99 @@ mean place of their registers, and a uniform base covers the rest of the core.
      - ``u_solver.u_sched``, ``u_window`` and ``u_intake``
      - ``clk``
      - 1
-   * - ``laneK_stats``, ``laneK_flags``
-     - ``g_lane[K].u_stats``, and the full-scale flags ``g_lane[K].u_correct.*full_q``
+   * - ``snapshot``
+     - ``u_snapshot``
+     - ``clk``
+     - 1
+   * - ``laneK_stats``
+     - ``g_lane[K].u_stats``
+     - ``clk``
+     - 8
+   * - ``laneK_source_flag``, ``laneK_result_flag``
+     - the full-scale flags ``g_lane[K].u_correct.src_full_q`` and ``cor_full_q``, which lie
+       beside ``dist_q`` and ``cor_q``, up to 1 mm apart
      - ``clk``
      - 16
    * - ``base_R_CC``
-     - the core cut into 15 x 3 equal cells of 282.24 um, a group at each centre
+     - the core cut into 22 x 5 equal cells of 192.44 x 169.34 um, a group at each centre
      - any
-     - 45
+     - 110
 
-A base site that falls on an SRAM or within 10 um of it moves to the nearest side of that SRAM.
-The unit groups are placed from the global placement, which is the first time that the
-registers have places. In all, the layout holds 67 groups, 804 spare gates and 335 tie cells,
-1,139 cells of 14,710 um2. That is 0.78% of release 2.0's cell area of 1.877 mm2, and their
-leakage is 0.18 uW at the typical corner, since every input is static.
+A site that falls on an SRAM or within 40 um of it, the halo of its pin edge, moves to the
+nearest side of that SRAM clear of the halo. The unit groups are placed from the global
+placement, which is the first time that the registers have places, and the median keeps a unit
+whose registers form two clusters from landing between them. In all, the layout holds 141
+groups, 2,115 spare gates and 846 tie cells, 2,961 cells of 44,003 um2. That is 2.34% of release
+2.0's cell area of 1.877 mm2, and their leakage is 0.56 uW at the typical corner, since every
+input is static. The cells are left out of the goal on placed cells.
 
 Pitch
 -----
 
-A fix puts a spare between a driver and its loads, so the path gains a wire from the driver
-to the spare, the spare itself and a wire back. The table gives the delay that this adds at
-the slow corner when the driver is the block's weakest register output (``sg13g2_sdfrbpq_1``)
-and each wire is ``d`` long. Wires are the platform's signal estimate at 1.12 times its
-capacitance (0.194 fF/um and 2.07 ohm/um), as sign-off times the slow corner, and the
+A fix puts a spare between a driver and its loads, so the path gains a wire from the driver to
+the spare, the spare itself and a wire back. The table gives the delay that this adds at the
+slow corner for two drivers, the block's register output (``sg13g2_sdfrbpq_1``) and the
+weakest gates that drive its control nets (``sg13g2_nor2_1`` and ``sg13g2_a21oi_1``, which give
+the same figures), with each wire ``d`` long. Wires are the platform's signal estimate at 1.12
+times its capacitance (0.194 fF/um and 2.07 ohm/um), as sign-off times the slow corner, and the
 figures are read from the kit's slow tables (``scripts/spare_pitch.py``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 16 17 17 17 17
 
-   * - Spare
-     - 100 um
+   * - Driver
+     - Spare
+     - 150 um
+     - 180 um
      - 200 um
-     - 250 um
      - 300 um
-     - 350 um
-     - 400 um
-   * - ``nand2_1``
-     - 0.37 ns
+   * - register
+     - ``nand2_1``
+     - 0.51 ns
+     - 0.60 ns
      - 0.66 ns
+     - 0.95 ns
+   * - register
+     - ``xor2_1``
+     - 0.66 ns
+     - 0.75 ns
      - 0.81 ns
-     - 0.95 ns
-     - 1.10 ns
-     - 1.25 ns
-   * - ``mux2_1``
-     - 0.42 ns
-     - 0.63 ns
-     - 0.74 ns
-     - 0.84 ns
-     - 0.95 ns
-     - 1.05 ns
-   * - ``buf_4``
-     - 0.31 ns
-     - 0.48 ns
-     - 0.56 ns
-     - 0.64 ns
+     - 1.12 ns
+   * - ``nor2_1``
+     - ``nand2_1``
      - 0.73 ns
-     - 0.81 ns
+     - 0.86 ns
+     - 0.95 ns
+     - 1.39 ns
+   * - ``nor2_1``
+     - ``a21oi_1``
+     - 0.80 ns
+     - 0.94 ns
+     - 1.03 ns
+     - 1.49 ns
+   * - ``nor2_1``
+     - ``xor2_1``
+     - 0.86 ns
+     - 0.98 ns
+     - 1.07 ns
+     - 1.48 ns
+   * - ``nor2_1``
+     - ``mux2_1``
+     - 0.71 ns
+     - 0.82 ns
+     - 0.88 ns
+     - 1.19 ns
+   * - ``nor2_1``
+     - ``buf_4``
+     - 0.59 ns
+     - 0.68 ns
+     - 0.73 ns
+     - 1.01 ns
 
 The budget of a fix is 1.0 ns. In every unit that has a group of its own, the median register
-has more than 1.0 ns of setup slack at the slow corner in release 2.0 (run S0). The share below
-1.0 ns is largest in the snapshot ports and the lanes' filters, where a fix would take the
-nearest ``buf_4`` as its driver.
+has more than 1.0 ns of setup slack at the slow corner in release 2.0 (run S0), and the share
+below 1.0 ns is what a fix there cannot reach at the worst distance.
 
 .. list-table::
    :header-rows: 1
@@ -1169,63 +1224,94 @@ nearest ``buf_4`` as its driver.
      - 712
      - 0.377
      - 2.819
-     - 154
+     - 154 (22%)
    * - ``u_epoch``
      - 323
      - 0.412
      - 1.701
-     - 94
+     - 94 (29%)
    * - ``u_link``
      - 1,005
      - 0.231
      - 3.814
-     - 147
+     - 147 (15%)
    * - solver control
      - 308
      - 1.044
      - 2.290 to 2.471
      - 0
+   * - ``u_snapshot``
+     - 310
+     - 0.276
+     - 0.438
+     - 203 (65%)
    * - lane statistics
      - 3,479
      - 0.305
      - 3.792
-     - 351
+     - 351 (10%)
    * - lane flags
      - 16
      - 2.303
      - 3.119
      - 0
+   * - lane filters (``g_lane[K].u_correct``)
+     - 2,500
+     - 0.454
+     - 1.245
+     - 628 (25%)
 
-A gate 300 um away each way adds 0.95 ns, so the pitch is 300 um. With the core cut into cells
-of 282.24 um, every point of the core lies within 282 um of a base group (half a cell each
-way), and the 95th percentile of that distance over a uniform spread of registers is
-1.684 x 141.12 = 238 um. The bounds on the final layout are therefore a worst distance of 300 um
-and a 95th percentile of 240 um from every register to a group of each kind.
+The worst pair of a weak driver and a spare stays within 1.0 ns up to 181 um, so the base cells
+may be no wider or taller than 200 um. Cut so, every point of the core lies within 96.22 +
+84.67 = 181 um of a base group, and the 95th percentile of that distance over a uniform spread
+of registers is 180.89 - (0.1 x 96.22 x 84.67)^0.5 = 152 um. The bounds on the final layout
+are a worst distance of 200 um and a 95th percentile of 160 um from every register to a group
+of each kind. Where the slack of the fixed path is below 1.0 ns, the fix must find a group
+nearer than the worst distance, or it cannot be made in metal.
 
-A fix that crosses the strip, such as a lane's flag into the register file 1.2 to 2.8 mm away,
-cannot be made with one spare. It takes a ``buf_4`` of each group along the way, about
-0.64 ns for every 300 um, so it fits only on the register bus side, whose ``s_axi_aclk`` period
-is 12.5 ns, or on a signal that the specification already treats as quasi-static.
+Metal-only fixes of the filter datapath are out of scope. Its stages keep 0.32 to 0.57 ns of
+setup slack at their worst (stage table), and within 0.32 ns a NAND gate reaches only about
+75 um, which about one register in seven has. Fixes on its quasi-static nets, such as the
+coefficient and select nets that change only at an epoch, remain possible.
+
+A fix that crosses the strip, such as a lane's flag into the register file 1.5 to 3.5 mm away,
+cannot be made with one spare. It takes the ``buf_4`` of each group along the way as a line of
+repeaters, about 0.26 ns for every 280 um, so 2.6 ns over 2.8 mm, and it uses up the driver of
+ten groups or more. A path from ``clk`` into ``s_axi_aclk`` is timed at 6.25 ns, so such a fix
+fits only where the path already has that much slack, as the flags' path into the stretchers
+has (2.58 ns in release 1.2).
 
 Ties and holding
 ----------------
 
-Every spare input is tied low on a net of its own group, with at most 8 pins on a tie cell.
-Signal routes start at Metal2, so each tie reaches its pins through Metal2 and Via1, where a
-fix can cut it without touching the base layers. The group's tie-high cell gives a 1 to a fix
-that needs one, such as a NAND gate used as an inverter. Every spare output is open.
+Every spare input is tied on a net of its own group, with at most 8 pins on a tie cell. Signal
+routes start at Metal2, so each tie reaches its pins through Metal2 and Via1, where a fix can cut
+it without touching the base layers. The tie-high net holds ``SET_B`` and gives a 1 to a fix
+that needs one, such as a NAND gate used as an inverter. Every spare output is open. The flow
+splits shared ties of the synthesized netlist at the floorplan, before the spares exist, so
+their ties stay as inserted.
 
-The spares are inserted by a script after global placement (``flow/spares.tcl``) and
-legalized by detailed placement with the other cells. They and their tie nets are marked
-dont_touch, so no repair removes, resizes or buffers them. The spare flops lose the mark only
-during the tree step, since the tree builder can stop on a dont_touch flop, and get it back
-before the repair after the tree. A spare flop's ``CLK`` is on a tie net, so the tree builder
-never counts it as a sink.
+The spares are inserted by a script after scan stitching (``flow/spares.tcl``), so no chain
+takes a spare flop, and legalized by detailed placement with the other cells. They and their
+tie nets are marked dont_touch from then on, so no repair removes, resizes or buffers them. A
+spare flop's ``CLK`` is on a tie net, so the tree builder never counts it as a sink. The mark
+is not written to the DEF, so the routed database check reads it on the database.
 
 The project's spare check reads the final DEF. It counts the spares by kind and group, checks
-every tie and open output and the marks above, and measures the distance from every register
-to the nearest group of each kind against the bounds. The floorplan check holds the same
-bounds on the placed design in CI.
+every tie and open output and the places, and measures the distance from every register to
+the nearest group of each kind against the bounds. The floorplan check holds the same bounds on
+the placed design in CI.
+
+Using a spare
+-------------
+
+A later release that uses the spares works on release 2.1's routed database as a metal-only
+ECO. Every cell is locked, fill and spares stay where they are, and only the cut ties and new
+wires are routed. That ECO has its own sign-off configuration with a [frozen] table over the
+cells and the base layers, and it compares the GDS's base layers with release 2.1's. The spare
+list of the hand-off views (instance, group, master, place and tie net) is the record of what
+is free, and the ECO marks each spare that it uses there. The spare check then leaves the used
+spares out of its tie and open-output rules.
 
 Saturation status of release 1.2
 ================================

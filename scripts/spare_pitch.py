@@ -65,29 +65,33 @@ def pin_cap(cell, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--distances", default="100 200 250 300 350 400 500")
+    parser.add_argument("--distances", default="100 150 200 250 300")
     args = parser.parse_args()
     with open(LIBRARY) as handle:
         text = handle.read()
-    flop = cell_text(text, "sg13g2_sdfrbpq_1")
     delays = ["cell_rise", "cell_fall"]
     slews = ["rise_transition", "fall_transition"]
-    base = lookup(flop, "Q", "CLK", delays, CLOCK_SLEW_NS, LOCAL_LOAD_PF)
 
-    # Register, wire of d to the spare, spare, wire of d to the load
-    print("spare  distance_um  added_ns  register_ns  spare_ns  wire_ns  slew_ns")
-    for name, output, source in [("nand2_1", "Y", "A"), ("mux2_1", "X", "A0"), ("buf_4", "X", "A")]:
-        spare = cell_text(text, f"sg13g2_{name}")
-        load_in = pin_cap(spare, source)
-        for distance in [float(d) for d in args.distances.split()]:
-            wire = WIRE_PF_PER_UM * distance
-            register = lookup(flop, "Q", "CLK", delays, CLOCK_SLEW_NS, wire + load_in) - base
-            slew = lookup(flop, "Q", "CLK", slews, CLOCK_SLEW_NS, wire + load_in)
-            gate = lookup(spare, output, source, delays, slew, wire + LOCAL_LOAD_PF)
-            out_slew = lookup(spare, output, source, slews, slew, wire + LOCAL_LOAD_PF)
-            rc = 2 * 0.38 * WIRE_KOHM_PER_UM * WIRE_PF_PER_UM * distance ** 2
-            print(f"{name:7} {distance:11.0f} {register + gate + rc:9.3f} {register:12.3f} "
-                  f"{gate:9.3f} {rc:8.3f} {max(slew, out_slew):8.2f}")
+    # Driver of the tapped net, wire of d to the spare, spare, wire of d to the load
+    drivers = [("sdfrbpq_1", "Q", "CLK"), ("nor2_1", "Y", "A"), ("a21oi_1", "Y", "A1")]
+    spares = [("nand2_1", "Y", "A"), ("nor2_1", "Y", "A"), ("a21oi_1", "Y", "A1"), ("xor2_1", "X", "A"),
+              ("mux2_1", "X", "A0"), ("buf_4", "X", "A")]
+    print("driver     spare    distance_um  added_ns  driver_ns  spare_ns  wire_ns  slew_ns")
+    for driver_name, driver_out, driver_in in drivers:
+        driver = cell_text(text, f"sg13g2_{driver_name}")
+        base = lookup(driver, driver_out, driver_in, delays, CLOCK_SLEW_NS, LOCAL_LOAD_PF)
+        for name, output, source in spares:
+            spare = cell_text(text, f"sg13g2_{name}")
+            load_in = pin_cap(spare, source)
+            for distance in [float(d) for d in args.distances.split()]:
+                wire = WIRE_PF_PER_UM * distance
+                added = lookup(driver, driver_out, driver_in, delays, CLOCK_SLEW_NS, wire + load_in) - base
+                slew = lookup(driver, driver_out, driver_in, slews, CLOCK_SLEW_NS, wire + load_in)
+                gate = lookup(spare, output, source, delays, slew, wire + LOCAL_LOAD_PF)
+                out_slew = lookup(spare, output, source, slews, slew, wire + LOCAL_LOAD_PF)
+                rc = 2 * 0.38 * WIRE_KOHM_PER_UM * WIRE_PF_PER_UM * distance ** 2
+                print(f"{driver_name:10} {name:8} {distance:11.0f} {added + gate + rc:9.3f} {added:10.3f} "
+                      f"{gate:9.3f} {rc:8.3f} {max(slew, out_slew):8.2f}")
 
 
 if __name__ == "__main__":
