@@ -44,6 +44,11 @@ ECO_GROUPS = [
 RELEASED = ("released cells", 0xD9D9D9)
 ECO_MARK = 8.0
 
+# Spare cell groups, drawn as one mark a group over the units
+SPARE = re.compile(r"^spare_(.+)_(sdfrbpq_1|mux2_1|nand2_1|nor2_1|inv_2|a21oi_1|o21ai_1|xor2_1|buf_4|tielo|tiehi)_\d+$")
+SPARE_MARK = 30.0
+SPARE_COLOUR = 0x000000
+
 # Sizes in micrometres
 TEXT = 36.0
 PIN_TICK = 24.0
@@ -235,6 +240,15 @@ def main():
 
     # Find the standard cells and the macros, leaving out fill and antenna diodes
     cells = [c for c in design["components"] if masters[c[1]]["class"] in CELL_CLASSES]
+
+    # Take the spare cells out of the units and find each group's centre
+    spare_groups = {}
+    for cell in cells:
+        match = SPARE.match(cell[0])
+        if match:
+            spare_groups.setdefault(match.group(1), []).append(cell)
+    cells = [cell for cell in cells if not SPARE.match(cell[0])]
+    log(f"{sum(len(group) for group in spare_groups.values())} spare cells in {len(spare_groups)} groups")
     macros = [c for c in design["components"] if masters[c[1]]["class"].startswith("BLOCK")]
     log(f"{len(cells)} standard cells and {len(macros)} macros")
     if not cells or not macros:
@@ -284,6 +298,15 @@ def main():
         if args.highlight and number < len(groups):
             box = db.Box(box.center().x - mark, box.center().y - mark, box.center().x + mark, box.center().y + mark)
         top.shapes(unit_layers[number]).insert(box)
+
+    # Mark each spare group at the centre of its cells
+    spare_layer = layout.layer(60, 0)
+    mark = round(SPARE_MARK * UM / 2)
+    for group in spare_groups.values():
+        boxes = [cell_box(cell, masters, scale) for cell in group]
+        x = sum(box.center().x for box in boxes) // len(boxes)
+        y = sum(box.center().y for box in boxes) // len(boxes)
+        top.shapes(spare_layer).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
 
     # Outline the macros and name them by instance
     for macro in macros:
@@ -337,7 +360,11 @@ def main():
     swatch = round(TEXT * UM)
     first_row = die[1] - gap - 2 * swatch - row
     labels = [label for label, _, _ in groups] + [other[0]]
-    for number, (label, layer) in enumerate(zip(labels, unit_layers)):
+    legend_layers = list(unit_layers)
+    if spare_groups:
+        labels.append(f"spare groups ({len(spare_groups)})")
+        legend_layers.append(spare_layer)
+    for number, (label, layer) in enumerate(zip(labels, legend_layers)):
         x = die[0] + (number % LEGEND_COLUMNS) * column
         y = first_row - (number // LEGEND_COLUMNS) * row
         top.shapes(layer).insert(db.Box(x, y, x + swatch * 3 // 2, y + swatch))
@@ -360,6 +387,7 @@ def main():
     styles += [(unit_layers[-1], other[1], other[1], 0)]
     styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(unit_layers, groups)]
     styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(group_layers, PORT_GROUPS)]
+    styles += [(spare_layer, SPARE_COLOUR, 0xFFFFFF, 1)]
     for layer, fill, frame, width in styles:
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layer).layer}/0@1"
