@@ -10,11 +10,11 @@ gds = "build/flow/final/radome_ical.gds"
 
 # Goals of release 2.1: release 1.2's slack, release 2.0's power and cells within their margins,
 # the outline kept
-# The spare cells are left out of the cell count. Their number is the plan's (specification,
+# The 2,961 spare cells are left out of the cell count. Their number is the plan's (specification,
 # section Spare cells), and the spare check holds the layout to it.
 [[goal]]
 figure = "placed_cells_without_spares"
-value = "placed_cells - 1139"
+value = "placed_cells - 2961"
 max = 115600
 
 [[goal]]
