@@ -7,6 +7,8 @@ import re
 import statistics
 import sys
 
+from layout_files import config_value, read_lef, statements
+
 # Targets of the plan
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.002
@@ -74,43 +76,6 @@ def note(text):
     print("check_floorplan: " + text)
 
 
-def statements(path, section):
-    # Yield the statements of one DEF section, each joined onto one line
-    inside = False
-    text = []
-    with open(path) as handle:
-        for line in handle:
-            if not inside:
-                if line.startswith(section + " "):
-                    inside = True
-                continue
-            if line.startswith("END " + section):
-                return
-            text.append(line.strip())
-            if line.rstrip().endswith(";"):
-                yield " ".join(text)
-                text = []
-
-
-def read_lef(paths):
-    sizes, directions, pins = {}, {}, {}
-    for path in paths:
-        with open(path) as handle:
-            body = handle.read()
-        for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", body, re.S | re.M):
-            name, text = macro.group(1), macro.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)))
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
-                kind = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                directions[(name, pin.group(1))] = kind.group(1) if kind else "INOUT"
-                rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
-                if rects and not pin.group(1).endswith("!"):
-                    pins.setdefault(name, []).append(tuple(map(float, rects[0])))
-    return sizes, directions, pins
-
-
 def pin_edge(master_pins, size):
     # The long edge that holds the signal pins, in the macro's own frame
     ys = [(rect[1] + rect[3]) / 2 for rect in master_pins]
@@ -141,15 +106,6 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def config_value(path, name):
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*(?:export\s+)?%s\s*[:?]?=\s*(.*?)\s*$" % name, line)
-            if found:
-                return found.group(1)
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -161,7 +117,7 @@ def main():
     lefs = [os.path.join(args.platform, "lef", "sg13g2_stdcell.lef"),
             os.path.join(args.platform, "lef", SNAP_SRAM + ".lef"),
             os.path.join(args.platform, "lef", SOLVER_SRAM + ".lef")]
-    sizes, directions, macro_pins = read_lef(lefs)
+    sizes, directions, macro_pins, _ = read_lef(lefs)
     note("reading %s" % args.def_file)
     unit = 1000.0
     die = None
