@@ -59,10 +59,18 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 # and at the registers of the units where fixes are likely (specification, section Spare cells).
 # Every group holds SPARE_CELLS, its inputs tied low, and a tie-high cell left open.
 export SPARE_PITCH = 300
+# A uniform grid of 282.24 um cells leaves 95% of the core within 1.684 x 141.12 = 238 um of its
+# centre, so the 95th percentile of the registers' distance to a group is held to 240 um.
+export SPARE_DISTANCE_P95 = 240
 export SPARE_MACRO_HALO = 10
 export SPARE_TIE_FANOUT = 8
 export SPARE_CELLS = sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+# Kind of fix that each spare serves: a register bit, its next-state or enable logic and a data
+# mux, an inverted or gated control term, a stronger driver, and a constant
+export SPARE_KINDS = register:sg13g2_sdfrbpq_1 mux:sg13g2_mux2_1 \
+  control:sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_inv_2,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_xor2_1 \
+  driver:sg13g2_buf_4 constant:sg13g2_tielo,sg13g2_tiehi
 SPARE_LANES = 0 1 2 3 4 5 6 7
 export SPARE_UNITS = regs_axi:u_regs.*:s_axi_aclk regs_clk:u_regs.*:clk epoch:u_epoch.*:clk \
   link:u_link.*:clk link_fifo:u_link.u_fifo*:clk \
