@@ -20,7 +20,7 @@ include tools/trials.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
-  picture
+  picture spares
 
 all: place
 
@@ -75,6 +75,10 @@ checks: xprop slack_place utilization scan
 power_sources: final
 	$(PYTHON) scripts/power_sources.py --def $(LAYOUT_BUILD)/final/radome_ical.def --toml signoff/radome_ical_base.toml
 
+# Spare cells of the final layout against the plan
+spares: final
+	$(PYTHON) scripts/check_spares.py --def $(LAYOUT_BUILD)/final/radome_ical.def --config flow/config.mk
+
 # Placement picture by unit, of the final layout or of another DEF
 PICTURE_DEF ?= $(LAYOUT_BUILD)/final/radome_ical.def
 PICTURE ?= $(BUILD)/pictures/final.png
@@ -88,8 +92,8 @@ picture: $(PICTURE_DEF)
 # Whole sign-off from a clean checkout to the GDS, with the own checks first
 # Twelve cores leave three to the rest of the machine, so that runs repeat.
 SIGNOFF_JOBS ?= 12
-signoff: final views views_check stage_table picture power_sources check checks port_spread clock_taps cell_classes \
-  equiv
+signoff: final views views_check stage_table picture power_sources spares check checks port_spread clock_taps \
+  cell_classes equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:

@@ -1,0 +1,376 @@
+#!/usr/bin/env python3
+# Spare cells of the layout
+
+import argparse
+import math
+import os
+import re
+import sys
+
+from layout_files import InputError, expand, make_variables, read_def, read_lef
+
+# Cell area of release 2.0 (run R22), the base of the spares' share
+RELEASE_AREA = 1876977.0
+CLOCKS = ("clk", "s_axi_aclk")
+LEAF_SINKS = 8
+SHOWN = 10
+
+
+def read_plan(config):
+    variables = make_variables(config)
+
+    def setting(name):
+        if name not in variables:
+            raise InputError("%s: no %s" % (config, name))
+        return expand(variables[name], variables).split()
+
+    plan = {
+        "pitch": float(setting("SPARE_PITCH")[0]),
+        "p95": float(setting("SPARE_DISTANCE_P95")[0]),
+        "fanout": int(setting("SPARE_TIE_FANOUT")[0]),
+        "cells": setting("SPARE_CELLS"),
+        "units": [entry.split(":")[0] for entry in setting("SPARE_UNITS")],
+        "kinds": {},
+    }
+    for entry in setting("SPARE_KINDS"):
+        kind, _, masters = entry.partition(":")
+        plan["kinds"][kind] = masters.split(",")
+
+    # Hold the kinds to the cells of a group
+    kind_of = {}
+    for kind, masters in plan["kinds"].items():
+        for master in masters:
+            if master in kind_of:
+                raise InputError("%s: %s is of kinds %s and %s" % (config, master, kind_of[master], kind))
+            kind_of[master] = kind
+    for master in plan["cells"] + ["sg13g2_tielo", "sg13g2_tiehi"]:
+        if master not in kind_of:
+            raise InputError("%s: %s of the spare groups has no kind in SPARE_KINDS" % (config, master))
+    extra = set(kind_of) - set(plan["cells"]) - {"sg13g2_tielo", "sg13g2_tiehi"}
+    if extra:
+        raise InputError("%s: SPARE_KINDS names %s, which no group holds" % (config, ", ".join(sorted(extra))))
+    plan["kind_of"] = kind_of
+    return plan
+
+
+def read_layout(path, sizes, directions):
+    header, sections = read_def(path, ("COMPONENTS", "PINS", "NETS"))
+    unit = die = None
+    rows = []
+    for line in header:
+        found = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+        if found:
+            unit = float(found.group(1))
+        found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if found:
+            die = [int(value) for value in found.groups()]
+        found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line)
+        if found:
+            site, x, y, count_x, count_y, step_x, step_y = found.groups()
+            rows.append((site, int(x), int(y), int(count_x) * int(step_x), int(count_y) * int(step_y)))
+    if unit is None or die is None or not rows:
+        raise InputError("%s: no units, die area or rows" % path)
+
+    # Take the core from the rows
+    core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
+    for site, x, y, width, height in rows:
+        if site not in sizes:
+            raise InputError("%s: row site %s is in no LEF" % (path, site))
+        site_width, site_height = (value * unit for value in sizes[site])
+        core = [min(core[0], x), min(core[1], y), max(core[2], x + max(width, site_width)),
+                max(core[3], y + max(height, site_height))]
+    core = [value / unit for value in core]
+
+    # Read the components
+    components = {}
+    place = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+    for text in sections["COMPONENTS"]:
+        found = re.match(r"- (\S+) (\S+)", text)
+        if not found:
+            raise InputError("%s: cannot read component '%s'" % (path, text[:80]))
+        name, master = found.groups()
+        if master not in sizes:
+            raise InputError("%s: master %s of %s is in no LEF" % (path, master, name))
+        width, height = sizes[master]
+        located = place.search(text)
+        box = None
+        if located:
+            x, y = int(located.group(2)) / unit, int(located.group(3)) / unit
+            if located.group(4) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (x, y, x + width, y + height)
+        components[name] = {"master": master, "box": box, "status": located.group(1) if located else "UNPLACED"}
+
+    # Read the pins and nets
+    ports = {}
+    for text in sections["PINS"]:
+        found = re.match(r"- (\S+) \+ NET (\S+)", text)
+        if not found:
+            raise InputError("%s: cannot read pin '%s'" % (path, text[:80]))
+        kind = re.search(r"\+ DIRECTION (\w+)", text)
+        ports[found.group(1)] = {"net": found.group(2), "direction": kind.group(1) if kind else "INOUT"}
+    nets = {}
+    net_of = {}
+    for text in sections["NETS"]:
+        found = re.match(r"- (\S+)((?: \( \S+ \S+ \))*)$", text)
+        if not found:
+            raise InputError("%s: cannot read net '%s'" % (path, text[:80]))
+        members = re.findall(r"\( (\S+) (\S+) \)", found.group(2))
+        nets[found.group(1)] = members
+        for inst, pin in members:
+            if inst != "PIN" and inst not in components:
+                raise InputError("%s: net %s reaches %s, which is no component" % (path, found.group(1), inst))
+            net_of[(inst, pin)] = found.group(1)
+    return {"unit": unit, "die": [value / unit for value in die], "core": core, "components": components,
+            "ports": ports, "nets": nets, "net_of": net_of, "directions": directions}
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def percentile(values, share):
+    # Nearest rank
+    ordered = sorted(values)
+    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def check(def_path, config_path, platform, note, fail):
+    """Check the spare groups of one DEF against the plan and return the names of the spare cells."""
+    note("reading %s" % config_path)
+    plan = read_plan(config_path)
+    lefs = [os.path.join(platform, "lef", name) for name in
+            ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x48_c2_bm_bist.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
+    sizes, directions, _, classes = read_lef(lefs)
+    note("reading %s" % def_path)
+    layout = read_layout(def_path, sizes, directions)
+    components, nets, net_of = layout["components"], layout["nets"], layout["net_of"]
+    core = layout["core"]
+    note("%d components, %d nets, core %.2f x %.2f um" % (len(components), len(nets), core[2] - core[0],
+                                                          core[3] - core[1]))
+
+    def pins_of(master, direction):
+        return sorted(pin for (cell, pin), kind in directions.items() if cell == master and kind == direction)
+
+    # Lay out the plan's groups
+    columns = math.ceil(round((core[2] - core[0]) / plan["pitch"], 6))
+    rows = math.ceil(round((core[3] - core[1]) / plan["pitch"], 6))
+    groups = ["base_%d_%02d" % (row, column) for row in range(rows) for column in range(columns)] + plan["units"]
+    inputs = sum(len(pins_of(master, "INPUT")) for master in plan["cells"])
+    ties = math.ceil(inputs / plan["fanout"])
+    expected = {}
+    group_of = {}
+    for group in groups:
+        names = {"spare_%s_%s_%d" % (group, master[7:], index): master for index, master in enumerate(plan["cells"])}
+        names.update({"spare_%s_tielo_%d" % (group, index): "sg13g2_tielo" for index in range(ties)})
+        names["spare_%s_tiehi_0" % group] = "sg13g2_tiehi"
+        expected.update(names)
+        group_of.update(dict.fromkeys(names, group))
+    note("plan: %d x %d base groups at most %.0f um apart and %d unit groups, %d cells and %d ties each"
+         % (rows, columns, plan["pitch"], len(plan["units"]), len(plan["cells"]), ties + 1))
+
+    # Hold every group to its cells
+    spares = {name for name in components if name.startswith("spare_")}
+    for name in sorted(spares - set(expected)):
+        fail("spare cell %s (%s) is in no group of the plan" % (name, components[name]["master"]))
+    lost = {group for group in groups if not any(name in components for name in expected if group_of[name] == group)}
+    for group in sorted(lost, key=groups.index):
+        fail("group %s is missing" % group)
+    for name, master in expected.items():
+        if group_of[name] in lost:
+            continue
+        if name not in components:
+            fail("group %s lacks %s (%s)" % (group_of[name], name, master))
+        elif components[name]["master"] != master:
+            fail("%s of group %s is %s, not %s" % (name, group_of[name], components[name]["master"], master))
+    present = {name: group_of[name] for name in expected if name in components}
+    note("%d spare cells found of %d planned in %d groups" % (len(present), len(expected), len(groups)))
+
+    # Find the clock nets from the ports
+    clock_nets = {}
+    leaves = {clock: [] for clock in CLOCKS}
+    for clock in CLOCKS:
+        if clock not in layout["ports"]:
+            fail("no port %s" % clock)
+            continue
+        todo = [layout["ports"][clock]["net"]]
+        while todo:
+            net = todo.pop()
+            if net in clock_nets:
+                continue
+            clock_nets[net] = clock
+            sinks = []
+            for inst, pin in nets.get(net, []):
+                if inst == "PIN" or directions.get((components[inst]["master"], pin)) != "INPUT":
+                    continue
+                master = components[inst]["master"]
+                relay = (re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A") or \
+                    ("slgcp" in master and pin == "CLK")
+                if relay:
+                    todo.extend(net_of[(inst, out)] for out in pins_of(master, "OUTPUT") if (inst, out) in net_of)
+                else:
+                    sinks.append(inst)
+            if sinks and len(nets[net]) - 1 < LEAF_SINKS:
+                leaves[clock].append((net, [components[inst]["box"] for inst, _ in nets[net]
+                                            if inst != "PIN" and components[inst]["box"]]))
+    note("%d clock nets, leaves with room for a sink: %s" % (len(clock_nets), ", ".join(
+        "%d of %s" % (len(leaves[clock]), clock) for clock in CLOCKS)))
+
+    # Hold the pins of every spare
+    low_nets = {}
+    for name, group in sorted(present.items()):
+        master = components[name]["master"]
+        if master == "sg13g2_tielo":
+            continue
+        for pin in pins_of(master, "INPUT"):
+            net = net_of.get((name, pin))
+            if net is None:
+                fail("input %s of %s is on no net" % (pin, name))
+                continue
+            drivers = [(inst, port) for inst, port in nets[net] if inst == "PIN" or
+                       directions.get((components[inst]["master"], port)) in ("OUTPUT", "INOUT")]
+            tie = drivers[0][0] if len(drivers) == 1 else ""
+            if tie not in present or present[tie] != group or components[tie]["master"] != "sg13g2_tielo":
+                fail("input %s of %s is on net %s, driven by %s, not by a tie cell of group %s"
+                     % (pin, name, plain(net), " and ".join(plain(" ".join(d)) for d in drivers) or "nothing",
+                        group))
+            else:
+                low_nets[net] = len(nets[net]) - 1
+        for pin in pins_of(master, "OUTPUT"):
+            net = net_of.get((name, pin))
+            if net is not None and len(nets[net]) > 1:
+                fail("output %s of %s drives net %s of %d pins" % (pin, name, plain(net), len(nets[net])))
+        if master.startswith("sg13g2_sdf"):
+            for pin in pins_of(master, "INPUT") + pins_of(master, "OUTPUT"):
+                if net_of.get((name, pin)) in clock_nets:
+                    fail("pin %s of %s is on the %s net %s" % (pin, name, clock_nets[net_of[(name, pin)]],
+                                                               plain(net_of[(name, pin)])))
+    for net, loads in sorted(low_nets.items()):
+        if loads > plan["fanout"]:
+            fail("tie net %s holds %d pins, over %d" % (plain(net), loads, plan["fanout"]))
+    note("%d tie nets, at most %d pins each" % (len(low_nets), max(low_nets.values(), default=0)))
+
+    # Hold every spare to the core and off the macros
+    macros = [component["box"] for component in components.values()
+              if classes.get(component["master"]) == "BLOCK" and component["box"]]
+    for name in sorted(present):
+        box = components[name]["box"]
+        if components[name]["status"] not in ("PLACED", "FIXED") or box is None:
+            fail("%s is %s" % (name, components[name]["status"].lower()))
+            continue
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            fail("%s at (%.2f %.2f) lies outside the core" % (name, box[0], box[1]))
+        for macro in macros:
+            if min(box[2], macro[2]) > max(box[0], macro[0]) and min(box[3], macro[3]) > max(box[1], macro[1]):
+                fail("%s at (%.2f %.2f) lies on a macro" % (name, box[0], box[1]))
+
+    # Count the spares by kind and region
+    kinds = list(plan["kinds"])
+    placed = {name: group for name, group in present.items() if components[name]["box"]}
+    regions = ["base"] + plan["units"]
+    table = {region: {kind: [0, 0.0] for kind in kinds} for region in regions}
+    for name, group in placed.items():
+        master = components[name]["master"]
+        region = "base" if group.startswith("base_") else group
+        entry = table[region][plan["kind_of"][expected[name]]]
+        entry[0] += 1
+        entry[1] += sizes[master][0] * sizes[master][1]
+    print()
+    print("%-16s %6s " % ("region", "groups") + " ".join("%9s" % kind for kind in kinds)
+          + " %7s %10s" % ("cells", "area um2"))
+    for region in regions + ["total"]:
+        counts = {kind: [sum(table[r][kind][0] for r in regions), sum(table[r][kind][1] for r in regions)]
+                  for kind in kinds} if region == "total" else table[region]
+        count = len(groups) if region == "total" else rows * columns if region == "base" else 1
+        print("%-16s %6d " % (region, count) + " ".join("%9d" % counts[kind][0] for kind in kinds)
+              + " %7d %10.1f" % (sum(c[0] for c in counts.values()), sum(c[1] for c in counts.values())))
+    areas = {kind: sum(table[r][kind][1] for r in regions) for kind in kinds}
+    print("%-16s %6s " % ("area um2", "") + " ".join("%9.1f" % areas[kind] for kind in kinds))
+    total = sum(areas.values())
+    print()
+    note("%d spare cells of %.1f um2, %.3f%% of release 2.0's cell area of %.0f um2"
+         % (len(placed), total, 100 * total / RELEASE_AREA, RELEASE_AREA))
+
+    # Measure each register's distance to the nearest group of each kind
+    registers = [(name, centre(c["box"])) for name, c in components.items()
+                 if c["master"].startswith("sg13g2_sdfrbp") and name not in spares and c["box"]]
+    if not registers:
+        fail("no registers in %s" % def_path)
+    sites = {kind: [] for kind in kinds}
+    for name, group in placed.items():
+        sites[plan["kind_of"][expected[name]]].append((group, centre(components[name]["box"])))
+    print()
+    note("distance of %d registers to the nearest group of each kind, um, bounds %.0f worst and %.0f at 95%%"
+         % (len(registers), plan["pitch"], plan["p95"]))
+    print("%-9s %6s %8s %8s  %s" % ("kind", "groups", "95%", "worst", "worst register"))
+    for kind in kinds:
+        if not sites[kind] or not registers:
+            fail("no placed spare of kind %s" % kind)
+            continue
+        points = sites[kind]
+        distances = []
+        for name, (x, y) in registers:
+            distances.append((min(abs(x - px) + abs(y - py) for _, (px, py) in points), name, x, y))
+        worst = max(distances)
+        p95 = percentile([d[0] for d in distances], 0.95)
+        print("%-9s %6d %8.1f %8.1f  %s at (%.1f %.1f)" % (kind, len({g for g, _ in points}), p95, worst[0],
+                                                           plain(worst[1]), worst[2], worst[3]))
+        far = sorted((d for d in distances if d[0] > plan["pitch"]), reverse=True)
+        if far:
+            fail("%d registers lie over %.0f um from a %s spare, the worst %s at (%.1f %.1f), %.1f um"
+                 % (len(far), plan["pitch"], kind, plain(worst[1]), worst[2], worst[3], worst[0]))
+            for distance, name, x, y in far[:SHOWN]:
+                note("  %s at (%.1f %.1f), %.1f um" % (plain(name), x, y, distance))
+        if p95 > plan["p95"]:
+            fail("95%% of the registers lie within %.1f um of a %s spare, over %.0f um" % (p95, kind, plan["p95"]))
+
+    # Report each group's distance to a clock leaf with room
+    flops = {group: centre(components[name]["box"]) for name, group in placed.items()
+             if components[name]["master"].startswith("sg13g2_sdf")}
+    print()
+    for clock in CLOCKS if flops else ():
+        if not leaves[clock]:
+            note("no %s leaf with fewer than %d sinks" % (clock, LEAF_SINKS))
+            continue
+        worst = (0.0, "", "")
+        for group, (x, y) in flops.items():
+            nearest = min((min(abs(x - (b[0] + b[2]) / 2) + abs(y - (b[1] + b[3]) / 2) for b in boxes), net)
+                          for net, boxes in leaves[clock] if boxes)
+            worst = max(worst, (nearest[0], group, nearest[1]))
+        note("%s leaves with fewer than %d sinks: the farthest spare flop is group %s, %.1f um from %s"
+             % (clock, LEAF_SINKS, worst[1], worst[0], plain(worst[2])))
+    return set(spares)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold the spare cells of a layout to the plan")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    args = parser.parse_args()
+    failures = []
+
+    def note(text):
+        print("check_spares: " + text, flush=True)
+
+    def fail(text):
+        failures.append(text)
+        print("FAIL: " + text, flush=True)
+
+    try:
+        check(args.def_file, args.config, args.platform, note, fail)
+    except (OSError, InputError) as error:
+        fail(str(error))
+    if failures:
+        print("check_spares: FAIL, %d misses" % len(failures))
+        return 1
+    print("check_spares: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
