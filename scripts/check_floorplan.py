@@ -7,7 +7,8 @@ import re
 import statistics
 import sys
 
-from layout_files import config_value, read_lef, statements
+import check_spares
+from layout_files import InputError, config_value, read_lef, statements
 
 # Targets of the plan
 ASPECT = 5.0
@@ -533,10 +534,19 @@ def main():
         source_memo[start] = ""
         return ""
 
+    # Spare cells
+    # The spare flops are held in reset off the chains, so the chain and scan_en checks below leave
+    # out the cells that the spare check has held to the plan.
+    try:
+        spares = check_spares.check(args.def_file, args.config, args.platform, note, fail)
+    except (OSError, InputError) as error:
+        fail(str(error))
+        spares = set()
+
     plain = [name for name, c in components.items() if re.match(r"sg13g2_dfrbp", c["master"])]
     if plain:
         fail("%d flops have no scan twin, such as %s" % (len(plain), plain[0]))
-    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdfr", c["master"])}
+    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdfr", c["master"]) and name not in spares}
     note("%d scan flops" % len(flops))
 
     # Trace the chains
