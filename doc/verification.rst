@@ -289,6 +289,12 @@ marked release run only with ``--release``.
    * - floorplan
      - ``cor_valid`` moved to the south edge
      - ``port cor_valid is on the south edge, not the north``
+   * - floorplan
+     - the spare flop of group ``base_1_07`` taken out of the placed DEF
+     - ``group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0``
+   * - spare cells
+     - the same flop taken out of the final DEF
+     - ``group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0``
    * - feed points
      - one VDD strap moved by 10 um
      - ``differ from the straps``

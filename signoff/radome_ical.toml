@@ -61,6 +61,20 @@ says = "port registers of state_ram lie outside the 60 um strip along its south 
 needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"]
 
 [[fault]]
+name = "spares_lost_flop"
+build = "python3 tests/faults/damage.py spares build/flow/final/radome_ical.def --group base_1_07"
+command = "python3 scripts/check_spares.py --def build/flow/final/radome_ical.def --config flow/config.mk"
+says = "group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0"
+needs = ["build/flow/final/radome_ical.def"]
+
+[[fault]]
+name = "floorplan_lost_spare_flop"
+build = "python3 tests/faults/damage.py spares build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --group base_1_07"
+command = "python3 scripts/check_floorplan.py --def build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def --config flow/config.mk"
+says = "group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/3_place.def"]
+
+[[fault]]
 name = "feed_points_moved_strap"
 build = "python3 tests/faults/damage.py strap build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def --net VDD"
 command = "python3 scripts/power_sources.py --def build/flow/results/ihp-sg13g2/radome_ical/base/2_floorplan.def --toml signoff/radome_ical_base.toml"

@@ -208,6 +208,24 @@ def chains(args):
     save(args.layout, text)
 
 
+def spares(args):
+    """Take the spare flop out of one spare group."""
+    text = open_copy(args.layout)
+    flop = "spare_%s_sdfrbpq_1_0" % args.group
+    component = re.compile(r"^\s*- %s sg13g2_sdfrbpq_1 .*?;\n" % re.escape(flop), re.S | re.M)
+    found = component.search(text)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not found or not count:
+        refuse(f"no spare flop {flop} in {args.layout}")
+    text = text[:found.start()] + text[found.end():]
+    text = text[:count.start()] + f"COMPONENTS {int(count.group(1)) - 1} ;" + text[count.end():]
+
+    # Take its pins off the tie nets
+    text, pins = re.subn(r" ?\( %s \S+ \)" % re.escape(flop), "", text)
+    say(f"{flop} and its {pins} pins taken out")
+    save(args.layout, text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant one fault in a built file of a copy of the project.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -246,6 +264,10 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--pair", type=int, nargs=2, default=(3, 4))
     command.add_argument("--position", type=int, default=100)
+
+    command = commands.add_parser("spares", help=spares.__doc__)
+    command.add_argument("layout")
+    command.add_argument("--group", default="base_1_07")
 
     args = parser.parse_args()
     globals()[args.command](args)
