@@ -30,6 +30,7 @@ def read_plan(config):
         "fanout": int(setting("SPARE_TIE_FANOUT")[0]),
         "cells": setting("SPARE_CELLS"),
         "units": [entry.split(":")[0] for entry in setting("SPARE_UNITS")],
+        "unit_clocks": {entry.split(":")[0]: entry.split(":")[-1] for entry in setting("SPARE_UNITS")},
         "kinds": {},
     }
     for entry in setting("SPARE_KINDS"):
@@ -336,13 +337,17 @@ def check(def_path, config_path, platform, note, fail):
         if not leaves[clock]:
             note("no %s leaf with fewer than %d sinks" % (clock, LEAF_SINKS))
             continue
-        worst = (0.0, "", "")
+        nearest = {}
         for group, (x, y) in flops.items():
-            nearest = min((min(abs(x - (b[0] + b[2]) / 2) + abs(y - (b[1] + b[3]) / 2) for b in boxes), net)
-                          for net, boxes in leaves[clock] if boxes)
-            worst = max(worst, (nearest[0], group, nearest[1]))
-        note("%s leaves with fewer than %d sinks: the farthest spare flop is group %s, %.1f um from %s"
-             % (clock, LEAF_SINKS, worst[1], worst[0], plain(worst[2])))
+            nearest[group] = min(((min(abs(x - (b[0] + b[2]) / 2) + abs(y - (b[1] + b[3]) / 2) for b in boxes), net)
+                                  for net, boxes in leaves[clock] if boxes), default=(float("inf"), "none"))
+        own = [group for group in nearest if plan["unit_clocks"].get(group) == clock]
+        for label, members in (("every group", list(nearest)), ("the unit groups on %s" % clock, own)):
+            if not members:
+                continue
+            group = max(members, key=lambda member: nearest[member][0])
+            note("%s leaves with fewer than %d sinks, %s: farthest flop in group %s, %.1f um from %s"
+                 % (clock, LEAF_SINKS, label, group, nearest[group][0], plain(nearest[group][1])))
     return set(spares)
 
 
