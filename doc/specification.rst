@@ -674,8 +674,8 @@ ships.
    * - share of a solver SRAM's port registers in the 60 um strip along its pin edge
      - 100%
 
-The bounds are the worst lane of run F3 with a margin, and the run records give each lane's
-figures on the released layout.
+The bounds are the worst lane of the placements of releases 2.0 and 2.1 with a margin, and
+never looser than the table (run F13). The run records give each lane's figures.
 
 Every SRAM read port is registered by flops placed at its pins, because the access time of
 up to 5.30 ns at the slow corner leaves about 0.4 ns of the period (see the clock tree below).
