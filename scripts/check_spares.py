@@ -65,8 +65,10 @@ def read_layout(path, sizes, directions):
         found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
         if found:
             die = [int(value) for value in found.groups()]
-        found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line)
-        if found:
+        if line.startswith("ROW "):
+            found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line)
+            if not found:
+                raise InputError("%s: cannot read '%s'" % (path, line[:80]))
             site, x, y, count_x, count_y, step_x, step_y = found.groups()
             rows.append((site, int(x), int(y), int(count_x) * int(step_x), int(count_y) * int(step_y)))
     if unit is None or die is None or not rows:
@@ -150,7 +152,9 @@ def check(def_path, config_path, platform, note, fail):
     note("reading %s" % def_path)
     layout = read_layout(def_path, sizes, directions)
     components, nets, net_of = layout["components"], layout["nets"], layout["net_of"]
-    core = layout["core"]
+    core, die = layout["core"], layout["die"]
+    if core[0] < die[0] or core[1] < die[1] or core[2] > die[2] or core[3] > die[3]:
+        fail("the rows reach outside the die area")
     note("%d components, %d nets, core %.2f x %.2f um" % (len(components), len(nets), core[2] - core[0],
                                                           core[3] - core[1]))
 
