@@ -7,30 +7,36 @@ import re
 import statistics
 import sys
 
+import check_spares
+from layout_files import InputError, config_value, read_lef, statements
+
 # Targets of the plan
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.002
 START_UTILIZATION = 0.62
 # Placement adds port buffers and timing repair; more than a tenth over the start is a warning
-# sign that the lanes will overfill after the clock tree.
+# sign that the lanes will overfill after the clock tree. R22 and S1 are placed at 65.0% and 65.5%.
 PLACED_UTILIZATION = 0.62 * 1.10
 
-# Lane placement bounds, each from the worst lane of run b11
+# Lane placement bounds
+# Each is the worst lane of the placements of releases 2.0 and 2.1 (runs R22 and S1) with a margin
+# of 10 points or 30%, and no looser than the specification's target (run F13). The two placements
+# differ by at most 0.7 points and 15 um on any lane.
 # A block is the x range of the central share of all lanes' filter or statistics registers.
 BLOCK_SHARE = 0.90
-# The blocks are 1564 and 997 um wide, and 30% more is allowed before a lane counts as scattered.
-BLOCK_WIDTH = {"filter": 1564.0 * 1.3, "stats": 997.0 * 1.3}
-# Lane 4 keeps 90.3% between the snapshot pairs, and ten points cover another placement.
+# The blocks are up to 1564.3 and 997.4 um wide before a lane counts as scattered.
+BLOCK_WIDTH = {"filter": min(1564.3 * 1.3, 2033.0), "stats": min(997.4 * 1.3, 1296.0)}
+# Lane 4 keeps 90.3% between the snapshot pairs in both placements.
 LANE_SPAN_SHARE = 0.903 - 0.10
-# Lane 0 keeps 67.5% of its filter registers in the block, less ten points.
-FILTER_SHARE = 0.675 - 0.10
-# Lane 5 keeps 60.0% of its statistics registers in the block, less ten points.
+# Lane 0 keeps 67.4% of its filter registers in the block in S1.
+FILTER_SHARE = max(0.674 - 0.10, 0.575)
+# Lane 5 keeps 60.0% of its statistics registers in the block in R22.
 STATS_SHARE = 0.600 - 0.10
-# The farthest in_q register of lane 3 is 1207 um from its pin, x plus y, and 30% more is allowed.
-IN_Q_REACH = 1207.0 * 1.3
-# The farthest cor_q register of lane 3 is 2446 um from its pin, and 30% more is allowed.
-COR_Q_REACH = 2446.0 * 1.3
-# The port strip ends 26.4 um past the halo in run b11, and 60 um leaves room for repair.
+# The farthest in_q register, of lane 3, is 1207 um from its pin, x plus y, in R22.
+IN_Q_REACH = min(1207.0 * 1.3, 1569.0)
+# The farthest cor_q register, of lane 3, is 2447 um from its pin in S1.
+COR_Q_REACH = min(2447.0 * 1.3, 3180.0)
+# The port strip ends 29.1 um past the halo in S1, and 60 um leaves room for repair.
 PORT_REACH = 60.0
 RELAY_DEPTH = 8
 
@@ -74,43 +80,6 @@ def note(text):
     print("check_floorplan: " + text)
 
 
-def statements(path, section):
-    # Yield the statements of one DEF section, each joined onto one line
-    inside = False
-    text = []
-    with open(path) as handle:
-        for line in handle:
-            if not inside:
-                if line.startswith(section + " "):
-                    inside = True
-                continue
-            if line.startswith("END " + section):
-                return
-            text.append(line.strip())
-            if line.rstrip().endswith(";"):
-                yield " ".join(text)
-                text = []
-
-
-def read_lef(paths):
-    sizes, directions, pins = {}, {}, {}
-    for path in paths:
-        with open(path) as handle:
-            body = handle.read()
-        for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", body, re.S | re.M):
-            name, text = macro.group(1), macro.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
-            if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)))
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
-                kind = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                directions[(name, pin.group(1))] = kind.group(1) if kind else "INOUT"
-                rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
-                if rects and not pin.group(1).endswith("!"):
-                    pins.setdefault(name, []).append(tuple(map(float, rects[0])))
-    return sizes, directions, pins
-
-
 def pin_edge(master_pins, size):
     # The long edge that holds the signal pins, in the macro's own frame
     ys = [(rect[1] + rect[3]) / 2 for rect in master_pins]
@@ -141,15 +110,6 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def config_value(path, name):
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*(?:export\s+)?%s\s*[:?]?=\s*(.*?)\s*$" % name, line)
-            if found:
-                return found.group(1)
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -161,7 +121,7 @@ def main():
     lefs = [os.path.join(args.platform, "lef", "sg13g2_stdcell.lef"),
             os.path.join(args.platform, "lef", SNAP_SRAM + ".lef"),
             os.path.join(args.platform, "lef", SOLVER_SRAM + ".lef")]
-    sizes, directions, macro_pins = read_lef(lefs)
+    sizes, directions, macro_pins, _ = read_lef(lefs)
     note("reading %s" % args.def_file)
     unit = 1000.0
     die = None
@@ -577,10 +537,19 @@ def main():
         source_memo[start] = ""
         return ""
 
+    # Spare cells
+    # The spare flops are held in reset off the chains, so the chain and scan_en checks below leave
+    # out the cells that the spare check has held to the plan.
+    try:
+        spares = check_spares.check(args.def_file, args.config, args.platform, note, fail)
+    except (OSError, InputError) as error:
+        fail(str(error))
+        spares = set()
+
     plain = [name for name, c in components.items() if re.match(r"sg13g2_dfrbp", c["master"])]
     if plain:
         fail("%d flops have no scan twin, such as %s" % (len(plain), plain[0]))
-    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdfr", c["master"])}
+    flops = {name for name, c in components.items() if re.match(r"sg13g2_sdfr", c["master"]) and name not in spares}
     note("%d scan flops" % len(flops))
 
     # Trace the chains
