@@ -86,6 +86,8 @@ export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable_tree.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Repair
+# Time from a reset port to its first gates, for the test-mode bypass (flow/reset_bypass.tcl)
+export RESET_BYPASS_DELAY = 4.5
 # A margin on hold serves the SRAM inputs, whose extracted wires come out faster than the estimates,
 # and costs a buffer on every scan hop and short data path that it covers. At 0.3 ns the tree's
 # repair put 15,200 hold buffers into the block, 9,300 of them on scan hops (run R17); the routed

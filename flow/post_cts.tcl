@@ -29,6 +29,7 @@ proc sink_count {net} {
 # With the tree built the port budgets take a reference pin at the mean clock arrival.
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
+source $::env(PROJECT_ROOT)/flow/reset_bypass.tcl
 
 # Pad s_axi_aclk at its root to meet clk
 # The tree builder builds the s_axi_aclk tree on its own, and it reaches its registers some 1.7 ns

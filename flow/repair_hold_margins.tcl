@@ -31,6 +31,11 @@ foreach end [find_timing_paths -from $inputs -path_delay min -group_path_count 1
   }
 }
 if {![llength $pins]} { error "hold margins: no registers behind the data inputs" }
+
+# Add the scan lockup latches, whose hop read 0.124 ns at the fast corner in run S2
+set latches [get_pins -quiet -of_objects [get_cells scan_lockup_*] -filter "is_clock == 1"]
+if {![llength $latches]} { error "hold margins: no scan lockup latches" }
+lappend pins {*}$latches
 set hold [expr {0.05 + $::env(ECO_PORT_HOLD_MARGIN)}]
 set_clock_uncertainty -hold $hold $pins
-puts [format "hold margins: %d clock pins behind the data inputs at %.3f ns of hold uncertainty" [llength $pins] $hold]
+puts [format "hold margins: %d clock pins behind the data inputs and of the lockup latches at %.3f ns of hold uncertainty" [llength $pins] $hold]
