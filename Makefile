@@ -77,7 +77,9 @@ power_sources: final
 
 # Spare cells of the final layout against the plan
 spares: final
-	$(PYTHON) scripts/check_spares.py --def $(LAYOUT_BUILD)/final/radome_ical.def --config flow/config.mk
+	@mkdir -p $(LAYOUT_BUILD)/views
+	$(PYTHON) scripts/check_spares.py --def $(LAYOUT_BUILD)/final/radome_ical.def --config flow/config.mk \
+	  --list $(LAYOUT_BUILD)/views/radome_ical_spares.txt
 
 # Placement picture by unit, of the final layout or of another DEF
 PICTURE_DEF ?= $(LAYOUT_BUILD)/final/radome_ical.def

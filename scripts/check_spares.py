@@ -28,6 +28,7 @@ def read_plan(config):
         "pitch": float(setting("SPARE_PITCH")[0]),
         "p95": float(setting("SPARE_DISTANCE_P95")[0]),
         "fanout": int(setting("SPARE_TIE_FANOUT")[0]),
+        "high_pins": setting("SPARE_TIE_HIGH_PINS"),
         "cells": setting("SPARE_CELLS"),
         "units": [entry.split(":")[0] for entry in setting("SPARE_UNITS")],
         "unit_clocks": {entry.split(":")[0]: entry.split(":")[-1] for entry in setting("SPARE_UNITS")},
@@ -102,7 +103,8 @@ def read_layout(path, sizes, directions):
             if located.group(4) in ("E", "W", "FE", "FW"):
                 width, height = height, width
             box = (x, y, x + width, y + height)
-        components[name] = {"master": master, "box": box, "status": located.group(1) if located else "UNPLACED"}
+        components[name] = {"master": master, "box": box, "status": located.group(1) if located else "UNPLACED",
+                            "orient": located.group(4) if located else "-"}
 
     # Read the pins and nets
     ports = {}
@@ -142,7 +144,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def check(def_path, config_path, platform, note, fail):
+def check(def_path, config_path, platform, note, fail, list_path=None):
     """Check the spare groups of one DEF against the plan and return the names of the spare cells."""
     note("reading %s" % config_path)
     plan = read_plan(config_path)
@@ -165,7 +167,8 @@ def check(def_path, config_path, platform, note, fail):
     columns = math.ceil(round((core[2] - core[0]) / plan["pitch"], 6))
     rows = math.ceil(round((core[3] - core[1]) / plan["pitch"], 6))
     groups = ["base_%d_%02d" % (row, column) for row in range(rows) for column in range(columns)] + plan["units"]
-    inputs = sum(len(pins_of(master, "INPUT")) for master in plan["cells"])
+    inputs = sum(len([pin for pin in pins_of(master, "INPUT") if pin not in plan["high_pins"]])
+                 for master in plan["cells"])
     ties = math.ceil(inputs / plan["fanout"])
     expected = {}
     group_of = {}
@@ -229,7 +232,7 @@ def check(def_path, config_path, platform, note, fail):
     low_nets = {}
     for name, group in sorted(present.items()):
         master = components[name]["master"]
-        if master == "sg13g2_tielo":
+        if master in ("sg13g2_tielo", "sg13g2_tiehi"):
             continue
         for pin in pins_of(master, "INPUT"):
             net = net_of.get((name, pin))
@@ -239,10 +242,11 @@ def check(def_path, config_path, platform, note, fail):
             drivers = [(inst, port) for inst, port in nets[net] if inst == "PIN" or
                        directions.get((components[inst]["master"], port)) in ("OUTPUT", "INOUT")]
             tie = drivers[0][0] if len(drivers) == 1 else ""
-            if tie not in present or present[tie] != group or components[tie]["master"] != "sg13g2_tielo":
-                fail("input %s of %s is on net %s, driven by %s, not by a tie cell of group %s"
+            wanted = "sg13g2_tiehi" if pin in plan["high_pins"] else "sg13g2_tielo"
+            if tie not in present or present[tie] != group or components[tie]["master"] != wanted:
+                fail("input %s of %s is on net %s, driven by %s, not by a %s cell of group %s"
                      % (pin, name, plain(net), " and ".join(plain(" ".join(d)) for d in drivers) or "nothing",
-                        group))
+                        wanted[7:], group))
             else:
                 low_nets[net] = len(nets[net]) - 1
         for pin in pins_of(master, "OUTPUT"):
@@ -352,6 +356,20 @@ def check(def_path, config_path, platform, note, fail):
             group = max(members, key=lambda member: nearest[member][0])
             note("%s leaves with fewer than %d sinks, %s: farthest flop in group %s, %.1f um from %s"
                  % (clock, LEAF_SINKS, label, group, nearest[group][0], plain(nearest[group][1])))
+    # Write the spare list of the hand-off views
+    if list_path:
+        with open(list_path, "w") as handle:
+            handle.write("# Spare cells of radome_ical, written by scripts/check_spares.py from the final DEF\n")
+            handle.write("# instance group master kind x_um y_um orientation inputs(pin=net)\n")
+            for name in sorted(placed, key=lambda item: (groups.index(placed[item]), item)):
+                component = components[name]
+                master = component["master"]
+                ties = " ".join("%s=%s" % (pin, plain(net_of.get((name, pin), "-")))
+                                for pin in pins_of(master, "INPUT") + pins_of(master, "OUTPUT"))
+                handle.write("%s %s %s %s %.3f %.3f %s %s\n" % (
+                    name, placed[name], master, plan["kind_of"][master], component["box"][0], component["box"][1],
+                    component["orient"], ties))
+        note("wrote %d spares to %s" % (len(placed), list_path))
     return set(spares)
 
 
@@ -360,6 +378,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    parser.add_argument("--list", help="spare list to write for the hand-off views")
     args = parser.parse_args()
     failures = []
 
@@ -371,7 +390,7 @@ def main():
         print("FAIL: " + text, flush=True)
 
     try:
-        check(args.def_file, args.config, args.platform, note, fail)
+        check(args.def_file, args.config, args.platform, note, fail, args.list)
     except (OSError, InputError) as error:
         fail(str(error))
     if failures:

@@ -89,6 +89,9 @@ def read_lef(paths):
             for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
                 kind = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 directions[(name, pin.group(1))] = kind.group(1) if kind else "INOUT"
+                # Supply pins, which some cells give as inputs
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    directions[(name, pin.group(1))] = "SUPPLY"
                 rects = re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
                 if rects and not pin.group(1).endswith("!"):
                     pins.setdefault(name, []).append(tuple(map(float, rects[0])))
