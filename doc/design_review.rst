@@ -15,7 +15,7 @@ an independent review of release 2.0's changed layout plan (placement, clock tre
 given only the requirements and that plan, after the placement trials and before the release
 layout was built. R58 to R72 were found in an independent review of release 2.1's spare cell
 plan (the specification's Spare cells section), given only the requirements, the
-specification and the interface, after a first layout with spares (run S1) and before the
+specification and the interface, after a first layout with spares (run N1) and before the
 release layout. Every fix changed the plan, and no requirement was eased. Where a fix is
 still open, its row says so.
 
@@ -476,7 +476,7 @@ says what each run checks.
      - The pitch is derived from the weakest control drivers and every spare kind. The base
        cells are at most 200 um (181 um worst distance, 0.98 ns), and the share of each
        unit's registers below 1.0 ns is given.
-     - Spare cells section, spare check (S2)
+     - Spare cells section, spare check (N3)
    * - R59
      - A fix in the filter datapath (an inverter on a mux select in S3, with 0.32 ns of slack)
        reaches a spare only within about 75 um, and the plan claimed the base covered it.
@@ -491,12 +491,12 @@ says what each run checks.
      - A later release fixes by a metal-only ECO with every cell locked and a base-layer
        compare in its own sign-off. The hand-off views list every spare, and an ECO marks the
        ones it uses.
-     - Spare cells section, spare list (S2)
+     - Spare cells section, spare list (N3)
    * - R61
      - One flop a group put the second flop of a two-bit fix up to 564 um away.
      - moderate
      - Each group holds two flops, the second with a set input and ``Q_N``.
-     - spare check (S2)
+     - spare check (N3)
    * - R62
      - A used flop's clock wire of 300 um loads the leaf's other sinks by 33 to 130 ps, and
        joining the clock gate's output puts the flop a level above its neighbours.
@@ -509,7 +509,7 @@ says what each run checks.
        fast corner, where a metal fix can add no cell.
      - moderate
      - Each group holds a ``dlygate4sd3_1`` (0.27 ns at the fast corner).
-     - spare check (S2)
+     - spare check (N3)
    * - R64
      - A ``CTRL`` bit on the register bus reset would clear at once, against the register
        file's reset rules.
@@ -522,19 +522,19 @@ says what each run checks.
      - moderate
      - The spares go in after stitching under the prefix ``spare_``. The scan check leaves them
        out by name. Equivalence, structure and constraint checks of sign-off pass with them.
-     - sign-off ``equiv``, ``structure``, ``constrained`` (S1, S2), ``make scan``
+     - sign-off ``equiv``, ``structure``, ``constrained`` (N1 to N3), ``make scan``
    * - R66
      - The DEF carries no dont_touch, so the spare check could not read the marks, and taking
        the mark off the flops for the tree step was not needed for an unclocked flop.
      - moderate
      - The mark stays on from insertion, and the routed database check reads it on the
        database.
-     - ``make eco_check``, fault ``routed_database_unmarked_spare`` (S2)
+     - ``make eco_check``, fault ``routed_database_unmarked_spare`` (N3)
    * - R67
      - Nine base sites at the west end fell inside the SRAMs' 40 um pin-edge halos.
      - moderate
      - Sites move clear of a 40 um halo round every SRAM.
-     - spare check (S2)
+     - spare check (N3)
    * - R68
      - The cross-strip paragraph gave the out-and-back delay for a line of repeaters and timed
        a ``clk`` to ``s_axi_aclk`` path at 12.5 ns.
@@ -547,7 +547,7 @@ says what each run checks.
      - minor
      - Each flag has its own group, the snapshot has one, and unit groups sit at the median of
        their registers.
-     - spare check (S2)
+     - spare check (N3)
    * - R70
      - The reset-to-1 recipe needed two inverters, and the group had one.
      - minor
@@ -558,11 +558,11 @@ says what each run checks.
        add no diode.
      - minor
      - Each group holds a ``sg13g2_antennanp``.
-     - spare check (S2)
+     - spare check (N3)
    * - R72
      - The plan did not say where the flow splits shared ties, which could turn a group's
        ties into one a pin.
      - minor
      - The flow splits ties at the floorplan, before the spares exist, and the spare check
        counts each group's ties.
-     - spare check (S2)
+     - spare check (N3)

@@ -1208,7 +1208,7 @@ figures are read from the kit's slow tables (``scripts/spare_pitch.py``).
      - 1.01 ns
 
 The budget of a fix is 1.0 ns. In every unit that has a group of its own, the median register
-has more than 1.0 ns of setup slack at the slow corner in release 2.0 (run S0), and the share
+has more than 1.0 ns of setup slack at the slow corner in release 2.0 (run N0), and the share
 below 1.0 ns is what a fix there cannot reach at the worst distance.
 
 .. list-table::

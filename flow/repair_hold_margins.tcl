@@ -19,7 +19,7 @@ puts [format "hold margins: %.3f ns between clk and s_axi_aclk" $hold]
 # Widen it at the registers behind the data inputs
 # The input ports' short paths into their registers (adc_data into in_q, s_axi_wdata into w_data)
 # read 0.05 to 0.06 ns less hold at sign-off's fast corner than the repair's 0.15 ns, at 0.094 to
-# 0.118 ns in run S1. Their clock pins alone get the extra margin.
+# 0.118 ns in run N1. Their clock pins alone get the extra margin.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
 set pins {}
@@ -32,7 +32,7 @@ foreach end [find_timing_paths -from $inputs -path_delay min -group_path_count 1
 }
 if {![llength $pins]} { error "hold margins: no registers behind the data inputs" }
 
-# Add the scan lockup latches, whose hop read 0.124 ns at the fast corner in run S2
+# Add the scan lockup latches, whose hop read 0.124 ns at the fast corner in run N2
 set latches [get_pins -quiet -of_objects [get_cells scan_lockup_*] -filter "is_clock == 1"]
 if {![llength $latches]} { error "hold margins: no scan lockup latches" }
 lappend pins {*}$latches

@@ -3,7 +3,7 @@
 # Bound the reset ports' paths to their first gates
 # In shift mode the resets reach every flop through the synchronizers' test-mode bypass within
 # 10 ns, and the functional constraints hold test_mode low, so no repair of the flow times that
-# path. In run S2 a chain of 25 repair buffers took rst_n 5.57 ns to its bypass, and the reset
+# path. In run N2 a chain of 25 repair buffers took rst_n 5.57 ns to its bypass, and the reset
 # tree behind it 4.55 ns more, so shift mode missed recovery by 0.498 ns. The repairs get
 # RESET_BYPASS_DELAY from each reset port to the first gates that it reaches instead, which
 # leaves the tree 5.5 ns less the flops' recovery time of 0.37 ns.

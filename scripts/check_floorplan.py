@@ -15,11 +15,11 @@ ASPECT = 5.0
 ASPECT_TOLERANCE = 0.002
 START_UTILIZATION = 0.62
 # Placement adds port buffers and timing repair; more than a tenth over the start is a warning
-# sign that the lanes will overfill after the clock tree. R22 and S1 are placed at 65.0% and 65.5%.
+# sign that the lanes will overfill after the clock tree. R22 and N1 are placed at 65.0% and 65.5%.
 PLACED_UTILIZATION = 0.62 * 1.10
 
 # Lane placement bounds
-# Each is the worst lane of the placements of releases 2.0 and 2.1 (runs R22 and S1) with a margin
+# Each is the worst lane of the placements of releases 2.0 and 2.1 (runs R22 and N1) with a margin
 # of 10 points or 30%, and no looser than the specification's target (run F13). The two placements
 # differ by at most 0.7 points and 15 um on any lane.
 # A block is the x range of the central share of all lanes' filter or statistics registers.
@@ -28,15 +28,15 @@ BLOCK_SHARE = 0.90
 BLOCK_WIDTH = {"filter": min(1564.3 * 1.3, 2033.0), "stats": min(997.4 * 1.3, 1296.0)}
 # Lane 4 keeps 90.3% between the snapshot pairs in both placements.
 LANE_SPAN_SHARE = 0.903 - 0.10
-# Lane 0 keeps 67.4% of its filter registers in the block in S1.
+# Lane 0 keeps 67.4% of its filter registers in the block in N1.
 FILTER_SHARE = max(0.674 - 0.10, 0.575)
 # Lane 5 keeps 60.0% of its statistics registers in the block in R22.
 STATS_SHARE = 0.600 - 0.10
 # The farthest in_q register, of lane 3, is 1207 um from its pin, x plus y, in R22.
 IN_Q_REACH = min(1207.0 * 1.3, 1569.0)
-# The farthest cor_q register, of lane 3, is 2447 um from its pin in S1.
+# The farthest cor_q register, of lane 3, is 2447 um from its pin in N1.
 COR_Q_REACH = min(2447.0 * 1.3, 3180.0)
-# The port strip ends 29.1 um past the halo in S1, and 60 um leaves room for repair.
+# The port strip ends 29.1 um past the halo in N1, and 60 um leaves room for repair.
 PORT_REACH = 60.0
 RELAY_DEPTH = 8
 
