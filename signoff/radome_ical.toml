@@ -164,6 +164,11 @@ built = "build/flow/views/radome_ical_*.sdc"
 committed = "views/radome_ical_parasitics.txt"
 built = "build/flow/views/radome_ical_parasitics.txt"
 
+# Spare list of the hand-off views, written by make spares
+[[rebuilt]]
+committed = "views/radome_ical_spares.txt"
+built = "build/flow/views/radome_ical_spares.txt"
+
 [[rebuilt]]
 committed = "views/stage_table.txt"
 built = "build/flow/timing/stage_table.txt"
