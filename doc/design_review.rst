@@ -481,8 +481,9 @@ says what each run checks.
      - A fix in the filter datapath (an inverter on a mux select in S3, with 0.32 ns of slack)
        reaches a spare only within about 75 um, and the plan claimed the base covered it.
      - serious
-     - Metal-only fixes of the filter datapath are out of scope, and only its quasi-static
-       nets are named as fixable.
+     - The base is 200 um, and the plan says that a fix on a critical path of the filter
+       datapath must be timed against the stage table first and may not be possible, while its
+       quasi-static nets stay fixable.
      - Spare cells section
    * - R60
      - No flow made a fix metal-only: the routed repair resizes, moves and inserts cells and

@@ -1269,10 +1269,12 @@ are a worst distance of 200 um and a 95th percentile of 160 um from every regist
 of each kind. Where the slack of the fixed path is below 1.0 ns, the fix must find a group
 nearer than the worst distance, or it cannot be made in metal.
 
-Metal-only fixes of the filter datapath are out of scope. Its stages keep 0.41 to 0.59 ns of
-setup slack at their worst (stage table of run N3), and within 0.41 ns a NAND gate driven by a
-register reaches only about 110 um each way, which about one register in three has. Fixes on its quasi-static nets, such as the
-coefficient and select nets that change only at an epoch, remain possible.
+Metal-only fixes on the critical paths of the filter datapath are not planned for. Its stages
+keep 0.41 to 0.59 ns of setup slack at their worst (stage table of run N3), and within 0.41 ns a
+NAND gate driven by a register reaches about 115 um each way, which about 69% of the core lies
+within. A fix on such a path must be timed against the stage table before it is promised, and
+it may not be possible. Fixes on the datapath's quasi-static nets, such as the coefficient and
+select nets that change only at an epoch, are not bound by this.
 
 A fix that crosses the strip, such as a lane's flag into the register file 1.5 to 3.5 mm away,
 cannot be made with one spare. It takes the ``buf_4`` of each group along the way as a line of
