@@ -94,7 +94,7 @@ asserted, because each reset is brought into the other domain synchronously.
 The port budgets count from the mean arrival of each clock at the block's port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
 and from the block with its Liberty view, which contains that delay. The table gives the
-insertion delays of release 2.0's signed-off layout (run R22 of the run records, ``make
+insertion delays of release 2.1's signed-off layout (run N3 of the run records, ``make
 clock_taps`` on sign-off's parasitics), as mean arrivals at the registers. The block expects
 the rising edges of both clocks at the same time at its two clock pins, and its ``s_axi_aclk``
 chain, sized on the routed wires, matches the two insertion delays inside it.
@@ -108,26 +108,26 @@ chain, sized on the routed wires, matches the two insertion delays inside it.
      - typical
      - fast
    * - ``clk``, all registers
-     - 3.222 ns
-     - 1.999 ns
-     - 1.324 ns
+     - 2.907 ns
+     - 1.849 ns
+     - 1.271 ns
    * - ``s_axi_aclk``, all registers
-     - 3.102 ns
-     - 1.956 ns
-     - 1.346 ns
-   * - ``clk`` port registers, from the mean (435 registers, run V4)
-     - -0.111 to +0.073 ns
-     - -0.059 to +0.036 ns
-     - -0.036 to +0.028 ns
+     - 2.743 ns
+     - 1.740 ns
+     - 1.207 ns
+   * - ``clk`` port registers, from the mean (436 registers)
+     - -0.061 to +0.065 ns
+     - -0.048 to +0.035 ns
+     - -0.041 to +0.023 ns
    * - clock-pin slew at registers, at most
-     - 94 ps
-     - 61 ps
-     - 40 ps
+     - 110 ps
+     - 70 ps
+     - 46 ps
 
 A port register is a register at the end of a path from an input that is timed against a
 clock, or a register that drives an output. This is the set that sign-off's port check counts,
-435 registers of ``clk`` and 106 of ``s_axi_aclk`` on release 2.0's layout, the scan ports'
-registers among them. The port spread and the clock report count the same set and print it
+435 registers of ``clk`` and 106 of ``s_axi_aclk`` on release 2.0's layout (436 and 106 in the
+port spread of release 2.1's), the scan ports' registers among them. The port spread and the clock report count the same set and print it
 with the registers that they leave out. The paths from ``rst_n`` and ``s_axi_aresetn`` are
 bounded by ``set_max_delay`` alone and take no budget from the clock, so a register that only a
 reset reaches carries no port budget. In the functional mode that leaves out three registers
@@ -382,6 +382,42 @@ it replaces release 1.2 in place. Register map and behaviour are release 1.2's.
      - 135.0 mW at the typical corner against 136.3 mW, 31.7 mW of it in the clock
    * - Static drop
      - 0.15% (1.82 mV) at the same feed points
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's RTL in a new layout that holds spare cells for metal-only fixes,
+at the same clock, outline and pins, so it replaces release 2.0 in place. Register map and
+behaviour are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Outline, pins, supply
+     - unchanged: the abstract LEF has release 2.0's size, pins, pin layers and shapes. The
+       antenna figures of the pins differ, because the wires behind them are new: use release
+       2.1's LEF for the chip's antenna check.
+   * - Placement, netlist, GDS, SPEF
+     - new. 117,529 placed cells, 2,961 of them spares, against 114,463. The netlist holds
+       the spares as cells whose inputs are tied and whose outputs are open.
+   * - Spare list
+     - new: ``views/radome_ical_spares.txt`` gives every spare's instance, group, master, kind,
+       place and the net of each pin. A later metal-only ECO marks the spares that it uses.
+   * - Liberty, SDC
+     - new, with the same arcs, checks and corners. Setup slack inside the block is +0.199 ns
+       and hold +0.143 ns. The clock insertion delays are shorter, 2.907 ns for ``clk`` at
+       the slow corner against 3.222 ns (see Clocks)
+   * - Scan
+     - the same 16 chains with the same flops and ports, in the order of the new placement.
+       The spare flops are on no chain.
+   * - Power
+     - 134.4 mW at the typical corner against 135.0 mW, 31.2 mW of it in the clock. The spares
+       have no switching power and 0.56 uW of leakage.
+   * - Static drop
+     - 0.15% (1.81 mV) at the same feed points
 
 What the chip must check
 ========================
