@@ -270,7 +270,7 @@ Project checks on planted faults
 
 Every check that the project writes is seen to fail on a planted bad input, as a ``[[fault]]``
 entry of ``signoff/radome_ical.toml`` that sign-off's ``faults`` check plants in a copy of the
-project and its build. The damage scripts and patches are in ``tests/faults/``, and the four
+project and its build. The damage scripts and patches are in ``tests/faults/``, and the five
 marked release run only with ``--release``.
 
 .. list-table::
@@ -322,6 +322,9 @@ marked release run only with ``--release``.
    * - routed database (release)
      - the wire of ``irq`` removed
      - ``irq has no wire``
+   * - routed database (release)
+     - the dont_touch mark of one spare flop cleared
+     - ``spare_base_0_00_sdfrbpq_1_0 is not dont_touch``
 
 The view checks were seen to fail by hand. A moved ``cor_data`` pin fails the LEF check, a
 setup arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the
