@@ -21,7 +21,8 @@ PLACED_UTILIZATION = 0.62 * 1.10
 # Lane placement bounds
 # Each is the worst lane of the placements of releases 2.0 and 2.1 (runs R22 and N1) with a margin
 # of 10 points or 30%, and no looser than the specification's target (run F13). The two placements
-# differ by at most 0.7 points and 15 um on any lane.
+# differ by at most 0.7 points and 15 um on any lane, and release 2.1's layout (run N3) lies within
+# 0.2 points and 9 um of them.
 # A block is the x range of the central share of all lanes' filter or statistics registers.
 BLOCK_SHARE = 0.90
 # The blocks are up to 1564.3 and 997.4 um wide before a lane counts as scattered.
