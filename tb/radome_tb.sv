@@ -653,6 +653,8 @@ module radome_tb;
   // its bit reads 1, and index 16 stands for IRQ_STATUS bit 5. Events near a reset are kept as
   // undecided, because the crossing may drop them. Every read of the two registers is held to
   // the events, and every write to them clears at the edge at which its bvalid rises.
+  // The history holds one entry for each s_axi_aclk edge, because bit 5 takes up to 16 events
+  // at one edge and a history of single events lost them before the read.
   localparam int SAT_IRQ = 16;
   localparam int SAT_HISTORY = 32;
   localparam int SAT_BLIND_CYCLES = 12;
@@ -692,9 +694,19 @@ module radome_tb;
     return (from % 2 == 1) ? from : from + 1;
   endfunction
 
+  // Add an edge to a history unless its last entry already holds it
   function automatic void sat_maybe_at(input int index, input int due);
+    if (sat_maybe[index][(sat_maybe_next[index] + SAT_HISTORY - 1) % SAT_HISTORY] == due)
+      return;
     sat_maybe[index][sat_maybe_next[index]] = due;
     sat_maybe_next[index] = (sat_maybe_next[index] + 1) % SAT_HISTORY;
+  endfunction
+
+  function automatic void sat_sure_at(input int index, input int due);
+    if (sat_sure[index][(sat_sure_next[index] + SAT_HISTORY - 1) % SAT_HISTORY] == due)
+      return;
+    sat_sure[index][sat_sure_next[index]] = due;
+    sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
   endfunction
 
   // Keep an event of a flag that rose at a clk cycle, after the delay of the interface
@@ -703,10 +715,8 @@ module radome_tb;
     due = bus_edge_from(from);
     if (unsure || due <= sat_blind_until)
       sat_maybe_at(index, due);
-    else begin
-      sat_sure[index][sat_sure_next[index]] = due;
-      sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
-    end
+    else
+      sat_sure_at(index, due);
   endfunction
 
   always @(negedge clk) begin
