@@ -64,6 +64,20 @@ module radome_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 4;
 
+  // Directed checks, each run by a process of its own
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_MAP = 1;
+  localparam int CHECK_IRQ = 2;
+  localparam int CHECK_VALUES = 3;
+  localparam int CHECK_TIMING = 4;
+  localparam int CHECK_PATTERNS = 5;
+  localparam int CHECK_INVALID = 6;
+  localparam int CHECK_EVERY_LANE = 7;
+  localparam int CHECK_KEPT = 8;
+  localparam int CHECK_CLEARED = 9;
+  localparam int CHECK_WINDOWS = 10;
+  localparam int CHECK_RELEASE = 11;
+
   // Clocks and resets
   logic clk;
   logic s_axi_aclk;
@@ -667,6 +681,7 @@ module radome_tb;
   int sat_maybe_next [SAT_IRQ+1];
   int sat_cleared [SAT_IRQ+1];
   int sat_blind_until;
+  int sat_recorded_from;
   bit sat_resetting;
   bit sat_record;
   int sat_reads;
@@ -684,6 +699,7 @@ module radome_tb;
       end
     end
     sat_blind_until = 0;
+    sat_recorded_from = 0;
     sat_resetting = 0;
     sat_record = 0;
     sat_reads = 0;
@@ -709,15 +725,25 @@ module radome_tb;
     sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
   endfunction
 
-  // Keep an event of a flag that rose at a clk cycle, after the delay of the interface
-  function automatic void sat_event(input int index, input int from, input bit unsure);
+  // Keep an event of a sample at a clk cycle, due after the delay of the interface
+  // Events from the third s_axi_aclk edge after the release of s_axi_aresetn on are recorded,
+  // and earlier ones may be lost.
+  function automatic void sat_event(input int index, input int sample, input int delay, input bit unsure);
     int due;
-    due = bus_edge_from(from);
-    if (unsure || due <= sat_blind_until)
+    due = bus_edge_from(sample + delay);
+    if (unsure || s_axi_aresetn !== 1'b1 || sample < sat_recorded_from || due <= sat_blind_until)
       sat_maybe_at(index, due);
     else
       sat_sure_at(index, due);
   endfunction
+
+  // Find the third s_axi_aclk edge after each release of s_axi_aresetn
+  function automatic int third_bus_edge_after(input int released);
+    return bus_edge_from(released + 1) + 4;
+  endfunction
+
+  always @(posedge s_axi_aresetn)
+    sat_recorded_from = third_bus_edge_after(cycle);
 
   always @(negedge clk) begin
     int value;
@@ -735,8 +761,9 @@ module radome_tb;
       if (!s_axi_aresetn)
         for (int index = 0; index <= SAT_IRQ; index++)
           sat_cleared[index] = cycle + 1;
+      if (!rst_n)
+        sat_blind_until = cycle + SAT_BLIND_CYCLES;
       sat_resetting = 1;
-      sat_blind_until = cycle + SAT_BLIND_CYCLES;
     end
     else begin
       sat_resetting = 0;
@@ -749,8 +776,8 @@ module radome_tb;
         if (sat_record)
           cor_seen[lane][value] = cycle;
         if (value == 8191 || value == -8192) begin
-          sat_event(lane, cycle + COR_DELAY, 0);
-          sat_event(SAT_IRQ, cycle + COR_DELAY, 0);
+          sat_event(lane, cycle, COR_DELAY, 0);
+          sat_event(SAT_IRQ, cycle, COR_DELAY, 0);
         end
       end
     end
@@ -762,8 +789,8 @@ module radome_tb;
         if (sat_record)
           src_seen[lane][value] = cycle;
         if (value == 2047 || value == -2048) begin
-          sat_event(LANES + lane, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
-          sat_event(SAT_IRQ, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
+          sat_event(LANES + lane, cycle, SRC_DELAY, u_check.frame_unsure(cycle));
+          sat_event(SAT_IRQ, cycle, SRC_DELAY, u_check.frame_unsure(cycle));
         end
       end
     end
@@ -1219,6 +1246,7 @@ module radome_tb;
     reg_expect(STEP_OFFSET, 0, 32'hFFFF_FFFF);
     write_error(coef_address(5, 1, 4), 5);
     run_check(CHECK_CLEARED);
+    run_check(CHECK_RELEASE);
     clocks(600);
     report_progress("s_axi_aresetn alone done, no write invented");
   endtask
@@ -2018,21 +2046,122 @@ module radome_tb;
     report_progress("SAT_STATUS and irq cleared by s_axi_aresetn alone");
   endtask
 
+  // Full-scale events in every clk cycle around the release of s_axi_aresetn
+  // Each trial resets the bus alone for its minimum length, released after a clk edge with
+  // (phase 1) or without (phase 0) an s_axi_aclk edge, and places one lone frame on one lane.
+  // With the identity filter, -2048 gives a source event and a corrected one four cycles later,
+  // and +2047 a source event alone.
+  localparam int RELEASE_LEAD = 4;
+  localparam int RELEASE_TAIL = 3;
+
+  task automatic release_events();
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    logic [31:0] allowed;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int trials;
+    int fall;
+    int released;
+    int released_edges;
+    int recorded_from;
+    int capture;
+    int lane;
+    int samples [2];
+    int indexes [2];
+    int kept_from [2][2];
+    int lost_until [2][2];
+
+    foreach (u_check.active_offset_now[check_lane])
+      for (int tap = 0; tap < TAPS; tap++)
+        if (u_check.active_offset_now[check_lane] != 0
+            || u_check.active_taps[check_lane][tap] != ((tap == (TAPS - 1) / 2) ? 4096 : 0))
+          fail($sformatf("lane %0d does not run the identity filter", check_lane));
+    start_directed();
+    sat_record = 1;
+    trials = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        kept_from[phase][kind] = WATCHDOG_CYCLES;
+        lost_until[phase][kind] = -WATCHDOG_CYCLES;
+      end
+      for (int negative = 0; negative < 2; negative++) begin
+        for (int step = -RELEASE_LEAD; ; step++) begin
+
+          // place the frame, then fall and release in the chosen phase
+          fall = cycle + RELEASE_LEAD + 4;
+          if (fall % 2 != phase)
+            fall++;
+          released = fall + 2 * BUS_RESET_CYCLES;
+          recorded_from = third_bus_edge_after(released);
+          capture = fall + step;
+          if (capture > recorded_from + RELEASE_TAIL)
+            break;
+          lane = trials % LANES;
+          one_lane(lane, negative ? -2048 : 2047, raw);
+          frames = {};
+          frames.push_back(frame_of(raw, 1));
+          fork
+            frames_at(capture, frames);
+            begin
+              wait_cycle(fall);
+              #(PERIOD_NS / 4.0);
+              s_axi_aresetn = 1'b0;
+              wait_cycle(released);
+              #(PERIOD_NS / 4.0);
+              s_axi_aresetn = 1'b1;
+              released_edges = u_axi.edges;
+            end
+          join
+
+          // read both registers once every event has landed
+          samples = '{capture, capture + LATENCY - 1};
+          indexes = '{LANES + lane, lane};
+          wait_cycle(samples[1] + COR_DELAY + 4);
+          reg_read_timed(SAT_STATUS, status, FAST_CYCLES);
+          if (u_axi.last_start_edge - released_edges < 4)
+            fail($sformatf("read after s_axi_aresetn taken at edge %0d after the release, specified 4 or later",
+                           u_axi.last_start_edge - released_edges));
+          reg_read_timed(IRQ_STATUS, interrupts, FAST_CYCLES);
+          if (src_seen[lane][raw[lane]] != samples[0]
+              || (negative && cor_seen[lane][-8192] != samples[1]))
+            fail($sformatf("the frame for lane %0d was not taken at cycle %0d", lane, capture));
+
+          // hold each bit to the third edge after the release
+          allowed = '0;
+          for (int kind = 0; kind < 1 + negative; kind++) begin
+            allowed[indexes[kind]] = 1'b1;
+            if (status[indexes[kind]]) begin
+              if (samples[kind] - recorded_from < kept_from[phase][kind])
+                kept_from[phase][kind] = samples[kind] - recorded_from;
+            end
+            else begin
+              if (samples[kind] - recorded_from > lost_until[phase][kind])
+                lost_until[phase][kind] = samples[kind] - recorded_from;
+              if (samples[kind] >= recorded_from)
+                fail($sformatf("SAT_STATUS reads 0x%08h without bit %0d, whose sample came at cycle %0d, %0d cycles after the third s_axi_aclk edge after s_axi_aresetn rose",
+                               status, indexes[kind], samples[kind], samples[kind] - recorded_from));
+            end
+          end
+          if ((status & ~allowed) != 0)
+            fail($sformatf("SAT_STATUS reads 0x%08h after one full-scale frame on lane %0d", status, lane));
+          if (interrupts[5] != (status != 0))
+            fail($sformatf("IRQ_STATUS reads 0x%08h with SAT_STATUS 0x%08h after s_axi_aresetn", interrupts,
+                           status));
+          trials++;
+        end
+      end
+      $display("%s: s_axi_aresetn released in phase %0d: source events kept from cycle %0d and lost up to %0d, corrected events kept from %0d and lost up to %0d, counted from the third s_axi_aclk edge",
+               test, phase, kept_from[phase][0], lost_until[phase][0], kept_from[phase][1], lost_until[phase][1]);
+    end
+    sat_record = 0;
+    u_samples.source = SOURCE_RANDOM;
+    report_progress($sformatf("events around the release of s_axi_aresetn in %0d trials", trials));
+  endtask
+
   // Directed checks of the full-scale flags, each in a process of its own
   // The simulator builds every process as one function, and the main sequence is already the
   // largest to compile, so a run asks for a check by its number and waits until it is done.
-  localparam int CHECK_NONE = 0;
-  localparam int CHECK_MAP = 1;
-  localparam int CHECK_IRQ = 2;
-  localparam int CHECK_VALUES = 3;
-  localparam int CHECK_TIMING = 4;
-  localparam int CHECK_PATTERNS = 5;
-  localparam int CHECK_INVALID = 6;
-  localparam int CHECK_EVERY_LANE = 7;
-  localparam int CHECK_KEPT = 8;
-  localparam int CHECK_CLEARED = 9;
-  localparam int CHECK_WINDOWS = 10;
-
   int check_asked;
 
   initial
@@ -2122,6 +2251,12 @@ module radome_tb;
   initial forever begin
     wait (check_asked == CHECK_WINDOWS);
     sat_windows();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_RELEASE);
+    release_events();
     check_asked = CHECK_NONE;
   end
 
