@@ -228,9 +228,9 @@ module axil_master
 
   // Check that no response comes without its access
   always @(negedge aclk) begin
-    if (aresetn && bvalid && !write_open)
+    if (judging && aresetn && bvalid && !write_open)
       bench_fail("axi write response with no write open");
-    if (aresetn && rvalid && !read_open)
+    if (judging && aresetn && rvalid && !read_open)
       bench_fail("axi read data with no read open");
   end
 

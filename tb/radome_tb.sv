@@ -382,7 +382,7 @@ module radome_tb;
   logic [31:0] tx_moved;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !judging) begin
       tx_waiting <= 1'b0;
       tx_moved <= '0;
     end else begin
@@ -828,7 +828,7 @@ module radome_tb;
   always @(posedge s_axi_aclk) begin
     logic [SAT_IRQ:0] sure;
     logic [SAT_IRQ:0] maybe;
-    if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn || !judging) begin
       bus_bvalid_seen = 0;
       bus_rvalid_seen = 0;
     end
@@ -3145,8 +3145,12 @@ module radome_tb;
 
   // Run the test named by +test
   initial begin
-    rst_n = 1'b0;
-    s_axi_aresetn = 1'b0;
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+
+    // Keep the design's assertions off until the resets are asserted, since they read the
+    // unknown or random state of power-up
+    $assertoff(0);
 
     // Configure the helpers after their own initial blocks have run
     #1;
@@ -3158,9 +3162,17 @@ module radome_tb;
     u_ring.verbose = $test$plusargs("verbose");
     $display("%s: die %0d, seed %0d, period %0.3f ns", test, die, seed, PERIOD_NS);
 
-    // Reset twice, because a two-state simulator starts every flop at zero, and only a falling
-    // internal reset loads the non-zero reset values of registers behind closed clock gates
+    // Reset twice, because a two-state simulator starts every flop at zero or at random, and only a
+    // falling internal reset loads the non-zero reset values of registers behind closed clock
+    // gates. The resets stay high for three s_axi_aclk cycles first, so that the synchronizers
+    // are released and their outputs fall at the first assertion.
     u_ring.u_port.strict = 0;
+    clocks(6);
+    #(PERIOD_NS / 4.0);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    judging = 1;
+    $asserton(0);
     clocks(CORE_RESET_CYCLES);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;

@@ -8,6 +8,9 @@ package radome_tb_pkg;
 
   bit failed = 0;
 
+  // Outputs are judged from the first assertion of the resets on
+  bit judging = 0;
+
   // Report the first failure only, since the simulator ends the time step after $finish
   task automatic bench_fail(input string message);
     if (!failed)
