@@ -885,6 +885,8 @@ module radome_tb;
   endtask
 
   // Resets, asserted and released a quarter period after a clk edge
+  int bus_released_edges;
+
   task automatic reset_all(input int cycles);
     @(posedge clk);
     #(PERIOD_NS / 4.0);
@@ -895,6 +897,7 @@ module radome_tb;
     #(PERIOD_NS / 4.0);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
+    bus_released_edges = u_axi.edges;
     @(posedge s_axi_aclk);
   endtask
 
@@ -912,6 +915,7 @@ module radome_tb;
     aclocks(cycles);
     #(PERIOD_NS / 4.0);
     s_axi_aresetn = 1'b1;
+    bus_released_edges = u_axi.edges;
   endtask
 
   // Coefficients through the register file
@@ -1165,7 +1169,7 @@ module radome_tb;
   task automatic first_access_after_bus_reset(input logic [15:0] address, output logic [31:0] data);
     int released;
     logic [2:0] response;
-    released = u_axi.edges;
+    released = bus_released_edges;
     u_axi.read(address, data, response);
     if (response != 3'd0)
       fail($sformatf("first read after s_axi_aresetn answered %0d", response));
@@ -1330,8 +1334,31 @@ module radome_tb;
     end
     report_progress("s_axi_aresetn swept across an access");
 
-    // both resets together in each cycle of a read
-    for (int offset = 0; offset < 12; offset += 3) begin
+    // s_axi_aresetn in each clk cycle of a shadow read, which it aborts or lets answer OKAY
+    for (int offset = 0; offset < 14; offset++) begin
+      reg_write(CTRL, COEF_SOURCE);
+      value = 300 + offset;
+      write_shadow(offset % LANES, 5, value);
+      fork
+        u_axi.read(coef_address(offset % LANES, 1, 5), data, response);
+        begin
+          clocks(offset);
+          reset_bus(BUS_RESET_CYCLES);
+        end
+      join
+      if (response != 3'b100 && (response != 3'd0 || data != value))
+        fail($sformatf("read cut by s_axi_aresetn at cycle %0d answered %0d with %0d", offset, response, data));
+      first_access_after_bus_reset(coef_address(offset % LANES, 1, 5), data);
+      if (data != value)
+        fail($sformatf("shadow tap reads %0d after s_axi_aresetn at cycle %0d of its read, written %0d", data,
+                       offset, value));
+      reg_write(CTRL, COEF_SOURCE);
+      write_shadow(offset % LANES, 5, 0);
+    end
+    report_progress("s_axi_aresetn swept across a read");
+
+    // both resets together in each cycle of a read, with an access at the first edge allowed
+    for (int offset = 0; offset < 14; offset++) begin
       fork
         u_axi.read(STATUS, data, response);
         begin
@@ -1339,6 +1366,9 @@ module radome_tb;
           reset_all(CORE_RESET_CYCLES);
         end
       join
+      first_access_after_bus_reset(ID, data);
+      if (data != {16'h5249, 8'h02, 8'(TAPS)})
+        fail($sformatf("ID reads 0x%08h after both resets", data));
       check_id();
       reg_expect(CTRL, 0, 32'hFFFF_FFFF);
     end
