@@ -90,6 +90,11 @@ command = "make stats_cap"
 says = "FAIL stats_cap: "
 
 [[fault]]
+patch = "tests/faults/release_events.patch"
+command = "make bench_sim BENCH_RUNS=test=reset_alone"
+says = "BENCH FAIL reset_alone: SAT_STATUS reads 0x00000000"
+
+[[fault]]
 name = "scan_crossed_chains"
 build = "python3 tests/faults/damage.py chains build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def --chains build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt --pair 3 4"
 command = "make scan SCAN_DEF=$PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
