@@ -77,6 +77,7 @@ module radome_tb;
   localparam int CHECK_CLEARED = 9;
   localparam int CHECK_WINDOWS = 10;
   localparam int CHECK_RELEASE = 11;
+  localparam int CHECK_CORE_FALL = 12;
 
   // Clocks and resets
   logic clk;
@@ -675,6 +676,10 @@ module radome_tb;
   localparam int COR_DELAY = 3;
   localparam int SRC_DELAY = 4;
 
+  // Edges after the sample that rst_n must let pass for an event to be recorded
+  localparam int COR_KEEP_EDGES = 2;
+  localparam int SRC_KEEP_EDGES = 3;
+
   int sat_sure [SAT_IRQ+1][SAT_HISTORY];
   int sat_maybe [SAT_IRQ+1][SAT_HISTORY];
   int sat_sure_next [SAT_IRQ+1];
@@ -687,6 +692,15 @@ module radome_tb;
   int sat_reads;
   int cor_seen [LANES][int];
   int src_seen [LANES][int];
+
+  // Sure events still in flight, with the first edge after which a fall of rst_n keeps them
+  int flight_index [$];
+  int flight_due [$];
+  int flight_kept_after [$];
+  int core_fell_after;
+
+  always @(negedge rst_n)
+    core_fell_after = cycle;
 
   initial begin
     for (int index = 0; index <= SAT_IRQ; index++) begin
@@ -727,14 +741,33 @@ module radome_tb;
 
   // Keep an event of a sample at a clk cycle, due after the delay of the interface
   // Events from the third s_axi_aclk edge after the release of s_axi_aresetn on are recorded,
-  // and earlier ones may be lost.
-  function automatic void sat_event(input int index, input int sample, input int delay, input bit unsure);
+  // and earlier ones may be lost. An event whose sample came before a fall of rst_n that it
+  // could not outlast is lost.
+  function automatic void sat_event(input int index, input int sample, input int delay, input int keep,
+                                    input bit unsure);
     int due;
     due = bus_edge_from(sample + delay);
+    if (rst_n !== 1'b1 && s_axi_aresetn === 1'b1 && core_fell_after < sample + keep)
+      return;
     if (unsure || s_axi_aresetn !== 1'b1 || sample < sat_recorded_from || due <= sat_blind_until)
       sat_maybe_at(index, due);
-    else
+    else begin
       sat_sure_at(index, due);
+      flight_index.push_back(index);
+      flight_due.push_back(due);
+      flight_kept_after.push_back(sample + keep);
+    end
+  endfunction
+
+  // Drop the sure events in flight at a fall of rst_n alone that fell too early to be kept
+  function automatic void sat_core_fall();
+    for (int entry = 0; entry < flight_due.size(); entry++)
+      for (int position = 0; position < SAT_HISTORY; position++)
+        if (sat_sure[flight_index[entry]][position] == flight_due[entry])
+          sat_sure[flight_index[entry]][position] = -1;
+    for (int entry = 0; entry < flight_due.size(); entry++)
+      if (core_fell_after >= flight_kept_after[entry])
+        sat_sure_at(flight_index[entry], flight_due[entry]);
   endfunction
 
   // Find the third s_axi_aclk edge after each release of s_axi_aresetn
@@ -748,9 +781,19 @@ module radome_tb;
   always @(negedge clk) begin
     int value;
 
-    // undecide the events in flight when a reset falls, and drop them all on s_axi_aresetn
+    // forget the events that have landed
+    while (flight_due.size() > 0 && flight_due[0] <= cycle) begin
+      void'(flight_index.pop_front());
+      void'(flight_due.pop_front());
+      void'(flight_kept_after.pop_front());
+    end
+
+    // hold the events in flight to the window of rst_n when it falls alone, undecide them when
+    // s_axi_aresetn falls, which drops them all
     if (!rst_n || !s_axi_aresetn) begin
-      if (!sat_resetting) begin
+      if (!sat_resetting && s_axi_aresetn)
+        sat_core_fall();
+      else if (!sat_resetting) begin
         for (int index = 0; index <= SAT_IRQ; index++)
           for (int position = 0; position < SAT_HISTORY; position++)
             if (sat_sure[index][position] > cycle) begin
@@ -776,8 +819,8 @@ module radome_tb;
         if (sat_record)
           cor_seen[lane][value] = cycle;
         if (value == 8191 || value == -8192) begin
-          sat_event(lane, cycle, COR_DELAY, 0);
-          sat_event(SAT_IRQ, cycle, COR_DELAY, 0);
+          sat_event(lane, cycle, COR_DELAY, COR_KEEP_EDGES, 0);
+          sat_event(SAT_IRQ, cycle, COR_DELAY, COR_KEEP_EDGES, 0);
         end
       end
     end
@@ -789,8 +832,8 @@ module radome_tb;
         if (sat_record)
           src_seen[lane][value] = cycle;
         if (value == 2047 || value == -2048) begin
-          sat_event(LANES + lane, cycle, SRC_DELAY, u_check.frame_unsure(cycle));
-          sat_event(SAT_IRQ, cycle, SRC_DELAY, u_check.frame_unsure(cycle));
+          sat_event(LANES + lane, cycle, SRC_DELAY, SRC_KEEP_EDGES, u_check.frame_unsure(cycle));
+          sat_event(SAT_IRQ, cycle, SRC_DELAY, SRC_KEEP_EDGES, u_check.frame_unsure(cycle));
         end
       end
     end
@@ -1402,6 +1445,7 @@ module radome_tb;
     check_id();
     expect_set(1);
     report_progress("rst_n in test mode");
+    run_check(CHECK_CORE_FALL);
   endtask
 
   // Solver state through the register file
@@ -2076,6 +2120,14 @@ module radome_tb;
     report_progress("SAT_STATUS and irq cleared by s_axi_aresetn alone");
   endtask
 
+  task automatic check_identity();
+    foreach (u_check.active_offset_now[lane])
+      for (int tap = 0; tap < TAPS; tap++)
+        if (u_check.active_offset_now[lane] != 0
+            || u_check.active_taps[lane][tap] != ((tap == (TAPS - 1) / 2) ? 4096 : 0))
+          fail($sformatf("lane %0d does not run the identity filter", lane));
+  endtask
+
   // Full-scale events in every clk cycle around the release of s_axi_aresetn
   // Each trial resets the bus alone for its minimum length, released after a clk edge with
   // (phase 1) or without (phase 0) an s_axi_aclk edge, and places one lone frame on one lane.
@@ -2102,11 +2154,7 @@ module radome_tb;
     int kept_from [2][2];
     int lost_until [2][2];
 
-    foreach (u_check.active_offset_now[check_lane])
-      for (int tap = 0; tap < TAPS; tap++)
-        if (u_check.active_offset_now[check_lane] != 0
-            || u_check.active_taps[check_lane][tap] != ((tap == (TAPS - 1) / 2) ? 4096 : 0))
-          fail($sformatf("lane %0d does not run the identity filter", check_lane));
+    check_identity();
     start_directed();
     sat_record = 1;
     trials = 0;
@@ -2187,6 +2235,69 @@ module radome_tb;
     sat_record = 0;
     u_samples.source = SOURCE_RANDOM;
     report_progress($sformatf("events around the release of s_axi_aresetn in %0d trials", trials));
+  endtask
+
+  // Full-scale events in every clk cycle around a fall of rst_n alone
+  // Each trial places one lone frame on one lane, captured at an edge of either parity, and lets
+  // rst_n fall at its minimum length after an edge from one cycle before the capture to one
+  // cycle past the last edge that loses the corrected event. The interface gives the loss
+  // exactly, so every bit is held to it both ways. A frame or sample that the fall follows at
+  // once is not seen by the bench, since the checker drops the frames in flight at the fall and
+  // cor_valid falls with rst_n.
+  localparam int FALL_LAST_STEP = LATENCY - 1 + COR_KEEP_EDGES + 1;
+
+  task automatic core_fall_events();
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    logic [31:0] expected;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int trials;
+    int capture;
+    int lane;
+
+    check_identity();
+    start_directed();
+    sat_record = 1;
+    trials = 0;
+    for (int negative = 0; negative < 2; negative++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int step = -1; step <= FALL_LAST_STEP; step++) begin
+
+          // place the frame, then let rst_n fall after the chosen edge
+          clear_sat();
+          capture = cycle + 6;
+          if (capture % 2 != parity)
+            capture++;
+          lane = trials % LANES;
+          one_lane(lane, negative ? -2048 : 2047, raw);
+          frames = {};
+          frames.push_back(frame_of(raw, 1));
+          frames_at(capture, frames);
+          wait_cycle(capture + step);
+          reset_core(CORE_RESET_CYCLES);
+          wait_cycle(capture + LATENCY - 1 + COR_DELAY + 4);
+
+          // read both registers of the s_axi_aclk domain, which rst_n keeps
+          reg_read_timed(SAT_STATUS, status, FAST_CYCLES);
+          reg_read_timed(IRQ_STATUS, interrupts, FAST_CYCLES);
+          if (step >= 1 && src_seen[lane][raw[lane]] != capture)
+            fail($sformatf("the frame for lane %0d was not taken at cycle %0d", lane, capture));
+          if (negative && step >= LATENCY && cor_seen[lane][-8192] != capture + LATENCY - 1)
+            fail($sformatf("lane %0d gave no corrected sample -8192 at cycle %0d", lane, capture + LATENCY - 1));
+          expected = '0;
+          expected[LANES + lane] = step >= SRC_KEEP_EDGES;
+          expected[lane] = negative && step >= LATENCY - 1 + COR_KEEP_EDGES;
+          if (status != expected)
+            fail($sformatf("SAT_STATUS reads 0x%08h, not 0x%08h, after rst_n fell %0d cycles after the frame on lane %0d was taken",
+                           status, expected, step, lane));
+          if (interrupts[5] != (status != 0))
+            fail($sformatf("IRQ_STATUS reads 0x%08h with SAT_STATUS 0x%08h after rst_n alone", interrupts, status));
+          trials++;
+        end
+    sat_record = 0;
+    u_samples.source = SOURCE_RANDOM;
+    report_progress($sformatf("events around a fall of rst_n in %0d trials", trials));
   endtask
 
   // Directed checks of the full-scale flags, each in a process of its own
@@ -2287,6 +2398,12 @@ module radome_tb;
   initial forever begin
     wait (check_asked == CHECK_RELEASE);
     release_events();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_CORE_FALL);
+    core_fall_events();
     check_asked = CHECK_NONE;
   end
 
