@@ -35,8 +35,10 @@ step() {
 step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants,coverage \
   --out "$build/signoff/function"
 
-# The bench's runs in the simulator, and the statistics cap on its unit bench
+# The bench's runs in the simulator, the reset runs from random starts, and the statistics cap
+# on its unit bench
 step bench_sim make bench_sim
+step bench_random make bench_random
 step stats_cap make stats_cap
 
 # Synthesis and placement at full size
@@ -45,6 +47,9 @@ step place make place_report THREADS="$threads"
 # Four-state reset and identity-filter latency, on the RTL and the synthesized netlist
 step xprop make xprop
 step xprop_netlist make xprop_netlist
+
+# The bench's runs on the synthesized netlist
+step bench_netlist make bench_netlist
 
 # Placed timing against the pending list
 step placed_slack python3 scripts/check_slack.py --report "$build/flow/timing/place_slow.rpt" \
@@ -74,6 +79,9 @@ step repair make eco_report THREADS="$threads"
 
 # Router markers and unrouted nets after the repair
 step repaired_database make eco_check THREADS="$threads"
+
+# The bench's runs on the repaired netlist
+step bench_routed make bench_routed BENCH_DEF="$build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
 
 # Scan shift through every chain of the repaired netlist
 step scan_shift make scan SCAN_DEF="$build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def"
