@@ -278,15 +278,18 @@ says what each run checks.
      - Each lane registers its flags (``cor_full_q``, ``src_full_q``) on its reset, and a flag
        therefore changes only at an edge or to zero. The interface gives the window in which
        an event is lost at the fall of ``rst_n``.
-     - ``test=reset_alone`` (``rst_n`` alone keeps the bits). The registers are in the
-       netlist, which sign-off ``equiv`` proves. No run here simulates cell delays, so the
-       glitch itself is not shown.
+     - ``test=reset_alone`` (``rst_n`` alone keeps the bits), ``test=reset_length`` (events
+       in every cycle around a fall of ``rst_n`` held to the window, run B12). The registers
+       are in the netlist, which sign-off ``equiv`` proves. No run here simulates cell delays,
+       so the glitch itself is not shown.
    * - R31
      - Which events are recorded around ``s_axi_aresetn`` was not defined.
      - moderate
      - The interface gives the edge after the rise from which every event is recorded.
-     - ``test=reset_alone`` checks the clear. Events near the release are not tested, and the
-       bench's model leaves them undecided.
+     - closed by ``test=reset_alone``, which checks the clear and holds events in every
+       ``clk`` cycle from the fall to past the third ``s_axi_aclk`` edge after the release,
+       in both ``clk`` phases, to the rule, on the RTL and on release 2.0's synthesized and
+       routed netlists (run B12)
    * - R32
      - The model's 12-bit flag stood one cycle ahead of the hardware's, and its function mixed
        two pipeline points under one cycle.

@@ -40,10 +40,14 @@ Structure
        check that no response comes without an access
 
 Because the clocks come from one process, every rising edge of ``s_axi_aclk`` falls on a
-rising edge of ``clk``. Every run starts with both resets low, releases them and asserts them again.
-A two-state simulator starts every flop at zero, and a register behind a closed clock gate
-takes a non-zero reset value (the identity tap, for example) only when its reset falls, which
-the second assertion provides. The helpers set the inputs at the rising edge of ``clk``, and the
+rising edge of ``clk``. Every run starts with both resets high for three ``s_axi_aclk``
+cycles, asserts them, releases them and asserts them again, and its outputs and the design's
+assertions are judged from the first assertion on. A two-state simulator starts every flop at
+zero or at random, and a register behind a closed clock gate takes a non-zero reset value (the
+identity tap, for example) only when its reset falls. The three cycles let every reset
+synchronizer leave reset first, so that its output falls at the assertion, as the interface
+document asks of a two-state simulation (section Resets), and the second assertion provides the fall for every
+register once more. The helpers set the inputs at the rising edge of ``clk``, and the
 bench presents them to the design at the falling edge, because a register behind a clock gate
 takes the rising edge one simulator step later and could otherwise see an input that changed at
 that edge. The outputs are sampled at the rising edge. The period of ``clk`` is fixed at
@@ -165,17 +169,26 @@ design review and the protocol model cases (L1 to L7) of the link section.
        read back on every tap and the offset of that lane, and after ``rst_n`` the first
        results are compared on every lane. Lane 8 of those results must hold no sums, count
        0 and the incomplete flag, because the die is not loaded until the next pulse.
-     - R7, R14
+       Last, 86 bus resets of minimum length, released in both ``clk`` phases, each with
+       one full-scale frame, hold the saturation flags to the release rule (see Saturation
+       status).
+     - R7, R14, R31
    * - ``test=reset_length``
      - Random traffic (gaps, link noise, random control writes), then both resets together
        at their minimum length, each alone, ``rst_n`` swept across all 14 ``clk`` cycles of
-       a shadow read and of a shadow write, ``s_axi_aresetn`` swept across a shadow write,
-       and both swept across a status read. OKAY is accepted only for a response within
-       three ``s_axi_aclk`` edges of the fall, with the value from before the reset. Last,
+       a shadow read and of a shadow write, ``s_axi_aresetn`` swept across all 14 cycles of a
+       shadow write and of a shadow read, and both swept across all 14 cycles of a status
+       read. After ``rst_n`` OKAY is accepted only for a response within three ``s_axi_aclk``
+       edges of the fall, with the value from before the reset. A read cut by
+       ``s_axi_aresetn`` must end without a response or answer OKAY with the written value,
+       and the first read after each bus reset must not be taken before the fourth
+       ``s_axi_aclk`` edge. Then
        ``test_mode`` is raised with ``scan_en`` low. A read of the ``clk`` domain must then
        answer OKAY while ``rst_n`` is high and SLVERR while it is low, the reset must clear
-       a shadow write, and ``CTRL`` must keep its value.
-     - R7, R14
+       a shadow write, and ``CTRL`` must keep its value. Last, 36 falls of ``rst_n`` alone
+       around one full-scale frame hold the saturation flags to the loss window of the
+       interface (see Saturation status).
+     - R7, R14, R30
    * - ``test=coef_resend``
      - The COEF frame of die 3 lane 5 is lost on the hop into die 2 and must be sent again
        before the commit. The first two EPOCH frames that carry the commit are lost on the
@@ -304,6 +317,10 @@ marked release run only with ``--release``.
    * - statistics cap bench
      - the statistics take one frame past 2^20
      - ``FAIL stats_cap:``
+   * - testbench, release rule of the saturation flags
+     - the register file takes no event for four ``clk`` cycles after the crossing leaves
+       reset
+     - ``BENCH FAIL reset_alone: SAT_STATUS reads 0x00000000``
    * - scan shift (release)
      - two chains crossed in the repaired DEF
      - ``positions hold the wrong bit``
@@ -316,6 +333,18 @@ marked release run only with ``--release``.
    * - routed database (release)
      - the wire of ``irq`` removed
      - ``irq has no wire``
+
+The saturation model's reset rules were seen to fail by hand on scratch copies of the bench
+(run B13). A model that records bus events from the second ``s_axi_aclk`` edge after the
+release fails ``test=reset_alone`` (``SAT_STATUS reads 0x00000000 at cycle 22277, the samples
+give 0x0040``), and models whose window for corrected events at a fall of ``rst_n`` is one
+edge longer or shorter fail ``test=reset_length`` (``reads 0x00000808 at cycle 12027, the
+samples give 0x0800`` and ``reads 0x00004000 at cycle 11729, the samples give 0x4040``). With
+the model's read check removed, the planted fault above still fails the release trials on
+their own (``SAT_STATUS reads 0x00000000 without bit 9, whose sample came at cycle 21771, 0
+cycles after the third s_axi_aclk edge after s_axi_aresetn rose``). Before the bench started
+with both resets high, a random two-state start failed every run at once (``link port offers
+a transfer while rst_n is low (cycle 1)``).
 
 The view checks were seen to fail by hand. A moved ``cor_data`` pin fails the LEF check, a
 setup arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the
@@ -338,7 +367,11 @@ survivors 0, 14, 90, 92 and 97, and with the bench that catches 97 the whole sig
 caught 28 of 30 and 18 of 20. On the RTL of release 2.0 the check of run P3 (``--only mutants
 -j 4``, 11 min 39 s) again caught 28 of 30 and 18 of 20, with one control mutant proved
 equivalent by sign-off and replaced. Its survivors are 0, 15, 90 and 92. Survivor 15 is the
-change that R20 numbered 14, and the other numbers are unchanged.
+change that R20 numbered 14, and the other numbers are unchanged. The bench of release 2.1,
+with the new reset and saturation checks, gave the same result in runs B15 and B16
+(``--only lock,design,bench,mutants,coverage -j 4``, 12 min 48 s): 28 of 30 and 18 of 20, with
+mutant 106 proved equivalent and replaced, and survivors 0, 15, 90 and 92, whose arguments
+below still hold. No survivor is new, so no test was added for one.
 
 .. list-table::
    :header-rows: 1
@@ -547,13 +580,24 @@ Saturation status
 =================
 
 Release 1.2 added the saturation status as an ECO, with a patch of the RTL and the bench in a
-copy of the sources. Since release 2.0 the change is in ``rtl/`` and ``tb/``, and the bench
-equals the locked one. It keeps the twelve runs and every check of release 1.1. A model of ``SAT_STATUS`` and ``IRQ_STATUS`` bit 5, built from
+copy of the sources. Since release 2.0 the change is in ``rtl/`` and ``tb/``. The bench keeps
+the twelve runs and every check of release 1.1. A model of ``SAT_STATUS`` and ``IRQ_STATUS`` bit 5, built from
 the ports alone, holds every OKAY read of the two registers in every run to the exact bits.
 Each full-scale sample on ``cor_data`` and each full-scale sample minus its offset on
 ``adc_data`` is an event at the edge that the interface document gives, and a write to either
-register clears at the edge at which its ``s_axi_bvalid`` rises. Events near a reset stay
-undecided, because the interface lets the crossing drop them.
+register clears at the edge at which its ``s_axi_bvalid`` rises. The model keeps one entry
+for each ``s_axi_aclk`` edge at which events are due, 32 edges for each bit, because bit 5
+takes the events of all 16 flags. Around the resets it follows the interface's rules:
+
+- ``s_axi_aresetn`` clears both registers at once, and the events whose samples come while it
+  is low or before the third rising edge of ``s_axi_aclk`` after its release are undecided.
+  Every later event must be recorded.
+- An event in flight when ``rst_n`` falls alone must be lost if the fall comes before the
+  second edge after its sample appeared on ``cor_data``, or before the third edge after its
+  frame was taken, and recorded otherwise.
+- After ``rst_n`` rises, the interface gives no edge from which events are recorded, so events
+  due in the 12 cycles after its last low cycle are undecided, and so are the frames of the
+  first three edges.
 
 .. list-table::
    :header-rows: 1
@@ -582,14 +626,37 @@ undecided, because the interface lets the crossing drop them.
    * - ``test=reset_alone``
      - -2048 and +2047 on every lane set ``0xFFFF``. ``rst_n`` alone keeps ``SAT_STATUS``,
        ``IRQ_STATUS`` bit 5, ``CTRL`` bit 13 and ``irq``, and ``s_axi_aresetn`` alone clears
-       them.
+       them. Then 86 bus resets of minimum length, each with one lone frame, test the
+       release (see below).
+   * - ``test=reset_length``
+     - 36 falls of ``rst_n`` alone at its minimum length, each around one lone frame (see
+       below).
 
 Every run passes on the RTL. On release 1.1's RTL the same bench fails in five runs, as it
 must: ``correction`` and ``reset_length`` on ``ID reads 0x52490107``, ``slave`` and
 ``reset_alone`` on ``0x0044`` answered SLVERR, and ``link_reset`` on an ``IRQ_STATUS`` read
-without ``SATURATION``. Events near the release of ``s_axi_aresetn`` are not tested. No run
-here has cell delays, and the decode glitch that the lane registers keep off the flags
-(design review R30) is therefore not shown.
+without ``SATURATION``. No run here has cell delays, and the decode glitch that the lane
+registers keep off the flags (design review R30) is therefore not shown.
+
+Events around the release of ``s_axi_aresetn`` (design review R31) are tested in
+``test=reset_alone`` with the identity filter on every lane. Each of its 86 trials asserts
+``s_axi_aresetn`` alone for its minimum of four ``s_axi_aclk`` cycles and places one frame
+with -2048 (a source event and, four cycles later, a corrected one) or +2047 (a source
+event alone) on one lane. The frame is taken in each ``clk`` cycle from four cycles before the
+fall to three cycles after the third ``s_axi_aclk`` edge after the release, and the release
+comes after a ``clk`` edge with and without an ``s_axi_aclk`` edge. The corrected events
+therefore cover every cycle from the fall to seven cycles past that edge. After the events
+have landed, a read of ``SAT_STATUS`` must hold each bit whose sample came at or after that
+edge and no bit of another lane, and ``IRQ_STATUS`` bit 5 must be set exactly when
+``SAT_STATUS`` is not zero. The run prints the cycles from which the design kept the events.
+On the RTL and on release 2.0's netlists it keeps source events from two cycles before the
+third edge and corrected events from one cycle before it, in both phases.
+
+Events around a fall of ``rst_n`` alone are tested in ``test=reset_length``. Each of its 36
+trials places one such frame, captured at an edge of either parity, and lets ``rst_n`` fall
+at its minimum length after each edge from one cycle before the frame is taken to seven cycles
+after it. ``SAT_STATUS`` must then hold exactly the bits whose events the interface keeps,
+and ``IRQ_STATUS`` bit 5 must be set exactly when ``SAT_STATUS`` is not zero.
 
 In release 1.2 the project's checks ran on the ECO's layout through make targets of its
 release commit: the stage table, router markers, port spread and clock report, the scan shift
@@ -598,6 +665,89 @@ on the ECO's netlist, and both equivalence proofs. In release 2.0 the same check
 new layout through ``make signoff`` and CI. Sign-off's mutant check drew none of its survivors
 from the new logic (see Mutants).
 
+
+Resets
+======
+
+Both resets have a minimum length, 8 ``clk`` cycles for ``rst_n`` and 4 ``s_axi_aclk``
+cycles for ``s_axi_aresetn`` (specification, section Minimum reset lengths). The table
+gives, for each case, the run that tests it and what that run checks. The crossings between
+the clocks are those of the register file: the request and reply toggles with their data, the
+event stretchers, and the views of each reset from the other clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - ``rst_n``
+     - ``s_axi_aresetn``
+   * - alone
+     - ``test=reset_alone``: after a completed write to a state row, the row is rewritten by
+       the reset pass and the write is not repeated, both sets return to the identity
+       filter, ``CTRL``, the steps, ``SAT_STATUS``, ``IRQ_STATUS`` bit 5 and ``irq`` are
+       kept, and the first results after the reset are compared on every lane.
+       ``test=die_reset`` and ``test=link_reset`` reset the die in a frame.
+     - ``test=reset_alone``: a statistics row written before the last STATS frame reads
+       that frame's word, a write whose data did not come is not done, ``CTRL``, the steps,
+       ``SAT_STATUS``, ``IRQ_STATUS`` and ``irq`` are cleared, and the shadow write before
+       the reset is kept.
+   * - in mid-traffic
+     - ``test=reset_alone`` with samples and the ring running, ``test=link_reset`` in each
+       word of a frame, received and sent, ``test=reset_length`` after random traffic with
+       gaps, link noise and control writes
+     - ``test=reset_alone`` with samples and the ring running and a write address held
+       without its data, ``test=reset_length`` in the same traffic as ``rst_n``
+   * - at its minimum length
+     - ``test=reset_length``: alone, in each sweep and in the 36 falls around an event.
+       ``test=link_reset`` and ``test=die_reset`` use it too.
+     - ``test=reset_length``: alone and in each sweep. ``test=reset_alone``: the 86 releases
+       around an event.
+   * - both together
+     - ``test=reset_length``: at the minimum length after random traffic, then
+       ``CTRL``, ``ID`` and the identity sets are read, and across all 14 cycles of a
+       status read. Every run starts with both together after power-up.
+     - as for ``rst_n``
+   * - from a random start state
+     - ``make bench_random``: ``test=reset_alone`` and ``test=reset_length`` from random
+       two-state starts 1, 2 and 3 of every register of ``radome_ical``. The power-up
+       sequence of every run asserts both resets together, and the later resets of these
+       runs, alone and together, follow.
+     - as for ``rst_n``
+   * - in each cycle of a transfer between the clocks
+     - ``test=reset_length``: across all 14 ``clk`` cycles of a shadow read and of a shadow
+       write, which must end with SLVERR or with OKAY within three ``s_axi_aclk`` edges of
+       the fall (a read with the value from before the reset), and leave the tap at its reset
+       value. The 36 falls around an event cover the event stretchers.
+     - ``test=reset_length``: across all 14 cycles of a shadow write, done only if its
+       address and data were both taken, and of a shadow read, which must end without a
+       response or with OKAY and the written value. ``test=reset_alone``: the 86 releases
+       cover the event stretchers. Both resets together: across all 14 cycles of a status
+       read.
+   * - with an access in the first cycle after it ends
+     - ``test=reset_alone`` and every sweep of ``test=reset_length``: a read started at the
+       release answers SLVERR with zero data until the crossing is clear, then OKAY, within
+       four accesses.
+     - ``test=reset_alone`` and every sweep of ``test=reset_length``, after each bus reset
+       and after both together: a read started at the release must not be taken before the
+       fourth ``s_axi_aclk`` edge and must answer OKAY.
+
+The sweeps, the release trials and the falls around an event also run on the synthesized
+and routed netlists of release 2.0 (``make bench_netlist`` and ``make bench_routed``, from an
+unknown start in four states), and sign-off's gate-level check runs every run on the netlists
+from three random starts and from all ones.
+
+These cases are not tested:
+
+- A reset shorter than its minimum length, which the interface does not support.
+- A random start followed directly by a reset alone. The interface asks for both resets after
+  power-up, so every random start is followed by both together.
+- The events just after the release of ``rst_n``. The interface gives no edge from which they
+  are recorded, and the model leaves them undecided for 12 cycles.
+- The other ten runs from a random start in the simulator. A two-state run takes about
+  eight times as long, so ``make bench_random`` runs the two reset runs, and sign-off's
+  gate-level check covers all runs from random starts on the netlists.
+- Cell delays. No run has them, so the glitch that design review R30 removes is not shown.
 
 Cases not covered
 =================
@@ -623,8 +773,34 @@ and the kit's cell and SRAM models (``FUNCTIONAL`` defined), then run each entry
    obj_dir/Vradome_tb +test=workload +period_ns=6.25
 
 The bench also runs unchanged in the team's simulator with the kit's cell and SRAM models.
-``make bench_sim`` runs the twelve entries there and fails unless each ends with
-``BENCH PASS`` (about 90 seconds, and CI runs it).
+These make targets run it there, and each fails unless every run ends with ``BENCH PASS``.
+CI runs all four, the netlist targets on the netlists that it builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Target
+     - Runs
+     - Time
+   * - ``make bench_sim``
+     - the twelve runs on the RTL in four states
+     - about 90 s
+   * - ``make bench_random``
+     - ``test=reset_alone`` and ``test=reset_length`` on the RTL from random two-state
+       starts 1, 2 and 3 of ``radome_ical`` (``BENCH_STARTS``, ``BENCH_RANDOM_RUNS``)
+     - about 240 s
+   * - ``make bench_netlist``
+     - the twelve runs on the synthesized netlist, without delays, from an unknown start
+       (``BENCH_NETLIST``, by default ``build/synth/radome_ical.v``)
+     - about 40 s
+   * - ``make bench_routed``
+     - the twelve runs on the netlist written from a routed DEF (``BENCH_DEF``, by default
+       ``build/flow/final/radome_ical.def``)
+     - about 50 s
+
+The netlist targets take the netlist or DEF as it is, so that you can run them on a
+release's results copied into ``build``.
 
 Bench time
 ==========
@@ -713,6 +889,13 @@ with ``BENCH PASS``.
      - 32.9 / 23.0
 
 The workload prints ``FIGURE throughput_msps 1280.0`` and ``FIGURE latency_cycles 5``.
+
+Release 2.1 adds the reset and saturation checks to two runs and keeps the number of runs at
+twelve. ``test=reset_alone`` grows from 21,659 to 25,209 cycles for the 86 release trials, and
+``test=reset_length`` from 9,099 to 12,501 cycles for the new sweeps and the 36 falls of
+``rst_n``. Every run also starts six cycles later, for the power-up. The bench check alone
+reported 25.9 s for the twelve runs with the machine's load average at 12 (run B17), against
+24.5 s for release 2.0's runs with the corrected model only (run B11).
 
 The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
 which leaves out the time that a run waits for a core. The cores that sign-off is given
