@@ -666,8 +666,8 @@ module radome_tb;
   // Full-scale events, and SAT_STATUS and IRQ_STATUS bit 5 as the ports give them
   // Each event is kept as the clk cycle of the s_axi_aclk edge at which the interface says that
   // its bit reads 1, and index 16 stands for IRQ_STATUS bit 5. Events near a reset are kept as
-  // undecided, because the crossing may drop them. Every read of the two registers is held to
-  // the events, and every write to them clears at the edge at which its bvalid rises.
+  // undecided where the interface lets the crossing drop them. Every read of the two registers
+  // is held to the events, and every write to them clears at the edge at which its bvalid rises.
   // The history holds one entry for each s_axi_aclk edge, because bit 5 takes up to 16 events
   // at one edge and a history of single events lost them before the read.
   localparam int SAT_IRQ = 16;
@@ -2289,7 +2289,7 @@ module radome_tb;
           expected[LANES + lane] = step >= SRC_KEEP_EDGES;
           expected[lane] = negative && step >= LATENCY - 1 + COR_KEEP_EDGES;
           if (status != expected)
-            fail($sformatf("SAT_STATUS reads 0x%08h, not 0x%08h, after rst_n fell %0d cycles after the frame on lane %0d was taken",
+            fail($sformatf("SAT_STATUS reads 0x%08h, not 0x%08h, after rst_n fell %0d cycles after lane %0d took its frame",
                            status, expected, step, lane));
           if (interrupts[5] != (status != 0))
             fail($sformatf("IRQ_STATUS reads 0x%08h with SAT_STATUS 0x%08h after rst_n alone", interrupts, status));
