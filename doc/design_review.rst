@@ -289,7 +289,7 @@ says what each run checks.
      - closed by ``test=reset_alone``, which checks the clear and holds events in every
        ``clk`` cycle from the fall to past the third ``s_axi_aclk`` edge after the release,
        in both ``clk`` phases, to the rule, on the RTL and on release 2.0's synthesized and
-       routed netlists (run B12)
+       routed netlists (runs B12 and B18)
    * - R32
      - The model's 12-bit flag stood one cycle ahead of the hardware's, and its function mixed
        two pipeline points under one cycle.

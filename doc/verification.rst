@@ -734,8 +734,9 @@ event stretchers, and the views of each reset from the other clock.
 
 The sweeps, the release trials and the falls around an event also run on the synthesized
 and routed netlists of release 2.0 (``make bench_netlist`` and ``make bench_routed``, from an
-unknown start in four states), and sign-off's gate-level check runs every run on the netlists
-from three random starts and from all ones.
+unknown start in four states, run B12), and sign-off's gate-level check runs every run on the
+netlists from three random starts and from all ones (24 of 24 on release 2.0's netlists, run
+B18).
 
 These cases are not tested:
 
