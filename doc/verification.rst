@@ -745,9 +745,11 @@ These cases are not tested:
   power-up, so every random start is followed by both together.
 - The events just after the release of ``rst_n``. The interface gives no edge from which they
   are recorded, and the model leaves them undecided for 12 cycles.
-- The other ten runs from a random start in the simulator. A two-state run takes about
-  eight times as long, so ``make bench_random`` runs the two reset runs, and sign-off's
-  gate-level check covers all runs from random starts on the netlists.
+- The other ten runs from random starts 2 and 3 in the simulator. A two-state run takes about
+  eight times as long, so ``make bench_random`` runs the two reset runs. All twelve runs
+  passed once from start 1 (``make bench_start BENCH_START=1``, run B19, 14 minutes, the
+  longest ``test=die_reset`` at 196 s of its 300 s limit), and sign-off's gate-level check
+  covers all runs from random starts on the netlists.
 - Cell delays. No run has them, so the glitch that design review R30 removes is not shown.
 
 Cases not covered
