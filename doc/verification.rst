@@ -712,7 +712,7 @@ event stretchers, and the views of each reset from the other clock.
      - ``make bench_random``: ``test=reset_alone`` and ``test=reset_length`` from random
        two-state starts 1, 2 and 3 of every register of ``radome_ical``. The power-up
        sequence of every run asserts both resets together, and the later resets of these
-       runs, alone and together, follow.
+       runs, alone and together, follow. All twelve runs passed once from start 1 (run B19).
      - as for ``rst_n``
    * - in each cycle of a transfer between the clocks
      - ``test=reset_length``: across all 14 ``clk`` cycles of a shadow read and of a shadow
