@@ -64,6 +64,21 @@ module radome_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int BUS_RESET_CYCLES = 4;
 
+  // Directed checks, each run by a process of its own
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_MAP = 1;
+  localparam int CHECK_IRQ = 2;
+  localparam int CHECK_VALUES = 3;
+  localparam int CHECK_TIMING = 4;
+  localparam int CHECK_PATTERNS = 5;
+  localparam int CHECK_INVALID = 6;
+  localparam int CHECK_EVERY_LANE = 7;
+  localparam int CHECK_KEPT = 8;
+  localparam int CHECK_CLEARED = 9;
+  localparam int CHECK_WINDOWS = 10;
+  localparam int CHECK_RELEASE = 11;
+  localparam int CHECK_CORE_FALL = 12;
+
   // Clocks and resets
   logic clk;
   logic s_axi_aclk;
@@ -368,7 +383,7 @@ module radome_tb;
   logic [31:0] tx_moved;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !judging) begin
       tx_waiting <= 1'b0;
       tx_moved <= '0;
     end else begin
@@ -651,13 +666,19 @@ module radome_tb;
   // Full-scale events, and SAT_STATUS and IRQ_STATUS bit 5 as the ports give them
   // Each event is kept as the clk cycle of the s_axi_aclk edge at which the interface says that
   // its bit reads 1, and index 16 stands for IRQ_STATUS bit 5. Events near a reset are kept as
-  // undecided, because the crossing may drop them. Every read of the two registers is held to
-  // the events, and every write to them clears at the edge at which its bvalid rises.
+  // undecided where the interface lets the crossing drop them. Every read of the two registers
+  // is held to the events, and every write to them clears at the edge at which its bvalid rises.
+  // The history holds one entry for each s_axi_aclk edge, because bit 5 takes up to 16 events
+  // at one edge and a history of single events lost them before the read.
   localparam int SAT_IRQ = 16;
   localparam int SAT_HISTORY = 32;
   localparam int SAT_BLIND_CYCLES = 12;
   localparam int COR_DELAY = 3;
   localparam int SRC_DELAY = 4;
+
+  // Edges after the sample that rst_n must let pass for an event to be recorded
+  localparam int COR_KEEP_EDGES = 2;
+  localparam int SRC_KEEP_EDGES = 3;
 
   int sat_sure [SAT_IRQ+1][SAT_HISTORY];
   int sat_maybe [SAT_IRQ+1][SAT_HISTORY];
@@ -665,11 +686,21 @@ module radome_tb;
   int sat_maybe_next [SAT_IRQ+1];
   int sat_cleared [SAT_IRQ+1];
   int sat_blind_until;
+  int sat_recorded_from;
   bit sat_resetting;
   bit sat_record;
   int sat_reads;
   int cor_seen [LANES][int];
   int src_seen [LANES][int];
+
+  // Sure events still in flight, with the first edge after which a fall of rst_n keeps them
+  int flight_index [$];
+  int flight_due [$];
+  int flight_kept_after [$];
+  int core_fell_after;
+
+  always @(negedge rst_n)
+    core_fell_after = cycle;
 
   initial begin
     for (int index = 0; index <= SAT_IRQ; index++) begin
@@ -682,6 +713,7 @@ module radome_tb;
       end
     end
     sat_blind_until = 0;
+    sat_recorded_from = 0;
     sat_resetting = 0;
     sat_record = 0;
     sat_reads = 0;
@@ -692,29 +724,76 @@ module radome_tb;
     return (from % 2 == 1) ? from : from + 1;
   endfunction
 
+  // Add an edge to a history unless its last entry already holds it
   function automatic void sat_maybe_at(input int index, input int due);
+    if (sat_maybe[index][(sat_maybe_next[index] + SAT_HISTORY - 1) % SAT_HISTORY] == due)
+      return;
     sat_maybe[index][sat_maybe_next[index]] = due;
     sat_maybe_next[index] = (sat_maybe_next[index] + 1) % SAT_HISTORY;
   endfunction
 
-  // Keep an event of a flag that rose at a clk cycle, after the delay of the interface
-  function automatic void sat_event(input int index, input int from, input bit unsure);
+  function automatic void sat_sure_at(input int index, input int due);
+    if (sat_sure[index][(sat_sure_next[index] + SAT_HISTORY - 1) % SAT_HISTORY] == due)
+      return;
+    sat_sure[index][sat_sure_next[index]] = due;
+    sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
+  endfunction
+
+  // Keep an event of a sample at a clk cycle, due after the delay of the interface
+  // Events from the third s_axi_aclk edge after the release of s_axi_aresetn on are recorded,
+  // and earlier ones may be lost. An event whose sample came before a fall of rst_n that it
+  // could not outlast is lost.
+  function automatic void sat_event(input int index, input int sample, input int delay, input int keep,
+                                    input bit unsure);
     int due;
-    due = bus_edge_from(from);
-    if (unsure || due <= sat_blind_until)
+    due = bus_edge_from(sample + delay);
+    if (rst_n !== 1'b1 && s_axi_aresetn === 1'b1 && core_fell_after < sample + keep)
+      return;
+    if (unsure || s_axi_aresetn !== 1'b1 || sample < sat_recorded_from || due <= sat_blind_until)
       sat_maybe_at(index, due);
     else begin
-      sat_sure[index][sat_sure_next[index]] = due;
-      sat_sure_next[index] = (sat_sure_next[index] + 1) % SAT_HISTORY;
+      sat_sure_at(index, due);
+      flight_index.push_back(index);
+      flight_due.push_back(due);
+      flight_kept_after.push_back(sample + keep);
     end
   endfunction
+
+  // Drop the sure events in flight at a fall of rst_n alone that fell too early to be kept
+  function automatic void sat_core_fall();
+    for (int entry = 0; entry < flight_due.size(); entry++)
+      for (int position = 0; position < SAT_HISTORY; position++)
+        if (sat_sure[flight_index[entry]][position] == flight_due[entry])
+          sat_sure[flight_index[entry]][position] = -1;
+    for (int entry = 0; entry < flight_due.size(); entry++)
+      if (core_fell_after >= flight_kept_after[entry])
+        sat_sure_at(flight_index[entry], flight_due[entry]);
+  endfunction
+
+  // Find the third s_axi_aclk edge after each release of s_axi_aresetn
+  function automatic int third_bus_edge_after(input int released);
+    return bus_edge_from(released + 1) + 4;
+  endfunction
+
+  always @(posedge s_axi_aresetn)
+    sat_recorded_from = third_bus_edge_after(cycle);
 
   always @(negedge clk) begin
     int value;
 
-    // undecide the events in flight when a reset falls, and drop them all on s_axi_aresetn
+    // forget the events that have landed
+    while (flight_due.size() > 0 && flight_due[0] <= cycle) begin
+      void'(flight_index.pop_front());
+      void'(flight_due.pop_front());
+      void'(flight_kept_after.pop_front());
+    end
+
+    // hold the events in flight to the window of rst_n when it falls alone, undecide them when
+    // s_axi_aresetn falls, which drops them all
     if (!rst_n || !s_axi_aresetn) begin
-      if (!sat_resetting) begin
+      if (!sat_resetting && s_axi_aresetn)
+        sat_core_fall();
+      else if (!sat_resetting) begin
         for (int index = 0; index <= SAT_IRQ; index++)
           for (int position = 0; position < SAT_HISTORY; position++)
             if (sat_sure[index][position] > cycle) begin
@@ -725,8 +804,9 @@ module radome_tb;
       if (!s_axi_aresetn)
         for (int index = 0; index <= SAT_IRQ; index++)
           sat_cleared[index] = cycle + 1;
+      if (!rst_n)
+        sat_blind_until = cycle + SAT_BLIND_CYCLES;
       sat_resetting = 1;
-      sat_blind_until = cycle + SAT_BLIND_CYCLES;
     end
     else begin
       sat_resetting = 0;
@@ -739,8 +819,8 @@ module radome_tb;
         if (sat_record)
           cor_seen[lane][value] = cycle;
         if (value == 8191 || value == -8192) begin
-          sat_event(lane, cycle + COR_DELAY, 0);
-          sat_event(SAT_IRQ, cycle + COR_DELAY, 0);
+          sat_event(lane, cycle, COR_DELAY, COR_KEEP_EDGES, 0);
+          sat_event(SAT_IRQ, cycle, COR_DELAY, COR_KEEP_EDGES, 0);
         end
       end
     end
@@ -752,8 +832,8 @@ module radome_tb;
         if (sat_record)
           src_seen[lane][value] = cycle;
         if (value == 2047 || value == -2048) begin
-          sat_event(LANES + lane, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
-          sat_event(SAT_IRQ, cycle + SRC_DELAY, u_check.frame_unsure(cycle));
+          sat_event(LANES + lane, cycle, SRC_DELAY, SRC_KEEP_EDGES, u_check.frame_unsure(cycle));
+          sat_event(SAT_IRQ, cycle, SRC_DELAY, SRC_KEEP_EDGES, u_check.frame_unsure(cycle));
         end
       end
     end
@@ -791,7 +871,7 @@ module radome_tb;
   always @(posedge s_axi_aclk) begin
     logic [SAT_IRQ:0] sure;
     logic [SAT_IRQ:0] maybe;
-    if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn || !judging) begin
       bus_bvalid_seen = 0;
       bus_rvalid_seen = 0;
     end
@@ -848,6 +928,8 @@ module radome_tb;
   endtask
 
   // Resets, asserted and released a quarter period after a clk edge
+  int bus_released_edges;
+
   task automatic reset_all(input int cycles);
     @(posedge clk);
     #(PERIOD_NS / 4.0);
@@ -858,6 +940,7 @@ module radome_tb;
     #(PERIOD_NS / 4.0);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
+    bus_released_edges = u_axi.edges;
     @(posedge s_axi_aclk);
   endtask
 
@@ -875,6 +958,7 @@ module radome_tb;
     aclocks(cycles);
     #(PERIOD_NS / 4.0);
     s_axi_aresetn = 1'b1;
+    bus_released_edges = u_axi.edges;
   endtask
 
   // Coefficients through the register file
@@ -1128,7 +1212,7 @@ module radome_tb;
   task automatic first_access_after_bus_reset(input logic [15:0] address, output logic [31:0] data);
     int released;
     logic [2:0] response;
-    released = u_axi.edges;
+    released = bus_released_edges;
     u_axi.read(address, data, response);
     if (response != 3'd0)
       fail($sformatf("first read after s_axi_aresetn answered %0d", response));
@@ -1209,6 +1293,7 @@ module radome_tb;
     reg_expect(STEP_OFFSET, 0, 32'hFFFF_FFFF);
     write_error(coef_address(5, 1, 4), 5);
     run_check(CHECK_CLEARED);
+    run_check(CHECK_RELEASE);
     clocks(600);
     report_progress("s_axi_aresetn alone done, no write invented");
   endtask
@@ -1292,8 +1377,31 @@ module radome_tb;
     end
     report_progress("s_axi_aresetn swept across an access");
 
-    // both resets together in each cycle of a read
-    for (int offset = 0; offset < 12; offset += 3) begin
+    // s_axi_aresetn in each clk cycle of a shadow read, which it aborts or lets answer OKAY
+    for (int offset = 0; offset < 14; offset++) begin
+      reg_write(CTRL, COEF_SOURCE);
+      value = 300 + offset;
+      write_shadow(offset % LANES, 5, value);
+      fork
+        u_axi.read(coef_address(offset % LANES, 1, 5), data, response);
+        begin
+          clocks(offset);
+          reset_bus(BUS_RESET_CYCLES);
+        end
+      join
+      if (response != 3'b100 && (response != 3'd0 || data != value))
+        fail($sformatf("read cut by s_axi_aresetn at cycle %0d answered %0d with %0d", offset, response, data));
+      first_access_after_bus_reset(coef_address(offset % LANES, 1, 5), data);
+      if (data != value)
+        fail($sformatf("shadow tap reads %0d after s_axi_aresetn at cycle %0d of its read, written %0d", data,
+                       offset, value));
+      reg_write(CTRL, COEF_SOURCE);
+      write_shadow(offset % LANES, 5, 0);
+    end
+    report_progress("s_axi_aresetn swept across a read");
+
+    // both resets together in each cycle of a read, with an access at the first edge allowed
+    for (int offset = 0; offset < 14; offset++) begin
       fork
         u_axi.read(STATUS, data, response);
         begin
@@ -1301,6 +1409,9 @@ module radome_tb;
           reset_all(CORE_RESET_CYCLES);
         end
       join
+      first_access_after_bus_reset(ID, data);
+      if (data != {16'h5249, 8'h02, 8'(TAPS)})
+        fail($sformatf("ID reads 0x%08h after both resets", data));
       check_id();
       reg_expect(CTRL, 0, 32'hFFFF_FFFF);
     end
@@ -1334,6 +1445,7 @@ module radome_tb;
     check_id();
     expect_set(1);
     report_progress("rst_n in test mode");
+    run_check(CHECK_CORE_FALL);
   endtask
 
   // Solver state through the register file
@@ -2008,21 +2120,189 @@ module radome_tb;
     report_progress("SAT_STATUS and irq cleared by s_axi_aresetn alone");
   endtask
 
+  task automatic check_identity();
+    foreach (u_check.active_offset_now[lane])
+      for (int tap = 0; tap < TAPS; tap++)
+        if (u_check.active_offset_now[lane] != 0
+            || u_check.active_taps[lane][tap] != ((tap == (TAPS - 1) / 2) ? 4096 : 0))
+          fail($sformatf("lane %0d does not run the identity filter", lane));
+  endtask
+
+  // Full-scale events in every clk cycle around the release of s_axi_aresetn
+  // Each trial resets the bus alone for its minimum length, released after a clk edge with
+  // (phase 1) or without (phase 0) an s_axi_aclk edge, and places one lone frame on one lane.
+  // With the identity filter, -2048 gives a source event and a corrected one four cycles later,
+  // and +2047 a source event alone.
+  localparam int RELEASE_LEAD = 4;
+  localparam int RELEASE_TAIL = 3;
+
+  task automatic release_events();
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    logic [31:0] allowed;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int trials;
+    int fall;
+    int released;
+    int released_edges;
+    int recorded_from;
+    int capture;
+    int lane;
+    int samples [2];
+    int indexes [2];
+    int kept_from [2][2];
+    int lost_until [2][2];
+
+    check_identity();
+    start_directed();
+    sat_record = 1;
+    trials = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        kept_from[phase][kind] = WATCHDOG_CYCLES;
+        lost_until[phase][kind] = -WATCHDOG_CYCLES;
+      end
+      for (int negative = 0; negative < 2; negative++) begin
+        for (int step = -RELEASE_LEAD; ; step++) begin
+
+          // place the frame, then fall and release in the chosen phase
+          fall = cycle + RELEASE_LEAD + 4;
+          if (fall % 2 != phase)
+            fall++;
+          released = fall + 2 * BUS_RESET_CYCLES;
+          recorded_from = third_bus_edge_after(released);
+          capture = fall + step;
+          if (capture > recorded_from + RELEASE_TAIL)
+            break;
+          lane = trials % LANES;
+          one_lane(lane, negative ? -2048 : 2047, raw);
+          frames = {};
+          frames.push_back(frame_of(raw, 1));
+          fork
+            frames_at(capture, frames);
+            begin
+              wait_cycle(fall);
+              #(PERIOD_NS / 4.0);
+              s_axi_aresetn = 1'b0;
+              wait_cycle(released);
+              #(PERIOD_NS / 4.0);
+              s_axi_aresetn = 1'b1;
+              released_edges = u_axi.edges;
+            end
+          join
+
+          // read both registers once every event has landed
+          samples = '{capture, capture + LATENCY - 1};
+          indexes = '{LANES + lane, lane};
+          wait_cycle(samples[1] + COR_DELAY + 4);
+          reg_read_timed(SAT_STATUS, status, FAST_CYCLES);
+          if (u_axi.last_start_edge - released_edges < 4)
+            fail($sformatf("read after s_axi_aresetn taken at edge %0d after the release, specified 4 or later",
+                           u_axi.last_start_edge - released_edges));
+          reg_read_timed(IRQ_STATUS, interrupts, FAST_CYCLES);
+          if (src_seen[lane][raw[lane]] != samples[0]
+              || (negative && cor_seen[lane][-8192] != samples[1]))
+            fail($sformatf("the frame for lane %0d was not taken at cycle %0d", lane, capture));
+
+          // hold each bit to the third edge after the release
+          allowed = '0;
+          for (int kind = 0; kind < 1 + negative; kind++) begin
+            allowed[indexes[kind]] = 1'b1;
+            if (status[indexes[kind]]) begin
+              if (samples[kind] - recorded_from < kept_from[phase][kind])
+                kept_from[phase][kind] = samples[kind] - recorded_from;
+            end
+            else begin
+              if (samples[kind] - recorded_from > lost_until[phase][kind])
+                lost_until[phase][kind] = samples[kind] - recorded_from;
+              if (samples[kind] >= recorded_from)
+                fail($sformatf("SAT_STATUS reads 0x%08h without bit %0d, whose sample came at cycle %0d, %0d cycles after the third s_axi_aclk edge after s_axi_aresetn rose",
+                               status, indexes[kind], samples[kind], samples[kind] - recorded_from));
+            end
+          end
+          if ((status & ~allowed) != 0)
+            fail($sformatf("SAT_STATUS reads 0x%08h after one full-scale frame on lane %0d", status, lane));
+          if (interrupts[5] != (status != 0))
+            fail($sformatf("IRQ_STATUS reads 0x%08h with SAT_STATUS 0x%08h after s_axi_aresetn", interrupts,
+                           status));
+          trials++;
+        end
+      end
+      $display("%s: s_axi_aresetn released in phase %0d: source events kept from cycle %0d and lost up to %0d, corrected events kept from %0d and lost up to %0d, counted from the third s_axi_aclk edge",
+               test, phase, kept_from[phase][0], lost_until[phase][0], kept_from[phase][1], lost_until[phase][1]);
+    end
+    sat_record = 0;
+    u_samples.source = SOURCE_RANDOM;
+    report_progress($sformatf("events around the release of s_axi_aresetn in %0d trials", trials));
+  endtask
+
+  // Full-scale events in every clk cycle around a fall of rst_n alone
+  // Each trial places one lone frame on one lane, captured at an edge of either parity, and lets
+  // rst_n fall at its minimum length after an edge from one cycle before the capture to one
+  // cycle past the last edge that loses the corrected event. The interface gives the loss
+  // exactly, so every bit is held to it both ways. A frame or sample that the fall follows at
+  // once is not seen by the bench, since the checker drops the frames in flight at the fall and
+  // cor_valid falls with rst_n.
+  localparam int FALL_LAST_STEP = LATENCY - 1 + COR_KEEP_EDGES + 1;
+
+  task automatic core_fall_events();
+    logic [31:0] status;
+    logic [31:0] interrupts;
+    logic [31:0] expected;
+    logic [96:0] frames [$];
+    int raw [LANES];
+    int trials;
+    int capture;
+    int lane;
+
+    check_identity();
+    start_directed();
+    sat_record = 1;
+    trials = 0;
+    for (int negative = 0; negative < 2; negative++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int step = -1; step <= FALL_LAST_STEP; step++) begin
+
+          // place the frame, then let rst_n fall after the chosen edge
+          clear_sat();
+          capture = cycle + 6;
+          if (capture % 2 != parity)
+            capture++;
+          lane = trials % LANES;
+          one_lane(lane, negative ? -2048 : 2047, raw);
+          frames = {};
+          frames.push_back(frame_of(raw, 1));
+          frames_at(capture, frames);
+          wait_cycle(capture + step);
+          reset_core(CORE_RESET_CYCLES);
+          wait_cycle(capture + LATENCY - 1 + COR_DELAY + 4);
+
+          // read both registers of the s_axi_aclk domain, which rst_n keeps
+          reg_read_timed(SAT_STATUS, status, FAST_CYCLES);
+          reg_read_timed(IRQ_STATUS, interrupts, FAST_CYCLES);
+          if (step >= 1 && src_seen[lane][raw[lane]] != capture)
+            fail($sformatf("the frame for lane %0d was not taken at cycle %0d", lane, capture));
+          if (negative && step >= LATENCY && cor_seen[lane][-8192] != capture + LATENCY - 1)
+            fail($sformatf("lane %0d gave no corrected sample -8192 at cycle %0d", lane, capture + LATENCY - 1));
+          expected = '0;
+          expected[LANES + lane] = step >= SRC_KEEP_EDGES;
+          expected[lane] = negative && step >= LATENCY - 1 + COR_KEEP_EDGES;
+          if (status != expected)
+            fail($sformatf("SAT_STATUS reads 0x%08h, not 0x%08h, after rst_n fell %0d cycles after lane %0d took its frame",
+                           status, expected, step, lane));
+          if (interrupts[5] != (status != 0))
+            fail($sformatf("IRQ_STATUS reads 0x%08h with SAT_STATUS 0x%08h after rst_n alone", interrupts, status));
+          trials++;
+        end
+    sat_record = 0;
+    u_samples.source = SOURCE_RANDOM;
+    report_progress($sformatf("events around a fall of rst_n in %0d trials", trials));
+  endtask
+
   // Directed checks of the full-scale flags, each in a process of its own
   // The simulator builds every process as one function, and the main sequence is already the
   // largest to compile, so a run asks for a check by its number and waits until it is done.
-  localparam int CHECK_NONE = 0;
-  localparam int CHECK_MAP = 1;
-  localparam int CHECK_IRQ = 2;
-  localparam int CHECK_VALUES = 3;
-  localparam int CHECK_TIMING = 4;
-  localparam int CHECK_PATTERNS = 5;
-  localparam int CHECK_INVALID = 6;
-  localparam int CHECK_EVERY_LANE = 7;
-  localparam int CHECK_KEPT = 8;
-  localparam int CHECK_CLEARED = 9;
-  localparam int CHECK_WINDOWS = 10;
-
   int check_asked;
 
   initial
@@ -2112,6 +2392,18 @@ module radome_tb;
   initial forever begin
     wait (check_asked == CHECK_WINDOWS);
     sat_windows();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_RELEASE);
+    release_events();
+    check_asked = CHECK_NONE;
+  end
+
+  initial forever begin
+    wait (check_asked == CHECK_CORE_FALL);
+    core_fall_events();
     check_asked = CHECK_NONE;
   end
 
@@ -3000,8 +3292,12 @@ module radome_tb;
 
   // Run the test named by +test
   initial begin
-    rst_n = 1'b0;
-    s_axi_aresetn = 1'b0;
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+
+    // Keep the design's assertions off until the resets are asserted, since they read the
+    // unknown or random state of power-up
+    $assertoff(0);
 
     // Configure the helpers after their own initial blocks have run
     #1;
@@ -3013,9 +3309,17 @@ module radome_tb;
     u_ring.verbose = $test$plusargs("verbose");
     $display("%s: die %0d, seed %0d, period %0.3f ns", test, die, seed, PERIOD_NS);
 
-    // Reset twice, because a two-state simulator starts every flop at zero, and only a falling
-    // internal reset loads the non-zero reset values of registers behind closed clock gates
+    // Reset twice, because a two-state simulator starts every flop at zero or at random, and only a
+    // falling internal reset loads the non-zero reset values of registers behind closed clock
+    // gates. The resets stay high for three s_axi_aclk cycles first, so that the synchronizers
+    // are released and their outputs fall at the first assertion.
     u_ring.u_port.strict = 0;
+    clocks(6);
+    #(PERIOD_NS / 4.0);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    judging = 1;
+    $asserton(0);
     clocks(CORE_RESET_CYCLES);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
