@@ -8,7 +8,7 @@ import statistics
 import sys
 
 import check_spares
-from layout_files import InputError, config_value, read_lef, statements
+from layout_files import InputError, config_value, read_header, read_lef, statements
 
 # Targets of the plan
 ASPECT = 5.0
@@ -124,25 +124,13 @@ def main():
             os.path.join(args.platform, "lef", SOLVER_SRAM + ".lef")]
     sizes, directions, macro_pins, _ = read_lef(lefs)
     note("reading %s" % args.def_file)
-    unit = 1000.0
-    die = None
-    rows = []
-    with open(args.def_file) as handle:
-        for line in handle:
-            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if found:
-                unit = float(found.group(1))
-            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if found:
-                die = [int(v) / unit for v in found.groups()]
-            found = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", line)
-            if found:
-                x, y, _, count, _, step, _ = found.groups()
-                rows.append((int(x) / unit, int(y) / unit, (int(x) + int(count) * int(step)) / unit))
-            if line.startswith("COMPONENTS"):
-                break
-    if die is None or not rows:
-        sys.exit("check_floorplan: no die area or rows in %s" % args.def_file)
+    try:
+        unit, die, found_rows = read_header(args.def_file)
+    except (OSError, InputError) as error:
+        sys.exit("check_floorplan: %s" % error)
+    die = [value / unit for value in die]
+    rows = [(x / unit, y / unit, (x + count_x * step_x) / unit)
+            for _, x, y, count_x, _, step_x, _ in found_rows]
 
     components = {}
     for text in statements(args.def_file, "COMPONENTS"):

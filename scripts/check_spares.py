@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-from layout_files import InputError, expand, make_variables, read_def, read_lef
+from layout_files import InputError, expand, make_variables, parse_header, read_def, read_lef
 
 # Cell area of release 2.0 (run R22), the base of the spares' share
 RELEASE_AREA = 1876977.0
@@ -57,27 +57,12 @@ def read_plan(config):
 
 def read_layout(path, sizes, directions):
     header, sections = read_def(path, ("COMPONENTS", "PINS", "NETS"))
-    unit = die = None
-    rows = []
-    for line in header:
-        found = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
-        if found:
-            unit = float(found.group(1))
-        found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
-        if found:
-            die = [int(value) for value in found.groups()]
-        if line.startswith("ROW "):
-            found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line)
-            if not found:
-                raise InputError("%s: cannot read '%s'" % (path, line[:80]))
-            site, x, y, count_x, count_y, step_x, step_y = found.groups()
-            rows.append((site, int(x), int(y), int(count_x) * int(step_x), int(count_y) * int(step_y)))
-    if unit is None or die is None or not rows:
-        raise InputError("%s: no units, die area or rows" % path)
+    unit, die, rows = parse_header(path, header)
 
     # Take the core from the rows
     core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
-    for site, x, y, width, height in rows:
+    for site, x, y, count_x, count_y, step_x, step_y in rows:
+        width, height = count_x * step_x, count_y * step_y
         if site not in sizes:
             raise InputError("%s: row site %s is in no LEF" % (path, site))
         site_width, site_height = (value * unit for value in sizes[site])

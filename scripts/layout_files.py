@@ -25,6 +25,42 @@ def statements(path, section):
                 text = []
 
 
+def parse_header(path, lines):
+    """Return the distance unit, the die area and the rows that a DEF's header lines give.
+
+    The die area is in database units, and each row is (site, x, y, count_x, count_y, step_x,
+    step_y) in database units.
+    """
+    unit = die = None
+    rows = []
+    for line in lines:
+        found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if found:
+            unit = float(found.group(1))
+        found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if found:
+            die = [int(value) for value in found.groups()]
+        if line.startswith("ROW "):
+            found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", line)
+            if not found:
+                raise InputError("%s: cannot read '%s'" % (path, line[:80]))
+            rows.append((found.group(1),) + tuple(int(value) for value in found.groups()[1:]))
+    if unit is None or die is None or not rows:
+        raise InputError("%s: no units, die area or rows" % path)
+    return unit, die, rows
+
+
+def read_header(path):
+    """Return the distance unit, the die area and the rows of a DEF, from the lines before its sections."""
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if re.match(r"[A-Z]+ \d+ ;", line):
+                break
+            lines.append(line.strip())
+    return parse_header(path, lines)
+
+
 def read_def(path, wanted):
     """Return the header lines and the statements of the wanted sections, in one pass.
 
