@@ -17,6 +17,7 @@ include tools/views.mk
 include tools/xprop.mk
 include tools/units.mk
 include tools/trials.mk
+include tools/eco.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
