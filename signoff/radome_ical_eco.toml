@@ -1,0 +1,50 @@
+# Radome-ICAL release 2.2: the metal-only ECO on release 2.1's final layout
+
+include = ["signoff/radome_ical.limits.toml", "signoff/radome_ical_base.toml"]
+name = "radome_ical-eco"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/radome_ical.v"
+def = "build/eco/flow/final/radome_ical.def"
+gds = "build/eco/flow/final/radome_ical.gds"
+
+# Release 2.1's base layers are made, so only the metal and via layers of the plan may change
+[frozen]
+start = "build/flow/final/radome_ical.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+reason = "release 2.2 is a metal-only ECO on release 2.1's final layout, whose base layers are taken as made; the specification's section Metal-only ECO of release 2.2 gives the layers"
+
+# Goals of release 2.2: nothing added, removed, moved or resized, release 2.1's slack, power and die
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.109
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.127
+
+[[goal]]
+figure = "power_mw"
+max = 135.7
+
+[[goal]]
+figure = "die_area_um2"
+max = 3661924
