@@ -15,6 +15,7 @@ FLOORPLAN_OUTLINE ?= 4233.60 846.72
 include tools/flow.mk
 include tools/views.mk
 include tools/xprop.mk
+include tools/scan.mk
 include tools/units.mk
 include tools/trials.mk
 include tools/eco.mk
@@ -60,9 +61,12 @@ utilization: place
 
 # Scan shift through the stitched chains
 SCAN_DEF ?= $(RESULTS)/4_cts.def
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_BUILD ?= $(BUILD)/scan
+SCAN_THREADS ?= 4
 scan:
-	$(PYTHON) scripts/scan_shift.py --chains $(RESULTS)/scan_chains.txt --def $(SCAN_DEF) \
-	  --build $(BUILD)/scan
+	$(PYTHON) scripts/scan_shift.py --chains $(SCAN_CHAINS) --def $(SCAN_DEF) --build $(SCAN_BUILD) \
+	  --threads $(SCAN_THREADS) --simulator "$(SCAN_SIMULATOR)" --models $(SCAN_MODELS)
 
 # Worst path into each stage of the correction pipeline on every lane, routed and repaired, slow corner
 stage_table: eco_report

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -117,7 +118,10 @@ def main():
     parser.add_argument("--build", required=True, help="build folder")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", required=True,
+                        help="command that builds and runs the bench, given the file list last")
+    parser.add_argument("--models", required=True, nargs="+", help="cell and SRAM models")
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     platform = args.platform
     build = os.path.abspath(args.build)
@@ -139,7 +143,7 @@ def main():
                 "RM_IHPSG13_1P_256x48_c2_bm_bist.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
             env = dict(os.environ, NETLIST_LEFS=" ".join(lefs),
                        NETLIST_DEF=os.path.abspath(args.layout), NETLIST_OUT=netlist)
-            run(["openroad", "-threads", "4", "-no_init", "-exit",
+            run(["openroad", "-threads", str(args.threads), "-no_init", "-exit",
                  os.path.join(ROOT, "scripts", "def_netlist.tcl")],
                 os.path.join(build, "netlist.log"), 300, env)
         netlist = os.path.abspath(netlist)
@@ -169,33 +173,22 @@ def main():
                              f"such as {', '.join(outside[:3])}")
         say(f"every one of the {len(flops)} flops is in a chain")
 
-        # Make cell models from the Liberty files
-        # The clock gates have no function there, so tests/scan holds their model.
-        lib = os.path.join(platform, "lib")
-        cells = os.path.join(build, "cells.v")
-        srams = os.path.join(build, "srams.v")
-        script = (f"read_liberty -ignore_miss_func {lib}/sg13g2_stdcell_slow_1p08V_125C.lib; "
-                  f"write_verilog -noattr {cells}; design -reset; "
-                  f"read_liberty -lib {lib}/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib; "
-                  f"read_liberty -lib {lib}/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib; "
-                  f"write_verilog -noattr -blackboxes {srams}")
-        run(["yosys", "-q", "-p", script], os.path.join(build, "cells.log"), 120,
-            dict(os.environ, TMPDIR="/tmp"))
-
-        # Write the chain probes and build the bench
+        # Write the chain probes and the file list
         write_chains(chains, os.path.join(build, "scan_chains.svh"))
-        objects = os.path.join(build, "obj")
-        run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
-             "-Wno-style", "-Wno-UNOPTFLAT", "--x-assign", "unique", "--x-initial", "unique",
-             "-CFLAGS", "-O1", "--top-module", "scan_tb", "-I" + build, "--Mdir", objects,
-             os.path.join(ROOT, "tests", "scan", "scan_tb.sv"),
-             os.path.join(ROOT, "tests", "scan", "sg13g2_slgcp_1.v"), cells, srams, netlist],
-            os.path.join(build, "verilator.log"), 900)
+        missing = [path for path in args.models if not os.path.isfile(path)]
+        if missing:
+            raise CheckError(f"cell model {missing[0]} is missing")
+        files = os.path.join(build, "scan.f")
+        with open(files, "w") as out:
+            for path in [os.path.join(ROOT, "tests", "scan", "scan_tb.sv"), *args.models, netlist]:
+                out.write(os.path.abspath(path) + "\n")
 
-        # Shift from a random start state
-        log = os.path.join(build, "run.log")
-        status = run([os.path.join(objects, "Vscan_tb"), "+verilator+rand+reset+2",
-                      f"+verilator+seed+{args.seed}"], log, 300, check=False)
+        # Build and run the bench
+        command = shlex.split(args.simulator)
+        if not command:
+            raise CheckError("no simulator command given")
+        log = os.path.join(build, "sim.log")
+        status = run(command + [files], log, 600, check=False)
         with open(log) as handle:
             lines = handle.read().splitlines()
     except (OSError, CheckError) as error:
@@ -206,8 +199,12 @@ def main():
     for line in lines:
         if line.startswith("scan: ") and not line.startswith("scan: shift"):
             print(line)
-    if status != 0 or "scan: PASS" not in lines:
-        say(f"FAIL, the bench exited {status}" + ("" if "scan: PASS" in lines else " without PASS"))
+    checked = sum(1 for line in lines if re.match(r"scan: chain \d+(,| of)", line))
+    if status != 0 or "scan: PASS" not in lines or checked != CHAINS:
+        if checked == 0:
+            sys.stdout.write("\n".join(lines[-15:]) + "\n")
+        say(f"FAIL, the bench exited {status} with {checked} of {CHAINS} chains reported"
+            + ("" if "scan: PASS" in lines else " and no PASS"))
         return 1
     return 0
 
