@@ -274,9 +274,24 @@ specified one. With ``XPROP_ARGS=+latency=4`` it fails on every frame. The desig
 assertions are off until the resets are asserted, because before that they read the
 unknown state.
 
-``scripts/scan_shift.py`` (``make scan``) builds a netlist from a DEF, shifts a pattern
-through each of the 16 chains that the layout stitched and fails on a chain that is broken,
-misordered or of the wrong length. CI runs it on the repaired layout.
+``scripts/scan_shift.py`` (``make scan``) writes a netlist from a stitched DEF, checks that
+every flop except the spares holds one position of the chain list and shifts a pattern through
+each of the 16 chains in the simulator. The bench runs in four states on the kit's cell models,
+so every flop starts unknown and holds a known bit only once the pattern has reached it. After
+the last shift each position must hold the bit that entered as many shifts before as its
+distance from ``scan_in``, and each ``scan_out`` must return the pattern delayed by the chain's
+length. The check fails on a chain that is broken, misordered or of the wrong length. It also
+fails when the simulator cannot run, a cell model is missing or fewer than 16 chains are
+reported. CI runs it on the repaired layout, and you can give another layout as follows:
+
+.. code-block:: none
+
+   make scan SCAN_DEF=/path/to/4_cts.def SCAN_CHAINS=/path/to/scan_chains.txt \
+     SCAN_BUILD=/path/to/scan SCAN_THREADS=3
+
+On release 2.1's layout after the clock tree all 16 chains (831 to 832 flops, 13,299 in all)
+passed in 8 s with 1,680 shifts (run W5). With chains 3 and 4 crossed at position 100 the check
+reported 376 positions with the wrong bit in each of them (run W6).
 
 Project checks on planted faults
 ================================
