@@ -290,8 +290,8 @@ reported. CI runs it on the repaired layout, and you can give another layout as 
      SCAN_BUILD=/path/to/scan SCAN_THREADS=3
 
 On release 2.1's layout after the clock tree all 16 chains (831 to 832 flops, 13,299 in all)
-passed in 8 s with 1,680 shifts (run W5). With chains 3 and 4 crossed at position 100 the check
-reported 376 positions with the wrong bit in each of them (run W6).
+passed in 8 s with 1,680 shifts (run X5). With chains 3 and 4 crossed at position 100 the check
+reported 376 positions with the wrong bit in each of them (run X6).
 
 Project checks on planted faults
 ================================
