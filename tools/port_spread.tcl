@@ -39,6 +39,7 @@ foreach line [port_register_lines $registers $bounded] { puts "port spread: $lin
 set worst 0.0
 set failed 0
 set measured 0
+set counted {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   dict for {corner pins} [::clock_arrival::sinks $clock_name] {
@@ -50,6 +51,7 @@ foreach clock [all_clocks] {
       set cell [get_full_name [$pin instance]]
       if {![dict exists $registers $cell]} continue
       incr count
+      dict set counted $cell $clock_name
       set gap [expr {$time - $mean}]
       set spread_low [expr {min($spread_low, $gap)}]
       set spread_high [expr {max($spread_high, $gap)}]
@@ -69,6 +71,16 @@ foreach clock [all_clocks] {
 }
 
 if {!$measured} { error "port spread: no port register was measured" }
+
+# Write the counted set by name, so that two layouts can be compared
+set list_file $::env(REPORTS)/port_registers.txt
+set out [open $list_file w]
+foreach cell [lsort [dict keys $counted]] {
+  puts $out [join [list [dict get $counted $cell] $cell {*}[lsort -unique [dict get $registers $cell]]] \t]
+}
+close $out
+puts "port spread: [dict size $counted] port registers by name in $list_file"
+
 puts [format "port spread: worst %.3f ns against %.3f ns" $worst $limit]
 if {$failed} { error "port spread: $failed registers farther than $limit ns from the mean" }
 puts "port spread: passed"
