@@ -53,7 +53,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread clock_taps final clean_layout
+  eco_check port_spread clock_taps crossing_margins final clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -163,6 +163,15 @@ clock_taps: eco
 	  scripts/clock_taps.tcl > $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log; exit 1; }; \
 	  grep "^clock taps:" $(LAYOUT_BUILD)/clock_taps_$(corner)_$(mode).log;))
+
+# Margins of the paths between the two clocks and the distance of their register means, at each corner
+crossing_margins: eco
+	$(call kit_parasitics,5_4_eco,eco)
+	$(foreach corner,slow typ fast,CORNER=$(corner) STAGE_DB=$(RESULTS)/5_4_eco.odb \
+	  SPEF=$(LAYOUT_BUILD)/timing/eco_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/crossing_margins.tcl > $(LAYOUT_BUILD)/crossing_margins_$(corner).log 2>&1 \
+	  || { grep "^crossing margins:\|Error" $(LAYOUT_BUILD)/crossing_margins_$(corner).log; exit 1; }; \
+	  grep "^crossing margins:" $(LAYOUT_BUILD)/crossing_margins_$(corner).log;)
 
 # GDS merge and the final DEF for sign-off
 # The flow's fill step would start again from 5_route.odb, so the repaired database takes its place.
