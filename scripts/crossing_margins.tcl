@@ -76,7 +76,7 @@ puts [format "crossing margins: the margins allow clk's mean less s_axi_aclk's f
   [expr {$apart - $later}] [expr {$apart + $earlier}] $corner]
 
 # Hold the means to the specification's bound
-set bounds {slow 0.37 typ 0.19 fast 0.10}
+set bounds {slow 0.36 typ 0.19 fast 0.10}
 set bound [expr {[info exists ::env(CROSSING_LIMIT)] ? $::env(CROSSING_LIMIT) : [dict get $bounds $corner]}]
 puts [format "crossing margins: means %.3f ns apart against the bound of %.3f ns at %s" [expr {abs($apart)}] $bound $corner]
 if {abs($apart) > $bound} {
