@@ -752,9 +752,9 @@ are timed as one synchronous pair. A chain of ``sg13g2_buf_8`` at the ``s_axi_ac
 it. The tree stage sizes the chain on the placement estimate, one buffer (about 0.12 ns) at a
 time, aiming 0.34 ns below ``clk``'s estimated mean (``CLOCK_PAD_OFFSET``), because the estimate
 makes the ``clk`` tree slower than the extracted wires do. The routed repair then reads both
-clocks' register means on the extracted wires and adds buffers at the port, or takes them out,
-until the means lie within half a buffer of each other, and routes the changed nets before it
-repairs hold and setup. The crossing registers' arrivals are reported at all three corners, and
+clocks' register means on the extracted wires, adds at the port (or takes out) as many buffers
+as their difference calls for at 0.12 ns each (``CLOCK_PAD_STEP``), and routes the changed nets
+before it repairs hold and setup. It does not measure the means again after that step. The crossing registers' arrivals are reported at all three corners, and
 hold is repaired at each.
 
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
@@ -775,6 +775,123 @@ The plan first drew a placed trunk from the pin to 16 taps along the strip's cen
 Built on one placement, it left the solver's nested gates unbalanced below one tap and took
 2.4 times the clock area of the tree above (design review R19), so the block uses the tree
 builder's tree.
+
+Register means of the two clocks
+--------------------------------
+
+The difference ``D`` is the register mean of ``clk`` less that of ``s_axi_aclk``. It is positive
+where ``s_axi_aclk`` reaches its registers first, as it does at every corner of release 2.1.
+Every path between the two clocks is timed with both trees as built, so the bound on ``D`` is
+the distance that the crossing paths' margins allow before one of them fails.
+
+The two trees share no cell, so a delay added to the ``s_axi_aclk`` tree, or taken from it, moves
+every crossing slack by that delay, scaled by the derate of the clock that moves. The table gives
+the change of the worst slack of each kind when ``s_axi_aclk`` comes later or earlier by ``t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Paths
+     - Check
+     - ``s_axi_aclk`` later (``D`` falls)
+     - ``s_axi_aclk`` earlier (``D`` rises)
+   * - ``clk`` to ``s_axi_aclk``
+     - setup
+     - +0.95 t
+     - -0.95 t
+   * - ``clk`` to ``s_axi_aclk``
+     - hold
+     - -1.05 t
+     - +1.05 t
+   * - ``s_axi_aclk`` to ``clk``
+     - setup
+     - -1.05 t
+     - +1.05 t
+   * - ``s_axi_aclk`` to ``clk``
+     - hold
+     - +0.95 t
+     - -0.95 t
+
+``s_axi_aclk`` can therefore come later by the smaller of the hold of ``clk`` to ``s_axi_aclk``
+and the setup of ``s_axi_aclk`` to ``clk``, divided by 1.05, and earlier by the smaller of the
+other two, divided by 0.95. The worst crossing margins of the two signed-off layouts, on
+sign-off's parasitics (``make crossing_margins``, runs Y4 and Y5), are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 24
+
+   * - Layout, corner
+     - ``D`` (ns)
+     - setup to ``s_axi_aclk``
+     - hold to ``s_axi_aclk``
+     - setup to ``clk``
+     - hold to ``clk``
+     - ``D`` allowed (ns)
+   * - release 2.1, slow
+     - +0.164
+     - 2.577
+     - 0.557
+     - 0.575
+     - 0.662
+     - -0.366 to +0.862
+   * - release 2.1, typical
+     - +0.109
+     - 3.919
+     - 0.318
+     - 2.687
+     - 0.363
+     - -0.193 to +0.492
+   * - release 2.1, fast
+     - +0.064
+     - 4.665
+     - 0.174
+     - 3.876
+     - 0.216
+     - -0.101 to +0.291
+   * - release 2.0, slow
+     - +0.120
+     - 2.481
+     - 0.690
+     - 0.751
+     - 0.501
+     - -0.537 to +0.648
+   * - release 2.0, typical
+     - +0.043
+     - 3.918
+     - 0.367
+     - 2.724
+     - 0.307
+     - -0.306 to +0.366
+   * - release 2.0, fast
+     - -0.022
+     - 4.750
+     - 0.167
+     - 3.845
+     - 0.223
+     - -0.181 to +0.213
+
+At the fast corner, for example, release 2.1 keeps 0.174 ns of hold on the paths into
+``s_axi_aclk`` with ``s_axi_aclk`` 0.064 ns early. The tree may then come 0.174 / 1.05 = 0.166 ns
+later, which puts it 0.101 ns after ``clk``. On the other side, 0.216 ns of hold on the paths
+into ``clk`` lets it come 0.216 / 0.95 = 0.227 ns earlier, 0.291 ns before ``clk``. The means of
+both clocks must lie at most 0.36 ns apart at the slow corner, 0.19 ns at the typical one and
+0.10 ns at the fast one, in either direction. Each figure is the smallest limit of the table at
+its corner, rounded down, and every one of them is set by the hold of the paths into
+``s_axi_aclk`` in release 2.1.
+
+Sign-off counts the nine scan lockup latches on ``s_axi_aclk`` with its registers and puts the
+means of release 2.1 0.160, 0.106 and 0.063 ns apart at slow, typical and fast. They lie within
+the bound by 0.20, 0.08 and 0.04 ns, and 0.70, 0.38 and 0.23 ns from the limits on their own
+side.
+
+The hold margins of the table are the ones that the routed repair leaves at a layout's own means,
+with 0.04 ns of extra hold uncertainty on the crossing paths. The bound therefore holds for a new
+layout only while its repair leaves the same margins, and ``make crossing_margins`` checks it on
+each repaired layout. Each ``sg13g2_buf_8`` of the chain adds 0.094 ns at slow, 0.059 ns at
+typical and 0.041 ns at fast on the routed wires (run Y6), not the 0.12 ns that the routed
+repair counts.
 
 
 Power grid
