@@ -96,6 +96,9 @@ step port_spread make port_spread THREADS="$threads"
 # Clock arrivals, crossing registers and clock-pin slew at each corner
 step clock_taps make clock_taps THREADS="$threads"
 
+# Register means of the two clocks within the crossing bound
+step crossing_margins make crossing_margins THREADS="$threads"
+
 # Stages of the correction pipeline on every lane after the repair
 step routed_stage_table make stage_table THREADS="$threads"
 
