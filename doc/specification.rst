@@ -749,13 +749,14 @@ the solver's gate.
 ``s_axi_aclk`` enters on the west edge, and the tree builder gives it a small tree in the west
 end, which reaches its 239 registers well before ``clk`` reaches its own, while the two clocks
 are timed as one synchronous pair. A chain of ``sg13g2_buf_8`` at the ``s_axi_aclk`` port delays
-it. The tree stage sizes the chain on the placement estimate, one buffer (about 0.12 ns) at a
-time, aiming 0.34 ns below ``clk``'s estimated mean (``CLOCK_PAD_OFFSET``), because the estimate
-makes the ``clk`` tree slower than the extracted wires do. The routed repair then reads both
-clocks' register means on the extracted wires, adds at the port (or takes out) as many buffers
-as their difference calls for at 0.12 ns each (``CLOCK_PAD_STEP``), and routes the changed nets
-before it repairs hold and setup. It does not measure the means again after that step. The crossing registers' arrivals are reported at all three corners, and
-hold is repaired at each.
+it. The tree stage sizes the chain on the placement estimate, one buffer (0.094 ns in run N3)
+at a time, aiming 0.34 ns below ``clk``'s estimated mean (``CLOCK_PAD_OFFSET``), because the
+estimate makes the ``clk`` tree slower than the extracted wires do. The routed repair then reads
+both clocks' register means on the extracted wires, adds at the port (or takes out) as many
+buffers as their difference calls for at 0.12 ns each (``CLOCK_PAD_STEP``), and routes the
+changed nets before it repairs hold and setup. It does not measure the means again after that
+step. The crossing registers' arrivals are reported at all three corners, and hold is repaired
+at each.
 
 Every register on a port path must see its clock within 300 ps of that clock's mean arrival
 at the port registers, at every corner, because the port budgets count from that mean
