@@ -816,8 +816,8 @@ the change of the worst slack of each kind when ``s_axi_aclk`` comes later or ea
 
 ``s_axi_aclk`` can therefore come later by the smaller of the hold of ``clk`` to ``s_axi_aclk``
 and the setup of ``s_axi_aclk`` to ``clk``, divided by 1.05, and earlier by the smaller of the
-other two, divided by 0.95. The worst crossing margins of the two signed-off layouts, on
-sign-off's parasitics (``make crossing_margins``, runs Y4 and Y5), are these:
+other two, divided by 0.95. The next table gives the worst crossing margins of the two
+signed-off layouts in ns, on sign-off's parasitics (``make crossing_margins``, runs Y4 and Y5).
 
 .. list-table::
    :header-rows: 1
