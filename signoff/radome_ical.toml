@@ -128,6 +128,14 @@ needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
 release = true
 
 [[fault]]
+name = "crossing_margins_short_chain"
+build = "make -f Makefile -f tests/faults/faults.mk fault_short_aclk_chain THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb crossing_margins THREADS=4"
+says = "over the bound of 0.360 ns"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
 name = "clock_taps_overloaded_leaf"
 build = "make -f Makefile -f tests/faults/faults.mk fault_weak_clock_leaf THREADS=4"
 command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb clock_taps THREADS=4"
