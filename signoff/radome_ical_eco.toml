@@ -9,11 +9,12 @@ synth = "build/eco/synth/radome_ical.v"
 def = "build/eco/flow/final/radome_ical.def"
 gds = "build/eco/flow/final/radome_ical.gds"
 
-# Release 2.1's base layers are made, so only the metal and via layers of the plan may change
+# Release 2.1's base layers are made, and only Metal1 to Metal3 with Via1 and Via2 may change
+# The check holds the layers that it lists unchanged, so the list names every layer above the plan's.
 [frozen]
 start = "build/flow/final/radome_ical.def"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.2 is a metal-only ECO on release 2.1's final layout, whose base layers are taken as made; the specification's section Metal-only ECO of release 2.2 gives the layers"
 
 # Goals of release 2.2: nothing added, removed, moved or resized, release 2.1's slack, power and die
@@ -32,6 +33,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# 54 nets of the plan (32 lane terms, 16 ties, 4 branches of the set term, read data bit 8 and the ID
+# read term) and the 33 released nets whose wires lay within 1 um of a new pin
+[[goal]]
+figure = "nets_rerouted"
+max = 87
 
 [[goal]]
 figure = "setup_slack_ns"
