@@ -21,7 +21,7 @@ include tools/eco.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
-  picture spares
+  picture spares gds_compare
 
 all: place
 
@@ -91,6 +91,14 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHP
 picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
+
+# GDS of the metal-only ECO against release 2.1's, with the layers of the ECO's frozen table free to change
+GDS_START ?= $(BUILD)/flow/final/radome_ical.gds
+GDS_FINAL ?= $(BUILD)/eco/flow/final/radome_ical.gds
+GDS_LAYERS ?= $(shell $(PYTHON) -c 'import tomllib; \
+  print(" ".join(tomllib.load(open("signoff/radome_ical_eco.toml", "rb"))["frozen"]["layers"]))')
+gds_compare:
+	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS)
 
 # Whole sign-off from a clean checkout to the GDS, with the own checks first
 # Twelve cores leave three to the rest of the machine, so that runs repeat.
