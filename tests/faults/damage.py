@@ -6,6 +6,11 @@ import os
 import re
 import sys
 
+import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from compare_gds import InputError, kit_layers  # noqa: E402
+
 
 def say(text):
     print(f"fault: {text}", flush=True)
@@ -15,10 +20,14 @@ def refuse(text):
     sys.exit(f"fault: {text}")
 
 
-def open_copy(path):
+def check_copy(path):
     # Refuse a path through a link, because the build link leads to the real layout build
     if os.path.realpath(path) != os.path.abspath(path):
         refuse(f"{path} leads through a link to {os.path.realpath(path)}; plant faults only in a copy")
+
+
+def open_copy(path):
+    check_copy(path)
     with open(path) as handle:
         return handle.read()
 
@@ -226,6 +235,91 @@ def spares(args):
     save(args.layout, text)
 
 
+def open_gds(path, top_name):
+    check_copy(path)
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        refuse(f"cannot read {path}: {error}")
+    top = layout.cell(top_name)
+    if top is None:
+        refuse(f"no cell {top_name} in {path}")
+    return layout, top
+
+
+def save_gds(layout, path):
+    layout.write(path)
+    say(f"wrote {path}")
+
+
+def gds_layer(layout, layer):
+    """Find a layer by its kit name (Metal2 or Metal2.pin) or as layer/datatype."""
+    found = re.fullmatch(r"(\d+)/(\d+)", layer)
+    if found:
+        return layout.layer(int(found.group(1)), int(found.group(2)))
+    technology = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech",
+                              "sg13g2.lyt")
+    try:
+        names, _ = kit_layers(technology)
+    except InputError as error:
+        refuse(str(error))
+    wanted = layer if "." in layer else layer + ".drawing"
+    numbers = [key for key, name in names.items() if name == wanted]
+    if not numbers:
+        refuse(f"the kit names no layer {wanted}")
+    return layout.layer(*numbers[0])
+
+
+def move(args):
+    """Move one instance of the top cell of a GDS, by name or the first of a cell."""
+    layout, top = open_gds(args.gds, args.top)
+    found = None
+    for instance in top.each_inst():
+        if not args.cell and instance.property(1) == args.instance:
+            found = instance
+            break
+        place = (instance.trans.disp.x, instance.trans.disp.y)
+        if args.cell and instance.cell.name == args.cell and (found is None or place < lowest):
+            found, lowest = instance, place
+    if found is None:
+        refuse(f"no instance {'of ' + args.cell if args.cell else args.instance} in {args.top} of {args.gds}")
+    old = found.trans
+    found.transform(db.Trans(db.Vector(round(args.um / layout.dbu), 0)))
+    label = found.property(1) or f"the first {found.cell.name}"
+    say(f"{label} ({found.cell.name}) moved {args.um:.3f} um east from "
+        f"({old.disp.x * layout.dbu:.3f}, {old.disp.y * layout.dbu:.3f})")
+    save_gds(layout, args.gds)
+
+
+def rectangle(args):
+    """Add one rectangle to the top cell of a GDS."""
+    layout, top = open_gds(args.gds, args.top)
+    index = gds_layer(layout, args.layer)
+    top.shapes(index).insert(db.DBox(*args.box))
+    say(f"{args.layer} rectangle ({args.box[0]}, {args.box[1]}) to ({args.box[2]}, {args.box[3]}) um added to "
+        f"{args.top}")
+    save_gds(layout, args.gds)
+
+
+def nudge(args):
+    """Move one shape of a layer in the definition of one cell."""
+    layout, _ = open_gds(args.gds, args.top)
+    cell = layout.cell(args.cell)
+    if cell is None:
+        refuse(f"no cell {args.cell} in {args.gds}")
+    index = gds_layer(layout, args.layer)
+    shapes = sorted(cell.shapes(index).each(), key=lambda shape: (shape.bbox().left, shape.bbox().bottom))
+    if not shapes:
+        refuse(f"no {args.layer} shape in cell {args.cell} of {args.gds}")
+    shape = shapes[0]
+    where = shape.bbox()
+    shape.transform(db.Trans(db.Vector(round(args.um / layout.dbu), 0)))
+    say(f"{args.layer} shape at ({where.left * layout.dbu:.3f}, {where.bottom * layout.dbu:.3f}) of {args.cell} moved "
+        f"{args.um:.3f} um east")
+    save_gds(layout, args.gds)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant one fault in a built file of a copy of the project.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -268,6 +362,26 @@ def main():
     command = commands.add_parser("spares", help=spares.__doc__)
     command.add_argument("layout")
     command.add_argument("--group", default="base_1_07")
+
+    command = commands.add_parser("move", help=move.__doc__)
+    command.add_argument("gds")
+    command.add_argument("--instance", default="spare_base_1_07_sdfrbpq_1_0")
+    command.add_argument("--cell", help="move the first instance of this cell instead")
+    command.add_argument("--um", type=float, default=0.48, help="shift east, by default one site")
+    command.add_argument("--top", default="radome_ical")
+
+    command = commands.add_parser("rectangle", help=rectangle.__doc__)
+    command.add_argument("gds")
+    command.add_argument("--layer", default="Metal2")
+    command.add_argument("--box", type=float, nargs=4, default=(20.0, 20.0, 20.2, 22.0))
+    command.add_argument("--top", default="radome_ical")
+
+    command = commands.add_parser("nudge", help=nudge.__doc__)
+    command.add_argument("gds")
+    command.add_argument("--layer", default="Cont")
+    command.add_argument("--cell", default="sg13g2_inv_1")
+    command.add_argument("--um", type=float, default=0.01)
+    command.add_argument("--top", default="radome_ical")
 
     args = parser.parse_args()
     globals()[args.command](args)
