@@ -372,7 +372,8 @@ def main():
     listed = ", ".join(differing) if differing else "none"
     say("compared in %.1f s" % (time.time() - started))
     if compare.misses:
-        say("FAIL, %d misses, layers that differ: %s" % (len(compare.misses), listed))
+        count = len(compare.misses)
+        say("FAIL, %d %s, layers that differ: %s" % (count, "miss" if count == 1 else "misses", listed))
         return 1
     say("PASS, layers that differ: %s" % listed)
     return 0
