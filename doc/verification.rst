@@ -355,6 +355,15 @@ cycles after the third s_axi_aclk edge after s_axi_aresetn rose``). Before the b
 with both resets high, a random two-state start failed every run at once (``link port offers
 a transfer while rst_n is low (cycle 1)``).
 
+The GDS compare of a metal-only ECO (``make gds_compare``) was seen to fail by hand on
+copies of release 2.1's final GDS (runs H1 to H11). A spare flop moved by one site fails with
+``instance spare_base_1_07_sdfrbpq_1_0 (sg13g2_sdfrbpq_1) moved from``, and so do a changed
+``Cont`` or ``Activ`` shape, a Metal2 rectangle when Metal2 is not allowed and a file that
+cannot be read. Its table counts every differing shape once for each placement, apart for
+the start and the final GDS, with their summed area, and a via that is a cell instance counts
+as shapes on its layers. The moved flop (``damage.py move``) is not yet a ``[[fault]]`` entry of
+release 2.2's sign-off configuration.
+
 The view checks were seen to fail by hand. A moved ``cor_data`` pin fails the LEF check, a
 setup arc shifted by 20 ps fails the Liberty check, and a cut VSS connection fails the
 netlist check.
