@@ -96,11 +96,11 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
 
-# GDS of the metal-only ECO against release 2.1's, with the layers of the ECO's frozen table free to change
+# GDS of the metal-only ECO against release 2.1's, with the plan's layers free to change
+# These are the layers below the ECO's frozen table, which lists the layers that stay as released.
 GDS_START ?= $(BUILD)/flow/final/radome_ical.gds
 GDS_FINAL ?= $(BUILD)/eco/flow/final/radome_ical.gds
-GDS_LAYERS ?= $(shell $(PYTHON) -c 'import tomllib; \
-  print(" ".join(tomllib.load(open("signoff/radome_ical_eco.toml", "rb"))["frozen"]["layers"]))')
+GDS_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
 gds_compare:
 	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS)
 
