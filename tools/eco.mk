@@ -53,6 +53,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_layout.sha256
 	cp $(RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/start.sdc
 	ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/saturation_irq.tcl \
 	  RUN_LOG_NAME_STEM=6_1_eco
+	@grep -q "^eco: done" $(ECO_FLOW)/logs/ihp-sg13g2/radome_ical/base/6_1_eco.log
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_4_eco.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_4_eco.sdc
+	STAGE_DB=$(ECO_RESULTS)/5_4_eco.odb $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
 
 # Reports, GDS merge and the final DEF of the ECO
 eco_final: $(ECO_FLOW)/final/radome_ical.gds
@@ -63,3 +67,47 @@ $(ECO_FLOW)/final/radome_ical.gds: $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(ECO_FLOW)/final
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FLOW)/final/radome_ical.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FLOW)/final/radome_ical.gds
+
+# The released rules, run on the ECO's database, which they take as built
+# The ECO's database also stands as the repaired stage, so that these rules read it as they read
+# release 2.1's.
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory LAYOUT_BUILD=$(ECO_FLOW) -o $(ECO_RESULTS)/5_4_eco.odb -o final
+
+.PHONY: eco_checks eco_equiv eco_views eco_commit_views eco_spares eco_picture
+
+# The project's own checks on the ECO's layout
+# Routed timing by stage, router markers, port registers, clock report and crossing margins as for
+# release 2.1, scan shift through release 2.1's chains, which the ECO keeps, the floorplan and
+# spare checks on the final DEF, and the four-state bench on the patched RTL and the ECO's netlist.
+eco_checks: eco_final eco_src
+	$(ECO_ON_LAYOUT) stage_table eco_check port_spread clock_taps crossing_margins
+	$(MAKE) --no-print-directory scan SCAN_BUILD=$(ECO_BUILD)/scan SCAN_DEF=$(ECO_RESULTS)/5_4_eco.def \
+	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final/radome_ical.def --config flow/config.mk
+	$(MAKE) --no-print-directory eco_spares
+	$(MAKE) --no-print-directory xprop xprop_netlist XPROP_BUILD=$(ECO_BUILD)/xprop \
+	  XPROP_RTL="$(abspath $(ECO_RTL_FILES))" XPROP_NETLIST=$(ECO_RESULTS)/6_final.v
+
+# Spare list of the ECO's hand-off views, with the spares used and the ties cut
+eco_spares: eco_final
+	@mkdir -p $(ECO_FLOW)/views
+	python3 scripts/check_spares.py --def $(ECO_FLOW)/final/radome_ical.def --config flow/config.mk \
+	  --list $(ECO_FLOW)/views/radome_ical_spares.txt
+
+# The ECO's netlist against the synthesized patched RTL, and that against the patched RTL
+eco_equiv: eco_layout eco_synth
+	$(MAKE) --no-print-directory -o $(ECO_RESULTS)/5_4_eco.odb equiv LAYOUT_BUILD=$(ECO_FLOW) \
+	  SYNTH_BUILD=$(ECO_SYNTH) STAMPS=$(ECO_STAMPS) EQUIV_BUILD=$(ECO_BUILD)/eqcheck RTL_FILES="$(ECO_RTL_FILES)"
+
+# Hand-off views of release 2.2, built from the ECO's database
+eco_views: eco_final
+	$(ECO_ON_LAYOUT) views views_check
+
+# Views that differ from release 2.1's into eco/views; the abstract stays views/radome_ical.lef
+eco_commit_views: eco_views eco_spares eco_checks
+	mkdir -p eco/views
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_FLOW)/views/radome_ical_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),$(ECO_FLOW)/views/radome_ical_$(mode).sdc) \
+	  $(ECO_FLOW)/views/radome_ical_parasitics.txt $(ECO_FLOW)/views/radome_ical_spares.txt \
+	  $(ECO_FLOW)/timing/stage_table.txt eco/views/
+	cmp views/radome_ical.lef $(ECO_FLOW)/views/radome_ical.lef
