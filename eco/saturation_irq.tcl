@@ -590,6 +590,21 @@ drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc.rpt
 # Database and the plan's record
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set record [open $::env(REPORTS_DIR)/eco_spares.txt w]
+foreach name [lsort [dict keys $used]] {
+  set inst [$block findInst $name]
+  lassign [centre $inst] x y
+  puts $record "$name [master $inst] [um $x] [um $y]"
+}
+close $record
+set record [open $::env(REPORTS_DIR)/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  set kind [expr {[dict exists $lost $name] ? "lost_pin" : "gained_pin"}]
+  if {[string match eco_* $name]} { set kind "added" }
+  if {$name in $freed} { set kind "freed" }
+  puts $record "$name $kind"
+}
+close $record
 set record [open $::env(REPORTS_DIR)/eco_plan.txt w]
 foreach line $plan_lines {
   puts $record $line
