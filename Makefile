@@ -104,12 +104,15 @@ GDS_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
 gds_compare:
 	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS)
 
-# Whole sign-off from a clean checkout to the GDS, with the own checks first
-# Twelve cores leave three to the rest of the machine, so that runs repeat.
+# Whole sign-off of both releases from a clean checkout to the GDS, with the own checks first
+# Release 2.1's layout is signed off on its own configuration, then release 2.2's metal-only ECO on
+# its own. Twelve cores leave three to the rest of the machine, so that runs repeat.
+ECO_CONFIG = signoff/radome_ical_eco.toml
 SIGNOFF_JOBS ?= 12
 signoff: final views views_check stage_table picture power_sources spares check checks port_spread clock_taps \
-  crossing_margins cell_classes equiv
+  crossing_margins cell_classes equiv eco_views eco_checks eco_equiv gds_compare
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst $(BUILD)/doc/specification.html

@@ -55,3 +55,46 @@ max = 135.7
 [[goal]]
 figure = "die_area_um2"
 max = 3661924
+
+# Planted faults in the own checks on the ECO's layout
+# The GDS compare must fail on one spare flop moved by a site, and the scan shift on two crossed
+# chains of the ECO's DEF.
+[[fault]]
+name = "gds_compare_moved_spare"
+build = "python3 tests/faults/damage.py move build/eco/flow/final/radome_ical.gds --instance spare_base_1_07_sdfrbpq_1_0"
+command = "make gds_compare GDS_START=$PWD/build/flow/final/radome_ical.gds GDS_FINAL=$PWD/build/eco/flow/final/radome_ical.gds"
+says = "instance spare_base_1_07_sdfrbpq_1_0 (sg13g2_sdfrbpq_1) moved from"
+needs = ["build/flow/final/radome_ical.gds", "build/eco/flow/final/radome_ical.gds"]
+
+[[fault]]
+name = "eco_scan_crossed_chains"
+build = "python3 tests/faults/damage.py chains build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def --chains build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt --pair 11 12"
+command = "make scan SCAN_BUILD=$PWD/build/eco/scan SCAN_DEF=$PWD/build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def SCAN_CHAINS=$PWD/build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt"
+says = "positions hold the wrong bit"
+needs = ["build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def", "build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt"]
+
+# Hand-off views of release 2.2, committed as built from the ECO's database
+# Pins and outline are kept, so the abstract must equal release 2.1's.
+[[rebuilt]]
+committed = "views/radome_ical.lef"
+built = "build/eco/flow/views/radome_ical.lef"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_*.lib"
+built = "build/eco/flow/views/radome_ical_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_*.sdc"
+built = "build/eco/flow/views/radome_ical_*.sdc"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_parasitics.txt"
+built = "build/eco/flow/views/radome_ical_parasitics.txt"
+
+[[rebuilt]]
+committed = "eco/views/radome_ical_spares.txt"
+built = "build/eco/flow/views/radome_ical_spares.txt"
+
+[[rebuilt]]
+committed = "eco/views/stage_table.txt"
+built = "build/eco/flow/timing/stage_table.txt"
