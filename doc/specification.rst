@@ -1518,3 +1518,229 @@ sign-off (run E4) checked that the pins, the outline and every released cell's p
 unchanged and measured 635 cells added, none resized, moved or removed, 1,310 nets rerouted,
 setup +0.109 ns and hold +0.127 ns, with 132 delay cells on the new scan hops, which hold in
 ``shift`` needed (run E3). Release 1.2 builds from its release commit, which the README names.
+
+Metal-only ECO of release 2.2
+=============================
+
+Release 2.2 fixes the saturation interrupt of releases 1.2 to 2.1 in the metal and via layers of
+release 2.1, whose base layers are taken as made. With ``CTRL`` bit 13 set, a lane that stays at
+full scale raises an event in every ``s_axi_aclk`` cycle, and each event set
+``IRQ_STATUS.SATURATION`` again, so ``irq`` rose at once after the handler cleared it. From
+revision ``0x03`` an event sets ``SATURATION`` only where it sets a ``SAT_STATUS`` bit that read
+0, or one that a write of 1 clears at the same edge. The interface document gives the rule, the
+outcome wherever requests meet and what firmware does (section ``IRQ_STATUS``). ``ID`` reads
+revision ``0x03``. Nothing else changes.
+
+The change is combinational. It changes the next state of two registers, ``irq_status_q[5]``
+and bit 8 of the read data register ``u_r_data``, and adds no register, so no spare flop is
+used, the clock tree and the scan chains stay as released, and no reset or scan rule of the
+Spare cells section comes into play.
+
+The new set term
+----------------
+
+For lane ``i`` (a ``SAT_STATUS`` bit) write ``e`` for its event, ``k`` for the bit kept from the
+last edge (``sat_status_q & ~sat_clear``) and ``n = e | k`` for its next state. The new set term
+is the OR over the 16 lanes of ``t = e & ~k``. Because ``n = e | k``, the same term is
+``t = n & ~k``, and both ``n`` and ``~k`` exist as nets in release 2.1: synthesis builds each
+next state as a NAND2 of the inverted event and ``~k``. The term therefore needs no new decode of
+the write and no path to the event stretchers.
+
+The released set term is a NOR4 of four NAND4 branches, each over four lanes' inverted events,
+ahead of the NAND2 that merges it with the kept ``SATURATION`` bit. The ECO moves the NOR4's four
+inputs from the branches to four spare groups, each of which forms the OR of ``t`` over four
+lanes. The NOR4 then gives the complement of the new set term, and the released NAND2 merges it
+as before. The four NAND4 branches keep their inputs and drive nothing.
+
+Each group builds its OR term from seven of its cells, where ``a`` to ``d`` are its four lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``mux2_1`` (first)
+     - ``A0`` on its tie (0), ``A1`` = ``n`` of ``a``, ``S`` = ``~k`` of ``a``
+     - ``t`` of ``a``
+   * - ``a21oi_1``
+     - ``n`` and ``~k`` of ``b``, ``B1`` = ``t`` of ``a``
+     - ``~(t_a | t_b)``
+   * - ``xor2_1``
+     - ``n`` and ``~k`` of ``c``
+     - ``~t`` of ``c``, since ``n = 1`` wherever ``~k = 0``
+   * - ``nand2_1`` (first)
+     - ``n`` and ``~k`` of ``d``
+     - ``~t`` of ``d``
+   * - ``nand2_1`` (second)
+     - the two outputs above
+     - ``t_c | t_d``
+   * - ``inv_2``
+     - the output above
+     - ``~(t_c | t_d)``
+   * - ``o21ai_1``
+     - ``A1`` from the ``a21oi_1``, ``A2`` on its tie (0), ``B1`` from the ``inv_2``
+     - ``t_a | t_b | t_c | t_d``, to one NOR4 input
+
+The ECO script finds every net by its function on the database, not by name. A lane's ``n`` is
+the net on its flop's ``D`` pin, and ``~k`` is the input of that net's NAND2 whose gate reads
+the flop's own output. The set term is the input of ``irq_status_q[5]``'s next-state gate that
+does not come from that flop, and the script checks that the NOR4's branches read exactly the
+16 lanes' inverted events before it moves them.
+
+The ID revision
+---------------
+
+``ID`` bit 8 (the low bit of the revision) is 0 in revision ``0x02``, so release 2.1 has no
+term for it. The ID read term is the one net that feeds the next state of every read data bit
+from 16 to 31 that reads 1 in ``ID`` and of none that reads 0, and the script takes it only if
+exactly one net fits. A spare ``mux2_1`` with both ``A1`` and ``S`` on that term and ``A0`` on
+bit 8's released next state gives ``bit8 | id``, and bit 8's flop takes it on ``D``. The mux
+sits in the group nearest the flop.
+
+Groups, ties and wires
+----------------------
+
+The script takes the four groups nearest the NOR4, and each group, from the farthest in, takes
+the four lanes nearest it. Run M3 placed the terms as follows, with the lanes numbered as the
+bits of ``SAT_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 18 24
+
+   * - Group
+     - Centre (um)
+     - From the NOR4 (um)
+     - Lanes
+     - NOR4 input
+   * - ``base_4_04``
+     - 912, 771
+     - 200
+     - 2, 3, 7, 11
+     - ``A``
+   * - ``base_3_03``
+     - 689, 600
+     - 160
+     - 0, 4, 6, 9
+     - ``B``
+   * - ``regs_axi``
+     - 761, 613
+     - 86
+     - 8, 10, 14, 15, and the ID mux
+     - ``C``
+   * - ``base_3_04``
+     - 879, 598
+     - 35
+     - 1, 5, 12, 13
+     - ``D``
+
+The change uses 29 spares (seven in each group and the second ``mux2_1`` of ``regs_axi``) and no
+flop, delay cell, buffer or diode. It cuts 59 tie pins. A tie keeps every pin that the change
+does not take, so no free spare's input is left open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Tie in each group
+     - Pins cut
+     - Pins left on the tie
+   * - ``low_1``
+     - ``A1`` and ``S`` of the first ``mux2_1``, and in ``regs_axi`` all three inputs of the
+       second
+     - 6 (3 in ``regs_axi``)
+   * - ``low_2``
+     - both inputs of both ``nand2_1``
+     - 4, the ``nor2_1`` pair
+   * - ``low_3``
+     - three of ``a21oi_1``, ``A1`` and ``B1`` of ``o21ai_1``, ``B`` of ``xor2_1``, ``A`` of
+       ``inv_2``
+     - 1, ``A2`` of ``o21ai_1``, which the term needs at 0
+   * - ``low_4``
+     - ``A`` of ``xor2_1``
+     - 3
+
+The ID read term is the only changed net with wire above Metal3 (a Metal4 run of 12 um). It keeps
+every released shape, and its new branch to the mux starts at its driver. Every other changed net
+is routed anew within Metal2 and Metal3: the 32 lane terms, the 29 new nets, the 16 cut ties, the
+four released branches and bit 8's released next state. The router holds every other net's wire
+as fixed metal, and frees only the 33 released nets whose wires lay within 1 um of a pin that the
+change connects, routing them again within the same layers so that the pin can be reached. That
+gives 87 released nets rerouted, sign-off's count, and 29 new ones. Their wire grew from 2.63 to
+7.39 mm, 4.76 mm of it new: the four OR terms run 35 to 202 um to the NOR4, the ID read term's
+branch 154 um, and the lanes' ``n`` and ``~k`` up to 226 um to their groups (run M3).
+
+Layers and masks
+----------------
+
+The change draws on Metal1, Via1, Metal2, Via2 and Metal3, so five masks change. Fewer cannot
+serve: every pin that the change connects or cuts lies on Metal1 and is reached through Via1,
+whose Metal1 enclosure is a Metal1 shape, and a route that turns needs the two routing layers
+Metal2 and Metal3 with Via2 between them. Every layer below Metal1, contacts included, and every
+layer from Via3 up stays as released, which sign-off's frozen check and the project's GDS
+compare hold.
+
+Timing of the new paths
+-----------------------
+
+Every new path runs in the ``s_axi_aclk`` domain, whose period is 12.5 ns, from ``SAT_STATUS``,
+the event stretchers and the write data register through two to four spare cells and the
+released NOR4 and NAND2 into ``irq_status_q[5]``, or from the address registers through the ID
+mux into ``u_r_data``. Each new path runs through the released path that it replaces or
+extends, plus cells and wire, so none is shorter than the released path to the same flop and no
+delay cell is needed for hold. The worst figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Register or net
+     - Setup, slow
+     - Hold, fast
+     - Release 2.1
+   * - ``irq_status_q[5]``
+     - +1.579 ns, from ``event_now_q[11]`` through ``base_3_03``
+     - +0.299 ns, its own hold loop
+     - +2.577 ns, +0.240 ns
+   * - read data bit 8
+     - +2.965 ns, from the reply toggle
+     - +0.483 ns
+     - +3.393 ns, +0.352 ns
+   * - worst through a group's nets
+     - +1.579 ns (``base_3_03``)
+     - +0.397 ns (``base_3_04``)
+     - none
+   * - worst through the ID mux
+     - +2.965 ns
+     - +0.483 ns
+     - none
+
+The figures come from ``make eco_paths`` on the kit's parasitics of each layout (run M3). The
+worst hold of any new path, +0.397 ns at the fast corner, lies well above the 0.127 ns of
+release 2.1's hold goal, and the setup loss of 1.0 ns into ``irq_status_q[5]`` leaves 1.6 ns.
+Sign-off's worst slack of the whole layout, +0.199 ns setup and +0.143 ns hold, lies elsewhere and
+is unchanged.
+
+The ECO flow
+------------
+
+``make eco_layout`` runs ``eco/saturation_irq.tcl`` on a copy of release 2.1's routed and
+repaired database in its own folder, ``build/eco``:
+
+1. Find the lane terms, the set term, the ID read term and the spare groups by query, and
+   print each with the nets that it reads.
+2. Cut the ties, connect the spares and move the NOR4's four inputs and bit 8's ``D``, with the
+   dont_touch mark of each spare and tie lifted only for its own edit.
+3. Destroy the wires of the nets that lost a pin, route the changed nets incrementally within
+   Metal2 and Metal3 with every other net held, and join the tap to the ID read term.
+4. Fail if any changed net lost or gained a shape above Metal3, then check the router's markers
+   and the antennas on the whole layout.
+
+Nothing is added, removed, moved or resized, and the fill stays. ``make eco_final`` then writes
+the reports, the GDS and the final DEF with the flow's own steps, and ``make eco_views`` the
+hand-off views. The script prints its plan and writes it, with the used spares and the changed
+nets, to the ECO's reports folder, from which the spare check marks the used spares in the
+spare list.
+
