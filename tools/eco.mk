@@ -56,6 +56,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_layout.sha256
 	@grep -q "^eco: done" $(ECO_FLOW)/logs/ihp-sg13g2/radome_ical/base/6_1_eco.log
 	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/5_4_eco.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_4_eco.sdc
+	cp $(ECO_REPORTS)/eco_drc.rpt $(ECO_REPORTS)/5_4_eco_drc.rpt
 	STAGE_DB=$(ECO_RESULTS)/5_4_eco.odb $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
 
 # Reports, GDS merge and the final DEF of the ECO
@@ -111,3 +112,15 @@ eco_commit_views: eco_views eco_spares eco_checks
 	  $(ECO_FLOW)/views/radome_ical_parasitics.txt $(ECO_FLOW)/views/radome_ical_spares.txt \
 	  $(ECO_FLOW)/timing/stage_table.txt eco/views/
 	cmp views/radome_ical.lef $(ECO_FLOW)/views/radome_ical.lef
+
+# Worst paths into the registers that the ECO changes and through its new nets, at the slow and
+# fast corners, on the kit's parasitics; ECO_PATHS_BUILD picks the layout, release 2.1's or the ECO's
+ECO_PATHS_BUILD ?= $(ECO_FLOW)
+.PHONY: eco_paths
+eco_paths:
+	$(foreach corner,slow fast,CORNER=$(corner) \
+	  STAGE_DB=$(ECO_PATHS_BUILD)/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb \
+	  SPEF=$(ECO_PATHS_BUILD)/timing/eco_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  $(LAYPNR) -threads $(THREADS) -exit eco/report_paths.tcl > $(ECO_PATHS_BUILD)/eco_paths_$(corner).log 2>&1 \
+	  || { tail -5 $(ECO_PATHS_BUILD)/eco_paths_$(corner).log; exit 1; }; \
+	  grep "^eco paths:" $(ECO_PATHS_BUILD)/eco_paths_$(corner).log;)
