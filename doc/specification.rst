@@ -1685,12 +1685,12 @@ compare hold.
 Timing of the new paths
 -----------------------
 
-Every new path runs in the ``s_axi_aclk`` domain, whose period is 12.5 ns, from ``SAT_STATUS``,
-the event stretchers and the write data register through two to four spare cells and the
-released NOR4 and NAND2 into ``irq_status_q[5]``, or from the address registers through the ID
-mux into ``u_r_data``. Each new path runs through the released path that it replaces or
-extends, plus cells and wire, so none is shorter than the released path to the same flop and no
-delay cell is needed for hold. The worst figures are given below.
+Every new path ends in the ``s_axi_aclk`` domain, whose period is 12.5 ns. Into
+``irq_status_q[5]`` the paths start at the event stretchers, as before, and now also at
+``SAT_STATUS`` and the write data register, through the lane's ``~k`` gate. Each passes two to
+four spare cells, the released NOR4 and the NAND2. Into read data bit 8 they start at the
+address registers and pass the ID mux. The shortest new path still has four gates and up to
+200 um of wire, so no delay cell is needed for hold. The worst figures are:
 
 .. list-table::
    :header-rows: 1
