@@ -213,40 +213,99 @@ def check(def_path, config_path, platform, note, fail, list_path=None):
     note("%d clock nets, leaves with room for a sink: %s" % (len(clock_nets), ", ".join(
         "%d of %s" % (len(leaves[clock]), clock) for clock in CLOCKS)))
 
+    # Sort the spares into used and free
+    # A spare is used when an output drives a net or an input is on a net driven by a cell other
+    # than a tie. An input on another group's tie is a fault, not a use. A tie is used when its net
+    # reaches a pin outside the spares, such as a fix's constant.
+    tie_masters = ("sg13g2_tielo", "sg13g2_tiehi")
+
+    def drivers_of(net):
+        return [(inst, port) for inst, port in nets[net] if inst == "PIN" or
+                directions.get((components[inst]["master"], port)) in ("OUTPUT", "INOUT")]
+
+    def tie_of(net):
+        drivers = drivers_of(net)
+        tie = drivers[0][0] if len(drivers) == 1 else ""
+        return tie if tie in present and components[tie]["master"] in tie_masters else None
+
+    def connections(name):
+        master = components[name]["master"]
+        return " ".join("%s=%s" % (pin, plain(net_of.get((name, pin), "-")))
+                        for pin in pins_of(master, "INPUT") + pins_of(master, "OUTPUT"))
+
+    used = set()
+    for name in present:
+        master = components[name]["master"]
+        inputs_on = [net_of[(name, pin)] for pin in pins_of(master, "INPUT") if (name, pin) in net_of]
+        outputs_on = [net_of[(name, pin)] for pin in pins_of(master, "OUTPUT") if (name, pin) in net_of]
+        if master in tie_masters:
+            if any(inst == "PIN" or inst not in present for net in outputs_on for inst, _ in nets[net]):
+                used.add(name)
+        elif any(len(nets[net]) > 1 for net in outputs_on) or \
+                any(drivers_of(net) and not tie_of(net) for net in inputs_on):
+            used.add(name)
+
     # Hold the pins of every spare
-    low_nets = {}
+    # A used spare may keep inputs on its own group's ties, whichever level its fix needs.
     for name, group in sorted(present.items()):
         master = components[name]["master"]
-        if master in ("sg13g2_tielo", "sg13g2_tiehi"):
+        if master in tie_masters:
             continue
         for pin in pins_of(master, "INPUT"):
             net = net_of.get((name, pin))
             if net is None:
                 fail("input %s of %s is on no net" % (pin, name))
                 continue
-            drivers = [(inst, port) for inst, port in nets[net] if inst == "PIN" or
-                       directions.get((components[inst]["master"], port)) in ("OUTPUT", "INOUT")]
+            drivers = drivers_of(net)
             tie = drivers[0][0] if len(drivers) == 1 else ""
             wanted = "sg13g2_tiehi" if pin in plan["high_pins"] else "sg13g2_tielo"
-            if tie not in present or present[tie] != group or components[tie]["master"] != wanted:
+            if name in used and len(drivers) != 1:
+                fail("input %s of used spare %s is on net %s, driven by %s"
+                     % (pin, name, plain(net), " and ".join(plain(" ".join(d)) for d in drivers) or "nothing"))
+            elif name in used:
+                if tie_of(net) and present[tie] != group:
+                    fail("input %s of used spare %s is on tie net %s of group %s, not of group %s"
+                         % (pin, name, plain(net), present[tie], group))
+            elif tie not in present or present[tie] != group or components[tie]["master"] != wanted:
                 fail("input %s of %s is on net %s, driven by %s, not by a %s cell of group %s"
                      % (pin, name, plain(net), " and ".join(plain(" ".join(d)) for d in drivers) or "nothing",
                         wanted[7:], group))
-            else:
-                low_nets[net] = len(nets[net]) - 1
-        for pin in pins_of(master, "OUTPUT"):
-            net = net_of.get((name, pin))
-            if net is not None and len(nets[net]) > 1:
-                fail("output %s of %s drives net %s of %d pins" % (pin, name, plain(net), len(nets[net])))
-        if master.startswith("sg13g2_sdf"):
-            for pin in pins_of(master, "INPUT") + pins_of(master, "OUTPUT"):
-                if net_of.get((name, pin)) in clock_nets:
-                    fail("pin %s of %s is on the %s net %s" % (pin, name, clock_nets[net_of[(name, pin)]],
-                                                               plain(net_of[(name, pin)])))
-    for net, loads in sorted(low_nets.items()):
+        outputs = [net_of[(name, pin)] for pin in pins_of(master, "OUTPUT") if (name, pin) in net_of]
+        if name in used and pins_of(master, "OUTPUT") and not any(len(nets[net]) > 1 for net in outputs):
+            fail("used spare %s drives nothing: %s" % (name, connections(name)))
+    if used:
+        note("%d spares used in groups %s" % (len(used), ", ".join(
+            sorted({present[name] for name in used}, key=groups.index))))
+        for name in sorted(used, key=lambda item: (groups.index(present[item]), item)):
+            note("  used %s (%s): %s" % (name, components[name]["master"], connections(name)))
+
+    # Hold every tie net to the plan's fanout
+    # Cuts of a metal-only fix leave a tie with fewer pins than planned, or none, which is no fault.
+    high_inputs = sum(len([pin for pin in pins_of(master, "INPUT") if pin in plan["high_pins"]])
+                      for master in plan["cells"])
+    tie_loads = {}
+    cut = {}
+    unloaded = []
+    for name, group in sorted(present.items()):
+        master = components[name]["master"]
+        if master not in tie_masters:
+            continue
+        index = int(name.rsplit("_", 1)[1])
+        planned = high_inputs if master == "sg13g2_tiehi" else min(plan["fanout"], inputs - index * plan["fanout"])
+        net = next((net_of[(name, pin)] for pin in pins_of(master, "OUTPUT") if (name, pin) in net_of), None)
+        loads = len(nets[net]) - 1 if net else 0
+        tie_loads[net or name] = loads
         if loads > plan["fanout"]:
             fail("tie net %s holds %d pins, over %d" % (plain(net), loads, plan["fanout"]))
-    note("%d tie nets, at most %d pins each" % (len(low_nets), max(low_nets.values(), default=0)))
+        elif loads < planned:
+            cut[name] = planned - loads
+        if loads == 0:
+            unloaded.append(name)
+    note("%d tie nets, at most %d pins each" % (len(tie_loads), max(tie_loads.values(), default=0)))
+    if cut:
+        note("tie cells with pins cut: %d, %d pins in all" % (len(cut), sum(cut.values())))
+    if unloaded:
+        note("tie cells that serve no pin: %d, %s" % (len(unloaded), ", ".join(unloaded)))
 
     # Hold every spare to the core and off the macros
     macros = [component["box"] for component in components.values()
@@ -284,47 +343,73 @@ def check(def_path, config_path, platform, note, fail, list_path=None):
               + " %7d %10.1f" % (sum(c[0] for c in counts.values()), sum(c[1] for c in counts.values())))
     areas = {kind: sum(table[r][kind][1] for r in regions) for kind in kinds}
     print("%-16s %6s " % ("area um2", "") + " ".join("%9.1f" % areas[kind] for kind in kinds))
+    if used:
+        for label, members in (("used", [name for name in placed if name in used]),
+                               ("free", [name for name in placed if name not in used])):
+            counts = {kind: len([name for name in members if plan["kind_of"][expected[name]] == kind])
+                      for kind in kinds}
+            print("%-16s %6d " % (label, len({placed[name] for name in members}))
+                  + " ".join("%9d" % counts[kind] for kind in kinds) + " %7d" % len(members))
     total = sum(areas.values())
     print()
     note("%d spare cells of %.1f um2, %.3f%% of release 2.0's cell area of %.0f um2"
          % (len(placed), total, 100 * total / RELEASE_AREA, RELEASE_AREA))
 
-    # Measure each register's distance to the nearest group of each kind
+    # Measure each register's distance to the nearest free group of each kind
+    # With spares used, the same figures over every spare as placed stand beside them.
     registers = [(name, centre(c["box"])) for name, c in components.items()
                  if c["master"].startswith("sg13g2_sdfrbp") and name not in spares and c["box"]]
     if not registers:
         fail("no registers in %s" % def_path)
     sites = {kind: [] for kind in kinds}
+    free_sites = {kind: [] for kind in kinds}
     for name, group in placed.items():
-        sites[plan["kind_of"][expected[name]]].append((group, centre(components[name]["box"])))
+        site = (group, centre(components[name]["box"]))
+        sites[plan["kind_of"][expected[name]]].append(site)
+        if name not in used:
+            free_sites[plan["kind_of"][expected[name]]].append(site)
+
+    def nearest(points):
+        distances = [(min(abs(x - px) + abs(y - py) for _, (px, py) in points), name, x, y)
+                     for name, (x, y) in registers]
+        return distances, max(distances), percentile([d[0] for d in distances], 0.95)
+
     print()
-    note("distance of %d registers to the nearest group of each kind, um, bounds %.0f worst and %.0f at 95%%"
-         % (len(registers), plan["pitch"], plan["p95"]))
-    print("%-9s %6s %8s %8s  %s" % ("kind", "groups", "95%", "worst", "worst register"))
+    if used:
+        note("distance of %d registers to the nearest free group of each kind, um, bounds %.0f worst and %.0f "
+             "at 95%%, beside the distance to any group as placed" % (len(registers), plan["pitch"], plan["p95"]))
+        print("%-9s %6s %8s %8s   %6s %8s %8s  %s" % ("kind", "placed", "95%", "worst", "free", "95%", "worst",
+                                                    "worst register of the free"))
+    else:
+        note("distance of %d registers to the nearest group of each kind, um, bounds %.0f worst and %.0f at 95%%"
+             % (len(registers), plan["pitch"], plan["p95"]))
+        print("%-9s %6s %8s %8s  %s" % ("kind", "groups", "95%", "worst", "worst register"))
     for kind in kinds:
-        if not sites[kind] or not registers:
-            fail("no placed spare of kind %s" % kind)
+        if not free_sites[kind] or not registers:
+            fail("no %s spare of kind %s" % ("free" if sites[kind] else "placed", kind))
             continue
-        points = sites[kind]
-        distances = []
-        for name, (x, y) in registers:
-            distances.append((min(abs(x - px) + abs(y - py) for _, (px, py) in points), name, x, y))
-        worst = max(distances)
-        p95 = percentile([d[0] for d in distances], 0.95)
-        print("%-9s %6d %8.1f %8.1f  %s at (%.1f %.1f)" % (kind, len({g for g, _ in points}), p95, worst[0],
-                                                           plain(worst[1]), worst[2], worst[3]))
+        distances, worst, p95 = nearest(free_sites[kind])
+        placed_columns = ""
+        if used:
+            _, before, before_p95 = nearest(sites[kind])
+            placed_columns = "%6d %8.1f %8.1f   " % (len({g for g, _ in sites[kind]}), before_p95, before[0])
+        print("%-9s %s%6d %8.1f %8.1f  %s at (%.1f %.1f)" % (
+            kind, placed_columns, len({g for g, _ in free_sites[kind]}), p95, worst[0], plain(worst[1]), worst[2],
+            worst[3]))
+        free = "free " if used else ""
         far = sorted((d for d in distances if d[0] > plan["pitch"]), reverse=True)
         if far:
-            fail("%d registers lie over %.0f um from a %s spare, the worst %s at (%.1f %.1f), %.1f um"
-                 % (len(far), plan["pitch"], kind, plain(worst[1]), worst[2], worst[3], worst[0]))
+            fail("%d registers lie over %.0f um from a %s%s spare, the worst %s at (%.1f %.1f), %.1f um"
+                 % (len(far), plan["pitch"], free, kind, plain(worst[1]), worst[2], worst[3], worst[0]))
             for distance, name, x, y in far[:SHOWN]:
                 note("  %s at (%.1f %.1f), %.1f um" % (plain(name), x, y, distance))
         if p95 > plan["p95"]:
-            fail("95%% of the registers lie within %.1f um of a %s spare, over %.0f um" % (p95, kind, plan["p95"]))
+            fail("95%% of the registers lie within %.1f um of a %s%s spare, over %.0f um"
+                 % (p95, free, kind, plan["p95"]))
 
     # Report each group's distance to a clock leaf with room
     flops = {group: centre(components[name]["box"]) for name, group in placed.items()
-             if components[name]["master"].startswith("sg13g2_sdf")}
+             if components[name]["master"].startswith("sg13g2_sdf") and name not in used}
     print()
     for clock in CLOCKS if flops else ():
         if not leaves[clock]:
@@ -346,14 +431,15 @@ def check(def_path, config_path, platform, note, fail, list_path=None):
         with open(list_path, "w") as handle:
             handle.write("# Spare cells of radome_ical, written by scripts/check_spares.py from the final DEF\n")
             handle.write("# instance group master kind x_um y_um orientation inputs(pin=net)\n")
+            if used or cut:
+                handle.write("# a used spare ends in 'used', a tie that serves fewer pins than planned in 'cut=N'\n")
             for name in sorted(placed, key=lambda item: (groups.index(placed[item]), item)):
                 component = components[name]
                 master = component["master"]
-                ties = " ".join("%s=%s" % (pin, plain(net_of.get((name, pin), "-")))
-                                for pin in pins_of(master, "INPUT") + pins_of(master, "OUTPUT"))
-                handle.write("%s %s %s %s %.3f %.3f %s %s\n" % (
+                marks = (" used" if name in used else "") + (" cut=%d" % cut[name] if name in cut else "")
+                handle.write("%s %s %s %s %.3f %.3f %s %s%s\n" % (
                     name, placed[name], master, plan["kind_of"][master], component["box"][0], component["box"][1],
-                    component["orient"], ties))
+                    component["orient"], connections(name), marks))
         note("wrote %d spares to %s" % (len(placed), list_path))
     return set(spares)
 
