@@ -235,6 +235,32 @@ def spares(args):
     save(args.layout, text)
 
 
+def tie(args):
+    """Take one input of a free spare off its tie, leaving it floating or on another group's tie."""
+    text = open_copy(args.layout)
+    member = f" ( {args.spare} {args.pin} )"
+    if text.count(member) != 1:
+        refuse(f"pin {args.pin} of {args.spare} is on {text.count(member)} nets of {args.layout}, not on one")
+    at = text.index(member)
+    heads = list(re.finditer(r"^\s*- (\S+) ", text[max(0, at - 5000):at], re.M))
+    found = re.fullmatch(r"spare_(.+)_(low|high)_(\d+)", heads[-1].group(1)) if heads else None
+    if not found or not args.spare.startswith(f"spare_{found.group(1)}_"):
+        refuse(f"{args.spare} {args.pin} is on no tie net of its own group in {args.layout}")
+    text = text[:at] + text[at + len(member):]
+    where = "floating"
+
+    # Join it to the tie net of the same rank in the other group
+    if args.onto:
+        target = f"spare_{args.onto}_{found.group(2)}_{found.group(3)}"
+        head = re.compile(r"^(\s*- %s \( \S+ \S+ \))" % re.escape(target), re.M)
+        if len(head.findall(text)) != 1:
+            refuse(f"no tie net {target} in {args.layout}")
+        text = head.sub(lambda match: match.group(1) + member, text)
+        where = f"on {target}"
+    say(f"{args.spare} {args.pin} taken off {found.group(0)}, now {where}")
+    save(args.layout, text)
+
+
 def open_gds(path, top_name):
     check_copy(path)
     layout = db.Layout()
@@ -362,6 +388,12 @@ def main():
     command = commands.add_parser("spares", help=spares.__doc__)
     command.add_argument("layout")
     command.add_argument("--group", default="base_1_07")
+
+    command = commands.add_parser("tie", help=tie.__doc__)
+    command.add_argument("layout")
+    command.add_argument("--spare", default="spare_base_3_03_nor2_1_6")
+    command.add_argument("--pin", default="A")
+    command.add_argument("--onto", help="group whose tie of the same rank takes the pin, instead of none")
 
     command = commands.add_parser("move", help=move.__doc__)
     command.add_argument("gds")
