@@ -44,8 +44,20 @@ ECO_GROUPS = [
 RELEASED = ("released cells", 0xD9D9D9)
 ECO_MARK = 8.0
 
+# Kinds of an ECO's nets, whose routed wires are drawn over the placement in this order
+WIRE_KINDS = [
+    ("freed", "released nets rerouted", 0xB8D8E8),
+    ("lost_pin", "nets that lost a pin", 0xF28E2B),
+    ("gained_pin", "nets that gained a pin", 0x2166AC),
+    ("added", "new nets", 0xD62728),
+]
+USED_SPARE = ("used spares", 0xFF00CC)
+FREE_SPARE = ("free spares", 0x303030)
+PALE = 0.6
+
 # Spare cell groups, drawn as one mark a group over the units
-SPARE = re.compile(r"^spare_(.+)_(sdfrbpq_1|mux2_1|nand2_1|nor2_1|inv_2|a21oi_1|o21ai_1|xor2_1|buf_4|tielo|tiehi)_\d+$")
+SPARE = re.compile(r"^spare_(.+)_(sdfrbpq_1|sdfbbp_1|mux2_1|nand2_1|nor2_1|inv_2|a21oi_1|o21ai_1|xor2_1|buf_4|"
+                   r"dlygate4sd3_1|antennanp|tielo|tiehi)_\d+$")
 SPARE_MARK = 30.0
 SPARE_COLOUR = 0x000000
 
@@ -93,17 +105,26 @@ def statements(lines, end):
             text = []
 
 
-def read_nets(lines):
+def read_nets(lines, wanted, routes):
     # Keep only the connections ahead of the first option, since routing points are bracketed too
+    # The whole statement of a wanted net is kept, for its routing.
     connection = re.compile(r"\( (\S+) (\S+) \)")
     nets = []
     head = None
+    statement = None
     for line in lines:
         if line.startswith("END NETS"):
             return nets
         stripped = line.strip()
         if stripped.startswith("- "):
             head = []
+            name = stripped.split()[1].replace("\\", "")
+            statement = [] if name in wanted else None
+        if statement is not None:
+            statement.append(stripped)
+            if stripped.endswith(";"):
+                routes[name] = wire_shapes(" ".join(statement))
+                statement = None
         if head is None:
             continue
         before, plus, _ = stripped.partition("+")
@@ -115,8 +136,26 @@ def read_nets(lines):
     sys.exit("picture: the DEF ends inside its NETS section")
 
 
-def read_def(path):
-    design = {"components": [], "pins": [], "nets": None}
+def wire_shapes(statement):
+    """Return the lines and via points of a net's regular routing, in database units."""
+    lines, vias = [], []
+    for option in statement.rstrip(";").split(" + ")[1:]:
+        words = option.split()
+        if not words or words[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            continue
+        for segment in re.split(r"\b(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\b", option)[1:]:
+            points = []
+            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", segment.split("RECT")[0]):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            lines.extend(zip(points, points[1:]))
+            if points and re.search(r"\)\s+(?!RECT|MASK)[A-Za-z]\w*\s*$", segment):
+                vias.append(points[-1])
+    return lines, vias
+
+
+def read_def(path, wanted=()):
+    design = {"components": [], "pins": [], "nets": None, "routes": {}}
     placed = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
     with open(path) as lines:
         for line in lines:
@@ -140,7 +179,7 @@ def read_def(path):
                     if found and "+ SPECIAL" not in statement:
                         design["pins"].append((statement.split()[1], int(found.group(1)), int(found.group(2))))
             elif words[0] == "NETS":
-                design["nets"] = read_nets(lines)
+                design["nets"] = read_nets(lines, set(wanted), design["routes"])
     for key in ("units", "die", "nets"):
         if design.get(key) is None:
             sys.exit(f"picture: {path} has no {key.upper()}")
@@ -212,6 +251,12 @@ def place(region, x, y, anchor):
     return region.moved(round(x) - dx, round(y) - box.height() // 2)
 
 
+def pale(colour):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    channels = [round(value + (255 - value) * PALE) for value in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
 def edge_of(x, y, die):
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
@@ -224,16 +269,44 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--highlight", help="list of an ECO's cells, one name first on each line")
+    parser.add_argument("--used", help="list of the spares that an ECO used, one name first on each line")
+    parser.add_argument("--wires", help="list of nets whose routed wires are drawn, name and kind on each line")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
     args = parser.parse_args()
+    eco = bool(args.used or args.wires)
+
+    # Read the nets to draw and their kinds
+    kinds = {}
+    if args.wires:
+        for line in open(args.wires):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or words[1] not in [kind for kind, _, _ in WIRE_KINDS]:
+                sys.exit(f"picture: cannot read '{line.strip()}' in {args.wires}")
+            kinds[words[0].replace("\\", "")] = words[1]
+        log(f"{len(kinds)} nets to draw from {args.wires}")
 
     # Read the masters and the layout
     masters = read_lef(args.lef)
     log(f"read {len(masters)} masters from {len(args.lef)} LEF files")
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, kinds)
     scale = UM / design["units"]
     die = [round(number * scale) for number in design["die"]]
     log(f"read {len(design['components'])} components, {len(design['pins'])} pins and "
         f"{len(design['nets'])} nets from {args.def_file}")
+    missing = sorted(set(kinds) - set(design["routes"]))
+    if missing:
+        sys.exit(f"picture: {len(missing)} listed nets are not in the DEF, such as {', '.join(missing[:3])}")
+
+    # Draw the whole die or a window of it, with sizes in proportion
+    area = db.Box(*die)
+    if args.window:
+        area = db.Box(*[round(number * UM) for number in args.window]) & db.Box(*die)
+        if area.empty() or area.width() == 0 or area.height() == 0:
+            sys.exit(f"picture: the window {args.window} misses the die")
+    size = area.width() / (die[2] - die[0])
     missing = sorted({component[1] for component in design["components"]} - set(masters))
     if missing:
         sys.exit(f"picture: no LEF gives the masters {', '.join(missing[:5])}")
@@ -253,6 +326,15 @@ def main():
     log(f"{len(cells)} standard cells and {len(macros)} macros")
     if not cells or not macros:
         sys.exit("picture: the layout has no standard cells or no macros")
+
+    # Find the spares that an ECO used
+    used = set()
+    if args.used:
+        used = {line.split()[0].replace("\\", "") for line in open(args.used) if line.strip()}
+        spare_names = {cell[0] for group in spare_groups.values() for cell in group}
+        log(f"{len(used & spare_names)} of the {len(used)} used spares found")
+        if not used <= spare_names:
+            sys.exit(f"picture: {', '.join(sorted(used - spare_names)[:3])} are no spare cells of the layout")
 
     # Give every standard cell a unit, or with a list of an ECO's cells a group of the ECO
     # The ECO's cells are drawn as marks of ECO_MARK um, since most are a few um wide.
@@ -290,31 +372,86 @@ def main():
     unit_layers = [layout.layer(10 + number, 0) for number in range(len(groups) + 1)]
     group_layers = [layout.layer(40 + number, 0) for number in range(len(PORT_GROUPS))]
 
-    # Draw the die and the cells of each unit
-    top.shapes(die_layer).insert(db.Box(*die))
-    mark = round(ECO_MARK * UM / 2)
+    # Draw the die and the cells of each unit, in a window only what lies in it
+    def insert(layer, box):
+        box = box & area if args.window else box
+        if not box.empty():
+            top.shapes(layer).insert(box)
+        return not box.empty()
+
+    insert(die_layer, db.Box(*die))
+    mark = round(ECO_MARK * size * UM / 2)
+    shown = set()
     for cell, number in sorted(zip(cells, unit), key=lambda item: -item[1]):
         box = cell_box(cell, masters, scale)
         if args.highlight and number < len(groups):
             box = db.Box(box.center().x - mark, box.center().y - mark, box.center().x + mark, box.center().y + mark)
-        top.shapes(unit_layers[number]).insert(box)
+        if insert(unit_layers[number], box):
+            shown.add(number)
 
-    # Mark each spare group at the centre of its cells
+    # Mark each spare group at the centre of its cells, except in a window, which shows the cells
     spare_layer = layout.layer(60, 0)
-    mark = round(SPARE_MARK * UM / 2)
-    for group in spare_groups.values():
+    mark = round(SPARE_MARK * size * UM / 2)
+    centres = {}
+    for name, group in spare_groups.items():
         boxes = [cell_box(cell, masters, scale) for cell in group]
-        x = sum(box.center().x for box in boxes) // len(boxes)
-        y = sum(box.center().y for box in boxes) // len(boxes)
-        top.shapes(spare_layer).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+        centres[name] = (sum(box.center().x for box in boxes) // len(boxes),
+                         sum(box.center().y for box in boxes) // len(boxes))
+        if not args.window:
+            x, y = centres[name]
+            top.shapes(spare_layer).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+
+    # Draw the spare cells themselves, the used ones no smaller than an ECO mark
+    free_layer = layout.layer(61, 0)
+    used_layer = layout.layer(62, 0)
+    mark = round(ECO_MARK * UM / 2)
+    for group in spare_groups.values() if eco else ():
+        for cell in group:
+            box = cell_box(cell, masters, scale)
+            if cell[0] in used and not args.window:
+                box = db.Box(box.center().x - mark, box.center().y - mark, box.center().x + mark,
+                             box.center().y + mark)
+            insert(used_layer if cell[0] in used else free_layer, box)
+
+    # Name the groups that hold used spares above their cells, in a window only
+    name_layer = layout.layer(63, 0)
+    for name in sorted({match.group(1) for match in map(SPARE.match, used)}) if args.window else ():
+        boxes = [cell_box(cell, masters, scale) for cell in spare_groups[name]]
+        label = text(name, TEXT * size)
+        label = place(label, centres[name][0], max(box.top for box in boxes) + label.bbox().height(), "centre")
+        if area.contains(label.bbox().center()):
+            top.shapes(name_layer).insert(label)
 
     # Outline the macros and name them by instance
     for macro in macros:
         box = cell_box(macro, masters, scale)
-        top.shapes(macro_layer).insert(box)
+        insert(macro_layer, box)
+        box = box & area
+        if box.empty():
+            continue
         name = next((part for part in macro[0].split(".") if "ram" in part), macro[0])
-        label = text(name, TEXT * 0.8, upright=box.height() > box.width())
+        label = text(name, TEXT * size * 0.8, upright=box.height() > box.width())
         top.shapes(label_layer).insert(place(label, box.center().x, box.center().y, "centre"))
+
+    # Draw the routed wires of the listed nets as lines, with a square at each via
+    # The lines are about two pixels wide whatever the zoom, since real wires would vanish.
+    wire_layers = [layout.layer(70 + number, 0) for number in range(len(WIRE_KINDS))]
+    half = max(1, round(area.width() / args.width))
+    drawn = Counter()
+    for name, kind in kinds.items():
+        layer = wire_layers[[entry[0] for entry in WIRE_KINDS].index(kind)]
+        lines, vias = design["routes"][name]
+        for (x0, y0), (x1, y1) in lines:
+            x0, y0, x1, y1 = (round(value * scale) for value in (x0, y0, x1, y1))
+            insert(layer, db.Box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+        for x, y in vias:
+            x, y = round(x * scale), round(y * scale)
+            insert(layer, db.Box(x - 2 * half, y - 2 * half, x + 2 * half, y + 2 * half))
+        if lines or vias:
+            drawn[kind] += 1
+    for kind, label, _ in WIRE_KINDS if kinds else ():
+        listed = sum(1 for value in kinds.values() if value == kind)
+        log(f"{label}: {drawn[kind]} of {listed} nets have wires")
 
     # Mark every pin on its edge, in the colour of its group
     edges = [{} for _ in PORT_GROUPS]
@@ -331,7 +468,8 @@ def main():
             "south": db.Box(x - half, die[1] - tick, x + half, die[1]),
             "north": db.Box(x - half, die[3], x + half, die[3] + tick),
         }[edge]
-        top.shapes(group_layers[number]).insert(mark)
+        if not args.window:
+            top.shapes(group_layers[number]).insert(mark)
     for number, (label, _, _) in enumerate(PORT_GROUPS):
         found = ", ".join(f"{len(edges[number][edge])} {edge}" for edge in EDGES if edge in edges[number])
         log(f"{label} pins: {found or 'none'}")
@@ -341,7 +479,7 @@ def main():
     # Name each group beside the edge that holds most of its pins, except the last group
     gap = round((PIN_TICK + 10) * UM)
     lift = round(TEXT * UM / 2)
-    for number, (label, _, _) in enumerate(PORT_GROUPS[:-1]):
+    for number, (label, _, _) in enumerate(PORT_GROUPS[:-1] if not args.window else ()):
         edge, points = max(edges[number].items(), key=lambda item: len(item[1]))
         x = sorted(point[0] for point in points)[len(points) // 2]
         y = sorted(point[1] for point in points)[len(points) // 2]
@@ -355,22 +493,35 @@ def main():
         top.shapes(group_layers[number]).insert(region)
 
     # Add a legend of the units, then of the port groups with their edges
-    column = (die[2] - die[0]) // LEGEND_COLUMNS
-    row = round(LEGEND_ROW * UM)
-    swatch = round(TEXT * UM)
-    first_row = die[1] - gap - 2 * swatch - row
+    column = area.width() // LEGEND_COLUMNS
+    row = round(LEGEND_ROW * size * UM)
+    swatch = round(TEXT * size * UM)
+    first_row = area.bottom - round(gap * size) - 2 * swatch - row
     labels = [label for label, _, _ in groups] + [other[0]]
     legend_layers = list(unit_layers)
-    if spare_groups:
+    if args.window:
+        labels = [label for number, label in enumerate(labels) if number in shown]
+        legend_layers = [layer for number, layer in enumerate(legend_layers) if number in shown]
+    if spare_groups and not args.window:
         labels.append(f"spare groups ({len(spare_groups)})")
         legend_layers.append(spare_layer)
+    if eco:
+        labels += [FREE_SPARE[0], f"{USED_SPARE[0]} ({len(used)})"]
+        legend_layers += [free_layer, used_layer]
+    for (kind, label, _), layer in zip(WIRE_KINDS, wire_layers):
+        if kind in kinds.values():
+            labels.append(f"{label} ({sum(1 for value in kinds.values() if value == kind)})")
+            legend_layers.append(layer)
+    legend = db.Box()
     for number, (label, layer) in enumerate(zip(labels, legend_layers)):
-        x = die[0] + (number % LEGEND_COLUMNS) * column
+        x = area.left + (number % LEGEND_COLUMNS) * column
         y = first_row - (number // LEGEND_COLUMNS) * row
         top.shapes(layer).insert(db.Box(x, y, x + swatch * 3 // 2, y + swatch))
-        top.shapes(label_layer).insert(place(text(label, TEXT), x + 2 * swatch, y + swatch // 2, "left"))
+        name = place(text(label, TEXT * size), x + 2 * swatch, y + swatch // 2, "left")
+        top.shapes(label_layer).insert(name)
+        legend += db.Box(x, y, x + swatch * 3 // 2, y + swatch) + name.bbox()
     y = first_row - ((len(labels) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS + 0.3) * row
-    for number, ((label, _, _), layer) in enumerate(zip(PORT_GROUPS, group_layers)):
+    for number, ((label, _, _), layer) in enumerate(zip(PORT_GROUPS if not args.window else (), group_layers)):
         x = die[0] + number * column
         y = round(y)
         sides = ", ".join(edge for edge in EDGES if edge in edges[number])
@@ -384,10 +535,15 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     styles = [(die_layer, 0xFFFFFF, 0x606060, 1), (macro_layer, None, 0x000000, 2), (label_layer, 0x000000, 0x000000, 0)]
-    styles += [(unit_layers[-1], other[1], other[1], 0)]
-    styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(unit_layers, groups)]
+    # With an ECO's wires or spares the units are paled, so that these stand out.
+    tint = pale if eco else (lambda colour: colour)
+    styles += [(unit_layers[-1], tint(other[1]), tint(other[1]), 0)]
+    styles += [(layer, tint(colour), tint(colour), 0) for layer, (_, _, colour) in zip(unit_layers, groups)]
     styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(group_layers, PORT_GROUPS)]
     styles += [(spare_layer, SPARE_COLOUR, 0xFFFFFF, 1)]
+    styles += [(free_layer, FREE_SPARE[1], FREE_SPARE[1], 0)]
+    styles += [(layer, colour, colour, 0) for layer, (_, _, colour) in zip(wire_layers, WIRE_KINDS)]
+    styles += [(used_layer, USED_SPARE[1], 0x000000, 1), (name_layer, 0x000000, 0x000000, 0)]
     for layer, fill, frame, width in styles:
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layer).layer}/0@1"
@@ -402,7 +558,7 @@ def main():
 
     # Save the image, the height following the drawing
     view.max_hier()
-    box = top.dbbox().enlarged(40, 40)
+    box = (area + legend).to_dtype(layout.dbu).enlarged(4, 4) if args.window else top.dbbox().enlarged(40, 40)
     height = round(args.width * box.height() / box.width())
     view.save_image_with_options(args.out, args.width, height, 0, 2, 0, box, False)
     log(f"wrote {args.out}, {args.width} x {height} pixels")
