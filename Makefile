@@ -96,6 +96,18 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
 
+# Picture of the metal-only ECO over its placement, in its region and over the whole die
+# The window holds the four used groups and every new or rerouted wire, which span 616 to 928 um
+# in x and 500 to 774 um in y.
+ECO_PICTURE_WINDOW ?= 600 490 950 790
+ECO_PICTURE_ARGS = --def $(ECO_FLOW)/final/radome_ical.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+  --used $(ECO_REPORTS)/eco_spares.txt --wires $(ECO_REPORTS)/eco_nets.txt
+eco_picture: eco_final
+	@mkdir -p $(ECO_BUILD)/pictures
+	$(PYTHON) flow/picture.py $(ECO_PICTURE_ARGS) --window $(ECO_PICTURE_WINDOW) \
+	  --out $(ECO_BUILD)/pictures/radome_ical_metal_eco.png
+	$(PYTHON) flow/picture.py $(ECO_PICTURE_ARGS) --out $(ECO_BUILD)/pictures/radome_ical_metal_eco_die.png
+
 # GDS of the metal-only ECO against release 2.1's, with the plan's layers free to change
 # These are the layers below the ECO's frozen table, which lists the layers that stay as released.
 GDS_START ?= $(BUILD)/flow/final/radome_ical.gds
