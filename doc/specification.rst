@@ -1430,8 +1430,17 @@ ECO. Every cell is locked, fill and spares stay where they are, and only the cut
 wires are routed. That ECO has its own sign-off configuration with a [frozen] table over the
 cells and the base layers, and it compares the GDS's base layers with release 2.1's. The spare
 list of the hand-off views (instance, group, master, place and tie net) is the record of what
-is free, and the ECO marks each spare that it uses there. The spare check then leaves the used
-spares out of its tie and open-output rules.
+is free.
+
+A spare is used when an output drives a net or an input is on a net that a cell other than a
+tie drives. The spare check lists every used spare with its connections, and the spare list
+marks it ``used``. A used spare may keep inputs on the ties of its own group, but none of its
+inputs may float or sit on another group's tie, and it must drive a load. Every input of a free
+spare must stay on a tie of its own group at the planned level, so a cut that leaves a
+neighbour's input open or on another group's tie fails. A tie may serve fewer pins after the
+cuts, or none, which the check reports and the spare list marks as ``cut=N``, but never more
+than 8. The distance bounds of the Pitch section hold over the free spares only, so a used spare
+no longer counts as the nearest of its kind.
 
 Saturation status of release 1.2
 ================================
