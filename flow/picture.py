@@ -401,7 +401,7 @@ def main():
             x, y = centres[name]
             top.shapes(spare_layer).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
 
-    # Draw the spare cells themselves, the used ones no smaller than an ECO mark
+    # Draw the spare cells, over the whole die each used one as an ECO mark
     free_layer = layout.layer(61, 0)
     used_layer = layout.layer(62, 0)
     mark = round(ECO_MARK * UM / 2)
