@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    parser.add_argument("--stage", choices=["placed", "final"], default="placed",
+                        help="final: a routed DEF, whose cells the placed utilization bound does not cover")
     args = parser.parse_args()
 
     # Read the views and the design
@@ -207,8 +209,10 @@ def main():
     utilization = cell_area / core_area
     note("utilization %.1f%% of the core (start %.0f%%, bound %.1f%%)"
          % (100 * utilization, 100 * START_UTILIZATION, 100 * PLACED_UTILIZATION))
-    if utilization > PLACED_UTILIZATION:
+    if utilization > PLACED_UTILIZATION and args.stage == "placed":
         fail("utilization %.1f%% over %.1f%%" % (100 * utilization, 100 * PLACED_UTILIZATION))
+    elif args.stage == "final":
+        note("the placed bound applies to the placed DEF, so a routed one is not held to it")
 
     # Macros by role
     placed = {}
@@ -562,8 +566,8 @@ def main():
                     found.append((inst, pin))
                 elif master == "sg13g2_dllrq_1" and pin == "D":
                     found.append((inst, pin))
-                elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
-                    out = "X" if "buf" in master else "Y"
+                elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A":
+                    out = "Y" if master.startswith("sg13g2_inv") else "X"
                     if (inst, out) in net_of:
                         todo.append(net_of[(inst, out)])
         return found
