@@ -84,7 +84,7 @@ eco_checks: eco_final eco_src
 	$(ECO_ON_LAYOUT) stage_table eco_check port_spread clock_taps crossing_margins
 	$(MAKE) --no-print-directory scan SCAN_BUILD=$(ECO_BUILD)/scan SCAN_DEF=$(ECO_RESULTS)/5_4_eco.def \
 	  SCAN_CHAINS=$(RESULTS)/scan_chains.txt
-	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final/radome_ical.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/final/radome_ical.def --config flow/config.mk --stage final
 	$(MAKE) --no-print-directory eco_spares
 	$(MAKE) --no-print-directory xprop xprop_netlist XPROP_BUILD=$(ECO_BUILD)/xprop \
 	  XPROP_RTL="$(abspath $(ECO_RTL_FILES))" XPROP_NETLIST=$(ECO_RESULTS)/6_final.v
