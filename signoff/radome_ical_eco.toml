@@ -73,6 +73,14 @@ command = "make scan SCAN_BUILD=$PWD/build/eco/scan SCAN_DEF=$PWD/build/eco/flow
 says = "positions hold the wrong bit"
 needs = ["build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def", "build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt"]
 
+# A free spare's input taken off its tie must fail the spare check on the ECO's DEF
+[[fault]]
+name = "spares_floating_free_input"
+build = "python3 tests/faults/damage.py tie build/eco/flow/final/radome_ical.def --spare spare_base_3_03_nor2_1_6 --pin A"
+command = "python3 scripts/check_spares.py --def build/eco/flow/final/radome_ical.def --config flow/config.mk"
+says = "input A of spare_base_3_03_nor2_1_6 is on no net"
+needs = ["build/eco/flow/final/radome_ical.def"]
+
 # Hand-off views of release 2.2, committed as built from the ECO's database
 # Pins and outline are kept, so the abstract must equal release 2.1's.
 [[rebuilt]]
