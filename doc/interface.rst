@@ -302,7 +302,7 @@ column tells which reset clears the register and whether a read needs the ``clk`
      - ``ID``
      - RO
      - constant
-     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x02``, ``[7:0]`` TAPS
+     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x03``, ``[7:0]`` TAPS
    * - ``0x004``
      - ``CTRL``
      - RW
@@ -370,6 +370,11 @@ column tells which reset clears the register and whether a read needs the ``clk`
      - ``s_axi_aclk``
      - lanes whose samples reached full scale, see below
 
+The revision in ``ID`` is ``0x03`` from release 2.2, which sets ``IRQ_STATUS.SATURATION`` only
+for an event on a ``SAT_STATUS`` bit that read 0 or is cleared at the same edge. Revision
+``0x02`` (releases 1.2 to 2.1) sets it on every event, and ``0x01`` (release 1.1) has no
+saturation status. The end of the ``SAT_STATUS`` rules gives what firmware must do for each.
+
 ``CTRL`` fields, all reset to 0 by ``s_axi_aresetn``:
 
 .. list-table::
@@ -425,7 +430,9 @@ column tells which reset clears the register and whether a read needs the ``clk`
 ``IRQ_STATUS`` bits, reset to 0 by ``s_axi_aresetn``. A bit is set when its event reaches
 the register file, about two ``s_axi_aclk`` cycles after the event. If a write of 1 and a
 new event meet on a bit in one cycle, the bit stays set. ``irq`` is high from the cycle after
-a bit is set with its enable high, until the bit or the enable is cleared.
+a bit is set with its enable high, until the bit or the enable is cleared. ``SATURATION`` is
+set only by the events that meet the rule given with ``SAT_STATUS`` below, so that a lane
+which stays at full scale raises it once, not in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +458,8 @@ a bit is set with its enable high, until the bit or the enable is cleared.
      - a new epoch started (``in_q`` holds its frame 0)
    * - ``[5]``
      - ``SATURATION``
-     - a bit of ``SAT_STATUS`` is set, in every cycle in which one of its 16 events occurs
+     - an event sets a ``SAT_STATUS`` bit that read 0, or one that a write of 1 clears at the
+       same edge
 
 ``SNAP_STATUS`` fields:
 
@@ -515,10 +523,14 @@ at which the frame is taken:
   reads 1 from the fourth or fifth edge after it, whichever is a rising edge of
   ``s_axi_aclk``.
 
-``IRQ_STATUS.SATURATION`` is set at the same edge, and ``irq`` rises one ``s_axi_aclk`` cycle
-later if ``CTRL`` bit 13 is set. ``SATURATION`` is an event bit like the others. It is set
-again by every event, even one whose ``SAT_STATUS`` bit is already set, and clearing
-``SAT_STATUS`` does not clear it.
+An event sets ``IRQ_STATUS.SATURATION`` at the same edge where its ``SAT_STATUS`` bit read 0
+before that edge, or where a write of 1 clears that bit at the same edge, so that an event is
+never lost to its own clear. An event on a bit that stays set does not set ``SATURATION``.
+``irq`` rises one ``s_axi_aclk`` cycle after ``SATURATION`` is set if ``CTRL`` bit 13 is set.
+A lane that stays at full scale gives an event at every edge, and it sets ``SATURATION`` once
+for each of its bits that becomes set. To be interrupted again by such a lane, write 1 to its
+bit in ``SAT_STATUS``. Clearing ``SAT_STATUS`` does not clear ``SATURATION``, and clearing
+``SATURATION`` does not change ``SAT_STATUS``.
 
 A read of ``SAT_STATUS`` returns the bits as they were just before the rising edge of
 ``s_axi_aclk`` at which ``s_axi_rvalid`` rises. A bit that is set at that edge is seen by
@@ -527,6 +539,44 @@ the next read.
 Writing 1 to a bit clears it. Bits ``[7:0]`` are cleared only with ``s_axi_wstrb[0]`` high,
 and bits ``[15:8]`` only with ``s_axi_wstrb[1]`` high. If a write of 1 and a new event meet
 on a bit at one edge, the bit stays set. Bits ``[31:16]`` read as zero and ignore writes.
+
+The table gives the outcome where requests meet at one rising edge of ``s_axi_aclk``, for a
+bit ``b`` of ``SAT_STATUS``. A write of 1 counts only with the strobe of its byte high. The
+slave executes one write at a time, so a write to ``SAT_STATUS`` and one to ``IRQ_STATUS``
+never meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - At one edge
+     - ``b`` after it
+     - ``SATURATION`` after it
+   * - event on ``b``, which read 0
+     - 1
+     - 1
+   * - event on ``b``, which read 1
+     - 1
+     - unchanged
+   * - event on ``b``, which read 1, and a write of 1 to ``b``
+     - 1
+     - 1
+   * - event on ``b``, which read 1, and a write of 1 to another bit or to ``b`` without its
+       strobe
+     - 1
+     - unchanged
+   * - write of 1 to ``b`` alone
+     - 0
+     - unchanged
+   * - event on ``b``, which read 0, and a write of 1 to ``SATURATION``
+     - 1
+     - 1
+   * - event on ``b``, which read 1, and a write of 1 to ``SATURATION``
+     - 1
+     - 0
+   * - events on several bits, from one lane or several
+     - each 1
+     - 1 if at least one of them read 0 or is written 1 at that edge, else unchanged
 
 Around a reset:
 
@@ -538,6 +588,38 @@ Around a reset:
   while it is low. Every event whose sample appears on ``cor_data``, or is taken from
   ``adc_data``, at or after the third rising edge of ``s_axi_aclk`` after ``s_axi_aresetn``
   rises is recorded. An earlier one may be lost.
+
+``SATURATION`` follows the same rule around a reset, with the reset's effect on
+``SAT_STATUS``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome
+   * - ``s_axi_aresetn`` low
+     - Both registers read 0 and events are lost.
+   * - ``s_axi_aresetn`` rises
+     - An event whose sample comes before the third rising edge of ``s_axi_aclk`` after the
+       release, the cycle of the release included, may be lost. Each event recorded after the
+       release finds its bit at 0, so the first one on each bit sets the bit and
+       ``SATURATION``. A lane that stays at full scale through the reset therefore sets
+       ``SATURATION`` again.
+   * - ``rst_n`` low
+     - Both registers keep their values, and no frame gives an event. An event in flight is
+       lost or recorded as given above. A recorded one sets ``SATURATION`` only if its bit
+       read 0.
+   * - ``rst_n`` rises
+     - The events of the first frames taken after the release set ``SATURATION`` only where
+       their bits read 0. A lane that was at full scale before the reset and is again after
+       it finds its bits set and does not set ``SATURATION``.
+
+Revision ``0x02`` of the block (releases 1.2 to 2.1) sets ``SATURATION`` at every event,
+even one whose ``SAT_STATUS`` bit is already set. With ``CTRL`` bit 13 set, a lane that stays
+at full scale there sets it again at every edge, so ``irq`` rises again as soon as the handler
+clears it. Firmware for revision ``0x02`` must clear ``CTRL`` bit 13 while a lane is
+overdriven. Read the revision in ``ID`` to tell the two apart.
 
 Revision ``0x01`` of the block (release 1.1) has no ``SAT_STATUS``, and an access to
 ``0x044`` there answers SLVERR. It also has only five bits in ``IRQ_STATUS`` and
@@ -700,6 +782,11 @@ Register reads of the active set across a swap
     A read returns one tap or the offset as held in one ``clk`` cycle, and therefore returns
     either the old or the new value, not a mix. A sequence of reads that spans a swap can return
     taps of both sets.
+
+Full-scale events and writes of 1 to ``SAT_STATUS`` or ``IRQ_STATUS``
+    An event that meets a write of 1 to its own ``SAT_STATUS`` bit leaves the bit set and sets
+    ``SATURATION``. One that meets a write of 1 to ``SATURATION`` sets it again only if its bit
+    read 0. The table with the ``SAT_STATUS`` rules gives every case, around the resets too.
 
 A read of the snapshot bank being captured
     It cannot happen (rule 4 of `Snapshot window`_). With ``SNAP_HOLD`` set, the readable

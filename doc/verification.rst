@@ -185,9 +185,11 @@ design review and the protocol model cases (L1 to L7) of the link section.
        ``s_axi_aclk`` edge. Then
        ``test_mode`` is raised with ``scan_en`` low. A read of the ``clk`` domain must then
        answer OKAY while ``rst_n`` is high and SLVERR while it is low, the reset must clear
-       a shadow write, and ``CTRL`` must keep its value. Last, 36 falls of ``rst_n`` alone
+       a shadow write, and ``CTRL`` must keep its value. Then 36 falls of ``rst_n`` alone
        around one full-scale frame hold the saturation flags to the loss window of the
-       interface (see Saturation status).
+       interface (see Saturation status). In release 2.2's patched bench, the run ends with
+       the six parts of the saturation interrupt's checks (see Saturation interrupt of
+       release 2.2).
      - R7, R14, R30
    * - ``test=coef_resend``
      - The COEF frame of die 3 lane 5 is lost on the hop into die 2 and must be sent again
@@ -381,6 +383,14 @@ with the new reset and saturation checks, gave the same result in runs B15 and B
 (``--only lock,design,bench,mutants,coverage -j 4``, 12 min 48 s): 28 of 30 and 18 of 20, with
 mutant 106 proved equivalent and replaced, and survivors 0, 15, 90 and 92, whose arguments
 below still hold. No survivor is new, so no test was added for one.
+
+Release 2.2's check on the patched RTL with the patched bench (run Q4, ``--only
+design,bench,mutants -j 4``, 11 min 56 s) gave the same result: 28 of 30 (93%) and 18 of 20
+(90%), mutant 106 proved equivalent and replaced, and survivors 0, 15, 90 and 92 at the same
+lines. The draw did not change, because it comes from each expression's own text, and it
+holds no mutant of the new set term of ``SATURATION``. The only mutant in ``axil_regs``,
+number 9, was caught by ``test=workload``. The hand mutants of Saturation interrupt of release
+2.2 cover the new term instead.
 
 .. list-table::
    :header-rows: 1
@@ -675,6 +685,145 @@ new layout through ``make signoff`` and CI. Sign-off's mutant check drew none of
 from the new logic (see Mutants).
 
 
+Saturation interrupt of release 2.2
+===================================
+
+Release 2.2 is a metal-only ECO on release 2.1's layout. ``eco/saturation_irq.patch`` changes
+the RTL and the bench in the copy that ``make eco_src`` makes in ``build/eco/src``, and
+``rtl/`` and ``tb/`` stay as in release 2.1. With the patch, an event sets
+``IRQ_STATUS.SATURATION`` only where its ``SAT_STATUS`` bit read 0 before the edge or a write
+of 1 clears that bit at the same edge, and ``ID`` reads revision ``0x03`` (the interface
+document, section Control and status registers). Revision ``0x02`` set ``SATURATION`` at
+every event, so a lane that stayed at full scale raised ``irq`` again as soon as the handler
+cleared it.
+
+The patched bench expects ``0x52490307`` in ``ID`` wherever it reads it (``test=correction``,
+``test=slave`` and ``test=reset_length``). Its model of bit 5 follows the new rule. It keeps
+each ``SAT_STATUS`` bit as 0, 1 or undecided, edge by edge, and decides whether an edge sets bit
+5 one ``s_axi_aclk`` edge later, once the write that cleared at that edge is known from its
+``s_axi_bvalid``. An edge sets bit 5 surely where a sure event meets a bit that surely read 0
+or is cleared there, and may set it where any event may meet such a bit. ``s_axi_aresetn``
+counts as a clear of every bit. Every read of ``IRQ_STATUS`` in every run is held to this
+model, as before.
+
+Sign-off allows a bench of at most twelve runs, so the new checks are the last steps of
+``test=reset_length``, which leaves the identity filter and no pulses. With it, +2047 on lane
+``k`` gives a source event alone (bit ``8+k``) and -2048 a source event and, four cycles later,
+a corrected one (bit ``k``). A lane is held at full scale by repeating its frame in every
+cycle. Each expected value below was derived from the rule, not from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Part
+     - Checks
+   * - 13
+     - With ``CTRL`` bit 13 set, lane 2 is held at +2047. ``irq`` must rise exactly one
+       ``s_axi_aclk`` cycle after the edge of the first event, and after the handler reads
+       ``SATURATION`` and clears it, ``irq`` must fall one cycle after the clear and stay low
+       for 300 cycles while the lane stays at full scale (the model confirms an event at every
+       edge). Lane 6 then joins, and its new bit 14 must raise ``irq`` once more at its edge,
+       then stay quiet after the handler. Lane 5 joins at -2048. A write of 1 to
+       ``SATURATION`` at the edge of its first corrected event must leave ``SATURATION`` set,
+       because bit 5 is new there. Last, a write of 1 to bit 13 with lane 5 held must re-arm
+       it at once, with ``irq`` rising one cycle after that write's edge.
+   * - 14
+     - With lone frames on lane 1: after a clear of ``SATURATION``, a second event on the set
+       bit 9 leaves it clear. Writes of 1 to bit 9 without ``s_axi_wstrb[1]`` and to every
+       other bit do not re-arm bit 9. A write of 1 to bit 9 clears it without setting
+       ``SATURATION``, and the next event sets both.
+   * - 15
+     - For a source bit (9) and a corrected bit (6), in both ``clk`` phases, an event on the
+       set bit with a write of 1 to it one edge before, at the same edge, and one edge after.
+       Before and at the edge, the bit must read 1 and ``SATURATION`` 1. One edge after, both
+       must read 0. A write of 1 to another bit, or to bit 9 without its strobe, at the edge
+       of the event leaves ``SATURATION`` clear.
+   * - 16
+     - In both phases, an event on bit 12 with a write of 1 to ``SATURATION`` one edge before,
+       at and one edge after it, with ``SATURATION`` set first. With bit 12 new,
+       ``SATURATION`` must read 1 before and at the edge (the event wins) and 0 after. With
+       bit 12 already set, it must read 0 in all three.
+   * - 17
+     - Lanes 3 and 4 in one frame: both bits new (``SATURATION`` set, in both phases), both
+       set (clear), one set and one new (set), one set and one meeting its own clear (set),
+       one new with a write of 1 to ``SATURATION`` at that edge (set). Then -2048 on every
+       lane with two bits set (set) and with all 16 set (clear).
+   * - 18
+     - Lane 3 is held at -2048 with ``CTRL`` bit 13 set and ``SATURATION`` cleared by the
+       handler. Through ``rst_n`` alone and 300 cycles after it, ``irq`` must stay low, and
+       ``SAT_STATUS`` must keep ``0x0808`` with ``SATURATION`` clear, because the reset keeps
+       the bits that the lane's events meet. After ``s_axi_aresetn`` alone, ``SAT_STATUS``
+       must read ``0x0808`` and ``SATURATION`` 1, because the reset cleared the bits that the
+       first recorded events then set, and ``CTRL`` must read 0. With bit 13 set again
+       ``irq`` rises, and after the handler it stays low for 300 cycles.
+
+``+sat_part=N`` runs part ``N`` of ``test=reset_length`` alone, without the run's other steps,
+and ``+sat_part=0`` all six. ``+no_sat_model`` leaves every read to the run's own checks. The
+patched bench passed every run on the patched RTL in the simulator (run Q10) and in
+sign-off's bench check (run Q12), and ``test=reset_alone`` and ``test=reset_length`` passed
+from random two-state starts 1, 2 and 3 (run Q11). ``test=reset_length`` grew from 12,501 to
+17,531 cycles.
+
+On release 2.1's RTL (run Q6) and on its routed netlist ``6_final.v`` of run N5, without
+delays (run Q8), the patched bench fails ``test=correction``, ``test=slave`` and
+``test=reset_length`` on ``ID reads 0x52490207``, and passes the other nine. Each part run
+alone (runs Q7 and Q9) fails on both with the same line, with and without the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Part
+     - First failure, release 2.1's RTL and routed netlist
+   * - 13
+     - ``irq is 1 at cycle 1797 with lane 2 held at full scale, the handler cleared
+       SATURATION at cycle 1795``
+   * - 14
+     - ``IRQ_STATUS reads 0x00000020 after a second event on lane 1, whose bit 9 stayed set,
+       the rule gives SATURATION 0``
+   * - 15
+     - ``IRQ_STATUS reads 0x00000020 after an event on bit 9 at cycle 1949 and a write of 1
+       to it at cycle 1951, the rule gives SATURATION 0``
+   * - 16
+     - ``IRQ_STATUS reads 0x00000020 after an event on the set bit 12 at cycle 2213 and a
+       write of 1 to SATURATION at cycle 2211, the rule gives SATURATION 0``
+   * - 17
+     - ``IRQ_STATUS reads 0x00000020 after events on the set bits 11 and 12 in one cycle, the
+       rule gives SATURATION 0``
+   * - 18
+     - ``irq is 1 at cycle 1793 with lane 3 held at -2048, the handler cleared SATURATION at
+       cycle 1791``
+
+With the explicit checks turned into messages on a scratch copy, the model alone also failed
+every part on release 2.1's RTL (run Q7), for example ``IRQ_STATUS reads 0x00000020 at cycle
+1817, the samples give SATURATION 0`` in part 14.
+
+Sign-off's mutant check drew no mutant from the new term (see Mutants). Seven hand mutants of
+it, each in a scratch copy of the patched RTL, all failed ``test=reset_length``, with and
+without the model (run Q5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Hand mutant of the set term of ``SATURATION``
+     - First failure
+   * - the write's clear ignored, ``~sat_status_q``
+     - part 13, ``irq`` does not rise after the write of 1 to bit 13
+   * - the clear inverted, ``~(sat_status_q & sat_clear)``
+     - part 13, ``irq`` high after the handler
+   * - both sides reduced first, ``|event & ~|(sat_status_q & ~sat_clear)``
+     - part 13, no ``irq`` when lane 6 joins
+   * - the bytes of ``SAT_STATUS`` swapped in the term
+     - part 13, ``irq`` high after the handler
+   * - any write of 1 to ``SAT_STATUS`` taken as a clear of every bit
+     - part 15, write of 1 to bit 11 at the edge of an event on bit 9
+   * - the clear taken without its strobes
+     - part 15, write of 1 to bit 9 without strobe 1
+   * - a write of 1 to ``SATURATION`` winning over a new event
+     - part 13, clear at the edge of lane 5's first corrected event
+
 Resets
 ======
 
@@ -811,6 +960,18 @@ CI runs all four, the netlist targets on the netlists that it builds.
        ``build/flow/final/radome_ical.def``)
      - about 50 s
 
+For release 2.2, ``make eco_src`` writes the patched copy, and sign-off's bench check runs
+it from ``eco/design.json``:
+
+.. code-block:: none
+
+   make eco_src
+   signoff run signoff/radome_ical_eco.toml --only design,bench --out build/signoff/bench
+
+The make targets read ``design.json``. To run them on the patched copy, give them the files
+of ``eco/design.json`` in ``BENCH_TB`` and ``BENCH_RTL``, or a netlist in ``BENCH_NETLIST``
+with ``BENCH_TB`` alone. Runs Q6, Q8, Q10 and Q11 were made that way.
+
 The netlist targets take the netlist or DEF as it is, so that you can run them on a
 release's results copied into ``build``.
 
@@ -908,6 +1069,12 @@ twelve. ``test=reset_alone`` grows from 21,659 to 25,209 cycles for the 86 relea
 ``rst_n``. Every run also starts six cycles later, for the power-up. The bench check alone
 reported 25.9 s for the twelve runs with the machine's load average at 12 (run B17), against
 24.5 s for release 2.0's runs with the corrected model only (run B11).
+
+Release 2.2's patched bench keeps twelve runs, and ``test=reset_length`` grows from 12,501 to
+17,531 cycles for the saturation interrupt's checks. Sign-off's bench check on the patched
+sources reported 28.1 s for the twelve runs, ``test=reset_length`` taking 1.1 s, with the
+machine's load average between 2.5 and 3.8 (run Q12), and 30.9 s inside the mutant check at
+``-j 4`` (run Q4).
 
 The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
 which leaves out the time that a run waits for a core. The cores that sign-off is given
