@@ -35,6 +35,10 @@ step() {
 step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants,coverage \
   --out "$build/signoff/function"
 
+# Release 2.2's patched copy of the sources, with its bench
+step eco_bench bash -c "make eco_src && signoff run signoff/radome_ical_eco.toml --only design,bench \
+  --out '$build/signoff/eco_bench'"
+
 # The bench's runs in the simulator, the reset runs from random starts, and the statistics cap
 # on its unit bench
 step bench_sim make bench_sim
