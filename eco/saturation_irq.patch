@@ -50,7 +50,7 @@ diff -ruN a/rtl/axil_regs.sv b/rtl/axil_regs.sv
    assign sat_write = local_write & (pick_addr[7:2] == 6'h11);
 diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
 --- a/tb/radome_tb.sv	2026-12-26 00:28:05.564257788 +0000
-+++ b/tb/radome_tb.sv	2026-12-26 00:35:27.207950496 +0000
++++ b/tb/radome_tb.sv	2026-12-26 01:07:42.850420324 +0000
 @@ -13,6 +13,9 @@
    // times slower in Verilator
    localparam real PERIOD_NS = 6.25;
@@ -245,9 +245,10 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
      report_progress($sformatf("events around a fall of rst_n in %0d trials", trials));
    endtask
  
-+  // Release 2.2: IRQ_STATUS.SATURATION set only by an event on a SAT_STATUS bit that read 0
-+  // before the edge, or that a write of 1 clears at that edge (interface, SAT_STATUS)
-+  // The expectations below come from that rule. With the identity filter after the resets,
++  // Saturation interrupt of revision 0x03
++  // SATURATION is set only by an event on a SAT_STATUS bit that read 0 before the edge, or that
++  // a write of 1 clears at that edge (the interface document, section Control and status
++  // registers). Every expectation below follows from that rule. With the identity filter,
 +  // +2047 on lane k gives a source event alone (bit 8+k), and -2048 a source event and, four
 +  // cycles later, a corrected one (bit k).
 +
@@ -590,9 +591,8 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
 +    report_progress("lane held at full scale through rst_n and s_axi_aresetn");
 +  endtask
 +
-+  // The checks of release 2.2's saturation interrupt, each part in a process of its own, with
-+  // the identity filter that test=reset_length leaves. The run passes the part that +sat_part
-+  // names (CHECK_HELD to CHECK_SAT_RESETS), or every part for 0.
++  // Run the saturation interrupt's checks, or only the part numbered CHECK_HELD to
++  // CHECK_SAT_RESETS, with the identity filter that test=reset_length leaves
 +  task automatic saturation_interrupt(input int part);
 +    check_identity();
 +    start_directed();
