@@ -763,7 +763,8 @@ and ``+sat_part=0`` all six. ``+no_sat_model`` leaves every read to the run's ow
 patched bench passed every run on the patched RTL in the simulator (run Q10) and in
 sign-off's bench check (run Q12), and ``test=reset_alone`` and ``test=reset_length`` passed
 from random two-state starts 1, 2 and 3 (run Q11). ``test=reset_length`` grew from 12,501 to
-17,531 cycles.
+17,531 cycles. Sign-off's coverage check on the patched RTL reached 99.0% of its lines and
+97.8% of its branches (run Q15).
 
 On release 2.1's RTL (run Q6) and on its routed netlist ``6_final.v`` of run N5, without
 delays (run Q8), the patched bench fails ``test=correction``, ``test=slave`` and
@@ -1073,8 +1074,10 @@ reported 25.9 s for the twelve runs with the machine's load average at 12 (run B
 Release 2.2's patched bench keeps twelve runs, and ``test=reset_length`` grows from 12,501 to
 17,531 cycles for the saturation interrupt's checks. Sign-off's bench check on the patched
 sources reported 28.1 s for the twelve runs, ``test=reset_length`` taking 1.1 s, with the
-machine's load average between 2.5 and 3.8 (run Q12), and 30.9 s inside the mutant check at
-``-j 4`` (run Q4).
+machine's load average between 2.5 and 3.8 (run Q12), and 30.7 s on the final patch with the
+load average between 3.0 and 4.2 (run Q16). Release 2.1's bench took 27.6 s just after it, at
+the same load (run Q17). Inside the mutant check at ``-j 4`` the runs took 30.9 s (run Q4), and
+beside the coverage check's build 57 s (run Q15), which sign-off noted as over 40 s.
 
 The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
 which leaves out the time that a run waits for a core. The cores that sign-off is given
