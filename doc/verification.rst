@@ -764,7 +764,9 @@ patched bench passed every run on the patched RTL in the simulator (run Q10) and
 sign-off's bench check (run Q12), and ``test=reset_alone`` and ``test=reset_length`` passed
 from random two-state starts 1, 2 and 3 (run Q11). ``test=reset_length`` grew from 12,501 to
 17,531 cycles. Sign-off's coverage check on the patched RTL reached 99.0% of its lines and
-97.8% of its branches (run Q15).
+97.8% of its branches (run Q15). The patched RTL's synthesized netlist (``make eco_synth``,
+run Q18) passed all twelve runs from an unknown start without delays (run Q19), and the
+four-state bench passed on the patched RTL and on that netlist (run Q21).
 
 On release 2.1's RTL (run Q6) and on its routed netlist ``6_final.v`` of run N5, without
 delays (run Q8), the patched bench fails ``test=correction``, ``test=slave`` and
