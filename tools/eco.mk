@@ -124,3 +124,12 @@ eco_paths:
 	  $(LAYPNR) -threads $(THREADS) -exit eco/report_paths.tcl > $(ECO_PATHS_BUILD)/eco_paths_$(corner).log 2>&1 \
 	  || { tail -5 $(ECO_PATHS_BUILD)/eco_paths_$(corner).log; exit 1; }; \
 	  grep "^eco paths:" $(ECO_PATHS_BUILD)/eco_paths_$(corner).log;)
+
+# The patched bench in the simulator, on the patched RTL
+ECO_TB_FILES = $(patsubst build/eco/src/%,$(ECO_SRC)/%,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))'))
+ECO_BENCH_RUNS ?= $(BENCH_RUNS)
+.PHONY: eco_bench
+eco_bench: eco_src
+	$(MAKE) --no-print-directory bench_sim BENCH_TB="$(ECO_TB_FILES)" BENCH_RTL="$(ECO_RTL_FILES)" \
+	  UNIT_BUILD=$(ECO_BUILD)/units BENCH_RUNS="$(ECO_BENCH_RUNS)"
