@@ -73,6 +73,12 @@ command = "make scan SCAN_BUILD=$PWD/build/eco/scan SCAN_DEF=$PWD/build/eco/flow
 says = "positions hold the wrong bit"
 needs = ["build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.def", "build/flow/results/ihp-sg13g2/radome_ical/base/scan_chains.txt"]
 
+# Release 2.2's patch with release 2.1's set term of SATURATION must fail the patched bench
+[[fault]]
+patch = "tests/faults/eco_old_set_term.patch"
+command = "make eco_bench ECO_BENCH_RUNS=test=reset_length"
+says = "BENCH FAIL reset_length: irq is 1"
+
 # A free spare's input taken off its tie must fail the spare check on the ECO's DEF
 [[fault]]
 name = "spares_floating_free_input"
