@@ -113,6 +113,13 @@ step views make views views_check THREADS="$threads"
 step equivalence_route make equiv_route THREADS="$threads"
 step equivalence make equiv_synth THREADS="$threads"
 
+# Release 2.2's metal-only ECO on the repaired database, with its router check and equivalence
+# The ECO's frozen check and GDS compare need the final GDS of both layouts and run in make signoff.
+eco="$build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"
+step eco_layout make eco_layout THREADS="$threads"
+step eco_database make eco_check LAYOUT_BUILD="$build/eco/flow" -o "$eco" THREADS="$threads"
+step eco_equivalence make eco_equiv THREADS="$threads"
+
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
 [ "$listed" -gt 0 ] && echo "$listed listed misses (signoff/pending)"
