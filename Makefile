@@ -110,11 +110,14 @@ eco_picture: eco_final
 
 # GDS of the metal-only ECO against release 2.1's, with the plan's layers free to change
 # These are the layers below the ECO's frozen table, which lists the layers that stay as released.
+# Metal1 may change in its shapes, as via enclosures inside the pins, but not as a mask.
 GDS_START ?= $(BUILD)/flow/final/radome_ical.gds
 GDS_FINAL ?= $(BUILD)/eco/flow/final/radome_ical.gds
 GDS_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
+GDS_MASKS ?= Via1 Metal2 Via2 Metal3
 gds_compare:
-	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS)
+	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS) \
+	  --masks $(GDS_MASKS)
 
 # Whole sign-off of both releases from a clean checkout to the GDS, with the own checks first
 # Release 2.1's layout is signed off on its own configuration, then release 2.2's metal-only ECO on

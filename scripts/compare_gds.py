@@ -162,6 +162,7 @@ class Compare:
         self.placed = None
         self.layer = None
         self.changed_cells = {}
+        self.window = db.Box()
 
     def miss(self, text):
         self.misses.append(text)
@@ -185,9 +186,11 @@ class Compare:
         self.changed_cells.setdefault(self.cell, [set(), self.placed])[0].update(layers)
 
     # Shapes of one side, in the cell being compared
-    def shape(self, side, area):
+    def shape(self, side, area, box=None):
         if self.cell == self.top_name:
             self.count(self.layer, side, 1, area)
+            if box is not None:
+                self.window += box
         else:
             self.differs(side, {self.layer: (1, area)})
 
@@ -204,6 +207,7 @@ class Compare:
 
         # Keep a copy, because the array passed in lives only as long as the call
         self.instances[side].append((layout.cell(array.cell_index).name, array.dup(), name))
+        self.window += array.bbox(layout)
 
     def cell_only(self, side, cell):
         if not self.contents[side].metal_only(cell.cell_index()):
@@ -230,8 +234,10 @@ class Compare:
         diff.on_instance_in_a_only = lambda array, properties: self.instance("start", array, properties)
         diff.on_instance_in_b_only = lambda array, properties: self.instance("final", array, properties)
         for kind in ("polygon", "box", "path", "text", "edge", "edge_pair"):
-            setattr(diff, "on_%s_in_a_only" % kind, lambda shape, properties: self.shape("start", area_of(shape)))
-            setattr(diff, "on_%s_in_b_only" % kind, lambda shape, properties: self.shape("final", area_of(shape)))
+            setattr(diff, "on_%s_in_a_only" % kind,
+                    lambda shape, properties: self.shape("start", area_of(shape), shape.bbox()))
+            setattr(diff, "on_%s_in_b_only" % kind,
+                    lambda shape, properties: self.shape("final", area_of(shape), shape.bbox()))
 
         # Compare by cell name, with every shape of a layer missing on one side counted
         flags = (db.LayoutDiff.Verbose | db.LayoutDiff.DontSummarizeMissingLayers | db.LayoutDiff.BoxesAsPolygons
@@ -308,6 +314,23 @@ class Compare:
             self.miss("%d more instances of cells with base layers differ" % (len(lines) - SHOWN))
 
 
+def merged_difference(compare, key, margin):
+    """Area and polygons of the XOR of one layer's merged shapes, within the window of the differences."""
+    window = compare.window.enlarged(margin, margin)
+    merged = []
+    for side in ("start", "final"):
+        layout = compare.layouts[side]
+        index = layout.find_layer(key[0], key[1])
+        if index is None:
+            merged.append(db.Region())
+            continue
+        top = layout.cell(compare.top_name)
+        region = db.Region(top.begin_shapes_rec_overlapping(index, window))
+        merged.append(region.merged() & db.Region(window))
+    xor = merged[0] ^ merged[1]
+    return xor.count(), xor.area()
+
+
 def main():
     default_technology = None
     if os.environ.get("PDK_ROOT"):
@@ -318,6 +341,8 @@ def main():
     parser.add_argument("--final", required=True, help="GDS of the ECO")
     parser.add_argument("--allow", nargs="+", required=True,
                         help="metal and via layers that may change (Metal2, or one purpose as Metal2.pin)")
+    parser.add_argument("--masks", nargs="+",
+                        help="drawing layers whose merged shapes, the mask, may change; the others must merge equal")
     parser.add_argument("--top", default="radome_ical")
     parser.add_argument("--technology", default=default_technology, help="the kit's KLayout technology file")
     args = parser.parse_args()
@@ -366,6 +391,27 @@ def main():
                          % (name, key[0], key[1]))
     if compare.layers:
         print()
+
+    # Merge each differing drawing layer and compare the masks
+    # A via's enclosure that lies inside a pin changes the shapes but not the merged layer.
+    if args.masks is not None and compare.layers:
+        masks = allowed_layers(args.masks, names)
+        changed = []
+        say("merging the drawing layers that differ, within %.1f x %.1f um of the differences"
+            % (compare.window.width() * compare.dbu, compare.window.height() * compare.dbu))
+        for key in sorted(compare.layers):
+            name = names[key]
+            if not name.endswith(".drawing"):
+                continue
+            polygons, area = merged_difference(compare, key, int(round(1.0 / compare.dbu)))
+            if polygons == 0:
+                say("mask %s: equal after merging" % name)
+                continue
+            changed.append(name)
+            say("mask %s: %d polygons differ, %.3f um2" % (name, polygons, area * compare.dbu ** 2))
+            if name not in masks and name.split(".")[0] not in masks:
+                compare.miss("mask %s changes and is not among the masks that may change" % name)
+        say("masks that change: %d, %s" % (len(changed), ", ".join(changed) if changed else "none"))
 
     for text in compare.misses:
         print("FAIL: " + text, flush=True)
