@@ -181,13 +181,15 @@ proc spare {group cell {index 0}} {
 set tree_at [centre $tree]
 set ranked [lsort -integer -index 1 [lmap group [dict keys $groups] { list $group [distance [group_centre $group] $tree_at] }]]
 set chosen [lrange $ranked 0 3]
+lassign [lindex $ranked 4] next_group next_distance
+note "next group out: $next_group, [um $next_distance] um from the set term"
 set free [dict keys $lanes]
 set plan {}
 foreach pair [lreverse $chosen] {
   set group [lindex $pair 0]
   set at [group_centre $group]
   set near [lsort -integer -index 1 [lmap lane $free { list $lane [distance [dict get $lanes $lane at] $at] }]]
-  set mine [lmap pair [lrange $near 0 3] { lindex $pair 0 }]
+  set mine [lmap entry [lrange $near 0 3] { lindex $entry 0 }]
   set free [lmap lane $free { expr {$lane in $mine ? [continue] : $lane} }]
   lappend plan $group $mine
   note "group $group at ([um [lindex $at 0]], [um [lindex $at 1]]) um, [um [lindex $pair 1]] um from the set term: lanes $mine"
