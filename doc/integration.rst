@@ -419,6 +419,65 @@ behaviour are release 2.0's.
    * - Static drop
      - 0.15% (1.81 mV) at the same feed points
 
+Release 2.2
+===========
+
+Release 2.2 fixes the saturation interrupt by a metal-only ECO on release 2.1's layout. It
+replaces release 2.1 in place, and a chip that has taken release 2.1's base layers takes release
+2.2's masks for Via1, Metal2, Via2 and Metal3. Every other mask, the base layers and contacts,
+Metal1 and every layer from Via3 up, is release 2.1's.
+
+With ``CTRL`` bit 13 set, revisions ``0x02`` (releases 1.2 to 2.1) set ``IRQ_STATUS.SATURATION``
+at every full-scale event, so a lane that stayed at full scale raised ``irq`` again at once after
+the handler cleared it. Revision ``0x03`` sets ``SATURATION`` only when a ``SAT_STATUS`` bit goes
+from 0 to 1, or is set by an event at the edge where a write of 1 clears it. Read ``ID`` to tell
+the two: its bits 15 to 8 read ``0x03``. The interface document gives the rule and the outcome
+where requests meet (section ``IRQ_STATUS``).
+
+On revision ``0x03`` the handler must, in this order:
+
+1. write 1 to ``IRQ_STATUS`` bit 5 to clear ``SATURATION``,
+2. read ``SAT_STATUS``,
+3. write 1 to exactly the ``SAT_STATUS`` bits that it read as 1.
+
+A lane that is still at full scale sets its bit again at its next event and raises
+``SATURATION`` once more, so the handler runs once for each time it clears a bit, not in every
+cycle. A bit that the handler leaves set raises no interrupt until it is cleared. A handler that
+clears ``SATURATION`` last, or writes 1 to every bit, can lose an interrupt, as the interface
+document shows. Take ``irq`` as a level, and clear ``SATURATION`` before you set ``CTRL`` bit 13.
+On revision ``0x02`` the same handler works, but the interrupt repeats while any lane stays at
+full scale, and firmware can only mask it with ``CTRL`` bit 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.2 against release 2.1
+   * - Outline, pins, supply, placement
+     - unchanged: every cell, fill cell and pin is where it was, and the abstract LEF equals
+       release 2.1's byte for byte
+   * - Masks
+     - Via1, Metal2, Via2 and Metal3 change, four masks. Metal1 changes only in shapes that lie
+       inside the pins, so its merged layer, the mask, is release 2.1's. The project's GDS compare
+       finds every other layer equal
+   * - Netlist, SPEF
+     - 29 spare cells are connected and 59 of their tie pins cut. No cell is added, removed or
+       resized
+   * - Spare list
+     - ``eco/views/radome_ical_spares.txt`` marks the 29 used spares and the cut ties. The other
+       2,932 spares stay free for a later fix
+   * - Liberty, SDC
+     - ``eco/views/``, with the same arcs, checks and corners. Setup slack inside the block is
+       unchanged at +0.199 ns and hold at +0.143 ns
+   * - Scan
+     - the same 16 chains with the same flops, in the same order. The capture response of
+       ``irq_status_q[5]`` and read data bit 8 changes, four released NAND4 gates drive nothing
+       and 29 spares are now logic, so test patterns made on release 2.1's netlist must be made
+       again on release 2.2's. The block ships no patterns.
+   * - Register map
+     - unchanged but for ``ID``'s revision and the set rule of ``IRQ_STATUS`` bit 5
+
 What the chip must check
 ========================
 

@@ -177,8 +177,9 @@ one domain alone does not corrupt an access that the other domain is making.
    * - ``s_axi_aresetn``
      - the AXI slave, ``CTRL``, the four step registers, ``IRQ_STATUS`` and ``SAT_STATUS``
 
-Each reset must stay low for at least its minimum length, given in the register file section
-of the specification, and both clocks must run during the whole low time. A shorter reset
+Each reset must stay low for at least its minimum length, ``rst_n`` for 8 cycles of ``clk`` and
+``s_axi_aresetn`` for 4 cycles of ``s_axi_aclk`` (50 ns each), and both clocks must run during
+the whole low time. A shorter reset
 is not supported. After power-up you must assert both resets, together or one after the
 other, before the first access.
 
@@ -430,9 +431,10 @@ saturation status. The end of the ``SAT_STATUS`` rules gives what firmware must 
 ``IRQ_STATUS`` bits, reset to 0 by ``s_axi_aresetn``. A bit is set when its event reaches
 the register file, about two ``s_axi_aclk`` cycles after the event. If a write of 1 and a
 new event meet on a bit in one cycle, the bit stays set. ``irq`` is high from the cycle after
-a bit is set with its enable high, until the bit or the enable is cleared. ``SATURATION`` is
-set only by the events that meet the rule given with ``SAT_STATUS`` below, so that a lane
-which stays at full scale raises it once, not in every cycle.
+a bit is set with its enable high, until the bit or the enable is cleared, so take it as a
+level. ``SATURATION`` is set at the edge where an event meets the rule given with
+``SAT_STATUS`` below, so that a lane which stays at full scale raises it once for each of its
+two bits that becomes set, not in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +534,19 @@ for each of its bits that becomes set. To be interrupted again by such a lane, w
 bit in ``SAT_STATUS``. Clearing ``SAT_STATUS`` does not clear ``SATURATION``, and clearing
 ``SATURATION`` does not change ``SAT_STATUS``.
 
+A handler must take the steps in this order:
+
+1. Write 1 to ``IRQ_STATUS`` bit 5 to clear ``SATURATION``.
+2. Read ``SAT_STATUS``.
+3. Write 1 to exactly the bits that it read as 1, and to no other.
+
+An event on a bit that read 0 at step 2 then sets ``SATURATION`` again, whenever it comes, and
+a lane that is still at full scale sets its cleared bit and ``SATURATION`` at its next event.
+A handler that clears ``SATURATION`` last loses an interrupt: a bit first set between its read
+and that clear stays set without ``SATURATION``, and raises nothing until it is cleared. Writing
+1 to every bit at step 3 clears bits that were set after the read, without their being seen.
+``SATURATION`` is also set while ``CTRL`` bit 13 is 0, so clear it before you set bit 13.
+
 A read of ``SAT_STATUS`` returns the bits as they were just before the rising edge of
 ``s_axi_aclk`` at which ``s_axi_rvalid`` rises. A bit that is set at that edge is seen by
 the next read.
@@ -558,6 +573,9 @@ never meet.
    * - event on ``b``, which read 1
      - 1
      - unchanged
+   * - event on ``b``, which read 0, and a write of 1 to ``b``
+     - 1
+     - 1
    * - event on ``b``, which read 1, and a write of 1 to ``b``
      - 1
      - 1
@@ -599,10 +617,11 @@ Around a reset:
    * - Reset
      - Outcome
    * - ``s_axi_aresetn`` low
-     - Both registers read 0 and events are lost.
+     - Both registers hold 0 and events are lost.
    * - ``s_axi_aresetn`` rises
-     - An event whose sample comes before the third rising edge of ``s_axi_aclk`` after the
-       release, the cycle of the release included, may be lost. Each event recorded after the
+     - An event whose sample comes before the third rising edge of ``s_axi_aclk`` after
+       ``s_axi_aresetn`` rises may be lost, counting the first rising edge after the release as
+       the first. Each event recorded after the
        release finds its bit at 0, so the first one on each bit sets the bit and
        ``SATURATION``. A lane that stays at full scale through the reset therefore sets
        ``SATURATION`` again.

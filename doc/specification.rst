@@ -1537,31 +1537,34 @@ full scale raises an event in every ``s_axi_aclk`` cycle, and each event set
 ``IRQ_STATUS.SATURATION`` again, so ``irq`` rose at once after the handler cleared it. From
 revision ``0x03`` an event sets ``SATURATION`` only where it sets a ``SAT_STATUS`` bit that read
 0, or one that a write of 1 clears at the same edge. The interface document gives the rule, the
-outcome wherever requests meet and what firmware does (section ``IRQ_STATUS``). ``ID`` reads
+outcome wherever requests meet and what firmware does (section ``SAT_STATUS``). ``ID`` reads
 revision ``0x03``. Nothing else changes.
 
 The change is combinational. It changes the next state of two registers, ``irq_status_q[5]``
 and bit 8 of the read data register ``u_r_data``, and adds no register, so no spare flop is
-used, the clock tree and the scan chains stay as released, and no reset or scan rule of the
-Spare cells section comes into play.
+used and the clock tree, the resets and the scan chains stay as released. Scan capture does
+change. A pattern that captures into those two registers expects release 2.1's next state,
+the four NAND4 branches below drive nothing, so their faults cannot be seen, and the 29 used
+spares bring faults of their own. Test patterns made on release 2.1's netlist must therefore be
+made again on release 2.2's, as the integration notes say.
 
 The new set term
 ----------------
 
-For lane ``i`` (a ``SAT_STATUS`` bit) write ``e`` for its event, ``k`` for the bit kept from the
-last edge (``sat_status_q & ~sat_clear``) and ``n = e | k`` for its next state. The new set term
-is the OR over the 16 lanes of ``t = e & ~k``. Because ``n = e | k``, the same term is
+For ``SAT_STATUS`` bit ``i`` write ``e`` for its event, ``k`` for the part of the bit that this
+edge keeps (``sat_status_q & ~sat_clear``) and ``n = e | k`` for its next state. The new set term
+is the OR over the 16 bits of ``t = e & ~k``. Because ``n = e | k``, the same term is
 ``t = n & ~k``, and both ``n`` and ``~k`` exist as nets in release 2.1: synthesis builds each
 next state as a NAND2 of the inverted event and ``~k``. The term therefore needs no new decode of
 the write and no path to the event stretchers.
 
-The released set term is a NOR4 of four NAND4 branches, each over four lanes' inverted events,
+The released set term is a NOR4 of four NAND4 branches, each over four bits' inverted events,
 ahead of the NAND2 that merges it with the kept ``SATURATION`` bit. The ECO moves the NOR4's four
 inputs from the branches to four spare groups, each of which forms the OR of ``t`` over four
-lanes. The NOR4 then gives the complement of the new set term, and the released NAND2 merges it
+bits. The NOR4 then gives the complement of the new set term, and the released NAND2 merges it
 as before. The four NAND4 branches keep their inputs and drive nothing.
 
-Each group builds its OR term from seven of its cells, where ``a`` to ``d`` are its four lanes:
+Each group builds its OR term from seven of its cells, where ``a`` to ``d`` are its four bits:
 
 .. list-table::
    :header-rows: 1
@@ -1592,62 +1595,74 @@ Each group builds its OR term from seven of its cells, where ``a`` to ``d`` are 
      - ``A1`` from the ``a21oi_1``, ``A2`` on its tie (0), ``B1`` from the ``inv_2``
      - ``t_a | t_b | t_c | t_d``, to one NOR4 input
 
-The ECO script finds every net by its function on the database, not by name. A lane's ``n`` is
-the net on its flop's ``D`` pin, and ``~k`` is the input of that net's NAND2 whose gate reads
-the flop's own output. The set term is the input of ``irq_status_q[5]``'s next-state gate that
-does not come from that flop, and the script checks that the NOR4's branches read exactly the
-16 lanes' inverted events before it moves them.
+The ECO script finds the nets by their place in the logic, not by name. A bit's ``n`` is the net
+on its flop's ``D`` pin, and ``~k`` is the input of that net's NAND2 whose gate reads the flop's
+own output. The set term is the input of ``irq_status_q[5]``'s next-state gate that does not come
+from that flop, and the script checks that the NOR4's branches read exactly the 16 bits'
+inverted events before it moves them. That finds the nets by structure. Their function, and the
+function of the whole change, is proved by the equivalence of the ECO's netlist with the patched
+RTL, register by register, which is part of the ECO's sign-off.
 
 The ID revision
 ---------------
 
 ``ID`` bit 8 (the low bit of the revision) is 0 in revision ``0x02``, so release 2.1 has no
-term for it. The ID read term is the one net that feeds the next state of every read data bit
-from 16 to 31 that reads 1 in ``ID`` and of none that reads 0, and the script takes it only if
-exactly one net fits. A spare ``mux2_1`` with both ``A1`` and ``S`` on that term and ``A0`` on
-bit 8's released next state gives ``bit8 | id``, and bit 8's flop takes it on ``D``. The mux
-sits in the group nearest the flop.
+term for it. The term that bit 8 needs is 1 exactly where read data bit 16 takes ``ID``'s 1: a
+read of word 0 that the register file answers itself, not a reply from the ``clk`` domain. Read
+data bits 16 to 31 read 0 in every other register, so that term is the one net that feeds the
+next state of every bit from 16 to 31 that reads 1 in ``ID`` and of none that reads 0, and the
+script takes it only if exactly one net fits. A spare ``mux2_1`` with both ``A1`` and ``S`` on
+that term and ``A0`` on bit 8's released next state gives ``bit8 | id``, and bit 8's flop takes it
+on ``D``. The read data register loads only when a read finishes, as before, so the term cannot
+change data that a master has not yet taken. The mux sits in the group nearest the flop.
 
 Groups, ties and wires
 ----------------------
 
-The script takes the four groups nearest the NOR4, and each group, from the farthest in, takes
-the four lanes nearest it. Run M3 placed the terms as follows, with the lanes numbered as the
-bits of ``SAT_STATUS``.
+The script takes the four groups whose centres are nearest the NOR4 by Manhattan distance, the
+measure of the Spare cells section, and each group, from the farthest in, takes the four bits
+nearest it. Run M3 placed the terms as follows (distances from run M7, whose database equals
+M3's). The route of each OR term is the routed length of its net to the NOR4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 18 18 24
+   :widths: 16 18 16 20 14 16
 
    * - Group
      - Centre (um)
      - From the NOR4 (um)
-     - Lanes
+     - ``SAT_STATUS`` bits
      - NOR4 input
+     - OR term's route (um)
    * - ``base_4_04``
      - 912, 771
-     - 200
+     - 199
      - 2, 3, 7, 11
      - ``A``
+     - 198
    * - ``base_3_03``
      - 689, 600
-     - 160
+     - 197
      - 0, 4, 6, 9
      - ``B``
+     - 202
    * - ``regs_axi``
      - 761, 613
-     - 86
+     - 110
      - 8, 10, 14, 15, and the ID mux
      - ``C``
+     - 118
    * - ``base_3_04``
      - 879, 598
-     - 35
+     - 25
      - 1, 5, 12, 13
      - ``D``
+     - 35
 
-The change uses 29 spares (seven in each group and the second ``mux2_1`` of ``regs_axi``) and no
-flop, delay cell, buffer or diode. It cuts 59 tie pins. A tie keeps every pin that the change
-does not take, so no free spare's input is left open:
+The next group out, ``base_2_04``, lies 215 um from the NOR4. The change uses 29
+spares (seven in each group and the second ``mux2_1`` of ``regs_axi``) and no flop, delay cell,
+buffer or diode. It cuts 59 tie pins. A tie keeps every pin that the change does not take, so no
+free spare's input is left open:
 
 .. list-table::
    :header-rows: 1
@@ -1671,35 +1686,45 @@ does not take, so no free spare's input is left open:
      - ``A`` of ``xor2_1``
      - 3
 
+The other 2,932 spares stay free. The spare check holds them to the bounds of the Spare cells
+section after the change, and they meet them: the worst register lies 194.0 um from a free mux
+and 181.6 um from a free control gate, and 95% lie within 135.4 and 130.9 um (run U4).
+
 The ID read term is the only changed net with wire above Metal3 (a Metal4 run of 12 um). It keeps
-every released shape, and its new branch to the mux starts at its driver. Every other changed net
-is routed anew within Metal2 and Metal3: the 32 lane terms, the 29 new nets, the 16 cut ties, the
-four released branches and bit 8's released next state. The router holds every other net's wire
-as fixed metal, and frees only the 33 released nets whose wires lay within 1 um of a pin that the
-change connects, routing them again within the same layers so that the pin can be reached. That
-gives 87 released nets rerouted, sign-off's count, and 29 new ones. Their wire grew from 2.63 to
-7.39 mm, 4.76 mm of it new: the four OR terms run 35 to 202 um to the NOR4, the ID read term's
-branch 154 um, and the lanes' ``n`` and ``~k`` up to 226 um to their groups (run M3).
+every released shape, and its new branch to the mux starts at its driver. The nets that lost a
+pin lose their wire and are routed again, or keep none where they lost their only load: the 16
+cut ties, the four released branches and bit 8's released next state. The 32 bit terms (``n``
+and ``~k``), which gained a pin, keep the part of their wire that the incremental global route
+leaves and are completed, within Metal2 and Metal3 like every new net. The router holds every
+other net's wire as fixed metal, and frees only the 33 released nets whose wires lay within 1 um
+of a pin that the change connects, routing them again within the same layers so that the pin can
+be reached. That gives 87 released nets rerouted, sign-off's count, and 29 new ones. Their wire
+grew from 2.63 to 7.39 mm, 4.76 mm of it new: the ID read term's branch runs 154 um, and the
+bits' ``n`` and ``~k`` up to 226 um to their groups (run M3).
 
 Layers and masks
 ----------------
 
-The change draws on Metal1, Via1, Metal2, Via2 and Metal3, so five masks change. Fewer cannot
-serve: every pin that the change connects or cuts lies on Metal1 and is reached through Via1,
-whose Metal1 enclosure is a Metal1 shape, and a route that turns needs the two routing layers
-Metal2 and Metal3 with Via2 between them. Every layer below Metal1, contacts included, and every
-layer from Via3 up stays as released, which sign-off's frozen check and the project's GDS
-compare hold.
+The change draws on Metal1, Via1, Metal2, Via2 and Metal3, and four masks change: Via1, Metal2,
+Via2 and Metal3. Metal1 changes only in its shapes. Every via that lands on a pin has a Metal1
+enclosure, and each of them lies inside the pin's own Metal1, so the merged Metal1 layer, the
+mask, equals release 2.1's (run M3's GDS compare). Fewer masks cannot serve: every pin that the
+change connects or cuts is reached through Via1, and a route that turns needs the two routing
+layers Metal2 and Metal3 with Via2 between them. Every layer below Metal1, contacts included, and
+every layer from Via3 up stays as released, which sign-off's frozen check and the project's GDS
+compare hold. The block has no metal fill. The fill cells are cells of the base layers, and the
+change keeps them where they were.
 
 Timing of the new paths
 -----------------------
 
-Every new path ends in the ``s_axi_aclk`` domain, whose period is 12.5 ns. Into
-``irq_status_q[5]`` the paths start at the event stretchers, as before, and now also at
-``SAT_STATUS`` and the write data register, through the lane's ``~k`` gate. Each passes two to
-four spare cells, the released NOR4 and the NAND2. Into read data bit 8 they start at the
-address registers and pass the ID mux. The shortest new path still has four gates and up to
-200 um of wire, so no delay cell is needed for hold. The worst figures are:
+Into ``irq_status_q[5]`` the new paths start at the event stretchers, as before, and now also at
+``SAT_STATUS`` and the write data register, through the bit's ``~k`` gate. Each passes two to
+four spare cells, the released NOR4 and the NAND2. The paths from the stretchers cross from
+``clk`` to ``s_axi_aclk`` and have one ``clk`` period, 6.25 ns. The others stay in the
+``s_axi_aclk`` domain, with its 12.5 ns. Into read data bit 8 the paths start at the address
+registers and pass the ID mux. The shortest new path has four gates and over 30 um of wire, so
+no delay cell is needed for hold. The worst figures are:
 
 .. list-table::
    :header-rows: 1
@@ -1726,11 +1751,14 @@ address registers and pass the ID mux. The shortest new path still has four gate
      - +0.483 ns
      - none
 
-The figures come from ``make eco_paths`` on the kit's parasitics of each layout (run M3). The
-worst hold of any new path, +0.397 ns at the fast corner, lies well above the 0.127 ns of
-release 2.1's hold goal, and the setup loss of 1.0 ns into ``irq_status_q[5]`` leaves 1.6 ns.
-Sign-off's worst slack of the whole layout, +0.199 ns setup and +0.143 ns hold, lies elsewhere and
-is unchanged.
+The figures come from ``make eco_paths`` on the kit's parasitics of each layout (run M3). In
+release 2.1 the worst hold into ``irq_status_q[5]`` ran from an event stretcher. The ECO lengthens
+those paths, so the flop's own hold loop, which it does not touch, is now the worst. The worst
+hold of any new path, +0.397 ns at the fast corner, lies well above the hold goal of 0.127 ns,
+and the setup loss of 1.0 ns into ``irq_status_q[5]`` leaves 1.6 ns. Sign-off's timing of the
+whole layout in both modes at every corner, on its own extraction with its derates, gives the
+same worst slack as release 2.1, +0.199 ns setup and +0.143 ns hold, with every limit on slew,
+capacitance and fanout met (run M3).
 
 The ECO flow
 ------------
