@@ -16,7 +16,10 @@ given only the requirements and that plan, after the placement trials and before
 layout was built. R58 to R72 were found in an independent review of release 2.1's spare cell
 plan (the specification's Spare cells section), given only the requirements, the
 specification and the interface, after a first layout with spares (run N1) and before the
-release layout. Every fix changed the plan, and no requirement was eased. Where a fix is
+release layout. R73 to R82 were found in an independent review of release 2.2's metal-only ECO
+(the specification's section Metal-only ECO of release 2.2 and the interface document's rule),
+given only the requirements, the specification and the interface, after the ECO's first layout
+(run M3) and before its release. Every fix changed the plan, and no requirement was eased. Where a fix is
 still open, its row says so.
 
 A testbench run is named by its plusargs (``test=NAME``), and the Verification document
@@ -570,3 +573,81 @@ says what each run checks.
      - The flow splits ties at the floorplan, before the spares exist, and the spare check
        counts each group's ties.
      - spare check (N3)
+   * - R73
+     - The interface gave no order for the handler. One that reads ``SAT_STATUS``, writes the
+       bits back and clears ``SATURATION`` last loses a lane for good: a first event on a new
+       bit between the write-back and the clear sets the bit, finds ``SATURATION`` already 1,
+       and every later event finds the bit set.
+     - major
+     - The interface document gives the order (clear ``SATURATION``, read, write back exactly
+       the bits read), says why the other order and writing every bit lose events, that
+       ``irq`` is a level, and to clear ``SATURATION`` before setting ``CTRL`` bit 13. The
+       integration notes repeat it.
+     - ``test=reset_length`` parts 13 and 14 (Q7, Q10); the orders' own parts are open until
+       their run is recorded
+   * - R74
+     - The plan said no scan rule comes into play, but the capture response of
+       ``irq_status_q[5]`` and of read data bit 8 changes, the four NAND4 branches become
+       unobservable and 29 spares become logic, so release 2.1's patterns fail good dies.
+     - major
+     - The plan and the integration notes say the patterns must be made again on release
+       2.2's netlist. The block ships no patterns.
+     - none: no test patterns are made in this project
+   * - R75
+     - The ID read term was chosen by its fan-out. An unqualified decode would change a read's
+       bit 8 while ``rvalid`` is high, and the inverse decode would set bit 8 of every other
+       register.
+     - major
+     - The plan states the function that the term must have, and the read data register loads
+       only when a read finishes. The equivalence of the ECO's netlist with the patched RTL,
+       register by register, proves the term and every other net found by structure.
+     - equivalence (M3, M6), sign-off ``equiv`` and ``rtl``
+   * - R76
+     - The ECO uses the control gates of four groups around the register file, so the free
+       spares could miss the 200 um bound there.
+     - minor
+     - The spare check counts only free spares against the bounds after the ECO, and they hold:
+       worst 194.0 um from a free mux, 95% within 135.4 um.
+     - spare check on the ECO (U4, M5)
+   * - R77
+     - The plan claimed five masks, but a Via1 whose Metal1 enclosure lies inside the pin leaves
+       the merged Metal1 unchanged.
+     - minor
+     - The GDS compare now merges each differing layer and compares the masks. Metal1's mask is
+       equal, so four masks change: Via1, Metal2, Via2 and Metal3. The block has no metal fill.
+     - GDS compare (M3, H13)
+   * - R78
+     - The groups' distances from the NOR4 fit no one measure, and ``base_2_04`` looked nearer
+       than ``base_4_04``.
+     - minor
+     - The plan record printed the fourth bit's distance from its group. It now prints each
+       group's Manhattan distance, and the plan gives the measure, the next group out
+       (``base_2_04``, 215 um) and each OR term's routed length.
+     - M7
+   * - R79
+     - The timing section gave 12.5 ns for paths that cross from ``clk`` at 6.25 ns, called the
+       hold goal a measurement, and reported no slew, capacitance or other endpoint.
+     - minor
+     - Statements corrected. Sign-off's timing of the ECO in both modes at every corner, with
+       its electrical checks, is the evidence for the whole layout.
+     - sign-off timing (M3, M6)
+   * - R80
+     - The specification sent the reader to the interface for the minimum reset lengths, and
+       the interface sent them back.
+     - minor
+     - The interface document gives the lengths.
+     - ``test=reset_length``
+   * - R81
+     - The interface's rule had untestable or unclear wording ("raises it once", "about two
+       cycles", "read 0" during reset, "the cycle of the release included"), and a row was
+       missing for an event on a bit that read 0 with a write of 1 to it.
+     - minor
+     - Wording corrected and the row added.
+     - ``test=reset_length`` part 15
+   * - R82
+     - The plan called the ``SAT_STATUS`` bits lanes, defined ``k`` at the wrong edge, said
+       the lane terms were routed anew while its flow keeps part of their wire, and said the
+       script checks function where it matches structure.
+     - minor
+     - Wording corrected in the plan.
+     - none
