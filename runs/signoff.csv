@@ -17,16 +17,16 @@ radome_ical,timed_endpoints,83815
 radome_ical,wire_length_um,7.32414e+06
 radome_ical-eco,bench_latency_cycles,5
 radome_ical-eco,bench_throughput_msps,1280
-radome_ical-eco,cell_area_um2,1.88949e+06
+radome_ical-eco,cell_area_um2,1.92047e+06
 radome_ical-eco,core_area_um2,3.58467e+06
 radome_ical-eco,die_area_um2,3.66192e+06
 radome_ical-eco,excepted_endpoints,26798
 radome_ical-eco,exceptions,8
-radome_ical-eco,hold_slack_ns,0.12655
+radome_ical-eco,hold_slack_ns,0.143218
 radome_ical-eco,max_delays_ns,16.25
 radome_ical-eco,period_ns,6.25
-radome_ical-eco,power_mw,136.337
-radome_ical-eco,setup_slack_ns,0.109334
-radome_ical-eco,synth_cells,94214
+radome_ical-eco,power_mw,134.397
+radome_ical-eco,setup_slack_ns,0.199408
+radome_ical-eco,synth_cells,94645
 radome_ical-eco,timed_endpoints,83815
-radome_ical-eco,wire_length_um,7.34244e+06
+radome_ical-eco,wire_length_um,7.3289e+06
