@@ -3,8 +3,8 @@ read 0 before the edge or that a write of 1 clears at that edge, and revision 0x
 The build applies it with patch -p1 to a copy of rtl/ and tb/ (make eco_src).
 
 diff -ruN a/rtl/axil_regs.sv b/rtl/axil_regs.sv
---- a/rtl/axil_regs.sv	2026-12-26 00:28:05.563581189 +0000
-+++ b/rtl/axil_regs.sv	2026-12-26 00:28:13.566899219 +0000
+--- a/rtl/axil_regs.sv	2026-12-26 01:28:55.287621298 +0000
++++ b/rtl/axil_regs.sv	2026-12-26 01:28:55.294919740 +0000
 @@ -85,7 +85,7 @@
    input  logic                   sol_err
  );
@@ -48,9 +48,75 @@ diff -ruN a/rtl/axil_regs.sv b/rtl/axil_regs.sv
    logic        sat_write;
  
    assign sat_write = local_write & (pick_addr[7:2] == 6'h11);
+diff -ruN a/tb/axil_master.sv b/tb/axil_master.sv
+--- a/tb/axil_master.sv	2026-12-26 01:28:55.288647520 +0000
++++ b/tb/axil_master.sv	2026-12-26 01:29:59.954911604 +0000
+@@ -202,6 +202,62 @@
+     end
+   endtask
+ 
++  // Read with rready held low: read_held returns once the address is taken, and read_release
++  // raises rready and takes the data, so that rvalid stays high in between
++  task automatic read_held(input logic [15:0] address);
++    int cycles;
++    accesses++;
++    read_open = 1;
++    araddr <= address;
++    arvalid <= 1'b1;
++    rready <= 1'b0;
++    cycles = 0;
++    forever begin
++      @(negedge aclk);
++      if (!aresetn) begin
++        idle();
++        return;
++      end
++      if (arready) begin
++        last_start_edge = edges + 1;
++        @(posedge aclk);
++        arvalid <= 1'b0;
++        return;
++      end
++      cycles++;
++      if (cycles > TIMEOUT)
++        hang("read", address);
++    end
++  endtask
++
++  task automatic read_release(output logic [31:0] data, output logic [2:0] response);
++    int cycles;
++    cycles = 0;
++    response = ABORTED;
++    data = '0;
++    @(negedge aclk);
++    rready <= 1'b1;
++    forever begin
++      if (!aresetn) begin
++        idle();
++        return;
++      end
++      if (rvalid) begin
++        data = rdata;
++        response = {1'b0, rresp};
++        last_done_edge = edges + 1;
++        @(posedge aclk);
++        rready <= 1'b0;
++        read_open = 0;
++        return;
++      end
++      cycles++;
++      if (cycles > TIMEOUT)
++        hang("read data", araddr);
++      @(negedge aclk);
++    end
++  endtask
++
+   // Offer a write address alone and return once it is taken
+   task automatic write_address_only(input logic [15:0] address);
+     int cycles;
 diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
---- a/tb/radome_tb.sv	2026-12-26 00:28:05.564257788 +0000
-+++ b/tb/radome_tb.sv	2026-12-26 01:07:42.850420324 +0000
+--- a/tb/radome_tb.sv	2026-12-26 01:28:55.288778022 +0000
++++ b/tb/radome_tb.sv	2026-12-26 01:44:18.898243469 +0000
 @@ -13,6 +13,9 @@
    // times slower in Verilator
    localparam real PERIOD_NS = 6.25;
@@ -61,7 +127,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
    // Register map
    localparam logic [15:0] ID = 16'h0000;
    localparam logic [15:0] CTRL = 16'h0004;
-@@ -78,6 +81,12 @@
+@@ -78,6 +81,15 @@
    localparam int CHECK_WINDOWS = 10;
    localparam int CHECK_RELEASE = 11;
    localparam int CHECK_CORE_FALL = 12;
@@ -71,10 +137,13 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
 +  localparam int CHECK_MEET_IRQ = 16;
 +  localparam int CHECK_TWO_LANES = 17;
 +  localparam int CHECK_SAT_RESETS = 18;
++  localparam int CHECK_HANDLER = 19;
++  localparam int CHECK_WRONG_ORDER = 20;
++  localparam int CHECK_ID_TERM = 21;
  
    // Clocks and resets
    logic clk;
-@@ -670,6 +679,10 @@
+@@ -670,6 +682,10 @@
    // is held to the events, and every write to them clears at the edge at which its bvalid rises.
    // The history holds one entry for each s_axi_aclk edge, because bit 5 takes up to 16 events
    // at one edge and a history of single events lost them before the read.
@@ -85,7 +154,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
    localparam int SAT_IRQ = 16;
    localparam int SAT_HISTORY = 32;
    localparam int SAT_BLIND_CYCLES = 12;
-@@ -818,10 +831,8 @@
+@@ -818,10 +834,8 @@
          value = signed_field({18'd0, cor_data[14*lane +: 14]}, 14);
          if (sat_record)
            cor_seen[lane][value] = cycle;
@@ -97,7 +166,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
        end
      end
  
-@@ -831,10 +842,8 @@
+@@ -831,10 +845,8 @@
          value = u_check.source_sample(cycle, lane);
          if (sat_record)
            src_seen[lane][value] = cycle;
@@ -109,7 +178,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
        end
      end
    end
-@@ -860,6 +869,58 @@
+@@ -860,6 +872,58 @@
      return 0;
    endfunction
  
@@ -168,7 +237,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
    // Follow the writes and reads of SAT_STATUS and IRQ_STATUS on the bus
    logic [15:2] bus_write_address;
    logic [31:0] bus_write_data;
-@@ -868,12 +929,19 @@
+@@ -868,12 +932,19 @@
    bit          bus_bvalid_seen;
    bit          bus_rvalid_seen;
  
@@ -188,7 +257,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
      end
      else begin
        if (s_axi_awvalid_pin && s_axi_awready === 1'b1)
-@@ -896,8 +964,11 @@
+@@ -896,8 +967,11 @@
        end
        bus_bvalid_seen = s_axi_bvalid === 1'b1;
  
@@ -201,7 +270,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
          sat_expect(cycle - 4, sure, maybe);
          if (bus_read_address == SAT_STATUS[15:2]) begin
            sat_reads++;
-@@ -1014,7 +1085,7 @@
+@@ -1014,7 +1088,7 @@
    task automatic check_id();
      logic [31:0] data;
      reg_read_timed(ID, data, FAST_CYCLES);
@@ -210,7 +279,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
        fail($sformatf("ID reads 0x%08h", data));
    endtask
  
-@@ -1304,6 +1375,13 @@
+@@ -1304,6 +1378,13 @@
      logic [2:0] response;
      int fall;
      int value;
@@ -224,7 +293,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
  
      // both resets together at their minimum length, then each alone
      check_id();
-@@ -1410,7 +1488,7 @@
+@@ -1410,7 +1491,7 @@
          end
        join
        first_access_after_bus_reset(ID, data);
@@ -233,7 +302,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
          fail($sformatf("ID reads 0x%08h after both resets", data));
        check_id();
        reg_expect(CTRL, 0, 32'hFFFF_FFFF);
-@@ -1446,6 +1524,7 @@
+@@ -1446,6 +1527,7 @@
      expect_set(1);
      report_progress("rst_n in test mode");
      run_check(CHECK_CORE_FALL);
@@ -241,7 +310,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
    endtask
  
    // Solver state through the register file
-@@ -2300,6 +2379,366 @@
+@@ -2300,6 +2382,610 @@
      report_progress($sformatf("events around a fall of rst_n in %0d trials", trials));
    endtask
  
@@ -591,13 +660,257 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
 +    report_progress("lane held at full scale through rst_n and s_axi_aresetn");
 +  endtask
 +
++  // Handler order
++  // A handler's three steps fall at the edges of cycles first, first + 8 and first + 16. The
++  // order of the interface document (section Control and status registers) clears SATURATION,
++  // reads SAT_STATUS and writes back the bits read. The wrong order reads, writes back and clears
++  // SATURATION last.
++  localparam int HANDLER_STEP = 8;
++  localparam logic [96:0] IDLE_FRAME = {1'b1, 96'd0};
++
++  // SATURATION after the s_axi_aclk edge of a cycle, set before the handler, cleared by it and
++  // set again by the event on a new bit that arrives at or after the clear
++  function automatic bit saturation_after(input int at, input int clear, input int arrival);
++    return at < clear || (arrival >= clear && at >= arrival);
++  endfunction
++
++  // Hold irq one s_axi_aclk cycle behind that level from now up to a cycle
++  task automatic irq_follows(input int clear, input int arrival, input int last, input string what);
++    int level_edge;
++    do begin
++      @(negedge clk);
++      level_edge = bus_edge_from(cycle - 3);
++      if (irq !== saturation_after(level_edge, clear, arrival))
++        fail($sformatf("irq is %b at cycle %0d %s, SATURATION cleared at cycle %0d and set again at cycle %0d",
++                       irq, cycle, what, clear, arrival));
++    end while (cycle < last);
++  endtask
++
++  // Read SAT_STATUS with its rvalid rising at the s_axi_aclk edge of a cycle
++  task automatic read_at(input int edge_cycle, output logic [31:0] data);
++    wait_start(edge_cycle - 2);
++    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
++    check_start(edge_cycle - 2);
++  endtask
++
++  // Take the three steps in either order, the write-back with the bits read
++  task automatic handler_steps(input bit documented, input int first, output logic [31:0] seen);
++    int clear;
++    int read_edge;
++    clear = documented ? first : first + 2 * HANDLER_STEP;
++    read_edge = documented ? first + HANDLER_STEP : first;
++    seen = '0;
++    for (int step = 0; step < 3; step++) begin
++      if (first + step * HANDLER_STEP == clear)
++        write_at(clear, IRQ_STATUS, IRQ_SATURATION, 4'hF);
++      else if (first + step * HANDLER_STEP == read_edge)
++        read_at(read_edge, seen);
++      else
++        write_at(first + step * HANDLER_STEP, SAT_STATUS, seen, 4'hF);
++    end
++  endtask
++
++  // One handler with bit 9 and SATURATION set, and a first event on bit 10 (lane 2 at +2047) at
++  // an offset from the handler's first step, in the clk phase that the offset picks
++  task automatic handler_trial(input bit documented, input int offset);
++    logic [96:0] frames [$];
++    logic [31:0] seen;
++    int first;
++    int clear;
++    int read_edge;
++    int arrival;
++    int capture;
++    int start;
++    string order;
++    string what;
++    prepare_bits(full_frame(8'h02, 8'h00), 1);
++    first = bus_edge_from(cycle + 24);
++    clear = documented ? first : first + 2 * HANDLER_STEP;
++    read_edge = documented ? first + HANDLER_STEP : first;
++    arrival = first + offset;
++    capture = arrival - SRC_DELAY - ((offset + 2) / 2) % 2;
++    order = documented ? "documented" : "wrong";
++    what = $sformatf("in the %s order with an event on bit 10 at cycle %0d and the first step at cycle %0d", order,
++                     arrival, first);
++
++    // place the event's frame behind idle frames, so that the steps need not wait for it
++    start = first - 12;
++    while (start + frames.size() < capture)
++      frames.push_back(IDLE_FRAME);
++    frames.push_back(full_frame(8'h04, 8'h00));
++    frames_at(start, frames);
++    if (src_due(capture) != arrival)
++      fail($sformatf("event placed for cycle %0d lands at cycle %0d", arrival, src_due(capture)));
++
++    fork
++      handler_steps(documented, first, seen);
++      irq_follows(clear, arrival, first + 2 * HANDLER_STEP + 12, what);
++    join
++    if (seen != ((arrival < read_edge) ? 32'h0000_0600 : 32'h0000_0200))
++      fail($sformatf("SAT_STATUS reads 0x%08h %s", seen, what));
++    expect_outcome((arrival >= read_edge) ? 16'h0400 : 16'h0000, arrival >= clear, {"after the handler ", what});
++
++    // a bit lost to the wrong order raises nothing at its next event either
++    if (arrival >= read_edge && arrival < clear) begin
++      lone_frame(full_frame(8'h04, 8'h00), offset % 4 == 0, capture);
++      do begin
++        @(negedge clk);
++        if (irq !== 1'b0)
++          fail($sformatf("irq is %b at cycle %0d after a second event on bit 10 at cycle %0d %s", irq, cycle,
++                         src_due(capture), what));
++      end while (cycle < src_due(capture) + 12);
++      expect_outcome(16'h0400, 0, $sformatf("after a second event on bit 10 %s", what));
++    end
++  endtask
++
++  // A lane held at full scale through the handler: its bit, written back at step 3, is set again
++  // with SATURATION by the event at that edge
++  task automatic handler_held();
++    logic [31:0] seen;
++    int capture;
++    int first;
++    clear_sat();
++    reg_write(CTRL, SAT_IRQ_ENABLE);
++    hold_frame(full_frame(8'h02, 8'h00), capture);
++    irq_rises_at(src_due(capture) + 2, src_due(capture) + 4, "with lane 1 held at full scale");
++    for (int pass = 0; pass < 2; pass++) begin
++      first = bus_edge_from(cycle + 8);
++      fork
++        handler_steps(1, first, seen);
++        irq_follows(first, first + 2 * HANDLER_STEP, first + 2 * HANDLER_STEP + 12,
++                    $sformatf("in handler %0d with lane 1 held at full scale", pass + 1));
++      join
++      if (seen != 32'h0000_0200)
++        fail($sformatf("SAT_STATUS reads 0x%08h in handler %0d with lane 1 held at full scale", seen, pass + 1));
++      expect_held(9, "through the handler");
++      expect_outcome(16'h0200, 1, $sformatf("after handler %0d with lane 1 held at full scale", pass + 1));
++    end
++    release_hold();
++    write_status(IRQ_STATUS, IRQ_SATURATION, 4'hF);
++  endtask
++
++  // The documented order, with the event before, at and between its steps and after it
++  task automatic sat_handler();
++    reg_write(CTRL, SAT_IRQ_ENABLE);
++    for (int offset = -2; offset <= 2 * HANDLER_STEP + 2; offset += 2)
++      handler_trial(1, offset);
++    handler_held();
++    reg_write(CTRL, 0);
++    clear_sat();
++    report_progress("handler in the documented order, an event at every edge of it");
++  endtask
++
++  // The wrong order loses the first event on a new bit from its read up to its clear
++  task automatic sat_wrong_order();
++    reg_write(CTRL, SAT_IRQ_ENABLE);
++    for (int offset = -2; offset <= 2 * HANDLER_STEP + 2; offset += 2)
++      handler_trial(0, offset);
++    reg_write(CTRL, 0);
++    clear_sat();
++    report_progress("handler that clears SATURATION last, an event at every edge of it");
++  endtask
++
++  // Hold a read to a known value under a mask that holds bit 8
++  task automatic expect_bit8(input logic [15:0] address, input logic [31:0] data, input logic [31:0] want,
++                             input logic [31:0] mask, input string what);
++    if ((data & mask) !== want)
++      fail($sformatf("register 0x%04h reads 0x%08h with bit 8 %b, %s gives 0x%08h under mask 0x%08h", address,
++                     data, data[8], what, want, mask));
++  endtask
++
++  // Read data bit 8 around the ID term
++  // Release 2.2 adds ID's read term into read data bit 8. A CTRL read is held with rready low
++  // while the slave executes a write to ID, and every register is read once with bit 8 known.
++  task automatic id_term_reads();
++    logic [31:0] held;
++    logic [31:0] data;
++    logic [2:0] response;
++    bit written;
++    int capture;
++    for (int enable = 0; enable < 2; enable++) begin
++      reg_write(CTRL, enable ? 32'h0000_0100 : 32'h0);
++      u_axi.read_held(CTRL);
++      do
++        @(negedge s_axi_aclk);
++      while (s_axi_rvalid !== 1'b1);
++      held = s_axi_rdata;
++      written = 0;
++      fork
++        begin
++          write_error(ID, 32'hFFFF_FFFF);
++          aclocks(4);
++          written = 1;
++        end
++        do begin
++          @(negedge s_axi_aclk);
++          if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held)
++            fail($sformatf("CTRL read held with rready low shows rvalid %b and 0x%08h, first 0x%08h", s_axi_rvalid,
++                           s_axi_rdata, held));
++        end while (!written);
++      join
++      u_axi.read_release(data, response);
++      if (response != 3'd0 || data != (enable ? 32'h0000_0100 : 32'h0))
++        fail($sformatf("CTRL read held across a write to ID answered %0d with 0x%08h, IRQ_ENABLE bit 0 is %0d",
++                       response, data, enable));
++    end
++    reg_write(CTRL, 0);
++    check_id();
++    report_progress("CTRL read held with rready low across a write to ID, IRQ_ENABLE bit 0 at 0 and 1");
++
++    // clk-domain registers just after rst_n, which clears them, so bit 8 reads 0
++    reset_core(CORE_RESET_CYCLES);
++    read_after_reset(STATUS, data);
++    expect_bit8(STATUS, data, 0, 32'h0000_0100, "STATUS after rst_n");
++    reg_read_timed(SETS, data, WINDOW_CYCLES);
++    expect_bit8(SETS, data, 0, 32'h0000_0100, "SETS after rst_n");
++    reg_read_timed(CRC_ERRORS, data, WINDOW_CYCLES);
++    expect_bit8(CRC_ERRORS, data, 0, 32'h0000_0100, "CRC_ERRORS after rst_n");
++    reg_read_timed(RESYNCS, data, WINDOW_CYCLES);
++    expect_bit8(RESYNCS, data, 0, 32'h0000_0100, "RESYNCS after rst_n");
++    reg_read_timed(SOL_UPDATES, data, WINDOW_CYCLES);
++    expect_bit8(SOL_UPDATES, data, 0, 32'h0000_0100, "SOL_UPDATES after rst_n");
++    reg_read_timed(SNAP_STATUS, data, WINDOW_CYCLES);
++    expect_bit8(SNAP_STATUS, data, 0, 32'h0000_0100, "SNAP_STATUS after rst_n");
++
++    // registers that the bench sets, every bit but bit 8 where it can
++    reg_write(CTRL, 32'h0000_3E00);
++    reg_read_timed(CTRL, data, FAST_CYCLES);
++    expect_bit8(CTRL, data, 32'h0000_3E00, 32'hFFFF_FFFF, "CTRL written 0x00003E00");
++    reg_write(CTRL, 0);
++    for (int step = 0; step < 4; step++) begin
++      logic [15:0] address;
++      logic [31:0] kept;
++      address = STEP_OFFSET + 16'(4 * step);
++      reg_read_timed(address, kept, FAST_CYCLES);
++      reg_write(address, 32'h0000_0EFF);
++      reg_read_timed(address, data, FAST_CYCLES);
++      expect_bit8(address, data, 32'h0000_0EFF, 32'hFFFF_FFFF, "a step register written 0x00000EFF");
++      reg_write(address, kept);
++    end
++    reg_read_timed(IRQ_STATUS, data, FAST_CYCLES);
++    expect_bit8(IRQ_STATUS, data, 0, 32'hFFFF_FFC0, "IRQ_STATUS, whose bits above 5 read 0");
++    clear_sat();
++    lone_frame(full_frame(8'h00, 8'hFE), 0, capture);
++    wait_cycle(cor_due(capture) + 4);
++    reg_read_timed(SAT_STATUS, data, FAST_CYCLES);
++    expect_bit8(SAT_STATUS, data, 32'h0000_FEFE, 32'hFFFF_FFFF, "SAT_STATUS after -2048 on lanes 1 to 7");
++    clear_sat();
++
++    // addresses that share bits [7:2] with ID: a tap of the identity filter, and SLVERR's zero data
++    reg_read_timed(coef_address(0, 0, 0), data, WINDOW_CYCLES);
++    expect_bit8(coef_address(0, 0, 0), data, 0, 32'hFFFF_FFFF, "active tap 0 of lane 0 under the identity filter");
++    read_error(16'h0100);
++    check_id();
++    report_progress("read data bit 8 set by ID alone");
++  endtask
++
 +  // Run the saturation interrupt's checks, or only the part numbered CHECK_HELD to
-+  // CHECK_SAT_RESETS, with the identity filter that test=reset_length leaves
++  // CHECK_ID_TERM, with the identity filter that test=reset_length leaves
 +  task automatic saturation_interrupt(input int part);
 +    check_identity();
 +    start_directed();
 +    sat_record = 1;
-+    for (int number = CHECK_HELD; number <= CHECK_SAT_RESETS; number++)
++    for (int number = CHECK_HELD; number <= CHECK_ID_TERM; number++)
 +      if (part == 0 || part == number)
 +        run_check(number);
 +    sat_record = 0;
@@ -608,7 +921,7 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
    // Directed checks of the full-scale flags, each in a process of its own
    // The simulator builds every process as one function, and the main sequence is already the
    // largest to compile, so a run asks for a check by its number and waits until it is done.
-@@ -2407,6 +2846,42 @@
+@@ -2407,6 +3093,60 @@
      check_asked = CHECK_NONE;
    end
  
@@ -645,6 +958,24 @@ diff -ruN a/tb/radome_tb.sv b/tb/radome_tb.sv
 +  initial forever begin
 +    wait (check_asked == CHECK_SAT_RESETS);
 +    sat_resets();
++    check_asked = CHECK_NONE;
++  end
++
++  initial forever begin
++    wait (check_asked == CHECK_HANDLER);
++    sat_handler();
++    check_asked = CHECK_NONE;
++  end
++
++  initial forever begin
++    wait (check_asked == CHECK_WRONG_ORDER);
++    sat_wrong_order();
++    check_asked = CHECK_NONE;
++  end
++
++  initial forever begin
++    wait (check_asked == CHECK_ID_TERM);
++    id_term_reads();
 +    check_asked = CHECK_NONE;
 +  end
 +
