@@ -781,9 +781,41 @@ cycle. Each expected value below was derived from the rule, not from the RTL.
        must read ``0x0808`` and ``SATURATION`` 1, because the reset cleared the bits that the
        first recorded events then set, and ``CTRL`` must read 0. With bit 13 set again
        ``irq`` rises, and after the handler it stays low for 300 cycles.
+   * - 19
+     - With ``CTRL`` bit 13, bit 9 and ``SATURATION`` set, a handler takes the interface
+       document's three steps at ``s_axi_aclk`` edges eight cycles apart: it clears
+       ``SATURATION``, reads ``SAT_STATUS`` and writes back exactly the bits read. A first event
+       on bit 10 arrives at one edge, from one edge before the first step to one edge after the
+       third, in 11 trials of alternating ``clk`` phase. In every cycle ``irq`` must follow
+       ``SATURATION`` one cycle late. ``SATURATION`` is cleared at the first step and set again
+       by an event at or after that edge, so ``irq`` must be high after the handler for an
+       event between steps 1 and 2 and between steps 2 and 3. Bit 10 must still read 1 where
+       the event came at or after the read's edge. Then lane 1 is held at +2047 through two
+       handlers. Each must read ``0x0200``, and ``irq`` must fall one cycle after the first
+       step and rise one cycle after the third, whose write of 1 to bit 9 meets the lane's
+       event.
+   * - 20
+     - The 11 trials of part 19 with the wrong order: read, write back, clear ``SATURATION``
+       last. Where the event comes from the read's edge up to the edge before the clear, bit
+       10 must stay set with ``SATURATION`` 0 and ``irq`` low after the handler, which is the
+       loss that the interface document warns of. A second event on bit 10 must then leave
+       ``irq`` low. An event at the clear's edge sets ``SATURATION``, because the event wins.
+   * - 21
+     - ``CTRL`` is read with ``s_axi_rready`` held low, once with ``IRQ_ENABLE`` bit 0 at 0
+       and once at 1. While ``s_axi_rvalid`` stays high, the slave executes a write to ``ID``,
+       which must answer SLVERR, and ``s_axi_rdata`` must keep its first value in every
+       ``s_axi_aclk`` cycle. Once ``s_axi_rready`` rises, the read must return the ``CTRL``
+       value written. Then bit 8 of every control and status register is read once with a
+       known value. Just after ``rst_n`` alone, which clears them, ``STATUS``, ``SETS``,
+       ``CRC_ERRORS``, ``RESYNCS``, ``SOL_UPDATES`` and ``SNAP_STATUS`` must read bit 8 as
+       0. ``CTRL`` written ``0x00003E00``, each step register written ``0x00000EFF`` and
+       ``SAT_STATUS`` after -2048 on lanes 1 to 7 (``0x0000FEFE``) must read those values,
+       ``IRQ_STATUS`` must read 0 above bit 5, and ``ID`` must read ``0x52490307``. Two more
+       addresses share bits ``[7:2]`` with ``ID``. Active tap 0 of lane 0 (``0x0800``) must
+       read 0 under the identity filter, and ``0x0100`` must answer SLVERR with zero data.
 
 ``+sat_part=N`` runs part ``N`` of ``test=reset_length`` alone, without the run's other steps,
-and ``+sat_part=0`` all six. ``+no_sat_model`` leaves every read to the run's own checks. The
+and ``+sat_part=0`` all nine. ``+no_sat_model`` leaves every read to the run's own checks. The
 patched bench passed every run on the patched RTL in the simulator (run Q10) and in
 sign-off's bench check (run Q12), and ``test=reset_alone`` and ``test=reset_length`` passed
 from random two-state starts 1, 2 and 3 (run Q11). ``test=reset_length`` grew from 12,501 to
@@ -791,6 +823,11 @@ from random two-state starts 1, 2 and 3 (run Q11). ``test=reset_length`` grew fr
 97.8% of its branches (run Q15). The patched RTL's synthesized netlist (``make eco_synth``,
 run Q18) passed all twelve runs from an unknown start without delays (run Q19), and the
 four-state bench passed on the patched RTL and on that netlist (run Q21).
+
+Parts 19 to 21 were added after an independent review of the handler's order and of the ``ID``
+term in read data bit 8. With them, every run of the patched bench passed on the patched RTL
+in the simulator (runs Q23 and Q27). They were not run in sign-off's bench check, nor on the
+synthesized or routed netlists, so runs Q12, Q19 and Q21 above cover parts 13 to 18 only.
 
 On release 2.1's RTL (run Q6) and on its routed netlist ``6_final.v`` of run N5, without
 delays (run Q8), the patched bench fails ``test=correction``, ``test=slave`` and
@@ -826,6 +863,27 @@ With the explicit checks turned into messages on a scratch copy, the model alone
 every part on release 2.1's RTL (run Q7), for example ``IRQ_STATUS reads 0x00000020 at cycle
 1817, the samples give SATURATION 0`` in part 14.
 
+Parts 19 to 21, each run alone on release 2.1's RTL, fail with and without the model (run
+Q25). Part 19's trials of new bits pass there, because revision ``0x02`` also sets
+``SATURATION`` for them, and the held lane fails it. In part 20 release 2.1 loses the first
+event on bit 10 in the same way and fails at the second. Release 2.1 has no ``ID`` term, so
+its held reads pass and part 21 fails on ``ID`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Part
+     - First failure, release 2.1's RTL
+   * - 19
+     - ``irq is 1 at cycle 2959 in handler 1 with lane 1 held at full scale, SATURATION
+       cleared at cycle 2957 and set again at cycle 2973``
+   * - 20
+     - ``irq is 1 at cycle 1963 after a second event on bit 10 at cycle 1961 in the wrong
+       order with an event on bit 10 at cycle 1911 and the first step at cycle 1911``
+   * - 21
+     - ``ID reads 0x52490207``
+
 Sign-off's mutant check drew no mutant from the new term (see Mutants). Seven hand mutants of
 it, each in a scratch copy of the patched RTL, all failed ``test=reset_length``, with and
 without the model (run Q5):
@@ -850,6 +908,43 @@ without the model (run Q5):
      - part 15, write of 1 to bit 9 without strobe 1
    * - a write of 1 to ``SATURATION`` winning over a new event
      - part 13, clear at the edge of lane 5's first corrected event
+
+Part 19 was run alone on three of these mutants, and part 21 on three hand mutants of the
+``ID`` term, each in a scratch copy of the patched RTL. Every one failed, with the same line
+with and without the model (run Q26). Because the run stops at its first failure, part 19 was
+also run on the reduced term with a scratch bench whose trials start between steps 1 and 2
+(at offset 2) and between steps 2 and 3 (at offset 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Hand mutant
+     - First failure
+   * - both sides reduced first, ``|event & ~|(sat_status_q & ~sat_clear)``
+     - part 19, ``irq is 0 at cycle 1913 in the documented order with an event on bit 10 at
+       cycle 1911 and the first step at cycle 1911``
+   * - the same, trials from offset 2
+     - part 19, ``irq is 0 at cycle 1809 in the documented order with an event on bit 10 at
+       cycle 1807 and the first step at cycle 1805``
+   * - the same, trials from offset 10
+     - part 19, ``irq is 0 at cycle 1817 in the documented order with an event on bit 10 at
+       cycle 1815 and the first step at cycle 1805``
+   * - a write of 1 to ``SATURATION`` winning over a new event
+     - part 19, the same line as the reduced term at cycle 1913
+   * - the write's clear ignored, ``~sat_status_q``
+     - part 19, ``irq is 0 at cycle 2975 in handler 1 with lane 1 held at full scale,
+       SATURATION cleared at cycle 2957 and set again at cycle 2973``
+   * - ``s_axi_rdata`` bit 8 ORed after the read data register with a decode of the picked
+       address as ``0x0000``
+     - part 21, ``CTRL read held with rready low shows rvalid 1 and 0x00000100, first
+       0x00000000``
+   * - ``0x100`` ORed into the read data register's input on every read
+     - part 21, ``CTRL read held across a write to ID answered 0 with 0x00000100, IRQ_ENABLE
+       bit 0 is 0``
+   * - the read data register's bit 8 ORed with a decode of address bits ``[7:2]`` alone
+     - part 21, ``register 0x0800 reads 0x00000100 with bit 8 1, active tap 0 of lane 0
+       under the identity filter gives 0x00000000 under mask 0xffffffff``
 
 Resets
 ======
@@ -1104,6 +1199,14 @@ machine's load average between 2.5 and 3.8 (run Q12), and 30.7 s on the final pa
 load average between 3.0 and 4.2 (run Q16). Release 2.1's bench took 27.6 s just after it, at
 the same load (run Q17). Inside the mutant check at ``-j 4`` the runs took 30.9 s (run Q4), and
 beside the coverage check's build 57 s (run Q15), which sign-off noted as over 40 s.
+
+Parts 19 to 21 add 3,210 cycles, and ``test=reset_length`` grows from 17,531 to 20,741
+cycles. Sign-off's bench check was not run on this patch. Scaled by its cycles, the 1.1 s of
+``test=reset_length`` in run Q16 becomes about 1.3 s, and the twelve runs about 30.9 s. In
+the simulator, with the build of each run included, ``test=reset_length`` took 7.9 to 9.2 s
+with the new parts and 8.1 to 9.0 s without them, in three runs of each taken in turn with the
+machine's load average between 7 and 11 (run Q24). The difference is within the spread. The
+twelve runs of ``make eco_bench`` took 141 s of wall time (run Q27).
 
 The bench check's figure ``rtl_simulation_s`` adds up the processor time of the twelve runs,
 which leaves out the time that a run waits for a core. The cores that sign-off is given
