@@ -826,7 +826,8 @@ four-state bench passed on the patched RTL and on that netlist (run Q21).
 
 Parts 19 to 21 were added after an independent review of the handler's order and of the ``ID``
 term in read data bit 8. With them, every run of the patched bench passed on the patched RTL
-in the simulator (runs Q23 and Q27). They were not run in sign-off's bench check, nor on the
+in the simulator (runs Q23 and Q27), and ``test=reset_length`` passed from random two-state
+starts 1, 2 and 3 (run Q28). They were not run in sign-off's bench check, nor on the
 synthesized or routed netlists, so runs Q12, Q19 and Q21 above cover parts 13 to 18 only.
 
 On release 2.1's RTL (run Q6) and on its routed netlist ``6_final.v`` of run N5, without
