@@ -583,8 +583,8 @@ says what each run checks.
        the bits read), says why the other order and writing every bit lose events, that
        ``irq`` is a level, and to clear ``SATURATION`` before setting ``CTRL`` bit 13. The
        integration notes repeat it.
-     - ``test=reset_length`` parts 13 and 14 (Q7, Q10); the orders' own parts are open until
-       their run is recorded
+     - ``test=reset_length`` parts 19 (documented order, events at every edge of the handler)
+       and 20 (clear last, the loss pinned) (Q25 to Q27)
    * - R74
      - The plan said no scan rule comes into play, but the capture response of
        ``irq_status_q[5]`` and of read data bit 8 changes, the four NAND4 branches become
@@ -601,7 +601,8 @@ says what each run checks.
      - The plan states the function that the term must have, and the read data register loads
        only when a read finishes. The equivalence of the ECO's netlist with the patched RTL,
        register by register, proves the term and every other net found by structure.
-     - equivalence (M3, M6), sign-off ``equiv`` and ``rtl``
+     - equivalence (M3, M6), sign-off ``equiv`` and ``rtl``, ``test=reset_length`` part 21 (a
+       held read across a write to ``ID``, bit 8 of every register) (Q25 to Q27)
    * - R76
      - The ECO uses the control gates of four groups around the register file, so the free
        spares could miss the 200 um bound there.
