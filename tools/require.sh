@@ -3,7 +3,7 @@
 
 # Fail at once on a missing tool, since a check that cannot run is never a pass
 status=0
-for tool in signoff make python3 verilator openroad gatesyn laypnr eqcheck poppy; do
+for tool in signoff make patch python3 verilator openroad gatesyn laypnr eqcheck poppy; do
   if ! command -v "$tool" >/dev/null; then
     echo "require: $tool is not installed"
     status=1
