@@ -117,6 +117,7 @@ GDS_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
 GDS_MASKS ?= Via1 Metal2 Via2 Metal3
 gds_compare:
 	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS) \
+	  --technology $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
 	  --masks $(GDS_MASKS)
 
 # Whole sign-off of both releases from a clean checkout to the GDS, with the own checks first
@@ -125,7 +126,7 @@ gds_compare:
 ECO_CONFIG = signoff/radome_ical_eco.toml
 SIGNOFF_JOBS ?= 12
 signoff: final views views_check stage_table picture power_sources spares check checks port_spread clock_taps \
-  crossing_margins cell_classes equiv eco_views eco_checks eco_equiv gds_compare
+  crossing_margins cell_classes equiv eco_views eco_checks eco_equiv eco_picture gds_compare
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
