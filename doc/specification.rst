@@ -1708,7 +1708,7 @@ Layers and masks
 The change draws on Metal1, Via1, Metal2, Via2 and Metal3, and four masks change: Via1, Metal2,
 Via2 and Metal3. Metal1 changes only in its shapes. Every via that lands on a pin has a Metal1
 enclosure, and each of them lies inside the pin's own Metal1, so the merged Metal1 layer, the
-mask, equals release 2.1's (run M3's GDS compare). Fewer masks cannot serve: every pin that the
+mask, equals release 2.1's (run H13 on M3's GDS). Fewer masks cannot serve: every pin that the
 change connects or cuts is reached through Via1, and a route that turns needs the two routing
 layers Metal2 and Metal3 with Via2 between them. Every layer below Metal1, contacts included, and
 every layer from Via3 up stays as released, which sign-off's frozen check and the project's GDS
