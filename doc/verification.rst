@@ -1091,9 +1091,10 @@ it from ``eco/design.json``:
    make eco_src
    signoff run signoff/radome_ical_eco.toml --only design,bench --out build/signoff/bench
 
-The make targets read ``design.json``. To run them on the patched copy, give them the files
-of ``eco/design.json`` in ``BENCH_TB`` and ``BENCH_RTL``, or a netlist in ``BENCH_NETLIST``
-with ``BENCH_TB`` alone. Runs Q6, Q8, Q10 and Q11 were made that way.
+``make eco_bench`` runs the patched bench in the simulator on the patched RTL, every run or those
+of ``ECO_BENCH_RUNS``. The other make targets read ``design.json``. To run them on the patched
+copy, give them the files of ``eco/design.json`` in ``BENCH_TB`` and ``BENCH_RTL``, or a netlist
+in ``BENCH_NETLIST`` with ``BENCH_TB`` alone. Runs Q6, Q8, Q10 and Q11 were made that way.
 
 The netlist targets take the netlist or DEF as it is, so that you can run them on a
 release's results copied into ``build``.
