@@ -1723,7 +1723,7 @@ Into ``irq_status_q[5]`` the new paths start at the event stretchers, as before,
 four spare cells, the released NOR4 and the NAND2. The paths from the stretchers cross from
 ``clk`` to ``s_axi_aclk`` and have one ``clk`` period, 6.25 ns. The others stay in the
 ``s_axi_aclk`` domain, with its 12.5 ns. Into read data bit 8 the paths start at the address
-registers and pass the ID mux. The shortest new path has four gates and over 30 um of wire, so
+registers and pass the ID mux. The shortest new path still has four gates, so
 no delay cell is needed for hold. The worst figures are:
 
 .. list-table::

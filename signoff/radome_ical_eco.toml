@@ -34,7 +34,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 54 nets of the plan (32 lane terms, 16 ties, 4 branches of the set term, read data bit 8 and the ID
+# 54 nets of the plan (32 bit terms, 16 ties, 4 branches of the set term, read data bit 8 and the ID
 # read term) and the 33 released nets whose wires lay within 1 um of a new pin
 [[goal]]
 figure = "nets_rerouted"
