@@ -239,35 +239,16 @@ proc output {inst pin name} {
   return $net
 }
 
-# Release 2.1's wires of the nets that change, before any edit
-set released_layers [dict create]
-proc wire_layers {net} {
-  set wire [$net getWire]
-  set layers {}
-  if {$wire eq "NULL"} { return $layers }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] { lappend layers [$layer getName] }
-      foreach box [$via getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-      }
-    } else {
-      lappend layers [[$shape getTechLayer] getName]
-    }
-  }
-  lsort -unique $layers
+# Shapes of a net's wire, each as its layers, joined by +, and its box, with a via's name
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+  return $via
 }
 
 proc shape_layers {shape} {
   if {![$shape isVia]} { return [[$shape getTechLayer] getName] }
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
-  join [lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]] +
+  join [lsort -unique [lmap box [[shape_via $shape] getBoxes] { [$box getTechLayer] getName }]] +
 }
 
 proc wire_shapes {net} {
@@ -279,10 +260,14 @@ proc wire_shapes {net} {
   $shapes begin $wire
   while {[$shapes next $shape]} {
     set item [list [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    if {[$shape isVia]} { lappend item [[$shape getTechVia] getName] }
+    if {[$shape isVia]} { lappend item [[shape_via $shape] getName] }
     lappend found $item
   }
   return $found
+}
+
+proc wire_layers {net} {
+  lsort -unique [concat {*}[lmap shape [wire_shapes $net] { split [lindex $shape 0] + }]]
 }
 
 # Layers that the plan lets change: the routing layers up to the ECO's top one, with their vias
