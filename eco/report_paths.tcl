@@ -3,16 +3,8 @@
 # Read the views of the corner and the design
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-if {![dict exists $views $corner]} { error "eco paths: no corner '$corner'" }
-lassign [dict get $views $corner] cells srams
-read_liberty $platform/lib/$cells.lib
-foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $platform/lib/${sram}_$srams.lib
-}
+source $::env(PROJECT_ROOT)/scripts/corner_views.tcl
+read_corner_views $platform $corner "eco paths"
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc

@@ -4,14 +4,8 @@
 set platform $::env(PLATFORM_DIR)
 set stage $::env(STAGE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $views $corner] cells srams
-read_liberty $platform/lib/$cells.lib
-foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $platform/lib/${sram}_$srams.lib
-}
+source $::env(PROJECT_ROOT)/scripts/corner_views.tcl
+read_corner_views $platform $corner "stage report"
 read_db $::env(STAGE_DB)
 
 # Read the committed constraints behind the built tree

@@ -3,20 +3,8 @@
 # Read the views of the corner and the design
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-if {![dict exists $views $corner]} { error "crossing margins: no corner '$corner', only [dict keys $views]" }
-lassign [dict get $views $corner] cells srams
-set libraries [list $platform/lib/$cells.lib]
-foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  lappend libraries $platform/lib/${sram}_$srams.lib
-}
-foreach library $libraries {
-  if {![file readable $library]} { error "crossing margins: cannot read $library for the $corner corner" }
-  read_liberty $library
-}
+source $::env(PROJECT_ROOT)/scripts/corner_views.tcl
+read_corner_views $platform $corner "crossing margins"
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
