@@ -85,7 +85,7 @@ module axil_regs #(
   input  logic                   sol_err
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h02, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h03, 8'(TAPS)};
 
   // Resets seen across the domains
   logic clk_down;
@@ -477,9 +477,15 @@ module axil_regs #(
   assign event_pulse[20:5] = full_scale;
 
   // Interrupt status, set by events and cleared by writing 1
+  // SATURATION is set only by an event on a SAT_STATUS bit that read 0 before the edge, or that
+  // a write of 1 clears at that edge, so a lane that stays at full scale sets it once.
   logic [5:0] irq_status_q;
   logic [5:0] irq_clear;
   logic       irq_q;
+
+  // SAT_STATUS and its clears, declared here because SATURATION reads them
+  logic [15:0] sat_status_q;
+  logic [15:0] sat_clear;
 
   assign irq_clear = (local_write & (pick_addr[7:2] == 6'h0C) & w_strb_q[0]) ? w_data_q[5:0] : 6'd0;
 
@@ -488,14 +494,13 @@ module axil_regs #(
       irq_status_q <= '0;
       irq_q <= 1'b0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | {|event_seen[20:5], event_seen[4:0]};
+      irq_status_q <= (irq_status_q & ~irq_clear)
+                      | {|(event_seen[20:5] & ~(sat_status_q & ~sat_clear)), event_seen[4:0]};
       irq_q <= |(irq_status_q & irq_enable);
     end
   end
 
   // Saturation status, one bit for each lane and clamp, cleared by writing 1
-  logic [15:0] sat_status_q;
-  logic [15:0] sat_clear;
   logic        sat_write;
 
   assign sat_write = local_write & (pick_addr[7:2] == 6'h11);

@@ -202,6 +202,62 @@ module axil_master
     end
   endtask
 
+  // Read with rready held low: read_held returns once the address is taken, and read_release
+  // raises rready and takes the data, so that rvalid stays high in between
+  task automatic read_held(input logic [15:0] address);
+    int cycles;
+    accesses++;
+    read_open = 1;
+    araddr <= address;
+    arvalid <= 1'b1;
+    rready <= 1'b0;
+    cycles = 0;
+    forever begin
+      @(negedge aclk);
+      if (!aresetn) begin
+        idle();
+        return;
+      end
+      if (arready) begin
+        last_start_edge = edges + 1;
+        @(posedge aclk);
+        arvalid <= 1'b0;
+        return;
+      end
+      cycles++;
+      if (cycles > TIMEOUT)
+        hang("read", address);
+    end
+  endtask
+
+  task automatic read_release(output logic [31:0] data, output logic [2:0] response);
+    int cycles;
+    cycles = 0;
+    response = ABORTED;
+    data = '0;
+    @(negedge aclk);
+    rready <= 1'b1;
+    forever begin
+      if (!aresetn) begin
+        idle();
+        return;
+      end
+      if (rvalid) begin
+        data = rdata;
+        response = {1'b0, rresp};
+        last_done_edge = edges + 1;
+        @(posedge aclk);
+        rready <= 1'b0;
+        read_open = 0;
+        return;
+      end
+      cycles++;
+      if (cycles > TIMEOUT)
+        hang("read data", araddr);
+      @(negedge aclk);
+    end
+  endtask
+
   // Offer a write address alone and return once it is taken
   task automatic write_address_only(input logic [15:0] address);
     int cycles;
