@@ -260,6 +260,8 @@ module epoch_ctrl #(
   );
 
   // Follow the pending set from the COEF frames for this die
+  // A frame is judged against coef_source once, in its delivery cycle. The lane load follows that
+  // decision a cycle later and is not gated again, so the lane and the pending set agree.
   logic coef_load_q;
   logic [2:0] coef_lane_q;
 

@@ -257,7 +257,7 @@ module radome_ical #(
       .rst_n         (rst_coef_n),
       .scan_en       (scan_en),
       .swap          (swap),
-      .link_load     (coef_load && !coef_source && coef_lane == k),
+      .link_load     (coef_load && coef_lane == k),
       .link_taps     (coef_taps),
       .link_offset   (coef_offset),
       .reg_load      (reg_coef_load && reg_coef_lane == k),
