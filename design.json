@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/gated_register.sv",
+    "rtl/cleared_register.sv",
     "rtl/masked_register.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_stage.sv",

@@ -85,7 +85,7 @@ module axil_regs #(
   input  logic                   sol_err
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h03, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h5249, 8'h04, 8'(TAPS)};
 
   // Resets seen across the domains
   logic clk_down;
@@ -413,8 +413,8 @@ module axil_regs #(
   assign s_axi_rdata = r_data_q;
 
   // Control and step registers
-  // They reset only when the clk domain has seen the bus reset, because clk-domain logic
-  // reads them every cycle.
+  // They clear only when the clk domain has seen the bus reset, and at an edge of their own
+  // clock, because clk-domain logic reads them every cycle.
   logic        local_write;
   logic [2:0]  ctrl_bits;
   logic [5:0]  irq_enable;
@@ -422,18 +422,18 @@ module axil_regs #(
 
   assign local_write = pick_write & execute_local;
 
-  gated_register #(.WIDTH(3)) u_ctrl_low (
+  cleared_register #(.WIDTH(3)) u_ctrl_low (
     .clk     (s_axi_aclk),
-    .rst_n   (config_rst_n),
+    .clear_n (config_rst_n),
     .scan_en (scan_en),
     .enable  (local_write & (pick_addr[7:2] == 6'h01) & w_strb_q[0]),
     .d       (w_data_q[2:0]),
     .q       (ctrl_bits)
   );
 
-  gated_register #(.WIDTH(6)) u_ctrl_irq (
+  cleared_register #(.WIDTH(6)) u_ctrl_irq (
     .clk     (s_axi_aclk),
-    .rst_n   (config_rst_n),
+    .clear_n (config_rst_n),
     .scan_en (scan_en),
     .enable  (local_write & (pick_addr[7:2] == 6'h01) & w_strb_q[1]),
     .d       (w_data_q[13:8]),
@@ -449,18 +449,18 @@ module axil_regs #(
 
     assign step_write[s] = local_write & (pick_addr[7:2] == 6'(4 + s));
 
-    gated_register #(.WIDTH(8)) u_low (
+    cleared_register #(.WIDTH(8)) u_low (
       .clk     (s_axi_aclk),
-      .rst_n   (config_rst_n),
+      .clear_n (config_rst_n),
       .scan_en (scan_en),
       .enable  (step_write[s] & w_strb_q[0]),
       .d       (w_data_q[7:0]),
       .q       (value[7:0])
     );
 
-    gated_register #(.WIDTH(4)) u_high (
+    cleared_register #(.WIDTH(4)) u_high (
       .clk     (s_axi_aclk),
-      .rst_n   (config_rst_n),
+      .clear_n (config_rst_n),
       .scan_en (scan_en),
       .enable  (step_write[s] & w_strb_q[1]),
       .d       (w_data_q[11:8]),

@@ -39,11 +39,17 @@ module axil_reset (
   );
 
   // Clear the control registers once the clk domain sees the bus reset
-  reset_sync u_config_reset (
-    .clk       (clk),
-    .rst_in_n  (~axi_down),
-    .test_mode (test_mode),
-    .rst_out_n (config_rst_n)
-  );
+  // Two registers without a clear pin carry the view, so that config_rst_n changes only at an
+  // edge of clk. The control registers take it as a synchronous clear on a timed path, and the
+  // pair synchronizes the view's release, which is asynchronous.
+  logic config_sync_q;
+  logic config_q;
+
+  always_ff @(posedge clk) begin
+    config_sync_q <= ~axi_down;
+    config_q <= config_sync_q;
+  end
+
+  assign config_rst_n = config_q;
 
 endmodule
