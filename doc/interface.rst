@@ -189,8 +189,8 @@ into them. The solver section gives what the solver SRAMs hold after a reset.
 While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. The ready outputs rise at the
 fourth rising edge of ``s_axi_aclk`` after ``s_axi_aresetn`` rises, and the slave accepts
-its first transfer at that edge at the earliest. While ``rst_n`` is low, ``cor_valid``,
-``lnk_tx_valid`` and ``lnk_rx_ready`` are low.
+its first transfer at the fifth rising edge at the earliest. While ``rst_n`` is low,
+``cor_valid``, ``lnk_tx_valid`` and ``lnk_rx_ready`` are low.
 
 .. note::
 
@@ -220,13 +220,19 @@ and the same holds for reads.
 The slave executes one access at a time. When a write and a read are both waiting, the write
 is executed first.
 
+A write to a register of the ``s_axi_aclk`` domain (``CTRL``, the steps, ``IRQ_STATUS`` and
+``SAT_STATUS``) takes effect at the rising edge of ``s_axi_aclk`` at which ``s_axi_bvalid``
+rises. The ``clk`` domain uses a new ``CTRL`` bit or step from the ``clk`` cycle that starts
+at that edge.
+
 Response time
 -------------
 
 The table gives the number of ``s_axi_aclk`` cycles from the edge at which an access starts
 to the edge after which its ``s_axi_bvalid`` or ``s_axi_rvalid`` is high. A read starts at
 its address handshake, and a write at the later of its address and data handshakes, unless
-the slave is still executing another access.
+the slave is still executing another access. It then starts at the edge at which that
+access's ``s_axi_bvalid`` or ``s_axi_rvalid`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +241,14 @@ the slave is still executing another access.
    * - Access
      - Cycles
    * - register held in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, steps, ``IRQ_STATUS``,
-       ``SAT_STATUS``), or any access answered SLVERR by the register file itself
+       ``SAT_STATUS``), or an access that the register file answers SLVERR itself, such as
+       one outside the register map (``0x3800``-``0x3FFF`` included) or a write to a window
+       with a strobe low
      - 1
    * - status register, statistics window or coefficient window
      - 3
-   * - snapshot window
+   * - snapshot window, including the accesses that the snapshot answers SLVERR (a write with
+       all four strobes high, a read of word 3 at offset ``0xC``)
      - 5
    * - solver SRAM window, SRAM free
      - 4 for a write, 5 for a read
@@ -286,9 +295,9 @@ Control and status registers
 ----------------------------
 
 In the Access column, RO registers answer SLVERR to a write, and W1C bits are cleared by
-writing 1. Bits that the tables do not name read as zero and ignore writes. The Domain
-column tells which reset clears the register and whether a read needs the ``clk`` domain
-(see `Resets and the register bus`_).
+writing 1. Offsets that the table does not name answer SLVERR. Bits that the tables do not
+name read as zero and ignore writes. The Domain column tells which reset clears the register
+and whether a read needs the ``clk`` domain (see `Resets and the register bus`_).
 
 .. list-table::
    :header-rows: 1
@@ -827,8 +836,9 @@ Resets and the register bus
 Registers in the ``s_axi_aclk`` domain (``ID``, ``CTRL``, the steps, ``IRQ_STATUS`` and
 ``SAT_STATUS``) answer whenever ``s_axi_aresetn`` is high, whatever the state of
 ``rst_n``. Every other decoded address reaches a resource of the ``clk`` domain, and answers
-SLVERR while the register file sees the ``clk`` domain in reset. The register file sees it
-in reset from the third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first
+SLVERR while the register file sees the ``clk`` domain in reset. An access is judged at the
+rising edge of ``s_axi_aclk`` after it starts. The register file sees the ``clk`` domain in
+reset from the third rising edge of ``s_axi_aclk`` after ``rst_n`` falls, until the first
 rising edge of ``s_axi_aclk`` after the ``clk`` domain leaves reset (three rising edges of
 ``clk`` after ``rst_n`` rises).
 
@@ -853,7 +863,7 @@ rising edge of ``s_axi_aclk`` after the ``clk`` domain leaves reset (three risin
     ``SNAP_HOLD`` is released. The ``clk`` domain keeps running.
 
 Both resets
-    Every register is cleared. The first access is taken at the fourth rising edge of
-    ``s_axi_aclk`` after ``s_axi_aresetn`` rises. An access to the ``clk`` domain answers
-    SLVERR while that domain is still seen in reset, and waits while the crossing is
-    cleared.
+    Every register is cleared. The first access is taken at the fifth rising edge of
+    ``s_axi_aclk`` after ``s_axi_aresetn`` rises at the earliest. An access to the ``clk``
+    domain answers SLVERR while that domain is still seen in reset, and waits while the
+    crossing is cleared.

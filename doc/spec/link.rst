@@ -108,7 +108,9 @@ one passes the header checks, and takes that word as the start of a frame. If th
 then fails its CRC, the receiver hunts again from the word after its CRC word. The receiver is back
 in step once a frame is good. ``resyncs`` counts the bad frames after which the receiver
 hunts. A bad frame found while hunting counts in ``crc_errors`` but not again in
-``resyncs``. Both counters saturate at ``16'hFFFF`` and are cleared only by ``rst_n``.
+``resyncs``. A word that fails the header checks where a receiver in step expects a header is
+one bad frame. It counts once in ``crc_errors`` and once in ``resyncs``, and the receiver
+hunts from the next word. Both counters saturate at ``16'hFFFF`` and are cleared only by ``rst_n``.
 
 A good frame is used as follows, where ``d`` is the die's ``strap_die``.
 
@@ -134,8 +136,17 @@ The FIFO holds 20 words, one frame of the longest type (19 words) and the word t
 registered ``lnk_rx_ready`` can still let in after it falls. ``lnk_rx_ready`` is high in a
 cycle if, in the cycle before, the FIFO and the port register together held at most 18
 words. A frame that arrives alone therefore fits, and no word is refused by a full FIFO.
-The transmitter sends one frame at a time and chooses at each frame boundary. A forwarded
-frame at the head of the FIFO wins over the die's own frames. A die therefore finishes the
+The transmitter holds up to two more words of a forwarded frame after they leave the FIFO,
+in its port register and a skid register. With ``lnk_tx_ready`` low, the die therefore takes
+up to 22 words on ``lnk_rx`` that have not yet moved on ``lnk_tx`` before ``lnk_rx_ready``
+falls, and loses none.
+
+The transmitter sends one frame at a time. It chooses the next frame in the cycle after the
+last word of the previous frame has entered the transmit registers. With ``lnk_tx_ready``
+high that is the cycle in which the word is presented on ``lnk_tx``, and with it low the
+choice can come before the word moves. Only frames and requests already waiting in that
+cycle take part, and one raised in that cycle, or during a stall after it, waits for the next
+boundary. A forwarded frame at the head of the FIFO wins over the die's own frames. A die therefore finishes the
 frame that it is sending while it keeps receiving, and holds up the ring for no longer than
 one of its frames.
 
@@ -145,7 +156,8 @@ without the transmitter. No cycle of waiting can form around the ring.
 Each frame belongs to one epoch, and no frame crosses a pulse. In the cycle of
 ``epoch_in``:
 
-* every frame that is in the FIFO and has not started to leave it is dropped
+* every frame in the FIFO whose header has not been read from it by the end of that cycle is
+  dropped
 * a frame that is being received is dropped when it ends
 * every request for an own frame that has not started is dropped
 * a frame that is being sent is finished, so that the next die stays in step
@@ -153,9 +165,13 @@ Each frame belongs to one epoch, and no frame crosses a pulse. In the cycle of
   ``rx_dlv_last`` is not given for it.
 
 A frame is therefore used only when its header and CRC words both move on ``lnk_rx`` within one
-epoch and it leaves the FIFO before the next ``epoch_in``. Frames cut in this way are not
-counted as errors. The schedule below ends all traffic long before the pulse, so they occur
-only when pulses come closer than the minimum epoch or the PHY stalls for hundreds of cycles.
+epoch and its header is read from the FIFO by the end of the cycle of the next ``epoch_in``.
+With the transmitter free and nothing ahead of it, a forwarded frame whose CRC word moved on
+``lnk_rx`` at ``t = -3`` or earlier is finished, and its header moves on ``lnk_tx`` at
+``t = 1``. One whose CRC word moved at ``t = -2`` or later is dropped. Frames cut in this way
+are not counted as errors. The schedule below ends all traffic long before the pulse, so they
+occur only when pulses come closer than the minimum epoch or the PHY stalls for hundreds of
+cycles.
 
 A transmitter that leaves reset starts with a header. A frame cut by a reset of the sender
 or of the receiver is lost together with the frame after it at most. The receiver takes the
@@ -187,6 +203,11 @@ at its word with ``rx_dlv_last`` high, having seen its word 0 in the same epoch.
      - payload word number and contents
    * - ``rx_dlv_last``
      - the last payload word of the frame
+
+With nothing ahead of it, the last payload word of a received frame of ``n`` words is on the
+bus ``n + 2`` cycles after its CRC word moved on ``lnk_rx``. It comes later when other frames
+are ahead of it in the FIFO or on the bus, and, for an EPOCH frame that is also forwarded,
+while the transmitter is stalled.
 
 Words of received frames and of the die's own local frames share the bus, one frame at a
 time, received frames first at a frame boundary. A received EPOCH frame on a die other than
@@ -261,8 +282,8 @@ EPOCH, STATUS, SIGNS, STATS, COEF.
    * - 16
      - EPOCH
      - master, loaded. Aux ``epoch_number + 1``. Word 2 holds the solver's commit as it
-       stands at ``t = 15``, with bit 31 set only if the swap epoch is still ahead
-       (``sol_commit_epoch - epoch_number - 1`` modulo 2^16 is below 2^15).
+       stands at ``t = 15``, with bit 31 set, when ``sol_commit_epoch - epoch_number - 1``
+       modulo 2^16 is below 2^15, and zero otherwise.
    * - 64
      - 9 STATS
      - ``stats_usable``. Lanes 0 to 8 in order, epoch field the previous epoch's number,
@@ -325,7 +346,8 @@ The two-step commit
 -------------------
 
 A set is distributed first and committed afterwards. One set at most is pending, and a die
-swaps to it only at the committed epoch and only if it holds all of it.
+swaps to it only at the committed epoch and only if it holds all of it. A swap epoch ``X`` is
+ahead of an epoch number ``N`` when ``X - N`` modulo 2^16 is from 1 to 2^15 - 1.
 
 Die rules
 ~~~~~~~~~
@@ -343,7 +365,7 @@ At a pulse that gives the die epoch number ``X``, a record with bit 31 set and s
   ``coef_source`` is high.
 
 ``running_set`` then becomes the record's set id, and ``swapped_last`` records whether the
-swap was taken. A record whose swap epoch is not ahead of the new number is cleared without
+swap was taken. ``pending_set`` and ``held_mask`` keep their values. A record whose swap epoch is not ahead of the new number is cleared without
 a swap. An EPOCH frame whose word 2 has bit 31 clear clears the record.
 
 Master rules
@@ -371,8 +393,8 @@ master's die follows the die rules, with its COEF and STATUS frames delivered lo
 5. A commit is confirmed when an EPOCH frame is delivered to the master with word 2 equal to
    ``{1, 7'b0, S, X}`` for the current commit ``(S, X)``. Only a frame delivered before the
    next ``epoch_in`` counts, which the delivery bus ensures.
-6. At each ``epoch_in`` of an epoch ``N < X``, if the commit is not yet confirmed, postpone
-   it by presenting ``sol_commit_epoch = N + 4`` by ``t = 15``, with the same set.
+6. At each ``epoch_in`` of an epoch ``N`` to which ``X`` is ahead, if the commit is not yet
+   confirmed, postpone it by presenting ``sol_commit_epoch = N + 4`` by ``t = 15``, with the same set.
 7. Once confirmed, keep ``sol_commit_*`` unchanged until epoch ``X`` has started, then lower
    ``sol_commit_valid``.
 8. From the STATUS frames of epoch ``X`` take each die's running set (aux ``[7:0]``). Start

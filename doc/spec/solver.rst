@@ -87,7 +87,8 @@ and ``STEP_DIE``, taken when the update starts.
 Three references are not stepped, so that all lanes cannot drift together. They are the gain
 of lane 0 of die 0, the delay of lane 0 of every die, and the die delay of die 0. Their rows
 are still read and written, and a value that you write into one of them through the register
-file is therefore kept and applied. The delay of lane 0 defines the position of its die, and
+file is therefore kept and applied, except that the gain reference is clamped to 0 .. 2^21 - 1
+like every gain and written back clamped. The delay of lane 0 defines the position of its die, and
 the die delays move whole dies against die 0.
 
 Each value depends only on the statistics and on its old state, and the order of the updates
@@ -322,7 +323,7 @@ ends and then clears them.
      - Event
      - Action
    * - IDLE
-     - a pass of the programs ends
+     - an update or a repeated set ends
      - DIST, ``S = S + 1``, every need bit set
    * - IDLE
      - ``epoch_in``, and a loaded die reported a running set other than the committed set
@@ -416,8 +417,8 @@ Statistics SRAM
    * - 3
      - ``[63:48]`` the frame's epoch field, ``[47:32]`` its aux field, ``[31:0]`` word 8
 
-The solver reads bits ``[47:0]`` of rows 0 to 2, signed for rows 0 and 2 and unsigned for
-row 1. A row is written when its second word arrives.
+The solver reads bits ``[47:0]`` of rows 0 to 2, signed for rows 0 and 2, unsigned for row 1
+of lanes 0 to 7 and signed for row 1 of lane 8, the lag-1 sign correlation. A row is written when its second word arrives.
 
 State SRAM
 ----------
@@ -464,7 +465,8 @@ three SRAMs while ``sol_busy`` is high.
 * A distribution read of the three rows of one lane takes three consecutive cycles, and an
   access to ``u_coef_ram`` lands before or after all three.
 * Every window can be written. A write changes the 32-bit half that its address names.
-* An address from ``0x3800`` to ``0x3FFF`` answers ``sol_err``.
+* An address from ``0x3800`` to ``0x3FFF`` lies outside the register map. The register file
+  answers it SLVERR in one cycle, and it never reaches the solver.
 
 With the SRAM free, ``sol_ack`` is high two cycles after ``sol_req`` for a write and five
 cycles after it for a read. An access can wait up to one update (1142 cycles at the longest
