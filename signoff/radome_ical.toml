@@ -136,6 +136,22 @@ needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
 release = true
 
 [[fault]]
+name = "control_clear_late_output"
+build = "make -f Makefile -f tests/faults/faults.mk fault_late_control THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb control_clear THREADS=4"
+says = "control to clk setup misses by"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
+name = "control_clear_reset_pin"
+build = "make -f Makefile -f tests/faults/faults.mk fault_control_reset_pin THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb control_clear THREADS=4"
+says = "not by a tie cell"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
 name = "clock_taps_overloaded_leaf"
 build = "make -f Makefile -f tests/faults/faults.mk fault_weak_clock_leaf THREADS=4"
 command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb clock_taps THREADS=4"
