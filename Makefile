@@ -18,11 +18,10 @@ include tools/xprop.mk
 include tools/scan.mk
 include tools/units.mk
 include tools/trials.mk
-include tools/eco.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test cases model sim signoff early check docs clean checks slack_place utilization scan power_sources \
-  picture spares gds_compare
+  picture spares
 
 all: place
 
@@ -96,39 +95,12 @@ picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	$(PYTHON) flow/picture.py --def $(PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $(PICTURE) $(PICTURE_ARGS)
 
-# Picture of the metal-only ECO over its placement, in its region and over the whole die
-# The window holds the four used groups and every new or rerouted wire, which span 616 to 928 um
-# in x and 500 to 774 um in y.
-ECO_PICTURE_WINDOW ?= 600 490 950 790
-ECO_PICTURE_ARGS = --def $(ECO_FLOW)/final/radome_ical.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-  --used $(ECO_REPORTS)/eco_spares.txt --wires $(ECO_REPORTS)/eco_nets.txt
-eco_picture: eco_final
-	@mkdir -p $(ECO_BUILD)/pictures
-	$(PYTHON) flow/picture.py $(ECO_PICTURE_ARGS) --window $(ECO_PICTURE_WINDOW) \
-	  --out $(ECO_BUILD)/pictures/radome_ical_metal_eco.png
-	$(PYTHON) flow/picture.py $(ECO_PICTURE_ARGS) --out $(ECO_BUILD)/pictures/radome_ical_metal_eco_die.png
-
-# GDS of the metal-only ECO against release 2.1's, with the plan's layers free to change
-# These are the layers below the ECO's frozen table, which lists the layers that stay as released.
-# Metal1 may change in its shapes, as via enclosures inside the pins, but not as a mask.
-GDS_START ?= $(BUILD)/flow/final/radome_ical.gds
-GDS_FINAL ?= $(BUILD)/eco/flow/final/radome_ical.gds
-GDS_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
-GDS_MASKS ?= Via1 Metal2 Via2 Metal3
-gds_compare:
-	$(PYTHON) scripts/compare_gds.py --start $(GDS_START) --final $(GDS_FINAL) --allow $(GDS_LAYERS) \
-	  --technology $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
-	  --masks $(GDS_MASKS)
-
-# Whole sign-off of both releases from a clean checkout to the GDS, with the own checks first
-# Release 2.1's layout is signed off on its own configuration, then release 2.2's metal-only ECO on
-# its own. Twelve cores leave three to the rest of the machine, so that runs repeat.
-ECO_CONFIG = signoff/radome_ical_eco.toml
+# Whole sign-off from a clean checkout to the GDS, with the own checks first
+# Twelve cores leave three to the rest of the machine, so that runs repeat.
 SIGNOFF_JOBS ?= 12
 signoff: final views views_check stage_table picture power_sources spares check checks port_spread clock_taps \
-  crossing_margins cell_classes equiv eco_views eco_checks eco_equiv eco_picture gds_compare
+  crossing_margins control_clear cell_classes equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst $(BUILD)/doc/specification.html

@@ -35,10 +35,6 @@ step() {
 step function signoff run signoff/radome_ical.toml --only lock,design,bench,mutants,coverage \
   --out "$build/signoff/function"
 
-# Release 2.2's patched copy of the sources, with its bench
-step eco_bench bash -c "make eco_src && signoff run signoff/radome_ical_eco.toml --only design,bench \
-  --out '$build/signoff/eco_bench'"
-
 # The bench's runs in the simulator, the reset runs from random starts, and the statistics cap
 # on its unit bench
 step bench_sim make bench_sim
@@ -103,6 +99,9 @@ step clock_taps make clock_taps THREADS="$threads"
 # Register means of the two clocks within the crossing bound
 step crossing_margins make crossing_margins THREADS="$threads"
 
+# Clear of CTRL and the steps on timed paths at each corner
+step control_clear make control_clear THREADS="$threads"
+
 # Stages of the correction pipeline on every lane after the repair
 step routed_stage_table make stage_table THREADS="$threads"
 
@@ -112,13 +111,6 @@ step views make views views_check THREADS="$threads"
 # Repaired netlist against the synthesized one, and that against the RTL
 step equivalence_route make equiv_route THREADS="$threads"
 step equivalence make equiv_synth THREADS="$threads"
-
-# Release 2.2's metal-only ECO on the repaired database, with its router check and equivalence
-# The ECO's frozen check and GDS compare need the final GDS of both layouts and run in make signoff.
-eco="$build/eco/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"
-step eco_layout make eco_layout THREADS="$threads"
-step eco_database make eco_check LAYOUT_BUILD="$build/eco/flow" -o "$eco" THREADS="$threads"
-step eco_equivalence make eco_equiv THREADS="$threads"
 
 echo
 [ ${#names[@]} -gt 0 ] && echo "failed: ${names[*]}"
