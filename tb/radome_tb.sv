@@ -13,8 +13,8 @@ module radome_tb;
   // times slower in Verilator
   localparam real PERIOD_NS = 6.25;
 
-  // Revision in ID, 0x03 from release 2.2
-  localparam logic [7:0] REVISION = 8'h03;
+  // Revision in ID, 0x04 since CTRL and the steps clear at an s_axi_aclk edge
+  localparam logic [7:0] REVISION = 8'h04;
 
   // Register map
   localparam logic [15:0] ID = 16'h0000;
