@@ -64,8 +64,10 @@ endef
 .PHONY: bench_sim bench_random bench_start bench_netlist bench_routed
 
 # Every run on the RTL in four states
+# BENCH_OPTIONS adds simulator options, for example -DBENCH_TAPS=3 for a design of three taps.
+BENCH_OPTIONS ?=
 bench_sim:
-	$(call bench_runs,bench_sim,$(abspath $(BENCH_RTL)),)
+	$(call bench_runs,bench_sim,$(abspath $(BENCH_RTL)),$(BENCH_OPTIONS))
 
 # Every run on the RTL from random two-state starts of the design
 # --two-state-module puts every register of radome_ical in two states and starts it at random.
