@@ -5,9 +5,16 @@
 module radome_tb;
   import radome_tb_pkg::*;
 
-  localparam int TAPS = 7;
   localparam int LATENCY = 5;
   localparam int WATCHDOG_CYCLES = 400000;
+
+  // Taps of the design, 7 unless the build defines BENCH_TAPS
+  // A netlist has no TAPS parameter, so only a build with BENCH_TAPS names it on the instance.
+`ifdef BENCH_TAPS
+  localparam int TAPS = `BENCH_TAPS;
+`else
+  localparam int TAPS = 7;
+`endif
 
   // The clk period is a constant, because a delay read from a variable made every run about 1.7
   // times slower in Verilator
@@ -161,7 +168,11 @@ module radome_tb;
   int seed;
   int die;
 
+`ifdef BENCH_TAPS
+  radome_ical #(.TAPS(TAPS)) dut (
+`else
   radome_ical dut (
+`endif
     .clk           (clk),
     .s_axi_aclk    (s_axi_aclk),
     .rst_n         (rst_n),
