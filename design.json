@@ -77,7 +77,8 @@
       "+test=die_reset",
       "+test=solver",
       "+test=snapshot",
-      "+test=workload"
+      "+test=workload",
+      "+test=coef_source"
     ]
   },
   "spec": "doc/specification.rst",

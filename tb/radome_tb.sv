@@ -3741,6 +3741,250 @@ module radome_tb;
     report_progress("every die swapped to the resent set");
   endtask
 
+  // COEF_SOURCE against a COEF frame of lane 1 in delivery
+  // Each trial gives the lane its own taps from the register file and its own frame, so that
+  // a stale lane shows. Offsets count clk cycles from the cycle that ends with the CRC word.
+  localparam int COEF_LANE = 1;
+  localparam int FIRST_OFFSET = -8;
+  localparam int LAST_OFFSET = 22;
+
+  // Cycles of an epoch in which a trial's frame can start with no other frame for die 1
+  localparam int QUIET_FROM = 400;
+  localparam int QUIET_TO = 3500;
+
+  int coef_trial;
+
+  initial coef_trial = 0;
+
+  function automatic string offset_name(int offset);
+    return $sformatf("c %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  function automatic int old_tap(int trial, int index);
+    return (index == 15) ? 5 * trial + 3 : 37 * trial + 11 * index + 1;
+  endfunction
+
+  function automatic int new_tap(int trial, int index);
+    return (index == 15) ? -(5 * trial + 900) : -(37 * trial + 11 * index + 2000);
+  endfunction
+
+  // Give lane 1 known taps through the register file, then set CTRL
+  task automatic prepare_lane(input logic [31:0] ctrl_before, output logic [31:0] sets_before);
+    coef_trial++;
+    reg_write(CTRL, COEF_SOURCE);
+    for (int index = 0; index < TAPS; index++)
+      write_shadow(COEF_LANE, index, old_tap(coef_trial, index));
+    write_shadow(COEF_LANE, 15, old_tap(coef_trial, 15));
+    if (ctrl_before != COEF_SOURCE)
+      reg_write(CTRL, ctrl_before);
+    reg_read(SETS, sets_before);
+  endtask
+
+  // Wait for a stretch of the epoch with no other frame for the design
+  task automatic wait_quiet_link();
+    if (u_ring.since_pulse < QUIET_FROM || u_ring.since_pulse > QUIET_TO)
+      after_pulse(QUIET_FROM);
+    if (!u_ring.u_port.idle())
+      fail("the link to the design is still busy in the quiet part of the epoch");
+  endtask
+
+  // Send the trial's frame so that its CRC word moves at the end of cycle crc_cycle
+  // The emulated neighbour takes a queued frame at the next edge and sends a word a cycle.
+  task automatic send_coef_at(input int crc_cycle);
+    int taps [9];
+    int last_word;
+    for (int tap = 0; tap < 9; tap++)
+      taps[tap] = (tap < TAPS) ? new_tap(coef_trial, tap) : 0;
+    if (cycle > crc_cycle - 8)
+      fail($sformatf("a COEF frame cannot end at cycle %0d any more", crc_cycle));
+    wait_cycle(crc_cycle - 8);
+    @(negedge clk);
+    u_ring.master_send(die, COEF_LANE, 8'(33 + coef_trial), taps, new_tap(coef_trial, 15));
+    last_word = frame_length(TYPE_COEF) - 1;
+    wait_cycle(crc_cycle + 1);
+    @(negedge clk);
+    if (u_ring.u_port.sent_word != last_word)
+      fail($sformatf("word %0d of the COEF frame moved at the end of cycle %0d, not word %0d",
+                     u_ring.u_port.sent_word, crc_cycle, last_word));
+  endtask
+
+  // Read lane 1 and SETS, and return whether the frame was loaded and recorded
+  task automatic judge_lane(input logic [31:0] sets_before, input bit link_source, output bit loaded,
+                            input string what);
+    logic [31:0] data;
+    logic [31:0] sets;
+    logic [7:0] set;
+    logic [7:0] want_mask;
+    bit old_lane;
+    bit new_lane;
+    int taps [9];
+    int index;
+
+    old_lane = 1;
+    new_lane = 1;
+    for (int item = 0; item <= TAPS; item++) begin
+      index = (item == TAPS) ? 15 : item;
+      reg_read(coef_address(COEF_LANE, 1, index), data);
+      old_lane &= int'(data) == old_tap(coef_trial, index);
+      new_lane &= int'(data) == new_tap(coef_trial, index);
+    end
+    reg_read(SETS, sets);
+    set = 8'(33 + coef_trial);
+
+    // loaded and recorded, or neither
+    if (!old_lane && !new_lane)
+      fail($sformatf("lane %0d holds neither its written taps nor those of set %0d %s", COEF_LANE, set, what));
+    if (new_lane && sets[15:8] != set)
+      fail($sformatf("lane %0d holds set %0d but SETS reads 0x%08h %s", COEF_LANE, set, sets, what));
+    if (old_lane && sets[15:8] != sets_before[15:8])
+      fail($sformatf("SETS reads 0x%08h but lane %0d kept its written taps %s, SETS was 0x%08h", sets, COEF_LANE,
+                     what, sets_before));
+    want_mask = (new_lane && link_source) ? 8'(1) << COEF_LANE : 8'd0;
+    if (sets[23:16] != want_mask || sets[7:0] != sets_before[7:0])
+      fail($sformatf("SETS reads 0x%08h %s, held mask 0x%02h and running set %0d expected", sets, what, want_mask,
+                     sets_before[7:0]));
+    loaded = new_lane;
+
+    // keep the checker's shadow set
+    if (loaded) begin
+      for (int tap = 0; tap < 9; tap++)
+        taps[tap] = (tap < TAPS) ? new_tap(coef_trial, tap) : 0;
+      u_check.load_shadow(COEF_LANE, taps, new_tap(coef_trial, 15));
+    end
+  endtask
+
+  // Write CTRL at each offset across the frame, from one source to the other
+  // The write's handshakes end cycle c + offset and its s_axi_bvalid rises two clk cycles later.
+  task automatic coef_write_sweep(input bit to_link, output int switch_offset);
+    logic [31:0] ctrl_before;
+    logic [31:0] ctrl_after;
+    logic [31:0] sets_before;
+    bit loaded;
+    bit old_applied [FIRST_OFFSET:LAST_OFFSET];
+    int crc_cycle;
+    string what;
+
+    ctrl_before = to_link ? COEF_SOURCE : 0;
+    ctrl_after = to_link ? 0 : COEF_SOURCE;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      prepare_lane(ctrl_before, sets_before);
+      wait_quiet_link();
+
+      // plan the frame so that the write can start on an s_axi_aclk edge
+      crc_cycle = cycle + 30;
+      if ((crc_cycle + offset) % 2 != 0)
+        crc_cycle++;
+      fork
+        send_coef_at(crc_cycle);
+        begin
+          wait_start(crc_cycle + offset + 1);
+          reg_write_timed(CTRL, ctrl_after, FAST_CYCLES);
+          check_start(crc_cycle + offset + 1);
+        end
+      join
+      wait_cycle(crc_cycle + 24);
+
+      what = $sformatf("after COEF_SOURCE %0d -> %0d written at %s", to_link, !to_link, offset_name(offset));
+      judge_lane(sets_before, to_link, loaded, what);
+      old_applied[offset] = (loaded == !to_link);
+      $display("%s: COEF_SOURCE %0d -> %0d written at %s, frame of set %0d %s", test, to_link, !to_link,
+               offset_name(offset), 33 + coef_trial, loaded ? "loaded and recorded" : "neither loaded nor recorded");
+    end
+
+    // the new source early, the old one late, one change between
+    if (old_applied[FIRST_OFFSET] || !old_applied[LAST_OFFSET])
+      fail($sformatf("COEF_SOURCE %0d -> %0d: the frame follows the %s source at %s and the %s one at %s",
+                     to_link, !to_link, old_applied[FIRST_OFFSET] ? "old" : "new", offset_name(FIRST_OFFSET),
+                     old_applied[LAST_OFFSET] ? "old" : "new", offset_name(LAST_OFFSET)));
+    switch_offset = LAST_OFFSET;
+    while (switch_offset > FIRST_OFFSET && old_applied[switch_offset - 1])
+      switch_offset--;
+    for (int offset = FIRST_OFFSET; offset < switch_offset; offset++)
+      if (old_applied[offset])
+        fail($sformatf("COEF_SOURCE %0d -> %0d: the frame follows the old source at %s and from %s, the new one between",
+                       to_link, !to_link, offset_name(offset), offset_name(switch_offset)));
+    report_progress($sformatf("COEF_SOURCE %0d -> %0d swept, the old source kept from a write at %s", to_link,
+                              !to_link, offset_name(switch_offset)));
+  endtask
+
+  // Fall of s_axi_aresetn alone with COEF_SOURCE at 1, at each distance before the cycle that
+  // judges the frame, in both phases of s_axi_aclk
+  // CTRL must clear at the third rising edge of s_axi_aclk after the fall, the fifth rising edge
+  // of clk when the first edge after the fall is one of s_axi_aclk, the sixth otherwise. The
+  // frame then follows the link when that edge starts the judging cycle or an earlier one.
+  task automatic coef_reset_sweep(input int judge_after_crc);
+    logic [31:0] sets_before;
+    logic [31:0] data;
+    bit loaded;
+    int fall;
+    int clear;
+    int crc_cycle;
+    string what;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      clear = 5 + phase;
+      for (int distance = 3; distance <= 8; distance++) begin
+        prepare_lane(COEF_SOURCE, sets_before);
+        wait_quiet_link();
+
+        // the first edge after the fall is one of s_axi_aclk when the fall follows an even cycle
+        fall = cycle + 30;
+        if (fall % 2 != phase)
+          fall++;
+        crc_cycle = fall + distance - judge_after_crc;
+        fork
+          send_coef_at(crc_cycle);
+          begin
+            if (cycle > fall)
+              fail($sformatf("s_axi_aresetn cannot fall after cycle %0d any more", fall));
+            wait_cycle(fall);
+            reset_bus(BUS_RESET_CYCLES);
+          end
+        join
+        first_access_after_bus_reset(CTRL, data);
+        if (data != 0)
+          fail($sformatf("CTRL reads 0x%08h after s_axi_aresetn alone", data));
+
+        what = $sformatf("after s_axi_aresetn fell after edge %0d, the frame judged in cycle %0d", fall,
+                         fall + distance);
+        judge_lane(sets_before, 1, loaded, what);
+        $display("%s: s_axi_aresetn after edge %0d, %s s_axi_aclk edge next, frame judged in cycle %0d %s", test,
+                 fall, phase ? "no" : "an", fall + distance, loaded ? "loaded" : "not loaded");
+        if (loaded != (distance >= clear))
+          fail($sformatf("the frame judged in cycle %0d was %s after s_axi_aresetn fell after edge %0d, CTRL must clear at edge %0d",
+                         fall + distance, loaded ? "loaded" : "not loaded", fall, fall + clear));
+      end
+    end
+    report_progress("s_axi_aresetn swept across a frame, CTRL cleared at the third s_axi_aclk edge");
+  endtask
+
+  // Die 1, loaded, takes COEF frames across writes of CTRL and across falls of s_axi_aresetn
+  task automatic run_coef_source();
+    logic [31:0] data;
+    int switch_to_register;
+    int switch_to_link;
+
+    // the design's taps are the bench's, whatever the revision
+    reg_expect(ID, TAPS, 32'h0000_00FF);
+
+    pulses_on = 1;
+    after_pulse(100);
+    after_pulse(100);
+    reg_read(STATUS, data);
+    if (!data[16])
+      fail($sformatf("STATUS reads 0x%08h, die %0d not loaded", data, die));
+    report_progress("die loaded");
+
+    coef_write_sweep(0, switch_to_register);
+    coef_write_sweep(1, switch_to_link);
+    if (switch_to_register != switch_to_link)
+      fail($sformatf("the old source holds from a write at %s toward the register file and at %s toward the link",
+                     offset_name(switch_to_register), offset_name(switch_to_link)));
+
+    // judge the reset against the last cycle that an earlier write reaches
+    coef_reset_sweep(switch_to_link + 2);
+  endtask
+
   // Frames that the design must forward, and those it may lose around a fault
   function automatic bit still_expected(input frame_t frame);
     foreach (u_ring.expected_forward[index])
@@ -4018,7 +4262,7 @@ module radome_tb;
     case (name)
       "slave": return 3;
       "link_reset": return 2;
-      "correction", "swap", "die_reset": return 1;
+      "correction", "swap", "die_reset", "coef_source": return 1;
       default: return 0;
     endcase
   endfunction
@@ -4094,6 +4338,7 @@ module radome_tb;
       "signs": run_signs();
       "reset_alone": run_reset_alone();
       "reset_length": run_reset_length();
+      "coef_source": run_coef_source();
       default: fail($sformatf("no run named %s", test));
     endcase
     report_progress("done");
