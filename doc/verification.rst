@@ -5,8 +5,11 @@ Verification
 The self-checking testbench ``radome_tb`` drives ``radome_ical`` at its ports and reads it
 only through its ports and its register bus. It was written from the specification and the
 interface document, not from the RTL. The design stands once in it, as ``dut``, with the
-default ``TAPS`` of 7. Every run is selected by plusargs and ends with ``BENCH PASS`` as
-its last line, or stops at the first ``BENCH FAIL`` with the cycle and the reason.
+default ``TAPS`` of 7. A build that defines the macro ``BENCH_TAPS`` gives the bench and the
+design that many taps instead (``make bench_sim BENCH_OPTIONS=-DBENCH_TAPS=3``). A netlist has
+its tap count built in, so netlist builds leave the macro undefined. Every run is selected by
+plusargs and ends with ``BENCH PASS`` as its last line, or stops at the first ``BENCH FAIL``
+with the cycle and the reason.
 
 Structure
 =========
@@ -95,13 +98,14 @@ Runs
 ====
 
 Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2,
-``test=correction``, ``test=swap`` and ``test=die_reset`` as die 1, and every other run as the
-master, die 0. ``+die=N`` overrides the choice and ``+seed=N`` changes the random samples and
-statistics. Random samples are uniform over the full 12-bit range, and every bit of a sample and
-every radix-4 digit of the filter's multipliers therefore occurs in every lane. On a slave die
-the emulated master commits a set two or three epochs ahead of the first EPOCH frame that
-carries the commit, which a die must take like any other commit. The findings are those of the
-design review and the protocol model cases (L1 to L7) of the link section.
+``test=correction``, ``test=swap``, ``test=die_reset`` and ``test=coef_source`` as die 1, and
+every other run as the master, die 0. ``+die=N`` overrides the choice and ``+seed=N`` changes
+the random samples and statistics. Random samples are uniform over the full 12-bit range, and
+every bit of a sample and every radix-4 digit of the filter's multipliers therefore occurs in
+every lane. On a slave die the emulated master commits a set two or three epochs ahead of the
+first EPOCH frame that carries the commit, which a die must take like any other commit. The
+findings are those of the design review and the protocol model cases (L1 to L7) of the link
+section.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +241,22 @@ design review and the protocol model cases (L1 to L7) of the link section.
        busy, after the first results, which cover the frames from the reset to the first
        pulse, lane 8 included. It prints ``FIGURE throughput_msps`` (valid corrected samples
        per microsecond from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
+     -
+   * - ``test=coef_source``
+     - Die 1, loaded, takes one COEF frame for lane 1 in each trial, with a set id and taps of
+       its own, after the register file has written other known taps into that lane. Offsets
+       count ``clk`` cycles from the cycle ``c`` that ends with the frame's CRC word on
+       ``lnk_rx``. A write of ``CTRL`` whose handshakes end cycle ``c - 8``, ``c - 7`` and so
+       on to ``c + 22`` changes ``COEF_SOURCE`` from 0 to 1, and a second sweep from 1 to 0.
+       After each response, lane 1 of the shadow set and ``SETS`` are read. The lane must hold
+       the frame with its set pending, or its written taps with the pending set unchanged, and
+       the held mask must show lane 1 only where the frame was taken under the link. The
+       earliest write must give the new source, the latest the old one, and the outcome must
+       change once, at the same offset in both directions. Then ``s_axi_aresetn`` falls alone
+       with ``COEF_SOURCE`` at 1, 3 to 8 cycles before the cycle that judges the frame (two
+       cycles after that offset), in both phases of ``s_axi_aclk`` (12 trials). The frame must
+       be loaded exactly when ``CTRL`` clears at or before the start of that cycle, at the
+       third rising edge of ``s_axi_aclk`` after the fall.
      -
 
 Statistics cap
@@ -947,6 +967,141 @@ also run on the reduced term with a scratch bench whose trials start between ste
      - part 21, ``register 0x0800 reads 0x00000100 with bit 8 1, active tap 0 of lane 0
        under the identity filter gives 0x00000000 under mask 0xffffffff``
 
+Coefficient source and the clear of CTRL
+========================================
+
+The RTL after release 2.2 judges a COEF frame against ``COEF_SOURCE`` once, in the cycle
+that delivers its last word, and loads the lane in the next cycle without a second look. After
+a fall of ``s_axi_aresetn`` alone, ``CTRL`` and the steps now clear at an edge of
+``s_axi_aclk``, and ``ID`` reads revision ``0x04``. The bench expects ``0x52490407`` and has
+the new run ``test=coef_source`` (see Runs). No other expectation changed.
+
+``config_rst_n`` comes from two ``clk`` registers that follow the bus reset's view in the
+``clk`` domain. The view rises at the second rising edge of ``clk`` after the fall, so
+``config_rst_n`` falls at the fourth, and ``CTRL`` and the steps clear at the next rising
+edge of ``s_axi_aclk`` after that one. Both phases give the third rising edge of
+``s_axi_aclk`` after the fall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - First rising edge of ``clk`` after the fall
+     - ``s_axi_aclk`` rises at ``clk`` edges
+     - ``CTRL`` clears at ``clk`` edge
+   * - also a rising edge of ``s_axi_aclk``
+     - 1, 3, 5
+     - 5
+   * - not a rising edge of ``s_axi_aclk``
+     - 2, 4, 6
+     - 6
+
+The ``clk`` domain reads the cleared ``COEF_SOURCE`` from the cycle that this edge starts. A
+scratch copy of the bench that printed the register file's signals at every edge gave the same
+edges (run A3). ``test=coef_source`` holds the RTL to them through COEF frames. Note that this
+edge comes from the RTL. The interface document, section Resets and the register bus, still
+gives the second rising edge of ``clk``.
+
+In ``test=coef_source`` the last payload word of a frame whose CRC word ends cycle ``c`` is
+delivered in cycle ``c + 10``. A write of ``CTRL`` whose handshakes end cycle ``c + 7`` or
+earlier gives the frame the new source, and one from ``c + 8`` on the old source, in both
+directions. A write at ``c + 8`` raises ``s_axi_bvalid`` at the end of cycle ``c + 10``, so
+``COEF_SOURCE`` changes in the cycle of ``coef_load``, and the frame is loaded and recorded
+under the old source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Run
+     - RTL and bench
+     - Result
+     - Time (wall)
+   * - A1
+     - this RTL, bench expecting revision ``0x03``
+     - ``correction``, ``slave`` and ``reset_length`` fail on ``ID reads 0x52490407``, the
+       other nine pass
+     - 124 s for the twelve runs
+   * - A2
+     - this RTL, bench expecting ``0x04``
+     - all twelve pass
+     - 148 s
+   * - A3
+     - this RTL, scratch bench with the probe
+     - ``CTRL`` clears at ``clk`` edge 5 or 6, as in the table above
+     - not recorded
+   * - A4
+     - this RTL
+     - ``test=coef_source`` passes, 31,161 cycles
+     - 3 s
+   * - A5
+     - this RTL, ``BENCH_TAPS`` at 3
+     - ``test=coef_source`` passes, 23,581 cycles, ``ID`` reads 3 taps
+     - 2 s
+   * - A6
+     - release 2.2
+     - ``test=coef_source`` fails at ``c + 8`` from 0 to 1
+     - not recorded
+   * - A7
+     - the single judgement without the clocked clear
+     - both write sweeps pass, the first fall fails
+     - not recorded
+   * - A8
+     - scratch copies with one register of ``config_rst_n`` less and one more
+     - ``test=coef_source`` fails in the phase that the change moves
+     - not recorded
+   * - A9
+     - this RTL
+     - all thirteen runs of ``make bench_sim`` pass
+     - 136 s
+   * - A10
+     - this RTL
+     - ``make bench_random`` passes, both runs from starts 1, 2 and 3
+     - 611 s
+   * - A11
+     - this RTL
+     - ``test=coef_source`` passes from starts 1, 2 and 3 (``BENCH_RANDOM_RUNS``)
+     - 170 s
+
+On release 2.2's RTL (run A6) the sweep from 0 to 1 stops at the first offset whose change
+reaches the load cycle:
+
+.. code-block:: none
+
+   BENCH FAIL coef_source: SETS reads 0x00003200 but lane 1 kept its written taps after
+   COEF_SOURCE 0 -> 1 written at c + 8, SETS was 0x00000000 (cycle 13633)
+
+On the RTL with the single judgement and the clear of release 2.2 (run A7), ``CTRL`` clears
+just after the second rising edge of ``clk``, and the first fall fails:
+
+.. code-block:: none
+
+   BENCH FAIL coef_source: the frame judged in cycle 27491 was loaded after s_axi_aresetn fell
+   after edge 27488, CTRL must clear at edge 27493 (cycle 27599)
+
+With one register less, the clear comes one ``s_axi_aclk`` edge early where the first rising
+edge of ``clk`` after the fall is not one of ``s_axi_aclk``. With one more, it comes one edge
+late in the other phase (run A8):
+
+.. code-block:: none
+
+   BENCH FAIL coef_source: the frame judged in cycle 30091 was loaded after s_axi_aresetn fell
+   after edge 30087, CTRL must clear at edge 30093 (cycle 30197)
+   BENCH FAIL coef_source: the frame judged in cycle 27969 was not loaded after s_axi_aresetn
+   fell after edge 27964, CTRL must clear at edge 27969 (cycle 28075)
+
+These were not checked:
+
+- Sign-off's bench check, which runs the bench in Verilator, and its limits of twelve runs and
+  40 s (see Saturation interrupt of release 2.2 and Bench time). ``test=coef_source`` is the
+  thirteenth run.
+- ``test=coef_source`` on the synthesized and routed netlists.
+- The offset at which the outcome changes. The run takes ``c + 8`` from the design and requires
+  only one change, the same in both directions.
+- The clear of the steps in the ``clk`` domain, which no run reads at a given edge. Run A3
+  showed them clearing at the same edge as ``CTRL``.
+
+
 Resets
 ======
 
@@ -972,7 +1127,10 @@ event stretchers, and the views of each reset from the other clock.
      - ``test=reset_alone``: a statistics row written before the last STATS frame reads
        that frame's word, a write whose data did not come is not done, ``CTRL``, the steps,
        ``SAT_STATUS``, ``IRQ_STATUS`` and ``irq`` are cleared, and the shadow write before
-       the reset is kept.
+       the reset is kept. ``test=coef_source``: ``COEF_SOURCE`` reaches the ``clk`` domain
+       cleared from the third rising edge of ``s_axi_aclk`` after the fall, in both phases,
+       and not one ``clk`` edge earlier or later (see Coefficient source and the clear of
+       CTRL).
    * - in mid-traffic
      - ``test=reset_alone`` with samples and the ring running, ``test=link_reset`` in each
        word of a frame, received and sent, ``test=reset_length`` after random traffic with
@@ -1068,8 +1226,9 @@ CI runs all four, the netlist targets on the netlists that it builds.
      - Runs
      - Time
    * - ``make bench_sim``
-     - the twelve runs on the RTL in four states
-     - about 90 s
+     - every run of ``design.json`` on the RTL in four states, or those of ``BENCH_RUNS``,
+       with the simulator options of ``BENCH_OPTIONS``
+     - about 90 to 140 s
    * - ``make bench_random``
      - ``test=reset_alone`` and ``test=reset_length`` on the RTL from random two-state
        starts 1, 2 and 3 of ``radome_ical`` (``BENCH_STARTS``, ``BENCH_RANDOM_RUNS``)
