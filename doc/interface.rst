@@ -779,9 +779,9 @@ Register read and write
 
 Register writes and coefficient frames on a shadow set
     They do not meet, because ``CTRL.COEF_SOURCE`` lets only one of them load the shadow
-    sets. A change of ``COEF_SOURCE`` applies from the ``clk`` cycle after the write to
-    ``CTRL``. Because a coefficient frame is loaded as a whole lane in one cycle, it is loaded
-    entirely under the old source or entirely under the new one.
+    sets. A change of ``COEF_SOURCE`` applies from the ``clk`` cycle given in `Register bus`_.
+    A coefficient frame is judged against it once, in the cycle in which its last word is
+    delivered, and is then both loaded into its lane and recorded in ``SETS``, or neither.
 
 Coefficient frames across a swap
     A coefficient frame loads one whole lane of the shadow set in one ``clk`` cycle. The
@@ -858,8 +858,8 @@ rising edge of ``s_axi_aclk`` after the ``clk`` domain leaves reset (three risin
     address and data were both taken before ``s_axi_aresetn`` fell may still be done in the
     ``clk`` domain, and no other write is done. A read taken before the fall may still reach
     the snapshot or the solver, which changes nothing. ``IRQ_STATUS``, ``SAT_STATUS`` and
-    ``irq`` clear at once. ``CTRL`` and the steps clear just after the second rising edge of
-    ``clk`` after the fall. The solver then stops, the link becomes the coefficient source and
+    ``irq`` clear at once. ``CTRL`` and the steps clear at the third rising edge of
+    ``s_axi_aclk`` after the fall. The solver then stops, the link becomes the coefficient source and
     ``SNAP_HOLD`` is released. The ``clk`` domain keeps running.
 
 Both resets

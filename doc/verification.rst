@@ -970,10 +970,10 @@ also run on the reduced term with a scratch bench whose trials start between ste
 Coefficient source and the clear of CTRL
 ========================================
 
-The RTL after release 2.2 judges a COEF frame against ``COEF_SOURCE`` once, in the cycle
-that delivers its last word, and loads the lane in the next cycle without a second look. After
-a fall of ``s_axi_aresetn`` alone, ``CTRL`` and the steps now clear at an edge of
-``s_axi_aclk``, and ``ID`` reads revision ``0x04``. The bench expects ``0x52490407`` and has
+The RTL judges a COEF frame against ``COEF_SOURCE`` once, in the cycle that delivers its last
+word, and loads the lane in the next cycle without a second look. After a fall of
+``s_axi_aresetn`` alone, ``CTRL`` and the steps clear at an edge of ``s_axi_aclk``, and ``ID``
+reads revision ``0x04``. The bench expects ``0x52490407`` and has
 the new run ``test=coef_source`` (see Runs). No other expectation changed.
 
 ``config_rst_n`` comes from two ``clk`` registers that follow the bus reset's view in the
@@ -998,9 +998,8 @@ edge of ``s_axi_aclk`` after that one. Both phases give the third rising edge of
 
 The ``clk`` domain reads the cleared ``COEF_SOURCE`` from the cycle that this edge starts. A
 scratch copy of the bench that printed the register file's signals at every edge gave the same
-edges (run A3). ``test=coef_source`` holds the RTL to them through COEF frames. Note that this
-edge comes from the RTL. The interface document, section Resets and the register bus, still
-gives the second rising edge of ``clk``.
+edges (run A3). ``test=coef_source`` holds the RTL to them through COEF frames, as the
+interface document gives them in its section Resets and the register bus.
 
 In ``test=coef_source`` the last payload word of a frame whose CRC word ends cycle ``c`` is
 delivered in cycle ``c + 10``. A write of ``CTRL`` whose handshakes end cycle ``c + 7`` or

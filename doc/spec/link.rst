@@ -338,7 +338,8 @@ an epoch is therefore at ``t = -1``, before the swap. Because no word is deliver
 (``t = 1`` and ``t = 2``).
 
 While ``coef_source`` (``CTRL.COEF_SOURCE``) is high the register file owns the shadow
-sets. COEF frames are then neither loaded nor recorded, ``held_mask`` is held at zero, and the
+sets. COEF frames are then neither loaded nor recorded, a frame being judged in the cycle in
+which its last word is delivered, ``held_mask`` is held at zero, and the
 die takes a committed swap with whatever the register file has written. This is a bench and
 bring-up mode, and a ring in which any die is in it does not commit a set.
 

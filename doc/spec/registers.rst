@@ -85,7 +85,10 @@ domain asynchronously, because that domain samples the crossing registers every 
 would see them change at any time. The register file therefore follows three rules.
 
 1. Every register that one domain writes and the other reads is cleared only by a reset that
-   both domains see change on a clock edge, ``cross_rst_n`` or ``config_rst_n``.
+   both domains see change on a clock edge, ``cross_rst_n`` or ``config_rst_n``. ``CTRL`` and
+   the steps, which the ``clk`` domain reads every cycle, take ``config_rst_n`` as a synchronous
+   clear at ``s_axi_aclk`` and have no clear pin, so that the cleared value leaves them at a
+   clock edge on a timed path.
 2. Each domain watches the reset of the other through a ``reset_sync`` whose input is the
    inverted reset. The watched assertion is therefore the synchronized edge and arrives two
    edges late, while the release clears the watch at once, right after the edge at which the
@@ -106,8 +109,9 @@ would see them change at any time. The register file therefore follows three rul
      - at once by ``s_axi_aresetn``
      - AXI channel registers, the engine, ``IRQ_STATUS``, ``SAT_STATUS``, ``irq``
    * - ``config_rst_n``
-     - right after ``axi_down`` rises, released two ``clk`` edges after it falls
-     - ``CTRL`` and the steps, which the ``clk`` domain reads every cycle
+     - two ``clk`` edges after ``axi_down`` rises, released two ``clk`` edges after it falls,
+       from two registers that follow ``axi_down`` and have no clear pin
+     - ``CTRL`` and the steps, at the next rising edge of ``s_axi_aclk``
    * - ``cross_rst_n``
      - right after ``clk_down`` or ``axi_down`` rises, released two ``clk`` edges after both
        have fallen
@@ -151,11 +155,14 @@ would see them change at any time. The register file therefore follows three rul
      - ``rst_axi_n`` asserts, the AXI channels and the engine are reset and every ready and
        valid output is low, while the crossing and control registers keep their values
    * - second ``clk`` edge
-     - ``axi_down`` rises, then ``cross_rst_n`` and ``config_rst_n`` assert and clear the
-       crossing, ``CTRL`` and the steps
+     - ``axi_down`` rises, then ``cross_rst_n`` asserts and clears the crossing
    * - third ``clk`` edge
      - ``axil_access`` sees ``axi_down``, takes no new request, and lets an access in
        progress finish at its target without a reply
+   * - fourth ``clk`` edge
+     - ``config_rst_n`` asserts
+   * - next ``s_axi_aclk`` edge
+     - ``CTRL`` and the steps clear
    * - second ``s_axi_aclk`` edge after the rise
      - ``rst_axi_n`` releases and ``axi_down`` falls
    * - two ``clk`` edges later
@@ -184,10 +191,11 @@ then releases from a reset register of its own. ``clk_down`` is therefore still 
 the engine samples it. In simulation a pulse of 19 ns left an access waiting until the next
 ``s_axi_aresetn``.
 
-``s_axi_aresetn`` must be low for at least 4 ``s_axi_aclk`` cycles (50 ns), twice what the
-steps below need, so that the minimum matches the chip's reset generator. ``axi_down``
-rises within three ``clk`` cycles (18.75 ns) of the fall and ``axil_access`` sees it one
-cycle later, within 25 ns. ``rst_axi_n`` releases at the second ``s_axi_aclk`` edge after
+``s_axi_aresetn`` must be low for at least 4 ``s_axi_aclk`` cycles (50 ns), so that the
+minimum matches the chip's reset generator. ``axi_down`` rises within three ``clk`` cycles
+(18.75 ns) of the fall and ``axil_access`` sees it one cycle later, within 25 ns.
+``config_rst_n`` asserts two ``clk`` cycles after ``axi_down``, and ``CTRL`` and the steps
+clear at the next ``s_axi_aclk`` edge, within seven ``clk`` cycles (43.75 ns) of the fall. ``rst_axi_n`` releases at the second ``s_axi_aclk`` edge after
 the rise, at least 12.5 ns after it, and ``axi_down`` is still high at that point.
 
 Both clocks must run during each reset, because the watches and the crossing reset are
@@ -198,9 +206,9 @@ Test mode
 
 With ``test_mode`` high every ``reset_sync`` passes its input straight through and holds
 its two stages out of reset, so that scan shift passes through them. The watches then
-follow the reset pins, ``cross_rst_n`` is ``rst_n`` AND ``s_axi_aresetn``, and
-``config_rst_n`` is ``s_axi_aresetn``. The first stage of every ``reset_sync`` is
-``stage1_q`` and the second ``stage2_q``.
+follow the reset pins and ``cross_rst_n`` is ``rst_n`` AND ``s_axi_aresetn``.
+``config_rst_n`` stays the output of its two registers, which scan reaches like any other. The
+first stage of every ``reset_sync`` is ``stage1_q`` and the second ``stage2_q``.
 
 Snapshot
 ========
