@@ -160,3 +160,9 @@ export ECO_MAX_SLEW = 0.75
 export ECO_WIRE_SHARE = 0.012
 # Percent of cell area that the repair may spend for one percent of the period
 export ECO_AREA_PER_PERIOD = 20
+
+# Sizing ECO on the kit's parasitics of the repaired database (flow/slack_eco.tcl)
+# It sizes up cells of the worst path at the slow corner until setup reaches SLACK_ECO_SETUP, and
+# takes no step that leaves hold at the fast corner under SLACK_ECO_HOLD.
+export SLACK_ECO_SETUP = 0.15
+export SLACK_ECO_HOLD = 0.135
