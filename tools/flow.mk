@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stamp is rewritten only when the digest of its inputs changes, so a stage is redone when the
 # content of its inputs changes and not when their dates do, as in a fresh checkout.
 STAMPS = $(BUILD)/stamps
-LAYOUT_REPORTS = flow/report_%.tcl flow/check_route.tcl flow/write_%.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl
+LAYOUT_REPORTS = flow/report_%.tcl flow/check_route.tcl flow/write_%.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl \
+  flow/slack_eco.tcl
 LAYOUT_INPUTS = flow/config.mk $(filter-out $(LAYOUT_REPORTS),$(wildcard flow/*.tcl)) constraints/func.sdc
 
 define stamp_recipe
@@ -48,7 +49,8 @@ $(STAMPS)/layout.sha256: FORCE
 	$(call stamp_recipe,$(LAYOUT_INPUTS),)
 
 $(STAMPS)/eco.sha256: FORCE
-	$(call stamp_recipe,tools/routed_repair.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl,)
+	$(call stamp_recipe,tools/routed_repair.tcl flow/clock_pad_routed.tcl flow/kit_vias.tcl flow/repair_hold_margins.tcl \
+	  flow/slack_eco.tcl scripts/stage_parasitics.sh scripts/extract_views.tcl scripts/corner_spef.py,)
 
 FORCE:
 
@@ -132,8 +134,12 @@ eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory route
 
+# The routed repair writes 5_4_repair.odb, and the sizing ECO on its kit parasitics 5_4_eco.odb.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(call kit_parasitics,5_4_repair,repair)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slack_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  SLOW_SPEF=$(LAYOUT_BUILD)/timing/repair_slow.spef FAST_SPEF=$(LAYOUT_BUILD)/timing/repair_fast.spef
 	STAGE_DB=$@ $(LAYPNR) -threads $(THREADS) -exit flow/write_def.tcl
 
 # Timing and router markers after the repair

@@ -36,7 +36,7 @@ set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 # The repair times nominal wires and sign-off times the slow corner on 1.12 times their capacitance
 # and the fast one on 0.88, hence the margins of config.mk. A round that leaves router markers is
 # taken back.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
 # At its default price of area the repair stopped at +0.26 ns on its own wires, which sign-off
 # read as -0.07 ns on a snapshot path across the strip (RSZ-9933). The block has 40% of its
 # cell area free, so area is priced lower.
@@ -65,5 +65,5 @@ report_tns -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 report_design_area
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_repair.sdc
