@@ -1038,9 +1038,11 @@ each hook.
      - the frozen outline, the SRAM places and the pins, the scan flop swap, the power grid
    * - Placement
      - the fence of the SRAM port registers during global placement, scan stitching by
-       location after it with the spare cell groups after that (from release 2.1), the ``scan_en`` tree built again at the resize step, and setup repair
-       with ideal clocks once the placement is resized, so that the stages after it repair
-       little
+       location after it with the spare cell groups after that (from release 2.1), the
+       ``scan_en`` tree built again at the resize step, and setup repair with ideal clocks once
+       the placement is resized, so that the stages after it repair little. The reset ports'
+       buffers are then taken off and the nets repaired again for slew, load and fanout alone,
+       because the setup repair builds chains on them that no later step shortens
    * - Clock tree
      - a buffer tree, the ``s_axi_aclk`` chain on the placement estimate, the early SRAM clocks,
        the scan chains linked again along the tree, then setup and hold repair at both corners
@@ -1075,9 +1077,16 @@ hold uncertainty in the repair's session alone; a margin of 0.18 ns everywhere w
 extracts, and it takes a round back if the router leaves markers. The routed database check then counts markers, unrouted nets,
 unconnected supply pins and illegal SRAM places, and must find none.
 
+The repair judges nominal wires, so paths whose long wires it left at about +0.2 ns can read
+under +0.1 ns at sign-off's slow corner. The stage therefore ends with a sizing ECO on the kit's
+parasitics of the repaired database, the same files that the reports read. It sizes up one cell
+of the worst path at the slow corner at a time, while setup gains and hold at the fast corner
+stays above 0.135 ns, until setup reaches +0.15 ns or no larger drive helps. It then legalizes
+the placement and routes again the nets of the cells that changed or moved.
+
 The repaired netlist is proved equal to the synthesized one, register by register, with scan
-held off, and the synthesized netlist to the RTL. A change to the margins or the repair script
-reruns only this stage and the ones after it.
+held off, and the synthesized netlist to the RTL. A change to the margins, the repair script or
+the sizing ECO reruns only this stage and the ones after it.
 
 
 Spare cells
