@@ -77,8 +77,7 @@
       "+test=die_reset",
       "+test=solver",
       "+test=snapshot",
-      "+test=workload",
-      "+test=coef_source"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

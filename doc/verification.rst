@@ -98,7 +98,7 @@ Runs
 ====
 
 Each run chooses its strap: ``test=slave`` runs as die 3, ``test=link_reset`` as die 2,
-``test=correction``, ``test=swap``, ``test=die_reset`` and ``test=coef_source`` as die 1, and
+``test=correction``, ``test=swap`` and ``test=die_reset`` as die 1, and
 every other run as the master, die 0. ``+die=N`` overrides the choice and ``+seed=N`` changes
 the random samples and statistics. Random samples are uniform over the full 12-bit range, and
 every bit of a sample and every radix-4 digit of the filter's multipliers therefore occurs in
@@ -127,6 +127,20 @@ section.
        carries a write to look-ahead tap 4 of lane 7 due in cycle 2. The vectors carry the
        pulse of the swap epoch, so that vector 128 is its frame 0, and every output frame
        around the swap is compared with the model.
+       Then the die takes one COEF frame for lane 1 in each trial, with a set id and taps of
+       its own, after the register file has written other known taps into that lane. Offsets
+       count ``clk`` cycles from the cycle ``c`` that ends with the frame's CRC word on
+       ``lnk_rx``. A write of ``CTRL`` whose handshakes end cycle ``c - 8``, ``c - 7`` and so
+       on to ``c + 22`` changes ``COEF_SOURCE`` from 0 to 1, and a second sweep from 1 to 0.
+       After each response, lane 1 of the shadow set and ``SETS`` are read. The lane must hold
+       the frame with its set pending, or its written taps with the pending set unchanged, and
+       the held mask must show lane 1 only where the frame was taken under the link. The
+       earliest write must give the new source, the latest the old one, and the outcome must
+       change once, at the same offset in both directions. Then ``s_axi_aresetn`` falls alone
+       with ``COEF_SOURCE`` at 1, 3 to 8 cycles before the cycle that judges the frame (two
+       cycles after that offset), in both phases of ``s_axi_aclk`` (12 trials). The frame must
+       be loaded exactly when ``CTRL`` clears at or before the start of that cycle, at the
+       third rising edge of ``s_axi_aclk`` after the fall.
      - R13
    * - ``test=signs``
      - The design's SIGNS frame against its lane-0 window, and lane 8 of the statistics
@@ -241,22 +255,6 @@ section.
        busy, after the first results, which cover the frames from the reset to the first
        pulse, lane 8 included. It prints ``FIGURE throughput_msps`` (valid corrected samples
        per microsecond from ``cor_valid``) and ``FIGURE latency_cycles`` (the measured latency).
-     -
-   * - ``test=coef_source``
-     - Die 1, loaded, takes one COEF frame for lane 1 in each trial, with a set id and taps of
-       its own, after the register file has written other known taps into that lane. Offsets
-       count ``clk`` cycles from the cycle ``c`` that ends with the frame's CRC word on
-       ``lnk_rx``. A write of ``CTRL`` whose handshakes end cycle ``c - 8``, ``c - 7`` and so
-       on to ``c + 22`` changes ``COEF_SOURCE`` from 0 to 1, and a second sweep from 1 to 0.
-       After each response, lane 1 of the shadow set and ``SETS`` are read. The lane must hold
-       the frame with its set pending, or its written taps with the pending set unchanged, and
-       the held mask must show lane 1 only where the frame was taken under the link. The
-       earliest write must give the new source, the latest the old one, and the outcome must
-       change once, at the same offset in both directions. Then ``s_axi_aresetn`` falls alone
-       with ``COEF_SOURCE`` at 1, 3 to 8 cycles before the cycle that judges the frame (two
-       cycles after that offset), in both phases of ``s_axi_aclk`` (12 trials). The frame must
-       be loaded exactly when ``CTRL`` clears at or before the start of that cycle, at the
-       third rising edge of ``s_axi_aclk`` after the fall.
      -
 
 Statistics cap
@@ -973,8 +971,9 @@ Coefficient source and the clear of CTRL
 The RTL judges a COEF frame against ``COEF_SOURCE`` once, in the cycle that delivers its last
 word, and loads the lane in the next cycle without a second look. After a fall of
 ``s_axi_aresetn`` alone, ``CTRL`` and the steps clear at an edge of ``s_axi_aclk``, and ``ID``
-reads revision ``0x04``. The bench expects ``0x52490407`` and has
-the new run ``test=coef_source`` (see Runs). No other expectation changed.
+reads revision ``0x04``. The bench expects ``0x52490407``, and ``test=swap`` ends with the
+sweeps of ``COEF_SOURCE`` (see Runs), which also run alone as ``test=coef_source``. No other
+expectation changed.
 
 ``config_rst_n`` comes from two ``clk`` registers that follow the bus reset's view in the
 ``clk`` domain. The view rises at the second rising edge of ``clk`` after the fall, so
@@ -1091,9 +1090,6 @@ late in the other phase (run A8):
 
 These were not checked:
 
-- Sign-off's bench check, which runs the bench in Verilator, and its limits of twelve runs and
-  40 s (see Saturation interrupt of release 2.2 and Bench time). ``test=coef_source`` is the
-  thirteenth run.
 - ``test=coef_source`` on the synthesized and routed netlists.
 - The offset at which the outcome changes. The run takes ``c + 8`` from the design and requires
   only one change, the same in both directions.
@@ -1126,7 +1122,7 @@ event stretchers, and the views of each reset from the other clock.
      - ``test=reset_alone``: a statistics row written before the last STATS frame reads
        that frame's word, a write whose data did not come is not done, ``CTRL``, the steps,
        ``SAT_STATUS``, ``IRQ_STATUS`` and ``irq`` are cleared, and the shadow write before
-       the reset is kept. ``test=coef_source``: ``COEF_SOURCE`` reaches the ``clk`` domain
+       the reset is kept. ``test=swap``: ``COEF_SOURCE`` reaches the ``clk`` domain
        cleared from the third rising edge of ``s_axi_aclk`` after the fall, in both phases,
        and not one ``clk`` edge earlier or later (see Coefficient source and the clear of
        CTRL).

@@ -4329,7 +4329,10 @@ module radome_tb;
       "workload": run_workload();
       "snapshot": run_snapshot();
       "correction": run_correction();
-      "swap": run_swap();
+      "swap": begin
+        run_swap();
+        run_coef_source();
+      end
       "slave": run_slave();
       "die_reset": run_die_reset();
       "solver": run_solver();
