@@ -94,8 +94,8 @@ asserted, because each reset is brought into the other domain synchronously.
 The port budgets count from the mean arrival of each clock at the block's port
 registers, which is about one insertion delay after the clock pin. Time the chip's paths to
 and from the block with its Liberty view, which contains that delay. The table gives the
-insertion delays of release 2.1's signed-off layout (run N3 of the run records, ``make
-clock_taps`` on sign-off's parasitics), as mean arrivals at the registers. The block expects
+insertion delays of release 2.3's layout (run Z5 of the run records, ``make clock_taps`` on
+sign-off's parasitics), as mean arrivals at the registers. The block expects
 the rising edges of both clocks at the same time at its two clock pins, and its ``s_axi_aclk``
 chain, sized on the routed wires, matches the two insertion delays inside it.
 
@@ -108,26 +108,26 @@ chain, sized on the routed wires, matches the two insertion delays inside it.
      - typical
      - fast
    * - ``clk``, all registers
-     - 2.907 ns
-     - 1.849 ns
-     - 1.271 ns
+     - 3.027 ns
+     - 1.917 ns
+     - 1.309 ns
    * - ``s_axi_aclk``, all registers
-     - 2.743 ns
-     - 1.740 ns
-     - 1.207 ns
-   * - ``clk`` port registers, from the mean (436 registers)
-     - -0.061 to +0.065 ns
-     - -0.048 to +0.035 ns
-     - -0.041 to +0.023 ns
+     - 2.965 ns
+     - 1.869 ns
+     - 1.282 ns
+   * - ``clk`` port registers, from the mean (437 registers)
+     - -0.105 to +0.075 ns
+     - -0.072 to +0.058 ns
+     - -0.058 to +0.038 ns
    * - clock-pin slew at registers, at most
-     - 110 ps
-     - 70 ps
-     - 46 ps
+     - 117 ps
+     - 74 ps
+     - 49 ps
 
 A port register is a register at the end of a path from an input that is timed against a
 clock, or a register that drives an output. This is the set that sign-off's port check counts,
-435 registers of ``clk`` and 106 of ``s_axi_aclk`` on release 2.0's layout (436 and 106 in the
-port spread of release 2.1's), the scan ports' registers among them. The port spread and the clock report count the same set and print it
+437 registers of ``clk`` and 106 of ``s_axi_aclk`` on release 2.3's layout, the scan ports'
+registers among them. The port spread and the clock report count the same set and print it
 with the registers that they leave out. The paths from ``rst_n`` and ``s_axi_aresetn`` are
 bounded by ``set_max_delay`` alone and take no budget from the clock, so a register that only a
 reset reaches carries no port budget. In the functional mode that leaves out three registers
@@ -144,7 +144,7 @@ of the reset synchronizers:
    * - ``u_rst_clk.stage1_q``
      - ``clk``
      - ``rst_n``
-     - input buffer, six repeaters and the OR with ``test_mode`` to the clear pin
+     - input buffer, repeaters and the OR with ``test_mode`` to the clear pin
    * - ``u_rst_clk.stage2_q``
      - ``clk``
      - ``rst_n``
@@ -156,7 +156,7 @@ of the reset synchronizers:
 
 ``u_rst_axi.stage1_q`` shares that clear net but still counts, because it is the head of scan
 chain 2 and ``scan_in[2]`` reaches it on a path timed against ``clk``. In the shift mode the
-resets reach every register through the test-mode bypass, and the same 435 and 106 registers
+resets reach every register through the test-mode bypass, and the same 437 and 106 registers
 count.
 
 On sign-off's parasitics at the slow corner, ``clk`` reaches its registers 0.164 ns earlier

@@ -312,7 +312,7 @@ and whether a read needs the ``clk`` domain (see `Resets and the register bus`_)
      - ``ID``
      - RO
      - constant
-     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x03``, ``[7:0]`` TAPS
+     - ``[31:16]`` ``0x5249``, ``[15:8]`` revision ``0x04``, ``[7:0]`` TAPS
    * - ``0x004``
      - ``CTRL``
      - RW
@@ -380,10 +380,14 @@ and whether a read needs the ``clk`` domain (see `Resets and the register bus`_)
      - ``s_axi_aclk``
      - lanes whose samples reached full scale, see below
 
-The revision in ``ID`` is ``0x03`` from release 2.2, which sets ``IRQ_STATUS.SATURATION`` only
-for an event on a ``SAT_STATUS`` bit that read 0 or is cleared at the same edge. Revision
-``0x02`` (releases 1.2 to 2.1) sets it on every event, and ``0x01`` (release 1.1) has no
-saturation status. The end of the ``SAT_STATUS`` rules gives what firmware must do for each.
+The revision in ``ID`` is ``0x04`` from release 2.3. Revisions ``0x04`` and ``0x03`` (release
+2.2) set ``IRQ_STATUS.SATURATION`` only for an event on a ``SAT_STATUS`` bit that read 0 or is
+cleared at the same edge. Revision ``0x02`` (releases 1.2 to 2.1) sets it on every event, and
+``0x01`` (release 1.1) has no saturation status. Revision ``0x03`` can record a COEF frame in
+``SETS`` without loading its lane when a write of ``COEF_SOURCE`` = 1 takes effect in the cycle
+of the load, and clears ``CTRL`` and the steps just after the second rising edge of ``clk``
+after a fall of ``s_axi_aresetn`` alone. The end of the ``SAT_STATUS`` rules gives what firmware
+must do for each.
 
 ``CTRL`` fields, all reset to 0 by ``s_axi_aresetn``:
 

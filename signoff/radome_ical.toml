@@ -8,8 +8,8 @@ synth = "build/synth/radome_ical.v"
 def = "build/flow/final/radome_ical.def"
 gds = "build/flow/final/radome_ical.gds"
 
-# Goals of release 2.1: release 1.2's slack, release 2.0's power and cells within their margins,
-# the outline kept
+# Goals of releases 2.1 and 2.3: release 1.2's slack, release 2.0's power and cells within their
+# margins, the outline kept
 # The 2,961 spare cells are left out of the cell count. Their number is the plan's (specification,
 # section Spare cells), and the spare check holds the layout to it.
 [[goal]]
