@@ -997,7 +997,7 @@ edge of ``s_axi_aclk`` after that one. Both phases give the third rising edge of
 
 The ``clk`` domain reads the cleared ``COEF_SOURCE`` from the cycle that this edge starts. A
 scratch copy of the bench that printed the register file's signals at every edge gave the same
-edges (run A3). ``test=coef_source`` holds the RTL to them through COEF frames, as the
+edges (run CS3). ``test=coef_source`` holds the RTL to them through COEF frames, as the
 interface document gives them in its section Resets and the register bus.
 
 In ``test=coef_source`` the last payload word of a frame whose CRC word ends cycle ``c`` is
@@ -1015,53 +1015,65 @@ under the old source.
      - RTL and bench
      - Result
      - Time (wall)
-   * - A1
+   * - CS1
      - this RTL, bench expecting revision ``0x03``
      - ``correction``, ``slave`` and ``reset_length`` fail on ``ID reads 0x52490407``, the
        other nine pass
      - 124 s for the twelve runs
-   * - A2
+   * - CS2
      - this RTL, bench expecting ``0x04``
      - all twelve pass
      - 148 s
-   * - A3
+   * - CS3
      - this RTL, scratch bench with the probe
      - ``CTRL`` clears at ``clk`` edge 5 or 6, as in the table above
      - not recorded
-   * - A4
+   * - CS4
      - this RTL
      - ``test=coef_source`` passes, 31,161 cycles
      - 3 s
-   * - A5
+   * - CS5
      - this RTL, ``BENCH_TAPS`` at 3
      - ``test=coef_source`` passes, 23,581 cycles, ``ID`` reads 3 taps
      - 2 s
-   * - A6
+   * - CS6
      - release 2.2
      - ``test=coef_source`` fails at ``c + 8`` from 0 to 1
      - not recorded
-   * - A7
+   * - CS7
      - the single judgement without the clocked clear
      - both write sweeps pass, the first fall fails
      - not recorded
-   * - A8
+   * - CS8
      - scratch copies with one register of ``config_rst_n`` less and one more
      - ``test=coef_source`` fails in the phase that the change moves
      - not recorded
-   * - A9
+   * - CS9
      - this RTL
      - all thirteen runs of ``make bench_sim`` pass
      - 136 s
-   * - A10
+   * - CS10
      - this RTL
      - ``make bench_random`` passes, both runs from starts 1, 2 and 3
      - 611 s
-   * - A11
+   * - CS11
      - this RTL
      - ``test=coef_source`` passes from starts 1, 2 and 3 (``BENCH_RANDOM_RUNS``)
      - 170 s
+   * - CS12
+     - release 2.2, ``test=swap`` with the sweeps at its end
+     - fails at ``c + 8`` from 0 to 1, as CS6
+     - not recorded
+   * - CS13
+     - this RTL, sign-off's bench check alone (``--only design,bench``)
+     - twelve runs pass, 69 s in all (``test=swap`` 8.4 s, ``test=die_reset`` 15.2 s)
+     - 200 s
+   * - CS14
+     - release 2.1's bench and RTL at ``2590977``, the same way
+     - twelve runs pass, 61 s in all (``test=swap`` 3.8 s, ``test=die_reset`` 15.0 s)
+     - 196 s
 
-On release 2.2's RTL (run A6) the sweep from 0 to 1 stops at the first offset whose change
+On release 2.2's RTL (run CS6) the sweep from 0 to 1 stops at the first offset whose change
 reaches the load cycle:
 
 .. code-block:: none
@@ -1069,7 +1081,7 @@ reaches the load cycle:
    BENCH FAIL coef_source: SETS reads 0x00003200 but lane 1 kept its written taps after
    COEF_SOURCE 0 -> 1 written at c + 8, SETS was 0x00000000 (cycle 13633)
 
-On the RTL with the single judgement and the clear of release 2.2 (run A7), ``CTRL`` clears
+On the RTL with the single judgement and the clear of release 2.2 (run CS7), ``CTRL`` clears
 just after the second rising edge of ``clk``, and the first fall fails:
 
 .. code-block:: none
@@ -1079,7 +1091,7 @@ just after the second rising edge of ``clk``, and the first fall fails:
 
 With one register less, the clear comes one ``s_axi_aclk`` edge early where the first rising
 edge of ``clk`` after the fall is not one of ``s_axi_aclk``. With one more, it comes one edge
-late in the other phase (run A8):
+late in the other phase (run CS8):
 
 .. code-block:: none
 
@@ -1090,10 +1102,11 @@ late in the other phase (run A8):
 
 These were not checked:
 
-- ``test=coef_source`` on the synthesized and routed netlists.
+- The sweeps on the synthesized and routed netlists outside sign-off's gate simulation, which
+  runs ``test=swap`` on both (run Z8).
 - The offset at which the outcome changes. The run takes ``c + 8`` from the design and requires
   only one change, the same in both directions.
-- The clear of the steps in the ``clk`` domain, which no run reads at a given edge. Run A3
+- The clear of the steps in the ``clk`` domain, which no run reads at a given edge. Run CS3
   showed them clearing at the same edge as ``CTRL``.
 
 
@@ -1264,6 +1277,10 @@ samples and 21 us without. Most of the rest came from the clock's delays, which 
 Verilator. With constant delays, inputs that changed at the rising edge of ``clk`` raced with
 the registers behind clock gates and lost AXI transfers, and the bench therefore also
 presents its inputs at the falling edge. A cycle now takes about 55 us.
+
+On the machine of release 2.3 the twelve runs take 69 s together in the bench check alone,
+and release 2.1's took 61 s there (runs CS13 and CS14), so the bench misses the 40 s on that
+machine. The sweeps of ``COEF_SOURCE`` add 4.6 s to ``test=swap``.
 
 The cycles go to epochs of 4096 cycles, the specification's minimum, which the protocol of each
 run needs (``test=solver`` runs 17 of them, ``test=coef_resend`` 12). Because the port and
