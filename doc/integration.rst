@@ -478,6 +478,48 @@ full scale, and firmware can only mask it with ``CTRL`` bit 13.
    * - Register map
      - unchanged but for ``ID``'s revision and the set rule of ``IRQ_STATUS`` bit 5
 
+Release 2.3
+===========
+
+Release 2.3 is a new layout of release 2.2's function with two faults mended, at the same clock,
+outline and pins, so it replaces release 2.2 in place. Every mask is new, so a chip that has
+taken release 2.1's base layers must take release 2.3 whole.
+
+- A COEF frame is judged against ``CTRL.COEF_SOURCE`` once, so a change of the source in the
+  cycle of its load no longer records the set in ``SETS`` without its lane.
+- ``CTRL`` and the steps clear at the third rising edge of ``s_axi_aclk`` after a fall of
+  ``s_axi_aresetn`` alone, against just after the second rising edge of ``clk`` before, and
+  on timed paths. The minimum length of ``s_axi_aresetn`` is unchanged.
+- ``ID`` reads revision ``0x04``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.3 against release 2.2
+   * - Outline, pins, supply
+     - unchanged: the abstract LEF has the same size, pins, pin layers and shapes. The antenna
+       figures of the pins differ, because the wires behind them are new: use release 2.3's LEF
+       for the chip's antenna check.
+   * - Placement, netlist, GDS, SPEF
+     - new. 118,224 placed cells, 2,961 of them spares, all free. The spare list
+       (``views/radome_ical_spares.txt``) gives their new places.
+   * - Liberty, SDC
+     - new, with the same arcs, checks and corners. Setup slack inside the block is +0.122 ns
+       and hold +0.139 ns. The clock insertion delays are 3.027 ns for ``clk`` and 2.965 ns for
+       ``s_axi_aclk`` at the slow corner (see Clocks).
+   * - Scan
+     - the same 16 chains and ports, in the order of the new placement. Test patterns must be
+       made on release 2.3's netlist. The block ships no patterns.
+   * - Power
+     - 135.3 mW at the typical corner, 31.6 mW of it in the clock
+   * - Static drop
+     - 0.12% (1.47 mV) at the same feed points
+   * - Register map
+     - unchanged but for ``ID``'s revision, the single judgement of a COEF frame and the edge at
+       which ``CTRL`` and the steps clear after ``s_axi_aresetn`` alone
+
 What the chip must check
 ========================
 
