@@ -1547,7 +1547,8 @@ full scale raises an event in every ``s_axi_aclk`` cycle, and each event set
 revision ``0x03`` an event sets ``SATURATION`` only where it sets a ``SAT_STATUS`` bit that read
 0, or one that a write of 1 clears at the same edge. The interface document gives the rule, the
 outcome wherever requests meet and what firmware does (section ``SAT_STATUS``). ``ID`` reads
-revision ``0x03``. Nothing else changes.
+revision ``0x03``. Nothing else changes. Release 2.3's RTL holds the same change, so the ECO's
+scripts and targets named below run at commit ``2590977``, where the Makefile still builds them.
 
 The change is combinational. It changes the next state of two registers, ``irq_status_q[5]``
 and bit 8 of the read data register ``u_r_data``, and adds no register, so no spare flop is
