@@ -442,8 +442,11 @@ must do for each.
      - value of the ``strap_die`` port
 
 ``IRQ_STATUS`` bits, reset to 0 by ``s_axi_aresetn``. A bit is set when its event reaches
-the register file, about two ``s_axi_aclk`` cycles after the event. If a write of 1 and a
-new event meet on a bit in one cycle, the bit stays set. ``irq`` is high from the cycle after
+the register file, about two ``s_axi_aclk`` cycles after the event. After ``s_axi_aresetn``
+rises, an event is recorded from the ``clk`` cycle that begins at the third rising edge of
+``s_axi_aclk`` after the release, counting the first rising edge after the release as the
+first. An earlier one may be lost. If a write of 1 and a new event meet on a bit in one
+cycle, the bit stays set. ``irq`` is high from the cycle after
 a bit is set with its enable high, until the bit or the enable is cleared, so take it as a
 level. ``SATURATION`` is set at the edge where an event meets the rule given with
 ``SAT_STATUS`` below, so that a lane which stays at full scale raises it once for each of its

@@ -270,7 +270,8 @@ Schedule within an epoch
 
 ``epoch_ctrl`` requests the die's frames at fixed cycles of the epoch, and ``stat_link``
 sends each as soon as the transmitter is free. Own frames wait in this order of priority:
-EPOCH, STATUS, SIGNS, STATS, COEF.
+EPOCH, STATUS, SIGNS, STATS, COEF. They go one at a time, local or on the wire, so on the
+master a frame for the wire also waits while a local frame is delivered (at most 8 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,7 @@ EPOCH, STATUS, SIGNS, STATS, COEF.
      - loaded, when ``sign_corr`` has the window. Epoch field ``epoch_number``.
    * - 3072
      - STATUS
-     - loaded.
+     - loaded. Aux and word 2 are read as each word is sent, not at the request.
    * - any
      - COEF
      - master, on ``sol_coef_req``. Destination ``sol_coef_dst``, epoch field
