@@ -55,7 +55,7 @@ $(STAMPS)/eco.sha256: FORCE
 FORCE:
 
 .PHONY: FORCE synth floorplan place place_report cts cts_report grt route route_report route_check eco eco_report \
-  eco_check port_spread clock_taps crossing_margins control_clear final clean_layout
+  eco_check port_spread clock_taps crossing_margins control_clear crossing_clear final clean_layout
 
 # Synthesis
 synth: $(NETLIST)
@@ -187,6 +187,15 @@ control_clear: eco
 	  $(LAYPNR) -threads $(THREADS) -exit scripts/control_clear.tcl > $(LAYOUT_BUILD)/control_clear_$(corner).log 2>&1 \
 	  || { grep "^control clear:\|Error" $(LAYOUT_BUILD)/control_clear_$(corner).log; exit 1; }; \
 	  grep "^control clear:" $(LAYOUT_BUILD)/control_clear_$(corner).log;)
+
+# Late clears of the crossing registers through cross_rst_n, at each corner
+crossing_clear: eco
+	$(call kit_parasitics,5_4_eco,eco)
+	$(foreach corner,slow typ fast,CORNER=$(corner) STAGE_DB=$(RESULTS)/5_4_eco.odb \
+	  SPEF=$(LAYOUT_BUILD)/timing/eco_$(corner).spef PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/crossing_clear.tcl > $(LAYOUT_BUILD)/crossing_clear_$(corner).log 2>&1 \
+	  || { grep "^crossing clear:\|Error" $(LAYOUT_BUILD)/crossing_clear_$(corner).log; exit 1; }; \
+	  grep "^crossing clear:" $(LAYOUT_BUILD)/crossing_clear_$(corner).log;)
 
 # GDS merge and the final DEF for sign-off
 # The flow's fill step would start again from 5_route.odb, so the repaired database takes its place.
