@@ -99,7 +99,7 @@ picture: $(PICTURE_DEF)
 # Twelve cores leave three to the rest of the machine, so that runs repeat.
 SIGNOFF_JOBS ?= 12
 signoff: final views views_check stage_table picture power_sources spares check checks port_spread clock_taps \
-  crossing_margins control_clear cell_classes equiv
+  crossing_margins control_clear crossing_clear cell_classes equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 docs:

@@ -102,6 +102,9 @@ step crossing_margins make crossing_margins THREADS="$threads"
 # Clear of CTRL and the steps on timed paths at each corner
 step control_clear make control_clear THREADS="$threads"
 
+# Late clears of the crossing registers: held ends settle in time, the others meet their checks
+step crossing_clear make crossing_clear THREADS="$threads"
+
 # Stages of the correction pipeline on every lane after the repair
 step routed_stage_table make stage_table THREADS="$threads"
 

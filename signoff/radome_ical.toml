@@ -152,6 +152,14 @@ needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
 release = true
 
 [[fault]]
+name = "crossing_clear_unheld_status"
+build = "make -f Makefile -f tests/faults/faults.mk fault_unheld_status THREADS=4"
+command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb crossing_clear THREADS=4"
+says = "axi_down alive end u_regs.irq_status_q[5]"
+needs = ["build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb"]
+release = true
+
+[[fault]]
 name = "clock_taps_overloaded_leaf"
 build = "make -f Makefile -f tests/faults/faults.mk fault_weak_clock_leaf THREADS=4"
 command = "make -o $PWD/build/flow/results/ihp-sg13g2/radome_ical/base/5_4_eco.odb clock_taps THREADS=4"

@@ -201,6 +201,32 @@ the rise, at least 12.5 ns after it, and ``axi_down`` is still high at that poin
 Both clocks must run during each reset, because the watches and the crossing reset are
 registers. Other units may need a longer ``rst_n``, and their sections say so.
 
+Late clears of the crossing registers
+-------------------------------------
+
+``cross_rst_n`` clears the crossing registers through their clear pins, so their cleared
+values leave them on clear-to-output arcs that static timing does not follow, and a clear
+may reach a reader late. Rule 3 holds against such a late clear when each register that the
+cleared values reach either stays in reset until they have settled or takes them within its
+own clock's timing checks. A watch stays high through its whole reset, so it is held at its
+high value at every gate that reads it, except the gates that make ``cross_rst_n``, and the
+readers that it masks then take nothing from the crossing. The other ends fall into two kinds.
+
+* An end whose clear pin is held low throughout: a crossing register itself, or, when the
+  watch is ``clk_down``, a register that ``rst_n`` clears through its synchronizers, and when
+  it is ``axi_down``, one that ``s_axi_aresetn`` clears. The cleared value must arrive within
+  25 ns of the watch's edge. ``clk_down`` rises at most 37.5 ns after ``rst_n`` falls, and
+  the ``clk`` domain leaves reset at least 62.5 ns after the fall (Minimum reset lengths). On
+  the bus side ``axi_down`` rises at most 18.75 ns after the fall and ``rst_axi_n`` releases
+  at least 62.5 ns after it, and ``cross_rst_n`` releases later than either domain. A register
+  takes its input first at the edge after its release, which covers its setup time.
+* Every other end, in the domain that runs on, including clock gates, which have no clear.
+  It must meet setup and hold at its own clock.
+
+Scan inputs and the lockup latches that feed only them are left out, since the functional
+mode holds ``scan_en`` low. ``make crossing_clear`` times these paths with clear arcs, on
+sign-off's parasitics at the slow, typical and fast corners, and fails on an end that misses.
+
 Test mode
 ---------
 
