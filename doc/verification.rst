@@ -318,7 +318,7 @@ Project checks on planted faults
 
 Every check that the project writes is seen to fail on a planted bad input, as a ``[[fault]]``
 entry of ``signoff/radome_ical.toml`` that sign-off's ``faults`` check plants in a copy of the
-project and its build. The damage scripts and patches are in ``tests/faults/``, and the five
+project and its build. The damage scripts and patches are in ``tests/faults/``, and the nine
 marked release run only with ``--release``.
 
 .. list-table::
@@ -340,6 +340,9 @@ marked release run only with ``--release``.
    * - floorplan
      - the spare flop of group ``base_1_07`` taken out of the placed DEF
      - ``group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0``
+   * - floorplan
+     - one port register of ``state_ram`` moved across the SRAM in the placed DEF
+     - ``port registers of state_ram lie outside the 60 um strip along its south halo``
    * - spare cells
      - the same flop taken out of the final DEF
      - ``group base_1_07 lacks spare_base_1_07_sdfrbpq_1_0``
@@ -368,6 +371,20 @@ marked release run only with ``--release``.
    * - port spread (release)
      - a delay cell before the ``irq`` register's clock pin
      - ``registers farther than 0.3 ns from the mean``
+   * - crossing margins (release)
+     - the routed repair's buffers taken out of the ``s_axi_aclk`` port chain
+     - ``over the bound of 0.360 ns``
+   * - control clear (release)
+     - delay cells behind the output of the ``CTRL`` or step register with the least margin
+       into the ``clk`` domain
+     - ``control to clk setup misses by``
+   * - control clear (release)
+     - the clear pin of a ``CTRL`` register moved from its tie cell to the bus reset's view
+     - ``not by a tie cell``
+   * - crossing clear (release)
+     - the clear pin of ``IRQ_STATUS`` bit 5 moved from the bus reset to a tie cell, so that
+       no reset holds it while the stretchers clear
+     - ``axi_down alive end u_regs.irq_status_q[5]``
    * - clock report (release)
      - seven clock leaves merged onto one ``sg13g2_buf_1``
      - ``clock pins over 0.15 ns at typ``
