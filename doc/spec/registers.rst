@@ -220,8 +220,8 @@ readers that it masks then take nothing from the crossing. The other ends fall i
   the bus side ``axi_down`` rises at most 18.75 ns after the fall and ``rst_axi_n`` releases
   at least 62.5 ns after it, and ``cross_rst_n`` releases later than either domain. A register
   takes its input first at the edge after its release, which covers its setup time.
-* Every other end, in the domain that runs on, including clock gates, which have no clear.
-  It must meet setup and hold at its own clock.
+* Every other end, such as a register of the domain that runs on, or a clock gate, which has
+  no clear. It must meet setup and hold at its own clock.
 
 Scan inputs and the lockup latches that feed only them are left out, since the functional
 mode holds ``scan_en`` low. ``make crossing_clear`` times these paths with clear arcs, on
