@@ -60,9 +60,10 @@ proc stage_register {name} {
 }
 set cross_stages [list [stage_register $prefix.u_cross_reset.stage1_q] \
   [stage_register $prefix.u_cross_reset.stage2_q]]
+# Each watch with the reset port that holds its domain in its scenario
 set watches [dict create \
-  clk_down [list [stage_register $prefix.u_clk_view.stage2_q] rst_n s_axi_aclk] \
-  axi_down [list [stage_register $prefix.u_axi_view.stage2_q] s_axi_aresetn clk]]
+  clk_down [list [stage_register $prefix.u_clk_view.stage2_q] rst_n] \
+  axi_down [list [stage_register $prefix.u_axi_view.stage2_q] s_axi_aresetn]]
 
 # Cells that pass one input on: buffers, delay cells, inverters, and gates whose other inputs are
 # constant in the functional mode (test_mode and scan_en are held low by the constraints)
@@ -200,7 +201,7 @@ foreach stage $cross_stages {
 set failed 0
 set total 0
 foreach watch [dict keys $watches] {
-  lassign [dict get $watches $watch] register reset clock
+  lassign [dict get $watches $watch] register reset
 
   # Hold the watch high at its readers outside cross_rst_n's gates
   set readers [watch_readers $register]
