@@ -1089,6 +1089,16 @@ under the old source.
      - release 2.1's bench and RTL at ``2590977``, the same way
      - twelve runs pass, 61 s in all (``test=swap`` 3.8 s, ``test=die_reset`` 15.0 s)
      - 196 s
+   * - CS15
+     - this RTL at ``39002e1``, sign-off's bench check alone (``--only bench``), beside four
+       processes of the DRC run D7
+     - twelve runs pass, 61 s in all
+     - 143 s
+   * - CS16
+     - CS15's bench binary, ``test=die_reset`` under ``perf record`` at 499 Hz
+     - passes in 13.8 s of processor time; no function above 1.8% of the 6,892 samples, 20% of
+       them in the simulator's trigger evaluation
+     - not recorded
 
 On release 2.2's RTL (run CS6) the sweep from 0 to 1 stops at the first offset whose change
 reaches the load cycle:
@@ -1297,7 +1307,12 @@ presents its inputs at the falling edge. A cycle now takes about 55 us.
 
 On the machine of release 2.3 the twelve runs take 69 s together in the bench check alone,
 and release 2.1's took 61 s there (runs CS13 and CS14), so the bench misses the 40 s on that
-machine. The sweeps of ``COEF_SOURCE`` add 4.6 s to ``test=swap``.
+machine. The sweeps of ``COEF_SOURCE`` add 4.6 s to ``test=swap``. Later runs of the same
+bench read 61 s beside a DRC run (CS15), 60 s inside a whole sign-off at ``-j 12`` (C5) and
+44 s inside one at ``-j 8`` (RB1): every one is over 40 s. A profile of ``test=die_reset``
+(CS16) spread its time over the simulator's trigger and scheduling functions and the design's
+evaluation, with no function above 1.8% of the samples, so no single part of the bench stands
+out to be made faster.
 
 The cycles go to epochs of 4096 cycles, the specification's minimum, which the protocol of each
 run needs (``test=solver`` runs 17 of them, ``test=coef_resend`` 12). Because the port and
