@@ -71,11 +71,16 @@ proc logic_value {pin} {
   return [sta::pin_sim_logic_value [get_pins $pin]]
 }
 
+# Whether a cell is a buffer or a delay cell, which passes its input A on unchanged
+proc buffer_cell {ref} {
+  return [regexp {^sg13g2_(buf|dlygate\w*|dlyhold\w*)_\d+$} $ref]
+}
+
 # The input that a cell passes on, and whether it inverts, or {} where it passes none alone
 proc passed_input {inst} {
   set cell [get_property [get_cells $inst] ref_name]
   set name [get_full_name [get_cells $inst]]
-  if {[regexp {^sg13g2_(buf|dlygate\w*|dlyhold\w*)_\d+$} $cell]} { return [list $name/A 0] }
+  if {[buffer_cell $cell]} { return [list $name/A 0] }
   if {[regexp {^sg13g2_inv_\d+$} $cell]} { return [list $name/A 1] }
   if {[regexp {^sg13g2_mux2_\d+$} $cell]} {
     switch [logic_value $name/S] {
@@ -178,7 +183,7 @@ proc scan_only {pin} {
     set queue [lrange $queue 1 end]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
       set ref [get_property [get_cells -of_objects $load] ref_name]
-      if {[regexp {^sg13g2_(buf|dlygate\w*|dlyhold\w*)_\d+$} $ref]} {
+      if {[buffer_cell $ref]} {
         lappend queue [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
       } elseif {[get_property $load lib_pin_name] eq "SCD"} {
         set reached 1
